@@ -1,0 +1,200 @@
+"""Unit tests of the reference model and of the case generator's checks."""
+
+import math
+import os
+import sys
+
+import numpy as np
+import pytest
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "model"))
+sys.path.insert(0, HERE)
+
+import srs_model as srs  # noqa: E402
+
+
+# lookup and log
+
+def test_lut_matches_cos_sin():
+    for idx in range(1024):
+        cosine, sine = srs.lut(idx)
+        angle = 2 * math.pi * idx / 1024
+        assert abs(cosine - 16384 * math.cos(angle)) <= 0.5 + 1e-9
+        assert abs(sine - 16384 * math.sin(angle)) <= 0.5 + 1e-9
+
+
+def test_lut_uses_the_given_table():
+    table = list(srs.STANDARD_TABLE)
+    table[5] ^= 1
+    assert srs.lut(5, table) != srs.lut(5)
+    assert srs.lut(256 + 5, table)[1] == srs.lut(256 + 5)[1]
+
+
+def test_standard_table_words():
+    assert srs.STANDARD_TABLE[0] == 16384 << 16
+    assert srs.STANDARD_TABLE[128] == (11585 << 16) | 11585
+
+
+def test_l2_values():
+    assert srs.l2(0) == 0
+    assert srs.l2(1) == 0
+    assert srs.l2(2) == 16
+    assert srs.l2(3) == 24
+    assert srs.l2(17) == 65
+    assert srs.l2((1 << 42) - 1) == 16 * 41 + 15
+
+
+def test_l2_against_float_log():
+    rng = np.random.default_rng(7)
+    for value in rng.integers(1, 1 << 62, 2000, dtype=np.int64):
+        value = int(value)
+        exponent = value.bit_length() - 1
+        expected = 16 * exponent + math.floor(16 * value / 2 ** exponent) - 16
+        assert srs.l2(value) == expected
+        assert abs(srs.l2(value) / 16 - math.log2(value)) < 1 / 16 + 0.09
+
+
+def test_snr_formula_sign_and_scale():
+    # 1000x more power per signal tap than per noise tap is 30 dB
+    snr = srs.snr_value(8 * 1000 * 64, 64 * 64, 64, 8, 1)
+    assert abs(snr / 16 - 30.0) < 0.5
+    assert srs.snr_value(64, 64 * 100, 64, 1, 1) < 0
+
+
+# IFFT
+
+def _random_products(rng, scale):
+    magnitude = rng.uniform(0, scale, 256)
+    phase = rng.uniform(0, 2 * math.pi, 256)
+    return (np.round(magnitude * np.cos(phase)).astype(np.int64),
+            np.round(magnitude * np.sin(phase)).astype(np.int64))
+
+
+@pytest.mark.parametrize("scale", [1e3, 1e6, 3.79e8])
+def test_ifft_against_numpy(scale):
+    rng = np.random.default_rng(int(scale) % 1000)
+    for _ in range(40):
+        x_re, x_im = _random_products(rng, scale)
+        tap_re, tap_im = srs.ifft256(x_re, x_im)
+        reference = np.fft.ifft(x_re + 1j * x_im) * 256 / 2 ** 18
+        error = np.abs(np.array(tap_re) + 1j * np.array(tap_im) - reference)
+        # three rounded twiddle stages and the output shift, plus the
+        # 1/32768 relative error of the rounded twiddle constants
+        assert error.max() < 1.3 + 1e-5 * np.abs(reference).max() + 1e-5 * scale * 256 / 2 ** 18
+
+
+def test_ifft_single_tone_lands_on_its_tap():
+    for tap in (0, 1, 37, 128, 255):
+        k = np.arange(256)
+        x = 2 ** 20 * np.exp(-2j * math.pi * k * tap / 256)
+        tap_re, tap_im = srs.ifft256(np.round(x.real), np.round(x.imag))
+        power = np.array(tap_re) ** 2 + np.array(tap_im) ** 2
+        assert int(np.argmax(power)) == tap
+
+
+def test_ifft_array_is_bit_reversed():
+    rng = np.random.default_rng(3)
+    x_re, x_im = _random_products(rng, 1e7)
+    array_re, _ = srs.ifft256_array(x_re, x_im)
+    tap_re, _ = srs.ifft256(x_re, x_im)
+    for position in range(256):
+        assert array_re[position] == tap_re[srs.bitrev8(position)]
+
+
+def test_ifft_widths_hold_at_full_scale():
+    # full-scale corner samples matched to a short sequence give the largest product
+    worst = 0
+    for phase in (-3, -1, 1, 3):
+        for sample in ((-32768, -32768), (32767, 32767), (-32768, 32767), (32767, -32768)):
+            cosine, sine = srs.lut((-128 * phase) % 1024)
+            y_re, y_im = srs.conj_multiply(sample[0], sample[1], cosine, sine)
+            assert srs.signed_fits(y_re, 30) and srs.signed_fits(y_im, 30)
+            tap_re, tap_im = srs.ifft256([y_re] * 256, [y_im] * 256)
+            worst = max(worst, srs.tap_power(tap_re[0], tap_im[0]))
+    assert worst > 0.99 * 2 ** 29
+
+
+def test_ifft_width_check_fails_on_overrange_input():
+    with pytest.raises(srs.WidthError):
+        srs.ifft256([1 << 29] * 256, [0] * 256)
+    x_re = [(1 << 29) - 1] * 256
+    x_im = [(1 << 29) - 1] * 256
+    with pytest.raises(srs.WidthError):
+        srs.ifft256(x_re, x_im)
+
+
+# sequences
+
+@pytest.mark.parametrize("nzc,q", [(47, 1), (47, 46), (211, 17), (809, 400), (1627, 1), (1627, 1626), (2039, 1000)])
+def test_zc_recurrence_matches_closed_form(nzc, q):
+    qq, rq = srs.zc_fields(nzc, q)
+    for segment, indices in enumerate(srs.zc_conj_indices(nzc, qq, rq, 8)):
+        for k, idx in enumerate(indices):
+            m = 256 * segment + k
+            phi = (q * (m % nzc) * (m % nzc + 1)) % (2 * nzc)
+            assert idx == round(512 * phi / nzc) % 1024
+
+
+def test_zc_closed_form_detects_a_wrong_root():
+    qq, rq = srs.zc_fields(211, 17)
+    indices = srs.zc_conj_indices(211, qq, rq, 1)[0]
+    assert any(idx != srs.zc_closed_form_index(211, 18, k) for k, idx in enumerate(indices))
+
+
+def test_zc_indices_are_the_conjugate_sequence():
+    nzc, q = 139, 5
+    qq, rq = srs.zc_fields(nzc, q)
+    indices = srs.zc_conj_indices(nzc, qq, rq, 1)[0]
+    for m in range(139):
+        sequence = np.exp(-1j * math.pi * q * m * (m + 1) / nzc)
+        cosine, sine = srs.lut(indices[m])
+        assert abs(complex(cosine, sine) / 16384 - np.conj(sequence)) < 0.01
+
+
+def test_short_indices_conjugate_phase():
+    codes = [srs.short_code(p) for p in (-3, -1, 1, 3)] * 6
+    indices = srs.short_indices(codes, 24)
+    for k in range(24):
+        cosine, sine = srs.lut(indices[k])
+        phase = srs.short_phase(codes[k])
+        assert abs(complex(cosine, sine) / 16384 - np.exp(-1j * phase * math.pi / 4)) < 1e-3
+    assert indices[24:] == [0] * 232
+
+
+def test_row_register_round_trip():
+    model = srs.SrsModel()
+    codes = [(3 * k + 1) % 4 for k in range(24)]
+    low, high = srs.row_register_words(codes)
+    model.register_write(srs.REG_ROW + 2 * 5, low)
+    model.register_write(srs.REG_ROW + 2 * 5 + 1, high)
+    assert model.rows[5] == codes
+    assert model.register_read(srs.REG_ROW + 2 * 5 + 1) == high
+
+
+# windows
+
+def test_schedule_wrapped_window_keeps_its_engine():
+    starts = [250, 0, 10, 20]
+    assignment = srs.schedule_windows(starts, 32, 4, engines=3)
+    assert assignment[0] == 0
+    assert srs.window_span(250, 32, 4) == (0, 255)
+
+
+def test_schedule_loses_the_fifth_overlapping_window():
+    starts = [100, 104, 108, 112, 116]
+    assert srs.schedule_windows(starts, 32, 0, engines=4) == [0, 1, 2, 3, None]
+    assert srs.schedule_windows(starts, 32, 0, engines=5) == [0, 1, 2, 3, 4]
+
+
+def test_engine_peak_tie_takes_the_lowest_offset():
+    powers = [0] * 256
+    tap_re = [0] * 256
+    tap_im = [0] * 256
+    for n, value in ((13, 1 << 10), (11, 1 << 10)):
+        tap_re[n] = value
+        powers[n] = srs.tap_power(value, 0)
+    mask = srs.signal_mask([10], 8)
+    result = srs.engine_window(0, 10, 32, 8, mask, tap_re, tap_im, powers)
+    assert result.peak_offset == 1
+    assert result.noise_count == 24

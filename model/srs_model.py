@@ -726,7 +726,8 @@ class SrsModel:
             self.status |= STATUS_LOST
         self.transform_log.append({
             "slot": group.slot, "first_user": group.first_user, "segment": segment,
-            "antenna": antenna, "n0": transform["n0"], "windows": windows,
+            "antenna": antenna, "occupied": transform["occupied"], "n0": transform["n0"],
+            "windows": windows,
             "tap_re": tap_re, "tap_im": tap_im,
         })
         self._write_results(group, segment, antenna, transform["occupied"], windows)

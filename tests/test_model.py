@@ -198,3 +198,128 @@ def test_engine_peak_tie_takes_the_lowest_offset():
     result = srs.engine_window(0, 10, 32, 8, mask, tap_re, tap_im, powers)
     assert result.peak_offset == 1
     assert result.noise_count == 24
+
+
+# physical checks of the case generator, each seen to fail on a bad input
+
+import gen_cases as gen  # noqa: E402
+
+
+@pytest.fixture(scope="module")
+def workload():
+    case = gen.CASES["workload"]()
+    return case, case.run_model()
+
+
+@pytest.fixture(scope="module")
+def comb2():
+    case = gen.CASES["comb2"]()
+    return case, case.run_model()
+
+
+def test_workload_timing_advance_matches_injected_delay(workload):
+    case, model = workload
+    assert gen.check_timing_advance(case, model) == 48
+
+
+def test_timing_advance_check_fails_on_a_wrong_result(workload):
+    case, model = workload
+    user = 5
+    word = model.results[user][0]
+    model.results[user][0] = word ^ (3 << 9)
+    try:
+        with pytest.raises(gen.CheckFailure):
+            gen.check_timing_advance(case, model)
+    finally:
+        model.results[user][0] = word
+
+
+def test_workload_snr_matches_injected_snr(workload):
+    case, model = workload
+    assert len(gen.check_snr(case, model)) == 48
+
+
+def test_snr_check_fails_without_noise_exclusion(workload):
+    case, _ = workload
+    model = case.run_model(noise_exclusion=False)
+    with pytest.raises(gen.CheckFailure):
+        gen.check_snr(case, model)
+
+
+@pytest.mark.xfail(strict=True, reason="the sidelobes of the partial last segment "
+                   "(96 of 256 subcarriers) are summed as noise")
+def test_comb2_snr_matches_injected_snr(comb2):
+    case, model = comb2
+    gen.check_snr(case, model)
+
+
+def test_comb2_snr_check_fails_without_noise_exclusion(comb2):
+    case, _ = comb2
+    model = case.run_model(noise_exclusion=False)
+    with pytest.raises(gen.CheckFailure, match="SNR 6"):
+        gen.check_snr(case, model, tolerance_db=20)
+
+
+def test_equal_antennas_agree_at_a_half_tap_delay(comb2):
+    case, model = comb2
+    pairs = gen.equal_antenna_coefficients(model, case.half_tap_user)
+    assert gen.check_equal_antennas(pairs) > 0
+
+
+def test_equal_antenna_check_fails_without_rotation(comb2):
+    case, model = comb2
+    pairs = gen.equal_antenna_coefficients(model, case.half_tap_user, rotate=False)
+    with pytest.raises(gen.CheckFailure):
+        gen.check_equal_antennas(pairs)
+
+
+def test_comb2_reaches_full_scale(comb2):
+    _, model = comb2
+    assert gen.check_full_scale(model) > 0.75 * 2 ** 29
+
+
+def test_full_scale_check_fails_below_full_scale(workload):
+    _, model = workload
+    with pytest.raises(gen.CheckFailure):
+        gen.check_full_scale(model)
+
+
+def test_comb2_has_a_wrapped_window(comb2):
+    _, model = comb2
+    record = model.transform_log[0]
+    starts = [(record["n0"] - window_start) % 256 for window_start in (254, 222)]
+    assert 0 < starts[0] < 40 and starts[1] >= 40
+
+
+def test_lost_case_loses_windows_and_others_do_not():
+    case = gen.CASES["lost"]()
+    with pytest.raises(gen.CheckFailure):
+        gen.check_no_lost(case.run_model(), 4)
+    assert case.run_model(engines=6).status & srs.STATUS_LOST == 0
+    small = gen.CASES["small"]()
+    gen.check_no_lost(small.run_model(engines=3), 3)
+
+
+def test_short_rows_give_their_peak_and_a_corrupted_row_does_not():
+    case = gen.CASES["short"]()
+    model = case.run_model()
+    assert gen.check_timing_advance(case, model) == 7
+    assert len(gen.check_power(case, model)) == 7
+    corrupted = [word for word in case.commands]
+    low, high = srs.row_register_words([srs.short_code(-p) for p in gen.NR_PHASES_12])
+    for position, word in enumerate(corrupted):
+        if word >> 60 == 1 and (word >> 48) & 0xFFF == srs.REG_ROW + 2 * gen.ROW_NR_12:
+            corrupted[position] = (word & ~0xFFFFFFFF) | low
+    case.commands = corrupted
+    with pytest.raises(gen.CheckFailure, match="user 0 power"):
+        gen.check_power(case, case.run_model())
+
+
+def test_case_files_match_the_generator(tmp_path):
+    for name in ("small", "framing"):
+        case = gen.CASES[name]()
+        case.write_files(case.run_model(), str(tmp_path))
+        for suffix in ("cmd", "res", "chan"):
+            with open(tmp_path / f"{name}.{suffix}.hex") as fresh, \
+                    open(os.path.join(gen.CASE_DIR, f"{name}.{suffix}.hex")) as committed:
+                assert fresh.read() == committed.read()

@@ -727,7 +727,7 @@ class SrsModel:
         self.transform_log.append({
             "slot": group.slot, "first_user": group.first_user, "segment": segment,
             "antenna": antenna, "occupied": transform["occupied"], "n0": transform["n0"],
-            "windows": windows,
+            "windows": windows, "y_re": transform["y_re"], "y_im": transform["y_im"],
             "tap_re": tap_re, "tap_im": tap_im,
         })
         self._write_results(group, segment, antenna, transform["occupied"], windows)
@@ -799,3 +799,41 @@ def run_commands(commands, engines=DEFAULT_ENGINES, noise_exclusion=True):
         else:
             raise ValueError(f"unknown command op {op}")
     return model
+
+
+def read_hex(path):
+    """Words of a case file, skipping comment lines."""
+    words = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("//")[0].strip()
+            if line:
+                words.append(int(line, 16))
+    return words
+
+
+def main(argv):
+    import argparse
+    parser = argparse.ArgumentParser(description="Run a case command file through the model.")
+    parser.add_argument("commands", help="NAME.cmd.hex")
+    parser.add_argument("--engines", type=int, default=DEFAULT_ENGINES)
+    parser.add_argument("--transforms", action="store_true", help="list every transform")
+    args = parser.parse_args(argv)
+    model = run_commands(read_hex(args.commands), args.engines)
+    if args.transforms:
+        for record in model.transform_log:
+            print(f"slot {record['slot']} u0 {record['first_user']} s {record['segment']} "
+                  f"a {record['antenna']} M {record['occupied']} n0 {record['n0']}")
+            for window in record["windows"]:
+                print(f"  {window}")
+    for user, word in model.result_order:
+        fields = decode_result(word)
+        print(f"{word:016X} user {user:2d} ta {fields['ta']:2d} power {fields['power']:3d} "
+              f"snr {fields['snr'] / 16:6.2f} T {fields['transforms']:2d} "
+              f"lost {fields['lost']} nonoise {fields['nonoise']}")
+    print(f"status {model.status:03b}, {len(model.channel_entries())} channel entries")
+
+
+if __name__ == "__main__":
+    import sys
+    main(sys.argv[1:])

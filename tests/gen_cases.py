@@ -576,15 +576,15 @@ def case_framing():
 def case_lost():
     case = Case("lost", 808)
     case.load_tables()
-    # six windows four taps apart, each with its own peak: more overlap than engines
-    starts = [100 + 4 * j for j in range(6)]
+    # five windows four taps apart and a sixth overlapping the last two: more
+    # overlap than engines, and which windows are lost depends on the readout start
+    starts = [100, 104, 108, 112, 116, 140]
     users = [User(0, delay=float(start + 2), snr_db=30.0) for start in starts]
     plan = GroupPlan(30, users, 260, 8, wlen=0, lsig=4, q=3, starts=starts)
     case.configure(0, plan)
-    case.control(next_slot=0, readout_start=0)
-    # later transforms read out from inside the first windows, which then hold engines
+    case.control(next_slot=0, readout_start=120)
     case.send_group(plan, symbol_start=True,
-                    readout_starts={(0, 4): 110, (1, 0): 0, (1, 6): 120})
+                    readout_starts={(0, 4): 0, (1, 0): 120, (1, 6): 0})
     case.drain()
     case.end()
     return case

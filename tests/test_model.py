@@ -323,3 +323,128 @@ def test_case_files_match_the_generator(tmp_path):
             with open(tmp_path / f"{name}.{suffix}.hex") as fresh, \
                     open(os.path.join(gen.CASE_DIR, f"{name}.{suffix}.hex")) as committed:
                 assert fresh.read() == committed.read()
+
+
+# sequencer rules
+
+def _small_plan(first_user=0, msc=48):
+    return gen.GroupPlan(first_user, [gen.User(0, delay=1.0, snr_db=20.0),
+                                      gen.User(6, delay=2.0, snr_db=20.0)], msc, 12, q=3)
+
+
+def _case_with(plans, slot=0):
+    case = gen.Case("unit", 11)
+    case.load_tables()
+    for plan in plans:
+        case.configure(slot, plan)
+    case.control()
+    return case
+
+
+def test_tlast_errors_only_set_the_flag():
+    words = {}
+    for tlast in (None, {(0, 1): (3, 255), (0, 4): ()}):
+        plan = _small_plan()
+        case = _case_with([plan])
+        case.send_group(plan, symbol_start=True, tlast_at=tlast)
+        model = case.run_model()
+        words[tlast is None] = (model.result_order, model.status)
+    assert words[True][0] == words[False][0]
+    assert words[True][1] == 0 and words[False][1] == srs.STATUS_FRAMING
+
+
+def test_out_of_order_transform_discards_the_rest_of_its_group():
+    plan = _small_plan()
+    case = _case_with([plan])
+    case.send_group(plan, symbol_start=True, expect_result=False,
+                    transforms=[(0, 0), (0, 1), (0, 3), (0, 2), (0, 4), (0, 5), (0, 6), (0, 7)])
+    model = case.run_model()
+    assert [(r["segment"], r["antenna"]) for r in model.transform_log] == [(0, 0), (0, 1)]
+    assert model.result_order == []
+    assert model.status == srs.STATUS_FRAMING
+    assert len(model.channel) == 2 and model.channel_entries() == {}
+
+
+def test_abandoned_group_gives_no_result_and_the_next_group_does():
+    plan = _small_plan(msc=300)
+    case = _case_with([plan])
+    case.send_group(plan, symbol_start=True, expect_result=False,
+                    transforms=[(0, a) for a in range(8)] + [(1, 0)])
+    case.send_group(plan)
+    model = case.run_model()
+    assert len(model.result_order) == 2
+    assert all(srs.decode_result(word)["transforms"] == 16 for _, word in model.result_order)
+    assert model.status == srs.STATUS_FRAMING
+
+
+def test_transform_after_a_complete_group_is_discarded():
+    plan = _small_plan()
+    case = _case_with([plan])
+    case.send_group(plan, symbol_start=True)
+    case.send_group(plan, transforms=[(0, 5)], expect_result=False)
+    model = case.run_model()
+    assert len(model.transform_log) == 8
+    assert model.status == srs.STATUS_FRAMING
+
+
+def test_group_without_last_reads_twelve_words_and_flags_config():
+    model = srs.SrsModel()
+    for user in range(14):
+        word = srs.config_word(user * 16, False, 48, 0, 8, 47, 21, 37)
+        model.register_write(srs.REG_CONFIG + 2 * user, word & 0xFFFFFFFF)
+        model.register_write(srs.REG_CONFIG + 2 * user + 1, word >> 32)
+    model.register_write(srs.REG_SINE, 0)
+    group = model._open_group(srs.tuser_word(0, 0, 0))
+    assert group.count == 12
+    assert model.status == srs.STATUS_CONFIG
+    model.register_write(srs.REG_STATUS, srs.STATUS_CONFIG)
+    assert model.status == 0
+
+
+def test_group_past_user_63_wraps_and_flags_config():
+    model = srs.SrsModel()
+    for user in (62, 63, 0):
+        word = srs.config_word(user, user == 0, 48, 0, 8, 47, 21, 37)
+        model.register_write(srs.REG_CONFIG + 2 * user, word & 0xFFFFFFFF)
+        model.register_write(srs.REG_CONFIG + 2 * user + 1, word >> 32)
+    group = model._open_group(srs.tuser_word(0, 0, 62))
+    assert group.users() == [62, 63, 0]
+    assert model.status == srs.STATUS_CONFIG
+
+
+def test_symbol_start_selects_the_next_slot():
+    model = srs.SrsModel()
+    for slot in (0, 1):
+        word = srs.config_word(10 + slot, True, 48, 0, 8, 47, 21, 37)
+        model.register_write(srs.REG_CONFIG + 2 * (64 * slot + 4), word & 0xFFFFFFFF)
+        model.register_write(srs.REG_CONFIG + 2 * (64 * slot + 4) + 1, word >> 32)
+    model.register_write(srs.REG_CTRL, 1)
+    assert model._open_group(srs.tuser_word(0, 0, 4)).starts == [10]
+    assert model._open_group(srs.tuser_word(0, 0, 4, True)).starts == [11]
+    model.register_write(srs.REG_CTRL, 0)
+    assert model._open_group(srs.tuser_word(0, 0, 4)).starts == [11]
+    assert model.register_read(srs.REG_INFO) & 1 == 1
+
+
+def test_config_write_takes_the_high_half_with_the_held_low_half():
+    model = srs.SrsModel()
+    model.register_write(srs.REG_CONFIG + 2 * 70, 0x12345678)
+    model.register_write(srs.REG_CONFIG + 2 * 70 + 1, 0x9ABCDEF0)
+    assert model.config[70] == 0x9ABCDEF012345678
+    assert model.register_read(srs.REG_CONFIG + 2 * 70) == 0x12345678
+    assert model.register_read(srs.REG_CTRL) == 0
+    model.register_write(srs.REG_CTRL, 0xFFFFFFFF)
+    assert model.register_read(srs.REG_CTRL) == 0xFF01
+
+
+def test_lost_window_initialises_with_zero_transforms():
+    accumulator = srs.UserAccumulator()
+    accumulator.start(srs.WindowResult(0, lost=True))
+    assert accumulator.words() == (0, 1 << 54)
+    window = srs.WindowResult(0)
+    window.signal, window.noise, window.noise_count = 1000, 40, 20
+    window.peak_power, window.peak_offset = 600, 3
+    accumulator.add(window)
+    word = srs.result_word(5, accumulator, 8)
+    fields = srs.decode_result(word)
+    assert fields["transforms"] == 1 and fields["lost"] == 1 and fields["ta"] == 3

@@ -654,7 +654,10 @@ class SrsModel:
             return None
         group = self.group
         occupied = occupied_length(group.msc, segment)
+        # window starts are read for every transform; the header only at group start
+        starts = [self.config[group.slot * 64 + user] & 0xFF for user in group.users()]
         transform = {
+            "starts": starts,
             "group": group,
             "segment": segment,
             "antenna": antenna,
@@ -720,7 +723,7 @@ class SrsModel:
             group.expected = (segment, antenna + 1)
 
         tap_re, tap_im = ifft256(transform["y_re"], transform["y_im"])
-        windows = measure_windows(group.starts, group.length, group.lsig, transform["n0"],
+        windows = measure_windows(transform["starts"], group.length, group.lsig, transform["n0"],
                                   tap_re, tap_im, self.engines, self.noise_exclusion)
         if any(window.lost for window in windows):
             self.status |= STATUS_LOST

@@ -448,3 +448,18 @@ def test_lost_window_initialises_with_zero_transforms():
     word = srs.result_word(5, accumulator, 8)
     fields = srs.decode_result(word)
     assert fields["transforms"] == 1 and fields["lost"] == 1 and fields["ta"] == 3
+
+
+def test_window_starts_are_read_for_every_transform():
+    plan = _small_plan()
+    case = _case_with([plan])
+    case.send_group(plan, symbol_start=True, transforms=[(0, a) for a in range(4)],
+                    expect_result=False)
+    moved = srs.config_word(40, True)
+    case.write(srs.REG_CONFIG + 2, moved & 0xFFFFFFFF)
+    case.write(srs.REG_CONFIG + 3, moved >> 32)
+    case.send_group(plan, transforms=[(0, a) for a in range(4, 8)], expect_result=False)
+    model = case.run_model()
+    offsets = [record["windows"][1].peak_offset for record in model.transform_log]
+    assert len(model.result_order) == 2
+    assert offsets[:4] == [4] * 4 and offsets[4] != 4

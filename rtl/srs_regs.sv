@@ -56,9 +56,11 @@ module srs_regs #(
   } state_t;
 
   // request synchroniser and edge
-  logic req_sync;
-  logic req_seen;
-  logic req_rise;
+  logic       req_sync;
+  logic [2:0] wake_count;
+  logic       req_live;
+  logic       req_seen;
+  logic       req_rise;
 
   srs_sync2 u_req_sync (
     .clk      (clk),
@@ -67,15 +69,28 @@ module srs_regs #(
     .sync_out (req_sync)
   );
 
+  // After a core reset we ignore the request for a few cycles. A request that
+  // was acknowledged just before the reset is then still being read on the
+  // clk_reg side when we serve it again, and x_rdata must not change under it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wake_count <= 3'd0;
+    end else if (wake_count != 3'd7) begin
+      wake_count <= wake_count + 3'd1;
+    end
+  end
+
+  assign req_live = req_sync && wake_count == 3'd7;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       req_seen <= 1'b0;
     end else begin
-      req_seen <= req_sync;
+      req_seen <= req_live;
     end
   end
 
-  assign req_rise = req_sync & ~req_seen;
+  assign req_rise = req_live & ~req_seen;
 
   // access capture
   logic        acc_write;
@@ -136,7 +151,7 @@ module srs_regs #(
   logic   finish_now;
   logic   write_now;
 
-  assign pending  = state == PEND && req_sync;
+  assign pending  = state == PEND && req_live;
   assign cfg_free = ~cfg_a_req & ~cfg_b_req;
 
   // A CONFIG write that reaches the memory waits for its slot to drain, so
@@ -160,7 +175,7 @@ module srs_regs #(
           end
         end
         PEND: begin
-          if (!req_sync) begin
+          if (!req_live) begin
             state <= IDLE;
           end else if (finish_now) begin
             state <= ACK;
@@ -170,7 +185,7 @@ module srs_regs #(
           end
         end
         RDATA: begin
-          if (!req_sync) begin
+          if (!req_live) begin
             state <= IDLE;
           end else begin
             state <= ACK;
@@ -178,7 +193,7 @@ module srs_regs #(
           end
         end
         default: begin
-          if (!req_sync) begin
+          if (!req_live) begin
             state <= IDLE;
             xack  <= 1'b0;
           end

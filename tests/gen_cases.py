@@ -54,15 +54,15 @@ def angle_degrees(a, b):
 # Stimulus description
 
 class User:
-    def __init__(self, n_cs, delay=0.0, snr_db=30.0, pre=2, phase=0.0, antenna_gains=None,
-                 clean=True):
+    def __init__(self, n_cs, delay=0.0, snr_db=30.0, pre=2, phase=0.0, antenna_gains=None):
         self.n_cs = n_cs
         self.delay = delay
         self.snr_db = snr_db
         self.pre = pre
         self.phase = phase
         self.antenna_gains = antenna_gains
-        self.clean = clean and float(delay).is_integer()
+        # a half-tap delay spreads the peak, so only whole delays are held to the checks
+        self.clean = float(delay).is_integer()
         self.amplitude = 0.0
 
 
@@ -143,8 +143,9 @@ def synthesise(plan, rng):
         if plan.full_scale:
             # corner of the sample range nearest each sequence value: the largest
             # products the multiplier can see, all adding up in one tap
-            corner = np.where(sequence.real >= 0, 32767, -32768) + 1j * np.where(sequence.imag >= 0, 32767, -32768)
-            received += corner[np.newaxis, :]
+            corner_re = np.where(sequence.real >= 0, 32767, -32768)
+            corner_im = np.where(sequence.imag >= 0, 32767, -32768)
+            received += (corner_re + 1j * corner_im)[np.newaxis, :]
             user.amplitude = 32767.0
             continue
         mean_gain = float(np.mean(np.abs(user.antenna_gains) ** 2))

@@ -316,7 +316,7 @@ def test_short_rows_give_their_peak_and_a_corrupted_row_does_not():
 
 
 def test_case_files_match_the_generator(tmp_path):
-    for name in ("small", "framing"):
+    for name in gen.CASES:
         case = gen.CASES[name]()
         case.write_files(case.run_model(), str(tmp_path))
         for suffix in ("cmd", "res", "chan"):

@@ -1,0 +1,41 @@
+==========================
+Sandbank-SRS design review
+==========================
+
+Each case below is a fault of the plan, shown with a concrete failing case.
+Cases DR-1 to DR-12 come from the review of the plan before design work, and
+RC-1 to RC-6 from a second reading of the plan while the specification was
+written. The table records the fix that the specification adopted and the
+test or run that covers it. Whether each test passes is recorded in the run
+records, not here. Bench runs are named by their test, as in the "comb2" run.
+
+.. csv-table::
+   :header: "Case", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 7, 33, 8, 32, 20
+
+   "DR-1", "A full comb-4 group of 12 users (or comb-2 of 8) covers all 256 taps with windows, so noise taken from taps outside every window is zero and the SNR is the log of zero.", "high", "Each engine sums noise over its own window past the signal part Ls. The logarithm floors every sum at one LSB.", "the ""workload"" run (comb-4 full group), the ""comb2"" run"
+   "DR-2", "A 4-PRB comb-2 user has a sequence of length 24 (comb-4: 12 or 24), which is tabulated, not Zadoff-Chu. The generator gives a wrong sequence and no peak forms.", "high", "NZC = 0 selects one of eight rows of 24 two-bit phase codes, which feed the sine path. The rows are loaded by software (see RC-4).", "the ""short"" run"
+   "DR-3", "With the readout start inside a window, that window's taps come at both ends of the readout. A scheduler that opens each window once loses taps or reports twice.", "medium", "A wrapped window opens at readout position 0 and keeps its engine to position 255. At least 3 engines serve it and two overlapping windows. Extra windows are lost and flagged.", "the ""comb2"" run (a wrapped window), the ""framing"" run (lost windows)"
+   "DR-4", "A read accepted at edge c and a channel write in the same cycle both drive one single-port macro at edge c+1.", "medium", "Reads have priority. A write that has waited 16 cycles holds ``chan_req_ready`` low for one cycle c and uses edge c+1.", "the ""reads"" run"
+   "DR-5", "A full-scale sample gives products near 1.5e9, and the difference stored by stage 1 reaches 3.0e9 and wraps its 32-bit field (likewise stages 2 and 3).", "medium", "The product is rounded to 30-bit I and Q and the first twiddle to 22 bits, so every stored difference fits its word with half a bit to spare.", "the ""comb2"" run (a full-scale matched user)"
+   "DR-6", "Read data crossing bit by bit through synchronisers can mix old and new bits (0x0FF and 0x100 read as 0x1FF).", "high", "Only request and acknowledge cross, each through two flops. Address and data are held by their sender and captured with an enable.", "the ""regs"" run with and without +reg_ps=700, the sign-off crossing check"
+   "DR-7", "Flops behind a clock gate that is off in reset never see their synchronous reset, so valid bits and counters leave reset random.", "high", "The synchronised reset is ORed into every gate's enable, and the minimum reset length counts the gate.", "the four-state simulation after reset, gate-level simulation from random start states"
+   "DR-8", "With ``res_ready`` low for 1,000 cycles, engines holding finished windows stall, the tap stream cannot wait, and later windows lose their results.", "high", "Final results go to the results macro with an unsent mask and drain north. Engines never wait, and the input stalls only at a group start whose users are busy.", "the ""backpressure"" run"
+   "DR-9", "A sine table write waits up to a symbol. A front-end reset in between lets the late acknowledge answer the next request.", "medium", "The core drops an access whose request falls before it is served. After its reset the front end requests only once the core's acknowledge is low. The waits are bounded.", "the ""reset_core"", ""reset_reg"" and ""reset_both"" runs"
+   "DR-10", "Counting the handshake edge, four register stages after acceptance put the data at the reader's fifth edge, a latency of 5.", "high", "Three stages after acceptance (macro, flop beside it, bank multiplexer into the output flop), so the data is sampled at the fourth edge.", "the ""reads"" run, ``read_latency_max`` held to 4 by the sign-off limits"
+   "DR-11", "Sign-off takes macro power from Liberty (2.85 mW for a macro clocked every cycle) and adds the estimates on top. The three feedback macros alone draw about 17 mW.", "high", "The grid has denser M5 straps over the feedback and reorder macros, idle macros' clocks are gated, and the specification's estimates go in as macro power, so the drop is an upper estimate.", "the IR-drop run on the first routed layout"
+   "DR-12", "About 5,700 hold buffers on the 1,144 macro inputs (50 ps of hold at every corner) were missing from the cell estimate.", "medium", "Carried as a line of their own. The synthesized count without them is compared with the 50,000.", "the cell count by unit at first synthesis and after routing, in the run table"
+   "RC-1", "Equal antennas at a half-tap delay peak at neighbouring taps, and their coefficients are stored about 180 degrees apart, so the coefficients lack a common phase reference.", "high", "The peak tap is rotated by -pi*(M-1)*kbest/256 before it is stored. Segments are not de-rotated, and the weight block removes the known phase 2*pi*256*n_cs*s/n_cs_max.", "the ""comb2"" run (equal antennas at a half-tap delay)"
+   "RC-2", "In a full group a window's noise part holds the next user's signal, so at equal user powers every SNR collapses.", "high", "The noise sum leaves out every tap in the signal part of any window of the group.", "the ""comb2"" run (noise exclusion at equal user powers), the ""workload"" run"
+   "RC-3", "The unsent mask misses results still in the pipeline, so the same group repeated in the next symbol overwrites results and channel entries not yet sent.", "high", "Busy bits are set when the group's last beat is accepted and cleared by the north transfer. A group start waits for busy users.", "the ""backpressure"" run (the same group in back-to-back symbols)"
+   "RC-4", "LTE and NR tabulate different sequences of length 12 and 24, so one fixed short-sequence table cannot serve both.", "high", "Eight programmable rows, loaded by software from TS 36.211 or TS 38.211.", "the ""short"" run (NR and LTE rows)"
+   "RC-5", "The configuration slot is switched or rewritten while transforms of the previous symbol still need it, so the drain measures with the wrong windows.", "high", "Each transform carries its slot to the writer. Each slot counts its transforms in flight, and a CONFIG write waits while its slot's count is not zero.", "the ""slots"" run"
+   "RC-6", "A channel read during a user's new sounding returns antennas of two soundings.", "medium", "The unsent bit is set only after the last column is written. An entry is consistent from the user's result until its next group starts, as the interface document states, and may be mixed outside that.", "the ""reads"" run (entry consistency after the result)"
+
+The review did not reach some cases, and the specification answers them as
+follows. A slot switch during the previous symbol's drain is RC-5. Traffic
+before the sine table is loaded gives undefined results. An early or late
+TLAST on any antenna only sets a flag, which the "framing" run covers. No port
+accepts a transfer on the first edge of a reset (the interface document,
+section Resets). Hold repair on the scan shift paths and an IR map at the
+specification's own figures are left to the layout runs.

@@ -1,0 +1,983 @@
+==========================
+Sandbank-SRS specification
+==========================
+
+Sandbank-SRS (top module ``sandbank_srs``) measures the uplink sounding
+reference signal of LTE and NR for 8 antennas and up to 64 users per symbol.
+The symbol buffer sends it the comb subcarriers of one antenna and one
+256-subcarrier segment at a time. Each segment is multiplied by the conjugate
+of the user group's base sequence and transformed by a 256-point IFFT into the
+delay domain. The users of a group differ only by cyclic shift, so each one
+shows up as a peak in its own window of delay taps. Window engines measure
+every window, and the result writer turns the measurements into a timing
+advance, a power and an SNR for each user and a wideband channel coefficient
+for each user, antenna and segment. The per-user results go north to the
+scheduler. The coefficients are kept in the channel store, which the
+beamforming-weight block reads from the east edge.
+
+The SoC carries 16 instances, which together cover two 64-antenna, 100 MHz
+carriers. The block is one flat level on ASAP7 with a 943 ps core clock
+(1.06 GHz), 16 SRAM macros and about 50,000 cells. Everything that can be seen
+at the ports and registers is specified in the interface document, and the
+faults found in the plan and their fixes are listed in the design review
+document.
+
+
+Groups, segments and transforms
+===============================
+
+Users that share one base sequence and one comb offset form a *group*. Their
+cyclic shifts n_cs run from 0 to n_cs_max - 1, so a group has up to 8 users in
+comb-2 and up to 12 in comb-4. The group's sequence has MSC subcarriers (12 to
+2047), which are cut into S = ceil(MSC/256) segments. Segment s holds
+M = min(256, MSC - 256*s) occupied subcarriers. The input still carries all
+256 beats of it, and the block forces the product of the beats past M to zero.
+
+One antenna of one segment is a *transform*: 256 beats in, 256 taps out. A
+group takes 8*S transforms, which arrive segment-major and antenna-minor
+(antennas 0 to 7 of segment 0, then antennas 0 to 7 of segment 1, and so on).
+Consecutive antennas of one segment therefore finish in consecutive
+transforms, which the channel store relies on.
+
+The workload that sizes the block is full-band NR comb-4 at 30 kHz subcarrier
+spacing. The 100 MHz carrier has 272 PRBs, so each comb offset has
+272 * 12 / 4 = 816 subcarriers, or S = 4 segments with M = 256, 256, 256
+and 48. With 12 users on each of the 4 comb offsets the symbol holds 4 groups,
+128 transforms and 32,768 beats. Full-band comb-2 has 1,632 subcarriers per
+offset (S = 7, the last segment holding 96), 2 groups of 8 users and 112
+transforms.
+
+For each user the block returns one 64-bit result word with a timing advance,
+a power, an SNR, the number of transforms that contributed and two flags (see
+Result word). For each user, antenna and segment it stores one complex
+coefficient of 16-bit I and Q in the channel store.
+
+
+Pipeline
+========
+
+Everything except the register front end runs on ``clk_core`` at one beat per
+cycle, with no bubble between the transforms of a group. The RTL splits the
+pipeline into four units: ``srs_input`` (sequencer, generator and
+multiplier), ``srs_ifft``, ``srs_back`` (engines, writer, channel store and
+sender) and ``srs_regs`` with its front end ``srs_reg_frontend``.
+
+==================  ====================================================
+Unit                Work per cycle
+==================  ====================================================
+Input sequencer     one AXI4-Stream beat: framing, group start, busy
+                    check and the transform's descriptor
+Sequence generator  one sequence value from the sine table, and in the
+                    multiplier one complex product rounded to 30-bit I
+                    and Q
+IFFT and reorder    one sample in and one tap out, radix-2^2 single-path
+                    delay feedback in 8 butterfly stages, bit-reversal
+                    reorder over two macros
+Window engines      one tap power, then one accumulate and one peak
+                    compare in each engine
+Result writer       accumulators of one window result, coefficient
+                    rotation, final result word
+Channel store       one read for the east port or one write
+Sender              one result word north, as ``res_ready`` allows
+Registers           register accesses, configuration and sine macro
+                    ports, crossing to ``clk_reg``
+==================  ====================================================
+
+Each transform travels with a descriptor, written by the sequencer at beat 0
+and handed from the IFFT to the back end with the first tap. The back end
+takes everything else it needs from the configuration slot that the descriptor
+names, which cannot change while the transform is in flight (see
+Configuration).
+
+===================  ====  ====================================================
+Field                Bits  Meaning
+===================  ====  ====================================================
+``slot``             1     configuration slot of the transform's group
+``u0``               6     first user of the group
+``count``            4     users in the group, 1 to 12
+``seg``, ``ant``     3, 3  segment s and antenna a
+``msc_seg``          9     occupied length M of the segment, 1 to 256
+``wlen``, ``lsig``   5, 6  window length minus 32, and signal part length Ls
+``n0``               8     readout start tap
+``first``, ``last``  1, 1  the transform is (s = 0, a = 0), or
+                           (s = S - 1, a = 7)
+===================  ====  ====================================================
+
+
+Clocks and modes
+================
+
+============  =================  ==============  ============================
+Clock         Mode ``func``      Mode ``shift``  Domain
+============  =================  ==============  ============================
+``clk_core``  943 ps (1.06 GHz)  10 ns           every unit except the
+                                                 register front end
+``clk_reg``   5 ns (200 MHz)     10 ns           register front end only
+============  =================  ==============  ============================
+
+The two clocks are asynchronous to each other. The constraint clocks carry the
+port names. Mode ``func`` is the main mode. Mode ``shift`` holds ``scan_en`` at
+1 by case analysis, and the tester drives both clock ports at 100 MHz, so the
+block has no clock multiplexer. The only signals that cross between the domains
+are the register request and acknowledge (see Registers and the interface
+document, section Register port).
+
+
+Input sequencer
+===============
+
+The sequencer counts accepted beats, and its count is the authority on where a
+transform starts and ends. TUSER is taken from beat 0 of each transform
+(antenna, segment, group and the symbol-start flag), and TLAST is only checked.
+The framing rules, including what happens to a transform out of order, are in
+the interface document, section Sample input.
+
+A transform with s = 0 and a = 0 is a *group start*. Before it accepts beat 0
+of a group start, the sequencer does three things:
+
+1. It picks the configuration slot. If the symbol-start flag of the pending
+   beat is set, the slot is ``CTRL.NEXT_SLOT``, which then becomes the active
+   slot. Otherwise the slot is the current active slot.
+2. It reads the configuration words u0, u0+1, ... of that slot until one has
+   LAST set, at most 12 words. The number of words read is the group's
+   ``count``. If no word within 12 has LAST set, ``count`` is 12 and
+   ``STATUS.CONFIG`` is set. User indices wrap modulo 64, and a group that
+   reaches past user 63 also sets ``STATUS.CONFIG``.
+3. It waits while any of the users u0 to u0+count-1 has its busy bit set (see
+   Busy and unsent masks).
+
+This costs a few cycles at each group start and none between the transforms of
+a group. When beat 0 of a transform that is not discarded is accepted, the
+slot's in-flight count goes up by one.
+
+
+Sequence generator and conjugate multiplier
+===========================================
+
+The generator produces, for every beat k = 0..255 of a transform, a phase index
+``idx`` of 10 bits (1024 steps to a turn). The index selects the conjugate of
+the group's sequence value, and the multiplier turns the input sample by it.
+
+Sine table
+----------
+
+The sine table macro holds 256 words T[i] = {C_i (bits 31:16), S_i (bits
+15:0)}, 16-bit signed each, and covers the first quadrant. Software loads it
+through the register port, with the standard contents
+
+.. code-block:: text
+
+   S_i = floor(16384 * sin(2*pi*i/1024) + 0.5)
+   C_i = floor(16384 * cos(2*pi*i/1024) + 0.5)        i = 0..255
+
+so that lut(idx) is 16384 * exp(j*2*pi*idx/1024). With qd = idx[9:8] and
+i = idx[7:0]:
+
+===  ====  ====
+qd   c     s
+===  ====  ====
+0    C_i   S_i
+1    -S_i  C_i
+2    -C_i  -S_i
+3    S_i   -C_i
+===  ====  ====
+
+The generator reads the table on every accepted beat. Until software has
+loaded it, the block's results and coefficients are undefined.
+
+Zadoff-Chu sequences
+--------------------
+
+For a group with NZC != 0 the base sequence is the Zadoff-Chu sequence
+x_q(m) = exp(-j*pi*q*m*(m+1)/NZC), extended cyclically over m = 0..MSC-1, and
+the generator produces its conjugate. In 1024 steps to the turn the conjugate's
+phase at subcarrier m is 1024*q*m*(m+1)/(2*NZC), which grows by
+1024*q*(m+1)/NZC from m to m+1. We keep this phase as an integer part and a
+remainder modulo NZC, and update both by a second-order recurrence, so no
+multiplier or divider is needed. Software writes QQ = floor(1024*q/NZC) and
+RQ = (1024*q) mod NZC into the group's header.
+
+The state is (Q, R, QD, RD) of 10, 11, 10 and 11 bits, and a copy of it,
+(SQ, SR, SQD, SRD), holds the start of the current segment. At a group start
+the copy is set to (0, 0, QQ, RQ). Every transform loads the state from the
+copy at beat 0, and on every beat k = 0..255, occupied or not, computes
+
+.. code-block:: text
+
+   idx = (Q + (2*R >= NZC ? 1 : 0)) mod 1024        used for beat k
+
+   r1 = R + RD     c1 = (r1 >= NZC)    R'  = r1 - (c1 ? NZC : 0)
+                                       Q'  = (Q + QD + c1) mod 1024
+   r2 = RD + RQ    c2 = (r2 >= NZC)    RD' = r2 - (c2 ? NZC : 0)
+                                       QD' = (QD + QQ + c2) mod 1024
+
+After beat 255 of antenna 7, the state after the 256th update is copied into
+(SQ, SR, SQD, SRD) as the start of segment s+1. The rounding term makes
+idx = round(512*phi/NZC) with phi = q*m*(m+1) mod 2*NZC and m = 256*s + k. The
+recurrence needs no reset at m = NZC, because the phase of x_q(m + NZC)
+differs from that of x_q(m) by a whole number of turns when NZC is odd.
+
+For example, the comb-4 workload uses NZC = 811, the largest prime below 816.
+Root q = 1 gives QQ = 1 and RQ = 213.
+
+Short sequences
+---------------
+
+Sequences of length 12 and 24 are not Zadoff-Chu but tabulated phases
+exp(j*p*pi/4) with p in {-3, -1, 1, 3}, 30 groups for each length. LTE
+(TS 36.211, section 5.5.1.2) and NR (TS 38.211, section 5.2.2.2) tabulate
+their own sequences for these lengths, so the block cannot carry one fixed
+table. It has eight programmable rows instead, each of 24 two-bit codes, which
+software loads from the standard in use through the ROW registers. A group
+selects a short sequence with NZC = 0 and names its row in the header
+(ROW = QQ[2:0]). MSC must then be 12 or 24, so S = 1.
+
+For beat k < MSC the code is entry k of the row, p = 2*code - 3, and
+idx = (-128*p) mod 1024, which is the conjugate of the standard's value. Code
+0 stands for p = -3 and code 3 for p = 3. Software must not rewrite a row while
+a group in flight uses it.
+
+Conjugate multiplier
+--------------------
+
+With (c, s) = lut(idx) and the input sample x = xI + j*xQ (16-bit I and Q),
+
+.. code-block:: text
+
+   PI = xI*c - xQ*s            PQ = xI*s + xQ*c          exact, signed
+   yI = (PI + 1) >>> 1         yQ = (PQ + 1) >>> 1       30-bit signed
+
+where ``>>>`` is an arithmetic shift (floor division). For k >= M both yI and
+yQ are 0. The sequence of y in beat order is the IFFT input.
+
+
+IFFT
+====
+
+The IFFT is a radix-2^2 single-path delay feedback pipeline of 8 butterfly
+stages, computing an inverse transform by decimation in frequency. It is
+specified bit-exactly by the array form below, which the pipeline computes
+exactly.
+
+Array form
+----------
+
+x[0..255] holds y of beats 0 to 255. For each stage pair p = 0, 1, 2, 3 the
+block size is B = 256 >> (2p), which is 256, 64, 16 and 4:
+
+.. code-block:: text
+
+   BF2I     for each block [b, b+B), n in [0, B/2):
+              a = x[b+n]; c = x[b+n+B/2]
+              x[b+n] = a + c;  x[b+n+B/2] = a - c
+   trivial  for n in [3B/4, B):  x[b+n] = j * x[b+n]      (re, im) -> (-im, re)
+   BF2II    for each half block [b2, b2+B/2), n in [0, B/4):
+              a = x[b2+n]; c = x[b2+n+B/4]
+              x[b2+n] = a + c;  x[b2+n+B/4] = a - c
+   twiddle  (p = 0, 1, 2) for the element at offset n of its block:
+              q = n div (B/4);  n3 = n mod (B/4);  m = n3 * br2(q)
+              br2(0, 1, 2, 3) = (0, 2, 1, 3)
+              WR = floor(16384*cos(2*pi*m/B) + 0.5)
+              WI = floor(16384*sin(2*pi*m/B) + 0.5)
+              re = x.re*WR - x.im*WI;  im = x.re*WI + x.im*WR
+              x = ((re + 2^(sh-1)) >>> sh, (im + 2^(sh-1)) >>> sh)
+              sh = 24 for p = 0, sh = 16 for p = 1 and 2
+
+The twiddle step is applied to every element, including those with m = 0,
+where W = (16384, 0). After pair 3 the output is
+((x.re + 8) >>> 4, (x.im + 8) >>> 4), 20-bit signed, and position p of the
+array holds tap bitrev8(p). The twiddles come from logic ROMs.
+
+Word widths and scaling
+-----------------------
+
+Every stage's width follows from a bound on the complex magnitude, which no
+butterfly more than doubles and no twiddle or trivial rotation increases
+beyond its scale. An input sample has magnitude at most 32768*sqrt(2) = 46,341,
+and the largest table entry has magnitude 16,384.7, so
+\|y\| <= 46,341 * 16,384.7 / 2 = 3.80e8. The table below carries this bound
+through the stages, with the rounding of each twiddle (at most 0.71) included.
+A component never exceeds the magnitude, so a width of w bits is enough when
+the bound is below 2^(w-1).
+
+====================  ======  ==============  ==============  ===============
+Point                 Width   Bound           2^(w-1)         Bound / 2^(w-1)
+====================  ======  ==============  ==============  ===============
+conjugate product y   30      3.80e8          5.37e8          0.71
+stage 1 (BF2I)        31      7.59e8          1.07e9          0.71
+stage 2 (BF2II)       32      1.52e9          2.15e9          0.71
+twiddle 1 (shift 24)  22      1.48e6          2.10e6          0.71
+stages 3 and 4        23, 24  2.97e6, 5.93e6  4.19e6, 8.39e6  0.71
+twiddle 2 (shift 16)  22      1.48e6          2.10e6          0.71
+stages 5 and 6        23, 24  2.97e6, 5.93e6  4.19e6, 8.39e6  0.71
+twiddle 3 (shift 16)  22      1.48e6          2.10e6          0.71
+stages 7 and 8        23, 24  2.97e6, 5.93e6  4.19e6, 8.39e6  0.71
+output tap            20      3.71e5          5.24e5          0.71
+====================  ======  ==============  ==============  ===============
+
+Every point therefore keeps half a bit of headroom. The stored feedback words
+are the wide ones. Stage 1 keeps 31 + 31 bits in a 128-deep register file,
+stage 2 keeps 32 + 32 bits in a 64-deep one, and stage 3 keeps 23 + 23 bits in
+a 32-deep one. Stages 4 to 8 (16, 8, 4, 2 and 1 words) keep their feedback in
+flops. Without the rounding of the product to 30 bits and of the first twiddle
+to 22 bits, a full-scale sample would overflow the stored differences of
+stages 1 to 3 (design review case DR-5).
+
+The overall gain follows from the shifts. The product scales a unit-magnitude
+sequence by 2^13, the twiddles and the output shift divide by 2^18 together,
+and the IFFT adds M subcarriers, so a flat channel of amplitude h (in input
+LSBs) and a delay of a whole number of taps gives a peak tap of M * h / 32.
+A full-scale matched segment
+(M = 256, \|h\| = 46,341) reaches the bound of 3.71e5.
+
+Reorder and readout
+-------------------
+
+The reorder writes tap n of a transform at address n of one of two 256x64
+macros (40 bits used) while the other macro is read, so readout never stalls.
+Readout is in natural order from the transform's start tap n0: readout
+position i = 0..255 reads tap n = (n0 + i) mod 256. n0 is
+``CTRL.READOUT_START``, sampled when beat 0 of the transform is accepted.
+
+The IFFT advances on every accepted beat. When the input is between transforms
+and a transform is still inside, it advances with zero input, so a transform's
+taps always come out without waiting for later input.
+
+
+Tap power and window engines
+============================
+
+The power of tap n is P[n] = (I^2 + Q^2) >> 8 with I and Q the 20-bit tap.
+From the output bound, P <= 3.71e5^2 / 256 = 5.37e8, which is 2^29 to within
+the rounding terms, so the 30-bit field keeps a factor of two in hand. The tap
+and its power are registered once and then fanned out to every engine through
+one more register stage.
+
+Windows
+-------
+
+A group of ``count`` users has one window per user j = 0..count-1 (user
+u = u0 + j). Window j starts at s_j, the WSTART of word u0+j of the group's
+slot. All windows of a group share the length L = 32 + WLEN (32 to 63) and the
+signal part length Ls = LSIG (0 to 62, Ls < L). The offset of tap n in window
+j is k_j(n) = (n - s_j) mod 256, and tap n lies in window j if k_j(n) < L.
+The taps with k_j(n) < Ls form the window's signal part, which holds the user's
+delay spread, and the rest form its noise part. The signal mask
+sig(n) = OR over all j of (k_j(n) < Ls) marks the taps that lie in the signal
+part of any window of the group.
+
+Scheduling
+----------
+
+There are ``N_ENGINES`` engines (a parameter, 3 to 6, default 4, readable in
+``INFO``). With o_j = (n0 - s_j) mod 256, window j is served in readout order
+as follows.
+
+* If o_j = 0, it opens at i = 0 and closes at i = L - 1.
+* If 0 < o_j < L, the window *wraps*: it covers positions 0 to L - o_j - 1 and
+  256 - o_j to 255. It opens at i = 0 and closes at i = 255, so its engine is
+  held for the whole readout.
+* Otherwise it opens at i = 256 - o_j and closes at i = 256 - o_j + L - 1.
+
+Windows that open at the same position take engines in increasing j, each the
+lowest-numbered free engine. An engine is busy from the position at which its
+window opens to the one at which it closes, inclusive, and free again from the
+next position. A window that finds no free engine is *lost* for this
+transform: it gets no measurement, ``STATUS.LOST`` is set, and the writer
+records the loss (see Result writer).
+
+A full group covers the whole delay circle with overlapping windows, so at most
+one window wraps. With windows spaced 256/count taps apart, a tap lies in at
+most ceil(L * count / 256) windows, so no more windows than that are open at
+once besides the wrapped one, which needs one engine more. The comb-2 group of
+8 users needs 3 engines for any L. The comb-4 group of 12 users needs 3 for L
+up to 42 and 4 for L from 43 to 63, so the default of 4 serves every evenly
+spaced group, and 3 is the least that serves the wrapped window and two
+overlapping ones (design review case DR-3).
+
+For example, take 8 users with s_j = 32*j - 4 (mod 256), L = 40, Ls = 16 and
+n0 = 0. Window 0 starts at tap 252 and wraps (o_0 = 4). It holds engine 0 for
+the whole readout and sees taps 0 to 35 first and 252 to 255 last. Window 1
+opens at i = 28 on engine 1 and closes at i = 67. Window 2 opens at i = 60,
+while window 1 is still open, and takes engine 2. At i = 68 engine 1 is free
+again for window 3, which opens at i = 92.
+
+Engine operation
+----------------
+
+An engine serving window j handles each tap n of the window, with k = k_j(n):
+
+* k < Ls (signal part): S += P[n], and the peak is updated if P[n] > Pbest, or
+  if P[n] = Pbest and k < kbest. Pbest then takes P[n], kbest takes k and
+  xbest takes the complex tap. Pbest starts at -1, so the first signal tap
+  always wins. If Ls = 0, the engine reports Pbest = 0, kbest = 0 and
+  xbest = 0.
+* k >= Ls and sig(n) = 0 (noise part): N += P[n] and NC += 1.
+* k >= Ls and sig(n) = 1: the tap is in another user's signal part and is
+  ignored.
+
+The tie rule matters for a wrapped window, whose offsets do not come in
+increasing order. When the window closes, the engine hands the writer
+{j, S (36 bits), N (36 bits), NC (6 bits), Pbest (30 bits), kbest (6 bits),
+xbest (20 + 20 bits)}. S and N add at most 62 and 63 taps, so 36 bits hold
+them (63 * 5.37e8 < 2^35).
+
+The noise part excludes the signal parts of all windows, not only its own.
+In a full group the noise part of window j overlaps the signal part of window
+j+1, and a noise sum that took in the next user's peak would make every SNR
+collapse at equal user powers (design review case RC-2).
+
+
+Result writer
+=============
+
+The writer takes the window results of each transform in the order the
+windows close and keeps two 64-bit accumulator words per user in the results
+macro. When a user's last transform is done, it writes the user's result word
+over the first of them and marks the user unsent.
+
+Accumulators
+------------
+
+====================  =========================================================
+Word                  Fields
+====================  =========================================================
+word 0, address 2u    T[6:0] (63:57), KPK[5:0] (56:51), LPK[8:0] (50:42),
+                      SACC[41:0] (41:0)
+word 1, address 2u+1  zero (63:55), LOSTF (54), NCACC[11:0] (53:42), NACC[41:0]
+                      (41:0)
+====================  =========================================================
+
+The peak log is LP = L2(Pbest), with L2 as below. For each window result of
+user u in a transform of segment s and antenna a:
+
+* On the group's first transform (s = 0, a = 0) the accumulators are set from
+  the window, not added to: SACC = S, NACC = N, NCACC = NC, LPK = LP,
+  KPK = kbest, T = 1 and LOSTF = 0. A lost window sets them all to 0 with
+  T = 0 and LOSTF = 1.
+* On every later transform, SACC += S, NACC += N, NCACC += NC and T += 1, and
+  if LP > LPK (strictly), LPK = LP and KPK = kbest. A lost window changes
+  nothing but LOSTF, which it sets.
+* On the group's last transform (s = S - 1, a = 7), after the update above,
+  the final result word replaces word 0. Word 1 is left as it is.
+
+A user has at most 8 segments times 8 antennas, 64 transforms, so T needs 7
+bits, SACC and NACC 42 bits (64 * 63 * 2^30 < 2^42) and NCACC 12 bits
+(64 * 63 = 4,032). Once all window results of a transform, lost ones
+included, have been handled, the transform retires and its slot's in-flight
+count goes down by one.
+
+Logarithm
+---------
+
+Power and SNR are kept in 1/16 log2 units, with no divider. For an unsigned x,
+
+.. code-block:: text
+
+   x' = max(x, 1);  e = floor(log2 x');  f = floor(x' * 16 / 2^e) - 16
+   L2(x) = 16*e + f                                  f = 0..15
+
+For example, L2(1000) = 16*9 + 15 = 159, against 16*log2(1000) = 159.5. The
+maximum of x' at 1 puts a floor of one LSB under every power, and in
+particular under the noise.
+
+Result word
+-----------
+
+======  =======  ==============================================================
+Bits    Field    Value
+======  =======  ==============================================================
+5:0     user     user index u
+13:8    TA       KPK, the peak's offset in the window, in taps
+25:16   POWER    L2(SACC), unsigned, 1/16 log2 units
+47:32   SNR      signed, 1/16 dB
+54:48   T        transforms that contributed (not lost)
+55      LOSTF    at least one of the user's windows was lost
+56      NONOISE  NCACC = 0: no noise tap was found, and the noise is taken as
+                 one LSB
+others           0
+======  =======  ==============================================================
+
+The SNR is the mean power per signal tap over the mean power per noise tap:
+
+.. code-block:: text
+
+   D   = L2(SACC) + L2(NCACC) - L2(NACC) - L2(Ls*T)        signed
+   SNR = (D*12330 + 2048) >>> 12
+
+12330 / 4096 is 10*log10(2) with the 1/16 of both units cancelling, so SNR is
+in 1/16 dB. For example, SACC = 2^30 over Ls*T = 512 taps and NACC = 2^20 over
+NCACC = 1,024 taps give D = 480 + 160 - 320 - 144 = 176 and SNR = 530, that is
+33.1 dB. POWER is at most L2(2^42 - 1) = 671 and fits 10 bits. D lies between
+-862 and 862, so SNR stays within 2,595 (162 dB) and fits 16 bits easily.
+
+Timing advance
+--------------
+
+TA is the offset, in taps, of the strongest peak from the window start
+WSTART, taken from the transform whose peak log was largest (the earliest one
+on a tie). Taps are those of the segment's delay grid: one tap is
+1 / (256 * comb * subcarrier spacing), which is 32.6 ns for comb-4 at 30 kHz
+and 65.1 ns for comb-2 at 30 kHz. Software places each user's window so that
+its expected position is known, and turns TA into the standard's timing
+advance units.
+
+Channel coefficient
+-------------------
+
+For the window result of a transform with occupied length M, the writer
+rotates the captured peak tap by -pi*(M-1)*kbest/256 and rounds it to 16-bit I
+and Q:
+
+.. code-block:: text
+
+   idx = (-2*(M-1)*kbest) mod 1024;   (c, s) = lut_std(idx)
+   RI = xI*c - xQ*s;   RQ = xI*s + xQ*c
+   coef = ((RI + 2^17) >>> 18, (RQ + 2^17) >>> 18)
+
+lut_std is the lookup above with the standard table contents, held in a logic
+ROM in the writer, so the coefficient does not depend on the sine macro. A lost
+window gives coef = 0. The bound on the tap gives
+\|coef\| <= 3.71e5 * 16,384.7 / 2^18 = 23,175, inside 16 bits. A flat channel
+of amplitude h, delayed by a whole number of taps, gives coef = M * h / 512,
+or h/2 for a full segment.
+
+The rotation fixes the phase reference. The IFFT of M occupied subcarriers of
+a channel with a delay of d taps from the window start has the phase factor
+exp(j*pi*(M-1)*(k-d)/256) at offset k, and the rotation removes the part that
+depends on the peak tap. What remains depends on d only, so antennas that see
+the same channel give the same coefficient, whichever of two neighbouring
+taps each one's peak falls on. Without it, equal antennas at a half-tap delay
+that peak at neighbouring taps would be stored about 180 degrees apart
+(design review case RC-1).
+
+Coefficients are not de-rotated from segment to segment. A user's cyclic shift
+adds the phase ramp 2*pi*n_cs*m/n_cs_max over subcarrier m, and at the start
+of segment s this ramp stands at
+
+.. code-block:: text
+
+   phi(s) = 2*pi * 256 * n_cs * s / n_cs_max
+
+This phase is known for every user and segment, and the beamforming-weight
+block removes it. In comb-2 (n_cs_max = 8) it is always a whole number of
+turns. In comb-4 (n_cs_max = 12) it steps by 120 degrees from segment to
+segment for shifts that are not multiples of 3.
+
+
+Channel store
+=============
+
+The channel store holds 512 entries, one per user and segment, each of eight
+32-bit complex coefficients (256 bits). It is built from eight 256x64 macros,
+as two depth banks of four 64-bit columns.
+
+=================  ============================================================
+Item               Rule
+=================  ============================================================
+entry              e = u * 8 + s (9 bits)
+bank, word         bank e[8] (users 32 to 63 in bank 1), word e[7:0]
+column c (0 to 3)  one macro per bank, holding {antenna 2c+1 (63:32), antenna
+                   2c (31:0)}
+coefficient        {Q[15:0] (31:16), I[15:0] (15:0)}
+=================  ============================================================
+
+The macros have no write mask, so a column is written as a whole. For an even
+antenna the writer holds the coefficient of each window j until the window of
+the same user and segment in the next transform (antenna a+1) arrives. It then
+writes the pair to column a/2 of entry u*8 + s. Segment-major order makes the
+two antennas consecutive transforms, so at most ``count`` coefficients are
+held at a time.
+
+Reads from the east port have priority. A pending write uses the macros at
+edge c+1 when no read is accepted at edge c. A write that has waited 16 cycles
+takes its slot by force: ``chan_req_ready`` is low for one cycle c, so no read
+is accepted at edge c, and the write uses edge c+1 (design review case DR-4).
+Under reads in every cycle a write therefore goes through at least once in 17
+cycles. A group of 12 users writes 12 columns every two transforms (512
+cycles), which takes at most 204 of them.
+
+A read accepted at edge c is captured by the macros of its bank at edge c+1,
+registered beside the macros at edge c+2 and passed through the bank
+multiplexer into the east output flops at edge c+3, so the neighbour samples
+data and ``chan_rsp_valid`` at edge c+4. The latency is 4 cycles, fixed, with
+no back-pressure (design review case DR-10).
+
+After the column of the last pair of a user (s = S - 1, a = 7) has been
+written into the macro, the writer sets the user's unsent bit. A user's entries
+therefore hold one whole sounding from the moment its result word is sent
+until its next group starts. At other times a read can return columns of two
+soundings (design review case RC-6). The outcomes of requests that meet on one
+entry are listed in the interface document, section Ordering.
+
+
+Busy and unsent masks
+=====================
+
+Each user has a busy bit and an unsent bit.
+
+* The busy bits of users u0 to u0+count-1 are set when beat 255 of the group's
+  last transform is accepted, long before their results are final.
+* The unsent bit of a user is set when its final result word and its last
+  channel column have been written.
+* The north handshake of a user's result word clears both bits.
+
+The sender picks the lowest user whose unsent bit is set at the moment it
+starts a read of the results macro, and offers word 0 of that user, one beat
+per user. The engines never wait on the north port. A long stall of
+``res_ready`` holds the results in the macro, and the input stalls only at a
+group start whose users are still busy (design review case DR-8).
+
+Setting the busy bit at the input, not the unsent bit at the end, covers the
+results that are still in the pipeline. The same group sent in two
+back-to-back symbols therefore waits at its second group start until the first
+symbol's results are out, and cannot overwrite unsent accumulators or channel
+entries (design review case RC-3). An abandoned group sets no busy bits and
+produces no result word, but its transforms that were accepted are processed,
+so its users' accumulators and channel entries can be partly overwritten.
+
+
+Configuration
+=============
+
+The configuration macro (128x64) holds two slots of 64 users, at word address
+slot*64 + user. The header fields are read from the group's first word u0
+only. WSTART and LAST are read from every word.
+
+=====  ========  ==========  ==================================================
+Bits   Field     Read from   Meaning
+=====  ========  ==========  ==================================================
+7:0    WSTART    every word  window start tap s_j, 0 to 255
+8      LAST      every word  last user of its group
+19:9   MSC       header      sequence length in subcarriers, 12 to 2047
+24:20  WLEN      header      window length minus 32
+30:25  LSIG      header      signal part length Ls, less than the window length
+41:31  NZC       header      Zadoff-Chu length (a prime), or 0 for a short
+                             sequence
+51:42  QQ        header      floor(1024*q/NZC), or ROW in bits 44:42 for a
+                             short sequence
+62:52  RQ        header      (1024*q) mod NZC
+63     reserved              stored and read back, no function
+=====  ========  ==========  ==================================================
+
+Software prepares the next symbol in the idle slot while the current symbol
+runs, then writes ``CTRL.NEXT_SLOT``. The next group start with the
+symbol-start flag switches the active slot. Each transform carries its slot in
+its descriptor, and the scheduler reads its window starts from that slot, so
+the previous symbol drains on its own configuration while the next one starts
+on the other.
+
+Each slot has a count of transforms in flight, from the acceptance of beat 0
+to the transform's retirement in the writer. A CONFIG write to a slot waits
+while the slot's count is not zero, so it cannot change a configuration that a
+transform still needs (design review case RC-5). The wait ends one symbol plus
+the drain after the input has moved to the other slot. It does not end while
+the input keeps using the slot.
+
+
+Registers
+=========
+
+Registers live in the core domain with a 12-bit word address and 32-bit data.
+The interface document, section Registers, gives every field, reset value and
+wait.
+
+==============  ======  =======================================================
+Address         Name    Use
+==============  ======  =======================================================
+0x000           CTRL    next slot and readout start tap
+0x001           STATUS  framing, lost window and configuration error flags
+0x002           INFO    active slot, engine count, in-flight flags of both
+                        slots
+0x100 to 0x1FF  CONFIG  configuration words, two 32-bit halves each
+0x200 to 0x2FF  SINE    sine table words
+0x300 to 0x30F  ROW     short-sequence rows, two registers per row
+==============  ======  =======================================================
+
+The SoC reaches them through a four-phase request and acknowledge port on
+``clk_reg``. Only the request and the acknowledge cross between the clocks,
+each through a two-flop synchroniser, and the held address and data are
+captured with an enable taken from them, so no data bit crosses on its own
+(design review case DR-6). The sine table and the configuration macro are
+read by the pipeline, so accesses to them wait for a free cycle. The longest
+wait for the sine table is the longest group, 8 segments of 8 antennas or
+16,384 beats (15.5 us), plus its group start.
+
+
+Resets
+======
+
+Each domain has its own active-low reset, asserted asynchronously by the SoC
+and released synchronously through a two-flop reset synchroniser. Every other
+flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous
+one. A synchronous reset needs clock edges, so the synchronised reset is ORed
+into every clock gate's enable (design review case DR-7). Both clocks must
+run during either reset.
+
+============  ========  =====================================================
+Reset         Minimum   Clears
+============  ========  =====================================================
+rst_core_n    8 cycles  the sequencer, IFFT and reorder control, engines,
+              of        writer, sender, busy and unsent masks, in-flight
+              clk_core  counts, pending channel writes, the east read
+                        pipeline, CTRL, STATUS, the active slot and the core
+                        side of the register crossing
+rst_reg_n     8 cycles  the register front end: ``reg_ack``, its request and
+              of        its held address, data and direction
+              clk_reg
+============  ========  =====================================================
+
+Neither reset touches the contents of the macros, and neither reaches into the
+other domain. The synchroniser asserts its output at once and releases it two
+edges after the reset pin rises. A gated flop is cleared at the second edge
+after the assertion, one edge for the gate's enable latch and one for the flop,
+and no unit needs a sequence of cycles to clear. Two cycles would therefore do
+for the logic. The minimum of 8 cycles of the reset's own clock covers these
+two with a margin of four. The ROW registers and the CONFIG holding register
+are undefined after a core reset, and software loads them again.
+
+While a domain is in reset, no port behind it accepts a transfer.
+``s_axis_tready`` and ``chan_req_ready`` are low from the assertion of
+``rst_core_n`` until two ``clk_core`` edges after its release, and ``reg_ack``
+is low while the front end is in reset. Each domain can be reset alone:
+
+* A core reset ends every transform in flight. Results and channel entries of
+  the groups it cuts are lost or partly written, and the next transform that
+  is not a group start is discarded as out of order. A register access pending
+  in the core is dropped. If the front end's request is still high when the
+  core leaves reset, the core serves it as a new access.
+* A front-end reset drops ``reg_ack`` and the internal request. The core then
+  sees the request fall and drops the access if it has not yet been performed.
+  After its reset the front end starts a new request only once it sees the
+  core's acknowledge low, so a late acknowledge cannot answer the next request
+  (design review case DR-9).
+
+The resulting outcomes at the register port are listed in the interface
+document, section Resets.
+
+
+Memories
+========
+
+The block has 16 macros, all clocked by ``clk_core``. They are reached only
+through wrapper modules, and the project provides its own simulation model of
+each, with the macro's module name and pin names.
+
+======================  ==================  =====  ============  =============
+Use                     Macro               Count  Size (um)     Access
+======================  ==================  =====  ============  =============
+Channel store           fakeram_256x64      8      16.72 x 42.0  1RW
+IFFT reorder            fakeram_256x64      2      16.72 x 42.0  1RW,
+                                                                 ping-pong
+IFFT feedback, stage 1  fakeregfile_128x64  1      8.36 x 33.6   1R1W
+IFFT feedback, stage 2  fakeregfile_64x64   1      8.36 x 28.0   1R1W
+IFFT feedback, stage 3  fakeregfile_32x46   1      6.08 x 16.8   1R1W
+Sine table              fakeram7_256x32     1      8.36 x 42.0   1RW
+Configuration           fakeram7_128x64     1      16.72 x 21.6  1RW
+Per-user results        fakeram7_128x64     1      16.72 x 21.6  1RW
+======================  ==================  =====  ============  =============
+
+The feedback register files are read and written in every cycle of a
+transform, and one reorder macro is written while the other is read. The sine
+table is read on every accepted beat and written through the register port.
+The channel store serves east reads and writer writes, the configuration
+macro serves group starts, the scheduler and the register port, and the
+results macro serves the writer and the sender.
+
+The macro area is 10 * 702.2 + 2 * 361.2 + 351.1 + 280.9 + 234.1 + 102.1 =
+8,713 um^2. The clocks of the IFFT macros and the sine table are gated by an
+enable that is high while the pipeline is active. The channel store,
+configuration and results macros are gated by their access enables, because
+their Liberty views charge 1.345 pJ on every clock edge whether or not the
+macro is enabled (2.85 mW per macro at 1.06 GHz).
+
+The memory release withdraws fakeram7_256x256, the shape that the channel
+store was first planned on (two of them). A build step copies the installed
+ASAP7 platform without that macro's views, changes nothing else, and the flow
+uses the copy, so the kit's decks still apply. A project check shows that no
+netlist and no GDS contains the withdrawn shape.
+
+The macro timing views are typical-only (a read access of 218 ps and a hold
+requirement of 50 ps on every input at every corner), so every figure below
+that rests on them is an estimate.
+
+
+Floorplan
+=========
+
+Data flows from west to east, and each macro faces the logic that uses it.
+The figures in this section are planning estimates from the cell count below,
+and the first synthesis replaces them.
+
+Core and die
+------------
+
+At about 0.14 um^2 per cell, 50,000 cells are 7,000 um^2 of logic. With the
+8,713 um^2 of macros and the starting utilization of 53% (cells and macros over
+the core), the core needs (7,000 + 8,713) / 0.53 = 29,650 um^2. We keep the
+1.4:1 ratio on the outline and place the core 5 um inside the die for the pins
+and the edge of the power mesh, which gives:
+
+=============  ===================  ===========  =========================
+Item           Width x height (um)  Area (um^2)  Note
+=============  ===================  ===========  =========================
+die (outline)  216 x 154            33,264       1.40:1, wide east to west
+core           206 x 144            29,664       53.0% utilization
+=============  ===================  ===========  =========================
+
+Pins
+----
+
+=====  ===============================  ====  ============================
+Edge   Ports                            Pins  Room
+=====  ===============================  ====  ============================
+West   ``s_axis_*``, at mid-edge        51    154 um, 60 M4 tracks per pin
+East   ``chan_*``                       268   154 um, 12 M4 tracks per pin
+North  ``res_*``                        66    216 um
+South  ``reg_*``, clocks, resets, scan  102   216 um
+=====  ===============================  ====  ============================
+
+The pin order on the east and west edges is written by the project and handed
+over as the pin order file.
+
+Placement
+---------
+
+* West: the sample input pins at mid-edge, then the sequencer, the sequence
+  generator and the multiplier. The sine table sits in the north-west corner,
+  flush with the north edge, its pins facing the generator.
+* Centre-west: the IFFT. The three feedback register files stand in stage
+  order along the south edge, each butterfly in the channel at its macro's
+  pins, because each feedback loop runs from the macro through the butterfly
+  back into the macro every cycle. The twiddle multipliers fill the centre.
+* Centre: the two reorder macros flush with the north edge as a mirrored pair
+  sharing one pin channel, with the tap power and the window engines just
+  south of them.
+* Centre-east: the result writer, with the results macro flush with the north
+  edge beside the ``res_*`` pins.
+* East: the channel store as four columns of two macros (84 um tall), mirrored
+  in pairs (MY, R0, MY, R0 from west to east), so two channels carry all of
+  their pins and the last column's back lies on the east edge. The last flops
+  of the read pipeline stand in a strip at the ``chan_*`` pins.
+* South-west: the configuration macro flush with the south edge, near the
+  ``reg_*`` pins and the register front end.
+
+Macros stay flush with the core edge, because rows shorter than about 14 um
+beside a macro get no tap cells. Each keeps about 5 um of free channel at its
+pin edge for the hold buffers that its inputs need.
+
+
+Clock, power and scan
+=====================
+
+The ``clk_core`` pin is at the middle of the south edge. A designed trunk with
+double width and spacing on the upper layers takes it to the centre, and a
+balanced tree does the rest, with clock wires estimated on M5. Macro clock pins
+join the register tree, not a tree of their own. The target is 300 ps of
+insertion at the slow corner, under the cap of 350 ps, with 40 ps of skew.
+Clock gates (ICG cells, test enable on ``scan_en``) stop idle units, such as
+the IFFT between symbols and idle window engines. ``clk_reg`` has its own small
+tree in the south-west.
+
+Power comes on M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh, with
+the block's supply pins on M9. M7 carries signals only, and M8 and M9 carry
+nothing but power. Macro grids join the macros' M4 supply pins on M5, with
+denser M5 straps over the feedback and reorder macros, which are clocked every
+cycle. The static drop must stay within 3% on each rail. Sign-off takes each
+macro's power from its Liberty view and adds the specification's estimates on
+top (1.5 mW per 256x64 macro and 1.0 mW per other macro, 21 mW in all), so the
+drop it reports is an upper estimate (design review case DR-11).
+
+Every flop is a scan flop. There are eight chains on ``clk_core`` and one on
+``clk_reg``, stitched by location after global placement, so no chain crosses
+a clock and no lockup latch is needed. No chain ends on a synchroniser's first
+stage. The scan ports are declared in the RTL with ``scan_out`` tied low until
+stitching.
+
+
+Timing budgets
+==============
+
+The slow corner is SS, 0.63 V, 100 C with 5% OCV, and hold is also checked at
+FF. Uncertainty is 30 ps for setup and 8 ps for hold. A 943 ps cycle less the
+uncertainty, the flop's clock-to-output (about 90 ps at SS) and setup (about
+25 ps) and the OCV leaves about 750 ps of logic. Multipliers are pipelined in
+two stages, adders over about 40 bits are split, and every port goes straight
+to or from a flop placed at its pins.
+
+==================  ========  =======  ========  ============================
+Interface           Clock     In (ps)  Out (ps)  Left inside, in and out (ps)
+==================  ========  =======  ========  ============================
+West, samples       clk_core  380      380       533, 533
+East, channel read  clk_core  425      470       488, 443
+North, results      clk_core  380      380       533, 533
+South, registers    clk_reg   2,250    2,250     2,720, 2,720
+Scan, mode shift    10 ns     3,000    3,000     6,970, 6,970
+==================  ========  =======  ========  ============================
+
+The port delays are taken against the clock at the block's pin, so the tree's
+insertion counts against every output. The east read data is the tightest:
+of its 443 ps, 300 ps go to the insertion, which leaves about 140 ps for the
+output flop and its wire to the pin. At the 350 ps cap only about 90 ps would
+remain, so the east output flops stand at the pins, and the tree must not be
+skewed late toward the scattered macros. On the inputs the insertion helps
+setup but hurts hold. With a minimum input delay of 0, each input path must
+be at least as slow as the tree to its capture flop at the fast corner, and
+hold repair adds that delay.
+
+The three timing risks named in the requirements are answered by the placement.
+Each IFFT feedback loop (macro read, butterfly, macro write) is kept short by
+the butterfly at its macro's pins. The IFFT output is registered once and then
+fanned out to the engines, and each engine's peak compare and accumulate close
+in one cycle. The channel read has one register stage per cycle on its way
+east: the macro's own 218 ps access at edge c+1, the flop beside the macros at
+c+2, and the bank multiplexer into the output flop at c+3, each well inside a
+cycle.
+
+
+Throughput and latency
+======================
+
+A 30 kHz symbol lasts 33.33 us, which is 33.33 us / 0.943 ns = 35,348 cycles.
+The comb-4 workload takes 128 transforms of 256 beats, 32,768 beats at one per
+cycle, which leaves 2,580 cycles (7.3%). The four group starts take a few
+cycles each (up to 12 configuration reads and the busy check). The drain after
+the last beat takes about 600 cycles: about 256 until the IFFT has put out the
+last tap, 256 for its readout from the reorder, then the last windows, the
+writer, the last channel writes and the result words. About 1,900 cycles are
+left for gaps in the input. The comb-2 workload needs 28,672 beats.
+
+The testbench measures both figures that the sign-off limits hold. Its
+workload run prints ``FIGURE symbol_cycles N``, from the first accepted beat to
+the last result word and channel write of the comb-4 symbol, against a limit
+of 35,348. Its reads run prints ``FIGURE read_latency_max N``, the longest
+delay from an accepted read to its data, against a limit of 4.
+
+
+Size
+====
+
+=======================================================  ================
+Unit                                                     Estimate (cells)
+=======================================================  ================
+IFFT with reorder control                                25,000
+Zadoff-Chu generator and conjugate multiplier            3,500
+Input sequencer                                          1,500
+Tap power, scheduler and 4 window engines                6,000
+Result writer                                            4,000
+Channel store read pipeline (512 flops) and arbitration  3,000
+Register port, crossing and control                      3,000
+Short-sequence rows (8 x 48 bits) and their selection    1,000
+Clock gates, scan and setup repair                       3,500
+Total at synthesis                                       50,500
+Hold buffers on macro inputs (final netlist only)        about 5,700
+=======================================================  ================
+
+The synthesized count, without hold buffers, is the one compared with the
+50,000 of the requirements, and the sign-off limits cap the block at 100,000
+cells. Every macro input needs 50 ps of hold at every corner, which takes about
+five buffers per input on this kit. Logic drives 1,144 macro inputs: 74 on
+each of the ten 256x64 macros, 73 on each 128x64 macro, 42 on the sine table,
+and 80, 78 and 58 on the three register files (whose write masks are tied).
+That adds about 5,700 cells to the final netlist (design review case DR-12).
+The first synthesis sets these figures and ``N_ENGINES``.

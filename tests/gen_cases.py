@@ -369,6 +369,68 @@ def check_power(case, model, tolerance_db=1.0):
     return checked
 
 
+def expected_coefficient(plan, user, segment, antenna, peak_offset):
+    """Coefficient of a user alone and without noise, in floating point."""
+    occupied = srs.occupied_length(plan.msc, segment)
+    m = 256 * segment + np.arange(occupied)
+    gain = user.amplitude * np.exp(1j * user.phase) * user.antenna_gains[antenna]
+    products = 8192 * gain * np.exp(2j * math.pi * m * (user.n_cs / plan.n_cs_max
+                                                         - user.delay / 256))
+    taps = np.fft.ifft(products, 256) * 256 / 2 ** 18
+    start = plan.starts()[plan.users.index(user)]
+    tap = taps[(start + peak_offset) % 256]
+    return tap * np.exp(-1j * math.pi * (occupied - 1) * peak_offset / 256) / 16
+
+
+def check_channel(case, model, entries=None):
+    """Stored coefficients of full segments against the injected channel."""
+    entries = model.channel_entries() if entries is None else entries
+    last_window = {}
+    for record in model.transform_log:
+        for window in record["windows"]:
+            user = (record["first_user"] + window.index) % 64
+            last_window[(user, record["segment"], record["antenna"])] = (record, window)
+    checked = 0
+    moved = 0
+    worst = 0.0
+    for index, expectations in case.expect.items():
+        plan, user = expectations[-1]
+        if not user.clean or plan.full_scale:
+            continue
+        mean_gain = float(np.mean(np.abs(user.antenna_gains) ** 2))
+        for segment in range(plan.segments):
+            if srs.occupied_length(plan.msc, segment) < 256:
+                continue
+            value = entries[index * 8 + segment]
+            for antenna in range(ANTENNAS):
+                record, window = last_window[(index, segment, antenna)]
+                assert record["first_user"] == plan.first_user
+                if window.lost:
+                    continue
+                # a peak on a neighbouring tap was picked for its noise, so its value is
+                # mostly noise; such coefficients are counted but not compared
+                true_peak = (-256 * user.n_cs / plan.n_cs_max + user.delay) % 256
+                start = plan.starts()[plan.users.index(user)]
+                if window.peak_offset != round((true_peak - start) % 256):
+                    moved += 1
+                    continue
+                # four standard deviations of the noise on this antenna's peak tap
+                peak_snr = (plan.lsig * 10 ** (user.snr_db / 10)
+                            * abs(user.antenna_gains[antenna]) ** 2 / mean_gain)
+                tolerance = 0.05 + 4 / math.sqrt(peak_snr)
+                expected = expected_coefficient(plan, user, segment, antenna, window.peak_offset)
+                word = (value >> (32 * antenna)) & 0xFFFFFFFF
+                stored = complex(*srs.unpack_coefficient(word))
+                error = abs(stored - expected) / abs(expected)
+                worst = max(worst, error / tolerance)
+                if error > tolerance:
+                    raise CheckFailure(f"{case.name}: user {index} segment {segment} antenna "
+                                       f"{antenna} coefficient {stored:.0f}, injected "
+                                       f"{expected:.0f}")
+                checked += 1
+    return checked, moved, worst
+
+
 def equal_antenna_coefficients(model, first_user, antennas=(2, 3), rotate=True):
     """Per segment, the coefficients of two antennas of a group's first user."""
     pairs = {}
@@ -618,7 +680,10 @@ def power_line(errors):
 def check_case(case, model):
     """Run the physical checks of a case: (name, outcome line or failure) pairs."""
     checks = [("ta", lambda: f"TA checked for {check_timing_advance(case, model)} results"),
-              ("power", lambda: power_line(check_power(case, model)))]
+              ("power", lambda: power_line(check_power(case, model))),
+              ("channel", lambda: "channel checked for {} coefficients ({} on a moved peak "
+                                  "skipped), worst error {:.2f} of the tolerance"
+                                  .format(*check_channel(case, model)))]
     if case.name in ("workload", "comb2"):
         def snr():
             snrs = check_snr(case, model)

@@ -463,3 +463,20 @@ def test_window_starts_are_read_for_every_transform():
     offsets = [record["windows"][1].peak_offset for record in model.transform_log]
     assert len(model.result_order) == 2
     assert offsets[:4] == [4] * 4 and offsets[4] != 4
+
+
+def test_channel_coefficients_match_the_injected_channel(workload, comb2):
+    for case, model in (workload, comb2):
+        checked, _, worst = gen.check_channel(case, model)
+        assert checked > 300 and worst < 1
+
+
+def test_channel_check_fails_on_swapped_antennas(workload):
+    case, model = workload
+    entries = dict(model.channel_entries())
+    value = entries[3 * 8 + 1]
+    low = value & 0xFFFFFFFF
+    high = (value >> 32) & 0xFFFFFFFF
+    entries[3 * 8 + 1] = (value & ~((1 << 64) - 1)) | (low << 32) | high
+    with pytest.raises(gen.CheckFailure, match="user 3 segment 1 antenna 0"):
+        gen.check_channel(case, model, entries)

@@ -2,9 +2,9 @@
 // into our own address, data and write flops and pass it to the core as a level
 // request. The core's acknowledge comes back through a synchroniser, and its
 // read data is captured on the synchronised acknowledge, after which the port
-// is acknowledged and the internal request is dropped at once. A new internal
-// request starts only while the synchronised acknowledge is low, also after a
-// reset of this side alone.
+// is acknowledged and the internal request is dropped. The port acknowledge
+// falls only once the core's acknowledge has fallen too, and after a reset of
+// this side alone we wait for a low acknowledge before the first request.
 module srs_reg_frontend (
   input  logic        clk,
   input  logic        rst,
@@ -98,7 +98,7 @@ module srs_reg_frontend (
           end
         end
         default: begin
-          if (!req_in) begin
+          if (!req_in && !ack_sync) begin
             state   <= IDLE;
             reg_ack <= 1'b0;
           end

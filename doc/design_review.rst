@@ -15,7 +15,7 @@ records, not here. Bench runs are named by their test, as in the "comb2" run.
 
    "DR-1", "A full comb-4 group of 12 users (or comb-2 of 8) covers all 256 taps with windows, so noise taken from taps outside every window is zero and the SNR is the log of zero.", "high", "Each engine sums noise over its own window past the signal part Ls. The logarithm floors every sum at one LSB.", "the ""workload"" run (comb-4 full group), the ""comb2"" run"
    "DR-2", "A 4-PRB comb-2 user has a sequence of length 24 (comb-4: 12 or 24), which is tabulated, not Zadoff-Chu. The generator gives a wrong sequence and no peak forms.", "high", "NZC = 0 selects one of eight rows of 24 two-bit phase codes, which feed the sine path. The rows are loaded by software (see RC-4).", "the ""short"" run"
-   "DR-3", "With the readout start inside a window, that window's taps come at both ends of the readout. A scheduler that opens each window once loses taps or reports twice.", "medium", "A wrapped window opens at readout position 0 and keeps its engine to position 255. At least 3 engines serve it and two overlapping windows. Extra windows are lost and flagged.", "the ""comb2"" run (a wrapped window), the ""framing"" run (lost windows)"
+   "DR-3", "With the readout start inside a window, that window's taps come at both ends of the readout. A scheduler that opens each window once loses taps or reports twice.", "medium", "Every wrapped window opens at readout position 0 and keeps its engine to position 255. The specification tabulates the engines a full group needs (up to 6). A window that finds none is lost and flagged.", "the ""comb2"" run (a wrapped window), the ""framing"" run (lost windows)"
    "DR-4", "A read accepted at edge c and a channel write in the same cycle both drive one single-port macro at edge c+1.", "medium", "Reads have priority. A write that has waited 16 cycles holds ``chan_req_ready`` low for one cycle c and uses edge c+1.", "the ""reads"" run"
    "DR-5", "A full-scale sample gives products near 1.5e9, and the difference stored by stage 1 reaches 3.0e9 and wraps its 32-bit field (likewise stages 2 and 3).", "medium", "The product is rounded to 30-bit I and Q and the first twiddle to 22 bits, so every stored difference fits its word with half a bit to spare.", "the ""comb2"" run (a full-scale matched user)"
    "DR-6", "Read data crossing bit by bit through synchronisers can mix old and new bits (0x0FF and 0x100 read as 0x1FF).", "high", "Only request and acknowledge cross, each through two flops. Address and data are held by their sender and captured with an enable.", "the ""regs"" run with and without +reg_ps=700, the sign-off crossing check"

@@ -210,7 +210,7 @@ Address         Name      Access  Wait
 0x000           CTRL      rw      none
 0x001           STATUS    r, w1c  none
 0x002           INFO      r       none
-0x100 to 0x1FF  CONFIG    rw      macro free, and for writes the slot idle
+0x100 to 0x1FF  CONFIG    rw      free macro cycle, slot idle (see CONFIG)
 0x200 to 0x2FF  SINE      rw      a cycle without an accepted beat
 0x300 to 0x30F  ROW       rw      none
 ==============  ========  ======  =============================================
@@ -290,13 +290,13 @@ ROW
 
 Row r (0 to 7) holds 24 two-bit codes e = 0 to 23.
 
-==========  ===================  ==============================
+==========  ===================  =================================
 Address     Bits                 Content
-==========  ===================  ==============================
+==========  ===================  =================================
 0x300 + 2r  [2e+1:2e]            code of entry e, for e = 0 to 15
 0x301 + 2r  [2(e-16)+1:2(e-16)]  code of entry e, for e = 16 to 23
 0x301 + 2r  [31:16]              reads 0
-==========  ===================  ==============================
+==========  ===================  =================================
 
 Code 0, 1, 2 and 3 stand for the phases -3, -1, 1 and 3 times pi/4. ROW
 accesses complete at once. The rows are undefined after a core reset, and
@@ -379,9 +379,10 @@ Slot switch during a symbol's drain
   start.
 
 Readout start change
-  ``CTRL.READOUT_START`` is sampled per transform when its beat 0 is
-  accepted. A write takes effect from the next transform, and the transforms
-  of one group may then use different start taps.
+  ``CTRL.READOUT_START`` is sampled for each transform when its beat 0 is
+  accepted, so a write applies to every transform whose beat 0 comes after
+  it. The transforms of one group may then use different start taps, and each
+  is scheduled with its own.
 
 ROW rewrite while in use
   Forbidden to software. A row rewritten while a group in flight uses it

@@ -326,16 +326,16 @@ stages 1 to 3 (design review case DR-5).
 The overall gain follows from the shifts. The product scales a unit-magnitude
 sequence by 2^13, the twiddles and the output shift divide by 2^18 together,
 and the IFFT adds M subcarriers, so a flat channel of amplitude h (in input
-LSBs) and a delay of a whole number of taps gives a peak tap of M * h / 32.
-A full-scale matched segment
-(M = 256, \|h\| = 46,341) reaches the bound of 3.71e5.
+LSBs) and a delay of a whole number of taps gives a peak tap of M * h / 32. A
+full-scale matched segment (M = 256, \|h\| = 46,341) reaches the bound of
+3.71e5.
 
 Reorder and readout
 -------------------
 
 The reorder writes tap n of a transform at address n of one of two 256x64
 macros (40 bits used) while the other macro is read, so readout never stalls.
-Readout is in natural order from the transform's start tap n0: readout
+Readout runs in natural order from the transform's start tap n0, so readout
 position i = 0..255 reads tap n = (n0 + i) mod 256. n0 is
 ``CTRL.READOUT_START``, sampled when beat 0 of the transform is accepted.
 
@@ -347,11 +347,12 @@ taps always come out without waiting for later input.
 Tap power and window engines
 ============================
 
-The power of tap n is P[n] = (I^2 + Q^2) >> 8 with I and Q the 20-bit tap.
-From the output bound, P <= 3.71e5^2 / 256 = 5.37e8, which is 2^29 to within
-the rounding terms, so the 30-bit field keeps a factor of two in hand. The tap
-and its power are registered once and then fanned out to every engine through
-one more register stage.
+The power of tap n is P[n] = (I^2 + Q^2) >> 8 with I and Q the 20-bit tap. From
+the output bound, P <= 3.71e5^2 / 256 = 5.37e8. A full-scale sample of constant
+phase against a constant sequence (QQ = RQ = 0) gives exactly 2^29, and a table
+entry rounded up in both components adds less than 0.01%, so the 30-bit field
+keeps a factor of two in hand. The tap and its power are registered once and
+then fanned out to every engine through one more register stage.
 
 Windows
 -------
@@ -383,24 +384,43 @@ Windows that open at the same position take engines in increasing j, each the
 lowest-numbered free engine. An engine is busy from the position at which its
 window opens to the one at which it closes, inclusive, and free again from the
 next position. A window that finds no free engine is *lost* for this
-transform: it gets no measurement, ``STATUS.LOST`` is set, and the writer
+transform. It gets no measurement, ``STATUS.LOST`` is set, and the writer
 records the loss (see Result writer).
 
-A full group covers the whole delay circle with overlapping windows, so at most
-one window wraps. With windows spaced 256/count taps apart, a tap lies in at
-most ceil(L * count / 256) windows, so no more windows than that are open at
-once besides the wrapped one, which needs one engine more. The comb-2 group of
-8 users needs 3 engines for any L. The comb-4 group of 12 users needs 3 for L
-up to 42 and 4 for L from 43 to 63, so the default of 4 serves every evenly
-spaced group, and 3 is the least that serves the wrapped window and two
-overlapping ones (design review case DR-3).
+A full group covers the whole delay circle with overlapping windows, so the
+readout start always falls inside at least one window. Every window that
+contains tap n0, except one that starts there, wraps and holds its engine for
+the whole readout. The other windows need as many engines as overlap at one
+position. With windows spaced 256/count taps apart a tap lies in at most
+C = ceil(L * count / 256) windows, so a full group needs at most 2C engines,
+and at most 2C - 1 when n0 is a window start. The rule above, applied to every
+n0 by the reference model's scheduler, gives the engines that evenly spaced
+full groups need:
 
-For example, take 8 users with s_j = 32*j - 4 (mod 256), L = 40, Ls = 16 and
-n0 = 0. Window 0 starts at tap 252 and wraps (o_0 = 4). It holds engine 0 for
-the whole readout and sees taps 0 to 35 first and 252 to 255 last. Window 1
-opens at i = 28 on engine 1 and closes at i = 67. Window 2 opens at i = 60,
-while window 1 is still open, and takes engine 2. At i = 68 engine 1 is free
-again for window 3, which opens at i = 92.
+=====================  ======  ===========  ============================
+Group                  L       Worst n0     n0 at a window start
+=====================  ======  ===========  ============================
+8 users (comb-2)       32      2            1
+8 users (comb-2)       33      3            3
+8 users (comb-2)       34-63   4            3
+12 users (comb-4)      32-42   4            3
+12 users (comb-4)      43      5            5 (4 at the best n0)
+12 users (comb-4)      44-63   6            5
+=====================  ======  ===========  ============================
+
+The default of 4 engines therefore serves every comb-2 group and every comb-4
+group with windows of up to 42 taps, at any readout start. Longer comb-4
+windows need 5 or 6 engines, a readout start chosen by software, or fewer
+users in the group, and otherwise lose windows (design review case DR-3).
+
+For example, take 8 users with s_j = 32*j - 4 (mod 256), L = 40 and n0 = 0.
+Tap 0 lies in window 0 (start 252, o_0 = 4) and window 7 (start 220,
+o_7 = 36), so both wrap and take engines 0 and 1 for the whole readout. Window
+0 sees taps 0 to 35 first and 252 to 255 last. Window 1 opens at i = 28 on
+engine 2 and closes at i = 67, and window 2 opens at i = 60 while window 1 is
+still open, so it takes engine 3. Windows 3 to 6 alternate between engines 2
+and 3. With only 3 engines windows 2, 4 and 6 would be lost. With n0 = 28, the
+start of window 1, only window 0 wraps and 3 engines suffice.
 
 Engine operation
 ----------------
@@ -539,8 +559,9 @@ lut_std is the lookup above with the standard table contents, held in a logic
 ROM in the writer, so the coefficient does not depend on the sine macro. A lost
 window gives coef = 0. The bound on the tap gives
 \|coef\| <= 3.71e5 * 16,384.7 / 2^18 = 23,175, inside 16 bits. A flat channel
-of amplitude h, delayed by a whole number of taps, gives coef = M * h / 512,
-or h/2 for a full segment.
+of amplitude h, delayed by a whole number d of taps from the window start,
+gives coef = (M * h / 512) * exp(-j*pi*(M-1)*d/256), of magnitude h/2 for a
+full segment.
 
 The rotation fixes the phase reference. The IFFT of M occupied subcarriers of
 a channel with a delay of d taps from the window start has the phase factor
@@ -591,7 +612,7 @@ held at a time.
 
 Reads from the east port have priority. A pending write uses the macros at
 edge c+1 when no read is accepted at edge c. A write that has waited 16 cycles
-takes its slot by force: ``chan_req_ready`` is low for one cycle c, so no read
+takes its slot by force. ``chan_req_ready`` is low for one cycle c, so no read
 is accepted at edge c, and the write uses edge c+1 (design review case DR-4).
 Under reads in every cycle a write therefore goes through at least once in 17
 cycles. A group of 12 users writes 12 columns every two transforms (512
@@ -679,20 +700,13 @@ Registers
 =========
 
 Registers live in the core domain with a 12-bit word address and 32-bit data.
-The interface document, section Registers, gives every field, reset value and
-wait.
-
-==============  ======  =======================================================
-Address         Name    Use
-==============  ======  =======================================================
-0x000           CTRL    next slot and readout start tap
-0x001           STATUS  framing, lost window and configuration error flags
-0x002           INFO    active slot, engine count, in-flight flags of both
-                        slots
-0x100 to 0x1FF  CONFIG  configuration words, two 32-bit halves each
-0x200 to 0x2FF  SINE    sine table words
-0x300 to 0x30F  ROW     short-sequence rows, two registers per row
-==============  ======  =======================================================
+CTRL (0x000) holds the next slot and the readout start tap, STATUS (0x001) the
+framing, lost-window and configuration flags, and INFO (0x002) the active slot,
+the engine count and the in-flight flags of both slots. CONFIG (0x100 to
+0x1FF) reaches the configuration words in 32-bit halves, SINE (0x200 to 0x2FF)
+the sine table, and ROW (0x300 to 0x30F) the short-sequence rows, two
+registers per row. The interface document, section Registers, gives every
+field, reset value and wait.
 
 The SoC reaches them through a four-phase request and acknowledge port on
 ``clk_reg``. Only the request and the acknowledge cross between the clocks,
@@ -799,7 +813,8 @@ netlist and no GDS contains the withdrawn shape.
 
 The macro timing views are typical-only (a read access of 218 ps and a hold
 requirement of 50 ps on every input at every corner), so every figure below
-that rests on them is an estimate.
+that rests on them is an estimate, and the constraints derate the macros by 10%
+instead of 5%.
 
 
 Floorplan
@@ -814,15 +829,15 @@ Core and die
 
 At about 0.14 um^2 per cell, 50,000 cells are 7,000 um^2 of logic. With the
 8,713 um^2 of macros and the starting utilization of 53% (cells and macros over
-the core), the core needs (7,000 + 8,713) / 0.53 = 29,650 um^2. We keep the
-1.4:1 ratio on the outline and place the core 5 um inside the die for the pins
-and the edge of the power mesh, which gives:
+the core), the core needs (7,000 + 8,713) / 0.53 = 29,650 um^2. At 1.4:1 that
+is a core of 204 x 146 um. The die adds a margin of about 1 um on each side for
+the pins, which gives an outline of about 206 x 148 um.
 
 =============  ===================  ===========  =========================
 Item           Width x height (um)  Area (um^2)  Note
 =============  ===================  ===========  =========================
-die (outline)  216 x 154            33,264       1.40:1, wide east to west
-core           206 x 144            29,664       53.0% utilization
+core           204 x 146            29,650       1.4:1, 53% utilization
+die (outline)  206 x 148            30,490       wide east to west
 =============  ===================  ===========  =========================
 
 Pins
@@ -831,10 +846,10 @@ Pins
 =====  ===============================  ====  ============================
 Edge   Ports                            Pins  Room
 =====  ===============================  ====  ============================
-West   ``s_axis_*``, at mid-edge        51    154 um, 60 M4 tracks per pin
-East   ``chan_*``                       268   154 um, 12 M4 tracks per pin
-North  ``res_*``                        66    216 um
-South  ``reg_*``, clocks, resets, scan  102   216 um
+West   ``s_axis_*``, at mid-edge        51    148 um, 60 M4 tracks per pin
+East   ``chan_*``                       268   148 um, 11 M4 tracks per pin
+North  ``res_*``                        66    206 um
+South  ``reg_*``, clocks, resets, scan  102   206 um
 =====  ===============================  ====  ============================
 
 The pin order on the east and west edges is written by the project and handed
@@ -855,10 +870,11 @@ Placement
   south of them.
 * Centre-east: the result writer, with the results macro flush with the north
   edge beside the ``res_*`` pins.
-* East: the channel store as four columns of two macros (84 um tall), mirrored
-  in pairs (MY, R0, MY, R0 from west to east), so two channels carry all of
-  their pins and the last column's back lies on the east edge. The last flops
-  of the read pipeline stand in a strip at the ``chan_*`` pins.
+* East: the channel store in the north-east corner, flush with the north and
+  east edges, as four columns of two macros (84 um tall) mirrored in pairs
+  (MY, R0, MY, R0 from west to east), so two channels carry all of their pins.
+  The east edge below it is left to the ``chan_*`` pins, with the last flops
+  of the read pipeline in a strip beside them.
 * South-west: the configuration macro flush with the south edge, near the
   ``reg_*`` pins and the register front end.
 
@@ -874,7 +890,8 @@ The ``clk_core`` pin is at the middle of the south edge. A designed trunk with
 double width and spacing on the upper layers takes it to the centre, and a
 balanced tree does the rest, with clock wires estimated on M5. Macro clock pins
 join the register tree, not a tree of their own. The target is 300 ps of
-insertion at the slow corner, under the cap of 350 ps, with 40 ps of skew.
+insertion at the slow corner, under the cap of 350 ps that keeps the block in
+step with its front-end and beamforming-weight neighbours, with 40 ps of skew.
 Clock gates (ICG cells, test enable on ``scan_en``) stop idle units, such as
 the IFFT between symbols and idle window engines. ``clk_reg`` has its own small
 tree in the south-west.
@@ -915,15 +932,15 @@ South, registers    clk_reg   2,250    2,250     2,720, 2,720
 Scan, mode shift    10 ns     3,000    3,000     6,970, 6,970
 ==================  ========  =======  ========  ============================
 
-The port delays are taken against the clock at the block's pin, so the tree's
-insertion counts against every output. The east read data is the tightest:
-of its 443 ps, 300 ps go to the insertion, which leaves about 140 ps for the
-output flop and its wire to the pin. At the 350 ps cap only about 90 ps would
-remain, so the east output flops stand at the pins, and the tree must not be
-skewed late toward the scattered macros. On the inputs the insertion helps
-setup but hurts hold. With a minimum input delay of 0, each input path must
-be at least as slow as the tree to its capture flop at the fast corner, and
-hold repair adds that delay.
+The port delays are counted from the mean clock arrival at the block's
+registers, taken from the layout, so the tree's insertion drops out and only a
+port flop's offset from the mean counts. The east read data is the tightest.
+Of its 443 ps the output flop takes about 90 ps at SS, and the rest must carry
+the wire to the pin and any lateness of the flop's clock against the mean, so
+the east output flops stand at the pins and their clock must not come late. On
+the inputs the minimum delay is 0, so a capture flop whose clock comes later
+than the mean needs that much delay in its path for hold, which hold repair
+adds.
 
 The three timing risks named in the requirements are answered by the placement.
 Each IFFT feedback loop (macro read, butterfly, macro write) is kept short by

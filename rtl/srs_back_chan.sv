@@ -1,0 +1,182 @@
+// Channel store: eight 256x64 memories as two depth banks of four columns.
+// A read accepted at edge c reaches the memories at c+1, is registered beside
+// them at c+2 and passes the bank multiplexer into the east output flops at
+// c+3. Writes from the result writer wait in a queue and take the memory slot of
+// any cycle without an accepted read. A write that has waited 16 cycles drops
+// chan_req_ready for one cycle, so it cannot be starved by back-to-back reads.
+//
+// Queue depth: only odd-antenna transforms write, at most 12 pairs each, and
+// consecutive odd-antenna transforms are at least 512 cycles apart. With reads
+// every cycle a write needs at most 17 cycles, so 12 writes drain in 204 cycles
+// and the queue never holds more than one transform's 12 pairs.
+module srs_back_chan (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic         write_valid,
+  input  logic [8:0]   write_entry,
+  input  logic [1:0]   write_column,
+  input  logic [63:0]  write_data,
+  input  logic         write_last,
+
+  output logic         unsent_set,
+  output logic [5:0]   unsent_user,
+
+  input  logic         chan_req_valid,
+  input  logic [8:0]   chan_req_addr,
+  output logic         chan_req_ready,
+  output logic         chan_rsp_valid,
+  output logic [255:0] chan_rsp_data
+);
+
+  localparam int DEPTH = 12;
+
+  // write queue
+  logic [8:0]  queue_entry  [DEPTH];
+  logic [1:0]  queue_column [DEPTH];
+  logic [63:0] queue_data   [DEPTH];
+  logic        queue_last   [DEPTH];
+  logic [3:0]  head;
+  logic [3:0]  tail;
+  logic [3:0]  fill;
+  logic        pending;
+
+  assign pending = fill != 4'd0;
+
+  // read acceptance and write slot
+  logic       accept;
+  logic       issue;
+  logic [3:0] waited;
+  logic       force_slot;
+
+  assign accept = chan_req_valid && chan_req_ready;
+  assign issue = pending && !accept;
+  assign force_slot = pending && accept && waited == 4'd15;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head           <= '0;
+      tail           <= '0;
+      fill           <= '0;
+      waited         <= '0;
+      chan_req_ready <= 1'b0;
+    end else begin
+      if (write_valid) begin
+        tail <= tail == 4'(DEPTH - 1) ? 4'd0 : tail + 4'd1;
+      end
+      if (issue) begin
+        head <= head == 4'(DEPTH - 1) ? 4'd0 : head + 4'd1;
+      end
+      fill <= fill + 4'(write_valid) - 4'(issue);
+      if (issue || !pending) begin
+        waited <= '0;
+      end else begin
+        waited <= waited + 4'd1;
+      end
+      chan_req_ready <= !force_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      queue_entry[tail]  <= write_entry;
+      queue_column[tail] <= write_column;
+      queue_data[tail]   <= write_data;
+      queue_last[tail]   <= write_last;
+    end
+  end
+
+  // memory request registers
+  logic        read1;
+  logic [8:0]  read_addr1;
+  logic        write1;
+  logic [8:0]  write_entry1;
+  logic [1:0]  write_column1;
+  logic [63:0] write_data1;
+  logic        write_last1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read1  <= 1'b0;
+      write1 <= 1'b0;
+    end else begin
+      read1  <= accept;
+      write1 <= issue;
+    end
+    read_addr1 <= chan_req_addr;
+    if (issue) begin
+      write_entry1  <= queue_entry[head];
+      write_column1 <= queue_column[head];
+      write_data1   <= queue_data[head];
+      write_last1   <= queue_last[head];
+    end
+  end
+
+  // the last pair of a user is in the memory at this edge
+  assign unsent_set  = write1 && write_last1;
+  assign unsent_user = write_entry1[8:3];
+
+  // memories, clock-gated by their access enables
+  logic [7:0][63:0] memory_rdata;
+  logic [7:0]       memory_ce;
+
+  for (genvar m = 0; m < 8; m++) begin : g_memory
+    logic gated_clk;
+
+    assign memory_ce[m] = (read1 && read_addr1[8] == 1'(m / 4))
+                        || (write1 && write_entry1[8] == 1'(m / 4) && write_column1 == 2'(m % 4));
+
+    srs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (memory_ce[m] || rst),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    srs_ram_256x64 u_ram (
+      .clk   (gated_clk),
+      .ce    (memory_ce[m]),
+      .we    (write1),
+      .addr  (write1 ? write_entry1[7:0] : read_addr1[7:0]),
+      .wdata (write_data1),
+      .rdata (memory_rdata[m])
+    );
+  end
+
+  // registered beside the memories, then the bank multiplexer
+  logic             read2;
+  logic             bank2;
+  logic [7:0][63:0] captured;
+  logic             read3;
+  logic             bank3;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read2 <= 1'b0;
+      read3 <= 1'b0;
+    end else begin
+      read2 <= read1;
+      read3 <= read2;
+    end
+    bank2 <= read_addr1[8];
+    bank3 <= bank2;
+    for (int m = 0; m < 8; m++) begin
+      if (read2 && bank2 == 1'(m / 4)) begin
+        captured[m] <= memory_rdata[m];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chan_rsp_valid <= 1'b0;
+    end else begin
+      chan_rsp_valid <= read3;
+    end
+    if (read3) begin
+      chan_rsp_data <= bank3 ? captured[7:4] : captured[3:0];
+    end
+  end
+
+endmodule

@@ -98,17 +98,22 @@ Framing
 Flow control
 ------------
 
-Outside reset, ``s_axis_tready`` is high from beat 0 of a group start to beat
-255 of the group's last transform, so no bubble appears inside a group. Before
-beat 0 of a group start it can be low for a few cycles while the block picks
-the slot, reads the group's configuration and waits for busy users (see the
-specification, section Input sequencer). The wait for busy users lasts until
-their results have been taken on the north port, so it has no bound of its own.
-``s_axis_tready`` is also low in reset (see Resets).
+Outside reset, ``s_axis_tready`` is low only in two cases, and a source that
+sends the transforms of a symbol back to back meets neither inside a group.
 
-The sample is multiplied by a sequence value and enters the IFFT, so TDATA may
-take any 16-bit value in I and Q. Beats past the segment's occupied length M
-are consumed and their product is forced to zero.
+* At a group start, for a few cycles while the block picks the slot, reads the
+  configuration of the group and waits for busy users. The wait for busy users
+  lasts until their results have been taken on the north port and has no
+  bound of its own. Beats pass a two-entry input buffer, so ``s_axis_tready``
+  can fall after beat 0 or beat 1 of the group start has been transferred.
+* During a flush. After 32 idle cycles at a transform boundary, if a transform
+  has entered the IFFT since the last flush, the block feeds 256 zero beats
+  into the IFFT to push the last transform out, and ``s_axis_tready`` is low
+  for those 256 cycles (see the specification, section IFFT). A group start
+  that waits for busy users lets the flush run.
+
+TDATA may take any 16-bit value in I and Q. Beats past the segment's occupied
+length M are consumed and their product is forced to zero.
 
 
 Result port
@@ -126,7 +131,7 @@ fields are given in the specification, section Result word.
   sender picks the lowest user index that is waiting when it starts to fetch a
   word, so words of different users need not come in the order in which
   their groups ended.
-* ``res_ready`` may stay low for any time. The engines never wait for it.
+* ``res_ready`` may stay low for any time, and the engines do not wait for it.
   Finished results stay in the block, and only a group start whose users are
   still waiting stalls the input.
 
@@ -184,17 +189,17 @@ question, which are listed with the registers below.
 Crossing
 --------
 
-The front end on ``clk_reg`` captures the write flag, address and write data
-in its own flops when it takes a request, and raises an internal request.
-Only this request (into ``clk_core``) and the core's acknowledge (into
-``clk_reg``) cross, each through a two-flop synchroniser. The core captures
-the held address and data with an enable taken from its synchronised request,
-and the front end captures the read data, which the core holds while its
-acknowledge is high, with an enable taken from the synchronised acknowledge.
-No data bit is synchronised on its own, so two reads of a changing value
-return one whole value each (design review case DR-6). The internal handshake
-is four-phase too. The front end drops ``reg_ack`` only after the core's
-acknowledge has fallen, so a new request cannot meet the tail of the old one.
+The front end on ``clk_reg`` captures the write flag, address and write data in
+its own flops when it takes a request, and raises an internal request. Only
+this request (into ``clk_core``) and the core's acknowledge (into ``clk_reg``)
+cross, each through a two-flop synchroniser. The core captures the held address
+and data with an enable taken from its synchronised request, and the front end
+captures the read data, which the core holds while its acknowledge is high,
+with an enable taken from the synchronised acknowledge. No data bit is
+synchronised on its own, and two reads of a changing value return one whole
+value each (design review case DR-6). The internal handshake is four-phase too.
+The front end drops ``reg_ack`` only after the core's acknowledge has fallen,
+so a new request cannot meet the tail of the old one.
 
 
 Registers
@@ -271,7 +276,7 @@ The word's fields are given in the specification, section Configuration.
   which no pipeline reader uses the macro.
 
 Software writes the low half and then the high half of each word. The holding
-register is shared by all words, so a high half pairs with the last low half
+register is shared by all words, and a high half pairs with the last low half
 written at any CONFIG address. The macro is not reset, and the holding
 register is undefined after a core reset.
 
@@ -281,7 +286,7 @@ SINE
 Address 0x200 + i reaches table word i (0 to 255), {C_i (31:16), S_i (15:0)}.
 The standard contents are given in the specification, section Sine table.
 Reads and writes wait for a cycle in which the sequence generator does not
-read the table. It reads on every accepted beat, so the wait is bounded by the
+read the table. It reads on each accepted beat, and the wait is bounded by the
 longest group (16,384 beats) plus its group start. Between groups and between
 symbols the access completes in a few cycles. The table is not reset.
 
@@ -331,7 +336,7 @@ core alone          The access is dropped in the core. If ``reg_req`` is still
 front end alone     ``reg_ack`` and the internal request drop. The core drops
                     the access if it has not yet performed it. The front end
                     takes a new request only once the core's acknowledge is
-                    low, so a late acknowledge never answers it. The SoC sees
+                    low, and a late acknowledge cannot answer it. The SoC sees
                     no acknowledge and must repeat the access, which may or
                     may not have taken effect.
 both                Both sides restart idle. The access may or may not have
@@ -352,7 +357,7 @@ follows.
 Channel read and write on one entry
   The order is free. A read accepted while the writer updates a column of the
   same entry returns either the old or the new value of that column. Each
-  column is written whole, so no column mixes the two.
+  column is written whole, and no column mixes the two.
 
 Channel read while its user is sounded again
   A user's entries hold one whole sounding from the transfer of its result
@@ -363,12 +368,12 @@ Channel read while its user is sounded again
 Register access to the active configuration slot
   A CONFIG write waits while its slot has transforms in flight. The wait ends
   one symbol plus the drain after the input has moved to the other slot, and
-  does not end while the input keeps using the slot. CONFIG reads never wait
-  for the slot, only for a free macro cycle, and return the stored word.
+  does not end while the input keeps using the slot. CONFIG reads wait only for
+  a free macro cycle, not for the slot, and return the stored word.
 
 SINE access during a symbol
   The access waits for a cycle without an accepted beat, at most the longest
-  group plus its group start, and then completes. The generator never waits
+  group plus its group start, and then completes. The generator does not wait
   for the register port.
 
 Slot switch during a symbol's drain

@@ -7,9 +7,9 @@ reference signal of LTE and NR for 8 antennas and up to 64 users per symbol.
 The symbol buffer sends it the comb subcarriers of one antenna and one
 256-subcarrier segment at a time. Each segment is multiplied by the conjugate
 of the user group's base sequence and transformed by a 256-point IFFT into the
-delay domain. The users of a group differ only by cyclic shift, so each one
-shows up as a peak in its own window of delay taps. Window engines measure
-every window, and the result writer turns the measurements into a timing
+delay domain. Because the users of a group differ only by cyclic shift, each
+one shows up as a peak in its own window of delay taps. Window engines measure
+each window, and the result writer turns the measurements into a timing
 advance, a power and an SNR for each user and a wideband channel coefficient
 for each user, antenna and segment. The per-user results go north to the
 scheduler. The coefficients are kept in the channel store, which the
@@ -27,11 +27,12 @@ Groups, segments and transforms
 ===============================
 
 Users that share one base sequence and one comb offset form a *group*. Their
-cyclic shifts n_cs run from 0 to n_cs_max - 1, so a group has up to 8 users in
-comb-2 and up to 12 in comb-4. The group's sequence has MSC subcarriers (12 to
-2047), which are cut into S = ceil(MSC/256) segments. Segment s holds
-M = min(256, MSC - 256*s) occupied subcarriers. The input still carries all
-256 beats of it, and the block forces the product of the beats past M to zero.
+cyclic shifts n_cs run from 0 to n_cs_max - 1, which allows up to 8 users in a
+comb-2 group and up to 12 in a comb-4 group. The group's sequence has MSC
+subcarriers (12 to 2047), which are cut into S = ceil(MSC/256) segments.
+Segment s holds M = min(256, MSC - 256*s) occupied subcarriers. The input still
+carries all 256 beats of it, and the block forces the product of the beats past
+M to zero.
 
 One antenna of one segment is a *transform*: 256 beats in, 256 taps out. A
 group takes 8*S transforms, which arrive segment-major and antenna-minor
@@ -40,7 +41,7 @@ Consecutive antennas of one segment therefore finish in consecutive
 transforms, which the channel store relies on.
 
 The workload that sizes the block is full-band NR comb-4 at 30 kHz subcarrier
-spacing. The 100 MHz carrier has 272 PRBs, so each comb offset has
+spacing. The 100 MHz carrier has 272 PRBs, and each comb offset has
 272 * 12 / 4 = 816 subcarriers, or S = 4 segments with M = 256, 256, 256
 and 48. With 12 users on each of the 4 comb offsets the symbol holds 4 groups,
 128 transforms and 32,768 beats. Full-band comb-2 has 1,632 subcarriers per
@@ -92,7 +93,7 @@ Configuration).
 ===================  ====  ====================================================
 Field                Bits  Meaning
 ===================  ====  ====================================================
-``slot``             1     configuration slot of the transform's group
+``slot``             1     configuration slot of the group
 ``u0``               6     first user of the group
 ``count``            4     users in the group, 1 to 12
 ``seg``, ``ant``     3, 3  segment s and antenna a
@@ -117,10 +118,10 @@ Clock         Mode ``func``      Mode ``shift``  Domain
 
 The two clocks are asynchronous to each other. The constraint clocks carry the
 port names. Mode ``func`` is the main mode. Mode ``shift`` holds ``scan_en`` at
-1 by case analysis, and the tester drives both clock ports at 100 MHz, so the
-block has no clock multiplexer. The only signals that cross between the domains
-are the register request and acknowledge (see Registers and the interface
-document, section Register port).
+1 by case analysis, and the tester drives both clock ports at 100 MHz. The
+block therefore needs no clock multiplexer. The only signals that cross between
+the domains are the register request and acknowledge (see Registers and the
+interface document, section Register port).
 
 
 Input sequencer
@@ -154,7 +155,7 @@ slot's in-flight count goes up by one.
 Sequence generator and conjugate multiplier
 ===========================================
 
-The generator produces, for every beat k = 0..255 of a transform, a phase index
+The generator produces, for each beat k = 0..255 of a transform, a phase index
 ``idx`` of 10 bits (1024 steps to a turn). The index selects the conjugate of
 the group's sequence value, and the multiplier turns the input sample by it.
 
@@ -182,8 +183,8 @@ qd   c     s
 3    S_i   -C_i
 ===  ====  ====
 
-The generator reads the table on every accepted beat. Until software has
-loaded it, the block's results and coefficients are undefined.
+The generator reads the table on each accepted beat. Until software has loaded
+it, the results and coefficients are undefined.
 
 Zadoff-Chu sequences
 --------------------
@@ -193,14 +194,14 @@ x_q(m) = exp(-j*pi*q*m*(m+1)/NZC), extended cyclically over m = 0..MSC-1, and
 the generator produces its conjugate. In 1024 steps to the turn the conjugate's
 phase at subcarrier m is 1024*q*m*(m+1)/(2*NZC), which grows by
 1024*q*(m+1)/NZC from m to m+1. We keep this phase as an integer part and a
-remainder modulo NZC, and update both by a second-order recurrence, so no
-multiplier or divider is needed. Software writes QQ = floor(1024*q/NZC) and
-RQ = (1024*q) mod NZC into the group's header.
+remainder modulo NZC, and update both by a second-order recurrence, which needs
+no multiplier or divider. Software writes QQ = floor(1024*q/NZC) and
+RQ = (1024*q) mod NZC into the header of the group.
 
 The state is (Q, R, QD, RD) of 10, 11, 10 and 11 bits, and a copy of it,
 (SQ, SR, SQD, SRD), holds the start of the current segment. At a group start
-the copy is set to (0, 0, QQ, RQ). Every transform loads the state from the
-copy at beat 0, and on every beat k = 0..255, occupied or not, computes
+the copy is set to (0, 0, QQ, RQ). Each transform loads the state from the
+copy at beat 0, and on each beat k = 0..255, occupied or not, computes
 
 .. code-block:: text
 
@@ -225,15 +226,15 @@ Short sequences
 
 Sequences of length 12 and 24 are not Zadoff-Chu but tabulated phases
 exp(j*p*pi/4) with p in {-3, -1, 1, 3}, 30 groups for each length. LTE
-(TS 36.211, section 5.5.1.2) and NR (TS 38.211, section 5.2.2.2) tabulate
-their own sequences for these lengths, so the block cannot carry one fixed
-table. It has eight programmable rows instead, each of 24 two-bit codes, which
-software loads from the standard in use through the ROW registers. A group
-selects a short sequence with NZC = 0 and names its row in the header
-(ROW = QQ[2:0]). MSC must then be 12 or 24, so S = 1.
+(TS 36.211, section 5.5.1.2) and NR (TS 38.211, section 5.2.2.2) tabulate their
+own sequences for these lengths, and one fixed table cannot serve both. It has
+eight programmable rows instead, each of 24 two-bit codes, which software loads
+from the standard in use through the ROW registers. A group selects a short
+sequence with NZC = 0 and names its row in the header (ROW = QQ[2:0]). MSC must
+then be 12 or 24 (S = 1).
 
 For beat k < MSC the code is entry k of the row, p = 2*code - 3, and
-idx = (-128*p) mod 1024, which is the conjugate of the standard's value. Code
+idx = (-128*p) mod 1024, the conjugate of the value in the standard. Code
 0 stands for p = -3 and code 3 for p = 3. Software must not rewrite a row while
 a group in flight uses it.
 
@@ -283,7 +284,7 @@ block size is B = 256 >> (2p), which is 256, 64, 16 and 4:
               x = ((re + 2^(sh-1)) >>> sh, (im + 2^(sh-1)) >>> sh)
               sh = 24 for p = 0, sh = 16 for p = 1 and 2
 
-The twiddle step is applied to every element, including those with m = 0,
+The twiddle step is applied to all elements, including those with m = 0,
 where W = (16384, 0). After pair 3 the output is
 ((x.re + 8) >>> 4, (x.im + 8) >>> 4), 20-bit signed, and position p of the
 array holds tap bitrev8(p). The twiddles come from logic ROMs.
@@ -291,13 +292,13 @@ array holds tap bitrev8(p). The twiddles come from logic ROMs.
 Word widths and scaling
 -----------------------
 
-Every stage's width follows from a bound on the complex magnitude, which no
-butterfly more than doubles and no twiddle or trivial rotation increases
-beyond its scale. An input sample has magnitude at most 32768*sqrt(2) = 46,341,
-and the largest table entry has magnitude 16,384.7, so
+The width of each stage follows from a bound on the complex magnitude, which no
+butterfly more than doubles and no twiddle or trivial rotation increases beyond
+its scale. An input sample has magnitude at most 32768*sqrt(2) = 46,341, and
+the largest table entry has magnitude 16,384.7, so
 \|y\| <= 46,341 * 16,384.7 / 2 = 3.80e8. The table below carries this bound
 through the stages, with the rounding of each twiddle (at most 0.71) included.
-A component never exceeds the magnitude, so a width of w bits is enough when
+A component never exceeds the magnitude, and a width of w bits is enough when
 the bound is below 2^(w-1).
 
 ====================  ======  ==============  ==============  ===============
@@ -315,7 +316,7 @@ stages 7 and 8        23, 24  2.97e6, 5.93e6  4.19e6, 8.39e6  0.71
 output tap            20      3.71e5          5.24e5          0.71
 ====================  ======  ==============  ==============  ===============
 
-Every point therefore keeps half a bit of headroom. The stored feedback words
+All points therefore keep half a bit of headroom. The stored feedback words
 are the wide ones. Stage 1 keeps 31 + 31 bits in a 128-deep register file,
 stage 2 keeps 32 + 32 bits in a 64-deep one, and stage 3 keeps 23 + 23 bits in
 a 32-deep one. Stages 4 to 8 (16, 8, 4, 2 and 1 words) keep their feedback in
@@ -334,14 +335,20 @@ Reorder and readout
 -------------------
 
 The reorder writes tap n of a transform at address n of one of two 256x64
-macros (40 bits used) while the other macro is read, so readout never stalls.
-Readout runs in natural order from the transform's start tap n0, so readout
+macros (40 bits used) while the other macro is read, and readout never stalls.
+Readout runs in natural order from the transform's start tap n0, and readout
 position i = 0..255 reads tap n = (n0 + i) mod 256. n0 is
 ``CTRL.READOUT_START``, sampled when beat 0 of the transform is accepted.
 
-The IFFT advances on every accepted beat. When the input is between transforms
-and a transform is still inside, it advances with zero input, so a transform's
-taps always come out without waiting for later input.
+Each stage of the IFFT moves only when a sample enters it, so the last taps
+of a transform are pushed out by the beats of the next one. When the input
+pauses, the sequencer flushes the pipeline instead. After 32 idle cycles at a
+transform boundary, if a real transform has entered since the last flush, it
+feeds a flush transform of 256 zero beats into the IFFT and holds
+``s_axis_tready`` low meanwhile. The reorder drops the flush transform, so it
+gives no taps, no windows and no results, and it counts in no slot. A group
+start that waits for busy users also lets the flush run, which brings out the
+results those users wait for.
 
 
 Tap power and window engines
@@ -352,7 +359,7 @@ the output bound, P <= 3.71e5^2 / 256 = 5.37e8. A full-scale sample of constant
 phase against a constant sequence (QQ = RQ = 0) gives exactly 2^29, and a table
 entry rounded up in both components adds less than 0.01%, so the 30-bit field
 keeps a factor of two in hand. The tap and its power are registered once and
-then fanned out to every engine through one more register stage.
+then fanned out to all engines through one more register stage.
 
 Windows
 -------
@@ -376,8 +383,8 @@ as follows.
 
 * If o_j = 0, it opens at i = 0 and closes at i = L - 1.
 * If 0 < o_j < L, the window *wraps*: it covers positions 0 to L - o_j - 1 and
-  256 - o_j to 255. It opens at i = 0 and closes at i = 255, so its engine is
-  held for the whole readout.
+  256 - o_j to 255. It opens at i = 0, closes at i = 255 and holds its engine
+  for the whole readout.
 * Otherwise it opens at i = 256 - o_j and closes at i = 256 - o_j + L - 1.
 
 Windows that open at the same position take engines in increasing j, each the
@@ -387,15 +394,15 @@ next position. A window that finds no free engine is *lost* for this
 transform. It gets no measurement, ``STATUS.LOST`` is set, and the writer
 records the loss (see Result writer).
 
-A full group covers the whole delay circle with overlapping windows, so the
-readout start always falls inside at least one window. Every window that
+A full group covers the whole delay circle with overlapping windows, and the
+readout start always falls inside at least one window. Each window that
 contains tap n0, except one that starts there, wraps and holds its engine for
 the whole readout. The other windows need as many engines as overlap at one
-position. With windows spaced 256/count taps apart a tap lies in at most
-C = ceil(L * count / 256) windows, so a full group needs at most 2C engines,
-and at most 2C - 1 when n0 is a window start. The rule above, applied to every
-n0 by the reference model's scheduler, gives the engines that evenly spaced
-full groups need:
+position. With windows spaced 256/count taps apart a tap lies in at most C =
+ceil(L * count / 256) windows, so a full group needs at most 2C engines, and at
+most 2C - 1 when n0 is a window start. The rule above, applied to every n0 by
+the scheduler of the reference model, gives the engines that evenly spaced full
+groups need:
 
 =====================  ======  ===========  ============================
 Group                  L       Worst n0     n0 at a window start
@@ -408,7 +415,7 @@ Group                  L       Worst n0     n0 at a window start
 12 users (comb-4)      44-63   6            5
 =====================  ======  ===========  ============================
 
-The default of 4 engines therefore serves every comb-2 group and every comb-4
+The default of 4 engines therefore serves all comb-2 groups and the comb-4
 group with windows of up to 42 taps, at any readout start. Longer comb-4
 windows need 5 or 6 engines, a readout start chosen by software, or fewer
 users in the group, and otherwise lose windows (design review case DR-3).
@@ -418,7 +425,7 @@ Tap 0 lies in window 0 (start 252, o_0 = 4) and window 7 (start 220,
 o_7 = 36), so both wrap and take engines 0 and 1 for the whole readout. Window
 0 sees taps 0 to 35 first and 252 to 255 last. Window 1 opens at i = 28 on
 engine 2 and closes at i = 67, and window 2 opens at i = 60 while window 1 is
-still open, so it takes engine 3. Windows 3 to 6 alternate between engines 2
+still open, and takes engine 3. Windows 3 to 6 alternate between engines 2
 and 3. With only 3 engines windows 2, 4 and 6 would be lost. With n0 = 28, the
 start of window 1, only window 0 wraps and 3 engines suffice.
 
@@ -429,22 +436,21 @@ An engine serving window j handles each tap n of the window, with k = k_j(n):
 
 * k < Ls (signal part): S += P[n], and the peak is updated if P[n] > Pbest, or
   if P[n] = Pbest and k < kbest. Pbest then takes P[n], kbest takes k and
-  xbest takes the complex tap. Pbest starts at -1, so the first signal tap
-  always wins. If Ls = 0, the engine reports Pbest = 0, kbest = 0 and
-  xbest = 0.
+  xbest takes the complex tap. Pbest starts at -1, which lets the first signal
+  tap win. If Ls = 0, the engine reports Pbest = 0, kbest = 0 and xbest = 0.
 * k >= Ls and sig(n) = 0 (noise part): N += P[n] and NC += 1.
 * k >= Ls and sig(n) = 1: the tap is in another user's signal part and is
   ignored.
 
 The tie rule matters for a wrapped window, whose offsets do not come in
-increasing order. When the window closes, the engine hands the writer
-{j, S (36 bits), N (36 bits), NC (6 bits), Pbest (30 bits), kbest (6 bits),
-xbest (20 + 20 bits)}. S and N add at most 62 and 63 taps, so 36 bits hold
-them (63 * 5.37e8 < 2^35).
+increasing order. When the window closes, the engine hands the writer the
+window index j, S and N (36 bits each), NC (6 bits), Pbest (30 bits), kbest
+(6 bits) and xbest (20 + 20 bits). S and N add at most 62 and 63 taps, which
+36 bits hold (63 * 5.37e8 < 2^35).
 
 The noise part excludes the signal parts of all windows, not only its own.
 In a full group the noise part of window j overlaps the signal part of window
-j+1, and a noise sum that took in the next user's peak would make every SNR
+j+1, and a noise sum that took in the peak of the next user would make all SNRs
 collapse at equal user powers (design review case RC-2).
 
 
@@ -475,17 +481,17 @@ user u in a transform of segment s and antenna a:
   the window, not added to: SACC = S, NACC = N, NCACC = NC, LPK = LP,
   KPK = kbest, T = 1 and LOSTF = 0. A lost window sets them all to 0 with
   T = 0 and LOSTF = 1.
-* On every later transform, SACC += S, NACC += N, NCACC += NC and T += 1, and
+* On each later transform, SACC += S, NACC += N, NCACC += NC and T += 1, and
   if LP > LPK (strictly), LPK = LP and KPK = kbest. A lost window changes
   nothing but LOSTF, which it sets.
 * On the group's last transform (s = S - 1, a = 7), after the update above,
   the final result word replaces word 0. Word 1 is left as it is.
 
-A user has at most 8 segments times 8 antennas, 64 transforms, so T needs 7
-bits, SACC and NACC 42 bits (64 * 63 * 2^30 < 2^42) and NCACC 12 bits
-(64 * 63 = 4,032). Once all window results of a transform, lost ones
-included, have been handled, the transform retires and its slot's in-flight
-count goes down by one.
+A user has at most 8 segments times 8 antennas, 64 transforms. T needs 7 bits,
+SACC and NACC 42 bits (64 * 63 * 2^30 < 2^42) and NCACC 12 bits
+(64 * 63 = 4,032). Once all window results of a transform, lost ones included,
+have been handled, the transform retires and its slot's in-flight count goes
+down by one.
 
 Logarithm
 ---------
@@ -498,7 +504,7 @@ Power and SNR are kept in 1/16 log2 units, with no divider. For an unsigned x,
    L2(x) = 16*e + f                                  f = 0..15
 
 For example, L2(1000) = 16*9 + 15 = 159, against 16*log2(1000) = 159.5. The
-maximum of x' at 1 puts a floor of one LSB under every power, and in
+maximum of x' at 1 puts a floor of one LSB under all powers, and in
 particular under the noise.
 
 Result word
@@ -508,11 +514,11 @@ Result word
 Bits    Field    Value
 ======  =======  ==============================================================
 5:0     user     user index u
-13:8    TA       KPK, the peak's offset in the window, in taps
+13:8    TA       KPK, offset of the peak in the window, in taps
 25:16   POWER    L2(SACC), unsigned, 1/16 log2 units
 47:32   SNR      signed, 1/16 dB
 54:48   T        transforms that contributed (not lost)
-55      LOSTF    at least one of the user's windows was lost
+55      LOSTF    at least one window of the user was lost
 56      NONOISE  NCACC = 0: no noise tap was found, and the noise is taken as
                  one LSB
 others           0
@@ -525,22 +531,21 @@ The SNR is the mean power per signal tap over the mean power per noise tap:
    D   = L2(SACC) + L2(NCACC) - L2(NACC) - L2(Ls*T)        signed
    SNR = (D*12330 + 2048) >>> 12
 
-12330 / 4096 is 10*log10(2) with the 1/16 of both units cancelling, so SNR is
-in 1/16 dB. For example, SACC = 2^30 over Ls*T = 512 taps and NACC = 2^20 over
-NCACC = 1,024 taps give D = 480 + 160 - 320 - 144 = 176 and SNR = 530, that is
-33.1 dB. POWER is at most L2(2^42 - 1) = 671 and fits 10 bits. D lies between
--862 and 862, so SNR stays within 2,595 (162 dB) and fits 16 bits easily.
+12330 / 4096 is 10*log10(2) with the 1/16 of both units cancelling, which puts
+SNR in 1/16 dB. For example, SACC = 2^30 over Ls*T = 512 taps and NACC = 2^20
+over NCACC = 1,024 taps give D = 480 + 160 - 320 - 144 = 176 and SNR = 530,
+that is 33.1 dB. POWER is at most L2(2^42 - 1) = 671 and fits 10 bits. D lies
+between -862 and 862, and SNR within 2,595 (162 dB), well inside 16 bits.
 
 Timing advance
 --------------
 
-TA is the offset, in taps, of the strongest peak from the window start
-WSTART, taken from the transform whose peak log was largest (the earliest one
-on a tie). Taps are those of the segment's delay grid: one tap is
-1 / (256 * comb * subcarrier spacing), which is 32.6 ns for comb-4 at 30 kHz
-and 65.1 ns for comb-2 at 30 kHz. Software places each user's window so that
-its expected position is known, and turns TA into the standard's timing
-advance units.
+TA is the offset, in taps, of the strongest peak from the window start WSTART,
+taken from the transform whose peak log was largest (the earliest one on a
+tie). Taps are those of the delay grid of the segment: one tap is 1 / (256 *
+comb * subcarrier spacing), which is 32.6 ns for comb-4 at 30 kHz and 65.1 ns
+for comb-2 at 30 kHz. Software places each user's window so that its expected
+position is known, and turns TA into the timing advance units of the standard.
 
 Channel coefficient
 -------------------
@@ -556,8 +561,8 @@ and Q:
    coef = ((RI + 2^17) >>> 18, (RQ + 2^17) >>> 18)
 
 lut_std is the lookup above with the standard table contents, held in a logic
-ROM in the writer, so the coefficient does not depend on the sine macro. A lost
-window gives coef = 0. The bound on the tap gives
+ROM in the writer. The coefficient therefore does not depend on the sine macro.
+A lost window gives coef = 0. The bound on the tap gives
 \|coef\| <= 3.71e5 * 16,384.7 / 2^18 = 23,175, inside 16 bits. A flat channel
 of amplitude h, delayed by a whole number d of taps from the window start,
 gives coef = (M * h / 512) * exp(-j*pi*(M-1)*d/256), of magnitude h/2 for a
@@ -580,7 +585,7 @@ of segment s this ramp stands at
 
    phi(s) = 2*pi * 256 * n_cs * s / n_cs_max
 
-This phase is known for every user and segment, and the beamforming-weight
+This phase is known for each user and segment, and the beamforming-weight
 block removes it. In comb-2 (n_cs_max = 8) it is always a whole number of
 turns. In comb-4 (n_cs_max = 12) it steps by 120 degrees from segment to
 segment for shifts that are not multiples of 3.
@@ -603,31 +608,31 @@ column c (0 to 3)  one macro per bank, holding {antenna 2c+1 (63:32), antenna
 coefficient        {Q[15:0] (31:16), I[15:0] (15:0)}
 =================  ============================================================
 
-The macros have no write mask, so a column is written as a whole. For an even
+The macros have no write mask, and a column is written as a whole. For an even
 antenna the writer holds the coefficient of each window j until the window of
 the same user and segment in the next transform (antenna a+1) arrives. It then
 writes the pair to column a/2 of entry u*8 + s. Segment-major order makes the
-two antennas consecutive transforms, so at most ``count`` coefficients are
+two antennas consecutive transforms, and at most ``count`` coefficients are
 held at a time.
 
-Reads from the east port have priority. A pending write uses the macros at
-edge c+1 when no read is accepted at edge c. A write that has waited 16 cycles
-takes its slot by force. ``chan_req_ready`` is low for one cycle c, so no read
-is accepted at edge c, and the write uses edge c+1 (design review case DR-4).
-Under reads in every cycle a write therefore goes through at least once in 17
+Reads from the east port have priority. A pending write uses the macros at edge
+c+1 when no read is accepted at edge c. A write that has waited 16 cycles takes
+its slot by force. ``chan_req_ready`` is low for one cycle c, no read is
+accepted at edge c, and the write uses edge c+1 (design review case DR-4).
+Under reads in all cycles a write therefore goes through at least once in 17
 cycles. A group of 12 users writes 12 columns every two transforms (512
 cycles), which takes at most 204 of them.
 
 A read accepted at edge c is captured by the macros of its bank at edge c+1,
 registered beside the macros at edge c+2 and passed through the bank
-multiplexer into the east output flops at edge c+3, so the neighbour samples
+multiplexer into the east output flops at edge c+3. The neighbour samples
 data and ``chan_rsp_valid`` at edge c+4. The latency is 4 cycles, fixed, with
 no back-pressure (design review case DR-10).
 
-After the column of the last pair of a user (s = S - 1, a = 7) has been
-written into the macro, the writer sets the user's unsent bit. A user's entries
-therefore hold one whole sounding from the moment its result word is sent
-until its next group starts. At other times a read can return columns of two
+After the column of the last pair of a user (s = S - 1, a = 7) has been written
+into the macro, the writer sets the unsent bit of the user. A user's entries
+therefore hold one whole sounding from the moment its result word is sent until
+its next group starts. At other times a read can return columns of two
 soundings (design review case RC-6). The outcomes of requests that meet on one
 entry are listed in the interface document, section Ordering.
 
@@ -650,9 +655,9 @@ per user. The engines never wait on the north port. A long stall of
 group start whose users are still busy (design review case DR-8).
 
 Setting the busy bit at the input, not the unsent bit at the end, covers the
-results that are still in the pipeline. The same group sent in two
-back-to-back symbols therefore waits at its second group start until the first
-symbol's results are out, and cannot overwrite unsent accumulators or channel
+results that are still in the pipeline. The same group sent in two back-to-back
+symbols therefore waits at its second group start until the results of the
+first symbol are out, and cannot overwrite unsent accumulators or channel
 entries (design review case RC-3). An abandoned group sets no busy bits and
 produces no result word, but its transforms that were accepted are processed,
 so its users' accumulators and channel entries can be partly overwritten.
@@ -688,9 +693,9 @@ its descriptor, and the scheduler reads its window starts from that slot, so
 the previous symbol drains on its own configuration while the next one starts
 on the other.
 
-Each slot has a count of transforms in flight, from the acceptance of beat 0
-to the transform's retirement in the writer. A CONFIG write to a slot waits
-while the slot's count is not zero, so it cannot change a configuration that a
+Each slot has a count of transforms in flight, from the acceptance of beat 0 to
+the retirement of the transform in the writer. A CONFIG write to a slot waits
+while the slot's count is not zero and cannot change a configuration that a
 transform still needs (design review case RC-5). The wait ends one symbol plus
 the drain after the input has moved to the other slot. It does not end while
 the input keeps using the slot.
@@ -705,7 +710,7 @@ framing, lost-window and configuration flags, and INFO (0x002) the active slot,
 the engine count and the in-flight flags of both slots. CONFIG (0x100 to
 0x1FF) reaches the configuration words in 32-bit halves, SINE (0x200 to 0x2FF)
 the sine table, and ROW (0x300 to 0x30F) the short-sequence rows, two
-registers per row. The interface document, section Registers, gives every
+registers per row. The interface document, section Registers, gives each
 field, reset value and wait.
 
 The SoC reaches them through a four-phase request and acknowledge port on
@@ -713,7 +718,7 @@ The SoC reaches them through a four-phase request and acknowledge port on
 each through a two-flop synchroniser, and the held address and data are
 captured with an enable taken from them, so no data bit crosses on its own
 (design review case DR-6). The sine table and the configuration macro are
-read by the pipeline, so accesses to them wait for a free cycle. The longest
+read by the pipeline, and accesses to them wait for a free cycle. The longest
 wait for the sine table is the longest group, 8 segments of 8 antennas or
 16,384 beats (15.5 us), plus its group start.
 
@@ -725,7 +730,7 @@ Each domain has its own active-low reset, asserted asynchronously by the SoC
 and released synchronously through a two-flop reset synchroniser. Every other
 flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous
 one. A synchronous reset needs clock edges, so the synchronised reset is ORed
-into every clock gate's enable (design review case DR-7). Both clocks must
+into the enable of every clock gate (design review case DR-7). Both clocks must
 run during either reset.
 
 ============  ========  =====================================================
@@ -744,18 +749,19 @@ rst_reg_n     8 cycles  the register front end: ``reg_ack``, its request and
 Neither reset touches the contents of the macros, and neither reaches into the
 other domain. The synchroniser asserts its output at once and releases it two
 edges after the reset pin rises. A gated flop is cleared at the second edge
-after the assertion, one edge for the gate's enable latch and one for the flop,
-and no unit needs a sequence of cycles to clear. Two cycles would therefore do
-for the logic. The minimum of 8 cycles of the reset's own clock covers these
-two with a margin of four. The ROW registers and the CONFIG holding register
-are undefined after a core reset, and software loads them again.
+after the assertion, one edge for the enable latch of the gate and one for the
+flop, and no unit needs a sequence of cycles to clear. Two cycles would
+therefore do for the logic. The minimum of 8 cycles of the reset's own clock
+covers these two with a margin of four. The ROW registers and the CONFIG
+holding register are undefined after a core reset, and software loads them
+again.
 
 While a domain is in reset, no port behind it accepts a transfer.
 ``s_axis_tready`` and ``chan_req_ready`` are low from the assertion of
 ``rst_core_n`` until two ``clk_core`` edges after its release, and ``reg_ack``
 is low while the front end is in reset. Each domain can be reset alone:
 
-* A core reset ends every transform in flight. Results and channel entries of
+* A core reset ends all transforms in flight. Results and channel entries of
   the groups it cuts are lost or partly written, and the next transform that
   is not a group start is discarded as out of order. A register access pending
   in the core is dropped. If the front end's request is still high when the
@@ -775,7 +781,7 @@ Memories
 
 The block has 16 macros, all clocked by ``clk_core``. They are reached only
 through wrapper modules, and the project provides its own simulation model of
-each, with the macro's module name and pin names.
+each, with the module and pin names of the macro.
 
 ======================  ==================  =====  ============  =============
 Use                     Macro               Count  Size (um)     Access
@@ -791,9 +797,9 @@ Configuration           fakeram7_128x64     1      16.72 x 21.6  1RW
 Per-user results        fakeram7_128x64     1      16.72 x 21.6  1RW
 ======================  ==================  =====  ============  =============
 
-The feedback register files are read and written in every cycle of a
+The feedback register files are read and written in each cycle of a
 transform, and one reorder macro is written while the other is read. The sine
-table is read on every accepted beat and written through the register port.
+table is read on each accepted beat and written through the register port.
 The channel store serves east reads and writer writes, the configuration
 macro serves group starts, the scheduler and the register port, and the
 results macro serves the writer and the sender.
@@ -802,18 +808,18 @@ The macro area is 10 * 702.2 + 2 * 361.2 + 351.1 + 280.9 + 234.1 + 102.1 =
 8,713 um^2. The clocks of the IFFT macros and the sine table are gated by an
 enable that is high while the pipeline is active. The channel store,
 configuration and results macros are gated by their access enables, because
-their Liberty views charge 1.345 pJ on every clock edge whether or not the
+their Liberty views charge 1.345 pJ per clock edge whether or not the
 macro is enabled (2.85 mW per macro at 1.06 GHz).
 
-The memory release withdraws fakeram7_256x256, the shape that the channel
-store was first planned on (two of them). A build step copies the installed
-ASAP7 platform without that macro's views, changes nothing else, and the flow
-uses the copy, so the kit's decks still apply. A project check shows that no
-netlist and no GDS contains the withdrawn shape.
+The memory release withdraws fakeram7_256x256, the shape that the channel store
+was first planned on (two of them). A build step copies the installed ASAP7
+platform without the views of that macro, changes nothing else, and the flow
+uses the copy. The decks of the kit therefore still apply. A project check
+shows that no netlist and no GDS contains the withdrawn shape.
 
 The macro timing views are typical-only (a read access of 218 ps and a hold
-requirement of 50 ps on every input at every corner), so every figure below
-that rests on them is an estimate, and the constraints derate the macros by 10%
+requirement of 50 ps on each input at all corners), so the figures below
+that rest on them are estimates, and the constraints derate the macros by 10%
 instead of 5%.
 
 
@@ -864,7 +870,7 @@ Placement
 * Centre-west: the IFFT. The three feedback register files stand in stage
   order along the south edge, each butterfly in the channel at its macro's
   pins, because each feedback loop runs from the macro through the butterfly
-  back into the macro every cycle. The twiddle multipliers fill the centre.
+  back into the macro each cycle. The twiddle multipliers fill the centre.
 * Centre: the two reorder macros flush with the north edge as a mirrored pair
   sharing one pin channel, with the tap power and the window engines just
   south of them.
@@ -897,19 +903,19 @@ the IFFT between symbols and idle window engines. ``clk_reg`` has its own small
 tree in the south-west.
 
 Power comes on M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh, with
-the block's supply pins on M9. M7 carries signals only, and M8 and M9 carry
-nothing but power. Macro grids join the macros' M4 supply pins on M5, with
-denser M5 straps over the feedback and reorder macros, which are clocked every
-cycle. The static drop must stay within 3% on each rail. Sign-off takes each
-macro's power from its Liberty view and adds the specification's estimates on
-top (1.5 mW per 256x64 macro and 1.0 mW per other macro, 21 mW in all), so the
-drop it reports is an upper estimate (design review case DR-11).
+the supply pins of the block on M9. M7 carries signals only, and M8 and M9
+carry nothing but power. Macro grids join the macros' M4 supply pins on M5,
+with denser M5 straps over the feedback and reorder macros, which are clocked
+every cycle. The static drop must stay within 3% on each rail. Sign-off takes
+the power of each macro from its Liberty view and adds the specification's
+estimates on top (1.5 mW per 256x64 macro and 1.0 mW per other macro, 21 mW in
+all), so the drop it reports is an upper estimate (design review case DR-11).
 
 Every flop is a scan flop. There are eight chains on ``clk_core`` and one on
-``clk_reg``, stitched by location after global placement, so no chain crosses
-a clock and no lockup latch is needed. No chain ends on a synchroniser's first
-stage. The scan ports are declared in the RTL with ``scan_out`` tied low until
-stitching.
+``clk_reg``, stitched by location after global placement. No chain crosses a
+clock, and no lockup latch is needed. No chain ends on the first stage of a
+synchroniser. The scan ports are declared in the RTL with ``scan_out`` tied low
+until stitching.
 
 
 Timing budgets
@@ -919,7 +925,7 @@ The slow corner is SS, 0.63 V, 100 C with 5% OCV, and hold is also checked at
 FF. Uncertainty is 30 ps for setup and 8 ps for hold. A 943 ps cycle less the
 uncertainty, the flop's clock-to-output (about 90 ps at SS) and setup (about
 25 ps) and the OCV leaves about 750 ps of logic. Multipliers are pipelined in
-two stages, adders over about 40 bits are split, and every port goes straight
+two stages, adders over about 40 bits are split, and each port goes straight
 to or from a flop placed at its pins.
 
 ==================  ========  =======  ========  ============================
@@ -933,23 +939,23 @@ Scan, mode shift    10 ns     3,000    3,000     6,970, 6,970
 ==================  ========  =======  ========  ============================
 
 The port delays are counted from the mean clock arrival at the block's
-registers, taken from the layout, so the tree's insertion drops out and only a
-port flop's offset from the mean counts. The east read data is the tightest.
-Of its 443 ps the output flop takes about 90 ps at SS, and the rest must carry
-the wire to the pin and any lateness of the flop's clock against the mean, so
-the east output flops stand at the pins and their clock must not come late. On
-the inputs the minimum delay is 0, so a capture flop whose clock comes later
-than the mean needs that much delay in its path for hold, which hold repair
-adds.
+registers, taken from the layout. The insertion of the tree drops out, and only
+the offset of a port flop from the mean counts. The east read data is the
+tightest. Of its 443 ps the output flop takes about 90 ps at SS, and the rest
+must carry the wire to the pin and any lateness of the flop clock against the
+mean, so the east output flops stand at the pins and their clock must not come
+late. On the inputs the minimum delay is 0. A capture flop whose clock comes
+later than the mean needs that much delay in its path for hold, which hold
+repair adds.
 
 The three timing risks named in the requirements are answered by the placement.
 Each IFFT feedback loop (macro read, butterfly, macro write) is kept short by
 the butterfly at its macro's pins. The IFFT output is registered once and then
-fanned out to the engines, and each engine's peak compare and accumulate close
-in one cycle. The channel read has one register stage per cycle on its way
-east: the macro's own 218 ps access at edge c+1, the flop beside the macros at
-c+2, and the bank multiplexer into the output flop at c+3, each well inside a
-cycle.
+fanned out to the engines, and the peak compare and accumulate of each engine
+close in one cycle. The channel read has one register stage per cycle on its
+way east: the macro's own 218 ps access at edge c+1, the flop beside the macros
+at c+2, and the bank multiplexer into the output flop at c+3, each well inside
+a cycle.
 
 
 Throughput and latency
@@ -959,10 +965,14 @@ A 30 kHz symbol lasts 33.33 us, which is 33.33 us / 0.943 ns = 35,348 cycles.
 The comb-4 workload takes 128 transforms of 256 beats, 32,768 beats at one per
 cycle, which leaves 2,580 cycles (7.3%). The four group starts take a few
 cycles each (up to 12 configuration reads and the busy check). The drain after
-the last beat takes about 600 cycles: about 256 until the IFFT has put out the
-last tap, 256 for its readout from the reorder, then the last windows, the
-writer, the last channel writes and the result words. About 1,900 cycles are
-left for gaps in the input. The comb-2 workload needs 28,672 beats.
+the last beat takes about 600 cycles: 32 idle cycles before the flush starts,
+256 while the flush transform pushes the last transform through the IFFT, 256
+for the readout of the last transform, then the last windows, the writer, the
+last channel writes and the result words. About 1,900 cycles are left for short
+gaps in the input. A gap of 32 cycles or more at a transform boundary inside
+the symbol costs a flush of 256 cycles, and the symbol buffer should therefore
+send the transforms of a symbol back to back. The comb-2 workload needs 28,672
+beats.
 
 The testbench measures both figures that the sign-off limits hold. Its
 workload run prints ``FIGURE symbol_cycles N``, from the first accepted beat to
@@ -992,7 +1002,7 @@ Hold buffers on macro inputs (final netlist only)        about 5,700
 
 The synthesized count, without hold buffers, is the one compared with the
 50,000 of the requirements, and the sign-off limits cap the block at 100,000
-cells. Every macro input needs 50 ps of hold at every corner, which takes about
+cells. Each macro input needs 50 ps of hold at all corners, which takes about
 five buffers per input on this kit. Logic drives 1,144 macro inputs: 74 on
 each of the ten 256x64 macros, 73 on each 128x64 macro, 42 on the sine table,
 and 80, 78 and 58 on the three register files (whose write masks are tied).

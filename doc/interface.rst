@@ -15,7 +15,6 @@ A transfer on a valid/ready port takes place at a rising ``clk_core`` edge at
 which both valid and ready are high. Bits marked reserved are ignored on
 input and driven 0 on output.
 
-
 Ports
 =====
 
@@ -55,7 +54,6 @@ Port                Dir  Width  Clock  Meaning
 
 ``scan_en`` must be 0 in functional operation. The scan chains and their
 order are set by the layout, not by the RTL, which ties ``scan_out`` low.
-
 
 Sample input
 ============
@@ -115,7 +113,6 @@ sends the transforms of a symbol back to back meets neither inside a group.
 TDATA may take any 16-bit value in I and Q. Beats past the segment's occupied
 length M are consumed and their product is forced to zero.
 
-
 Result port
 ===========
 
@@ -134,7 +131,6 @@ fields are given in the specification, section Result word.
 * ``res_ready`` may stay low for any time, and the engines do not wait for it.
   Finished results stay in the block, and only a group start whose users are
   still waiting stalls the input.
-
 
 Channel read port
 =================
@@ -166,7 +162,6 @@ has waited 16 cycles for a cycle without an accepted read. While writes are
 pending and a read is offered at every edge, one edge in 17 refuses it. The
 content of an entry that has never been written is undefined, and the
 specification, section Channel coefficient, gives the value of a written one.
-
 
 Register port
 =============
@@ -200,7 +195,6 @@ synchronised on its own, and two reads of a changing value return one whole
 value each (design review case DR-6). The internal handshake is four-phase too.
 The front end drops ``reg_ack`` only after the core's acknowledge has fallen,
 so a new request cannot meet the tail of the old one.
-
 
 Registers
 =========
@@ -307,7 +301,6 @@ Code 0, 1, 2 and 3 stand for the phases -3, -1, 1 and 3 times pi/4. ROW
 accesses complete at once. The rows are undefined after a core reset, and
 software loads them before the first group that uses them.
 
-
 Resets
 ======
 
@@ -346,7 +339,6 @@ both                Both sides restart idle. The access may or may not have
 A request raised at the first ``clk_reg`` edge after ``rst_reg_n`` has risen
 is served normally, once the core is out of reset and its acknowledge of any
 cut access has fallen.
-
 
 Ordering
 ========

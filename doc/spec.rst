@@ -22,7 +22,6 @@ at the ports and registers is specified in the interface document, and the
 faults found in the plan and their fixes are listed in the design review
 document.
 
-
 Groups, segments and transforms
 ===============================
 
@@ -53,7 +52,6 @@ a power, an SNR, the number of transforms that contributed and two flags (see
 Result word). For each user, antenna and segment it stores one complex
 coefficient of 16-bit I and Q in the channel store.
 
-
 Pipeline
 ========
 
@@ -64,7 +62,7 @@ multiplier), ``srs_ifft``, ``srs_back`` (engines, writer, channel store and
 sender) and ``srs_regs`` with its front end ``srs_reg_frontend``.
 
 ==================  ====================================================
-Unit                Work per cycle
+Unit                Work
 ==================  ====================================================
 Input sequencer     one AXI4-Stream beat: framing, group start, busy
                     check and the transform's descriptor
@@ -104,7 +102,6 @@ Field                Bits  Meaning
                            (s = S - 1, a = 7)
 ===================  ====  ====================================================
 
-
 Clocks and modes
 ================
 
@@ -123,7 +120,6 @@ block therefore needs no clock multiplexer. The only signals that cross between
 the domains are the register request and acknowledge (see Registers and the
 interface document, section Register port).
 
-
 Input sequencer
 ===============
 
@@ -133,8 +129,9 @@ transform starts and ends. TUSER is taken from beat 0 of each transform
 The framing rules, including what happens to a transform out of order, are in
 the interface document, section Sample input.
 
-A transform with s = 0 and a = 0 is a *group start*. Before it accepts beat 0
-of a group start, the sequencer does three things:
+Beats reach the sequencer through a two-entry buffer. A transform with s = 0
+and a = 0 is a *group start*. Before it takes beat 0 of a group start from the
+buffer, the sequencer does three things:
 
 1. It picks the configuration slot. If the symbol-start flag of the pending
    beat is set, the slot is ``CTRL.NEXT_SLOT``, which then becomes the active
@@ -150,7 +147,6 @@ of a group start, the sequencer does three things:
 This costs a few cycles at each group start and none between the transforms of
 a group. When beat 0 of a transform that is not discarded is accepted, the
 slot's in-flight count goes up by one.
-
 
 Sequence generator and conjugate multiplier
 ===========================================
@@ -251,7 +247,6 @@ With (c, s) = lut(idx) and the input sample x = xI + j*xQ (16-bit I and Q),
 where ``>>>`` is an arithmetic shift (floor division). For k >= M both yI and
 yQ are 0. The sequence of y in beat order is the IFFT input.
 
-
 IFFT
 ====
 
@@ -349,7 +344,6 @@ feeds a flush transform of 256 zero beats into the IFFT and holds
 gives no taps, no windows and no results, and it counts in no slot. A group
 start that waits for busy users also lets the flush run, which brings out the
 results those users wait for.
-
 
 Tap power and window engines
 ============================
@@ -453,14 +447,13 @@ In a full group the noise part of window j overlaps the signal part of window
 j+1, and a noise sum that took in the peak of the next user would make all SNRs
 collapse at equal user powers (design review case RC-2).
 
-
 Result writer
 =============
 
-The writer takes the window results of each transform in the order the
-windows close and keeps two 64-bit accumulator words per user in the results
-macro. When a user's last transform is done, it writes the user's result word
-over the first of them and marks the user unsent.
+The writer takes the window results of each transform one window at a time and
+keeps two 64-bit accumulator words per user in the results macro. When a user's
+last transform is done, it writes the user's result word over the first of them
+and marks the user unsent.
 
 Accumulators
 ------------
@@ -590,7 +583,6 @@ block removes it. In comb-2 (n_cs_max = 8) it is always a whole number of
 turns. In comb-4 (n_cs_max = 12) it steps by 120 degrees from segment to
 segment for shifts that are not multiples of 3.
 
-
 Channel store
 =============
 
@@ -636,7 +628,6 @@ its next group starts. At other times a read can return columns of two
 soundings (design review case RC-6). The outcomes of requests that meet on one
 entry are listed in the interface document, section Ordering.
 
-
 Busy and unsent masks
 =====================
 
@@ -661,7 +652,6 @@ first symbol are out, and cannot overwrite unsent accumulators or channel
 entries (design review case RC-3). An abandoned group sets no busy bits and
 produces no result word, but its transforms that were accepted are processed,
 so its users' accumulators and channel entries can be partly overwritten.
-
 
 Configuration
 =============
@@ -700,7 +690,6 @@ transform still needs (design review case RC-5). The wait ends one symbol plus
 the drain after the input has moved to the other slot. It does not end while
 the input keeps using the slot.
 
-
 Registers
 =========
 
@@ -714,14 +703,11 @@ registers per row. The interface document, section Registers, gives each
 field, reset value and wait.
 
 The SoC reaches them through a four-phase request and acknowledge port on
-``clk_reg``. Only the request and the acknowledge cross between the clocks,
-each through a two-flop synchroniser, and the held address and data are
-captured with an enable taken from them, so no data bit crosses on its own
-(design review case DR-6). The sine table and the configuration macro are
-read by the pipeline, and accesses to them wait for a free cycle. The longest
-wait for the sine table is the longest group, 8 segments of 8 antennas or
-16,384 beats (15.5 us), plus its group start.
-
+``clk_reg``, whose crossing is described in the interface document, section
+Register port. Accesses to the sine table and the configuration macro wait for
+a cycle in which the pipeline does not use them. The longest wait for the sine
+table is the longest group, 8 segments of 8 antennas or 16,384 beats
+(15.5 us), plus its group start.
 
 Resets
 ======
@@ -751,30 +737,27 @@ other domain. The synchroniser asserts its output at once and releases it two
 edges after the reset pin rises. A gated flop is cleared at the second edge
 after the assertion, one edge for the enable latch of the gate and one for the
 flop, and no unit needs a sequence of cycles to clear. Two cycles would
-therefore do for the logic. The minimum of 8 cycles of the reset's own clock
-covers these two with a margin of four. The ROW registers and the CONFIG
+therefore do for the logic, and the minimum of 8 cycles, counted in the
+clock of the reset, leaves a margin of four. The ROW registers and the CONFIG
 holding register are undefined after a core reset, and software loads them
 again.
 
-While a domain is in reset, no port behind it accepts a transfer.
-``s_axis_tready`` and ``chan_req_ready`` are low from the assertion of
-``rst_core_n`` until two ``clk_core`` edges after its release, and ``reg_ack``
-is low while the front end is in reset. Each domain can be reset alone:
+While a domain is in reset, no port behind it accepts a transfer, and each
+domain can be reset alone.
 
 * A core reset ends all transforms in flight. Results and channel entries of
   the groups it cuts are lost or partly written, and the next transform that
   is not a group start is discarded as out of order. A register access pending
-  in the core is dropped. If the front end's request is still high when the
-  core leaves reset, the core serves it as a new access.
+  in the core is dropped. If the request of the front end is still high when
+  the core leaves reset, the core serves it as a new access.
 * A front-end reset drops ``reg_ack`` and the internal request. The core then
   sees the request fall and drops the access if it has not yet been performed.
   After its reset the front end starts a new request only once it sees the
-  core's acknowledge low, so a late acknowledge cannot answer the next request
-  (design review case DR-9).
+  acknowledge of the core low, so a late acknowledge cannot answer the next
+  request (design review case DR-9).
 
-The resulting outcomes at the register port are listed in the interface
-document, section Resets.
-
+The interface document, section Resets, gives what each port does in and
+after a reset.
 
 Memories
 ========
@@ -821,7 +804,6 @@ The macro timing views are typical-only (a read access of 218 ps and a hold
 requirement of 50 ps on each input at all corners), so the figures below
 that rest on them are estimates, and the constraints derate the macros by 10%
 instead of 5%.
-
 
 Floorplan
 =========
@@ -888,7 +870,6 @@ Macros stay flush with the core edge, because rows shorter than about 14 um
 beside a macro get no tap cells. Each keeps about 5 um of free channel at its
 pin edge for the hold buffers that its inputs need.
 
-
 Clock, power and scan
 =====================
 
@@ -916,7 +897,6 @@ Every flop is a scan flop. There are eight chains on ``clk_core`` and one on
 clock, and no lockup latch is needed. No chain ends on the first stage of a
 synchroniser. The scan ports are declared in the RTL with ``scan_out`` tied low
 until stitching.
-
 
 Timing budgets
 ==============
@@ -957,7 +937,6 @@ way east: the macro's own 218 ps access at edge c+1, the flop beside the macros
 at c+2, and the bank multiplexer into the output flop at c+3, each well inside
 a cycle.
 
-
 Throughput and latency
 ======================
 
@@ -979,7 +958,6 @@ workload run prints ``FIGURE symbol_cycles N``, from the first accepted beat to
 the last result word and channel write of the comb-4 symbol, against a limit
 of 35,348. Its reads run prints ``FIGURE read_latency_max N``, the longest
 delay from an accepted read to its data, against a limit of 4.
-
 
 Size
 ====

@@ -1,0 +1,47 @@
+# Synthesis of the block at the slow corner, for the layout flow and eqcheck.
+# Settings come from the environment (tools.mk): SYNTH_TOP, SYNTH_SOURCES, SYNTH_LIBS,
+# SYNTH_LEFS, SYNTH_SDC, SYNTH_DONT_USE, SYNTH_OUT and SYNTH_THREADS.
+
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+file mkdir $out
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# Libraries
+# The first Liberty file sets the time unit (ps); the memories' views, in ns, come last.
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+foreach lef $::env(SYNTH_LEFS) {
+  read_lef $lef
+}
+set_dont_use $::env(SYNTH_DONT_USE)
+
+# Registers
+# Every register of the source keeps its name and value (no merging of equal or constant
+# registers, no complement), so the scan swap and the equivalence check see the source's registers.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Sources
+read_rtl -top $top -unit_per_file {*}$::env(SYNTH_SOURCES)
+link_design $top
+
+# Instantiated clock gates stay, even where an enable is constant.
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+if {[llength $clock_gates] > 0} {
+  set_dont_touch $clock_gates
+}
+
+read_sdc -read_dir [file dirname $::env(SYNTH_SIGNOFF_SDC)] $::env(SYNTH_SDC)
+
+synthesize -stages $out/stages
+
+# Results
+write_netlist $out/$top.v
+report_results > $out/results.txt
+report_cell_usage > $out/cell_usage.txt
+report_estimate -path_count 20 > $out/estimate.txt
+report_checks -path_count 20 > $out/paths.txt

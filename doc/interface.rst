@@ -366,20 +366,23 @@ Register access to the active configuration slot
 SINE access during a symbol
   The access waits for a cycle without an accepted beat, at most the longest
   group plus its group start, and then completes. The generator does not wait
-  for the register port.
+  for the register port. A write changes the sequence of every beat read after
+  it, so software loads the table before traffic and leaves it alone.
 
 Slot switch during a symbol's drain
   ``CTRL.NEXT_SLOT`` may be written at any time and takes effect at the next
   group start with the symbol-start flag. Each transform carries its slot to
   the writer, so transforms of the previous symbol still in the pipeline use
   their own slot to the end, and ``INFO.ACTIVE_SLOT`` changes at that group
-  start.
+  start. A CTRL write in the cycle in which a group start picks its slot is
+  taken by that group start or the next one, and the order is free.
 
 Readout start change
   ``CTRL.READOUT_START`` is sampled for each transform when its beat 0 is
   accepted, so a write applies to every transform whose beat 0 comes after
   it. The transforms of one group may then use different start taps, and each
-  is scheduled with its own.
+  is scheduled with its own. For a beat 0 accepted in the cycle of the write,
+  the order is free.
 
 ROW rewrite while in use
   Forbidden to software. A row rewritten while a group in flight uses it

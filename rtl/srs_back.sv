@@ -23,7 +23,10 @@ module srs_back
   output logic         cfg_b_req,
   output logic [6:0]   cfg_b_addr,
   input  logic         cfg_b_gnt,
+  // only the start tap field of a configuration word is read here
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]  cfg_rdata,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic [63:0]  busy_mask,
   input  logic         busy_set,
@@ -53,7 +56,6 @@ module srs_back
   logic [11:0]      cur_active;
   logic [5:0]       cur_length_m1;
   logic [5:0]       cur_lsig;
-  logic             cur_miss;
 
   srs_back_fetch u_fetch (
     .clk             (clk),
@@ -65,15 +67,14 @@ module srs_back
     .cfg_b_req       (cfg_b_req),
     .cfg_b_addr      (cfg_b_addr),
     .cfg_b_gnt       (cfg_b_gnt),
-    .cfg_rdata       (cfg_rdata),
+    .cfg_start       (cfg_rdata[7:0]),
     .cur_start       (cur_start),
     .cur_open0       (cur_open0),
     .cur_wrap        (cur_wrap),
     .cur_rank        (cur_rank),
     .cur_active      (cur_active),
     .cur_length_m1   (cur_length_m1),
-    .cur_lsig        (cur_lsig),
-    .cur_miss        (cur_miss)
+    .cur_lsig        (cur_lsig)
   );
 
   // scheduler

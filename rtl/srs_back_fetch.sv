@@ -18,7 +18,7 @@ module srs_back_fetch
   output logic             cfg_b_req,
   output logic [6:0]       cfg_b_addr,
   input  logic             cfg_b_gnt,
-  input  logic [63:0]      cfg_rdata,
+  input  logic [7:0]       cfg_start,
 
   output logic [11:0][7:0] cur_start,
   output logic [11:0]      cur_open0,
@@ -26,8 +26,7 @@ module srs_back_fetch
   output logic [11:0][3:0] cur_rank,
   output logic [11:0]      cur_active,
   output logic [5:0]       cur_length_m1,
-  output logic [5:0]       cur_lsig,
-  output logic             cur_miss
+  output logic [5:0]       cur_lsig
 );
 
   // fetch buffers
@@ -106,7 +105,7 @@ module srs_back_fetch
     end
     data_index <= issued;
     word_index <= data_index;
-    word_start <= cfg_rdata[7:0];
+    word_start <= cfg_start;
   end
 
   logic [7:0] offset;
@@ -172,12 +171,10 @@ module srs_back_fetch
   always_ff @(posedge clk) begin
     if (rst) begin
       cur_active <= '0;
-      cur_miss   <= 1'b0;
     end else if (tap_first) begin
       for (int j = 0; j < 12; j++) begin
         cur_active[j] <= 4'(j) < tap_desc.count;
       end
-      cur_miss <= !(match0 || match1);
     end
     if (tap_first) begin
       cur_start     <= buffer_start[pick];

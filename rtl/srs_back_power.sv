@@ -28,10 +28,10 @@ module srs_back_power (
   assign im_high = im1[19:10];
   assign im_low  = {1'b0, im1[9:0]};
 
-  logic signed [20:0] re_hh_product;
+  logic [18:0]        re_hh_product;
   logic signed [20:0] re_hl_product;
   logic [19:0]        re_ll_product;
-  logic signed [20:0] im_hh_product;
+  logic [18:0]        im_hh_product;
   logic signed [20:0] im_hl_product;
   logic [19:0]        im_ll_product;
 
@@ -55,10 +55,10 @@ module srs_back_power (
     im1   <= tap_im;
     re2   <= re1;
     im2   <= im1;
-    re_hh <= re_hh_product[18:0];
+    re_hh <= re_hh_product;
     re_hl <= re_hl_product;
     re_ll <= re_ll_product;
-    im_hh <= im_hh_product[18:0];
+    im_hh <= im_hh_product;
     im_hl <= im_hl_product;
     im_ll <= im_ll_product;
   end
@@ -67,17 +67,15 @@ module srs_back_power (
   logic signed [41:0] high_sum;
   logic signed [41:0] middle_sum;
   logic signed [41:0] low_sum;
-  logic signed [41:0] sum;
 
   assign high_sum   = signed'({23'd0, re_hh}) + signed'({23'd0, im_hh});
   assign middle_sum = 42'(re_hl) + 42'(im_hl);
   assign low_sum    = signed'({22'd0, re_ll}) + signed'({22'd0, im_ll});
-  assign sum        = (high_sum <<< 20) + (middle_sum <<< 11) + low_sum;
 
   always_ff @(posedge clk) begin
     re3    <= re2;
     im3    <= im2;
-    power3 <= sum[37:8];
+    power3 <= 30'(((high_sum <<< 20) + (middle_sum <<< 11) + low_sum) >>> 8);
   end
 
   // fan-out stage

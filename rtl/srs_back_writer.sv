@@ -23,7 +23,10 @@ module srs_back_writer
 
   input  logic                        desc_load,
   input  logic                        desc_load_tag,
+  // window, n0 and length fields belong to the scheduler
+  /* verilator lint_off UNUSEDSIGNAL */
   input  desc_t                       desc_in,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic [N_ENGINES-1:0]        done_valid,
   input  logic [N_ENGINES-1:0]        done_tag,
@@ -55,13 +58,35 @@ module srs_back_writer
   output logic                        chan_last
 );
 
-  // descriptors and lost windows per transform parity
-  desc_t       desc_buffer [2];
+  // descriptor fields and lost windows per transform parity
+  typedef struct packed {
+    logic       slot;
+    logic [5:0] u0;
+    logic [3:0] count;
+    logic [2:0] seg;
+    logic [2:0] ant;
+    logic [7:0] occupied_m1;
+    logic [5:0] lsig;
+    logic       first;
+    logic       last;
+  } job_desc_t;
+
+  job_desc_t   desc_buffer [2];
   logic [11:0] lost_mask   [2];
 
   always_ff @(posedge clk) begin
     if (desc_load) begin
-      desc_buffer[desc_load_tag] <= desc_in;
+      desc_buffer[desc_load_tag] <= '{
+        slot:        desc_in.slot,
+        u0:          desc_in.u0,
+        count:       desc_in.count,
+        seg:         desc_in.seg,
+        ant:         desc_in.ant,
+        occupied_m1: 8'(desc_in.msc_seg - 9'd1),
+        lsig:        desc_in.lsig,
+        first:       desc_in.first,
+        last:        desc_in.last
+      };
     end
   end
 
@@ -69,7 +94,7 @@ module srs_back_writer
   logic                 current;
   logic [3:0]           picked;
   logic [N_ENGINES-1:0] rotate;
-  desc_t                desc;
+  job_desc_t            desc;
   logic [N_ENGINES-1:0] candidate;
   logic [11:0]          lost_pending;
   logic [8:0]           reserved;
@@ -236,7 +261,7 @@ module srs_back_writer
     last1         <= desc.last;
     seg1          <= desc.seg;
     ant1          <= desc.ant;
-    occupied_m1_1 <= 8'(desc.msc_seg - 9'd1);
+    occupied_m1_1 <= desc.occupied_m1;
     lsig1         <= desc.lsig;
     signal1       <= job_signal;
     noise1        <= job_noise;
@@ -247,18 +272,16 @@ module srs_back_writer
     im1           <= job_im;
   end
 
-  logic [9:0]  peak_log1;
-  logic [13:0] phase_product;
-  logic [9:0]  phase1;
+  logic [8:0]  peak_log1;
+  logic [9:1]  phase1;
 
-  srs_back_l2 #(.WIDTH(30)) u_peak_log (
+  srs_back_l2 #(.WIDTH(30), .LOG_WIDTH(9)) u_peak_log (
     .value (peak1),
     .log2  (peak_log1)
   );
 
   // index -2*(M-1)*k mod 1024, always even
-  assign phase_product = occupied_m1_1 * offset1;
-  assign phase1 = 10'd0 - {phase_product[8:0], 1'b0};
+  assign phase1 = 9'd0 - 9'(9'(occupied_m1_1) * 9'(offset1));
 
   // stage 2: read word1, rotation table
   logic        valid2;
@@ -280,7 +303,7 @@ module srs_back_writer
   logic [5:0]  offset2;
   logic [19:0] re2;
   logic [19:0] im2;
-  logic [9:0]  phase2;
+  logic [9:1]  phase2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -302,7 +325,7 @@ module srs_back_writer
     signal2   <= signal1;
     noise2    <= noise1;
     count2    <= count1;
-    peak_log2 <= peak_log1[8:0];
+    peak_log2 <= peak_log1;
     offset2   <= offset1;
     re2       <= re1;
     im2       <= im1;
@@ -442,7 +465,7 @@ module srs_back_writer
   logic [8:0]  peak_log4;
   logic [5:0]  offset4;
   logic [63:0] word0_4;
-  logic [63:0] word1_4;
+  logic [54:0] word1_4;
   logic signed [28:0] products4 [8];
 
   always_ff @(posedge clk) begin
@@ -468,7 +491,7 @@ module srs_back_writer
     peak_log4    <= peak_log3;
     offset4      <= offset3;
     word0_4      <= word0_3;
-    word1_4      <= memory_rdata;
+    word1_4      <= memory_rdata[54:0];
     products4[0] <= re_cos_high;
     products4[1] <= re_cos_low;
     products4[2] <= im_sin_high;
@@ -482,17 +505,13 @@ module srs_back_writer
   // rotated coefficient, rounded to 16 bits
   logic signed [37:0] rotated_re;
   logic signed [37:0] rotated_im;
-  logic signed [37:0] rounded_re;
-  logic signed [37:0] rounded_im;
   logic [31:0]        coef4;
 
   assign rotated_re = ((38'(products4[0]) - 38'(products4[2])) <<< 8)
                     + 38'(products4[1]) - 38'(products4[3]);
   assign rotated_im = ((38'(products4[4]) + 38'(products4[6])) <<< 8)
                     + 38'(products4[5]) + 38'(products4[7]);
-  assign rounded_re = rotated_re + 38'sd131072;
-  assign rounded_im = rotated_im + 38'sd131072;
-  assign coef4 = {rounded_im[33:18], rounded_re[33:18]};
+  assign coef4 = {16'((rotated_im + 38'sd131072) >>> 18), 16'((rotated_re + 38'sd131072) >>> 18)};
 
   // accumulators
   logic [41:0] old_sacc;
@@ -583,7 +602,7 @@ module srs_back_writer
 
   logic [9:0]  signal_log5;
   logic [9:0]  noise_log5;
-  logic [9:0]  count_log5;
+  logic [7:0]  count_log5;
   logic [12:0] reference5;
 
   srs_back_l2 #(.WIDTH(42)) u_signal_log (
@@ -596,7 +615,7 @@ module srs_back_writer
     .log2  (noise_log5)
   );
 
-  srs_back_l2 #(.WIDTH(12)) u_count_log (
+  srs_back_l2 #(.WIDTH(12), .LOG_WIDTH(8)) u_count_log (
     .value (word1_5[53:42]),
     .log2  (count_log5)
   );
@@ -617,7 +636,7 @@ module srs_back_writer
   logic [63:0] word1_6;
   logic [9:0]  signal_log6;
   logic [9:0]  noise_log6;
-  logic [9:0]  count_log6;
+  logic [7:0]  count_log6;
   logic [12:0] reference6;
   logic [5:0]  kpk6;
   logic [6:0]  t6;
@@ -646,16 +665,16 @@ module srs_back_writer
     t6          <= word0_5[63:57];
   end
 
-  logic [9:0]         reference_log6;
+  logic [7:0]         reference_log6;
   logic signed [11:0] difference6;
 
-  srs_back_l2 #(.WIDTH(13)) u_reference_log (
+  srs_back_l2 #(.WIDTH(13), .LOG_WIDTH(8)) u_reference_log (
     .value (reference6),
     .log2  (reference_log6)
   );
 
-  assign difference6 = signed'({2'b00, signal_log6}) + signed'({2'b00, count_log6})
-                     - signed'({2'b00, noise_log6}) - signed'({2'b00, reference_log6});
+  assign difference6 = signed'({2'b00, signal_log6}) + signed'({4'b0000, count_log6})
+                     - signed'({2'b00, noise_log6}) - signed'({4'b0000, reference_log6});
 
   // stage 7: SNR in 1/16 dB
   logic               valid7;
@@ -699,10 +718,10 @@ module srs_back_writer
   end
 
   logic signed [26:0] scaled7;
-  logic signed [26:0] snr7;
+  logic [15:0]        snr7;
 
   assign scaled7 = 27'(difference7) * 27'sd12330 + 27'sd2048;
-  assign snr7    = scaled7 >>> 12;
+  assign snr7    = 16'(scaled7 >>> 12);
 
   // stage 8: write the result word, channel pair, retire
   logic        valid8;
@@ -732,7 +751,7 @@ module srs_back_writer
     seg8    <= seg7;
     ant8    <= ant7;
     coef8   <= coef7;
-    result8 <= {7'd0, nonoise7, lostf7, t7, snr7[15:0], 6'd0, signal_log7, 2'd0, kpk7, 2'd0, user7};
+    result8 <= {7'd0, nonoise7, lostf7, t7, snr7, 6'd0, signal_log7, 2'd0, kpk7, 2'd0, user7};
   end
 
   // even-antenna coefficients wait here for their odd partner

@@ -186,6 +186,7 @@ module srs_ifft (
   ) u_stage_4 (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (s3_valid),
     .in_re     (s3_re),
     .in_im     (s3_im),
@@ -231,6 +232,7 @@ module srs_ifft (
   ) u_stage_5 (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (t2_valid),
     .in_re     (t2_re),
     .in_im     (t2_im),
@@ -246,6 +248,7 @@ module srs_ifft (
   ) u_stage_6 (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (s5_valid),
     .in_re     (s5_re),
     .in_im     (s5_im),
@@ -287,6 +290,7 @@ module srs_ifft (
   ) u_stage_7 (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (t3_valid),
     .in_re     (t3_re),
     .in_im     (t3_im),
@@ -302,6 +306,7 @@ module srs_ifft (
   ) u_stage_8 (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (s7_valid),
     .in_re     (s7_re),
     .in_im     (s7_im),

@@ -2,7 +2,7 @@
 // The line is a shift register that moves on every input sample: the first DEPTH samples
 // of each block of 2*DEPTH are stored while the previous block's differences go out, the
 // second DEPTH samples leave the sum and store the difference. With TRIVIAL set, the last
-// quarter of each output block is turned by +j.
+// quarter of each output block is turned by +j. The line's clock runs only on input samples.
 module srs_ifft_bf_reg #(
   parameter int DEPTH    = 16,
   parameter int IN_WIDTH = 23,
@@ -10,6 +10,7 @@ module srs_ifft_bf_reg #(
 ) (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       scan_en,
   input  logic                       in_valid,
   input  logic signed [IN_WIDTH-1:0] in_re,
   input  logic signed [IN_WIDTH-1:0] in_im,
@@ -32,15 +33,21 @@ module srs_ifft_bf_reg #(
   end
 
   // feedback line
+  logic                   line_clk;
   logic [2*OUT_WIDTH-1:0] line [DEPTH];
   logic [2*OUT_WIDTH-1:0] line_in;
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      line[0] <= line_in;
-      for (int i = 1; i < DEPTH; i++)
-        line[i] <= line[i-1];
-    end
+  srs_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (in_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    line[0] <= line_in;
+    for (int i = 1; i < DEPTH; i++)
+      line[i] <= line[i-1];
   end
 
   // butterfly
@@ -73,17 +80,15 @@ module srs_ifft_bf_reg #(
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      if (second_half) begin
-        out_re <= head_re + sample_re;
-        out_im <= head_im + sample_im;
-      end else if (rotate) begin
-        out_re <= -head_im;
-        out_im <= head_re;
-      end else begin
-        out_re <= head_re;
-        out_im <= head_im;
-      end
+    if (second_half) begin
+      out_re <= head_re + sample_re;
+      out_im <= head_im + sample_im;
+    end else if (rotate) begin
+      out_re <= -head_im;
+      out_im <= head_re;
+    end else begin
+      out_re <= head_re;
+      out_im <= head_im;
     end
   end
 

@@ -110,10 +110,9 @@ module srs_ifft_bf_rf #(
     assign line_rdata = rdata[2*OUT_WIDTH-1:0];
   end
 
-  // read data held for the butterfly
+  // read data registered for the butterfly
   always_ff @(posedge clk) begin
-    if (valid_1)
-      line_word <= line_rdata;
+    line_word <= line_rdata;
   end
 
   // butterfly
@@ -139,23 +138,21 @@ module srs_ifft_bf_rf #(
   end
 
   always_ff @(posedge clk) begin
-    if (valid_2) begin
-      if (second_half) begin
-        out_re <= head_re + sample_re;
-        out_im <= head_im + sample_im;
-        line_wdata <= {head_im - sample_im, head_re - sample_re};
+    if (second_half) begin
+      out_re <= head_re + sample_re;
+      out_im <= head_im + sample_im;
+      line_wdata <= {head_im - sample_im, head_re - sample_re};
+    end else begin
+      if (rotate) begin
+        out_re <= -head_im;
+        out_im <= head_re;
       end else begin
-        if (rotate) begin
-          out_re <= -head_im;
-          out_im <= head_re;
-        end else begin
-          out_re <= head_re;
-          out_im <= head_im;
-        end
-        line_wdata <= {sample_im, sample_re};
+        out_re <= head_re;
+        out_im <= head_im;
       end
-      line_waddr <= position_2[ADDR_WIDTH-1:0];
+      line_wdata <= {sample_im, sample_re};
     end
+    line_waddr <= position_2[ADDR_WIDTH-1:0];
   end
 
   assign line_wen = out_valid;

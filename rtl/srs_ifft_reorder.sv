@@ -154,10 +154,7 @@ module srs_ifft_reorder (
     end
 
     always_ff @(posedge clk) begin
-      if (write_here)
-        ram_addr[m] <= tap_index;
-      else if (read_here)
-        ram_addr[m] <= read_addr;
+      ram_addr[m] <= write_here ? tap_index : read_addr;
     end
 
     srs_ram_256x64 u_ram (
@@ -171,8 +168,7 @@ module srs_ifft_reorder (
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid)
-      ram_wdata <= {rounded_im, rounded_re};
+    ram_wdata <= {rounded_im, rounded_re};
   end
 
   // read pipeline: control issued, then memory data

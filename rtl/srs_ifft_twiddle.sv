@@ -88,16 +88,14 @@ module srs_ifft_twiddle #(
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      rr_high <= HIGH_PRODUCT'(re_high * w_re);
-      ii_high <= HIGH_PRODUCT'(im_high * w_im);
-      ri_high <= HIGH_PRODUCT'(re_high * w_im);
-      ir_high <= HIGH_PRODUCT'(im_high * w_re);
-      rr_low <= LOW_PRODUCT'(re_low * w_re);
-      ii_low <= LOW_PRODUCT'(im_low * w_im);
-      ri_low <= LOW_PRODUCT'(re_low * w_im);
-      ir_low <= LOW_PRODUCT'(im_low * w_re);
-    end
+    rr_high <= HIGH_PRODUCT'(re_high * w_re);
+    ii_high <= HIGH_PRODUCT'(im_high * w_im);
+    ri_high <= HIGH_PRODUCT'(re_high * w_im);
+    ir_high <= HIGH_PRODUCT'(im_high * w_re);
+    rr_low <= LOW_PRODUCT'(re_low * w_re);
+    ii_low <= LOW_PRODUCT'(im_low * w_im);
+    ri_low <= LOW_PRODUCT'(re_low * w_im);
+    ir_low <= LOW_PRODUCT'(im_low * w_re);
   end
 
   // sums with rounding
@@ -117,10 +115,8 @@ module srs_ifft_twiddle #(
   end
 
   always_ff @(posedge clk) begin
-    if (product_valid) begin
-      out_re <= sum_re[SUM-1:SHIFT];
-      out_im <= sum_im[SUM-1:SHIFT];
-    end
+    out_re <= sum_re[SUM-1:SHIFT];
+    out_im <= sum_im[SUM-1:SHIFT];
   end
 
   assign busy = product_valid | out_valid;

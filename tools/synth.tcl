@@ -1,6 +1,7 @@
 # Synthesis of the block at the slow corner, for the layout flow and eqcheck.
 # Settings come from the environment (tools.mk): SYNTH_TOP, SYNTH_SOURCES, SYNTH_LIBS,
-# SYNTH_LEFS, SYNTH_SDC, SYNTH_DONT_USE, SYNTH_OUT and SYNTH_THREADS.
+# SYNTH_LEFS, SYNTH_SDC, SYNTH_DONT_USE, SYNTH_OUT and SYNTH_THREADS, and for a counting
+# pass SYNTH_KEEP_UNITS.
 
 set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)
@@ -26,6 +27,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Sources
+# A counting pass keeps the units apart to report their cells.
+if {[info exists ::env(SYNTH_KEEP_UNITS)]} {
+  set_keep_hierarchy {*}$::env(SYNTH_KEEP_UNITS)
+}
 read_rtl -top $top -unit_per_file {*}$::env(SYNTH_SOURCES)
 link_design $top
 

@@ -17,10 +17,10 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT)
 
 define run_synthesis
-SYNTH_TOP=$(DESIGN) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
+$(if $(2),SYNTH_KEEP_UNITS="$(2)") SYNTH_TOP=$(DESIGN) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
 SYNTH_SDC=$(FUNC_SDC) SYNTH_SIGNOFF_SDC=$(SIGNOFF_SDC) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(CORES) \
-$(SYNTHESIS) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+SYNTH_OUT=$(1) SYNTH_THREADS=$(CORES) \
+$(SYNTHESIS) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
 endef
 
 # The layout flow's stages run on the layout tool.

@@ -1,0 +1,114 @@
+# Sandbank-SRS implementation flow
+#   make synth | floorplan | place | eqcheck | early | check-floorplan | ci
+
+DESIGN := sandbank_srs
+BUILD_DIR ?= $(CURDIR)/build
+CORES ?= 8
+
+RTL_SOURCES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
+MACROS := fakeram_256x64 fakeram7_128x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46
+
+PLATFORM_DIR := $(BUILD_DIR)/platform/asap7
+SYNTH_DIR := $(BUILD_DIR)/synth
+FLOW_WORK := $(BUILD_DIR)/flow
+RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
+REPORTS := $(FLOW_WORK)/reports/asap7/$(DESIGN)/base
+LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN)/base
+EQ_DIR := $(BUILD_DIR)/eqcheck
+STAMPS := $(BUILD_DIR)/stamps
+
+include tools/tools.mk
+
+.PHONY: all platform synth cell-count floorplan place eqcheck early check-floorplan test ci clean FORCE
+all: place
+
+# Content stamps
+# A stage reruns when the content of its inputs changes, not their dates: each stamp holds
+# their hashes and is rewritten only when these differ.
+define stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(3)'; sha256sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
+endef
+
+# Reduced platform
+# The installed kit without the withdrawn fakeram7_256x256 views; every later step reads it.
+$(eval $(call stamp,platform,scripts/make_platform.py,$(FLOW_HOME)))
+$(PLATFORM_DIR)/config.mk: $(STAMPS)/platform.sha
+	python3 scripts/make_platform.py $(FLOW_HOME)/platforms/asap7 $(PLATFORM_DIR)
+	touch $@
+platform: $(PLATFORM_DIR)/config.mk
+
+# Synthesis
+$(eval $(call stamp,synth,$(RTL_SOURCES) $(FUNC_SDC) $(SYNTH_TOOL_FILES),$(RTL_SOURCES)))
+$(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sha $(PLATFORM_DIR)/config.mk
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	@$(call run_synthesis,$(SYNTH_DIR))
+	python3 scripts/check_withdrawn.py $@
+	python3 scripts/cell_count.py $@ --slvt-max 28 > $(SYNTH_DIR)/cell_count.txt
+	cat $(SYNTH_DIR)/cell_count.txt
+synth: $(SYNTH_DIR)/$(DESIGN).v
+
+# Cells by unit, from a pass that keeps the units apart
+UNITS := srs_input srs_ifft srs_back srs_regs srs_reg_frontend
+$(BUILD_DIR)/synth_units/units.txt: $(STAMPS)/synth.sha $(PLATFORM_DIR)/config.mk
+	rm -rf $(@D) && mkdir -p $(@D)
+	@$(call run_synthesis,$(@D),$(UNITS))
+	python3 scripts/unit_table.py $(@D)/cell_usage.txt --top $(DESIGN) > $@
+	cat $@
+cell-count: $(BUILD_DIR)/synth_units/units.txt
+
+# Layout flow through placement
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(CORES) $(FLOW_TOOL_ARGS)
+FLOORPLAN_FILES := flow/config.mk flow/floorplan.tcl flow/macro_place.tcl flow/pins.tcl flow/pin_order.txt \
+                   flow/floorplan_post.tcl flow/constraint_check.tcl flow/scan_swap.tcl flow/pdn.tcl \
+                   flow/pdn_check.tcl flow/supply_check.tcl flow/macro_check.tcl $(FUNC_SDC)
+PLACE_FILES := flow/config.mk flow/scan_stitch.tcl flow/place_check.tcl flow/constraint_check.tcl \
+               flow/supply_check.tcl flow/macro_check.tcl $(FUNC_SDC)
+
+$(eval $(call stamp,floorplan,$(FLOORPLAN_FILES),$(LAYOUT)))
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha $(SYNTH_DIR)/$(DESIGN).v
+	rm -rf $(RESULTS) $(REPORTS) $(LOGS)
+	$(FLOW) do-yosys do-1_synth do-floorplan
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(eval $(call stamp,place,$(PLACE_FILES),$(LAYOUT)))
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha $(RESULTS)/2_floorplan.odb
+	rm -f $(RESULTS)/3_*
+	$(FLOW) do-place
+	python3 scripts/check_withdrawn.py $(RESULTS)/3_place.def
+place: $(RESULTS)/3_place.odb
+
+# Equivalence of the synthesized netlist with the RTL
+$(eval $(call stamp,eqcheck,$(RTL_SOURCES) $(EQ_TOOL_FILES),$(RTL_SOURCES)))
+$(EQ_DIR)/synth.pass: $(STAMPS)/eqcheck.sha $(SYNTH_DIR)/$(DESIGN).v
+	rm -rf $(EQ_DIR)/synth && mkdir -p $(EQ_DIR)/synth/in
+	cp $(SYNTH_DIR)/$(DESIGN).v $(EQ_DIR)/synth/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/synth/in/stages
+	$(call run_reference,$(EQ_DIR)/synth/in)
+	python3 tools/eqcheck_job.py --top $(DESIGN) --folder $(EQ_DIR)/synth --libs $(SYNTH_LIBS) > $(EQ_DIR)/synth/job.yaml
+	$(call run_equivalence,$(EQ_DIR)/synth)
+	touch $@
+eqcheck: $(EQ_DIR)/synth.pass
+
+# Sign-off's early check on the placed layout
+early: $(RESULTS)/3_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
+
+# Floorplan and scan targets on the placed layout
+check-floorplan: $(RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --chains $(FLOW_WORK)/scan_chains.txt \
+	  --config flow/config.mk --pin-order flow/pin_order.txt --platform $(PLATFORM_DIR)
+
+test:
+	python3 -m pytest -q tests
+
+ci: test synth eqcheck place early check-floorplan
+
+clean:
+	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(FLOW_WORK) $(EQ_DIR) $(STAMPS)

@@ -1,0 +1,129 @@
+# Macro placement
+# Data flows west to east. Every memory is flush with a core edge, so no short rows form
+# beside it, and its pin edge (west in R0, east in MY) faces the logic across a channel
+# of about 5 um that is left for the hold buffers on its inputs.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+set core_width [expr {$core_x1 - $core_x0}]
+set channel 5.0
+set gap 1.0
+
+proc macros_of {master {pattern *}} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc macro_size {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+# place_macro puts the pins on tracks, which can push a macro past the core edge by part of
+# a track: it is then moved back inside by the overshoot.
+proc place {name x y orientation} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set inst [$block findInst $name]
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    set box [$inst getBBox]
+    set dx [expr {min(0, [$core xMax] - [$box xMax]) + max(0, [$core xMin] - [$box xMin])}]
+    set dy [expr {min(0, [$core yMax] - [$box yMax]) + max(0, [$core yMin] - [$box yMin])}]
+    if {$dx == 0 && $dy == 0} {
+      break
+    }
+    # Step past the overshoot by one more track, or the snap takes the macro back.
+    set x [expr {$x + double($dx) / $dbu + ($dx > 0 ? 0.05 : ($dx < 0 ? -0.05 : 0))}]
+    set y [expr {$y + double($dy) / $dbu + ($dy > 0 ? 0.05 : ($dy < 0 ? -0.05 : 0))}]
+  }
+  puts [format "Macro %-40s %-18s %8.3f %8.3f %s" $name [[$inst getMaster] getName] \
+    [expr {double([[$inst getBBox] xMin]) / $dbu}] [expr {double([[$inst getBBox] yMin]) / $dbu}] $orientation]
+}
+
+# The memories by use
+set reorder [macros_of fakeram_256x64 *ifft*]
+set channel_store {}
+foreach name [macros_of fakeram_256x64] {
+  if {$name ni $reorder} {
+    lappend channel_store $name
+  }
+}
+set config [macros_of fakeram7_128x64 *reg*]
+set results {}
+foreach name [macros_of fakeram7_128x64] {
+  if {$name ni $config} {
+    lappend results $name
+  }
+}
+set sine [macros_of fakeram7_256x32]
+set feedback [concat [macros_of fakeregfile_128x64] [macros_of fakeregfile_64x64] [macros_of fakeregfile_32x46]]
+
+foreach {group count} [list reorder 2 channel_store 8 config 1 results 1 sine 1 feedback 3] {
+  if {[llength [set $group]] != $count} {
+    utl::error FLW 910 "macro placement: $group has [llength [set $group]] memories, not $count: [set $group]"
+  }
+}
+
+# Channel store, north-east
+# Four columns of two, the columns mirrored in pairs (MY R0 MY R0) so that two channels
+# carry all pins. The stack is flush with the north and east edges, and the east edge below
+# it is left to the chan_* pins and the read pipeline's last flops.
+lassign [macro_size [lindex $channel_store 0]] ram_width ram_height
+set column_x3 [expr {$core_x1 - $ram_width}]
+set column_x2 [expr {$column_x3 - $channel - $ram_width}]
+set column_x1 [expr {$column_x2 - $gap - $ram_width}]
+set column_x0 [expr {$column_x1 - $channel - $ram_width}]
+set column_orientations {MY R0 MY R0}
+# The names sort bank by bank, so column c holds entry c of each bank, bank 0 on top.
+set column 0
+foreach x [list $column_x0 $column_x1 $column_x2 $column_x3] orientation $column_orientations {
+  set y [expr {$core_y1 - $ram_height}]
+  foreach bank {0 1} {
+    set name [lindex $channel_store [expr {4 * $bank + $column}]]
+    place $name $x $y $orientation
+    set y [expr {double([[[$block findInst $name] getBBox] yMin]) / $dbu - 0.1 - $ram_height}]
+  }
+  incr column
+}
+set channel_store_x0 $column_x0
+
+# Results, north, west of the channel store and beside the res_* pins
+lassign [macro_size [lindex $results 0]] width height
+set results_x [expr {$channel_store_x0 - 2 * $channel - $width}]
+place [lindex $results 0] $results_x [expr {$core_y1 - $height}] R0
+
+# Reorder pair, north of the centre, mirrored round one shared pin channel, and clear of
+# the results memory
+set centre_x [expr {min($core_x0 + 0.45 * $core_width, $results_x - 2 * $channel - $channel / 2 - $ram_width)}]
+place [lindex $reorder 0] [expr {$centre_x - $channel / 2 - $ram_width}] [expr {$core_y1 - $ram_height}] MY
+place [lindex $reorder 1] [expr {$centre_x + $channel / 2}] [expr {$core_y1 - $ram_height}] R0
+
+# Sine table, north-west corner, pins east towards the sequence generator
+lassign [macro_size [lindex $sine 0]] width height
+place [lindex $sine 0] $core_x0 [expr {$core_y1 - $height}] MY
+
+# Configuration, south-west corner near the reg_* pins, pins east
+lassign [macro_size [lindex $config 0]] width height
+place [lindex $config 0] $core_x0 $core_y0 MY
+
+# IFFT feedback lines, south edge in stage order, each with its butterfly in the channel west of it
+set feedback_x [expr {$core_x0 + 0.16 * $core_width}]
+foreach name $feedback {
+  lassign [macro_size $name] width height
+  place $name $feedback_x $core_y0 R0
+  set feedback_x [expr {$feedback_x + $width + 0.07 * $core_width}]
+}

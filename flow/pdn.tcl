@@ -1,0 +1,51 @@
+# Power grid
+# M1 and M2 rails, M5 and M6 straps, and an M8/M9 mesh with the block's pins on M9. M7 is
+# left to signals. The memories' M4 supply pins are joined on M5 straps of their own, twice
+# as dense over the feedback and reorder memories, which are clocked every cycle.
+
+# Supply nets
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell grid
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# M6 and M8 run the same way, so the M6 straps join the mesh where they cross M9, with a
+# via stack through M7 and M8. The default via arrays above M6 break the kit's cut spacing
+# (V6 and V8), so the cuts get a wider pitch.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Memory grids
+set busy {}
+set quiet {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  # The grid takes instance names as regular expressions.
+  set pattern "^[regsub -all {[][\\.*+?(){}|^$]} [$inst getName] {\\&}]\$"
+  if {[string match fakeregfile_* $master] || ($master eq "fakeram_256x64" && [string match *ifft* [$inst getName]])} {
+    lappend busy $pattern
+  } else {
+    lappend quiet $pattern
+  }
+}
+foreach {grid instances pitch} [list memories_busy $busy 2.7 memories $quiet 5.4] {
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -instances $instances -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset 0.3
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+}

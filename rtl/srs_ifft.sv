@@ -49,6 +49,8 @@ module srs_ifft (
   end
 
   // memory clocks, on while samples or readouts are in flight
+  // The enable is registered: every memory access is issued from a register whose valid
+  // bit was somewhere in the pipeline, or on in_valid, one cycle earlier.
   logic pipeline_busy;
   logic reorder_busy;
   logic active;
@@ -84,6 +86,9 @@ module srs_ifft (
   end
 
   // stage pair 0
+  // After reset the feedback lines ahead of the three multipliers first emit 192, 240 and
+  // 252 stale samples, so their position counters start at -192, -240 and -252 modulo
+  // the block size.
   logic               s1_valid;
   logic signed [30:0] s1_re;
   logic signed [30:0] s1_im;

@@ -1,9 +1,7 @@
-// Bit-reversal reorder and readout of the IFFT taps.
-// Transforms leave the last butterfly in bit-reversed order and are written at their tap
-// index into one of two memories, alternating per transform. Once the last tap of a real
-// transform is written, its readout runs for 256 cycles in natural order from the start
-// tap n0 of its descriptor. Phantom transforms and the samples before the first transform
-// after reset are written or dropped but never read.
+// Transforms leave the last butterfly of the IFFT in bit-reversed order and are written at
+// their tap index into one of two memories, alternating per transform. Once the last tap of
+// a real transform is written, its readout runs for 256 cycles in natural order from the
+// start tap n0 of its descriptor. Phantom transforms are written but never read.
 module srs_ifft_reorder (
   input  logic                clk,
   input  logic                bank_clk [2],

@@ -419,35 +419,32 @@ module srs_back_writer
     word0_3   <= memory_rdata;
   end
 
-  // split each coefficient into a signed high and an unsigned low byte
-  logic signed [7:0]  cos_high;
-  logic signed [8:0]  cos_low;
-  logic signed [7:0]  sin_high;
-  logic signed [8:0]  sin_low;
-  logic signed [28:0] re_cos_high;
-  logic signed [28:0] re_cos_low;
-  logic signed [28:0] re_sin_high;
-  logic signed [28:0] re_sin_low;
-  logic signed [28:0] im_cos_high;
-  logic signed [28:0] im_cos_low;
-  logic signed [28:0] im_sin_high;
-  logic signed [28:0] im_sin_low;
+  // rotation multipliers, shared by the two stages of a job: xI*c and xQ*s in
+  // stage 3, xI*s and xQ*c in stage 4 (jobs are at least two cycles apart)
+  logic               valid4;
+  logic signed [19:0] re4;
+  logic signed [19:0] im4;
+  logic signed [15:0] cosine4;
+  logic signed [15:0] sine4;
+  logic signed [19:0] factor_re;
+  logic signed [19:0] factor_im;
+  logic signed [15:0] coef_for_re;
+  logic signed [15:0] coef_for_im;
+  logic signed [28:0] re_high;
+  logic signed [28:0] re_low;
+  logic signed [28:0] im_high;
+  logic signed [28:0] im_low;
 
-  assign cos_high = cosine3[15:8];
-  assign cos_low  = {1'b0, cosine3[7:0]};
-  assign sin_high = sine3[15:8];
-  assign sin_low  = {1'b0, sine3[7:0]};
-  assign re_cos_high = re3 * cos_high;
-  assign re_cos_low  = re3 * cos_low;
-  assign re_sin_high = re3 * sin_high;
-  assign re_sin_low  = re3 * sin_low;
-  assign im_cos_high = im3 * cos_high;
-  assign im_cos_low  = im3 * cos_low;
-  assign im_sin_high = im3 * sin_high;
-  assign im_sin_low  = im3 * sin_low;
+  assign factor_re   = valid4 ? re4 : re3;
+  assign factor_im   = valid4 ? im4 : im3;
+  assign coef_for_re = valid4 ? sine4 : cosine3;
+  assign coef_for_im = valid4 ? cosine4 : sine3;
+  assign re_high = factor_re * signed'(coef_for_re[15:8]);
+  assign re_low  = factor_re * signed'({1'b0, coef_for_re[7:0]});
+  assign im_high = factor_im * signed'(coef_for_im[15:8]);
+  assign im_low  = factor_im * signed'({1'b0, coef_for_im[7:0]});
 
   // stage 4: word1 arrives, accumulator update and coefficient sum
-  logic        valid4;
   logic        tag4;
   logic        retire4;
   logic        slot4;
@@ -466,7 +463,7 @@ module srs_back_writer
   logic [5:0]  offset4;
   logic [63:0] word0_4;
   logic [54:0] word1_4;
-  logic signed [28:0] products4 [8];
+  logic signed [28:0] products [4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -492,26 +489,26 @@ module srs_back_writer
     offset4      <= offset3;
     word0_4      <= word0_3;
     word1_4      <= memory_rdata[54:0];
-    products4[0] <= re_cos_high;
-    products4[1] <= re_cos_low;
-    products4[2] <= im_sin_high;
-    products4[3] <= im_sin_low;
-    products4[4] <= re_sin_high;
-    products4[5] <= re_sin_low;
-    products4[6] <= im_cos_high;
-    products4[7] <= im_cos_low;
+    re4          <= re3;
+    im4          <= im3;
+    cosine4      <= cosine3;
+    sine4        <= sine3;
+    products[0]  <= re_high;
+    products[1]  <= re_low;
+    products[2]  <= im_high;
+    products[3]  <= im_low;
   end
 
-  // rotated coefficient, rounded to 16 bits
-  logic signed [37:0] rotated_re;
-  logic signed [37:0] rotated_im;
-  logic [31:0]        coef4;
+  // rotated coefficient, rounded to 16 bits: RI in stage 4, RQ in stage 5
+  logic signed [37:0] re_part;
+  logic signed [37:0] im_part;
+  logic signed [37:0] rotated;
+  logic [15:0]        rounded;
 
-  assign rotated_re = ((38'(products4[0]) - 38'(products4[2])) <<< 8)
-                    + 38'(products4[1]) - 38'(products4[3]);
-  assign rotated_im = ((38'(products4[4]) + 38'(products4[6])) <<< 8)
-                    + 38'(products4[5]) + 38'(products4[7]);
-  assign coef4 = {16'((rotated_im + 38'sd131072) >>> 18), 16'((rotated_re + 38'sd131072) >>> 18)};
+  assign re_part = (38'(products[0]) <<< 8) + 38'(products[1]);
+  assign im_part = (38'(products[2]) <<< 8) + 38'(products[3]);
+  assign rotated = valid4 ? re_part - im_part : re_part + im_part;
+  assign rounded = 16'((rotated + 38'sd131072) >>> 18);
 
   // accumulators
   logic [41:0] old_sacc;
@@ -576,7 +573,7 @@ module srs_back_writer
   logic [2:0]  seg5;
   logic [2:0]  ant5;
   logic [5:0]  lsig5;
-  logic [31:0] coef5;
+  logic [15:0] coef_re5;
   logic [63:0] word0_5;
   logic [63:0] word1_5;
 
@@ -595,7 +592,7 @@ module srs_back_writer
     seg5    <= seg4;
     ant5    <= ant4;
     lsig5   <= lsig4;
-    coef5   <= coef4;
+    coef_re5 <= rounded;
     word0_5 <= {new_t, new_kpk, new_lpk, new_sacc};
     word1_5 <= {9'd0, new_lostf, new_ncacc, new_nacc};
   end
@@ -655,7 +652,7 @@ module srs_back_writer
     last6       <= last5;
     seg6        <= seg5;
     ant6        <= ant5;
-    coef6       <= coef5;
+    coef6       <= {rounded, coef_re5};
     word1_6     <= word1_5;
     signal_log6 <= signal_log5;
     noise_log6  <= noise_log5;

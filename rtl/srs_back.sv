@@ -60,6 +60,7 @@ module srs_back
   srs_back_fetch u_fetch (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .next_desc_valid (next_desc_valid),
     .next_desc       (next_desc),
     .tap_first       (tap_valid && tap_first),

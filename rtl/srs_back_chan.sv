@@ -78,13 +78,33 @@ module srs_back_chan (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      queue_entry[tail]  <= write_entry;
-      queue_column[tail] <= write_column;
-      queue_data[tail]   <= write_data;
-      queue_last[tail]   <= write_last;
+  // one gated clock per queue entry
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic entry_clk;
+
+    srs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((write_valid && tail == 4'(k)) || rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [8:0]  entry_q;
+    logic [1:0]  column_q;
+    logic [63:0] data_q;
+    logic        last_q;
+
+    always_ff @(posedge entry_clk) begin
+      entry_q  <= write_entry;
+      column_q <= write_column;
+      data_q   <= write_data;
+      last_q   <= write_last;
     end
+
+    assign queue_entry[k]  = entry_q;
+    assign queue_column[k] = column_q;
+    assign queue_data[k]   = data_q;
+    assign queue_last[k]   = last_q;
   end
 
   // memory request registers
@@ -96,6 +116,15 @@ module srs_back_chan (
   logic [63:0] write_data1;
   logic        write_last1;
 
+  logic issue_clk;
+
+  srs_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue || rst),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read1  <= 1'b0;
@@ -105,12 +134,13 @@ module srs_back_chan (
       write1 <= issue;
     end
     read_addr1 <= chan_req_addr;
-    if (issue) begin
-      write_entry1  <= queue_entry[head];
-      write_column1 <= queue_column[head];
-      write_data1   <= queue_data[head];
-      write_last1   <= queue_last[head];
-    end
+  end
+
+  always_ff @(posedge issue_clk) begin
+    write_entry1  <= queue_entry[head];
+    write_column1 <= queue_column[head];
+    write_data1   <= queue_data[head];
+    write_last1   <= queue_last[head];
   end
 
   // the last pair of a user is in the memory at this edge
@@ -161,12 +191,35 @@ module srs_back_chan (
     end
     bank2 <= read_addr1[8];
     bank3 <= bank2;
-    for (int m = 0; m < 8; m++) begin
-      if (read2 && bank2 == 1'(m / 4)) begin
-        captured[m] <= memory_rdata[m];
-      end
-    end
   end
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic bank_clk;
+
+    srs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((read2 && bank2 == 1'(b)) || rst),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    logic [3:0][63:0] captured_q;
+
+    always_ff @(posedge bank_clk) begin
+      captured_q <= memory_rdata[4*b+3:4*b];
+    end
+
+    assign captured[4*b+3:4*b] = captured_q;
+  end
+
+  logic output_clk;
+
+  srs_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (read3 || rst),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -174,9 +227,10 @@ module srs_back_chan (
     end else begin
       chan_rsp_valid <= read3;
     end
-    if (read3) begin
-      chan_rsp_data <= bank3 ? captured[7:4] : captured[3:0];
-    end
+  end
+
+  always_ff @(posedge output_clk) begin
+    chan_rsp_data <= bank3 ? captured[7:4] : captured[3:0];
   end
 
 endmodule

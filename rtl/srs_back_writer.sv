@@ -74,9 +74,20 @@ module srs_back_writer
   job_desc_t   desc_buffer [2];
   logic [11:0] lost_mask   [2];
 
-  always_ff @(posedge clk) begin
-    if (desc_load) begin
-      desc_buffer[desc_load_tag] <= '{
+  for (genvar t = 0; t < 2; t++) begin : g_desc
+    logic desc_clk;
+
+    srs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((desc_load && desc_load_tag == 1'(t)) || rst),
+      .test_enable (scan_en),
+      .gated_clk   (desc_clk)
+    );
+
+    job_desc_t desc_q;
+
+    always_ff @(posedge desc_clk) begin
+      desc_q <= '{
         slot:        desc_in.slot,
         u0:          desc_in.u0,
         count:       desc_in.count,
@@ -88,6 +99,8 @@ module srs_back_writer
         last:        desc_in.last
       };
     end
+
+    assign desc_buffer[t] = desc_q;
   end
 
   // job selection
@@ -754,10 +767,23 @@ module srs_back_writer
   // even-antenna coefficients wait here for their odd partner
   logic [31:0] hold [12];
 
-  always_ff @(posedge clk) begin
-    if (valid8 && !ant8[0]) begin
-      hold[index8] <= coef8;
+  for (genvar j = 0; j < 12; j++) begin : g_hold
+    logic hold_clk;
+
+    srs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((valid8 && !ant8[0] && index8 == 4'(j)) || rst),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk)
+    );
+
+    logic [31:0] hold_q;
+
+    always_ff @(posedge hold_clk) begin
+      hold_q <= coef8;
     end
+
+    assign hold[j] = hold_q;
   end
 
   always_ff @(posedge clk) begin

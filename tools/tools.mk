@@ -17,23 +17,28 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT)
 
 define run_synthesis
-$(if $(2),SYNTH_KEEP_UNITS="$(2)") SYNTH_TOP=$(DESIGN) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
+$(if $(2),SYNTH_KEEP_UNITS="$(2)") SYNTH_TOP=$(DESIGN) SYNTH_SOURCES="$(3)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
 SYNTH_SDC=$(FUNC_SDC) SYNTH_SIGNOFF_SDC=$(SIGNOFF_SDC) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 SYNTH_OUT=$(1) SYNTH_THREADS=$(CORES) \
 $(SYNTHESIS) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
 endef
 
-# The layout flow's stages run on the layout tool.
+# The layout flow's stages run on the layout tool, and so do scripts on its databases.
 FLOW_TOOL_ARGS = OPENROAD_EXE=$(LAYOUT)
 
+define run_layout_script
+$(LAYOUT) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
 # Equivalence: the reference is written from the RTL, and the job compares at the
-# memories' pins with every clock listed. Scan is held off (scan_en 0) and the scan
-# outputs leave both sides.
+# memories' pins with every clock listed and scan held off (scan_en 0). For a stitched
+# netlist the scan outputs leave both sides (second argument: remove). The third argument
+# names the sources.
 EQ_TOOL_FILES := tools/tools.mk tools/eqcheck_job.py
 
 define run_reference
-$(SYNTHESIS) ref --top $(DESIGN) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out \
-  -o $(1)/ref.v --findings $(1)/ref.findings $(RTL_SOURCES) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+$(SYNTHESIS) ref --top $(DESIGN) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) $(if $(2),--remove-port scan_out) \
+  -o $(1)/ref.v --findings $(1)/ref.findings $(3) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
 endef
 
 define run_equivalence

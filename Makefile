@@ -22,7 +22,7 @@ STAMPS := $(BUILD_DIR)/stamps
 
 include tools/tools.mk
 
-.PHONY: all platform synth cell-count floorplan place eqcheck early check-floorplan test ci clean FORCE
+.PHONY: all platform synth cell-count picture floorplan place eqcheck early check-floorplan test ci clean FORCE
 all: place
 
 # Content stamps
@@ -45,9 +45,14 @@ platform: $(PLATFORM_DIR)/config.mk
 
 # Synthesis
 $(eval $(call stamp,synth,$(RTL_SOURCES) $(FUNC_SDC) $(SYNTH_TOOL_FILES),$(RTL_SOURCES)))
+# The sources are copied first, so the netlist and the equivalence reference come from
+# one snapshot even while the RTL is being edited.
+SYNTH_SOURCES = $$(cat $(SYNTH_DIR)/sources.txt)
 $(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sha $(PLATFORM_DIR)/config.mk
-	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
-	@$(call run_synthesis,$(SYNTH_DIR))
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)/rtl
+	cp $(RTL_SOURCES) $(SYNTH_DIR)/rtl/
+	echo $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_SOURCES))) > $(SYNTH_DIR)/sources.txt
+	@$(call run_synthesis,$(SYNTH_DIR),,$(SYNTH_SOURCES))
 	python3 scripts/check_withdrawn.py $@
 	python3 scripts/cell_count.py $@ --slvt-max 28 > $(SYNTH_DIR)/cell_count.txt
 	cat $(SYNTH_DIR)/cell_count.txt
@@ -57,7 +62,7 @@ synth: $(SYNTH_DIR)/$(DESIGN).v
 UNITS := srs_input srs_ifft srs_back srs_regs srs_reg_frontend
 $(BUILD_DIR)/synth_units/units.txt: $(STAMPS)/synth.sha $(PLATFORM_DIR)/config.mk
 	rm -rf $(@D) && mkdir -p $(@D)
-	@$(call run_synthesis,$(@D),$(UNITS))
+	@$(call run_synthesis,$(@D),$(UNITS),$(RTL_SOURCES))
 	python3 scripts/unit_table.py $(@D)/cell_usage.txt --top $(DESIGN) > $@
 	cat $@
 cell-count: $(BUILD_DIR)/synth_units/units.txt
@@ -85,16 +90,30 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 
 # Equivalence of the synthesized netlist with the RTL
-$(eval $(call stamp,eqcheck,$(RTL_SOURCES) $(EQ_TOOL_FILES),$(RTL_SOURCES)))
+$(eval $(call stamp,eqcheck,$(EQ_TOOL_FILES),))
 $(EQ_DIR)/synth.pass: $(STAMPS)/eqcheck.sha $(SYNTH_DIR)/$(DESIGN).v
 	rm -rf $(EQ_DIR)/synth && mkdir -p $(EQ_DIR)/synth/in
 	cp $(SYNTH_DIR)/$(DESIGN).v $(EQ_DIR)/synth/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/synth/in/stages
-	$(call run_reference,$(EQ_DIR)/synth/in)
-	python3 tools/eqcheck_job.py --top $(DESIGN) --folder $(EQ_DIR)/synth --libs $(SYNTH_LIBS) > $(EQ_DIR)/synth/job.yaml
-	$(call run_equivalence,$(EQ_DIR)/synth)
+	@echo "equivalence: synthesized netlist against the RTL"
+	@$(call run_reference,$(EQ_DIR)/synth/in,,$(SYNTH_SOURCES))
+	@python3 tools/eqcheck_job.py --top $(DESIGN) --folder $(EQ_DIR)/synth --libs $(SYNTH_LIBS) > $(EQ_DIR)/synth/job.yaml
+	@$(call run_equivalence,$(EQ_DIR)/synth)
 	touch $@
-eqcheck: $(EQ_DIR)/synth.pass
+
+# Equivalence of the placed netlist with the RTL, scan held off
+$(EQ_DIR)/place.pass: $(STAMPS)/eqcheck.sha $(RESULTS)/3_place.odb flow/write_netlist.tcl
+	rm -rf $(EQ_DIR)/place && mkdir -p $(EQ_DIR)/place/in
+	@echo "equivalence: placed netlist against the RTL, scan held off"
+	@NETLIST_DB=$(RESULTS)/3_place.odb NETLIST_OUT=$(EQ_DIR)/place/in/netlist.v \
+	  $(call run_layout_script,flow/write_netlist.tcl,$(EQ_DIR)/place/write_netlist.log)
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/place/in/stages
+	@$(call run_reference,$(EQ_DIR)/place/in,remove,$(SYNTH_SOURCES))
+	@python3 tools/eqcheck_job.py --top $(DESIGN) --folder $(EQ_DIR)/place --libs $(SYNTH_LIBS) > $(EQ_DIR)/place/job.yaml
+	@$(call run_equivalence,$(EQ_DIR)/place)
+	touch $@
+
+eqcheck: $(EQ_DIR)/synth.pass $(EQ_DIR)/place.pass
 
 # Sign-off's early check on the placed layout
 early: $(RESULTS)/3_place.odb
@@ -112,3 +131,10 @@ ci: test synth eqcheck place early check-floorplan
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(FLOW_WORK) $(EQ_DIR) $(STAMPS)
+
+# Picture of the placed layout
+$(FLOW_WORK)/place.png: $(RESULTS)/3_place.odb scripts/layout_picture.tcl
+	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
+	PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit scripts/layout_picture.tcl > $(FLOW_WORK)/picture.log 2>&1 || { tail -20 $(FLOW_WORK)/picture.log; exit 1; }
+picture: $(FLOW_WORK)/place.png

@@ -1,0 +1,190 @@
+"""The project's own layout checks pass a good input and fail a bad one."""
+
+import os
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SCRIPTS = os.path.join(ROOT, "scripts")
+DBU = 1000
+
+
+def run(script, *args):
+    return subprocess.run([sys.executable, os.path.join(SCRIPTS, script), *args],
+                          capture_output=True, text=True)
+
+
+# Withdrawn memory
+
+def gds_record(kind, data=b""):
+    return (len(data) + 4).to_bytes(2, "big") + bytes([kind, 6 if data else 0]) + data
+
+
+def gds_file(path, reference):
+    name = reference.encode()
+    name += b"\0" * (len(name) % 2)
+    with open(path, "wb") as stream:
+        stream.write(gds_record(0x00, b"\x02\x58") + gds_record(0x01, b"\0" * 24) + gds_record(0x02, b"LIB\0")
+                     + gds_record(0x05, b"\0" * 24) + gds_record(0x06, b"top\0")
+                     + gds_record(0x0A) + gds_record(0x12, name) + gds_record(0x11)
+                     + gds_record(0x07) + gds_record(0x04))
+
+
+def test_withdrawn_memory_in_netlist_fails(tmp_path):
+    bad = tmp_path / "bad.v"
+    bad.write_text("module top (input clk);\n  fakeram7_256x256 u_mem (.clk(clk));\nendmodule\n")
+    good = tmp_path / "good.v"
+    good.write_text("module top (input clk);\n  fakeram_256x64 u_mem (.clk(clk));\nendmodule\n")
+    result = run("check_withdrawn.py", str(bad))
+    assert result.returncode == 1
+    assert "FAIL" in result.stdout
+    assert run("check_withdrawn.py", str(good)).returncode == 0
+
+
+def test_withdrawn_memory_in_gds_fails(tmp_path):
+    gds_file(tmp_path / "bad.gds", "fakeram7_256x256")
+    gds_file(tmp_path / "good.gds", "fakeram_256x64")
+    assert run("check_withdrawn.py", str(tmp_path / "bad.gds")).returncode == 1
+    assert run("check_withdrawn.py", str(tmp_path / "good.gds")).returncode == 0
+
+
+# Floorplan and scan targets, on a small layout drawn to the plan
+
+MACROS = {"fakeram_256x64": (16.72, 42.0), "fakeram7_128x64": (16.72, 21.6), "fakeram7_256x32": (8.36, 42.0),
+          "fakeregfile_128x64": (8.36, 33.6), "fakeregfile_64x64": (8.36, 28.0), "fakeregfile_32x46": (6.08, 16.8)}
+CELLS = {"SDFHx1_ASAP7_75t_R": (1.188, 0.27), "BUFx2_ASAP7_75t_R": (0.324, 0.27), "FILL": (90.0, 2.7)}
+WEST = ["s_axis_tvalid", "s_axis_tready"]
+EAST = ["chan_req_valid", "chan_rsp_data[0]", "chan_rsp_data[1]"]
+
+
+def layout(core_width=220.0, core_height=157.0, **changes):
+    x0 = y0 = 1.0
+    x1, y1 = x0 + core_width, y0 + core_height
+    store_x0 = x1 - (4 * 16.72 + 2 * 5 + 1)
+    components = []
+
+    def macro(name, master, x, y, orient):
+        components.append((name, master, x, y, orient, "FIXED"))
+
+    columns = [store_x0, store_x0 + 21.72, store_x0 + 39.44, store_x0 + 61.16]
+    for column, (x, orient) in enumerate(zip(columns, ["FN", "N", "FN", "N"])):
+        macro(f"u_back.g_memory[{column}].u_macro", "fakeram_256x64", x, y1 - 42.0, orient)
+        macro(f"u_back.g_memory[{column + 4}].u_macro", "fakeram_256x64", x, y1 - 84.1, orient)
+    macro("u_back.u_results.u_macro", "fakeram7_128x64", store_x0 - 26.72, y1 - 21.6, "N")
+    macro("u_ifft.g_bank[0].u_macro", "fakeram_256x64", 60.0, y1 - 42.0, "FN")
+    macro("u_ifft.g_bank[1].u_macro", "fakeram_256x64", 81.72, y1 - 42.0, "N")
+    macro("u_regs.u_sine.u_macro", "fakeram7_256x32", x0, y1 - 42.0, "FN")
+    macro("u_regs.u_cfg.u_macro", "fakeram7_128x64", x0, y0, "FN")
+    macro("u_ifft.u_fb1.u_macro", "fakeregfile_128x64", 40.0, y0, "N")
+    macro("u_ifft.u_fb2.u_macro", "fakeregfile_64x64", 60.0, y0, "N")
+    macro("u_ifft.u_fb3.u_macro", "fakeregfile_32x46", 80.0, y0, "N")
+    # Logic: enough area for the utilization check, and one flop for each chain
+    for index in range(60):
+        components.append((f"fill_{index}", "FILL", 25.0, 30.0 + 2.7 * (index % 40), "N", "PLACED"))
+    flops = []
+    for chain in range(9):
+        for position in range(2):
+            name = f"u_unit.flop[{chain}][{position}]"
+            flops.append(name)
+            components.append((name, "SDFHx1_ASAP7_75t_R", 100.0 + chain, 60.0 + position, "N", "PLACED"))
+    components.append(("scan_en_buffer", "BUFx2_ASAP7_75t_R", 110.0, 2.0, "N", "PLACED"))
+
+    die_x1, die_y1 = x1 + x0, y1 + y0
+    pins = {}
+    for index, name in enumerate(WEST):
+        pins[name] = ("M4", 0.0, die_y1 / 2 + index)
+    for index, name in enumerate(EAST):
+        pins[name] = ("M4", die_x1, 20.0 + index)
+    pins["res_valid"] = ("M5", store_x0 - 20.0, die_y1)
+    pins["reg_req"] = ("M5", 25.0, 0.0)
+    pins["clk_core"] = ("M5", die_x1 / 2, 0.0)
+    pins["scan_en"] = ("M5", die_x1 / 2 + 2, 0.0)
+    for chain in range(9):
+        pins[f"scan_in[{chain}]"] = ("M5", die_x1 / 2 + 3 + chain, 0.0)
+        pins[f"scan_out[{chain}]"] = ("M5", die_x1 / 2 + 13 + chain, 0.0)
+
+    nets = {"scan_en": [("PIN", "scan_en"), ("scan_en_buffer", "A")]}
+    report = ["# index, clock, length, first and last flop"]
+    for chain in range(9):
+        first, last = f"u_unit.flop[{chain}][0]", f"u_unit.flop[{chain}][1]"
+        report.append(f"chain {chain} {'clk_reg' if chain == 8 else 'clk_core'} 2 {first} {last}")
+        nets[f"scan_in_{chain}"] = [("PIN", f"scan_in[{chain}]"), (first, "SI")]
+        nets[f"link_{chain}"] = [(first, "QN"), (last, "SI")]
+        nets[f"scan_out_{chain}"] = [(last, "QN"), ("PIN", f"scan_out[{chain}]")]
+    for chain in range(9):
+        report += ["", f"# chain {chain}, scan_in[{chain}] to scan_out[{chain}]",
+                   f"u_unit.flop[{chain}][0]", f"u_unit.flop[{chain}][1]"]
+
+    for key, value in changes.items():
+        if key == "pins":
+            pins.update(value)
+        elif key == "orient":
+            components = [(c[0], c[1], c[2], c[3], value.get(c[0], c[4]), c[5]) for c in components]
+        elif key == "nets":
+            nets.update(value)
+
+    rows = [f"ROW ROW_{index} asap7sc7p5t {int(x0 * DBU)} {int((y0 + 0.27 * index) * DBU)} N DO {int(core_width / 0.054)} BY 1 STEP 54 0 ;"
+            for index in range(int(core_height / 0.27))]
+    lines = ["VERSION 5.8 ;", "DESIGN sandbank_srs ;", f"UNITS DISTANCE MICRONS {DBU} ;",
+             f"DIEAREA ( 0 0 ) ( {int(die_x1 * DBU)} {int(die_y1 * DBU)} ) ;", *rows,
+             f"COMPONENTS {len(components)} ;"]
+    for name, master, x, y, orient, status in components:
+        lines.append(f"    - {name} {master} + {status} ( {int(x * DBU)} {int(y * DBU)} ) {orient} ;")
+    lines += ["END COMPONENTS", f"PINS {len(pins) + 1} ;",
+              "    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER\n      + PORT\n        + LAYER M9 ( -800 -1000 ) ( 800 1000 )\n        + FIXED ( 5000 50000 ) N ;"]
+    for name, (layer, x, y) in pins.items():
+        lines.append(f"    - {name} + NET {name} + DIRECTION INPUT + USE SIGNAL\n      + PORT\n        + LAYER {layer} ( -10 -10 ) ( 10 10 )\n        + PLACED ( {int(x * DBU)} {int(y * DBU)} ) N ;")
+    lines += ["END PINS", f"NETS {len(nets)} ;"]
+    for name, connections in nets.items():
+        lines.append(f"    - {name} " + " ".join(f"( {instance} {pin} )" for instance, pin in connections) + " + USE SIGNAL ;")
+    lines += ["END NETS", "END DESIGN"]
+    return "\n".join(lines) + "\n", "\n".join(report) + "\n"
+
+
+def write_platform(folder):
+    lef = folder / "lef"
+    lef.mkdir(parents=True)
+    text = ""
+    for name, (width, height) in {**MACROS, **CELLS}.items():
+        text += f"MACRO {name}\n  SIZE {width} BY {height} ;\nEND {name}\n"
+    (lef / "cells.lef").write_text(text)
+
+
+def check(tmp_path, def_text, chain_text, config_text=None):
+    write_platform(tmp_path / "platform")
+    (tmp_path / "placed.def").write_text(def_text)
+    (tmp_path / "chains.txt").write_text(chain_text)
+    (tmp_path / "config.mk").write_text(config_text or
+                                        "export CORE_UTILIZATION = 53\nexport MIN_ROUTING_LAYER = M2\nexport MAX_ROUTING_LAYER = M7\n")
+    (tmp_path / "pin_order.txt").write_text("".join(f"west {name}\n" for name in WEST) + "".join(f"east {name}\n" for name in EAST))
+    return run("check_floorplan.py", "--def", str(tmp_path / "placed.def"), "--chains", str(tmp_path / "chains.txt"),
+               "--config", str(tmp_path / "config.mk"), "--pin-order", str(tmp_path / "pin_order.txt"),
+               "--platform", str(tmp_path / "platform"))
+
+
+def test_floorplan_check_passes_a_layout_to_the_plan(tmp_path):
+    result = check(tmp_path, *layout())
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+@pytest.mark.parametrize("changes, fault", [
+    ({"core_height": 200.0}, "FAIL outline"),
+    ({"pins": {"s_axis_tvalid": ("M4", 222.0, 80.0)}}, "FAIL pins"),
+    ({"pins": {"chan_rsp_data[0]": ("M4", 222.0, 19.0)}}, "FAIL pins"),
+    ({"orient": {"u_back.g_memory[1].u_macro": "FN", "u_back.g_memory[5].u_macro": "FN"}}, "FAIL macros"),
+    ({"orient": {"u_ifft.g_bank[0].u_macro": "N"}}, "FAIL macros"),
+    ({"nets": {"link_3": [("u_unit.flop[3][0]", "QN")], "cut_3": [("PIN", "scan_in[5]"), ("u_unit.flop[3][1]", "SI")]}}, "FAIL chains"),
+])
+def test_floorplan_check_fails_a_bad_layout(tmp_path, changes, fault):
+    result = check(tmp_path, *layout(**changes))
+    assert result.returncode == 1
+    assert fault in result.stdout
+
+
+def test_floorplan_check_fails_signals_on_m8(tmp_path):
+    config = "export CORE_UTILIZATION = 53\nexport MIN_ROUTING_LAYER = M2\nexport MAX_ROUTING_LAYER = M8\n"
+    result = check(tmp_path, *layout(), config_text=config)
+    assert result.returncode == 1
+    assert "FAIL layers" in result.stdout

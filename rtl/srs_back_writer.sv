@@ -6,12 +6,17 @@
 // cycles when it is picked, so jobs overlap without ever colliding, and the
 // sender reads in the cycles left free.
 //
-// Throughput: a job needs four memory cycles, so back-to-back jobs cost four
-// cycles each. A transform has at most 12 windows of at least 32 taps, so an
-// engine closes at most once in 32 cycles and the done slots of up to six
-// engines (24 cycles of work) are emptied before they are refilled. Jobs of the
-// next transform wait until the previous transform's jobs have left the
-// pipeline, which keeps the read-modify-write of a user in order.
+// Throughput: a job needs four memory cycles, and back-to-back jobs are picked
+// in pairs two cycles apart every eight cycles (every four on a last
+// transform). A job reads its engine's done slot until stage 4 and frees it
+// then. An engine closes at most once in 32 cycles (windows of at least 32
+// taps). Engines are served in turn ahead of lost windows, so a filled done slot
+// waits at most 6 cycles for the running pick pattern, 18 cycles for the other
+// five engines' picks and 4 cycles to stage 4: 28 cycles with six engines, less
+// than the 32 before its engine can close again. Jobs are taken transform by
+// transform, and a job of the next transform starts only when the previous
+// transform's jobs are past stage 4, which keeps each user's read-modify-write
+// in order.
 module srs_back_writer
   import srs_pkg::*;
 #(
@@ -122,14 +127,25 @@ module srs_back_writer
   assign desc = desc_buffer[current];
   assign lost_pending = lost_mask[current];
 
+  // a done slot stays with its engine until its job leaves stage 4
+  logic [N_ENGINES-1:0] engine1;
+  logic [N_ENGINES-1:0] engine2;
+  logic [N_ENGINES-1:0] engine3;
+  logic [N_ENGINES-1:0] engine4;
+  logic [N_ENGINES-1:0] held;
+
+  assign held = engine1 | engine2 | engine3 | engine4;
+
   always_comb begin
     for (int e = 0; e < N_ENGINES; e++) begin
-      candidate[e] = done_valid[e] && done_tag[e] == current;
+      candidate[e] = done_valid[e] && !held[e] && done_tag[e] == current;
     end
   end
 
-  // memory cycles used: reads at +1 and +2, writes at +5 and +6 (last: +6 and +8)
-  assign need = desc.last ? 9'b101000110 : 9'b001100110;
+  // memory cycles used: reads at +1 and +2, writes at +5 and +6; on the last
+  // transform word1 at +7 and the result word at +8, so that such jobs can
+  // follow each other every four cycles
+  assign need = desc.last ? 9'b110000110 : 9'b001100110;
 
   // round robin over the engines, then the lowest lost window
   always_comb begin
@@ -160,7 +176,7 @@ module srs_back_writer
   end
 
   assign pick_retire = picked + 4'd1 >= desc.count;
-  assign take = pick ? pick_engine : '0;
+  assign take = engine4;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -200,33 +216,12 @@ module srs_back_writer
 
   // picked job
   logic [3:0]  job_index;
-  logic [35:0] job_signal;
-  logic [35:0] job_noise;
-  logic [5:0]  job_count;
-  logic [29:0] job_peak;
-  logic [5:0]  job_offset;
-  logic [19:0] job_re;
-  logic [19:0] job_im;
 
   always_comb begin
-    job_index  = '0;
-    job_signal = '0;
-    job_noise  = '0;
-    job_count  = '0;
-    job_peak   = '0;
-    job_offset = '0;
-    job_re     = '0;
-    job_im     = '0;
+    job_index = '0;
     for (int e = 0; e < N_ENGINES; e++) begin
       if (pick_engine[e]) begin
-        job_index  = job_index | done_index[e];
-        job_signal = job_signal | done_signal[e];
-        job_noise  = job_noise | done_noise[e];
-        job_count  = job_count | done_count[e];
-        job_peak   = job_peak | done_peak[e];
-        job_offset = job_offset | done_offset[e];
-        job_re     = job_re | done_re[e];
-        job_im     = job_im | done_im[e];
+        job_index = job_index | done_index[e];
       end
     end
     for (int j = 0; j < 12; j++) begin
@@ -250,19 +245,20 @@ module srs_back_writer
   logic [2:0]  ant1;
   logic [7:0]  occupied_m1_1;
   logic [5:0]  lsig1;
-  logic [35:0] signal1;
-  logic [35:0] noise1;
-  logic [5:0]  count1;
-  logic [29:0] peak1;
-  logic [5:0]  offset1;
-  logic [19:0] re1;
-  logic [19:0] im1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid1 <= 1'b0;
+      valid1  <= 1'b0;
+      engine1 <= '0;
+      engine2 <= '0;
+      engine3 <= '0;
+      engine4 <= '0;
     end else begin
-      valid1 <= pick;
+      valid1  <= pick;
+      engine1 <= (pick && !pick_lost) ? pick_engine : '0;
+      engine2 <= engine1;
+      engine3 <= engine2;
+      engine4 <= engine3;
     end
     tag1          <= current;
     retire1       <= pick_retire;
@@ -276,13 +272,35 @@ module srs_back_writer
     ant1          <= desc.ant;
     occupied_m1_1 <= desc.occupied_m1;
     lsig1         <= desc.lsig;
-    signal1       <= job_signal;
-    noise1        <= job_noise;
-    count1        <= job_count;
-    peak1         <= job_peak;
-    offset1       <= job_offset;
-    re1           <= job_re;
-    im1           <= job_im;
+  end
+
+  // fields read from the held done slot; a lost window reads zeros
+  logic [29:0] peak1;
+  logic [5:0]  offset1;
+  logic [5:0]  offset4;
+  logic [35:0] signal4;
+  logic [35:0] noise4;
+  logic [5:0]  count4;
+
+  always_comb begin
+    peak1   = '0;
+    offset1 = '0;
+    offset4 = '0;
+    signal4 = '0;
+    noise4  = '0;
+    count4  = '0;
+    for (int e = 0; e < N_ENGINES; e++) begin
+      if (engine1[e]) begin
+        peak1   = peak1 | done_peak[e];
+        offset1 = offset1 | done_offset[e];
+      end
+      if (engine4[e]) begin
+        offset4 = offset4 | done_offset[e];
+        signal4 = signal4 | done_signal[e];
+        noise4  = noise4 | done_noise[e];
+        count4  = count4 | done_count[e];
+      end
+    end
   end
 
   logic [8:0]  peak_log1;
@@ -309,13 +327,7 @@ module srs_back_writer
   logic [2:0]  seg2;
   logic [2:0]  ant2;
   logic [5:0]  lsig2;
-  logic [35:0] signal2;
-  logic [35:0] noise2;
-  logic [5:0]  count2;
   logic [8:0]  peak_log2;
-  logic [5:0]  offset2;
-  logic [19:0] re2;
-  logic [19:0] im2;
   logic [9:1]  phase2;
 
   always_ff @(posedge clk) begin
@@ -335,13 +347,7 @@ module srs_back_writer
     seg2      <= seg1;
     ant2      <= ant1;
     lsig2     <= lsig1;
-    signal2   <= signal1;
-    noise2    <= noise1;
-    count2    <= count1;
     peak_log2 <= peak_log1;
-    offset2   <= offset1;
-    re2       <= re1;
-    im2       <= im1;
     phase2    <= phase1;
   end
 
@@ -391,13 +397,7 @@ module srs_back_writer
   logic [2:0]  seg3;
   logic [2:0]  ant3;
   logic [5:0]  lsig3;
-  logic [35:0] signal3;
-  logic [35:0] noise3;
-  logic [5:0]  count3;
   logic [8:0]  peak_log3;
-  logic [5:0]  offset3;
-  logic signed [19:0] re3;
-  logic signed [19:0] im3;
   logic signed [15:0] cosine3;
   logic signed [15:0] sine3;
   logic [63:0] word0_3;
@@ -420,13 +420,7 @@ module srs_back_writer
     seg3      <= seg2;
     ant3      <= ant2;
     lsig3     <= lsig2;
-    signal3   <= signal2;
-    noise3    <= noise2;
-    count3    <= count2;
     peak_log3 <= peak_log2;
-    offset3   <= offset2;
-    re3       <= re2;
-    im3       <= im2;
     cosine3   <= cosine2;
     sine3     <= sine2;
     word0_3   <= memory_rdata;
@@ -435,8 +429,7 @@ module srs_back_writer
   // rotation multipliers, shared by the two stages of a job: xI*c and xQ*s in
   // stage 3, xI*s and xQ*c in stage 4 (jobs are at least two cycles apart)
   logic               valid4;
-  logic signed [19:0] re4;
-  logic signed [19:0] im4;
+  logic [N_ENGINES-1:0] factor_engine;
   logic signed [15:0] cosine4;
   logic signed [15:0] sine4;
   logic signed [19:0] factor_re;
@@ -448,8 +441,19 @@ module srs_back_writer
   logic signed [28:0] im_high;
   logic signed [28:0] im_low;
 
-  assign factor_re   = valid4 ? re4 : re3;
-  assign factor_im   = valid4 ? im4 : im3;
+  assign factor_engine = valid4 ? engine4 : engine3;
+
+  always_comb begin
+    factor_re = '0;
+    factor_im = '0;
+    for (int e = 0; e < N_ENGINES; e++) begin
+      if (factor_engine[e]) begin
+        factor_re = factor_re | done_re[e];
+        factor_im = factor_im | done_im[e];
+      end
+    end
+  end
+
   assign coef_for_re = valid4 ? sine4 : cosine3;
   assign coef_for_im = valid4 ? cosine4 : sine3;
   assign re_high = factor_re * signed'(coef_for_re[15:8]);
@@ -469,11 +473,7 @@ module srs_back_writer
   logic [2:0]  seg4;
   logic [2:0]  ant4;
   logic [5:0]  lsig4;
-  logic [35:0] signal4;
-  logic [35:0] noise4;
-  logic [5:0]  count4;
   logic [8:0]  peak_log4;
-  logic [5:0]  offset4;
   logic [63:0] word0_4;
   logic [54:0] word1_4;
   logic signed [28:0] products [4];
@@ -495,15 +495,9 @@ module srs_back_writer
     seg4         <= seg3;
     ant4         <= ant3;
     lsig4        <= lsig3;
-    signal4      <= signal3;
-    noise4       <= noise3;
-    count4       <= count3;
     peak_log4    <= peak_log3;
-    offset4      <= offset3;
     word0_4      <= word0_3;
     word1_4      <= memory_rdata[54:0];
-    re4          <= re3;
-    im4          <= im3;
     cosine4      <= cosine3;
     sine4        <= sine3;
     products[0]  <= re_high;
@@ -577,7 +571,6 @@ module srs_back_writer
 
   // stage 5: write word0 (not on the last transform), logs
   logic        valid5;
-  logic        tag5;
   logic        retire5;
   logic        slot5;
   logic [5:0]  user5;
@@ -596,7 +589,6 @@ module srs_back_writer
     end else begin
       valid5 <= valid4;
     end
-    tag5    <= tag4;
     retire5 <= retire4;
     slot5   <= slot4;
     user5   <= user4;
@@ -634,7 +626,6 @@ module srs_back_writer
 
   // stage 6: write word1, log difference
   logic        valid6;
-  logic        tag6;
   logic        retire6;
   logic        slot6;
   logic [5:0]  user6;
@@ -657,7 +648,6 @@ module srs_back_writer
     end else begin
       valid6 <= valid5;
     end
-    tag6        <= tag5;
     retire6     <= retire5;
     slot6       <= slot5;
     user6       <= user5;
@@ -688,7 +678,6 @@ module srs_back_writer
 
   // stage 7: SNR in 1/16 dB
   logic               valid7;
-  logic               tag7;
   logic               retire7;
   logic               slot7;
   logic [5:0]         user7;
@@ -698,6 +687,7 @@ module srs_back_writer
   logic [2:0]         ant7;
   logic [31:0]        coef7;
   logic signed [11:0] difference7;
+  logic [54:0]        word1_7;
   logic [9:0]         signal_log7;
   logic [5:0]         kpk7;
   logic [6:0]         t7;
@@ -710,7 +700,6 @@ module srs_back_writer
     end else begin
       valid7 <= valid6;
     end
-    tag7        <= tag6;
     retire7     <= retire6;
     slot7       <= slot6;
     user7       <= user6;
@@ -723,6 +712,7 @@ module srs_back_writer
     signal_log7 <= signal_log6;
     kpk7        <= kpk6;
     t7          <= t6;
+    word1_7     <= word1_6[54:0];
     lostf7      <= word1_6[54];
     nonoise7    <= word1_6[53:42] == 12'd0;
   end
@@ -735,7 +725,6 @@ module srs_back_writer
 
   // stage 8: write the result word, channel pair, retire
   logic        valid8;
-  logic        tag8;
   logic        retire8;
   logic        slot8;
   logic [5:0]  user8;
@@ -752,7 +741,6 @@ module srs_back_writer
     end else begin
       valid8 <= valid7;
     end
-    tag8    <= tag7;
     retire8 <= retire7;
     slot8   <= slot7;
     user8   <= user7;
@@ -801,10 +789,10 @@ module srs_back_writer
     inflight_dec_slot <= slot8;
   end
 
+  // a job of the next transform reads a user's words only after every job of
+  // the previous transform has written them (from stage 5 on, its reads come later)
   assign pipe_other = (valid1 && tag1 != current) || (valid2 && tag2 != current)
-                   || (valid3 && tag3 != current) || (valid4 && tag4 != current)
-                   || (valid5 && tag5 != current) || (valid6 && tag6 != current)
-                   || (valid7 && tag7 != current) || (valid8 && tag8 != current);
+                   || (valid3 && tag3 != current) || (valid4 && tag4 != current);
 
   // results memory port
   logic        memory_ce;
@@ -827,10 +815,14 @@ module srs_back_writer
       memory_we    = 1'b1;
       memory_addr  = {user5, 1'b0};
       memory_wdata = word0_5;
-    end else if (valid6) begin
+    end else if (valid6 && !last6) begin
       memory_we    = 1'b1;
       memory_addr  = {user6, 1'b1};
       memory_wdata = word1_6;
+    end else if (valid7 && last7) begin
+      memory_we    = 1'b1;
+      memory_addr  = {user7, 1'b1};
+      memory_wdata = {9'd0, word1_7};
     end else if (valid8 && last8) begin
       memory_we    = 1'b1;
       memory_addr  = {user8, 1'b0};

@@ -59,9 +59,21 @@ module srs_back_sender (
   logic [63:0] busy_new;
   logic [63:0] sent_bit;
 
+  // users u0 .. u0+count-1 (mod 64): a run of count ones rotated by u0
+  logic [11:0]  run;
+  logic [127:0] shifted;
+
+  always_comb begin
+    for (int k = 0; k < 12; k++) begin
+      run[k] = busy_set && 4'(k) < busy_set_count;
+    end
+  end
+
+  assign shifted  = {116'd0, run} << busy_set_u0;
+  assign busy_new = shifted[63:0] | shifted[127:64];
+
   always_comb begin
     for (int u = 0; u < 64; u++) begin
-      busy_new[u] = busy_set && 6'(6'(u) - busy_set_u0) < 6'(busy_set_count);
       sent_bit[u] = sent && send_user == 6'(u);
     end
   end

@@ -427,35 +427,42 @@ module srs_back_writer
   end
 
   // rotation multipliers, shared by the two stages of a job: xI*c and xQ*s in
-  // stage 3, xI*s and xQ*c in stage 4 (jobs are at least two cycles apart)
-  logic               valid4;
-  logic [N_ENGINES-1:0] factor_engine;
-  logic signed [15:0] cosine4;
-  logic signed [15:0] sine4;
-  logic signed [19:0] factor_re;
-  logic signed [19:0] factor_im;
-  logic signed [15:0] coef_for_re;
-  logic signed [15:0] coef_for_im;
-  logic signed [28:0] re_high;
-  logic signed [28:0] re_low;
-  logic signed [28:0] im_high;
-  logic signed [28:0] im_low;
+  // stage 3, xI*s and xQ*c in stage 4 (jobs are at least two cycles apart).
+  // The operands are registered the cycle before, so the multipliers start
+  // from flops.
+  logic                 valid4;
+  logic [N_ENGINES-1:0] operand_engine;
+  logic signed [19:0]   operand_x;
+  logic signed [19:0]   operand_y;
+  logic signed [19:0]   factor_re;
+  logic signed [19:0]   factor_im;
+  logic signed [15:0]   coef_for_re;
+  logic signed [15:0]   coef_for_im;
+  logic signed [28:0]   re_high;
+  logic signed [28:0]   re_low;
+  logic signed [28:0]   im_high;
+  logic signed [28:0]   im_low;
 
-  assign factor_engine = valid4 ? engine4 : engine3;
+  assign operand_engine = valid3 ? engine3 : engine2;
 
   always_comb begin
-    factor_re = '0;
-    factor_im = '0;
+    operand_x = '0;
+    operand_y = '0;
     for (int e = 0; e < N_ENGINES; e++) begin
-      if (factor_engine[e]) begin
-        factor_re = factor_re | done_re[e];
-        factor_im = factor_im | done_im[e];
+      if (operand_engine[e]) begin
+        operand_x = operand_x | done_re[e];
+        operand_y = operand_y | done_im[e];
       end
     end
   end
 
-  assign coef_for_re = valid4 ? sine4 : cosine3;
-  assign coef_for_im = valid4 ? cosine4 : sine3;
+  always_ff @(posedge clk) begin
+    factor_re   <= operand_x;
+    factor_im   <= operand_y;
+    coef_for_re <= valid3 ? sine3 : cosine2;
+    coef_for_im <= valid3 ? cosine3 : sine2;
+  end
+
   assign re_high = factor_re * signed'(coef_for_re[15:8]);
   assign re_low  = factor_re * signed'({1'b0, coef_for_re[7:0]});
   assign im_high = factor_im * signed'(coef_for_im[15:8]);
@@ -498,8 +505,6 @@ module srs_back_writer
     peak_log4    <= peak_log3;
     word0_4      <= word0_3;
     word1_4      <= memory_rdata[54:0];
-    cosine4      <= cosine3;
-    sine4        <= sine3;
     products[0]  <= re_high;
     products[1]  <= re_low;
     products[2]  <= im_high;

@@ -1,0 +1,63 @@
+include = "signoff/sandbank_srs.limits.toml"
+design = "design.json"
+
+# memories, with the project's own simulation models
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/fakeregfile_32x46.v"]
+
+# The specification's power estimates, added on top of each macro's Liberty power.
+[power]
+macro_mw = { fakeram_256x64 = 1.5, fakeram7_128x64 = 1.0, fakeram7_256x32 = 1.0, fakeregfile_128x64 = 1.0, fakeregfile_64x64 = 1.0, fakeregfile_32x46 = 1.0 }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into nine chains by the layout; the RTL ties scan_out low"
+
+# register port crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+reason = "both resets are asserted asynchronously by the SoC and released through a two-flop reset synchroniser in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frontend.xreq"]
+reason = "the front end's level request into clk_core, through the core's two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.xack"]
+reason = "the core's level acknowledge into clk_reg, through the front end's two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_frontend.x_write", "u_frontend.x_addr", "u_frontend.x_wdata"]
+reason = "held by the front end while its request is high and captured by the core on the rising edge of the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.x_rdata"]
+reason = "held by the core while its acknowledge is high and captured by the front end with the synchronised acknowledge"

@@ -1,8 +1,8 @@
 // Conjugate multiplier: each beat is multiplied by the table's cosine and sine
 // of its index, mapped to the index's quadrant, and rounded to 30-bit I/Q. The
 // beat's index went to the sine table in the cycle of in_valid, so the table word
-// arrives one cycle later. Each of the four products takes two stages, and
-// their sums a third.
+// arrives one cycle later. The complex product takes three real multiplies of
+// two stages each, and their sums a third.
 module srs_input_mult (
   input  logic        clk,
   input  logic        rst,
@@ -31,20 +31,21 @@ module srs_input_mult (
   logic [31:0]        x1;
   logic [31:0]        x2;
   logic [31:0]        table2;
+  logic signed [16:0] x3_sum;
   logic signed [15:0] x3_re;
   logic signed [15:0] x3_im;
   logic signed [16:0] cos3;
-  logic signed [16:0] sin3;
+  logic signed [17:0] cos_plus_sin3;
+  logic signed [17:0] sin_minus_cos3;
 
   logic signed [15:0] table_cos;
   logic signed [15:0] table_sin;
   logic signed [16:0] cos_mapped;
   logic signed [16:0] sin_mapped;
 
-  logic [30:0] re_cos;
-  logic [30:0] im_sin;
-  logic [30:0] re_sin;
-  logic [30:0] im_cos;
+  logic [30:0] sum_cos;
+  logic [30:0] re_diff;
+  logic [30:0] im_sum;
 
   // bit 0 drops out in the rounding
   /* verilator lint_off UNUSEDSIGNAL */
@@ -118,44 +119,49 @@ module srs_input_mult (
   end
 
   always_ff @(posedge data_clk) begin
+    x3_sum <= zero[2] ? 17'sd0 : 17'($signed(x2[15:0])) + 17'($signed(x2[31:16]));
     x3_re <= zero[2] ? 16'sd0 : x2[15:0];
     x3_im <= zero[2] ? 16'sd0 : x2[31:16];
     cos3 <= zero[2] ? 17'sd0 : cos_mapped;
-    sin3 <= zero[2] ? 17'sd0 : sin_mapped;
+    cos_plus_sin3 <= zero[2] ? 18'sd0 : 18'(cos_mapped) + 18'(sin_mapped);
+    sin_minus_cos3 <= zero[2] ? 18'sd0 : 18'(sin_mapped) - 18'(cos_mapped);
   end
 
-  // products, two stages each
-  srs_input_product u_re_cos (
+  // Three products, two stages each:
+  //   xI*c - xQ*s = c*(xI+xQ) - xQ*(c+s) and xI*s + xQ*c = c*(xI+xQ) + xI*(s-c)
+  srs_input_product #(
+    .A_WIDTH (17),
+    .B_WIDTH (17)
+  ) u_sum_cos (
+    .clk     (data_clk),
+    .a       (x3_sum),
+    .b       (cos3),
+    .product (sum_cos)
+  );
+
+  srs_input_product #(
+    .A_WIDTH (16),
+    .B_WIDTH (18)
+  ) u_re_diff (
     .clk     (data_clk),
     .a       (x3_re),
-    .b       (cos3),
-    .product (re_cos)
+    .b       (sin_minus_cos3),
+    .product (re_diff)
   );
 
-  srs_input_product u_im_sin (
+  srs_input_product #(
+    .A_WIDTH (16),
+    .B_WIDTH (18)
+  ) u_im_sum (
     .clk     (data_clk),
     .a       (x3_im),
-    .b       (sin3),
-    .product (im_sin)
-  );
-
-  srs_input_product u_re_sin (
-    .clk     (data_clk),
-    .a       (x3_re),
-    .b       (sin3),
-    .product (re_sin)
-  );
-
-  srs_input_product u_im_cos (
-    .clk     (data_clk),
-    .a       (x3_im),
-    .b       (cos3),
-    .product (im_cos)
+    .b       (cos_plus_sin3),
+    .product (im_sum)
   );
 
   // rounded half up; only the low 31 bits of each sum are needed
-  assign product_re = re_cos - im_sin + 31'd1;
-  assign product_im = re_sin + im_cos + 31'd1;
+  assign product_re = sum_cos - im_sum + 31'd1;
+  assign product_im = sum_cos + re_diff + 31'd1;
 
   always_ff @(posedge data_clk) begin
     out_re <= product_re[30:1];

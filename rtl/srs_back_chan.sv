@@ -45,11 +45,14 @@ module srs_back_chan (
   assign pending = fill != 4'd0;
 
   // read acceptance and write slot
+  logic       ready_q;
   logic       accept;
   logic       issue;
   logic [3:0] waited;
   logic       force_slot;
 
+  // the reset drops ready at once, before the first edge of the reset
+  assign chan_req_ready = ready_q && !rst;
   assign accept = chan_req_valid && chan_req_ready;
   assign issue = pending && !accept;
   assign force_slot = pending && accept && waited == 4'd15;
@@ -60,7 +63,7 @@ module srs_back_chan (
       tail           <= '0;
       fill           <= '0;
       waited         <= '0;
-      chan_req_ready <= 1'b0;
+      ready_q        <= 1'b0;
     end else begin
       if (write_valid) begin
         tail <= tail == 4'(DEPTH - 1) ? 4'd0 : tail + 4'd1;
@@ -74,7 +77,7 @@ module srs_back_chan (
       end else begin
         waited <= waited + 4'd1;
       end
-      chan_req_ready <= !force_slot;
+      ready_q        <= !force_slot;
     end
   end
 

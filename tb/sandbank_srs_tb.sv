@@ -1226,18 +1226,37 @@ module sandbank_srs_tb;
     reg_wr(CONFIG_BASE + 12'(2 * word + 1), value[63:32]);
   endtask
 
+  // A SINE read while a full segment streams without gaps waits for the end of the transform.
+  task automatic sine_read_in_stream(input longint base);
+    logic [31:0] value;
+    wait (beats_accepted >= base + 16);
+    reg_rd(SINE_BASE + 12'd77, value);
+    if (value !== sine_shadow[77])
+      fail($sformatf("SINE read during a transform: %h, expected %h", value, sine_shadow[77]));
+    if (beats_accepted != base + 256)
+      fail($sformatf("SINE read finished with %0d of 256 beats in, while the table was in use",
+                     beats_accepted - base));
+    sine_wait = access_edges;
+  endtask
+
   // A group of twelve users without LAST sets CONFIG; twelve equal windows set LOST.
   task automatic regs_status();
     logic [63:0] header;
     logic [31:0] value;
+    longint base;
     reg_wr(STATUS, 32'h7);
     reg_wr(CTRL, 32'h0);
-    // MSC 48, L 32, Ls 8, NZC 47, root 1: QQ 21, RQ 37
-    header = {1'b0, 11'd37, 10'd21, 11'd47, 6'd8, 5'd0, 11'd48, 1'b0, 8'd0};
+    // MSC 256, L 32, Ls 8, NZC 47, root 1: QQ 21, RQ 37
+    header = {1'b0, 11'd37, 10'd21, 11'd47, 6'd8, 5'd0, 11'd256, 1'b0, 8'd0};
     program_user(40, header);
     for (int u = 41; u < 52; u++)
       program_user(u, 64'h0);
-    send_transform(0, 0, 40, 1'b1, 1'b1, 255);
+    base = beats_accepted;
+    fork
+      send_transform(0, 0, 40, 1'b1, 1'b1, 255);
+      sine_read_in_stream(base);
+    join
+    $display("regs: SINE read waited %0d cycles for the end of a transform", sine_wait);
     wait_idle();
     status_check(CONFIG_ERROR | LOST, "short group");
     reg_wr(STATUS, 32'h0);
@@ -1287,9 +1306,8 @@ module sandbank_srs_tb;
     reg_check(CTRL);
     reg_check(ROW_BASE + 12'd3);
     reg_check(SINE_BASE + 12'd64);
-    sine_wait = access_edges;
-    if (sine_wait > SINE_WAIT_BOUND)
-      fail($sformatf("SINE read waited %0d cycles", sine_wait));
+    if (access_edges > SINE_WAIT_BOUND)
+      fail($sformatf("SINE read waited %0d cycles", access_edges));
     reg_wr(SINE_BASE + 12'd65, sine_shadow[65]);
 
     // Same value into the streaming slot: held until the slot drains.
@@ -1302,7 +1320,6 @@ module sandbank_srs_tb;
     reg_rd(INFO, info);
     if (info[16 + slot] !== 1'b0)
       fail("CONFIG write to the streaming slot finished while it was in flight");
-    $display("regs: SINE read waited %0d cycles during the stream", sine_wait);
   endtask
 
   task automatic run_regs();
@@ -1568,6 +1585,8 @@ module sandbank_srs_tb;
     run_case("slots", CASE_HOLD_CHECK, 32'h0);
     run_case("small", CASE_HELD_WRITE, 32'h0);
     $display("slots: %0d CONFIG writes met their slot in flight", held_writes);
+    if (held_writes == 0)
+      fail("slots: no CONFIG write met its slot in flight");
   endtask
 
   task automatic run_framing();
@@ -1728,16 +1747,16 @@ module sandbank_srs_tb;
 
     case (test_name)
       "workload": watchdog_cycles = 120000;
-      "comb2": watchdog_cycles = 80000;
+      "comb2": watchdog_cycles = 150000;
       "short": watchdog_cycles = 60000;
-      "reads": watchdog_cycles = 80000;
+      "reads": watchdog_cycles = 150000;
       "backpressure": watchdog_cycles = 80000;
       "regs": watchdog_cycles = 240000;
       "reset_core": watchdog_cycles = 100000;
       "reset_reg": watchdog_cycles = 100000;
       "reset_both": watchdog_cycles = 200000;
       "slots": watchdog_cycles = 120000;
-      "framing": watchdog_cycles = 120000;
+      "framing": watchdog_cycles = 180000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

@@ -22,7 +22,7 @@ STAMPS := $(BUILD_DIR)/stamps
 
 include tools/tools.mk
 
-.PHONY: all platform synth cell-count picture floorplan place eqcheck early check-floorplan test ci clean FORCE
+.PHONY: all platform synth cell-count picture floorplan place eqcheck bench early check-floorplan test ci clean FORCE
 all: place
 
 # Content stamps
@@ -115,9 +115,13 @@ $(EQ_DIR)/place.pass: $(STAMPS)/eqcheck.sha $(RESULTS)/3_place.odb flow/write_ne
 
 eqcheck: $(EQ_DIR)/synth.pass $(EQ_DIR)/place.pass
 
-# Sign-off's early check on the placed layout
+# Sign-off: the bench on the RTL, and the early check of constraints and taps on the placed layout
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff/bench -j $(CORES)
+
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD_DIR)/signoff/early -j $(CORES)
 
 # Floorplan and scan targets on the placed layout
 check-floorplan: $(RESULTS)/3_place.odb
@@ -127,10 +131,10 @@ check-floorplan: $(RESULTS)/3_place.odb
 test:
 	python3 -m pytest -q tests
 
-ci: test synth eqcheck place early check-floorplan
+ci: test bench synth cell-count place eqcheck early check-floorplan
 
 clean:
-	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(FLOW_WORK) $(EQ_DIR) $(STAMPS)
+	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(BUILD_DIR)/synth_units $(FLOW_WORK) $(EQ_DIR) $(STAMPS)
 
 # Picture of the placed layout
 $(FLOW_WORK)/place.png: $(RESULTS)/3_place.odb scripts/layout_picture.tcl

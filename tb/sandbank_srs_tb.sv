@@ -212,7 +212,7 @@ module sandbank_srs_tb;
     return 1'b1;
   endfunction
 
-  // State that a core reset clears: control registers, the active slot and the beat counter.
+  // Registers that a core reset clears or leaves undefined; the monitor clears the active slot.
   function automatic void shadow_core_reset();
     ctrl_shadow = 32'h0;
     hold_known = 1'b0;
@@ -239,6 +239,8 @@ module sandbank_srs_tb;
   logic [63:0] prev_result;
   longint res_idle_edges;
   longint ready_low_edges;
+  int     accept_streak;
+  bit     ready_since_reset;
 
   typedef logic [63:0] word_queue_t [$];
   word_queue_t expected_results [64];
@@ -409,6 +411,8 @@ module sandbank_srs_tb;
             queued_pending--;
         chan_outstanding.delete();
         late_reported = 1'b0;
+        accept_streak = 0;
+        ready_since_reset = 1'b0;
       end else begin
         check_response();
         if (chan_taken) begin
@@ -420,8 +424,14 @@ module sandbank_srs_tb;
           request.queued = request_queued;
           chan_outstanding.push_back(request);
         end
-        if (chan_req_valid === 1'b1 && chan_req_ready === 1'b0)
+        // A waiting write takes one edge, and only after 16 accepted reads in a row.
+        if (ready_since_reset && chan_req_ready === 1'b0) begin
           ready_low_edges++;
+          if (accept_streak < 16)
+            fail($sformatf("chan_req_ready low after %0d accepted reads in a row", accept_streak));
+        end
+        accept_streak = chan_taken ? accept_streak + 1 : 0;
+        ready_since_reset = ready_since_reset || chan_req_ready === 1'b1;
       end
     end
 
@@ -1107,13 +1117,13 @@ module sandbank_srs_tb;
     run_case("small", CASE_CONSISTENCY, 32'h0);
     if (ready_low_edges == low_before)
       fail("reads: chan_req_ready never dropped for a waiting write");
+    $display("reads: chan_req_ready dropped at %0d edges for waiting writes", ready_low_edges - low_before);
     snapshot_channel();
     run_case("small", CASE_KEEP_KNOWN, 32'h0);
     read_mode = READ_RANDOM;
     run_case("small", CASE_KEEP_KNOWN, 32'h0);
     read_mode = READ_OFF;
-    $display("reads: %0d accepted, %0d compared, %0d edges with a waiting write", reads_done, reads_checked,
-             ready_low_edges);
+    $display("reads: %0d accepted, %0d compared", reads_done, reads_checked);
     $display("FIGURE read_latency_max %0d", latency_max);
   endtask
 
@@ -1625,6 +1635,8 @@ module sandbank_srs_tb;
     prev_result = '0;
     res_idle_edges = 0;
     ready_low_edges = 0;
+    accept_streak = 0;
+    ready_since_reset = 1'b0;
     measure_armed = 1'b0;
     first_beat_seen = 1'b0;
     first_beat_edge = 0;

@@ -35,6 +35,9 @@ SYNCHRONISER_FIRST_STAGE = re.compile(r"_sync\.stage1\b")
 SCAN_ENABLE_FANOUT_MAX = 64
 
 
+NOTES = []
+
+
 class Layout:
     def __init__(self, path, lef_paths):
         with open(path) as stream:
@@ -201,6 +204,8 @@ def check_utilization(layout, config):
         width, height = layout.sizes[component["master"]]
         area += width * height
     utilization = 100.0 * area / ((x1 - x0) * (y1 - y0))
+    NOTES.append(f"core {x1 - x0:.1f} x {y1 - y0:.1f} um, placed utilization {utilization:.1f}% "
+                 f"(cells, taps and memories over the core)")
     if not START_UTILIZATION <= utilization <= PLACED_UTILIZATION_MAX:
         faults.append(f"placed utilization {utilization:.1f}% lies outside {START_UTILIZATION} to {PLACED_UTILIZATION_MAX}%")
     return faults
@@ -476,6 +481,8 @@ def main():
         ("chains", check_chains(layout, chains(args.chains))),
         ("layers", check_layers(config)),
     ]
+    for note in NOTES:
+        print(f"note: {note}")
     failed = False
     for name, faults in results:
         if faults:

@@ -9,11 +9,8 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M1" visible true
-gui::set_display_controls "Layers/M8" visible true
-gui::set_display_controls "Layers/M9" visible true
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Instances/*" visible true
-save_image -resolution 0.1 $::env(PICTURE_PNG)
+# Cells, memories and pins, without the supply wires, which would hide them
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Rows" visible false
+save_image -resolution 0.25 $::env(PICTURE_PNG)

@@ -248,6 +248,8 @@ module sandbank_srs_tb;
   bit     first_beat_seen;
   longint first_beat_edge;
   longint last_result_edge;
+  realtime first_beat_time;
+  realtime last_result_time;
   bit     consistency_reads;
 
   typedef struct {
@@ -289,6 +291,7 @@ module sandbank_srs_tb;
     logic [63:0] expected;
     user = int'(word[5:0]);
     last_result_edge = core_edge;
+    last_result_time = $realtime;
     if ($isunknown(word)) begin
       fail($sformatf("result word has unknown bits: %h", word));
       return;
@@ -383,6 +386,7 @@ module sandbank_srs_tb;
         if (measure_armed && !first_beat_seen) begin
           first_beat_seen = 1'b1;
           first_beat_edge = core_edge;
+          first_beat_time = $realtime;
         end
         beat_position = (beat_position + 1) % 256;
         beats_accepted++;
@@ -1090,8 +1094,12 @@ module sandbank_srs_tb;
     // Each user's result follows its last channel write, so the last result bounds the symbol.
     if (!first_beat_seen)
       fail("workload: no beat accepted");
-    else
+    else begin
       $display("FIGURE symbol_cycles %0d", last_result_edge - first_beat_edge);
+      // the window of the symbol, for the activity that power analysis reads
+      $display("FIGURE symbol_start_ns %0d", longint'(first_beat_time));
+      $display("FIGURE symbol_end_ns %0d", longint'(last_result_time));
+    end
   endtask
 
   task automatic run_comb2();
@@ -1463,8 +1471,10 @@ module sandbank_srs_tb;
       run_case("small", CASE_KEEP_KNOWN, 32'h0);
       begin
         wait (beats_accepted >= base + 1000);
+        // a word that no group reads, whose content is whatever the macro held
         scratch = 64 * int'(expected_active_slot) + 63;
-        original = config_shadow[scratch];
+        reg_rd(CONFIG_BASE + 12'(2 * scratch), original[31:0]);
+        reg_rd(CONFIG_BASE + 12'(2 * scratch + 1), original[63:32]);
         changed = ~original;
         reg_wr(CONFIG_BASE + 12'(2 * scratch), changed[31:0]);
         requests = reg_request_count;
@@ -1641,6 +1651,8 @@ module sandbank_srs_tb;
     first_beat_seen = 1'b0;
     first_beat_edge = 0;
     last_result_edge = 0;
+    first_beat_time = 0.0;
+    last_result_time = 0.0;
     consistency_reads = 1'b0;
     latency_max = 0;
     reads_done = 0;

@@ -127,3 +127,30 @@ foreach name $feedback {
   place $name $feedback_x $core_y0 R0
   set feedback_x [expr {$feedback_x + $width + 0.07 * $core_width}]
 }
+
+# Pin channels
+# The channel in front of each memory's pins is a soft placement blockage: global
+# placement keeps logic out of it, and the hold buffers on the memory inputs, which
+# repair adds later, find room there.
+set blocked {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x0 [$box xMax]
+    set x1 [expr {min([$box xMax] + round($channel * $dbu), [$core xMax])}]
+  } else {
+    set x0 [expr {max([$box xMin] - round($channel * $dbu), [$core xMin])}]
+    set x1 [$box xMin]
+  }
+  set key [list $x0 [$box yMin] $x1 [$box yMax]]
+  if {$x1 <= $x0 || $key in $blocked} {
+    continue
+  }
+  lappend blocked $key
+  set blockage [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+  $blockage setSoft
+}
+puts "Macro placement: [llength $blocked] pin channels kept free"

@@ -51,6 +51,12 @@ class Layout:
         self.components = self._components(section(text, "COMPONENTS"))
         self.pins = self._pins(section(text, "PINS"))
         self.nets = self._nets(section(text, "NETS"))
+        self.blockages = []
+        match = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.MULTILINE | re.DOTALL)
+        for entry in (match.group(1).split(";") if match else []):
+            rect = re.search(r"- PLACEMENT.*RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+            if rect:
+                self.blockages.append(tuple(int(value) / self.dbu for value in rect.groups()))
 
     def _rows(self, text):
         rows = []
@@ -303,6 +309,14 @@ def check_macros(layout):
                 reach = min(reach, other_box[0] - box[2])
         if reach < CHANNEL_MIN:
             faults.append(f"{name} has {reach:.2f} um in front of its pins, under {CHANNEL_MIN}")
+        # Keep-out: a placement blockage covers the channel in front of the pins.
+        edge = box[0] if pins_west else box[2]
+        covered = [blockage for blockage in layout.blockages
+                   if abs((blockage[2] if pins_west else blockage[0]) - edge) < 0.01
+                   and blockage[1] <= box[1] + 0.01 and blockage[3] >= box[3] - 0.01
+                   and blockage[2] - blockage[0] >= min(CHANNEL_MIN, reach) - 0.01]
+        if not covered:
+            faults.append(f"{name} has no placement blockage over the channel at its pins")
     return faults
 
 

@@ -117,6 +117,16 @@ def layout(core_width=220.0, core_height=157.0, **changes):
         report += ["", f"# chain {chain}, scan_in[{chain}] to scan_out[{chain}]",
                    f"u_unit.flop[{chain}][0]", f"u_unit.flop[{chain}][1]"]
 
+    # Keep-outs over the pin channels
+    blockages = {}
+    for name, master, x, y, orient, status in components:
+        if master in MACROS:
+            width, height = MACROS[master]
+            if orient == "FN":
+                blockages[name] = (x + width, y, min(x + width + 5.0, x1), y + height)
+            else:
+                blockages[name] = (max(x - 5.0, x0), y, x, y + height)
+
     for key, value in changes.items():
         if key == "pins":
             pins.update(value)
@@ -124,6 +134,8 @@ def layout(core_width=220.0, core_height=157.0, **changes):
             components = [(c[0], c[1], c[2], c[3], value.get(c[0], c[4]), c[5]) for c in components]
         elif key == "nets":
             nets.update(value)
+        elif key == "drop_blockage":
+            del blockages[value]
 
     rows = [f"ROW ROW_{index} asap7sc7p5t {int(x0 * DBU)} {int((y0 + 0.27 * index) * DBU)} N DO {int(core_width / 0.054)} BY 1 STEP 54 0 ;"
             for index in range(int(core_height / 0.27))]
@@ -136,7 +148,10 @@ def layout(core_width=220.0, core_height=157.0, **changes):
               "    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER\n      + PORT\n        + LAYER M9 ( -800 -1000 ) ( 800 1000 )\n        + FIXED ( 5000 50000 ) N ;"]
     for name, (layer, x, y) in pins.items():
         lines.append(f"    - {name} + NET {name} + DIRECTION INPUT + USE SIGNAL\n      + PORT\n        + LAYER {layer} ( -10 -10 ) ( 10 10 )\n        + PLACED ( {int(x * DBU)} {int(y * DBU)} ) N ;")
-    lines += ["END PINS", f"NETS {len(nets)} ;"]
+    lines += ["END PINS", f"BLOCKAGES {len(blockages)} ;"]
+    for bx0, by0, bx1, by1 in blockages.values():
+        lines.append(f"    - PLACEMENT + SOFT RECT ( {int(bx0 * DBU)} {int(by0 * DBU)} ) ( {int(bx1 * DBU)} {int(by1 * DBU)} ) ;")
+    lines += ["END BLOCKAGES", f"NETS {len(nets)} ;"]
     for name, connections in nets.items():
         lines.append(f"    - {name} " + " ".join(f"( {instance} {pin} )" for instance, pin in connections) + " + USE SIGNAL ;")
     lines += ["END NETS", "END DESIGN"]
@@ -175,6 +190,7 @@ def test_floorplan_check_passes_a_layout_to_the_plan(tmp_path):
     ({"pins": {"chan_rsp_data[0]": ("M4", 222.0, 19.0)}}, "FAIL pins"),
     ({"orient": {"u_back.g_memory[1].u_macro": "FN", "u_back.g_memory[5].u_macro": "FN"}}, "FAIL macros"),
     ({"orient": {"u_ifft.g_bank[0].u_macro": "N"}}, "FAIL macros"),
+    ({"drop_blockage": "u_regs.u_sine.u_macro"}, "FAIL macros"),
     ({"nets": {"link_3": [("u_unit.flop[3][0]", "QN")], "cut_3": [("PIN", "scan_in[5]"), ("u_unit.flop[3][1]", "SI")]}}, "FAIL chains"),
 ])
 def test_floorplan_check_fails_a_bad_layout(tmp_path, changes, fault):

@@ -23,9 +23,9 @@ Placed utilization                        57.0%         57.0%
 ========================================  ============  ============
 
 The worst path is still in the IFFT's second twiddle multiplier
-(``u_ifft.u_twiddle_2.ii_low[0]`` to ``u_ifft.u_twiddle_2.out_im[21]``), a
+(``u_ifft.u_twiddle_2.rr_low[5]`` to ``u_ifft.u_twiddle_2.out_re[20]``), a
 carry chain of FAx1 cells that ends 6.9 ps late against 943 ps less the 30 ps
-uncertainty and 42 ps of setup. The keep-outs cost no slack on the paths into
-and out of the memories. The placed netlist proved equivalent to the RTL again,
+uncertainty and the flop's setup. Paths into and out of the memories were not
+looked at separately. The placed netlist proved equivalent to the RTL again,
 and the floorplan check, which now also requires a placement blockage over
 every memory's pin channel, passes.

@@ -13,11 +13,24 @@ proc location {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# The scan input of a flop: SI of a scan flop, or A2 of the scan multiplexer that the swap
+# put in front of a flop with an asynchronous set or reset.
+proc scan_input {inst} {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    return [$inst findITerm SI]
+  }
+  set mux [[ord::get_db_block] findInst "[$inst getName]_scan_mux"]
+  if {$mux ne "NULL"} {
+    return [$mux findITerm A2]
+  }
+  return {}
+}
+
 proc scan_flops {clock} {
   set found {}
   foreach cell [all_registers -clock $clock -cells] {
     set inst [sta::sta_to_db_inst $cell]
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[scan_input $inst] ne ""} {
       lappend found $inst
     }
   }
@@ -118,11 +131,12 @@ proc serpentine {insts} {
 proc stitch {index chain ends} {
   set block [ord::get_db_block]
 
-  # Keep a synchroniser's first stage off the end of the chain.
+  # Keep a synchroniser's first stage off the end of the chain, and the reset
+  # synchronisers' flops too.
   set last [expr {[llength $chain] - 1}]
   for {set position $last} {$position >= 0} {incr position -1} {
-    set pin "[[lindex $chain $position] getName]/D"
-    if {![dict exists $ends $pin]} {
+    set inst [lindex $chain $position]
+    if {![dict exists $ends "[$inst getName]/D"] && ![string match DFFASR* [[$inst getMaster] getName]]} {
       break
     }
   }
@@ -136,7 +150,7 @@ proc stitch {index chain ends} {
 
   set previous [scan_input_net $index]
   foreach inst $chain {
-    set scan_in [$inst findITerm SI]
+    set scan_in [scan_input $inst]
     $scan_in disconnect
     $scan_in connect $previous
     set previous [[$inst findITerm QN] getNet]

@@ -384,13 +384,19 @@ def check_chains(layout, found):
             faults.append(f"chain {chain['index']} lists {len(chain['flops'])} flops, not {chain['length']}")
         if chain["flops"] and SYNCHRONISER_FIRST_STAGE.search(chain["flops"][-1]):
             faults.append(f"chain {chain['index']} ends on a synchroniser's first stage {chain['flops'][-1]}")
+        end = layout.components.get(chain["flops"][-1].replace("[", "\\[").replace("]", "\\]"),
+                                    layout.components.get(chain["flops"][-1], {}))
+        if end.get("master", "").startswith("DFFASR"):
+            faults.append(f"chain {chain['index']} ends on a reset synchroniser's flop {chain['flops'][-1]}")
     lengths = [chain["length"] for chain in found[:CORE_CHAINS]]
     if max(lengths) - min(lengths) > 1:
         faults.append(f"core chains are not balanced: {lengths}")
 
-    scan_flops = {name for name, component in layout.components.items() if component["master"].startswith("SDFH")}
+    muxed = {name[:-len("_scan_mux")] for name in layout.components if name.endswith("_scan_mux")}
+    scan_flops = {name for name, component in layout.components.items()
+                  if component["master"].startswith("SDFH") or name in muxed}
     plain_flops = sorted(name for name, component in layout.components.items()
-                         if component["master"].startswith("DFFHQN"))
+                         if component["master"].startswith("DFF") and name not in muxed)
     if plain_flops:
         faults.append(f"{len(plain_flops)} flops are not scan flops, such as {plain_flops[0]}")
     chained = [flop for chain in found for flop in chain["flops"]]
@@ -414,6 +420,8 @@ def check_chains(layout, found):
                 loads.setdefault(net, []).append((instance, pin))
 
     def source(instance, pin):
+        if pin == "SI" and instance in muxed:
+            instance, pin = instance + "_scan_mux", "A2"
         net = net_of.get((instance, pin))
         for _ in range(50):
             if net not in driver:

@@ -15,6 +15,8 @@ place-01   ``fc5c2df``  placement   -10.9     -19.1     -6.2 [#]_   not run   no
                                                                                 run
 place-02   ``fc5c2df``  placement   -6.9      -7.4      -4.9 [#]_   not run   not    211.0 x 151.3     51,932 / 54,871
                                                                                 run
+place-03   ``fc5c2df``  placement   +2.5      0.0       -4.7 [#]_   not run   not    211.0 x 151.3     51,932 / 54,751
+                                                                                run
 =========  ===========  ==========  ========  ========  ==========  ========  =====  ================  =======================
 
 .. [#] Ideal clocks before the clock tree; hold is repaired after it.

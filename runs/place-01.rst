@@ -28,7 +28,8 @@ Scan
 chains of 1,474 or 1,475 flops in clk_core and one of 86 in clk_reg. The four
 flops of the two reset synchronisers (``srs_reset_sync``) are DFFASRHQN with an
 asynchronous set, for which the kit has no scan twin: they stay out of the
-chains, so "every flop is a scan flop" is not met for these four.
+chains, so "every flop is a scan flop" is not met for these four here (place-03
+puts them in the chains).
 
 Timing
 ------

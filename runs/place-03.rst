@@ -1,0 +1,17 @@
+place-03: reset synchronisers in the scan chains
+================================================
+
+In place-01 and place-02 the four flops of the two reset synchronisers stayed
+out of the chains, because the kit has no scan flop with an asynchronous set.
+The scan swap now puts an AO22 in front of each of them, which passes D while
+``scan_en`` is low and the chain's data while it is high. The chain enters at
+the AO22, so all 11,887 flops are in the nine chains (eight of 1,474 or 1,475
+flops in clk_core, 88 in clk_reg). The stitcher keeps these flops, like the
+first stages of the two-flop synchronisers, off the end of every chain, and the
+floorplan check now fails any flop left out of the chains.
+
+The placed netlist proved equivalent to the RTL with ``scan_en`` at 0, and the
+floorplan check passes. Worst setup slack is +2.5 ps and TNS 0 at the slow
+corner, on ``u_ifft.u_twiddle_1.ii_low[12]`` to ``u_ifft.u_twiddle_1.out_re[20]``.
+The 9.4 ps change from place-02 comes from a different placement of the same
+logic (five more cells), within the spread of one placement to the next.

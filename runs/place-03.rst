@@ -13,5 +13,7 @@ floorplan check now fails any flop left out of the chains.
 The placed netlist proved equivalent to the RTL with ``scan_en`` at 0, and the
 floorplan check passes. Worst setup slack is +2.5 ps and TNS 0 at the slow
 corner, on ``u_ifft.u_twiddle_1.ii_low[12]`` to ``u_ifft.u_twiddle_1.out_re[20]``.
-The 9.4 ps change from place-02 comes from a different placement of the same
-logic (five more cells), within the spread of one placement to the next.
+The multiplexers and their shared inverter add five cells. The 9.4 ps change
+from place-02 comes from another placement and repair of nearly the same logic
+(120 fewer placed instances in all), not from the multiplexers, which sit on
+the reset synchronisers' paths only.

@@ -1367,8 +1367,10 @@ module sandbank_srs_tb;
     s_axis_tlast = 1'b0;
   endtask
 
-  // Right after the release: the held beat goes in, then the rest of its transform.
+  // Right after the release: the held beat goes in, then the rest of its transform. The aborted
+  // case has let go of the stream by now, so the stream is the bench's again.
   task automatic stream_junk_after_reset();
+    abort_case = 1'b0;
     do
       @(negedge clk_core);
     while (!beat_taken);

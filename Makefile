@@ -1,5 +1,4 @@
-# Sandbank-SRS implementation flow
-#   make synth | floorplan | place | eqcheck | early | check-floorplan | ci
+# Sandbank-SRS implementation flow, through placement
 
 DESIGN := sandbank_srs
 BUILD_DIR ?= $(CURDIR)/build
@@ -7,7 +6,6 @@ CORES ?= 8
 
 RTL_SOURCES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/func.sdc
-SHIFT_SDC := constraints/shift.sdc
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 MACROS := fakeram_256x64 fakeram7_128x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46
 
@@ -58,11 +56,11 @@ $(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sha $(PLATFORM_DIR)/config.mk
 	cat $(SYNTH_DIR)/cell_count.txt
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
-# Cells by unit, from a pass that keeps the units apart
+# Cells by unit, from a pass over the same sources that keeps the units apart
 UNITS := srs_input srs_ifft srs_back srs_regs srs_reg_frontend
-$(BUILD_DIR)/synth_units/units.txt: $(STAMPS)/synth.sha $(PLATFORM_DIR)/config.mk
+$(BUILD_DIR)/synth_units/units.txt: $(SYNTH_DIR)/$(DESIGN).v
 	rm -rf $(@D) && mkdir -p $(@D)
-	@$(call run_synthesis,$(@D),$(UNITS),$(RTL_SOURCES))
+	@$(call run_synthesis,$(@D),$(UNITS),$(SYNTH_SOURCES))
 	python3 scripts/unit_table.py $(@D)/cell_usage.txt --top $(DESIGN) > $@
 	cat $@
 cell-count: $(BUILD_DIR)/synth_units/units.txt
@@ -88,6 +86,13 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha $(RESULTS)/2_floorplan.odb
 	$(FLOW) do-place
 	python3 scripts/check_withdrawn.py $(RESULTS)/3_place.def
 place: $(RESULTS)/3_place.odb
+
+# Picture of the placed layout
+$(FLOW_WORK)/place.png: $(RESULTS)/3_place.odb scripts/layout_picture.tcl
+	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
+	PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit scripts/layout_picture.tcl > $(FLOW_WORK)/picture.log 2>&1 || { tail -20 $(FLOW_WORK)/picture.log; exit 1; }
+picture: $(FLOW_WORK)/place.png
 
 # Equivalence of the synthesized netlist with the RTL
 $(eval $(call stamp,eqcheck,$(EQ_TOOL_FILES),))
@@ -135,10 +140,3 @@ ci: test bench synth cell-count place eqcheck early check-floorplan
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(BUILD_DIR)/synth_units $(FLOW_WORK) $(EQ_DIR) $(STAMPS)
-
-# Picture of the placed layout
-$(FLOW_WORK)/place.png: $(RESULTS)/3_place.odb scripts/layout_picture.tcl
-	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
-	PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	openroad -no_splash -exit scripts/layout_picture.tcl > $(FLOW_WORK)/picture.log 2>&1 || { tail -20 $(FLOW_WORK)/picture.log; exit 1; }
-picture: $(FLOW_WORK)/place.png

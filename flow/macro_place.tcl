@@ -54,15 +54,16 @@ proc place {name x y orientation} {
     [expr {double([[$inst getBBox] xMin]) / $dbu}] [expr {double([[$inst getBBox] yMin]) / $dbu}] $orientation]
 }
 
-# The memories by use
-set reorder [macros_of fakeram_256x64 *ifft*]
+# The memories by use, found by master and by the unit that holds them: the reorder pair
+# in the IFFT (u_ifft), the configuration memory in the register block (u_regs)
+set reorder [macros_of fakeram_256x64 u_ifft.*]
 set channel_store {}
 foreach name [macros_of fakeram_256x64] {
   if {$name ni $reorder} {
     lappend channel_store $name
   }
 }
-set config [macros_of fakeram7_128x64 *reg*]
+set config [macros_of fakeram7_128x64 u_regs.*]
 set results {}
 foreach name [macros_of fakeram7_128x64] {
   if {$name ni $config} {
@@ -120,7 +121,7 @@ place [lindex $sine 0] $core_x0 [expr {$core_y1 - $height}] MY
 lassign [macro_size [lindex $config 0]] width height
 place [lindex $config 0] $core_x0 $core_y0 MY
 
-# IFFT feedback lines, south edge in stage order, each with its butterfly in the channel west of it
+# IFFT feedback lines, south edge in stage order, pins west towards their butterflies
 set feedback_x [expr {$core_x0 + 0.16 * $core_width}]
 foreach name $feedback {
   lassign [macro_size $name] width height

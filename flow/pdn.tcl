@@ -37,7 +37,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   # The grid takes instance names as regular expressions.
   set pattern "^[regsub -all {[][\\.*+?(){}|^$]} [$inst getName] {\\&}]\$"
-  if {[string match fakeregfile_* $master] || ($master eq "fakeram_256x64" && [string match *ifft* [$inst getName]])} {
+  if {[string match fakeregfile_* $master] || ($master eq "fakeram_256x64" && [string match u_ifft.* [$inst getName]])} {
     lappend busy $pattern
   } else {
     lappend quiet $pattern

@@ -1355,6 +1355,7 @@ module sandbank_srs_tb;
       regs_during_traffic();
     join
     regs_ctrl();
+    resets_in_transfers(1'b0);
   endtask
 
   // resets
@@ -1370,13 +1371,17 @@ module sandbank_srs_tb;
   // Right after the release: the held beat goes in, then the rest of its transform. The aborted
   // case has let go of the stream by now, so the stream is the bench's again.
   task automatic stream_junk_after_reset();
+    longint base;
     abort_case = 1'b0;
+    base = beats_accepted;
     do
       @(negedge clk_core);
     while (!beat_taken);
     for (int k = 1; k < 256; k++)
       send_beat($urandom, {10'h0, 3'd0, 3'd1}, k == 255, 1'b1);
     s_axis_tvalid = 1'b0;
+    if (beats_accepted - base != 256)
+      fail($sformatf("the transform after the reset took %0d beats", beats_accepted - base));
   endtask
 
   task automatic check_after_core_reset(input string where);
@@ -1500,6 +1505,9 @@ module sandbank_srs_tb;
     read_mode = READ_OFF;
   endtask
 
+  int cut_writes_landed;
+  int cut_writes_dropped;
+
   // A sine word written or read, with a reset placed offset core cycles after the request rises.
   task automatic reset_in_transfer(input bit core_side, input bit write, input int offset);
     logic [31:0] original;
@@ -1540,16 +1548,38 @@ module sandbank_srs_tb;
                     (value !== original && (!write || value !== changed)))
       fail($sformatf("%s reset %0d cycles into a transfer: SINE word %h (%h before, %h written)",
                      core_side ? "core" : "front-end", offset, value, original, changed));
+    if (!core_side && write) begin
+      if (value === changed)
+        cut_writes_landed++;
+      else
+        cut_writes_dropped++;
+    end
     sine_shadow[255] = value;
     sine_known[255] = 1'b1;
     reg_check(CTRL);
+  endtask
+
+  // A reset in each core cycle of a register transfer, of the front end alone or also of the core.
+  task automatic resets_in_transfers(input bit core_too);
+    longint length;
+    reg_check(12'h2FF);
+    length = transfer_edges + 4;
+    $display("%s: a register transfer spans %0d core cycles", test_name, transfer_edges);
+    cut_writes_landed = 0;
+    cut_writes_dropped = 0;
+    for (int offset = 0; offset <= int'(length); offset++)
+      for (int kind = core_too ? 0 : 2; kind < 4; kind++)
+        reset_in_transfer(kind < 2, kind % 2 == 0, offset);
+    $display("%s: of the writes met by a front-end reset, %0d landed and %0d were dropped", test_name,
+             cut_writes_landed, cut_writes_dropped);
+    if (cut_writes_landed == 0 || cut_writes_dropped == 0)
+      fail("the front-end resets did not span a whole transfer");
   endtask
 
   // Both resets together in mid-traffic, then a reset in each cycle of a register transfer.
   task automatic run_reset_both();
     longint base;
     longint requests;
-    longint length;
     prepare_reset_run();
     base = beats_accepted;
     abort_case = 1'b0;
@@ -1589,12 +1619,7 @@ module sandbank_srs_tb;
     check_after_core_reset("both resets");
     run_case("small", CASE_KEEP_KNOWN | CASE_CONTROL_ONLY, 32'h0);
 
-    reg_check(12'h2FF);
-    length = transfer_edges + 4;
-    $display("reset_both: a register transfer spans %0d core cycles", transfer_edges);
-    for (int offset = 0; offset <= int'(length); offset++)
-      for (int kind = 0; kind < 4; kind++)
-        reset_in_transfer(kind < 2, kind % 2 == 0, offset);
+    resets_in_transfers(1'b1);
     run_case("small", CASE_KEEP_KNOWN, 32'h0);
     read_mode = READ_OFF;
   endtask

@@ -19,6 +19,7 @@ PLACED_UTILIZATION_MAX = 75.0
 CHANNEL_MIN = 4.5
 FLUSH = 0.3
 TOP_SIGNAL_LAYER = "M7"
+SLVT_SHARE_MAX = 28.0
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 CORE_CHAINS = 8
 EDGES = [
@@ -469,6 +470,23 @@ def check_chains(layout, found):
     return faults
 
 
+def check_vt(layout):
+    counts = {"L": 0, "R": 0, "SL": 0}
+    for component in layout.components.values():
+        match = re.match(r"^(\w+?)_ASAP7_75t_(L|R|SL)$", component["master"])
+        if match and not match.group(1).startswith(("TAPCELL", "FILLER", "DECAP")):
+            counts[match.group(2)] += 1
+    cells = sum(counts.values())
+    if not cells:
+        return ["no kit cells found"]
+    share = 100.0 * counts["SL"] / cells
+    NOTES.append(f"Vt mix of {cells} cells: LVT {100.0 * counts['L'] / cells:.1f}%, "
+                 f"RVT {100.0 * counts['R'] / cells:.1f}%, SLVT {share:.1f}%")
+    if share > SLVT_SHARE_MAX:
+        return [f"SLVT share {share:.1f}% is over {SLVT_SHARE_MAX}%"]
+    return []
+
+
 def check_layers(config):
     faults = []
     if config.get("MAX_ROUTING_LAYER") != TOP_SIGNAL_LAYER:
@@ -501,6 +519,7 @@ def main():
         ("macros", check_macros(layout)),
         ("pins", check_pins(layout, pin_order(args.pin_order))),
         ("chains", check_chains(layout, chains(args.chains))),
+        ("vt", check_vt(layout)),
         ("layers", check_layers(config)),
     ]
     for note in NOTES:

@@ -54,7 +54,8 @@ def test_withdrawn_memory_in_gds_fails(tmp_path):
 
 MACROS = {"fakeram_256x64": (16.72, 42.0), "fakeram7_128x64": (16.72, 21.6), "fakeram7_256x32": (8.36, 42.0),
           "fakeregfile_128x64": (8.36, 33.6), "fakeregfile_64x64": (8.36, 28.0), "fakeregfile_32x46": (6.08, 16.8)}
-CELLS = {"SDFHx1_ASAP7_75t_R": (1.188, 0.27), "BUFx2_ASAP7_75t_R": (0.324, 0.27), "FILL": (90.0, 2.7)}
+CELLS = {"SDFHx1_ASAP7_75t_R": (1.188, 0.27), "BUFx2_ASAP7_75t_R": (0.324, 0.27), "BUFx2_ASAP7_75t_SL": (0.324, 0.27),
+         "FILL": (90.0, 2.7)}
 WEST = ["s_axis_tvalid", "s_axis_tready"]
 EAST = ["chan_req_valid", "chan_rsp_data[0]", "chan_rsp_data[1]"]
 
@@ -134,6 +135,9 @@ def layout(core_width=220.0, core_height=157.0, **changes):
             components = [(c[0], c[1], c[2], c[3], value.get(c[0], c[4]), c[5]) for c in components]
         elif key == "nets":
             nets.update(value)
+        elif key == "slvt_buffers":
+            components += [(f"slvt_{index}", "BUFx2_ASAP7_75t_SL", 120.0, 60.0 + 0.27 * index, "N", "PLACED")
+                           for index in range(value)]
         elif key == "drop_blockage":
             del blockages[value]
 
@@ -191,6 +195,7 @@ def test_floorplan_check_passes_a_layout_to_the_plan(tmp_path):
     ({"orient": {"u_back.g_memory[1].u_macro": "FN", "u_back.g_memory[5].u_macro": "FN"}}, "FAIL macros"),
     ({"orient": {"u_ifft.g_bank[0].u_macro": "N"}}, "FAIL macros"),
     ({"drop_blockage": "u_regs.u_sine.u_macro"}, "FAIL macros"),
+    ({"slvt_buffers": 10}, "FAIL vt"),
     ({"nets": {"link_3": [("u_unit.flop[3][0]", "QN")], "cut_3": [("PIN", "scan_in[5]"), ("u_unit.flop[3][1]", "SI")]}}, "FAIL chains"),
 ])
 def test_floorplan_check_fails_a_bad_layout(tmp_path, changes, fault):

@@ -6,7 +6,9 @@ revision (``make synth cell-count place eqcheck check-floorplan``). Its figures
 come from the flow's own reports. Timing before the clock tree is read on
 estimated wires with ideal clocks, at the slow corner, with scan flops, clock
 gates, 5% derates and the 30 ps setup uncertainty. Memory timing rests on the
-typical-only views of the fake memories and is an estimate.
+typical-only views of the fake memories and is an estimate. From a clean build
+folder, ``make -k ci`` took 3 min 42 s on 8 cores at place-03, of which the
+flow through placement and both equivalence proofs take about 75 s.
 
 =========  ===========  ==========  ========  ========  ==========  ========  =====  ================  =======================
 Run        RTL          Stage       WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC    Die (um)          Cells (synth / placed)

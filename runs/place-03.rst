@@ -17,3 +17,11 @@ The multiplexers and their shared inverter add five cells. The 9.4 ps change
 from place-02 comes from another placement and repair of nearly the same logic
 (120 fewer placed instances in all), not from the multiplexers, which sit on
 the reset synchronisers' paths only.
+
+Sign-off's early check on this DEF passes lock, placement (taps), constrained,
+exceptions and sdc (SIGNOFF PARTIAL) once the sign-off configuration names
+both modes (func with the functional constraints, shift with the shift
+constraints) and gives port entries for the ports that the locked limits leave
+out in a mode: the scan ports in func, the clocks and resets, and the interface
+ports in shift. With the configuration as committed it fails constrained
+(``scan_en`` is held in every mode, as there is no shift mode) and sdc.

@@ -35,7 +35,6 @@ export CORE_MARGIN = 1.08
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export PIN_ORDER_FILE = $(PROJECT_DIR)/flow/pin_order.txt
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan_post.tcl
-export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 0.5
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl

@@ -1276,7 +1276,7 @@ module sandbank_srs_tb;
     join
     $display("regs: SINE read waited %0d cycles for the end of a transform", sine_wait);
     wait_idle();
-    status_check(CONFIG_ERROR | LOST, "short group");
+    status_check(CONFIG_ERROR | LOST, "group without LAST");
     reg_wr(STATUS, 32'h0);
     status_check(CONFIG_ERROR | LOST, "STATUS write of 0");
     reg_wr(STATUS, FRAMING);
@@ -1296,7 +1296,18 @@ module sandbank_srs_tb;
     status_check(32'h0, "STATUS clear of all");
     reg_rd(INFO, value);
     if (value[0] !== 1'b0 || value[17:16] !== 2'b00)
-      fail($sformatf("INFO %h after the short group", value));
+      fail($sformatf("INFO %h after the group without LAST", value));
+
+    // Twelve windows of 32 taps, 8 apart from tap 40: with four engines each window takes the engine
+    // that the window four before frees on that very tap, so none is lost. Its group start abandons
+    // the group above.
+    program_user(16, {header[63:9], 1'b0, 8'd40});
+    for (int k = 1; k < 12; k++)
+      program_user(16 + k, {55'h0, k == 11, 8'(40 + 8 * k)});
+    send_transform(0, 0, 16, 1'b1, 1'b1, 255);
+    wait_idle();
+    status_check(engines < 4 ? FRAMING | LOST : FRAMING, "windows that free their engines just in time");
+    reg_wr(STATUS, 32'h7);
   endtask
 
   longint sine_wait;
@@ -1317,8 +1328,8 @@ module sandbank_srs_tb;
     reg_check(CONFIG_BASE + 12'(128 * slot));
     reg_check(CONFIG_BASE + 12'(128 * slot + 1));
     reg_check(CONFIG_BASE + 12'(128 * (1 - slot) + 6));
-    reg_wr(CONFIG_BASE + 12'(128 * (1 - slot) + 126), 32'h0BAD_F00D);
-    reg_wr(CONFIG_BASE + 12'(128 * (1 - slot) + 127), 32'h5EED_CAFE);
+    reg_wr(CONFIG_BASE + 12'(128 * (1 - slot) + 126), 32'h1357_9BDF);
+    reg_wr(CONFIG_BASE + 12'(128 * (1 - slot) + 127), 32'h2468_ACE0);
     reg_check(CONFIG_BASE + 12'(128 * (1 - slot) + 126));
     reg_check(CONFIG_BASE + 12'(128 * (1 - slot) + 127));
     reg_check(CTRL);
@@ -1404,10 +1415,10 @@ module sandbank_srs_tb;
     pending_done = 1'b1;
   endtask
 
-  task automatic check_ctrl(input logic [31:0] expected, input string where);
+  task automatic check_ctrl(input logic [31:0] expected, input logic [31:0] other, input string where);
     logic [31:0] value;
     reg_rd(CTRL, value);
-    if (value !== expected)
+    if (value !== expected && value !== other)
       fail($sformatf("%s: CTRL %h, expected %h", where, value, expected));
     ctrl_shadow = value;
   endtask
@@ -1455,7 +1466,7 @@ module sandbank_srs_tb;
     join
     abort_case = 1'b0;
     wait (pending_done);
-    check_ctrl(32'h0000_A501, "core reset with a pending write");
+    check_ctrl(32'h0000_A501, 32'h0000_A501, "core reset with a pending write");
     check_after_core_reset("core reset");
     run_case("small", CASE_KEEP_KNOWN | CASE_CONTROL_ONLY, 32'h0);
     read_mode = READ_OFF;
@@ -1508,21 +1519,30 @@ module sandbank_srs_tb;
   int cut_writes_landed;
   int cut_writes_dropped;
 
-  // A sine word written or read, with a reset placed offset core cycles after the request rises.
+  // A sine word written or read, with a reset placed offset core cycles after the request rises. Under
+  // a core reset the read is of CTRL, whose value the reset changes while the access is in flight.
   task automatic reset_in_transfer(input bit core_side, input bit write, input int offset);
+    logic [11:0] address;
     logic [31:0] original;
     logic [31:0] changed;
     logic [31:0] value;
     logic [31:0] read_value;
     longint requests;
     bit done;
-    original = sine_shadow[255];
+    if (core_side && !write) begin
+      reg_wr(CTRL, 32'h0000_C301);
+      address = CTRL;
+      original = 32'h0000_C301;
+    end else begin
+      address = 12'h2FF;
+      original = sine_shadow[255];
+    end
     changed = $urandom;
     requests = reg_request_count;
     done = 1'b0;
     read_value = 32'h0;
     fork
-      reg_xfer(write, 12'h2FF, changed, read_value, done);
+      reg_xfer(write, address, changed, read_value, done);
       begin
         wait (reg_request_count > requests);
         repeat (offset) @(negedge clk_core);
@@ -1540,12 +1560,21 @@ module sandbank_srs_tb;
     join
     if (core_side && !done)
       fail($sformatf("core reset %0d cycles into a transfer: the access did not finish", offset));
+
+    if (address == CTRL) begin
+      // served before the reset or as new after it
+      if (read_value !== original && read_value !== 32'h0)
+        fail($sformatf("core reset %0d cycles into a read: CTRL read %h, expected %h or 0", offset, read_value,
+                       original));
+      reg_check(CTRL);
+      return;
+    end
+
     if (done && !write && read_value !== original)
       fail($sformatf("reset %0d cycles into a read: SINE read %h, expected %h", offset, read_value, original));
     reg_rd(12'h2FF, value);
     // With the request still high the core serves a write as new, so it must land.
-    if (core_side ? value !== (write ? changed : original) :
-                    (value !== original && (!write || value !== changed)))
+    if (core_side ? value !== changed : (value !== original && (!write || value !== changed)))
       fail($sformatf("%s reset %0d cycles into a transfer: SINE word %h (%h before, %h written)",
                      core_side ? "core" : "front-end", offset, value, original, changed));
     if (!core_side && write) begin
@@ -1608,8 +1637,8 @@ module sandbank_srs_tb;
             @(negedge clk_reg);
             rst_reg_n = 1'b1;
             reg_free_time = $realtime;
-            // the front-end reset dropped the write, and the core reset cleared CTRL
-            check_ctrl(32'h0, "both resets with a pending write");
+            // the core reset cleared CTRL, and the write cut by both resets may or may not land
+            check_ctrl(32'h0, 32'h0000_A501, "both resets with a pending write");
           end
         join
       end

@@ -1257,6 +1257,20 @@ module sandbank_srs_tb;
     sine_wait = access_edges;
   endtask
 
+  // Place of user j in window chain order: users 0-3, 4-7 and 8-11 form three sets, two of which
+  // take the first eight places, each rotated so that over the six orders a set meets every engine.
+  function automatic int chain_position(input int order, input int j);
+    int first [6] = '{0, 0, 0, 0, 1, 1};
+    int second [6] = '{1, 1, 2, 2, 2, 2};
+    int first_turn [6] = '{0, 1, 2, 3, 2, 3};
+    int second_turn [6] = '{0, 1, 0, 1, 2, 3};
+    if (j / 4 == first[order])
+      return (j % 4 + first_turn[order]) % 4;
+    if (j / 4 == second[order])
+      return 4 + (j % 4 + second_turn[order]) % 4;
+    return 8 + j % 4;
+  endfunction
+
   // A group of twelve users without LAST sets CONFIG; twelve equal windows set LOST.
   task automatic regs_status();
     logic [63:0] header;
@@ -1298,15 +1312,27 @@ module sandbank_srs_tb;
     if (value[0] !== 1'b0 || value[17:16] !== 2'b00)
       fail($sformatf("INFO %h after the group without LAST", value));
 
-    // Twelve windows of 32 taps, 8 apart from tap 40: with four engines each window takes the engine
-    // that the window four before frees on that very tap, so none is lost. Its group start abandons
-    // the group above.
-    program_user(16, {header[63:9], 1'b0, 8'd40});
-    for (int k = 1; k < 12; k++)
-      program_user(16 + k, {55'h0, k == 11, 8'(40 + 8 * k)});
-    send_transform(0, 0, 16, 1'b1, 1'b1, 255);
+    // Twelve windows of 32 taps, 8 apart from tap 64: with four engines each window takes the engine
+    // that the window four before frees on that very tap, so none is lost. Six orders of the users
+    // put every user on every engine in one of the first eight windows, whose starts are past tap 63
+    // and whose engines are needed again. Each group start abandons the group before, and the
+    // groups alternate between users 12 and 24.
+    for (int order = 0; order < 6; order++) begin
+      for (int j = 0; j < 12; j++)
+        program_user(12 + 12 * (order % 2) + j,
+                     {j == 0 ? header[63:9] : 55'h0, j == 11, 8'(64 + 8 * chain_position(order, j))});
+      send_transform(0, 0, 12 + 12 * (order % 2), 1'b1, 1'b1, 255);
+      wait_idle();
+      status_check(engines < 4 ? FRAMING | LOST : FRAMING, $sformatf("window chain %0d", order));
+      reg_wr(STATUS, 32'h7);
+    end
+
+    // The last group again, with every window rewritten to one tap: the block must use the new starts.
+    for (int j = 0; j < 12; j++)
+      program_user(24 + j, {j == 0 ? header[63:9] : 55'h0, j == 11, 8'd64});
+    send_transform(0, 0, 24, 1'b1, 1'b1, 255);
     wait_idle();
-    status_check(engines < 4 ? FRAMING | LOST : FRAMING, "windows that free their engines just in time");
+    status_check(FRAMING | LOST, "window starts rewritten between two groups of the same users");
     reg_wr(STATUS, 32'h7);
   endtask
 

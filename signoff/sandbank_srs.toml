@@ -1,6 +1,75 @@
 include = "signoff/sandbank_srs.limits.toml"
 design = "design.json"
 
+# Layout files, from the flow's default build folder (-D build=DIR for another)
+[vars]
+build = "build"
+
+[files]
+synth = "$build/synth/sandbank_srs.v"
+def = "$build/flow/results/asap7/sandbank_srs/base/6_final.def"
+gds = "$build/flow/results/asap7/sandbank_srs/base/6_final.gds"
+
+# Modes: functional, and scan shift with both clocks at 100 MHz
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Ports that the specification's entries leave out in a mode, with the budgets the
+# constraints give them
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_*"
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "chan_*"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.25]
+output_ns = [0.0, 2.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 # memories, with the project's own simulation models
 [[macro]]
 name = "fakeram_256x64"

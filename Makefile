@@ -1,4 +1,4 @@
-# Sandbank-SRS implementation flow, through placement
+# Sandbank-SRS implementation flow, from synthesis to GDS
 
 DESIGN := sandbank_srs
 BUILD_DIR ?= $(CURDIR)/build
@@ -20,7 +20,7 @@ STAMPS := $(BUILD_DIR)/stamps
 
 include tools/tools.mk
 
-.PHONY: all platform synth cell-count picture floorplan place eqcheck bench early check-floorplan test ci clean FORCE
+.PHONY: all platform synth cell-count picture floorplan place cts route final insertion eqcheck bench early check-floorplan test ci clean FORCE
 all: place
 
 # Content stamps
@@ -86,6 +86,44 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha $(RESULTS)/2_floorplan.odb
 	$(FLOW) do-place
 	python3 scripts/check_withdrawn.py $(RESULTS)/3_place.def
 place: $(RESULTS)/3_place.odb
+
+# Clock tree, routing and the final layout
+CTS_FILES := flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl $(FUNC_SDC)
+ROUTE_FILES := flow/config.mk flow/grt_pre.tcl flow/grt_post.tcl flow/route_post.tcl
+FINAL_FILES := flow/config.mk flow/final_pre.tcl flow/final_post.tcl
+
+$(eval $(call stamp,cts,$(CTS_FILES),$(LAYOUT)))
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(RESULTS)/3_place.odb
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(FLOW) do-cts
+cts: $(RESULTS)/4_cts.odb
+
+$(eval $(call stamp,route,$(ROUTE_FILES),$(LAYOUT)))
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha $(RESULTS)/4_cts.odb
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(FLOW) do-route
+route: $(RESULTS)/5_route.odb
+
+$(eval $(call stamp,final,$(FINAL_FILES),$(LAYOUT)))
+$(RESULTS)/6_final.gds: $(STAMPS)/final.sha $(RESULTS)/5_route.odb
+	rm -f $(RESULTS)/6_*
+	$(FLOW) do-finish
+	$(FLOW) do-gds
+	python3 scripts/check_withdrawn.py $(RESULTS)/6_final.v $@
+final: $(RESULTS)/6_final.gds
+
+# Clock insertion delay and skew of the routed layout, at the slow and the fast corner
+INSERTION_LIMIT := 350
+$(FLOW_WORK)/insertion.txt: $(RESULTS)/6_final.gds scripts/clock_insertion.tcl scripts/check_insertion.py $(FUNC_SDC)
+	@for corner in SS FF; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="$(MACROS)" CORNER=$$corner LAYOUT_DEF=$(RESULTS)/6_final.def \
+	  LAYOUT_SPEF=$(RESULTS)/6_final.spef LAYOUT_SDC=$(FUNC_SDC) ARRIVALS_OUT=$(FLOW_WORK)/arrivals_$$corner.txt \
+	  openroad -no_splash -exit scripts/clock_insertion.tcl > $(FLOW_WORK)/insertion_$$corner.log 2>&1 \
+	  || { tail -20 $(FLOW_WORK)/insertion_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/check_insertion.py --limit $(INSERTION_LIMIT) $(FLOW_WORK)/arrivals_SS.txt $(FLOW_WORK)/arrivals_FF.txt > $@.new; \
+	  status=$$?; cat $@.new; mv $@.new $@; exit $$status
+insertion: $(FLOW_WORK)/insertion.txt
 
 # Picture of the placed layout
 $(FLOW_WORK)/place.png: $(RESULTS)/3_place.odb scripts/layout_picture.tcl

@@ -47,15 +47,42 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_check.tcl
 export SCAN_CHAIN_REPORT = $(BUILD_DIR)/flow/scan_chains.txt
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
-# Routing layers
+# Clock tree
+# Both clocks get trees of BUFx12 in LVT. The skew bound keeps the builder from spending skew
+# on timing, and the slew aim at the slow corner keeps the clock pins under the sign-off
+# limit at the typical one.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
+export CTS_ARGS = -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L -max_skew 40 -max_slew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+export PROJECT_SDC = $(SDC_FILE)
+
+# Repair after the tree and at global route
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+
+# Routing
 # Signals stay on M2 to M7, since M8 and M9 carry the supply mesh.
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_post.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_post.tcl
+
+# Final layout
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_post.tcl
+
 export SKIP_REPORT_METRICS = 1
 
 # Cells kept out of repair
 # The kit's list, without the scan flops, which the swap uses, and with DFFHQx4, which has
-# no scan twin. The platform assigns its list after this file, hence override.
+# no scan twin. The platform assigns its list after this file, hence override. The HB delay
+# cells, which the list bars with every cell named xp, are let through for hold repair
+# after the clock tree (flow/cts_post.tcl, flow/grt_pre.tcl), and not before, since port
+# buffering takes the smallest buffer.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+export HOLD_DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* INVxp*_ASAP7* HAxp*_ASAP7* \
+                             MAJIxp*_ASAP7* N*xp*_ASAP7* X*xp*_ASAP7* ICG* DFFHQx4*

@@ -50,6 +50,27 @@ proc place {name x y orientation} {
     set x [expr {$x + double($dx) / $dbu + ($dx > 0 ? 0.05 : ($dx < 0 ? -0.05 : 0))}]
     set y [expr {$y + double($dy) / $dbu + ($dy > 0 ? 0.05 : ($dy < 0 ? -0.05 : 0))}]
   }
+  # The memories' pins are 24 nm M4 squares on the pin edge, some of them in line with a
+  # supply stripe of the memory that starts 24 nm further in. The router drops a V4 via on
+  # an M5 track, and where that track crosses the pin or lies inside the memory the via's
+  # M4 enclosure reaches the stripe (M4 spacing, end-of-line and short faults). The pin
+  # edge is therefore put on an M5 track, which keeps every via outside the stripe.
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+  set track_x [$grid getGridX]
+  set origin [lindex $track_x 0]
+  set step [expr {[lindex $track_x 1] - $origin}]
+  set box [$inst getBBox]
+  set pin_x [expr {$orientation eq "MY" ? [$box xMax] : [$box xMin]}]
+  set offset [expr {($pin_x - $origin) % $step}]
+  set shift [expr {$offset == 0 ? 0 : ([$box xMin] - $offset < [$core xMin] ? $step - $offset : -$offset)}]
+  if {[$box xMax] + $shift > [$core xMax]} {
+    set shift [expr {$shift - $step}]
+  }
+  lassign [$inst getLocation] x_location y_location
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x_location + $shift}] $y_location
+  $inst setPlacementStatus $status
   puts [format "Macro %-40s %-18s %8.3f %8.3f %s" $name [[$inst getMaster] getName] \
     [expr {double([[$inst getBBox] xMin]) / $dbu}] [expr {double([[$inst getBBox] yMin]) / $dbu}] $orientation]
 }

@@ -209,3 +209,32 @@ def test_floorplan_check_fails_signals_on_m8(tmp_path):
     result = check(tmp_path, *layout(), config_text=config)
     assert result.returncode == 1
     assert "FAIL layers" in result.stdout
+
+
+# Clock insertion delay
+
+def arrivals(path, corner, registers, memories=()):
+    lines = [f"# corner {corner}, clk_core, rising edge: sink, kind, arrival (ps)"]
+    lines += [f"u_reg{index}/CLK register {value:.2f}" for index, value in enumerate(registers)]
+    lines += [f"u_mem{index}/clk memory {value:.2f}" for index, value in enumerate(memories)]
+    path.write_text("\n".join(lines) + "\n")
+    return str(path)
+
+
+def test_insertion_over_limit_fails(tmp_path):
+    slow = arrivals(tmp_path / "ss.txt", "SS", [251.0, 262.5, 270.0], [258.0])
+    fast = arrivals(tmp_path / "ff.txt", "FF", [120.0, 124.0, 131.0], [126.0])
+    result = run("check_insertion.py", "--limit", "265", slow, fast)
+    assert result.returncode == 1
+    assert "FAIL SS: insertion delay 270.0 ps" in result.stdout
+    assert "FAIL FF" not in result.stdout
+    assert run("check_insertion.py", "--limit", "350", slow, fast).returncode == 0
+
+
+def test_insertion_unreadable_list_fails(tmp_path):
+    empty = tmp_path / "empty.txt"
+    empty.write_text("# corner SS, clk_core\n")
+    broken = tmp_path / "broken.txt"
+    broken.write_text("# corner SS, clk_core\nu_reg0/CLK register\n")
+    assert run("check_insertion.py", "--limit", "350", str(empty)).returncode == 1
+    assert run("check_insertion.py", "--limit", "350", str(broken)).returncode == 1

@@ -1,0 +1,2 @@
+# After detailed routing
+write_def $::env(RESULTS_DIR)/5_2_route.def

@@ -109,7 +109,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into nine chains by the layout; the RTL ties scan_out low"
 
-# register port crossings
+# register port crossings; synthesis appends the flop's kind to each register's name
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
@@ -117,20 +117,20 @@ reason = "both resets are asserted asynchronously by the SoC and released throug
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_frontend.xreq"]
+from = ["u_frontend.xreq*"]
 reason = "the front end's level request into clk_core, through the core's two-flop synchroniser"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.xack"]
+from = ["u_regs.xack*"]
 reason = "the core's level acknowledge into clk_reg, through the front end's two-flop synchroniser"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_frontend.x_write", "u_frontend.x_addr", "u_frontend.x_wdata"]
+from = ["u_frontend.x_write*", "u_frontend.x_addr*", "u_frontend.x_wdata*"]
 reason = "held by the front end while its request is high and captured by the core on the rising edge of the synchronised request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.x_rdata"]
+from = ["u_regs.x_rdata*"]
 reason = "held by the core while its acknowledge is high and captured by the front end with the synchronised acknowledge"

@@ -97,6 +97,11 @@ module srs_back_fetch
       cfg_b_req  <= 1'b1;
       cfg_b_addr <= {next_desc.slot, next_desc.u0};
     end else begin
+      // every transform reads its starts again, since software may rewrite
+      // them between two groups of the same users
+      if (tap_first) begin
+        used <= 1'b0;
+      end
       if (cfg_b_req && cfg_b_gnt) begin
         issued     <= issued + 4'd1;
         cfg_b_req  <= (issued + 4'd1) < key.count;

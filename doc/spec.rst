@@ -530,6 +530,19 @@ over NCACC = 1,024 taps give D = 480 + 160 - 320 - 144 = 176 and SNR = 530,
 that is 33.1 dB. POWER is at most L2(2^42 - 1) = 671 and fits 10 bits. D lies
 between -862 and 862, and SNR within 2,595 (162 dB), well inside 16 bits.
 
+The SNR measures the power of the user's peak region over the noise that is
+left between the windows, so it is only as good as that noise region is free
+of signal. Two effects bias it low at high SNR, and the reference model shows
+both. A partial last segment (for example 96 of 256 subcarriers in full-band
+comb-2) spreads each peak into sidelobes that reach the noise parts, which
+reads a true 30 dB as about 26.5 dB in the comb-2 case. In a full comb-4 group
+8 of the 12 cyclic shifts fall a third of a tap off the tap grid, and their
+sidelobes hold the reading near 15 to 17 dB whatever the true SNR. The
+reading is within about 1 dB up to a true 10 dB in the comb-4 workload and
+within 1 dB at 30 dB on full segments with shifts on the tap grid. The block
+does not correct the bias, and the comb-2 case keeps its 3 dB check as a
+listed miss of the case generator.
+
 Timing advance
 --------------
 
@@ -985,4 +998,18 @@ five buffers per input on this kit. Logic drives 1,144 macro inputs: 74 on
 each of the ten 256x64 macros, 73 on each 128x64 macro, 42 on the sine table,
 and 80, 78 and 58 on the three register files (whose write masks are tied).
 That adds about 5,700 cells to the final netlist (design review case DR-12).
-The first synthesis sets these figures and ``N_ENGINES``.
+
+The first synthesis of the whole block (run place-01 of the run records, at
+slow-corner Liberty with every register kept) gave 51,932 cells with four
+engines. Each engine is about 1,200 cells, so three engines give 50,728 (a
+synthesis of the same RTL with ``N_ENGINES`` = 3) and five or six give about
+53,100 and 54,300. Three engines come nearest the 50,000 of the requirements,
+but they serve a full comb-4 group only when software starts the readout on
+a window start (see the table in Scheduling), which would take away the free
+choice of the readout start. ``N_ENGINES`` is therefore 4, the smallest count
+that serves every full group with windows of up to 42 taps at any readout
+start, and the block is 1,932 cells (3.9%) over the estimate. By unit the back
+end is the one over its estimate (about 20,000 cells against 13,000): the
+writer's read-modify-write pipeline, the rotation and the hold buffers for
+even antennas, and the 12-entry channel write queue were not in the plan's
+figures.

@@ -19,8 +19,9 @@ EQ_DIR := $(BUILD_DIR)/eqcheck
 STAMPS := $(BUILD_DIR)/stamps
 
 include tools/tools.mk
+include tools/scan_shift.mk
 
-.PHONY: all platform synth cell-count picture floorplan place cts route final insertion eqcheck bench early check-floorplan test ci clean FORCE
+.PHONY: all platform synth cell-count picture floorplan place cts route final final-picture insertion eqcheck bench early signoff check-final scan-shift-final check-floorplan test ci clean FORCE
 all: place
 
 # Content stamps
@@ -132,6 +133,13 @@ $(FLOW_WORK)/place.png: $(RESULTS)/3_place.odb scripts/layout_picture.tcl
 	openroad -no_splash -exit scripts/layout_picture.tcl > $(FLOW_WORK)/picture.log 2>&1 || { tail -20 $(FLOW_WORK)/picture.log; exit 1; }
 picture: $(FLOW_WORK)/place.png
 
+# Picture of the routed layout
+$(FLOW_WORK)/final.png: $(RESULTS)/6_final.gds scripts/layout_picture.tcl
+	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
+	PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit scripts/layout_picture.tcl > $(FLOW_WORK)/final_picture.log 2>&1 || { tail -20 $(FLOW_WORK)/final_picture.log; exit 1; }
+final-picture: $(FLOW_WORK)/final.png
+
 # Equivalence of the synthesized netlist with the RTL
 $(eval $(call stamp,eqcheck,$(EQ_TOOL_FILES),))
 $(EQ_DIR)/synth.pass: $(STAMPS)/eqcheck.sha $(SYNTH_DIR)/$(DESIGN).v
@@ -162,6 +170,28 @@ eqcheck: $(EQ_DIR)/synth.pass $(EQ_DIR)/place.pass
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff/bench -j $(CORES)
+
+# Sign-off of the routed layout, and the project's own checks on it: clock insertion delay,
+# floorplan, Vt share and chains on the final layout, the withdrawn memory (in the final
+# target), the scan shift run of the final netlist and the four-state run of the RTL. Every
+# part runs, and any failure fails the target.
+SIGNOFF_OUT := $(BUILD_DIR)/signoff/whole
+signoff: $(RESULTS)/6_final.gds
+	@status=0; \
+	$(MAKE) --no-print-directory insertion || status=1; \
+	$(MAKE) --no-print-directory check-final || status=1; \
+	$(MAKE) --no-print-directory scan-shift-final || status=1; \
+	tools/fourstate.sh || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) -j $(CORES) || status=1; \
+	exit $$status
+
+scan-shift-final: $(RESULTS)/6_final.gds
+	SCAN_SHIFT_WORK=$(BUILD_DIR)/scan_shift/final tools/scan_shift.sh $(RESULTS)/6_final.v $(FLOW_WORK)/scan_chains.txt
+
+check-final: $(RESULTS)/6_final.gds
+	python3 scripts/check_floorplan.py --def $(RESULTS)/6_final.def --chains $(FLOW_WORK)/scan_chains.txt \
+	  --config flow/config.mk --pin-order flow/pin_order.txt --platform $(PLATFORM_DIR)
+	python3 scripts/cell_count.py $(RESULTS)/6_final.v --slvt-max 28
 
 early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD_DIR)/signoff/early -j $(CORES)

@@ -408,7 +408,7 @@ def check_chains(layout, found):
         return faults
 
     # Connections in the layout: the chain runs from scan_in through every SI and QN to
-    # scan_out, through the buffers that repair put in.
+    # scan_out, through the buffers and delay cells that repair put in.
     net_of = {}
     driver = {}
     loads = {}
@@ -420,31 +420,40 @@ def check_chains(layout, found):
             else:
                 loads.setdefault(net, []).append((instance, pin))
 
+    # Buffers and delay cells pass a chain's data as it is, inverters in pairs.
     def source(instance, pin):
         if pin == "SI" and instance in muxed:
             instance, pin = instance + "_scan_mux", "A2"
         net = net_of.get((instance, pin))
+        inversions = 0
         for _ in range(50):
             if net not in driver:
                 return None
             instance, pin = driver[net]
             master = layout.components.get(instance, {}).get("master", "")
-            if pin == "Y" and master.startswith("BUF"):
+            if pin == "Y" and master.startswith(("BUF", "HB", "INV")):
+                inversions += master.startswith("INV")
                 net = net_of.get((instance, "A"))
                 continue
-            return (instance, pin)
+            return (instance, pin) if inversions % 2 == 0 else None
         return None
 
     def sink(instance, pin):
         net = net_of.get((instance, pin))
+        inversions = 0
         for _ in range(50):
             ends = [end for end in loads.get(net, []) if end[1] != "SI" or True]
             ports = [end for end in ends if end[0] == "PIN"]
             if ports:
-                return ports[0]
-            buffers = [end for end in ends if layout.components.get(end[0], {}).get("master", "").startswith("BUF")]
+                return ports[0] if inversions % 2 == 0 else None
+            buffers = [end for end in ends
+                       if layout.components.get(end[0], {}).get("master", "").startswith(("BUF", "HB"))]
+            if not buffers:
+                buffers = [end for end in ends
+                           if layout.components.get(end[0], {}).get("master", "").startswith("INV")]
             if len(buffers) != 1:
                 return None
+            inversions += layout.components[buffers[0][0]]["master"].startswith("INV")
             net = net_of.get((buffers[0][0], "Y"))
         return None
 

@@ -55,6 +55,7 @@ def test_withdrawn_memory_in_gds_fails(tmp_path):
 MACROS = {"fakeram_256x64": (16.72, 42.0), "fakeram7_128x64": (16.72, 21.6), "fakeram7_256x32": (8.36, 42.0),
           "fakeregfile_128x64": (8.36, 33.6), "fakeregfile_64x64": (8.36, 28.0), "fakeregfile_32x46": (6.08, 16.8)}
 CELLS = {"SDFHx1_ASAP7_75t_R": (1.188, 0.27), "BUFx2_ASAP7_75t_R": (0.324, 0.27), "BUFx2_ASAP7_75t_SL": (0.324, 0.27),
+         "HB1xp67_ASAP7_75t_R": (0.216, 0.27), "INVx1_ASAP7_75t_R": (0.162, 0.27),
          "FILL": (90.0, 2.7)}
 WEST = ["s_axis_tvalid", "s_axis_tready"]
 EAST = ["chan_req_valid", "chan_rsp_data[0]", "chan_rsp_data[1]"]
@@ -138,6 +139,9 @@ def layout(core_width=220.0, core_height=157.0, **changes):
         elif key == "slvt_buffers":
             components += [(f"slvt_{index}", "BUFx2_ASAP7_75t_SL", 120.0, 60.0 + 0.27 * index, "N", "PLACED")
                            for index in range(value)]
+        elif key == "cells":
+            components += [(name, master, 121.0, 60.0 + 0.27 * index, "N", "PLACED")
+                           for index, (name, master) in enumerate(value)]
         elif key == "drop_blockage":
             del blockages[value]
 
@@ -202,6 +206,30 @@ def test_floorplan_check_fails_a_bad_layout(tmp_path, changes, fault):
     result = check(tmp_path, *layout(**changes))
     assert result.returncode == 1
     assert fault in result.stdout
+
+
+# A chain link through a delay cell and a pair of inverters, as hold repair leaves them
+DELAYED_LINK = {
+    "cells": [("hold_0", "HB1xp67_ASAP7_75t_R"), ("inverter_0", "INVx1_ASAP7_75t_R"), ("inverter_1", "INVx1_ASAP7_75t_R")],
+    "nets": {"link_3": [("u_unit.flop[3][0]", "QN"), ("hold_0", "A")],
+             "link_3a": [("hold_0", "Y"), ("inverter_0", "A")],
+             "link_3b": [("inverter_0", "Y"), ("inverter_1", "A")],
+             "link_3c": [("inverter_1", "Y"), ("u_unit.flop[3][1]", "SI")]},
+}
+
+
+def test_floorplan_check_follows_repair_cells_in_a_chain(tmp_path):
+    result = check(tmp_path, *layout(**DELAYED_LINK))
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+def test_floorplan_check_fails_an_inverted_chain_link(tmp_path):
+    changes = {"cells": DELAYED_LINK["cells"][:2],
+               "nets": {"link_3": DELAYED_LINK["nets"]["link_3"], "link_3a": DELAYED_LINK["nets"]["link_3a"],
+                        "link_3b": [("inverter_0", "Y"), ("u_unit.flop[3][1]", "SI")]}}
+    result = check(tmp_path, *layout(**changes))
+    assert result.returncode == 1
+    assert "FAIL chains: chain 3" in result.stdout
 
 
 def test_floorplan_check_fails_signals_on_m8(tmp_path):

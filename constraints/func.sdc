@@ -91,11 +91,13 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # the flow, with the scan enable free, repairs hold on the chains.
 set core_scan_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock clk_core -min 0 $core_scan_in
-set_input_delay -clock clk_core -max 300 $core_scan_in
-set_output_delay -clock clk_core -min 0 $core_scan_out
-set_output_delay -clock clk_core -max 300 $core_scan_out
-set_input_delay -clock clk_reg -min 0 [get_ports {scan_in[8]}]
-set_input_delay -clock clk_reg -max 300 [get_ports {scan_in[8]}]
-set_output_delay -clock clk_reg -min 0 [get_ports {scan_out[8]}]
-set_output_delay -clock clk_reg -max 300 [get_ports {scan_out[8]}]
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -min 0 $core_scan_in
+set_input_delay {*}$outside -max 300 $core_scan_in
+set_output_delay {*}$outside -min 0 $core_scan_out
+set_output_delay {*}$outside -max 300 $core_scan_out
+set outside [at_mean_arrival clk_reg]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[8]}]
+set_input_delay {*}$outside -max 300 [get_ports {scan_in[8]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[8]}]
+set_output_delay {*}$outside -max 300 [get_ports {scan_out[8]}]

@@ -218,9 +218,10 @@ class Case:
             self.write(address + 1, word >> 32)
 
     def send_group(self, plan, symbol_start=False, transforms=None, tlast_at=None,
-                   tuser_override=None, expect_result=True, readout_starts=None):
+                   tuser_override=None, expect_result=True, readout_starts=None, received=None):
         """Send a group's transforms (all by default) and note the expected results."""
-        received = synthesise(plan, self.rng)
+        if received is None:
+            received = synthesise(plan, self.rng)
         re, im = quantise(received, allow_clip=plan.full_scale)
         order = [(s, a) for s in range(plan.segments) for a in range(ANTENNAS)]
         if transforms is None:
@@ -470,6 +471,24 @@ def check_full_scale(model, fraction=0.75):
     return peak
 
 
+def check_rotation(case, model):
+    """Every window peaks on its planted tap, and the peaks reach every rotation row."""
+    rows = set()
+    for record in model.transform_log:
+        group = ROTATION_LENGTHS.index(record["occupied"])
+        for window in record["windows"]:
+            planted = case.planted[(group, record["antenna"], window.index)]
+            if window.lost or window.peak_offset != planted:
+                raise CheckFailure(f"group {group} antenna {record['antenna']} window "
+                                   f"{window.index}: peak at {window.peak_offset}, planted "
+                                   f"at {planted}")
+            rows.add(rotation_row(record["occupied"], window.peak_offset))
+    missing = sorted(set(range(128)) - rows)
+    if missing:
+        raise CheckFailure(f"rotation rows {missing} not reached")
+    return f"every window peaks on its planted tap, {len(rows)} rotation rows reached"
+
+
 def check_no_lost(model, engines):
     for record in model.transform_log:
         if any(window.lost for window in record["windows"]):
@@ -653,6 +672,86 @@ def case_lost():
     return case
 
 
+# Rotation rows. The writer's table row for a peak at offset k of a segment of
+# M subcarriers is -(M-1)*k mod 128, so full segments reach rows k and 130
+# subcarriers rows -k. The other lengths add the rows near 64, and the peak
+# offsets are spread over antennas and windows until every row is met.
+ROTATION_LENGTHS = (256, 130, 131, 132, 134)
+ROTATION_STARTS = (0, 64, 128, 192)
+ROTATION_LSIG = 62
+ROTATION_AMPLITUDE = 3000.0
+ROTATION_NOISE = 20.0
+
+
+def rotation_row(occupied, offset):
+    return (-(occupied - 1) * offset) % 128
+
+
+def rotation_offsets(rng):
+    """Peak offset of each (group, antenna, window), matched to the table rows."""
+    slots = [(group, antenna, window) for group in range(len(ROTATION_LENGTHS))
+             for antenna in range(ANTENNAS) for window in range(len(ROTATION_STARTS))]
+    owner = {}
+
+    def augment(slot, seen):
+        for offset in range(ROTATION_LSIG):
+            row = rotation_row(ROTATION_LENGTHS[slot[0]], offset)
+            if row in seen:
+                continue
+            seen.add(row)
+            if row not in owner or augment(owner[row], seen):
+                owner[row] = slot
+                return True
+        return False
+
+    for slot in slots:
+        augment(slot, set())
+    offsets = {}
+    for row, slot in owner.items():
+        offsets[slot] = next(offset for offset in range(ROTATION_LSIG)
+                             if rotation_row(ROTATION_LENGTHS[slot[0]], offset) == row)
+    for slot in slots:
+        if slot not in offsets:
+            offsets[slot] = int(rng.integers(0, ROTATION_LSIG))
+    return offsets
+
+
+def planted_peaks(plan, taps, rng):
+    """Received subcarriers with one impulse on each listed tap, and light noise."""
+    k = np.arange(plan.msc)
+    received = np.zeros((ANTENNAS, plan.msc), dtype=complex)
+    for antenna in range(ANTENNAS):
+        for tap in taps[antenna]:
+            phase = rng.uniform(0, 2 * math.pi)
+            received[antenna] += ROTATION_AMPLITUDE * np.exp(1j * phase
+                                                             - 2j * math.pi * k * tap / 256)
+    received *= plan.base_sequence()[np.newaxis, :]
+    noise = rng.normal(0, ROTATION_NOISE / math.sqrt(2), (ANTENNAS, plan.msc, 2))
+    return received + noise[..., 0] + 1j * noise[..., 1]
+
+
+def case_rotation():
+    case = Case("rotation", 909)
+    case.load_tables()
+    case.planted = rotation_offsets(case.rng)
+    plans = []
+    for group, msc in enumerate(ROTATION_LENGTHS):
+        plan = GroupPlan(4 * group, [User(0) for _ in ROTATION_STARTS], msc, 8, wlen=31,
+                         lsig=ROTATION_LSIG, q=group + 1, starts=ROTATION_STARTS)
+        case.configure(0, plan)
+        plans.append(plan)
+    case.control(next_slot=0, readout_start=0)
+    for group, plan in enumerate(plans):
+        taps = [[start + case.planted[(group, antenna, window)]
+                 for window, start in enumerate(ROTATION_STARTS)]
+                for antenna in range(ANTENNAS)]
+        case.send_group(plan, symbol_start=group == 0, expect_result=False,
+                        received=planted_peaks(plan, taps, case.rng))
+    case.drain()
+    case.end()
+    return case
+
+
 CASES = {
     "workload": lambda: case_workload(10.0),
     "comb2": case_comb2,
@@ -662,6 +761,7 @@ CASES = {
     "slots": case_slots,
     "framing": case_framing,
     "lost": case_lost,
+    "rotation": case_rotation,
 }
 
 
@@ -679,11 +779,15 @@ def power_line(errors):
 
 def check_case(case, model):
     """Run the physical checks of a case: (name, outcome line or failure) pairs."""
-    checks = [("ta", lambda: f"TA checked for {check_timing_advance(case, model)} results"),
-              ("power", lambda: power_line(check_power(case, model))),
-              ("channel", lambda: "channel checked for {} coefficients ({} on a moved peak "
-                                  "skipped), worst error {:.2f} of the tolerance"
-                                  .format(*check_channel(case, model)))]
+    checks = []
+    if case.expect:
+        checks = [("ta", lambda: f"TA checked for {check_timing_advance(case, model)} results"),
+                  ("power", lambda: power_line(check_power(case, model))),
+                  ("channel", lambda: "channel checked for {} coefficients ({} on a moved "
+                                      "peak skipped), worst error {:.2f} of the tolerance"
+                                      .format(*check_channel(case, model)))]
+    if case.name == "rotation":
+        checks.append(("rotation", lambda: check_rotation(case, model)))
     if case.name in ("workload", "comb2"):
         def snr():
             snrs = check_snr(case, model)

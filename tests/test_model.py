@@ -300,6 +300,26 @@ def test_lost_case_loses_windows_and_others_do_not():
     gen.check_no_lost(small.run_model(engines=3), 3)
 
 
+def test_rotation_case_reaches_every_row_and_the_check_sees_a_gap():
+    case = gen.CASES["rotation"]()
+    model = case.run_model()
+    assert "128 rotation rows" in gen.check_rotation(case, model)
+    gen.check_no_lost(case.run_model(engines=3), 3)
+    model.transform_log = [record for record in model.transform_log
+                           if record["occupied"] != 130]
+    with pytest.raises(gen.CheckFailure, match="not reached"):
+        gen.check_rotation(case, model)
+
+
+def test_rotation_check_fails_on_a_moved_peak():
+    case = gen.CASES["rotation"]()
+    model = case.run_model()
+    window = model.transform_log[3]["windows"][2]
+    window.peak_offset = (window.peak_offset + 1) % gen.ROTATION_LSIG
+    with pytest.raises(gen.CheckFailure, match="planted"):
+        gen.check_rotation(case, model)
+
+
 def test_short_rows_give_their_peak_and_a_corrupted_row_does_not():
     case = gen.CASES["short"]()
     model = case.run_model()

@@ -1114,6 +1114,7 @@ module sandbank_srs_tb;
     gap_mode = GAP_RANDOM;
     read_mode = READ_OFF;
     run_case("short", 0, 32'h0);
+    run_case("rotation", 0, 32'h0);
   endtask
 
   task automatic run_reads();
@@ -1614,6 +1615,12 @@ module sandbank_srs_tb;
     reg_check(CTRL);
   endtask
 
+  // Listed mutant survivor: the front end's read data capture without its REQ qualifier. It would
+  // capture again in ACK, where the core still holds the same data, and in SETTLE only if the core's
+  // acknowledge outlived a front-end reset. The core drops it within a few clk_core cycles of the
+  // request falling, far inside the 8 clk_reg cycles of the shortest reset, so no run at the
+  // specified clocks can tell the two apart.
+
   // A reset in each core cycle of a register transfer, of the front end alone or also of the core.
   task automatic resets_in_transfers(input bit core_too);
     longint length;
@@ -1691,6 +1698,13 @@ module sandbank_srs_tb;
       fail("slots: no CONFIG write met its slot in flight");
   endtask
 
+  // Listed mutant survivor: the writer's stage 3 transform tag stuck at 0. The tags of stages 3
+  // and 4 only hold back the first job of the next transform. Stuck, they let that job start up to
+  // four cycles early after a group's last transform, which is harmless because the job initialises
+  // its user's words, and on a last transform of tag 1 they slow the picks from three in twelve
+  // cycles to two in ten. With four engines the fourth of four queued jobs is still picked twelve
+  // cycles after the first, and every done slot is free long before its engine can close again 32
+  // taps later, so results and channel entries do not change.
   task automatic run_framing();
     ready_mode = READY_HIGH;
     gap_mode = GAP_RANDOM;
@@ -1854,7 +1868,7 @@ module sandbank_srs_tb;
     case (test_name)
       "workload": watchdog_cycles = 120000;
       "comb2": watchdog_cycles = 150000;
-      "short": watchdog_cycles = 60000;
+      "short": watchdog_cycles = 120000;
       "reads": watchdog_cycles = 150000;
       "backpressure": watchdog_cycles = 80000;
       "regs": watchdog_cycles = 240000;

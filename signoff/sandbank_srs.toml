@@ -134,3 +134,9 @@ reason = "held by the front end while its request is high and captured by the co
 scheme = "qualified"
 from = ["u_regs.x_rdata*"]
 reason = "held by the core while its acknowledge is high and captured by the front end with the synchronised acknowledge"
+
+# Coverage points that no input within the specification reaches
+[[coverage.exclude]]
+module = "srs_input"
+text = ["group_msc == 11'd0"]
+reason = "the specification limits MSC to 12 to 2047, so the sequencer's guard for a header with MSC 0 is never taken"

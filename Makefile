@@ -90,7 +90,7 @@ place: $(RESULTS)/3_place.odb
 
 # Clock tree, routing and the final layout
 CTS_FILES := flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl $(FUNC_SDC)
-ROUTE_FILES := flow/config.mk flow/grt_pre.tcl flow/grt_post.tcl flow/route_post.tcl
+ROUTE_FILES := flow/config.mk flow/grt_pre.tcl flow/grt_post.tcl flow/route_post.tcl flow/eco.tcl
 FINAL_FILES := flow/config.mk flow/final_pre.tcl flow/final_post.tcl
 
 $(eval $(call stamp,cts,$(CTS_FILES),$(LAYOUT)))

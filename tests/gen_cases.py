@@ -717,14 +717,18 @@ def rotation_offsets(rng):
 
 
 def planted_peaks(plan, taps, rng):
-    """Received subcarriers with one impulse on each listed tap, and light noise."""
+    """Received subcarriers with one impulse on each listed tap, and light noise.
+
+    A tap is a number, or a (tap, amplitude) pair where the amplitude is not the
+    rotation case's.
+    """
     k = np.arange(plan.msc)
     received = np.zeros((ANTENNAS, plan.msc), dtype=complex)
     for antenna in range(ANTENNAS):
-        for tap in taps[antenna]:
+        for entry in taps[antenna]:
+            tap, amplitude = entry if isinstance(entry, tuple) else (entry, ROTATION_AMPLITUDE)
             phase = rng.uniform(0, 2 * math.pi)
-            received[antenna] += ROTATION_AMPLITUDE * np.exp(1j * phase
-                                                             - 2j * math.pi * k * tap / 256)
+            received[antenna] += amplitude * np.exp(1j * phase - 2j * math.pi * k * tap / 256)
     received *= plan.base_sequence()[np.newaxis, :]
     noise = rng.normal(0, ROTATION_NOISE / math.sqrt(2), (ANTENNAS, plan.msc, 2))
     return received + noise[..., 0] + 1j * noise[..., 1]
@@ -752,6 +756,82 @@ def case_rotation():
     return case
 
 
+# Window chain. Each window starts on the tap after the one three places before
+# it closes, so three engines are each taken again at once and their done slots
+# must be emptied before the next close. In some windows antenna 1's peak is one
+# step of the peak log above antenna 0's, at another offset and in an even
+# octave, where a log that drops the lowest fraction bit would tie the two and
+# keep antenna 0's offset as the timing advance.
+CHAIN_STARTS = (0, 10, 21, 32, 42, 53, 64, 74, 85, 96, 106, 117)
+CHAIN_LSIG = 8
+CHAIN_AMPLITUDE = 1000.0
+CHAIN_TIES = (0, 5, 11)
+CHAIN_TIE_LOG = 16 * 18 + 6
+
+
+def tie_amplitude(log2_value):
+    """Impulse amplitude whose tap power lies mid-way in the given peak log step.
+
+    A full segment turns an impulse of amplitude A into a tap of 8*A, of power A*A/4.
+    """
+    exponent, fraction = divmod(log2_value, 16)
+    power = 2 ** exponent * (1 + (fraction + 0.5) / 16)
+    return 2 * math.sqrt(power)
+
+
+def case_chain():
+    case = Case("chain", 1010)
+    case.load_tables()
+    plan = GroupPlan(40, [User(0) for _ in CHAIN_STARTS], 256, 8, wlen=0, lsig=CHAIN_LSIG, q=7,
+                     starts=CHAIN_STARTS)
+    case.configure(0, plan)
+    case.control(next_slot=0, readout_start=0)
+    case.planted = {}
+    taps = [[] for _ in range(ANTENNAS)]
+    for window, start in enumerate(CHAIN_STARTS):
+        for antenna in range(ANTENNAS):
+            offset = int(case.rng.integers(0, CHAIN_LSIG))
+            amplitude = CHAIN_AMPLITUDE * float(case.rng.uniform(0.8, 1.2))
+            if window in CHAIN_TIES:
+                if antenna == 1:
+                    offset = (case.planted[(0, 0, window)] + 3) % CHAIN_LSIG
+                amplitude = tie_amplitude(CHAIN_TIE_LOG + antenna) if antenna < 2 else \
+                    tie_amplitude(CHAIN_TIE_LOG) / 2
+            case.planted[(0, antenna, window)] = offset
+            taps[antenna].append((start + offset, amplitude))
+    case.send_group(plan, symbol_start=True, expect_result=False,
+                    received=planted_peaks(plan, taps, case.rng))
+    case.drain()
+    case.end()
+    return case
+
+
+def check_chain(case, model):
+    """Planted peaks, engines taken again at once, and the peak log steps of the ties."""
+    engines = srs.schedule_windows(CHAIN_STARTS, 32, 0, srs.DEFAULT_ENGINES)
+    for j in range(3, len(CHAIN_STARTS)):
+        if engines[j] != engines[j - 3] or CHAIN_STARTS[j] != CHAIN_STARTS[j - 3] + 32:
+            raise CheckFailure(f"window {j} does not take window {j - 3}'s engine at once")
+    windows = {}
+    for record in model.transform_log:
+        for window in record["windows"]:
+            planted = case.planted[(0, record["antenna"], window.index)]
+            if window.lost or window.peak_offset != planted:
+                raise CheckFailure(f"antenna {record['antenna']} window {window.index}: peak "
+                                   f"at {window.peak_offset}, planted at {planted}")
+            windows[(record["antenna"], window.index)] = window
+    for j in CHAIN_TIES:
+        logs = [srs.l2(windows[(antenna, j)].peak_power) for antenna in range(ANTENNAS)]
+        if logs[0] != CHAIN_TIE_LOG or logs[1] != CHAIN_TIE_LOG + 1 or max(logs[2:]) >= logs[0]:
+            raise CheckFailure(f"window {j}: peak logs {logs}, expected {CHAIN_TIE_LOG} and "
+                               f"{CHAIN_TIE_LOG + 1} ahead of the rest")
+        word = model.results[40 + j][-1]
+        if srs.decode_result(word)["ta"] != windows[(1, j)].peak_offset:
+            raise CheckFailure(f"window {j}: timing advance is not antenna 1's peak offset")
+    return (f"every window peaks on its planted tap, {len(CHAIN_TIES)} peak log steps "
+            f"decide the timing advance")
+
+
 CASES = {
     "workload": lambda: case_workload(10.0),
     "comb2": case_comb2,
@@ -762,6 +842,7 @@ CASES = {
     "framing": case_framing,
     "lost": case_lost,
     "rotation": case_rotation,
+    "chain": case_chain,
 }
 
 
@@ -788,6 +869,8 @@ def check_case(case, model):
                                       .format(*check_channel(case, model)))]
     if case.name == "rotation":
         checks.append(("rotation", lambda: check_rotation(case, model)))
+    if case.name == "chain":
+        checks.append(("chain", lambda: check_chain(case, model)))
     if case.name in ("workload", "comb2"):
         def snr():
             snrs = check_snr(case, model)

@@ -320,6 +320,19 @@ def test_rotation_check_fails_on_a_moved_peak():
         gen.check_rotation(case, model)
 
 
+def test_chain_ties_decide_the_timing_advance_and_the_check_sees_a_lost_step():
+    case = gen.CASES["chain"]()
+    model = case.run_model()
+    assert "3 peak log steps" in gen.check_chain(case, model)
+    gen.check_no_lost(case.run_model(engines=3), 3)
+    for record in model.transform_log:
+        if record["antenna"] == 1:
+            window = record["windows"][gen.CHAIN_TIES[0]]
+            window.peak_power = window.peak_power * 15 // 16
+    with pytest.raises(gen.CheckFailure, match="peak logs"):
+        gen.check_chain(case, model)
+
+
 def test_short_rows_give_their_peak_and_a_corrupted_row_does_not():
     case = gen.CASES["short"]()
     model = case.run_model()

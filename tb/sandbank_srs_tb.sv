@@ -1711,6 +1711,7 @@ module sandbank_srs_tb;
     read_mode = READ_RANDOM;
     run_case("framing", 0, expected_status("framing"));
     run_case("lost", 0, expected_status("lost"));
+    run_case("chain", 0, 32'h0);
     run_case("small", 0, 32'h0);
   endtask
 

@@ -6,12 +6,18 @@
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 
+# The constraints are read again on the extracted wires, so that each port budget counts
+# from the registers' mean clock arrival as the routed tree gives it, which is how sign-off
+# reads them; the reference taken at the clock tree had drifted 11 ps at the fast corner.
 proc extracted_timing {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+  set ::clock_tree_built 1
+  read_sdc $::env(PROJECT_SDC)
+  set_propagated_clock [all_clocks]
   set slacks {}
   foreach corner {slow fast} {
     lappend slacks [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]

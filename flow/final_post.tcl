@@ -1,9 +1,13 @@
 # After the final report
 # The stock report reads the SPEF once for every corner. Each corner reads it on its own
-# here, and setup and hold are reported by corner on the extracted wires.
+# here, the constraints are read again on the extracted wires, and setup and hold are
+# reported by corner.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
 
 set report $::env(REPORTS_DIR)/6_final_timing.rpt
 file delete -force $report

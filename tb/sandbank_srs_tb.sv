@@ -32,7 +32,7 @@ module sandbank_srs_tb;
 
   typedef enum int {GAP_NONE, GAP_RANDOM} gap_mode_t;
   typedef enum int {READY_HIGH, READY_RANDOM, READY_LONG} ready_mode_t;
-  typedef enum int {READ_OFF, READ_RANDOM, READ_EVERY_CYCLE} read_mode_t;
+  typedef enum int {READ_OFF, READ_RANDOM, READ_EVERY_CYCLE, READ_BURST} read_mode_t;
 
   // device under test
   logic         clk_core;
@@ -532,6 +532,8 @@ module sandbank_srs_tb;
   end
 
   // east reader
+  int burst_phase;
+
   always @(negedge clk_core) begin
     int entry;
     if (chan_req_valid && !chan_taken) begin
@@ -546,6 +548,12 @@ module sandbank_srs_tb;
       case (read_mode)
         READ_EVERY_CYCLE: chan_req_valid = 1'b1;
         READ_RANDOM: chan_req_valid = ($urandom % 3) == 0;
+        READ_BURST: begin
+          // Fifteen reads and an idle edge: a write that starts to wait on a burst's first read goes
+          // out on the idle edge after exactly 15 accepted reads, with no forced slot after it.
+          chan_req_valid = burst_phase != 15;
+          burst_phase = (burst_phase + 1) % 16;
+        end
         default: chan_req_valid = 1'b0;
       endcase
       if (chan_case_entries.size() != 0 && ($urandom % 2) == 0)
@@ -1086,6 +1094,18 @@ module sandbank_srs_tb;
 
   // runs
 
+  // Mutants outside the CI draw (signoff --seed 2 and 3) that change no output, so no run can catch
+  // them:
+  //   - the reset term of the fetch buffer's clock gates, whose flops have no reset
+  //   - the IFFT's busy terms and a clock gate's test enable, which only keep clocks running
+  //   - the sender's read request reset high, whose grants the idle sender ignores
+  //   - the register core's request edge without its live term, which serves a request at most a
+  //     cycle earlier
+  //   - the front end's reset synchroniser with its first stage stuck, which releases a cycle early
+  //   - the descriptor queue reading full, which is only looked at behind a pushed descriptor
+  //   - an engine's busy term in its window test, or its add flag reset high, whose sums from
+  //     before a window are cleared when the window starts
+
   task automatic run_workload();
     ready_mode = READY_HIGH;
     gap_mode = GAP_NONE;
@@ -1131,6 +1151,8 @@ module sandbank_srs_tb;
     run_case("small", CASE_KEEP_KNOWN, 32'h0);
     read_mode = READ_RANDOM;
     run_case("small", CASE_KEEP_KNOWN, 32'h0);
+    read_mode = READ_BURST;
+    run_case("repeat", 0, 32'h0);
     read_mode = READ_OFF;
     $display("reads: %0d accepted, %0d compared", reads_done, reads_checked);
     $display("FIGURE read_latency_max %0d", latency_max);
@@ -1755,6 +1777,7 @@ module sandbank_srs_tb;
     reads_done = 0;
     reads_checked = 0;
     late_reported = 1'b0;
+    burst_phase = 0;
     prev_ack = 1'b0;
     prev_req = 1'b0;
     prev_reg_reset = 1'b0;

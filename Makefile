@@ -169,7 +169,7 @@ eqcheck: $(EQ_DIR)/synth.pass $(EQ_DIR)/place.pass
 # Sign-off: the bench on the RTL, and the early check of constraints and taps on the placed layout
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff/bench -j $(CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/bench -j $(CORES)
 
 # Sign-off of the routed layout, and the project's own checks on it: clock insertion delay,
 # floorplan, Vt share and chains on the final layout, the withdrawn memory (in the final

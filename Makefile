@@ -166,7 +166,7 @@ $(EQ_DIR)/place.pass: $(STAMPS)/eqcheck.sha $(RESULTS)/3_place.odb flow/write_ne
 
 eqcheck: $(EQ_DIR)/synth.pass $(EQ_DIR)/place.pass
 
-# Sign-off: the bench on the RTL, and the early check of constraints and taps on the placed layout
+# Sign-off: the bench on the RTL with coverage and mutants, and the early check of constraints and taps on the placed layout
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/bench -j $(CORES)

@@ -2,16 +2,21 @@ Runs
 ====
 
 Each run is one pass of the flow from a clean build folder at a recorded RTL
-revision (``make synth cell-count place eqcheck check-floorplan``). Its figures
-come from the flow's own reports. Timing before the clock tree is read on
-estimated wires with ideal clocks, at the slow corner, with scan flops, clock
-gates, 5% derates and the 30 ps setup uncertainty. Memory timing rests on the
+revision: ``make synth cell-count place eqcheck check-floorplan`` through
+placement, and ``make final`` on to the GDS. Placement runs give the flow's own
+figures. Timing before the clock tree is read on estimated wires with ideal
+clocks, at the slow corner, with scan flops, clock gates, 5% derates and the
+30 ps setup uncertainty. Routed runs give sign-off's figures where a sign-off
+run was made (setup at SS, hold at FF, on extracted wires in both modes), and
+the flow's global route estimates otherwise. Memory timing rests on the
 typical-only views of the fake memories and is an estimate. From a clean build
 folder, ``make -k ci`` took 3 min 42 s on 8 cores at place-03, of which the
-flow through placement and both equivalence proofs take about 75 s.
+flow through placement and both equivalence proofs take about 75 s; the flow
+from the clock tree to the GDS takes about two minutes more, and a whole
+sign-off run 22 minutes.
 
 =========  ===========  ==========  ========  ========  ==========  ========  =====  ================  =======================
-Run        RTL          Stage       WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC    Die (um)          Cells (synth / placed)
+Run        RTL          Stage       WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC    Die (um)          Cells (synth / final)
 =========  ===========  ==========  ========  ========  ==========  ========  =====  ================  =======================
 place-01   ``fc5c2df``  placement   -10.9     -19.1     -6.2 [#]_   not run   not    211.0 x 151.3     51,932 / 54,800
                                                                                 run
@@ -19,9 +24,19 @@ place-02   ``fc5c2df``  placement   -6.9      -7.4      -4.9 [#]_   not run   no
                                                                                 run
 place-03   ``fc5c2df``  placement   +2.5      0.0       -4.7 [#]_   not run   not    211.0 x 151.3     51,932 / 54,751
                                                                                 run
+route-01   ``fc5c2df``  detailed    +20.4     0.0       +5.0 [#]_   0         9      211.0 x 151.3     51,932 / not written
+                        route
+route-02   ``fc5c2df``  GDS         +31.6     0.0       +5.9        0         0      211.0 x 151.3     51,932 / 58,318
+route-03   ``1bcdd76``  GDS, ECO    +38.8     0.0       +7.6        0         0      211.0 x 151.3     51,985 / 58,485 [#]_
 =========  ===========  ==========  ========  ========  ==========  ========  =====  ================  =======================
 
 .. [#] Ideal clocks before the clock tree; hold is repaired after it.
+.. [#] The flow's global route estimates; detailed routing left faults that stopped extraction.
+.. [#] Of which 3,345 hold cells. Cell area 9,231 um2, utilization 58.1% (cells, taps and memories over the core).
+
+route-03 is the signed-off layout (``SIGNOFF PASS``, run record
+``route-03.rst``); route-02's sign-off run failed on the grid's via stacks, the
+drop and the scan ports' budgets.
 
 Cells by unit
 -------------

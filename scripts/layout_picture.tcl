@@ -13,6 +13,4 @@ read_def $::env(PICTURE_DEF)
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Rows" visible false
-gui::set_display_controls "Layers/M8" visible false
-gui::set_display_controls "Layers/M9" visible false
 save_image -resolution 0.25 $::env(PICTURE_PNG)

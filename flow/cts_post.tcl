@@ -2,22 +2,6 @@
 
 set block [ord::get_db_block]
 
-# Memory clock pins back on the register tree
-# Each memory's pins go back on their clock gate, which is made strong enough for the
-# memory's clock load (25 fF a pin, two on a register file): ICGx1 took up to 290 ps longer
-# than the registers' leaves at the slow corner.
-set db [ord::get_db]
-foreach entry $::memory_clock_pins {
-  lassign $entry inst_name pin_name net_name gate_name
-  set gate [$block findInst $gate_name]
-  if {$gate eq "NULL"} {
-    utl::error FLW 971 "clock tree: clock gate $gate_name of $inst_name was removed"
-  }
-  set pin [[$block findInst $inst_name] findITerm $pin_name]
-  $pin connect [[$gate findITerm GCLK] getNet]
-  $gate swapMaster [$db findMaster ICGx5_ASAP7_75t_L]
-}
-
 # Clock trunk
 # The tree's root buffer stands at the clk_core pin on the south edge and drives the first
 # branches near the centre. That trunk, and the pin's own net, take double width and double
@@ -42,10 +26,7 @@ read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Memory clocks on the register tree
-# Each gate now sits on a leaf net of the register tree, so its memory is clocked the gate's
-# delay after the registers beside it. While it is later than that by over 15 ps (half a buffer of the
-# tree), the gate moves one level up the tree, to the input net of the buffer that drove it.
+# Memory clocks against the registers
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -54,39 +35,22 @@ proc mean_arrival {pins} {
   expr {$total / max(1, [llength $pins])}
 }
 
-proc tree_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return {}
-}
-
 report_worst_slack -max
-set register_mean [mean_arrival [all_registers -clock clk_core -clock_pins]]
-puts [format "Clock tree: clk_core register clock pins, mean arrival %.1f" $register_mean]
-set gates {}
-foreach entry $::memory_clock_pins {
-  lassign $entry inst_name pin_name net_name gate_name
-  dict lappend gates $gate_name "$inst_name/$pin_name"
-}
-dict for {gate_name pins} $gates {
-  set gate [$block findInst $gate_name]
-  set levels 0
-  while {1} {
-    set late [expr {[mean_arrival [get_pins $pins]] - $register_mean}]
-    set driver [tree_driver [[$gate findITerm CLK] getNet]]
-    if {$late <= 15 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      break
-    }
-    set gate_clock [$gate findITerm CLK]
-    $gate_clock disconnect
-    $gate_clock connect [[$driver findITerm A] getNet]
-    estimate_parasitics -placement
-    incr levels
+set register_pins {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  if {![string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend register_pins $pin
   }
-  puts [format "Clock tree: %-44s %2d levels up, %+6.1f ps against the registers" $gate_name $levels $late]
+}
+set register_mean [mean_arrival $register_pins]
+set arrivals [lmap pin $register_pins { get_property $pin arrival_max_rise }]
+puts [format "Clock tree: clk_core registers from %.1f to %.1f ps, mean %.1f" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $register_mean]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"]] {
+  if {[get_property $pin is_clock] && [get_property $pin direction] eq "input"} {
+    set arrival [get_property $pin arrival_max_rise]
+    puts [format "Clock tree: %-56s %6.1f ps (%+.1f)" [get_full_name $pin] $arrival [expr {$arrival - $register_mean}]]
+  }
 }
 report_clock_latency
 

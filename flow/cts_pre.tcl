@@ -17,12 +17,15 @@ proc move_to {inst x y} {
   $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
 }
 
-# Memory clock pins
-# Every memory has a clock gate of its own that drives nothing but its clock pins. The pins
-# leave the clock net while the tree is built, so the builder does not give the memories a
-# separate, earlier tree; the post-tree step hangs each gate on the register tree. The gate
-# moves next to its memory's clock pin first.
-set ::memory_clock_pins {}
+# Memory clock gates
+# Every memory has a clock gate of its own that drives nothing but its clock pins (25 fF
+# each, two on a register file). The gate becomes ICGx5, which drives that load, and stands
+# at the memory's clock pin. The pins stay on the clock net while the tree is built: the
+# builder balances each gate's branch against the registers, so the gates join the register
+# tree at the level of the other clock gates and the memories are clocked with the
+# registers. Taking the pins off the net and hanging the gates on the tree afterwards loaded
+# the tree's upper nets with long wires and doubled the skew (runs route-03 and route-05).
+set memory_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -31,9 +34,8 @@ foreach inst [$block getInsts] {
     if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
       continue
     }
-    set net [$iterm getNet]
     set gate {}
-    foreach load [$net getITerms] {
+    foreach load [[$iterm getNet] getITerms] {
       if {[$load isOutputSignal]} {
         set gate [$load getInst]
       }
@@ -41,19 +43,19 @@ foreach inst [$block getInsts] {
     if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
       utl::error FLW 970 "clock tree: [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
     }
+    $gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+    dict set memory_gates [$gate getName] 1
     set pin_box [$iterm getBBox]
     move_to $gate [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    lappend ::memory_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName] [$gate getName]]
-    $iterm disconnect
   }
 }
 
 # Register clock gates
 # Each gate that drives registers sits at the centre of its loads, so its branch of the
-# tree starts where the registers are.
+# tree starts where the registers are. A memory's gate stays at its clock pin.
 set register_gates 0
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $memory_gates [$inst getName]]} {
     continue
   }
   set xs {}
@@ -72,4 +74,4 @@ foreach inst [$block getInsts] {
   incr register_gates
 }
 detailed_placement
-puts "Clock tree: [llength $::memory_clock_pins] memory clock pins off the tree, $register_gates register clock gates at their loads"
+puts "Clock tree: [dict size $memory_gates] memory clock gates at their pins, $register_gates register clock gates at their loads"

@@ -29,13 +29,17 @@ unset_timing_derate
 read_spef $::env(LAYOUT_SPEF)
 report_worst_slack -max
 
-# Registers and memory clock pins of clk_core
-set sinks [all_registers -clock clk_core -clock_pins]
+# Registers and memory clock pins of clk_core, each once
+set sinks {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  dict set sinks [get_full_name $pin] $pin
+}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"]] {
   if {[get_property $pin is_clock] && [get_property $pin direction] eq "input"} {
-    lappend sinks $pin
+    dict set sinks [get_full_name $pin] $pin
   }
 }
+set sinks [dict values $sinks]
 
 set output [open $::env(ARRIVALS_OUT) w]
 puts $output "# corner $corner, clk_core, rising edge: sink, kind, arrival (ps)"

@@ -1,0 +1,225 @@
+================================
+Sandbank-SRS integration notes
+================================
+
+Sandbank-SRS is handed to the SoC as one hard block, ``sandbank_srs``, of
+211.154 x 151.444 um on ASAP7. The SoC places 16 copies. Signals are routed on
+M2 to M7 inside the block and reach its edges on M4 (east and west) and M5
+(north and south). The supply enters on M9 straps, and M8 and M9 carry nothing
+else. Every figure below comes from the route-05 layout unless another run is
+named, and the README says whether that layout is signed off.
+
+Hand-off views
+==============
+
+``make handoff`` builds the views from the final layout into
+``build/handoff/``. By default it takes the layout that the flow builds in
+``build/flow``. ``HANDOFF_FLOW`` names the flow folder of another finished
+layout, the one that holds its ``results`` and ``scan_chains.txt``. Logs and
+the model constraints go to ``build/handoff_logs/``.
+
+=============================  ==============================================
+File                           Content
+=============================  ==============================================
+``sandbank_srs.gds``           layout, a copy of the flow's final GDS
+``sandbank_srs.lef``           abstract with die size, pins on their layers
+                               and an obstruction over the whole die on every
+                               layer
+``sandbank_srs.v``             final netlist, logic cells only
+``sandbank_srs_physical.v``    final netlist with taps, fill and decap cells
+                               and the supply connections
+``sandbank_srs_SS.lib``        timing model at SS, 0.63 V, 100 C
+``sandbank_srs_FF.lib``        timing model at FF, 0.77 V, 0 C
+``sandbank_srs_SS.spef``       parasitics of the final layout
+``sandbank_srs_FF.spef``       the same parasitics under the fast corner's
+                               name
+``func.sdc``, ``shift.sdc``    constraints of the two modes, as committed
+``pin_order.txt``              order of the west and east pins
+``scan_chains.txt``            scan chains, flop by flop
+=============================  ==============================================
+
+Each timing model is written in a session of its own with only its corner's
+Liberty loaded. With both corners in one session, the fast model would take
+the slow clock-to-output and hide hold misses at the top. The models are
+written from the functional constraints without ``set_driving_cell``, since
+the writer would otherwise count the clock port's driver into every arc. The
+scan enable is left free, as in the layout flow, so the scan ports have arcs
+at the core clock too. The kit has a single extraction model, so both SPEF
+files hold the same extraction. The writer leaves out path exceptions with
+``-through`` or ``-to`` (the clock-to-clock bounds of the register crossing),
+and warns that a model may then be tighter than the layout.
+
+The constraints source the sign-off's helper for ``at_mean_arrival`` (see
+Port timing). A tool that reads them without it must replace those lines with
+a fixed reference.
+
+The views of route-05 were checked once by hand. The LEF has the DEF's die
+size and all 489 pins (487 signals, ``VDD`` and ``VSS``) on the same layers
+and at the same places. Both models list all 487 signal ports, and every port
+has timing arcs except ``s_axis_tuser[15:13]``, which are reserved and drive
+nothing. OpenSTA reads both models in one session. These arcs were read from
+them (late values, no input slew and no outside load):
+
+=======================================  =============  =============
+Arc                                      SS (ps)        FF (ps)
+=======================================  =============  =============
+``clk_core`` to ``res_valid``            462.7          244.5
+``clk_core`` to ``chan_rsp_data[0]``     405.5          213.9
+``chan_req_addr[3]`` setup, hold         -49.8, 136.7   -45.4, 93.0
+``clk_reg`` to ``reg_ack``               208.8          102.5
+``reg_req`` setup, hold                  86.4, -23.2    33.5, -2.8
+``clk_core`` tree delay, late            233.3          141.4
+``clk_core`` minimum period              910.5          525.7
+=======================================  =============  =============
+
+With a 5 fF load and a propagated clock, OpenSTA gives ``res_valid`` 501.7 ps
+after the ``clk_core`` edge at SS and 262.6 ps at FF. Not checked: the models
+against flat timing of the block inside a top, and pin access to the abstract
+in a top-level router.
+
+Clocks and resets
+=================
+
+The SoC provides two clocks that are asynchronous to each other, and an
+active-low reset for each.
+
+==============  ==============  ===========  ===================================
+Port            Mode func       Mode shift   Notes
+==============  ==============  ===========  ===================================
+``clk_core``    943 ps          10 ns        all units but the register front
+                                             end, pin at the middle of the south
+                                             edge
+``clk_reg``     5 ns            10 ns        register front end only
+``rst_core_n``  at least 8      held high    core reset
+                ``clk_core``
+                cycles
+``rst_reg_n``   at least 8      held high    register front-end reset
+                ``clk_reg``
+                cycles
+==============  ==============  ===========  ===================================
+
+Both clocks must run during either reset. The SoC may assert a reset
+asynchronously. The block releases it through its own two-flop synchroniser,
+so the route from the reset pin is bounded by one core period and has no hold
+check. Each domain can be reset alone. What a reset clears, and what the ports
+do in and after it, is given in the Sandbank-SRS specification, section
+Resets, and in the Sandbank-SRS interface, section Resets.
+
+The specification caps the insertion delay of ``clk_core`` at 350 ps at SS,
+to keep the block in step with its front-end and beamforming-weight
+neighbours. In route-05 the largest was 248.7 ps at SS, with a mean of
+235.5 ps over the registers, and 148.3 ps at FF. The models carry the tree as
+clock tree delays of ``clk_core``, and their arcs count from the clock pin, so
+a top timed with propagated clocks sees the block's tree in every arc.
+
+Port timing
+===========
+
+Each port has a budget for the logic outside the block, in ps of the cycle.
+Minimum delays are 0. The functional constraints load every output with 5 fF
+and drive every input with ``BUFx2_ASAP7_75t_R``.
+
+=====================  ==========  =======  ========
+Ports                  Clock       In (ps)  Out (ps)
+=====================  ==========  =======  ========
+West, ``s_axis_*``     clk_core    380      380
+East, ``chan_*``       clk_core    425      470
+North, ``res_*``       clk_core    380      380
+South, ``reg_*``       clk_reg     2,250    2,250
+``scan_*``, func       either      300      300
+``scan_*``, shift      either      3,000    3,000
+=====================  ==========  =======  ========
+
+The budgets count from the mean clock arrival at the block's registers, not
+from the clock pin. The constraints pick the register nearest that mean as
+the reference pin of every port delay (``at_mean_arrival``). For example, the
+north port may use 380 ps from the clock edge as it reaches the block's
+registers, about 235 ps after the ``clk_core`` pin at SS. A neighbour whose
+flops are clocked at that mean arrival then gets exactly the budget, and the
+block's insertion drops out. Scan chains 0 to 7 are timed on ``clk_core``
+and chain 8 on ``clk_reg``.
+
+Pins
+====
+
+=====  =============================  ====  =====  ==========================
+Edge   Ports                          Pins  Layer  Place (um along the edge)
+=====  =============================  ====  =====  ==========================
+West   ``s_axis_*``                   51    M4     70.8 to 80.4, 0.192 apart
+East   ``chan_*``                     268   M4     13.7 to 52.1, 0.144 apart
+North  ``res_*``                      66    M5     107.4 to 119.9
+South  ``reg_*``, ``clk_reg``,        81    M5     19.8 to 31.4
+       ``rst_reg_n``
+South  ``clk_core``, ``rst_core_n``,  21    M5     105.6 to 110.3
+       ``scan_*``
+=====  =============================  ====  =====  ==========================
+
+The pin order file lists the west and east pins from south to north, one
+port or bit range a line, and a range ``[a:b]`` runs from bit a to bit b. The
+west edge holds ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``,
+``s_axis_tuser[0:15]`` and ``s_axis_tdata[0:31]`` at mid-edge. The east edge
+holds the channel port below the channel store, ``chan_rsp_data[0:255]``
+last. The layout places the north and south pins from the same script, and
+the LEF gives their exact places.
+
+Power
+=====
+
+``VDD`` and ``VSS`` are pins on the M9 straps, 1.8 um wide and running the
+full height of the die, 20 for ``VDD`` and 21 for ``VSS``, a pair every
+10.8 um. The sign-off's drop analysis feeds the grid where the SoC's bumps
+land, as written by ``scripts/bump_sources.py``:
+
+====================  =====================================================
+Assumption            Value
+====================  =====================================================
+bump pitch            50 um in x and y, for each rail
+offset                ``VSS`` half a pitch from ``VDD`` in x and in y
+pad                   16 um square, on the M9 strap of its rail nearest to
+                      the bump's place
+feed points           every 4 um along the strap under the pad
+====================  =====================================================
+
+With these bumps the static drop inside the block was 2.16% on ``VDD`` and
+2.05% on ``VSS`` (sign-off of the route-05 layout), against the specification's
+3% per rail. The drop of the SoC's bumps and package comes on top, so a
+coarser bump pitch or a different offset needs a new analysis. The memories'
+power in that analysis rests on the specification's estimates (1.5 mW per
+256x64 macro, 1.0 mW per other macro), so the drop is an estimate too.
+
+Scan
+====
+
+Every flop is a scan flop, and the clock gates open while ``scan_en`` is high.
+``scan_en`` must be 0 in functional operation. In shift mode the tester holds
+it at 1, drives both clocks at 100 MHz and holds both resets high.
+
+=====  ========  ====================================  ================
+Chain  Clock     Ports                                 Flops (route-05)
+=====  ========  ====================================  ================
+0      clk_core  ``scan_in[0]``, ``scan_out[0]``       1,474
+1 to   clk_core  ``scan_in[1]`` to ``scan_in[7]``,     1,475 each
+7                ``scan_out[1]`` to ``scan_out[7]``
+8      clk_reg   ``scan_in[8]``, ``scan_out[8]``       88
+=====  ========  ====================================  ================
+
+No chain crosses a clock, and no chain has a lockup latch. Each flop drives
+the next one's scan input from its inverted output, so the data inverts from
+flop to flop. ``scan_chains.txt`` lists every chain from its input to its
+output, and the tester's patterns must follow that order and polarity. The
+layout stitches the chains by place, so the order changes with every layout.
+
+Register port
+=============
+
+The register port on the south edge is a four-phase request and acknowledge
+handshake in ``clk_reg``, with a 12-bit word address and 32-bit data. The SoC
+drives ``reg_write``, ``reg_addr`` and ``reg_wdata``, raises ``reg_req`` and
+keeps all three stable while ``reg_req`` is high. After a read, ``reg_rdata`` is
+valid while ``reg_ack`` is high. The SoC then drops ``reg_req``, the block
+drops ``reg_ack``, and a new request may follow only once ``reg_ack`` is low.
+The time to the acknowledge is not fixed, because it includes two
+synchroniser passes each way and the wait of the register addressed. The
+register map and its waits are given in the Sandbank-SRS interface, sections
+Register port and Registers, and the protocols of the other ports in its
+sections Sample input, Result port and Channel read port.

@@ -20,6 +20,7 @@ STAMPS := $(BUILD_DIR)/stamps
 
 include tools/tools.mk
 include tools/scan_shift.mk
+include tools/handoff.mk
 
 .PHONY: all platform synth cell-count picture floorplan place cts route final final-picture insertion eqcheck bench early signoff check-final scan-shift-final check-floorplan test ci clean FORCE
 all: place

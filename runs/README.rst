@@ -28,15 +28,19 @@ route-01   ``fc5c2df``  detailed    +20.4     0.0       +5.0 [#]_   0         9 
                         route
 route-02   ``fc5c2df``  GDS         +31.6     0.0       +5.9        0         0      211.0 x 151.3     51,932 / 58,318
 route-03   ``1bcdd76``  GDS, ECO    +38.8     0.0       +7.6        0         0      211.0 x 151.3     51,985 / 58,485 [#]_
+route-05   ``1bcdd76``  GDS         +40.1     0.0       +5.8        0         0      211.0 x 151.3     51,985 / 58,740 [#]_
 =========  ===========  ==========  ========  ========  ==========  ========  =====  ================  =======================
 
 .. [#] Ideal clocks before the clock tree; hold is repaired after it.
 .. [#] The flow's global route estimates; detailed routing left faults that stopped extraction.
 .. [#] Of which 3,345 hold cells. Cell area 9,231 um2, utilization 58.1% (cells, taps and memories over the core).
+.. [#] Of which 3,291 hold cells. Cell area 9,265 um2, utilization 58.2%.
 
-route-03 is the signed-off layout (``SIGNOFF PASS``, run record
-``route-03.rst``); route-02's sign-off run failed on the grid's via stacks, the
-drop and the scan ports' budgets.
+route-05 is the signed-off layout (``SIGNOFF PASS``, run record
+``route-05.rst``), as route-03 was before it with twice the clock skew.
+route-02's sign-off run failed on the grid's via stacks, the drop and the scan
+ports' budgets. route-04 (three hookups of the memory clock gates) was judged
+on the flow's figures alone and not kept.
 
 Cells by unit
 -------------

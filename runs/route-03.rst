@@ -1,11 +1,7 @@
 route-03: grid through M7, bump feed, fresh port budgets and the timing ECO
 ==========================================================================
 
-This run answers route-02's sign-off at RTL ``1bcdd76``. Its layout picture
-(supply mesh hidden):
-
-.. image:: route-03.png
-   :width: 600
+This run answers route-02's sign-off at RTL ``1bcdd76``.
 
 Grid
 ----
@@ -107,5 +103,5 @@ The clock skew doubled from route-02, and it is the one figure that misses
 the plan (40 ps). Eight memory clock gates climbed onto one upper net of the
 register tree (``clknet_leaf_2_clk_core``, which also feeds 16 register clock
 gates), whose wire grew to 343 um, and the registers below it
-(``u_back.u_writer``) arrive 30 to 45 ps after the mean. route-04 tried a
-buffer of its own for each memory gate; it stands in signoff/pending.
+(``u_back.u_writer``) arrive 30 to 45 ps after the mean. route-04 and
+route-05 tried other hookups.

@@ -34,6 +34,5 @@ and the channel store's columns 2 and 3 were clocked 80 ps before the
 registers. That skews the memories' own paths by more than the registers
 gained, and no sign-off run was made on it.
 
-route-03 stays the layout. The skew target stands in signoff/pending with
-route-03's figure; a hookup chosen on routed wires, or a tree built with the
-memory pins as sinks of known delay, is the next thing to try.
+None of the three was kept. route-05 leaves the memory pins on the clock net
+while the tree is built, which met the target.

@@ -3,16 +3,16 @@ sandbank_srs,bench_read_latency_max,4
 sandbank_srs,bench_symbol_cycles,33433
 sandbank_srs,bench_symbol_end_ns,46193
 sandbank_srs,bench_symbol_start_ns,14666
-sandbank_srs,cell_area_um2,9231.3
+sandbank_srs,cell_area_um2,9264.86
 sandbank_srs,core_area_um2,31146.4
 sandbank_srs,die_area_um2,31978
 sandbank_srs,excepted_endpoints,332
 sandbank_srs,exceptions,14
-sandbank_srs,hold_slack_ns,0.007591
+sandbank_srs,hold_slack_ns,0.005767
 sandbank_srs,max_delays_ns,0.943
 sandbank_srs,period_ns,0.943
-sandbank_srs,power_mw,78.6486
-sandbank_srs,setup_slack_ns,0.038752
+sandbank_srs,power_mw,78.8913
+sandbank_srs,setup_slack_ns,0.040116
 sandbank_srs,synth_cells,51969
 sandbank_srs,timed_endpoints,50550
-sandbank_srs,wire_length_um,336740
+sandbank_srs,wire_length_um,340977

@@ -23,8 +23,8 @@ records, not here. Bench runs are named by their test, as in the "comb2" run.
    "DR-8", "With ``res_ready`` low for 1,000 cycles, engines holding finished windows stall, the tap stream cannot wait, and later windows lose their results.", "high", "Final results go to the results macro with an unsent mask and drain north. Engines never wait, and the input stalls only at a group start whose users are busy.", "the ""backpressure"" run"
    "DR-9", "A sine table write waits up to a symbol. A front-end reset in between lets the late acknowledge answer the next request.", "medium", "The core drops an access whose request falls before it is served. After its reset the front end requests only once the core's acknowledge is low. The waits are bounded.", "the ""reset_core"", ""reset_reg"" and ""reset_both"" runs"
    "DR-10", "Counting the handshake edge, four register stages after acceptance put the data at the reader's fifth edge, a latency of 5.", "high", "Three stages after acceptance (macro, flop beside it, bank multiplexer into the output flop), so the data is sampled at the fourth edge.", "the ""reads"" run, ``read_latency_max`` held to 4 by the sign-off limits"
-   "DR-11", "Sign-off takes macro power from Liberty (2.85 mW for a macro clocked every cycle) and adds the estimates on top. The three feedback macros alone draw about 17 mW.", "high", "The grid has denser M5 straps over the feedback and reorder macros, idle macros' clocks are gated, and the specification's estimates go in as macro power, so the drop is an upper estimate.", "the IR-drop run on the first routed layout"
-   "DR-12", "About 5,700 hold buffers on the 1,144 macro inputs (50 ps of hold at every corner) were missing from the cell estimate.", "medium", "Carried as a line of their own. The synthesized count without them is compared with the 50,000.", "the cell count by unit at first synthesis and after routing, in the run table"
+   "DR-11", "Sign-off takes macro power from Liberty (2.85 mW for a macro clocked every cycle) and adds the estimates on top. The three feedback macros alone draw about 17 mW.", "high", "The grid has denser M5 straps over the feedback and reorder macros, idle macros' clocks are gated, and the specification's estimates go in as macro power, so the drop is an upper estimate.", "the IR-drop runs of the sign-off on routes route-02 (5.29%, fed over every M9 strap, grid via stacks too sparse at the feedback macros) and route-03 and route-05 (2.16% fed at bumps, after the M7 straps and the denser M8 and M9 mesh)"
+   "DR-12", "About 5,700 hold buffers on the 1,144 macro inputs (50 ps of hold at every corner) were missing from the cell estimate.", "medium", "Carried as a line of their own. The synthesized count without them is compared with the 50,000.", "the cell count by unit at first synthesis and after routing, in the run table: 3,291 hold cells in route-05, most on the scan chains' short hops and 11 on memory inputs in route-03, since the memory clocks hang on the register tree"
    "RC-1", "Equal antennas at a half-tap delay peak at neighbouring taps, and their coefficients are stored about 180 degrees apart, so the coefficients lack a common phase reference.", "high", "The peak tap is rotated by -pi*(M-1)*kbest/256 before it is stored. Segments are not de-rotated, and the weight block removes the known phase 2*pi*256*n_cs*s/n_cs_max.", "the ""comb2"" run (equal antennas at a half-tap delay)"
    "RC-2", "In a full group a window's noise part holds the next user's signal, so at equal user powers every SNR collapses.", "high", "The noise sum leaves out every tap in the signal part of any window of the group.", "the ""comb2"" run (noise exclusion at equal user powers), the ""workload"" run"
    "RC-3", "The unsent mask misses results still in the pipeline, so the same group repeated in the next symbol overwrites results and channel entries not yet sent.", "high", "Busy bits are set when the group's last beat is accepted and cleared by the north transfer. A group start waits for busy users.", "the ""backpressure"" run (the same group in back-to-back symbols)"

@@ -889,17 +889,26 @@ Clock, power and scan
 The ``clk_core`` pin is at the middle of the south edge. A designed trunk with
 double width and spacing on the upper layers takes it to the centre, and a
 balanced tree does the rest, with clock wires estimated on M5. Macro clock pins
-join the register tree, not a tree of their own. The target is 300 ps of
+join the register tree, not a tree of their own. Each memory's clock gate is an
+ICGx5 placed at the memory's clock pin and stays on the clock net while the
+tree is built, so the tree builder balances it like the registers' gates. Taking
+the memory pins off the net and hanging their gates on the tree afterwards (runs
+route-01 to route-04) left up to 54 ps of skew, against 19.5 ps this way (run
+route-05). The target is 300 ps of
 insertion at the slow corner, under the cap of 350 ps that keeps the block in
 step with its front-end and beamforming-weight neighbours, with 40 ps of skew.
 Clock gates (ICG cells, test enable on ``scan_en``) stop idle units, such as
 the IFFT between symbols and idle window engines. ``clk_reg`` has its own small
 tree in the south-west.
 
-Power comes on M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh, with
-the supply pins of the block on M9. M7 carries signals only, and M8 and M9
-carry nothing but power. Macro grids join the macros' M4 supply pins on M5,
-with denser M5 straps over the feedback and reorder macros, which are clocked
+Power comes on M1 and M2 rails, M5 and M6 straps, M7 straps and an M8 and M9
+mesh, with the supply pins of the block on M9. M8 and M9 carry nothing but
+power. The plan kept M7 for signals alone, but the mesh cannot come down from
+M8 to M6 in one via stack without breaking the M7 width and V6 spacing rules
+(run route-02), so M7 has 0.544 um straps every 5.4 um, which take about 20% of
+its tracks. M8 and M9 are 1.8 um straps every 10.8 um. Macro grids join the
+macros' M4 supply pins on M5, with denser M5 straps (every 1.35 um) and M6 and
+M7 straps of their own over the feedback and reorder macros, which are clocked
 every cycle. The static drop must stay within 3% on each rail. Sign-off takes
 the power of each macro from its Liberty view and adds the specification's
 estimates on top (1.5 mW per 256x64 macro and 1.0 mW per other macro, 21 mW in

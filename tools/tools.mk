@@ -34,7 +34,7 @@ endef
 # memories' pins with every clock listed and scan held off (scan_en 0). For a stitched
 # netlist the scan outputs leave both sides (second argument: remove). The third argument
 # names the sources.
-EQ_TOOL_FILES := tools/tools.mk tools/eqcheck_job.py
+EQ_TOOL_FILES := tools/tools.mk tools/equivalence_job.py
 
 define run_reference
 $(SYNTHESIS) ref --top $(DESIGN) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) $(if $(2),--remove-port scan_out) \

@@ -15,14 +15,14 @@ FLOW_WORK := $(BUILD_DIR)/flow
 RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
 REPORTS := $(FLOW_WORK)/reports/asap7/$(DESIGN)/base
 LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN)/base
-EQ_DIR := $(BUILD_DIR)/eqcheck
+EQ_DIR := $(BUILD_DIR)/equivalence
 STAMPS := $(BUILD_DIR)/stamps
 
 include tools/tools.mk
 include tools/scan_shift.mk
 include tools/handoff.mk
 
-.PHONY: all platform synth cell-count picture floorplan place cts route final final-picture insertion eqcheck bench early signoff check-final scan-shift-final check-floorplan test ci clean FORCE
+.PHONY: all platform synth cell-count picture floorplan place cts route final final-picture insertion equivalence bench early signoff check-final scan-shift-final check-floorplan test ci clean FORCE
 all: place
 
 # Content stamps
@@ -142,30 +142,30 @@ $(FLOW_WORK)/final.png: $(RESULTS)/6_final.gds scripts/layout_picture.tcl
 final-picture: $(FLOW_WORK)/final.png
 
 # Equivalence of the synthesized netlist with the RTL
-$(eval $(call stamp,eqcheck,$(EQ_TOOL_FILES),))
-$(EQ_DIR)/synth.pass: $(STAMPS)/eqcheck.sha $(SYNTH_DIR)/$(DESIGN).v
+$(eval $(call stamp,equivalence,$(EQ_TOOL_FILES),))
+$(EQ_DIR)/synth.pass: $(STAMPS)/equivalence.sha $(SYNTH_DIR)/$(DESIGN).v
 	rm -rf $(EQ_DIR)/synth && mkdir -p $(EQ_DIR)/synth/in
 	cp $(SYNTH_DIR)/$(DESIGN).v $(EQ_DIR)/synth/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/synth/in/stages
 	@echo "equivalence: synthesized netlist against the RTL"
 	@$(call run_reference,$(EQ_DIR)/synth/in,,$(SYNTH_SOURCES))
-	@python3 tools/eqcheck_job.py --top $(DESIGN) --folder $(EQ_DIR)/synth --libs $(SYNTH_LIBS) > $(EQ_DIR)/synth/job.yaml
+	@python3 tools/equivalence_job.py --top $(DESIGN) --folder $(EQ_DIR)/synth --libs $(SYNTH_LIBS) > $(EQ_DIR)/synth/job.yaml
 	@$(call run_equivalence,$(EQ_DIR)/synth)
 	touch $@
 
 # Equivalence of the placed netlist with the RTL, scan held off
-$(EQ_DIR)/place.pass: $(STAMPS)/eqcheck.sha $(RESULTS)/3_place.odb flow/write_netlist.tcl
+$(EQ_DIR)/place.pass: $(STAMPS)/equivalence.sha $(RESULTS)/3_place.odb flow/write_netlist.tcl
 	rm -rf $(EQ_DIR)/place && mkdir -p $(EQ_DIR)/place/in
 	@echo "equivalence: placed netlist against the RTL, scan held off"
 	@NETLIST_DB=$(RESULTS)/3_place.odb NETLIST_OUT=$(EQ_DIR)/place/in/netlist.v \
 	  $(call run_layout_script,flow/write_netlist.tcl,$(EQ_DIR)/place/write_netlist.log)
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/place/in/stages
 	@$(call run_reference,$(EQ_DIR)/place/in,remove,$(SYNTH_SOURCES))
-	@python3 tools/eqcheck_job.py --top $(DESIGN) --folder $(EQ_DIR)/place --libs $(SYNTH_LIBS) > $(EQ_DIR)/place/job.yaml
+	@python3 tools/equivalence_job.py --top $(DESIGN) --folder $(EQ_DIR)/place --libs $(SYNTH_LIBS) > $(EQ_DIR)/place/job.yaml
 	@$(call run_equivalence,$(EQ_DIR)/place)
 	touch $@
 
-eqcheck: $(EQ_DIR)/synth.pass $(EQ_DIR)/place.pass
+equivalence: $(EQ_DIR)/synth.pass $(EQ_DIR)/place.pass
 
 # Sign-off: the bench on the RTL with coverage and mutants, and the early check of constraints and taps on the placed layout
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -205,7 +205,7 @@ check-floorplan: $(RESULTS)/3_place.odb
 test:
 	python3 -m pytest -q tests
 
-ci: test bench synth cell-count place eqcheck early check-floorplan
+ci: test bench synth cell-count place equivalence early check-floorplan
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(BUILD_DIR)/synth_units $(FLOW_WORK) $(EQ_DIR) $(STAMPS)

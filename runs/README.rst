@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run is one pass of the flow from a clean build folder at a recorded RTL
-revision: ``make synth cell-count place eqcheck check-floorplan`` through
+revision: ``make synth cell-count place equivalence check-floorplan`` through
 placement, and ``make final`` on to the GDS. Placement runs give the flow's own
 figures. Timing before the clock tree is read on estimated wires with ideal
 clocks, at the slow corner, with scan flops, clock gates, 5% derates and the

@@ -68,7 +68,7 @@ command, which is the project's sign-off. Build output goes to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the bench through sign-off (lock, design, bench), synthesis, cell count, the flow through placement, equivalence of the synthesized and placed netlists with the RTL, early sign-off on the placed layout, and the floorplan and scan check |
+| `make ci` | the test command: model tests, the bench through sign-off (lock, design, bench, coverage and mutants), synthesis, cell count, the flow through placement, equivalence of the synthesized and placed netlists with the RTL, early sign-off on the placed layout, and the floorplan and scan check |
 | `make synth`, `make place` | synthesis, and the flow through global and detailed placement |
 | `make route`, `make final` | clock tree and routing, then the timing ECO, fill, GDS and SPEF of the final layout |
 | `make signoff` | the whole sign-off run and the project's own checks on the final layout |

@@ -1,9 +1,10 @@
 # Sandbank-SRS: the specification's limits for the block sandbank_srs
 kind = "block"
 kit = "asap7"
-cells = 100000                      # ceiling: twice the planned 50,000 cells
+cells = 100000                      # twice the planned 50,000 cells
 
 [limits]
+size_ratio = 1.0                    # so that cells is the ceiling itself
 ir_drop_pct = 3.0                   # static drop on each rail
 
 [routing]
@@ -87,3 +88,9 @@ max = 35348
 [[goal]]
 figure = "bench_read_latency_max"
 max = 4
+
+# outline at RTL freeze: 7,609 um2 of cells and 8,713 um2 of memories at 53% starting
+# utilization, 1.4:1 wide east-west, with the core margin
+[[goal]]
+figure = "die_area_um2"
+max = 32000

@@ -26,10 +26,8 @@ SIGNOFF PASS, and the project's own checks (clock insertion delay, Vt share,
 outline and utilization, scan chains and the scan shift simulation, the
 withdrawn memory, the four-state run) passed on it. The sign-off figures below
 are that run's; `runs/README.rst` lists every run and `runs/route-05.rst`
-records this one. One item stays open in `signoff/pending`: the locked cell
-limit, which the sign-off command reads as a planned size, lets the size check
-accept 150,000 cells where the requirements estimate about 50,000 (the design
-has 51,969, so nothing fails under it).
+records this one. The limits were locked again at RTL freeze (outline of at
+most 32,000 um2, and 100,000 cells as the ceiling itself); no item is open.
 
 The RTL is frozen at commit `1bcdd76`. At freeze the synthesized standard
 cells take 7,609 um2 and the 16 memories 8,713 um2; at 53% starting
@@ -56,7 +54,7 @@ RTL change needs a reason from a report, a review or a failing test.
 | Coverage (lines, branches) | 90% | 100%, 100% | route-05 |
 | Mutants (all, control) | 26/30, 14/20 | 29/30, 19/20 | route-05 |
 
-Open items stand in `signoff/pending`, one row each with its figure and cause.
+No item is open: `signoff/pending` is empty and has been removed.
 
 ## Building
 

@@ -17,12 +17,13 @@ REPORTS := $(FLOW_WORK)/reports/asap7/$(DESIGN)/base
 LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN)/base
 EQ_DIR := $(BUILD_DIR)/equivalence
 STAMPS := $(BUILD_DIR)/stamps
+SIGNOFF_OUT := $(BUILD_DIR)/signoff/whole
 
 include tools/tools.mk
 include tools/scan_shift.mk
 include tools/handoff.mk
 
-.PHONY: all platform synth cell-count picture floorplan place cts route final final-picture insertion equivalence bench early signoff check-final scan-shift-final check-floorplan test ci clean FORCE
+.PHONY: all platform synth cell-count picture floorplan place cts route final final-picture insertion equivalence bench early signoff signoff-run withdrawn-final fourstate check-final scan-shift-final check-floorplan test ci clean FORCE
 all: place
 
 # Content stamps
@@ -123,8 +124,8 @@ $(FLOW_WORK)/insertion.txt: $(RESULTS)/6_final.gds scripts/clock_insertion.tcl s
 	  openroad -no_splash -exit scripts/clock_insertion.tcl > $(FLOW_WORK)/insertion_$$corner.log 2>&1 \
 	  || { tail -20 $(FLOW_WORK)/insertion_$$corner.log; exit 1; }; \
 	done
-	python3 scripts/check_insertion.py --limit $(INSERTION_LIMIT) $(FLOW_WORK)/arrivals_SS.txt $(FLOW_WORK)/arrivals_FF.txt > $@.new; \
-	  status=$$?; cat $@.new; mv $@.new $@; exit $$status
+	@python3 scripts/check_insertion.py --limit $(INSERTION_LIMIT) $(FLOW_WORK)/arrivals_SS.txt $(FLOW_WORK)/arrivals_FF.txt > $@.new; \
+	  status=$$?; cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; else mv $@.new $(FLOW_WORK)/insertion.failed.txt; fi; exit $$status
 insertion: $(FLOW_WORK)/insertion.txt
 
 # Picture of the placed layout
@@ -173,18 +174,23 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/bench -j $(CORES)
 
 # Sign-off of the routed layout, and the project's own checks on it: clock insertion delay,
-# floorplan, Vt share and chains on the final layout, the withdrawn memory (in the final
-# target), the scan shift run of the final netlist and the four-state run of the RTL. Every
-# part runs, and any failure fails the target.
-SIGNOFF_OUT := $(BUILD_DIR)/signoff/whole
-signoff: $(RESULTS)/6_final.gds
-	@status=0; \
-	$(MAKE) --no-print-directory insertion || status=1; \
-	$(MAKE) --no-print-directory check-final || status=1; \
-	$(MAKE) --no-print-directory scan-shift-final || status=1; \
-	tools/fourstate.sh || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) -j $(CORES) || status=1; \
-	exit $$status
+# floorplan, Vt share and chains on the final layout, the withdrawn memory in the final
+# netlist and GDS, the scan shift run of the final netlist and the four-state run of the RTL.
+# Every part runs, since make keeps going for this goal, and any failure fails the target.
+SIGNOFF_PARTS := insertion check-final withdrawn-final scan-shift-final fourstate signoff-run
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+MAKEFLAGS += -k
+endif
+signoff: $(SIGNOFF_PARTS)
+
+signoff-run: $(RESULTS)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) -j $(CORES)
+
+withdrawn-final: $(RESULTS)/6_final.gds
+	python3 scripts/check_withdrawn.py $(RESULTS)/6_final.v $(RESULTS)/6_final.gds
+
+fourstate:
+	tools/fourstate.sh
 
 scan-shift-final: $(RESULTS)/6_final.gds
 	SCAN_SHIFT_WORK=$(BUILD_DIR)/scan_shift/final tools/scan_shift.sh $(RESULTS)/6_final.v $(FLOW_WORK)/scan_chains.txt

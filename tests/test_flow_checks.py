@@ -266,3 +266,80 @@ def test_insertion_unreadable_list_fails(tmp_path):
     broken.write_text("# corner SS, clk_core\nu_reg0/CLK register\n")
     assert run("check_insertion.py", "--limit", "350", str(empty)).returncode == 1
     assert run("check_insertion.py", "--limit", "350", str(broken)).returncode == 1
+
+
+# Hand-off views read back against the layout
+
+HANDOFF_DEF = """VERSION 5.8 ;
+DESIGN sandbank_srs ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 211154 151444 ) ;
+PINS 4 ;
+    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER ;
+    - VSS + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND ;
+    - clk_core + NET clk_core + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER M4 ( -12 -12 ) ( 12 12 ) + PLACED ( 100000 0 ) N ;
+    - res_data[0] + NET res_data[0] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT + LAYER M5 ( -12 -12 ) ( 12 12 ) + PLACED ( 100000 151444 ) S ;
+END PINS
+END DESIGN
+"""
+
+
+def handoff_lef(size="211.154 BY 151.444", pins=("clk_core", "res_data[0]"), supply_layer="M9", blocked=7):
+    text = f"VERSION 5.8 ;\nMACRO sandbank_srs\n  CLASS BLOCK ;\n  SIZE {size} ;\n"
+    for name in pins:
+        text += f"  PIN {name}\n    USE SIGNAL ;\n    PORT\n      LAYER M4 ;\n        RECT 0 0 1 1 ;\n    END\n  END {name}\n"
+    for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+        text += f"  PIN {name}\n    USE {use} ;\n    PORT\n      LAYER {supply_layer} ;\n        RECT 0 0 1 1 ;\n    END\n  END {name}\n"
+    text += "  OBS\n" + "".join(f"    LAYER M{layer} ;\n     RECT 0 0 1 1 ;\n" for layer in range(1, blocked + 1)) + "  END\n"
+    return text + "END sandbank_srs\nEND LIBRARY\n"
+
+
+def handoff_lib(bus=True):
+    text = 'library (sandbank_srs_SS) {\n  type ("res_data") {\n    bit_width : 1;\n    bit_from : 0;\n    bit_to : 0;\n  }\n'
+    text += '  cell ("sandbank_srs") {\n    pg_pin("VDD") {\n    }\n    pg_pin("VSS") {\n    }\n'
+    text += '    pin("clk_core") {\n      direction : input;\n    }\n'
+    if bus:
+        text += '    bus("res_data") {\n      bus_type : res_data;\n      direction : output;\n    }\n'
+    return text + "  }\n}\n"
+
+
+def run_handoff(tmp_path, lef=None, lib_ss=None):
+    (tmp_path / "final.def").write_text(HANDOFF_DEF)
+    (tmp_path / "block.lef").write_text(lef or handoff_lef())
+    (tmp_path / "SS.lib").write_text(lib_ss or handoff_lib())
+    (tmp_path / "FF.lib").write_text(handoff_lib())
+    return run("check_handoff.py", "--def", str(tmp_path / "final.def"), "--lef", str(tmp_path / "block.lef"),
+               "--lib", str(tmp_path / "SS.lib"), "--lib", str(tmp_path / "FF.lib"))
+
+
+def test_handoff_views_pass(tmp_path):
+    result = run_handoff(tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+@pytest.mark.parametrize("lef, lib_ss, fault", [
+    (handoff_lef(pins=("clk_core",)), None, "port res_data[0] is missing from the LEF"),
+    (None, handoff_lib(bus=False), "port res_data[0] is missing from"),
+    (handoff_lef(size="211.154 BY 151.2"), None, "differs from the die"),
+    (handoff_lef(supply_layer="M8"), None, "not on M9 alone"),
+    (handoff_lef(blocked=6), None, "LEF leaves M7 unblocked"),
+])
+def test_handoff_views_fail(tmp_path, lef, lib_ss, fault):
+    result = run_handoff(tmp_path, lef, lib_ss)
+    assert result.returncode == 1
+    assert fault in result.stdout
+
+
+def test_handoff_slack_comparison(tmp_path):
+    report = tmp_path / "report.json"
+    report.write_text('{"figures": {"setup_slack_func_SS_ns": 0.0401, "hold_slack_func_SS_ns": 0.0163}}')
+    slack = tmp_path / "slack_func_SS.txt"
+    slack.write_text("worst slack max 40.12\nworst slack min 16.35\n")
+    assert run("compare_slack.py", "--report", str(report), "--tolerance", "2", str(slack)).returncode == 0
+    slack.write_text("worst slack max 43.12\nworst slack min 16.35\n")
+    result = run("compare_slack.py", "--report", str(report), "--tolerance", "2", str(slack))
+    assert result.returncode == 1 and "FAIL" in result.stdout
+    slack.write_text("worst slack max 40.12\n")
+    assert run("compare_slack.py", "--report", str(report), "--tolerance", "2", str(slack)).returncode == 1

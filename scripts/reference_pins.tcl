@@ -1,0 +1,28 @@
+# Reference pins of the port budgets on the final layout, for the stand-alone constraints
+
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib $::env(REFERENCE_LIBS_$corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_verilog $::env(REFERENCE_NETLIST)
+link_design sandbank_srs
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(REFERENCE_SPEF)
+}
+
+# With both corners loaded, the budget helper picks the register nearest the mean clock
+# arrival at both, which is the pin that the stand-alone constraints name.
+set ::clock_tree_built 1
+read_sdc $::env(REFERENCE_SDC)
+
+set out [open $::env(REFERENCE_OUT) w]
+foreach clock {clk_core clk_reg} {
+  set words [at_mean_arrival $clock]
+  if {[llength $words] != 4} {
+    error "no reference pin for $clock"
+  }
+  puts $out "$clock [get_full_name [lindex $words 3]]"
+}
+close $out

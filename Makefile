@@ -23,7 +23,7 @@ include tools/tools.mk
 include tools/scan_shift.mk
 include tools/handoff.mk
 
-.PHONY: all platform synth cell-count picture floorplan place cts route final final-picture insertion equivalence bench early signoff signoff-run withdrawn-final fourstate check-final scan-shift-final check-floorplan test ci clean FORCE
+.PHONY: all platform synth cell-count pictures floorplan place cts route final insertion equivalence bench early signoff signoff-run withdrawn-final fourstate check-final scan-shift-final check-floorplan test ci clean FORCE
 all: place
 
 # Content stamps
@@ -128,19 +128,17 @@ $(FLOW_WORK)/insertion.txt: $(RESULTS)/6_final.gds scripts/clock_insertion.tcl s
 	  status=$$?; cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; else mv $@.new $(FLOW_WORK)/insertion.failed.txt; fi; exit $$status
 insertion: $(FLOW_WORK)/insertion.txt
 
-# Picture of the placed layout
-$(FLOW_WORK)/place.png: $(RESULTS)/3_place.odb scripts/layout_picture.tcl
-	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
-	PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	openroad -no_splash -exit scripts/layout_picture.tcl > $(FLOW_WORK)/picture.log 2>&1 || { tail -20 $(FLOW_WORK)/picture.log; exit 1; }
-picture: $(FLOW_WORK)/place.png
-
-# Picture of the routed layout
-$(FLOW_WORK)/final.png: $(RESULTS)/6_final.gds scripts/layout_picture.tcl
-	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
-	PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	openroad -no_splash -exit scripts/layout_picture.tcl > $(FLOW_WORK)/final_picture.log 2>&1 || { tail -20 $(FLOW_WORK)/final_picture.log; exit 1; }
-final-picture: $(FLOW_WORK)/final.png
+# Pictures of the final layout: a small one with the cells coloured by unit and no supply
+# straps, and a routed one with the signal wires
+PYTHON_EXE ?= python3
+PICTURE_LEFS = $(SYNTH_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef
+PICTURES := $(FLOW_WORK)/layout-small.png $(FLOW_WORK)/layout-routed.png
+$(PICTURES) &: $(RESULTS)/6_final.gds scripts/layout_pictures.py
+	@QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_pictures.py --def $(RESULTS)/6_final.def \
+	  $(addprefix --lef ,$(PICTURE_LEFS)) --small $(FLOW_WORK)/layout-small.png --routed $(FLOW_WORK)/layout-routed.png \
+	  > $(FLOW_WORK)/pictures.log 2>&1 || { tail -20 $(FLOW_WORK)/pictures.log; exit 1; }
+	cat $(FLOW_WORK)/pictures.log
+pictures: $(PICTURES)
 
 # Equivalence of the synthesized netlist with the RTL
 $(eval $(call stamp,equivalence,$(EQ_TOOL_FILES),))

@@ -1637,11 +1637,24 @@ module sandbank_srs_tb;
     reg_check(CTRL);
   endtask
 
-  // Listed mutant survivor: the front end's read data capture without its REQ qualifier. It would
-  // capture again in ACK, where the core still holds the same data, and in SETTLE only if the core's
-  // acknowledge outlived a front-end reset. The core drops it within a few clk_core cycles of the
-  // request falling, far inside the 8 clk_reg cycles of the shortest reset, so no run at the
-  // specified clocks can tell the two apart.
+  // Listed mutant survivor: the front end's read data capture without its REQ qualifier, so reg_rdata
+  // takes x_rdata whenever the synchronised acknowledge is high. The state machine reads the term only
+  // in REQ and does not change. The extra captures fall in ACK or in SETTLE.
+  //
+  // In ACK the port shows reg_rdata, but the core changes x_rdata only when it finishes an access,
+  // and a new access needs a new request, which the front end raises only from IDLE once the
+  // acknowledge is low. The one other way is a core reset that cuts an acknowledged read. The core
+  // then serves the request again if it is still high, but the shortest reset and the core's wake
+  // count keep it from sampling the request until 15 core cycles (14 ns) after the reset asserts.
+  // The front end has dropped the request 11 ns after the reset at the latest, two clk_reg cycles
+  // after its synchroniser took the acknowledge, so x_rdata holds still through every extra capture.
+  // The reg_rdata check of the register monitor, with the core resets at each cycle of a transfer in
+  // the reset_both run, would see any change.
+  //
+  // In SETTLE reg_ack is low and reg_rdata is undefined, and the next read captures again in REQ.
+  // At the specified clocks the core's acknowledge is low there anyway, because the core drops it a
+  // few clk_core cycles after the request falls, far inside the 8 clk_reg cycles of the shortest
+  // reset. No run at the specified clocks can tell the two apart.
 
   // A reset in each core cycle of a register transfer, of the front end alone or also of the core.
   task automatic resets_in_transfers(input bit core_too);
@@ -1720,13 +1733,24 @@ module sandbank_srs_tb;
       fail("slots: no CONFIG write met its slot in flight");
   endtask
 
-  // Listed mutant survivor: the writer's stage 3 transform tag stuck at 0. The tags of stages 3
-  // and 4 only hold back the first job of the next transform. Stuck, they let that job start up to
-  // four cycles early after a group's last transform, which is harmless because the job initialises
-  // its user's words, and on a last transform of tag 1 they slow the picks from three in twelve
-  // cycles to two in ten. With four engines the fourth of four queued jobs is still picked twelve
-  // cycles after the first, and every done slot is free long before its engine can close again 32
-  // taps later, so results and channel entries do not change.
+  // Listed mutant survivor: the writer's stage 3 transform tag stuck at 0, and stage 4's with it.
+  // The tags of stages 3 and 4 only hold back the first job of the next transform, and only after
+  // a last transform, because otherwise the memory reservations already do. Stuck, they let that job
+  // start up to four cycles early after a group's last transform. This is harmless because the job
+  // belongs to the next group, whose users the busy check keeps apart, and it initialises their words.
+  // On a last transform of tag 1 the stuck tags slow the picks from three in twelve cycles to two in
+  // ten. With four engines the fourth of four queued jobs is still picked twelve cycles after the
+  // first, and every done slot is free long before its engine can close again 32 taps later, so
+  // results and channel entries do not change. With six engines the slower picks would add six
+  // cycles to the writer's 28-cycle wait for a done slot, past the 32, but the block is built with
+  // four.
+  //
+  // What is left is timing, and the specification bounds none of it. It sets no result latency and
+  // no writer rate. Its one throughput figure is the workload's symbol cycles, held to 35,348. The
+  // result port may take any time, and orders words only per user and by the lowest waiting user.
+  // With the stuck tag the workload run gives 33,436 symbol cycles against 33,433, and every run
+  // gives the same result words in the same order, at most 3 cycles later. A check tighter than the
+  // limit would only record this RTL's timing.
   task automatic run_framing();
     ready_mode = READY_HIGH;
     gap_mode = GAP_RANDOM;

@@ -1,8 +1,8 @@
 Runs
 ====
 
-Each run is one pass of the flow from a clean build folder at a recorded RTL
-revision: ``make synth cell-count place equivalence check-floorplan`` through
+Each run is one pass of the flow from a clean build folder at a recorded
+commit: ``make synth cell-count place equivalence check-floorplan`` through
 placement, and ``make final`` on to the GDS. Placement runs give the flow's own
 figures. Timing before the clock tree is read on estimated wires with ideal
 clocks, at the slow corner, with scan flops, clock gates, 5% derates and the
@@ -13,31 +13,39 @@ typical-only views of the fake memories and is an estimate. From a clean build
 folder, ``make -k ci`` took 3 min 42 s on 8 cores at place-03, of which the
 flow through placement and both equivalence proofs take about 75 s; the flow
 from the clock tree to the GDS takes about two minutes more, and a whole
-sign-off run 22 minutes.
+sign-off run 18 to 20 minutes. The clean runs cloned the commit into an empty
+folder and ran ``make signoff`` there, which took 22 minutes in all.
 
-=========  ===========  ==========  ========  ========  ==========  ========  =====  ================  =======================
-Run        RTL          Stage       WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC    Die (um)          Cells (synth / final)
-=========  ===========  ==========  ========  ========  ==========  ========  =====  ================  =======================
-place-01   ``fc5c2df``  placement   -10.9     -19.1     -6.2 [#]_   not run   not    211.0 x 151.3     51,932 / 54,800
-                                                                                run
-place-02   ``fc5c2df``  placement   -6.9      -7.4      -4.9 [#]_   not run   not    211.0 x 151.3     51,932 / 54,871
-                                                                                run
-place-03   ``fc5c2df``  placement   +2.5      0.0       -4.7 [#]_   not run   not    211.0 x 151.3     51,932 / 54,751
-                                                                                run
-route-01   ``fc5c2df``  detailed    +20.4     0.0       +5.0 [#]_   0         9      211.0 x 151.3     51,932 / not written
-                        route
-route-02   ``fc5c2df``  GDS         +31.6     0.0       +5.9        0         0      211.0 x 151.3     51,932 / 58,318
-route-03   ``1bcdd76``  GDS, ECO    +38.8     0.0       +7.6        0         0      211.0 x 151.3     51,985 / 58,485 [#]_
-route-05   ``1bcdd76``  GDS         +40.1     0.0       +5.8        0         0      211.0 x 151.3     51,985 / 58,740 [#]_
-=========  ===========  ==========  ========  ========  ==========  ========  =====  ================  =======================
+=========  =================  ===========  ==============  ========  ========  ==========  ========  =======  =============  ======================
+Run        Commit             RTL          Stage           WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC      Die (um)       Cells (synth / final)
+=========  =================  ===========  ==============  ========  ========  ==========  ========  =======  =============  ======================
+place-01   ``10fc342`` [#c]_  ``fc5c2df``  placement       -10.9     -19.1     -6.2 [#i]_  not run   not run  211.0 x 151.3  51,932 / 54,800
+place-02   ``8085008``        ``fc5c2df``  placement       -6.9      -7.4      -4.9 [#i]_  not run   not run  211.0 x 151.3  51,932 / 54,871
+place-03   ``c66e56b``        ``fc5c2df``  placement       +2.5      0.0       -4.7 [#i]_  not run   not run  211.0 x 151.3  51,932 / 54,751
+route-01   ``bde9c5d``        ``fc5c2df``  detailed route  +20.4     0.0       +5.0 [#g]_  0         9        211.0 x 151.3  51,932 / not written
+route-02   ``bde9c5d``        ``fc5c2df``  GDS             +31.6     0.0       +5.9        0         0        211.0 x 151.3  51,932 / 58,318
+route-03   ``bde9c5d``        ``1bcdd76``  GDS, ECO        +38.8     0.0       +7.6        0         0        211.2 x 151.4  51,985 / 58,485 [#h3]_
+route-05   ``68080b2`` [#r]_  ``1bcdd76``  GDS             +40.1     0.0       +5.8        0         0        211.2 x 151.4  51,985 / 58,740 [#h5]_
+clean-01   ``63e68cb``        ``1bcdd76``  sign-off        +40.1     0.0       +5.8        0         0        211.2 x 151.4  51,985 / 58,740
+clean-02   ``44ac0dc``        ``1bcdd76``  sign-off        +40.1     0.0       +5.8        0         0        211.2 x 151.4  51,985 / 58,740
+=========  =================  ===========  ==============  ========  ========  ==========  ========  =======  =============  ======================
 
-.. [#] Ideal clocks before the clock tree; hold is repaired after it.
-.. [#] The flow's global route estimates; detailed routing left faults that stopped extraction.
-.. [#] Of which 3,345 hold cells. Cell area 9,231 um2, utilization 58.1% (cells, taps and memories over the core).
-.. [#] Of which 3,291 hold cells. Cell area 9,265 um2, utilization 58.2%.
+.. [#c] For the runs before clean-01 the commit is the one that recorded the run. They
+   were made from working trees whose flow scripts were committed with or before the
+   record, so that commit need not rebuild them exactly. route-05 is the exception.
+.. [#i] Ideal clocks before the clock tree; hold is repaired after it.
+.. [#g] The flow's global route estimates; detailed routing left faults that stopped extraction.
+.. [#h3] Of which 3,345 hold cells. Cell area 9,231 um2, utilization 58.1% (cells, taps and memories over the core).
+.. [#h5] Of which 3,291 hold cells. Cell area 9,265 um2, utilization 58.2%.
+.. [#r] The first commit that holds every input of the route-05 layout (RTL, constraints,
+   synthesis script and flow scripts). clean-01 rebuilt it from a clean checkout of a
+   later commit with the same inputs, and its final DEF equals route-05's byte for byte.
 
-route-05 is the signed-off layout (``SIGNOFF PASS``, run record
+route-05 was the first signed-off layout (``SIGNOFF PASS``, run record
 ``route-05.rst``), as route-03 was before it with twice the clock skew.
+clean-01 and clean-02 rebuilt it from clean checkouts with ``make signoff``
+(records ``clean-01.rst`` and ``clean-02.rst``); clean-02 is the layout of
+release 1.0, and both runs also passed ``signoff run --release``.
 route-02's sign-off run failed on the grid's via stacks, the drop and the scan
 ports' budgets. route-04 (three hookups of the memory clock gates) was judged
 on the flow's figures alone and not kept.

@@ -6,37 +6,48 @@ Sandbank-SRS is handed to the SoC as one hard block, ``sandbank_srs``, of
 211.154 x 151.444 um on ASAP7. The SoC places 16 copies. Signals are routed on
 M2 to M7 inside the block and reach its edges on M4 (east and west) and M5
 (north and south). The supply enters on M9 straps, and M8 and M9 carry nothing
-else. Every figure below comes from the route-05 layout unless another run is
-named, and the README says whether that layout is signed off.
+else. Every figure below comes from the layout of run clean-02, which a clean
+checkout of the release commit rebuilt and signed off (``runs/clean-02.rst``).
+Its DEF is the same, byte for byte, as that of run route-05.
 
 Hand-off views
 ==============
 
 ``make handoff`` builds the views from the final layout into
-``build/handoff/``. By default it takes the layout that the flow builds in
-``build/flow``. ``HANDOFF_FLOW`` names the flow folder of another finished
-layout, the one that holds its ``results`` and ``scan_chains.txt``. Logs and
-the model constraints go to ``build/handoff_logs/``.
+``build/handoff/``, reads them back and times them alone. By default it takes
+the layout that the flow builds in ``build/flow``, and it needs the whole
+sign-off run of that layout (``make signoff``), whose slacks it compares with.
+``HANDOFF_FLOW`` names the flow folder of another finished layout, the one
+that holds its ``results`` and ``scan_chains.txt``. Logs, the reference pins
+and the model constraints go to ``build/handoff_logs/``.
 
 =============================  ==============================================
 File                           Content
 =============================  ==============================================
 ``sandbank_srs.gds``           layout, a copy of the flow's final GDS
-``sandbank_srs.lef``           abstract with die size, pins on their layers
-                               and an obstruction over the whole die on every
-                               layer
+``sandbank_srs.lef``           abstract: die size, signal pins on M4 and M5,
+                               ``VDD`` and ``VSS`` pins on the M9 straps, an
+                               obstruction over the whole die on M1 to M7,
+                               and the block's own M8 straps as obstructions
 ``sandbank_srs.v``             final netlist, logic cells only
 ``sandbank_srs_physical.v``    final netlist with taps, fill and decap cells
                                and the supply connections
 ``sandbank_srs_SS.lib``        timing model at SS, 0.63 V, 100 C
 ``sandbank_srs_FF.lib``        timing model at FF, 0.77 V, 0 C
-``sandbank_srs_SS.spef``       parasitics of the final layout
-``sandbank_srs_FF.spef``       the same parasitics under the fast corner's
-                               name
-``func.sdc``, ``shift.sdc``    constraints of the two modes, as committed
+``sandbank_srs.spef``          parasitics of the final layout, for both
+                               corners
+``func.sdc``, ``shift.sdc``    constraints of the two modes, stand-alone
 ``pin_order.txt``              order of the west and east pins
 ``scan_chains.txt``            scan chains, flop by flop
 =============================  ==============================================
+
+Every view is rebuilt by ``make handoff`` from the final database, and the
+final database by ``make final`` (``make signoff`` runs both the flow and the
+sign-off). The GDS, the logical netlist and the scan chains are copies of
+the flow's output. The abstract and the physical netlist are written from the
+final database, and the SPEF is extracted from the final DEF with the kit's
+rules and the platform's via resistances, as sign-off extracts. The kit has a
+single extraction model, so one SPEF serves both corners.
 
 Each timing model is written in a session of its own with only its corner's
 Liberty loaded. With both corners in one session, the fast model would take
@@ -44,38 +55,62 @@ the slow clock-to-output and hide hold misses at the top. The models are
 written from the functional constraints without ``set_driving_cell``, since
 the writer would otherwise count the clock port's driver into every arc. The
 scan enable is left free, as in the layout flow, so the scan ports have arcs
-at the core clock too. The kit has a single extraction model, so both SPEF
-files hold the same extraction. The writer leaves out path exceptions with
-``-through`` or ``-to`` (the clock-to-clock bounds of the register crossing),
-and warns that a model may then be tighter than the layout.
+at the core clock too.
 
-The constraints source the sign-off's helper for ``at_mean_arrival`` (see
-Port timing). A tool that reads them without it must replace those lines with
-a fixed reference.
+The constraints in ``build/handoff`` read no other file. The project's own
+constraints take each port budget's reference from the sign-off's helper
+(``at_mean_arrival``, see Port timing); the hand-off copies name the register
+clock pin that the helper picks on the final layout with both corners loaded
+(``scripts/reference_pins.tcl`` and ``scripts/standalone_sdc.py``), declare
+the clocks propagated and hold ``scan_en`` at 0 in the functional mode.
 
-The views of route-05 were checked once by hand. The LEF has the DEF's die
-size and all 489 pins (487 signals, ``VDD`` and ``VSS``) on the same layers
-and at the same places. Both models list all 487 signal ports, and every port
-has timing arcs except ``s_axis_tuser[15:13]``, which are reserved and drive
-nothing. OpenSTA reads both models in one session. These arcs were read from
-them (late values, no input slew and no outside load):
+``make handoff`` fails where a port of the final layout is missing from the
+LEF or from either timing model, or where the LEF's outline differs from the
+die (``scripts/check_handoff.py``). It then times the views alone: a plain
+OpenSTA session for each mode and corner reads the kit's Liberty and the
+hand-off netlist, SPEF and constraints, and its worst slacks must lie within
+2 ps of the sign-off run's (``scripts/compare_slack.py``). On clean-02:
+
+======  ======  ======  ==========  =============  ==========
+Mode    Corner  Check   Views (ps)  Sign-off (ps)  Difference
+======  ======  ======  ==========  =============  ==========
+func    SS      setup   40.12       40.12          0.00
+func    SS      hold    16.35       16.35          0.00
+func    FF      setup   284.97      285.26         -0.29
+func    FF      hold    5.77        5.77           0.00
+shift   SS      setup   710.00      710.00         0.00
+shift   SS      hold    16.35       16.35          0.00
+shift   FF      setup   833.22      833.22         0.00
+shift   FF      hold    7.03        5.77           +1.26
+======  ======  ======  ==========  =============  ==========
+
+The shift-mode hold at FF differs because sign-off's worst hold path starts
+at a register behind a clock gate. In shift mode ``scan_en`` holds the gate's
+test enable at 1, and OpenSTA passes no clock edge through the kit's clock
+gate view in that state, so a plain session leaves such registers untimed
+(sign-off times them). A top that times the block flat in shift mode with
+the kit's Liberty has the same blind spot.
+
+The timing models leave out path exceptions with ``-through`` or ``-to``
+(the clock-to-clock bounds of the register crossing), and the writer warns
+that a model may then be tighter than the layout. These arcs were read from
+the clean-02 models, each the larger of rise and fall at the smallest input
+slew and load:
 
 =======================================  =============  =============
 Arc                                      SS (ps)        FF (ps)
 =======================================  =============  =============
-``clk_core`` to ``res_valid``            462.7          244.5
-``clk_core`` to ``chan_rsp_data[0]``     405.5          213.9
-``chan_req_addr[3]`` setup, hold         -49.8, 136.7   -45.4, 93.0
-``clk_reg`` to ``reg_ack``               208.8          102.5
-``reg_req`` setup, hold                  86.4, -23.2    33.5, -2.8
-``clk_core`` tree delay, late            233.3          141.4
-``clk_core`` minimum period              910.5          525.7
+``clk_core`` to ``res_valid``            462.1          244.8
+``clk_core`` to ``chan_rsp_data[0]``     401.7          213.0
+``chan_req_addr[3]`` setup, hold         -55.6, 142.3   -48.6, 96.3
+``clk_reg`` to ``reg_ack``               205.0          101.0
+``reg_req`` setup, hold                  85.0, -22.5    33.0, -2.6
+``clk_core`` tree delay, late            236.1          148.0
+``clk_core`` minimum period              902.9          524.0
 =======================================  =============  =============
 
-With a 5 fF load and a propagated clock, OpenSTA gives ``res_valid`` 501.7 ps
-after the ``clk_core`` edge at SS and 262.6 ps at FF. Not checked: the models
-against flat timing of the block inside a top, and pin access to the abstract
-in a top-level router.
+Not checked: the models against flat timing of the block inside a top, and
+pin access to the abstract in a top-level router.
 
 Clocks and resets
 =================
@@ -101,14 +136,17 @@ Port            Mode func       Mode shift   Notes
 Both clocks must run during either reset. The SoC may assert a reset
 asynchronously. The block releases it through its own two-flop synchroniser,
 so the route from the reset pin is bounded by one core period and has no hold
-check. Each domain can be reset alone. What a reset clears, and what the ports
+check. Each domain can be reset alone, and the two resets need no order:
+either may be asserted or released first, or both together. What a reset clears, and what the ports
 do in and after it, is given in the Sandbank-SRS specification, section
 Resets, and in the Sandbank-SRS interface, section Resets.
 
 The specification caps the insertion delay of ``clk_core`` at 350 ps at SS,
 to keep the block in step with its front-end and beamforming-weight
-neighbours. In route-05 the largest was 248.7 ps at SS, with a mean of
-235.5 ps over the registers, and 148.3 ps at FF. The models carry the tree as
+neighbours. In clean-02 (``make insertion``) the largest was 248.7 ps at SS,
+with a mean of 235.5 ps over the registers and 226.4 to 243.2 ps at the
+memories, and 148.3 ps at FF (mean 138.1 ps). A neighbour balances against
+these figures; the SS figure leaves 101 ps of the 350 ps cap. The models carry the tree as
 clock tree delays of ``clk_core``, and their arcs count from the clock pin, so
 a top timed with propagated clocks sees the block's tree in every arc.
 
@@ -181,11 +219,13 @@ feed points           every 4 um along the strap under the pad
 ====================  =====================================================
 
 With these bumps the static drop inside the block was 2.16% on ``VDD`` and
-2.05% on ``VSS`` (sign-off of the route-05 layout), against the specification's
-3% per rail. The drop of the SoC's bumps and package comes on top, so a
-coarser bump pitch or a different offset needs a new analysis. The memories'
-power in that analysis rests on the specification's estimates (1.5 mW per
-256x64 macro, 1.0 mW per other macro), so the drop is an estimate too.
+2.05% on ``VSS`` (sign-off of clean-02), against the specification's 3% per
+rail, which is 72% of that limit. Where the SoC shares the 3% between its
+levels, the block needs 2.16% of it from the bumps down. The drop of the SoC's
+bumps and package comes on top, so a coarser bump pitch or a different offset
+needs a new analysis. The memories' power in that analysis rests on the
+specification's estimates (1.5 mW per 256x64 macro, 1.0 mW per other macro),
+so the drop is an estimate too.
 
 Scan
 ====
@@ -195,7 +235,7 @@ Every flop is a scan flop, and the clock gates open while ``scan_en`` is high.
 it at 1, drives both clocks at 100 MHz and holds both resets high.
 
 =====  ========  ====================================  ================
-Chain  Clock     Ports                                 Flops (route-05)
+Chain  Clock     Ports                                 Flops (clean-02)
 =====  ========  ====================================  ================
 0      clk_core  ``scan_in[0]``, ``scan_out[0]``       1,474
 1 to   clk_core  ``scan_in[1]`` to ``scan_in[7]``,     1,475 each

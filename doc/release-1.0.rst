@@ -1,0 +1,67 @@
+=========================
+Sandbank-SRS release 1.0
+=========================
+
+Release 1.0 hands over the signed-off ``sandbank_srs`` block: the uplink
+sounding reference signal processor on ASAP7 at 1.06 GHz, with 16 SRAM macros
+and 51,969 synthesized cells, on the memory release without the 256x256
+shape.
+
+Release commit
+==============
+
+The release commit is ``44ac0dc``, with the RTL frozen at ``1bcdd76``.
+Run clean-02 (``runs/clean-02.rst``) cloned it into an empty folder, linked
+``build`` to an empty folder and ran, on 8 cores:
+
+========================================  ============================================
+Command                                   Verdict
+========================================  ============================================
+``make signoff``                          exit 0: SIGNOFF PASS (29 passed; not
+                                          applicable: frozen, antenna, rebuilt, levels,
+                                          faults), and every project check passed
+``signoff run --release``                 SIGNOFF PASS, no bar named
+``make handoff``                          exit 0: views read back against the layout,
+                                          worst slacks within 1.26 ps of sign-off's
+========================================  ============================================
+
+Later commits change documents and run records only, and no figure.
+
+Hand-off files
+==============
+
+``make handoff`` writes these into ``build/handoff/`` from the final layout.
+``doc/integration.rst`` describes each and how it is rebuilt.
+
+=============================  ==============================================
+File                           Content
+=============================  ==============================================
+``sandbank_srs.gds``           layout
+``sandbank_srs.lef``           abstract, M1 to M7 blocked, supply pins on M9
+``sandbank_srs.v``             final netlist, logic cells
+``sandbank_srs_physical.v``    final netlist with physical cells and supplies
+``sandbank_srs_SS.lib``        timing model at SS, 0.63 V, 100 C
+``sandbank_srs_FF.lib``        timing model at FF, 0.77 V, 0 C
+``sandbank_srs.spef``          parasitics of the final layout
+``func.sdc``, ``shift.sdc``    stand-alone constraints of both modes
+``pin_order.txt``              west and east pin order
+``scan_chains.txt``            the nine scan chains, flop by flop
+=============================  ==============================================
+
+Results of the memory release
+=============================
+
+The final netlist and the GDS hold no instance of ``fakeram7_256x256``
+(``make signoff``, part ``withdrawn-final``). In the same sign-off run the
+bench measured 33,433 cycles for the comb-4 symbol of 128 segments, against
+35,348, and a channel read latency of 4 cycles at most, against 4.
+
+Open items
+==========
+
+No item of the sign-off is open, and ``signoff/pending`` is empty. The known
+weaknesses listed in the README stand: the SNR bias at high SNR, two mutant
+survivors, DRC sampled on windows by the sign-off, M7 supply straps, the
+timing models without ``-through`` and ``-to`` exceptions, shift-mode clock
+gates untimed by the kit's view in OpenSTA, a scan shift simulation without
+delays, and bench runs that stall in four-state simulation.

@@ -11,68 +11,98 @@ antenna and segment in a channel store that the beamforming-weight block reads
 from the east edge. The block is one flat level, `sandbank_srs`, on ASAP7 at
 1.06 GHz (943 ps), with 16 SRAM macros and 51,969 synthesized cells.
 
-![Floorplan of the signed-off layout (run route-05): memories, pins and supply straps](runs/layout-small.png)
+![Final layout of run clean-02: standard cells coloured by unit, memories labelled by function, pin groups on the edges, supply straps left out](runs/layout-small.png)
 
-The design is described in `doc/spec.rst` (the specification, with floorplan
-and clocking), `doc/interface.rst` (ports, registers and every ordering rule)
-and `doc/design_review.rst` (faults found in the plan, their fixes and the
-tests that cover them). Runs and their figures are in `runs/`.
+Data enter on the west edge and cross the die eastwards: the input sequencer
+with the sequence generator (red), the IFFT along the south with its feedback
+memories (orange), the window engines and result writer in the north (blue),
+and the channel store's read pipeline (green) beside its eight memories at the
+east edge. The design is described in `doc/spec.rst` (the specification, with
+floorplan and clocking), `doc/interface.rst` (ports, registers and every
+ordering rule), `doc/design_review.rst` (faults found in the plan, their fixes
+and the tests that cover them) and `doc/integration.rst` (notes for the SoC
+team). Runs and their figures are in `runs/`, and release 1.0 is described in
+`doc/release-1.0.rst`.
+
+## Targets and results
+
+Every figure comes from run clean-02: a clean checkout of commit `44ac0dc`
+(RTL frozen at `1bcdd76`), `make signoff` from an empty build folder on 8
+cores, then `signoff run --release` and `make handoff` on the same layout.
+Timing is sign-off's, on extracted parasitics in both modes; memory paths rest
+on the memories' typical-only views and are estimates.
+
+| Target (specification) | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Clock (SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty) | 943 ps | setup slack +40.1 ps (func), +710.0 ps (shift) | clean-02, `44ac0dc` |
+| Hold at FF (8 ps uncertainty) | 0 ps | +5.8 ps (both modes) | clean-02, `44ac0dc` |
+| Clock insertion delay at SS | 350 ps | 248.7 ps largest, 235.5 ps mean (FF: 148.3 ps largest) | clean-02, `44ac0dc` |
+| Clock skew (plan's target) | 40 ps | 19.5 ps | clean-02, `44ac0dc` |
+| SLVT share of cells | 28% | 8.1% | clean-02, `44ac0dc` |
+| Static IR drop per rail | 3% | 2.16% (VDD), 2.05% (VSS), fed at 16 um bumps every 50 um | clean-02, `44ac0dc` |
+| Signal layers | M1 to M7 | M2 to M7 (18,889 um on M7, none on M8 and M9); M7 also carries supply straps (specification, section Clock, power and scan) | clean-02, `44ac0dc` |
+| Outline | 1.4:1, die at most 32,000 um2 | 211.154 x 151.444 um (1.394:1), 31,978 um2 | clean-02, `44ac0dc` |
+| Starting utilization | 53% | 53% (58.2% final, with hold cells and taps) | clean-02, `44ac0dc` |
+| Cells (synthesized, without hold cells) | about 50,000, at most 100,000 | 51,969 with `N_ENGINES` = 4; 58,740 placed | clean-02, `44ac0dc` |
+| Withdrawn 256x256 memory (memory release) | none | none in the final netlist or GDS | clean-02, `44ac0dc` |
+| Throughput (memory release): symbol cycles, comb-4, 128 segments | 35,348 | 33,433 (bench, workload run) | clean-02, `44ac0dc` |
+| Read latency (memory release) | 4 cycles | 4 at most (bench, reads run) | clean-02, `44ac0dc` |
+| DRC, LVS, routing | clean | no DRC marker beyond the stock block's rules, LVS clean, 0 router faults | clean-02, `44ac0dc` |
+| Coverage (lines, branches) | 90% | 100%, 100% | clean-02, `44ac0dc` |
+| Mutants (all, control) | 26/30, 14/20 | 29/30, 19/20 | clean-02, `44ac0dc` |
+| Hand-off views' worst slacks against sign-off's (project check) | 2 ps | worst slacks within 1.26 ps in both modes at SS and FF | clean-02, `44ac0dc` |
 
 ## Status
 
-The block is **signed off** (SIGNOFF PASS, run route-05). The layout of run route-05 (RTL
-`1bcdd76`) passed a whole `signoff run` in both modes at every corner with
-SIGNOFF PASS, and the project's own checks (clock insertion delay, Vt share,
-outline and utilization, scan chains and the scan shift simulation, the
-withdrawn memory, the four-state run) passed on it. The sign-off figures below
-are that run's; `runs/README.rst` lists every run and `runs/route-05.rst`
-records this one. The limits were locked again at RTL freeze (outline of at
-most 32,000 um2, and 100,000 cells as the ceiling itself); no item is open.
+The block is **signed off**. In run clean-02 the whole `signoff run` gave
+SIGNOFF PASS in both modes at every corner, and the project's own checks in
+`make signoff` passed: clock insertion delay, floorplan, Vt share and scan
+chains on the final layout, the withdrawn memory in the final netlist and GDS,
+the scan shift simulation of all nine chains and the four-state run of the
+RTL. `signoff run --release` on the same layout also gave SIGNOFF PASS and
+named no bar. Its final DEF is the same, byte for byte, as that of run
+route-05, the first signed-off layout.
+
+The limits were locked again at RTL freeze (a die of at most 32,000 um2, and
+100,000 cells as the ceiling itself). No item is open, so the project keeps
+no `signoff/pending`.
 
 The RTL is frozen at commit `1bcdd76`. At freeze the synthesized standard
 cells take 7,609 um2 and the 16 memories 8,713 um2; at 53% starting
 utilization and 1.4:1 this gives a core of 208.98 x 149.04 um and a die of
-211.15 x 151.44 um (the rows' 0.27 um pitch makes the die 1.394:1). Any later
-RTL change needs a reason from a report, a review or a failing test.
-
-| Target (specification) | Limit | Measured | Run |
-|---|---|---|---|
-| Clock (SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty) | 943 ps | setup slack +40.1 ps (func), +710 ps (shift) | route-05 |
-| Hold at FF (8 ps uncertainty) | 0 ps | +5.8 ps | route-05 |
-| Clock insertion delay at SS | 350 ps | 248.7 ps largest, 227.5 ps mean (FF: 148.3 ps) | route-05 |
-| Clock skew (plan's target) | 40 ps | 19.5 ps | route-05 |
-| SLVT share of cells | 28% | 8.1% | route-05 |
-| Static IR drop per rail | 3% | 2.16% (VDD), fed at 16 um bumps every 50 um | route-05 |
-| Signal layers | M1 to M7 | M2 to M7 (18,889 um on M7, none on M8 and M9); M7 also carries supply straps (specification, section Clock, power and scan) | route-05 |
-| Outline | 1.4:1 | die 211.15 x 151.44 um (1.394:1) | route-05 |
-| Starting utilization | 53% | 53% (58.2% final, with hold cells and taps) | route-05 |
-| Cells (synthesized, without hold cells) | about 50,000 | 51,969 with `N_ENGINES` = 4; 58,740 placed | route-05 |
-| Symbol cycles (comb-4, 128 segments) | 35,348 | 33,433 | bench, workload run |
-| Read latency | 4 cycles | 4 | bench, reads run |
-| Withdrawn 256x256 memory | none | none in the final netlist or GDS | route-05 |
-| DRC, LVS, routing | clean | 0 DRC markers beyond the stock block's, LVS clean, 0 router faults | route-05 |
-| Coverage (lines, branches) | 90% | 100%, 100% | route-05 |
-| Mutants (all, control) | 26/30, 14/20 | 29/30, 19/20 | route-05 |
-
-No item is open: `signoff/pending` is empty and has been removed.
+211.15 x 151.44 um (the rows' 0.27 um pitch makes the die 1.394:1).
 
 ## Building
 
 The project needs the installed tools listed in `tools/README.rst` (synthesis,
 place and route, simulation and equivalence tools, with the version of each and
-the step it runs), the ASAP7 kit and OpenROAD-flow-scripts as installed in
-`$FLOW_HOME`, Python 3 with NumPy and pytest, and the machine's `signoff`
-command, which is the project's sign-off. Build output goes to `build/`.
+the step it runs), OpenROAD and OpenSTA, KLayout's Python module, the ASAP7 kit
+and OpenROAD-flow-scripts as installed in `$FLOW_HOME`, Python 3 with NumPy and
+pytest, and the machine's `signoff` command, which is the project's sign-off.
+Build output goes to `build/`.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, the bench through sign-off (lock, design, bench, coverage and mutants), synthesis, cell count, the flow through placement, equivalence of the synthesized and placed netlists with the RTL, early sign-off on the placed layout, and the floorplan and scan check |
 | `make synth`, `make place` | synthesis, and the flow through global and detailed placement |
 | `make route`, `make final` | clock tree and routing, then the timing ECO, fill, GDS and SPEF of the final layout |
-| `make signoff` | the whole sign-off run and the project's own checks on the final layout |
-| `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, SS and FF timing models, netlists, SPEF, constraints, pin order (see `doc/integration.rst`) |
+| `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks on the final layout; every part runs, and any failure fails it |
+| `make handoff` | after `make signoff`: the hand-off views in `build/handoff/`, read back against the layout and timed alone against sign-off |
+| `make pictures` | the small and the routed picture of the final layout |
 
-`.ci/run` installs what it uses and runs `make ci`.
+`.ci/run` installs what it uses and runs `make ci`. From a clean checkout,
+`make signoff` took 22 minutes on 8 cores in run clean-02, of which the flow
+to GDS took under two and the sign-off run 18.
+
+## Hand-off
+
+`make handoff` writes the GDS, the LEF abstract (M1 to M7 blocked, supply pins
+on M9), timing models at SS and FF, the logical and physical netlists, the
+SPEF, stand-alone constraints of both modes, the east and west pin order and
+the scan chains. It fails where a port of the layout is missing from the LEF
+or from a timing model, or where the LEF's outline differs from the die, and
+where a plain STA session on the views misses sign-off's worst slacks by more
+than 2 ps. `doc/integration.rst` describes each view and how it is rebuilt.
 
 ## Known weaknesses
 
@@ -81,8 +111,40 @@ command, which is the project's sign-off. Build output goes to `build/`.
   the comb-2 case a true 30 dB reads about 26.5 dB, which misses the case
   generator's 3 dB check; that check stays in as an expected failure of the
   model tests. The specification, section Result word, gives the range.
-- Two mutants survive the bench (a front-end acknowledge term and a writer
-  pacing tag); the bench gives the reasoning that no legal input shows them.
+- Two mutants survive the bench: the register front end's read data capture
+  without its REQ term (`rtl/srs_reg_frontend.sv`, line 73) and the writer's
+  stage 3 transform tag stuck at 0 (`rtl/srs_back_writer.sv`, line 406). A
+  better test was sought for each and none follows from the specification.
+  The first changes nothing at the ports at the specified clocks. The second
+  only delays some results by up to 3 cycles (33,436 symbol cycles against
+  33,433 on a copy of the mutant), and the specification bounds no result
+  latency. The bench keeps the reasoning next to the runs concerned.
 - Three engines would come nearest the 50,000-cell estimate (50,728 cells),
   but would not serve a full comb-4 group at every readout start, so
   `N_ENGINES` is 4 (specification, section Size).
+- The sign-off's DRC runs the flow's KLayout deck on 71 of the die's 352
+  windows of 10 um, which it draws; the other windows of a run are not
+  checked. Three more draws (seeds 2 to 4) passed too, and the four reached
+  about 159 of the 352 windows (run clean-02).
+- M7 carries supply straps besides signals, where the plan kept it for signals
+  alone, because a via stack from the M8 mesh down to M6 broke the M7 width
+  and V6 spacing rules (run route-02). The straps take about 20% of M7's
+  tracks (specification, section Clock, power and scan).
+- The timing models leave out path exceptions with `-through` or `-to` (the
+  clock-to-clock bounds of the register crossing), so they can be tighter than
+  the layout there.
+- In shift mode, OpenSTA with the kit's clock gate view passes no clock edge
+  through a gate whose test enable is held at 1, so a plain STA session on the
+  hand-off views leaves the registers behind clock gates untimed. On clean-02
+  it read 7.03 ps of hold slack at FF where sign-off, which times them, read
+  5.77 ps.
+- The scan shift simulation runs the final netlist without delays.
+- In four-state simulation the bench's full runs stall and end on their
+  watchdog (the reads run after 150,000 core cycles), while every run passes
+  in two states, in sign-off's Verilator runs and in the gate-level
+  simulation. The sender shifts its run of busy bits by `busy_set_u0`, a
+  register without reset, and a shift by an unknown amount is unknown in
+  every bit even when the run is zero. `busy_mask` then stays unknown and
+  the input sequencer's busy check holds the next group. Hardware shifts zeros
+  whatever the amount. The project's four-state run covers only the 400
+  cycles after reset, in which no control output is unknown.

@@ -119,6 +119,9 @@ $(HANDOFF_SLACKS): $(HANDOFF_LOGS)/slack_%.txt: $(HANDOFF_DIR)/$(DESIGN).v $(HAN
 	  || { tail -20 $(HANDOFF_LOGS)/slack_$*.log; exit 1; }
 	mv $@.new $@
 
+$(SIGNOFF_OUT)/report.json:
+	@echo "handoff: no sign-off report of this layout in $(SIGNOFF_OUT); run make signoff first"; exit 1
+
 $(HANDOFF_LOGS)/slack.txt: $(HANDOFF_SLACKS) $(SIGNOFF_OUT)/report.json scripts/compare_slack.py
 	python3 scripts/compare_slack.py --report $(SIGNOFF_OUT)/report.json --tolerance 2 $(HANDOFF_SLACKS) > $@.new; \
 	  status=$$?; cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; fi; exit $$status

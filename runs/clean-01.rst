@@ -11,7 +11,7 @@ not applicable; the release run below, from a second clone of the same commit
 beside the project, compared it and passed.
 
 The run took 22 minutes: synthesis 8 s, the flow to the GDS 1 min 41 s, the
-project's own checks 2 min 10 s, and the whole sign-off run 18 minutes::
+project's own checks 2 min 19 s, and the whole sign-off run 18 minutes::
 
   pass: clk_core insertion delay within 350.0 ps at every corner
   scan shift: PASS (9 chains, see .../build/scan_shift/final/sim.log)

@@ -12,7 +12,7 @@ on 8 cores and one after the other:
 
 1. ``make -n signoff``: exit 0, and the build folder still empty after it.
 2. ``make signoff CORES=8``: exit 0 after 22 min 47 s (synthesis 9 s, flow to
-   the GDS 1 min 58 s, the project's own checks 2 min 19 s, the whole
+   the GDS 1 min 58 s, the project's own checks 2 min 33 s, the whole
    sign-off run 18 minutes).
 3. ``signoff run --release`` on the same layout: SIGNOFF PASS, no bar named,
    after 17 min 14 s.

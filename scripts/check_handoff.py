@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Read the hand-off abstract and timing models back against the final layout.
-
-Fails where a port of the final DEF is missing from the LEF or from a timing model, where
-the LEF's outline differs from the die, where a signal layer from M1 to M7 is not blocked,
-or where a supply pin lies off M9.
-"""
+"""Hand-off abstract and timing models read back against the final layout"""
 
 import argparse
 import re

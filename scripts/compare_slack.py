@@ -1,12 +1,8 @@
 #!/usr/bin/env python3
-"""Compare the hand-off views' worst slacks with the sign-off run of the same layout.
-
-Each input, named slack_MODE_CORNER.txt, holds OpenSTA's 'worst slack max' and 'worst slack
-min' lines in ps. Fails where either differs from sign-off's figure by more than the
-tolerance, or where a figure is missing on either side.
-"""
+"""Hand-off views' worst slacks against the sign-off run of the same layout"""
 
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -16,11 +12,17 @@ import sys
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True)
+    parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--tolerance", type=float, required=True)
     parser.add_argument("slacks", nargs="+")
     args = parser.parse_args()
 
-    figures = json.load(open(args.report))["figures"]
+    report = json.load(open(args.report))
+    digest = hashlib.sha256(open(args.layout, "rb").read()).hexdigest()
+    judged = [name for name, value in report["inputs"].items() if name.endswith(".def") and value == digest]
+    if not judged:
+        sys.exit(f"compare_slack: {args.report} is not the sign-off run of {args.layout}")
+    figures = report["figures"]
     failed = False
     print(f"{'mode':6} {'corner':6} {'check':6} {'views (ps)':>11} {'sign-off (ps)':>14} {'difference':>11}")
     for path in args.slacks:

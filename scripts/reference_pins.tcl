@@ -12,8 +12,8 @@ foreach corner {SS FF} {
   read_spef -corner $corner $::env(REFERENCE_SPEF)
 }
 
-# With both corners loaded, the budget helper picks the register nearest the mean clock
-# arrival at both, which is the pin that the stand-alone constraints name.
+# With both corners loaded, the sign-off's budget procedure picks the register nearest the
+# mean clock arrival at both, which is the pin that the stand-alone constraints name.
 set ::clock_tree_built 1
 read_sdc $::env(REFERENCE_SDC)
 

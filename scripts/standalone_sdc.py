@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Write a mode's constraints for the hand-off, with no file sourced.
-
-The project's constraints take their port budgets from the sign-off command's helper,
-which finds the register nearest the mean clock arrival of the layout at hand. Here each
-such reference is replaced by the pin that the helper picked on the final layout
-(scripts/reference_pins.tcl), the layout flow's switch is resolved to the functional
-setting, and the clocks are declared propagated.
-"""
+"""A mode's constraints for the hand-off, with the budgets' reference pins written in"""
 
 import argparse
 import re

@@ -1,5 +1,6 @@
 """The project's own layout checks pass a good input and fail a bad one."""
 
+import hashlib
 import os
 import subprocess
 import sys
@@ -333,13 +334,25 @@ def test_handoff_views_fail(tmp_path, lef, lib_ss, fault):
 
 
 def test_handoff_slack_comparison(tmp_path):
+    layout = tmp_path / "6_final.def"
+    layout.write_text(HANDOFF_DEF)
+    digest = hashlib.sha256(HANDOFF_DEF.encode()).hexdigest()
     report = tmp_path / "report.json"
-    report.write_text('{"figures": {"setup_slack_func_SS_ns": 0.0401, "hold_slack_func_SS_ns": 0.0163}}')
+    figures = '"figures": {"setup_slack_func_SS_ns": 0.0401, "hold_slack_func_SS_ns": 0.0163}'
+    report.write_text('{"inputs": {"build/6_final.def": "%s"}, %s}' % (digest, figures))
     slack = tmp_path / "slack_func_SS.txt"
+
+    def compare():
+        return run("compare_slack.py", "--report", str(report), "--def", str(layout), "--tolerance", "2", str(slack))
+
     slack.write_text("worst slack max 40.12\nworst slack min 16.35\n")
-    assert run("compare_slack.py", "--report", str(report), "--tolerance", "2", str(slack)).returncode == 0
+    assert compare().returncode == 0
     slack.write_text("worst slack max 43.12\nworst slack min 16.35\n")
-    result = run("compare_slack.py", "--report", str(report), "--tolerance", "2", str(slack))
+    result = compare()
     assert result.returncode == 1 and "FAIL" in result.stdout
     slack.write_text("worst slack max 40.12\n")
-    assert run("compare_slack.py", "--report", str(report), "--tolerance", "2", str(slack)).returncode == 1
+    assert compare().returncode == 1
+    slack.write_text("worst slack max 40.12\nworst slack min 16.35\n")
+    report.write_text('{"inputs": {"build/6_final.def": "%s"}, %s}' % ("0" * 64, figures))
+    result = compare()
+    assert result.returncode == 1 and "not the sign-off run" in result.stderr

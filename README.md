@@ -140,9 +140,9 @@ than 2 ps. `doc/integration.rst` describes each view and how it is rebuilt.
   5.77 ps.
 - The scan shift simulation runs the final netlist without delays.
 - In four-state simulation the bench's full runs stall and end on their
-  watchdog (the reads run after 150,000 core cycles), while every run passes
-  in two states, in sign-off's Verilator runs and in the gate-level
-  simulation. The sender shifts its run of busy bits by `busy_set_u0`, a
+  watchdog (the reads run after 150,000 core cycles). Every run passes in
+  two-state simulation, in the simulator and in sign-off's Verilator runs of
+  the RTL and of the final netlist from all-ones and random start states. The sender shifts its run of busy bits by `busy_set_u0`, a
   register without reset, and a shift by an unknown amount is unknown in
   every bit even when the run is zero. `busy_mask` then stays unknown and
   the input sequencer's busy check holds the next group. Hardware shifts zeros

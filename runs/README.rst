@@ -1,8 +1,8 @@
 Runs
 ====
 
-Each run is one pass of the flow from a clean build folder at a recorded
-commit: ``make synth cell-count place equivalence check-floorplan`` through
+Each run is one pass of the flow from a clean build folder, and the table
+names the commit it was made at or recorded with: ``make synth cell-count place equivalence check-floorplan`` through
 placement, and ``make final`` on to the GDS. Placement runs give the flow's own
 figures. Timing before the clock tree is read on estimated wires with ideal
 clocks, at the slow corner, with scan flops, clock gates, 5% derates and the
@@ -16,20 +16,25 @@ from the clock tree to the GDS takes about two minutes more, and a whole
 sign-off run 18 to 20 minutes. The clean runs cloned the commit into an empty
 folder and ran ``make signoff`` there, which took 22 minutes in all.
 
-=========  =================  ===========  ==============  ========  ========  ==========  ========  =======  =============  ======================
-Run        Commit             RTL          Stage           WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC      Die (um)       Cells (synth / final)
-=========  =================  ===========  ==============  ========  ========  ==========  ========  =======  =============  ======================
-place-01   ``10fc342`` [#c]_  ``fc5c2df``  placement       -10.9     -19.1     -6.2 [#i]_  not run   not run  211.0 x 151.3  51,932 / 54,800
-place-02   ``8085008``        ``fc5c2df``  placement       -6.9      -7.4      -4.9 [#i]_  not run   not run  211.0 x 151.3  51,932 / 54,871
-place-03   ``c66e56b``        ``fc5c2df``  placement       +2.5      0.0       -4.7 [#i]_  not run   not run  211.0 x 151.3  51,932 / 54,751
-route-01   ``bde9c5d``        ``fc5c2df``  detailed route  +20.4     0.0       +5.0 [#g]_  0         9        211.0 x 151.3  51,932 / not written
-route-02   ``bde9c5d``        ``fc5c2df``  GDS             +31.6     0.0       +5.9        0         0        211.0 x 151.3  51,932 / 58,318
-route-03   ``bde9c5d``        ``1bcdd76``  GDS, ECO        +38.8     0.0       +7.6        0         0        211.2 x 151.4  51,985 / 58,485 [#h3]_
-route-05   ``68080b2`` [#r]_  ``1bcdd76``  GDS             +40.1     0.0       +5.8        0         0        211.2 x 151.4  51,985 / 58,740 [#h5]_
-clean-01   ``63e68cb``        ``1bcdd76``  sign-off        +40.1     0.0       +5.8        0         0        211.2 x 151.4  51,985 / 58,740
-clean-02   ``44ac0dc``        ``1bcdd76``  sign-off        +40.1     0.0       +5.8        0         0        211.2 x 151.4  51,985 / 58,740
-=========  =================  ===========  ==============  ========  ========  ==========  ========  =======  =============  ======================
+========  =================  ===========  ==============  ========  ========  ==========  ========  =======  =============  ======================
+Run       Commit             RTL          Stage           WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC      Die (um)       Cells [#n]_
+========  =================  ===========  ==============  ========  ========  ==========  ========  =======  =============  ======================
+place-01  ``10fc342`` [#c]_  ``fc5c2df``  placement       -10.9     -19.1     -6.2 [#i]_  not run   not run  211.0 x 151.3  51,932 / 54,800
+place-02  ``8085008``        ``fc5c2df``  placement       -6.9      -7.4      -4.9 [#i]_  not run   not run  211.0 x 151.3  51,932 / 54,871
+place-03  ``c66e56b``        ``fc5c2df``  placement       +2.5      0.0       -4.7 [#i]_  not run   not run  211.0 x 151.3  51,932 / 54,751
+route-01  ``bde9c5d``        ``fc5c2df``  detailed route  +20.4     0.0       +5.0 [#g]_  0         9        211.0 x 151.3  51,932 / not written
+route-02  ``bde9c5d``        ``fc5c2df``  GDS             +31.6     0.0       +5.9        0         0        211.0 x 151.3  51,932 / 58,318
+route-03  ``bde9c5d``        ``1bcdd76``  GDS, ECO        +38.8     0.0       +7.6        0         0        211.2 x 151.4  51,985 / 58,485 [#h3]_
+route-05  ``68080b2`` [#r]_  ``1bcdd76``  GDS             +40.1     0.0       +5.8        0         0        211.2 x 151.4  51,985 / 58,740 [#h5]_
+clean-01  ``63e68cb``        ``1bcdd76``  sign-off        +40.1     0.0       +5.8        0         0        211.2 x 151.4  51,985 / 58,740
+clean-02  ``44ac0dc``        ``1bcdd76``  sign-off        +40.1     0.0       +5.8        0         0        211.2 x 151.4  51,985 / 58,740
+clean-03  ``0e5776b``        ``1bcdd76``  sign-off        +40.1     0.0       +5.8        0         0        211.2 x 151.4  51,985 / 58,740
+========  =================  ===========  ==============  ========  ========  ==========  ========  =======  =============  ======================
 
+.. [#n] Synthesized cells as ``scripts/cell_count.py`` counts them, the 16 memories
+   included (sign-off's ``synth_cells`` leaves them out: 51,969 for RTL ``1bcdd76``),
+   and the standard cells placed at the run's last stage (for routed runs as sign-off
+   counts them), without the memories.
 .. [#c] For the runs before clean-01 the commit is the one that recorded the run. They
    were made from working trees whose flow scripts were committed with or before the
    record, so that commit need not rebuild them exactly. route-05 is the exception.
@@ -42,13 +47,22 @@ clean-02   ``44ac0dc``        ``1bcdd76``  sign-off        +40.1     0.0       +
    later commit with the same inputs, and its final DEF equals route-05's byte for byte.
 
 route-05 was the first signed-off layout (``SIGNOFF PASS``, run record
-``route-05.rst``), as route-03 was before it with twice the clock skew.
-clean-01 and clean-02 rebuilt it from clean checkouts with ``make signoff``
-(records ``clean-01.rst`` and ``clean-02.rst``); clean-02 is the layout of
-release 1.0, and both runs also passed ``signoff run --release``.
+route-05), as route-03 was before it with twice the clock skew.
+clean-01, clean-02 and clean-03 rebuilt it from clean checkouts with ``make signoff``
+(their run records). Each also passed ``signoff run --release``. clean-03,
+at the release commit of 1.0, repeated clean-02 after the hand-off rules moved
+into the Makefile and their checks were tightened.
 route-02's sign-off run failed on the grid's via stacks, the drop and the scan
 ports' budgets. route-04 (three hookups of the memory clock gates) was judged
 on the flow's figures alone and not kept.
+
+Other runs
+----------
+
+Three records hold runs that built no layout: probe-01 measured the surviving
+writer mutant on the workload, probe-02 ran the bench to its end in four
+states, and drc-01 repeated the sign-off's DRC with other draws of windows on
+the released layout.
 
 Cells by unit
 -------------

@@ -1,7 +1,7 @@
-clean-02: release 1.0 from a clean checkout
-============================================
+clean-02: the first release candidate from a clean checkout
+============================================================
 
-Commit ``44ac0dc`` holds everything that builds and checks release 1.0: the
+Commit ``44ac0dc`` held everything that builds and checks the release: the
 RTL frozen at ``1bcdd76``, the limits locked at RTL freeze, ``make signoff``
 as a target of prerequisites (so that ``make -n signoff`` runs nothing), the
 withdrawn-memory check of the final netlist and GDS in it, and the hand-off
@@ -53,7 +53,7 @@ Against route-05
 
 The final DEF equals route-05's byte for byte (SHA-256 ``b4039415...``), as it
 did in clean-01, so no figure moved and none needs the sign-off's record
-tolerance. The record check found all 19 figures of ``runs/signoff.csv``
+tolerance. The record check found all 17 figures of ``runs/signoff.csv``
 unchanged.
 
 =======================================  ==========  ==========
@@ -108,10 +108,16 @@ in its date line only.
 Not checked
 -----------
 
-DRC ran on the 71 windows of 352 that the sign-off draws for its default
-seed. Three more draws (``signoff run --only drc --seed N`` for N = 2, 3 and
-4, on clean-01's layout, whose DEF is the same) each passed, with 75,492 to
-76,640 markers in the rules that stock blocks break too. With the default draw
-they reached about 159 of the 352 windows, counted from where each window's M1
-shapes lie; the rest were not checked. The timing models were not checked against flat timing of the
-block inside a top, and the abstract was not tried in a top-level router.
+DRC ran on the 71 windows of 352 that the sign-off draws for its default seed.
+Three more draws (``signoff run --only drc --seed N`` for N = 2, 3 and 4, on
+clean-01's layout, whose DEF is the same) each passed, with 75,492 to 76,640
+markers in the rules that stock blocks break too. With the default draw they
+reached about 159 of the 352 windows, counted from where each window's M1
+shapes lie; the rest were not checked. The timing models were not checked
+against flat timing of the block inside a top, and the abstract was not tried
+in a top-level router.
+
+A reading of this run's repository found that ``make handoff`` did not print a
+failed read-back and did not check that the sign-off report belonged to the
+handed-off DEF, and that its rules stood among the tool files. Run clean-03
+repeated this run after those fixes, and its commit is the release commit.

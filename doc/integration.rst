@@ -6,8 +6,8 @@ Sandbank-SRS is handed to the SoC as one hard block, ``sandbank_srs``, of
 211.154 x 151.444 um on ASAP7. The SoC places 16 copies. Signals are routed on
 M2 to M7 inside the block and reach its edges on M4 (east and west) and M5
 (north and south). The supply enters on M9 straps, and M8 and M9 carry nothing
-else. Every figure below comes from the layout of run clean-02, which a clean
-checkout of the release commit rebuilt and signed off (``runs/clean-02.rst``).
+else. Every figure below comes from the layout of run clean-03, which a clean
+checkout of the release commit rebuilt and signed off (run record clean-03).
 Its DEF is the same, byte for byte, as that of run route-05.
 
 Hand-off views
@@ -58,18 +58,19 @@ scan enable is left free, as in the layout flow, so the scan ports have arcs
 at the core clock too.
 
 The constraints in ``build/handoff`` read no other file. The project's own
-constraints take each port budget's reference from the sign-off's helper
-(``at_mean_arrival``, see Port timing); the hand-off copies name the register
-clock pin that the helper picks on the final layout with both corners loaded
-(``scripts/reference_pins.tcl`` and ``scripts/standalone_sdc.py``), declare
-the clocks propagated and hold ``scan_en`` at 0 in the functional mode.
+constraints take each port budget's reference from a procedure of the sign-off
+command (``at_mean_arrival``, see Port timing). The hand-off copies name the
+register clock pin that this procedure picks on the final layout with both
+corners loaded (``scripts/reference_pins.tcl`` and
+``scripts/standalone_sdc.py``). They also declare the clocks propagated and
+hold ``scan_en`` at 0 in the functional mode.
 
 ``make handoff`` fails where a port of the final layout is missing from the
 LEF or from either timing model, or where the LEF's outline differs from the
 die (``scripts/check_handoff.py``). It then times the views alone: a plain
 OpenSTA session for each mode and corner reads the kit's Liberty and the
 hand-off netlist, SPEF and constraints, and its worst slacks must lie within
-2 ps of the sign-off run's (``scripts/compare_slack.py``). On clean-02:
+2 ps of the sign-off run's (``scripts/compare_slack.py``). On clean-03:
 
 ======  ======  ======  ==========  =============  ==========
 Mode    Corner  Check   Views (ps)  Sign-off (ps)  Difference
@@ -94,7 +95,7 @@ the kit's Liberty has the same blind spot.
 The timing models leave out path exceptions with ``-through`` or ``-to``
 (the clock-to-clock bounds of the register crossing), and the writer warns
 that a model may then be tighter than the layout. These arcs were read from
-the clean-02 models, each the larger of rise and fall at the smallest input
+the clean-03 models, each the larger of rise and fall at the smallest input
 slew and load:
 
 =======================================  =============  =============
@@ -137,18 +138,19 @@ Both clocks must run during either reset. The SoC may assert a reset
 asynchronously. The block releases it through its own two-flop synchroniser,
 so the route from the reset pin is bounded by one core period and has no hold
 check. Each domain can be reset alone, and the two resets need no order:
-either may be asserted or released first, or both together. What a reset clears, and what the ports
-do in and after it, is given in the Sandbank-SRS specification, section
-Resets, and in the Sandbank-SRS interface, section Resets.
+either may be asserted or released first, or both together. What a reset
+clears, and what the ports do in and after it, is given in the Sandbank-SRS
+specification, section Resets, and in the Sandbank-SRS interface, section
+Resets.
 
-The specification caps the insertion delay of ``clk_core`` at 350 ps at SS,
-to keep the block in step with its front-end and beamforming-weight
-neighbours. In clean-02 (``make insertion``) the largest was 248.7 ps at SS,
-with a mean of 235.5 ps over the registers and 226.4 to 243.2 ps at the
-memories, and 148.3 ps at FF (mean 138.1 ps). A neighbour balances against
-these figures; the SS figure leaves 101 ps of the 350 ps cap. The models carry the tree as
-clock tree delays of ``clk_core``, and their arcs count from the clock pin, so
-a top timed with propagated clocks sees the block's tree in every arc.
+The specification caps the insertion delay of ``clk_core`` at 350 ps at SS, to
+keep the block in step with its front-end and beamforming-weight neighbours.
+In clean-03 (``make insertion``) the largest was 248.7 ps at SS, with a mean
+of 235.5 ps over the registers and 226.4 to 243.2 ps at the memories, and
+148.3 ps at FF (mean 138.1 ps). A neighbour balances against these figures,
+and the SS figure leaves 101 ps of the 350 ps cap. The models carry the tree
+as clock tree delays of ``clk_core``, and their arcs count from the clock pin,
+so a top timed with propagated clocks sees the block's tree in every arc.
 
 Port timing
 ===========
@@ -219,7 +221,7 @@ feed points           every 4 um along the strap under the pad
 ====================  =====================================================
 
 With these bumps the static drop inside the block was 2.16% on ``VDD`` and
-2.05% on ``VSS`` (sign-off of clean-02), against the specification's 3% per
+2.05% on ``VSS`` (sign-off of clean-03), against the specification's 3% per
 rail, which is 72% of that limit. Where the SoC shares the 3% between its
 levels, the block needs 2.16% of it from the bumps down. The drop of the SoC's
 bumps and package comes on top, so a coarser bump pitch or a different offset
@@ -235,7 +237,7 @@ Every flop is a scan flop, and the clock gates open while ``scan_en`` is high.
 it at 1, drives both clocks at 100 MHz and holds both resets high.
 
 =====  ========  ====================================  ================
-Chain  Clock     Ports                                 Flops (clean-02)
+Chain  Clock     Ports                                 Flops (clean-03)
 =====  ========  ====================================  ================
 0      clk_core  ``scan_in[0]``, ``scan_out[0]``       1,474
 1 to   clk_core  ``scan_in[1]`` to ``scan_in[7]``,     1,475 each

@@ -10,8 +10,8 @@ shape.
 Release commit
 ==============
 
-The release commit is ``44ac0dc``, with the RTL frozen at ``1bcdd76``.
-Run clean-02 (``runs/clean-02.rst``) cloned it into an empty folder, linked
+The release commit is ``0e5776b``, with the RTL frozen at ``1bcdd76``.
+Run clean-03 cloned it into an empty folder, linked
 ``build`` to an empty folder and ran, on 8 cores:
 
 ========================================  ============================================
@@ -31,13 +31,15 @@ Hand-off files
 ==============
 
 ``make handoff`` writes these into ``build/handoff/`` from the final layout.
-``doc/integration.rst`` describes each and how it is rebuilt.
+The Sandbank-SRS integration notes, section Hand-off views, describe each
+and how it is rebuilt.
 
 =============================  ==============================================
 File                           Content
 =============================  ==============================================
 ``sandbank_srs.gds``           layout
-``sandbank_srs.lef``           abstract, M1 to M7 blocked, supply pins on M9
+``sandbank_srs.lef``           abstract, M1 to M7 blocked, M8 straps as
+                               obstructions, supply pins on M9
 ``sandbank_srs.v``             final netlist, logic cells
 ``sandbank_srs_physical.v``    final netlist with physical cells and supplies
 ``sandbank_srs_SS.lib``        timing model at SS, 0.63 V, 100 C
@@ -59,7 +61,8 @@ bench measured 33,433 cycles for the comb-4 symbol of 128 segments, against
 Open items
 ==========
 
-No item of the sign-off is open, and ``signoff/pending`` is empty. The known
+No item of the sign-off is open, so the project keeps no
+``signoff/pending``. The known
 weaknesses listed in the README stand: the SNR bias at high SNR, two mutant
 survivors, DRC sampled on windows by the sign-off, M7 supply straps, the
 timing models without ``-through`` and ``-to`` exceptions, shift-mode clock

@@ -21,9 +21,10 @@ project's own checks 2 min 19 s, and the whole sign-off run 18 minutes::
   PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS sandbank_srs: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The final DEF equals route-05's byte for byte, so every figure equals
-route-05's; only the GDS differs, in its time stamps. The record check found
-all 19 figures of ``runs/signoff.csv`` unchanged.
+The final DEF equals route-05's byte for byte (both hash to SHA-256
+``b4039415a8f04365f3676e0f05502ddd73e3ff9ecd5c28e91692a88159f85d4e``), so
+every figure equals route-05's. Only the GDS differs, in its time stamps. The
+record check found all 17 figures of ``runs/signoff.csv`` unchanged.
 
 =======================================  ==========  ==========
 Figure (sign-off)                        route-05    clean-01
@@ -45,7 +46,7 @@ Release bars
 ------------
 
 ``signoff run --release`` on the same layout, from a clone of ``63e68cb``
-beside the project (21 minutes on 8 cores)::
+beside the project (19 minutes on 8 cores)::
 
   PASS  lock         2 of 2 items passed, 0 s
   SIGNOFF PASS sandbank_srs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -63,8 +64,8 @@ same session on sign-off's SPEF read 40.12 ps. OpenROAD's extraction of the
 final DEF, with the kit's rules and the platform's via resistances, gives
 sign-off's SPEF byte for byte apart from its date, so the hand-off SPEF is now
 extracted that way. With it and the stand-alone constraints, the views' worst
-slacks lie within 1.26 ps of sign-off's (``doc/integration.rst``, section
-Hand-off views).
+slacks lie within 1.26 ps of sign-off's (Sandbank-SRS integration notes,
+section Hand-off views).
 
 The read-back was shown failing once on views with a port removed, the LEF
 without ``res_valid`` and the FF model without ``chan_req_valid``::

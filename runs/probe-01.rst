@@ -16,7 +16,10 @@ The mutant passes every check of the bench and ends the comb-4 symbol 3 cycles
 later, well inside the specification's 35,348 cycles. The specification sets
 no result latency and no writer rate, so a check tighter than that limit would
 only record this RTL's timing. The mutant stays a listed survivor, with the
-reasoning in the bench next to the framing run.
+reasoning in the bench next to the framing run. That reasoning also says that
+the mutant gives the same result words in the same order in every run, at most
+3 cycles later. This rests on a comparison that was not kept, and this probe
+did not repeat it for the other eleven runs.
 
 The other survivor (the register front end's read data capture without its
 REQ term) changes nothing at the ports at the specified clocks, as the bench's

@@ -120,9 +120,10 @@ section Hand-off views, describe each view and how it is rebuilt.
   stage 3 transform tag stuck at 0 (`rtl/srs_back_writer.sv`, line 406). A
   better test was sought for each and none follows from the specification.
   The first changes nothing at the ports at the specified clocks. The second
-  ends the workload's symbol 3 cycles later (33,436 cycles against 33,433 on a
-  copy of the mutant, run probe-01), and the specification bounds no result
-  latency. The bench keeps the reasoning next to the runs concerned.
+  gives the same result words in the same order in all twelve runs, at most 3
+  cycles later, and ends the workload's symbol at 33,436 cycles against
+  33,433 (run probe-01). The specification bounds no result latency. The
+  bench keeps the reasoning next to the runs concerned.
 - Three engines would come nearest the 50,000-cell estimate (50,728 cells),
   but would not serve a full comb-4 group at every readout start, so
   `N_ENGINES` is 4 (specification, section Size).

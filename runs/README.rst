@@ -59,9 +59,9 @@ on the flow's figures alone and not kept.
 Other runs
 ----------
 
-Three records hold runs that built no layout: probe-01 measured the surviving
-writer mutant on the workload, probe-02 ran the bench to its end in four
-states, and drc-01 repeated the sign-off's DRC with other draws of windows on
+Four records hold runs that built no layout: probe-01 and probe-03 ran the
+two surviving mutants through every bench run, probe-02 ran the bench to its
+end in four states, and drc-01 repeated the sign-off's DRC with other draws of windows on
 the released layout.
 
 Cells by unit

@@ -119,12 +119,12 @@ section Hand-off views, describe each view and how it is rebuilt.
   without its REQ term (`rtl/srs_reg_frontend.sv`, line 73) and the writer's
   stage 3 transform tag stuck at 0 (`rtl/srs_back_writer.sv`, line 406). A
   better test was sought for each and none follows from the specification.
-  The first changes nothing that the bench sees at the ports, edge for edge,
-  in any of the twelve runs (run probe-03). The second
-  gives the same result words in the same order in all twelve runs, at most 3
-  cycles later, and ends the workload's symbol at 33,436 cycles against
-  33,433 (run probe-01). The specification bounds no result latency. The
-  bench keeps the reasoning next to the runs concerned.
+  The first changes nothing at the result, channel and register ports, edge
+  for edge, in any of the twelve runs (run probe-03). The second gives the
+  same result words in the same order in all twelve runs, at most 3 cycles
+  later, and ends the workload's symbol at 33,436 cycles against 33,433 (run
+  probe-01). The specification bounds no result latency. The bench keeps the
+  reasoning next to the runs concerned.
 - Three engines would come nearest the 50,000-cell estimate (50,728 cells),
   but would not serve a full comb-4 group at every readout start, so
   `N_ENGINES` is 4 (specification, section Size).

@@ -17,6 +17,7 @@ Hand-off views
 ``build/handoff/``, reads them back and times them alone. By default it takes
 the layout that the flow builds in ``build/flow``, and it needs the whole
 sign-off run of that layout (``make signoff``), whose slacks it compares with.
+It refuses a sign-off report whose DEF is not the one it hands off.
 ``HANDOFF_FLOW`` names the flow folder of another finished layout, the one
 that holds its ``results`` and ``scan_chains.txt``. Logs, the reference pins
 and the model constraints go to ``build/handoff_logs/``.

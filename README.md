@@ -130,8 +130,9 @@ section Hand-off views, describe each view and how it is rebuilt.
   `N_ENGINES` is 4 (specification, section Size).
 - The sign-off's DRC runs the flow's KLayout deck on 71 of the die's 352
   windows of 10 um, which it draws; the other windows of a run are not
-  checked. More draws on the same layout passed too, and still left part of
-  the die unchecked (run drc-01).
+  checked. Sixteen more draws on the same layout passed too, and the
+  seventeen reached about 216 of the windows, so about 39% of the die was
+  checked by no run (run drc-01).
 - M7 carries supply straps besides signals, where the plan kept it for signals
   alone, because a via stack from the M8 mesh down to M6 broke the M7 width
   and V6 spacing rules (run route-02). The straps take about 20% of M7's

@@ -129,7 +129,7 @@ section Hand-off views, describe each view and how it is rebuilt.
   but would not serve a full comb-4 group at every readout start, so
   `N_ENGINES` is 4 (specification, section Size).
 - The sign-off's DRC runs the flow's KLayout deck on 71 of the die's 352
-  windows of 10 um, which it draws; the other windows of a run are not
+  windows of 10 um, which it draws. The other windows of a run are not
   checked. Sixteen more draws on the same layout passed too, and the
   seventeen reached about 216 of the windows, so about 39% of the die was
   checked by no run (run drc-01).

@@ -170,11 +170,15 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/bench -j $(CORES)
 
-# Sign-off of the routed layout, and the project's own checks on it: clock insertion delay,
-# floorplan, Vt share and chains on the final layout, the withdrawn memory in the final
-# netlist and GDS, the scan shift run of the final netlist and the four-state run of the RTL.
+# Sign-off of the routed layouts of 1.0 and of ECO 1, and the project's own checks on each:
+# clock insertion delay, floorplan, Vt share and chains on the final layout, the withdrawn
+# memory in the final netlist and GDS, the scan shift run of the final netlist, and the
+# four-state runs (1.0: of the RTL after reset; ECO 1: every bench run to its end, on the
+# patched RTL and on the final netlist, and the ECO netlist's equivalence with the patched RTL).
 # Every part runs, since make keeps going for this goal, and any failure fails the target.
-SIGNOFF_PARTS := insertion check-final withdrawn-final scan-shift-final fourstate signoff-run
+SIGNOFF_PARTS := insertion check-final withdrawn-final scan-shift-final fourstate signoff-run \
+                 insertion-eco check-eco withdrawn-eco scan-shift-eco fourstate-eco fourstate-eco-final \
+                 eco-equivalence signoff-eco-run
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 MAKEFLAGS += -k
 endif
@@ -205,15 +209,116 @@ check-floorplan: $(RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --chains $(FLOW_WORK)/scan_chains.txt \
 	  --config flow/config.mk --pin-order flow/pin_order.txt --platform $(PLATFORM_DIR)
 
+# ECO 1 on the released layout
+# The frozen RTL and bench are copied and the patches in eco/ applied to the copy. The
+# patched copy is synthesised for the equivalence checks, and the change itself is made on
+# the routed 1.0 database by flow/eco1.tcl, then reported and streamed as a flow variant.
+ECO := eco1
+ECO_DIR := $(BUILD_DIR)/$(ECO)
+ECO_SOURCES := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(RTL_SOURCES))
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/$(ECO)
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+           WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO) BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(CORES) $(FLOW_TOOL_ARGS)
+ECO_CONFIG := signoff/$(DESIGN)_$(ECO).toml
+ECO_SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(ECO)
+
+.PHONY: eco-source eco-synth eco-layout insertion-eco eco-equivalence fourstate-eco fourstate-eco-final signoff-eco-run withdrawn-eco check-eco scan-shift-eco
+$(eval $(call stamp,eco-source,design.json scripts/eco_design.py $(RTL_SOURCES) tb/sandbank_srs_tb.sv $(ECO_PATCHES),$(ECO_PATCHES)))
+$(ECO_SOURCES)/applied: $(STAMPS)/eco-source.sha
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -p1 --batch --fuzz=0 -d $(ECO_SOURCES) < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json --sources $(ECO_SOURCES) -o $(ECO_DIR)/design.json
+	touch $@
+eco-source: $(ECO_SOURCES)/applied
+
+$(eval $(call stamp,eco-synth,$(FUNC_SDC) $(SYNTH_TOOL_FILES),))
+$(ECO_SYNTH_DIR)/$(DESIGN).v: $(ECO_SOURCES)/applied $(STAMPS)/eco-synth.sha $(PLATFORM_DIR)/config.mk
+	rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR)
+	@$(call run_synthesis,$(ECO_SYNTH_DIR),,$(ECO_RTL))
+	python3 scripts/check_withdrawn.py $@
+eco-synth: $(ECO_SYNTH_DIR)/$(DESIGN).v
+
+# The start is the final 1.0 database; its constraints go with it.
+ECO_LAYOUT_FILES := flow/config.mk flow/eco1.tcl eco/reset_registers.txt
+$(eval $(call stamp,eco-layout,$(ECO_LAYOUT_FILES),$(LAYOUT)))
+$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco-layout.sha $(RESULTS)/6_final.gds
+	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/reports/asap7/$(DESIGN)/$(ECO) $(FLOW_WORK)/logs/asap7/$(DESIGN)/$(ECO)
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	ECO_REGISTERS=$(CURDIR)/eco/reset_registers.txt $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=eco1
+	test -f $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	rm -f $(ECO_RESULTS)/6_final.*
+	$(ECO_FLOW) do-6_report do-gds
+	python3 scripts/check_withdrawn.py $(ECO_RESULTS)/6_final.v $@
+eco-layout: $(ECO_RESULTS)/6_final.gds
+
+# Equivalence of the ECO's final netlist with the patched RTL, scan held off
+$(EQ_DIR)/eco1.pass: $(STAMPS)/equivalence.sha $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH_DIR)/$(DESIGN).v flow/write_netlist.tcl
+	rm -rf $(EQ_DIR)/eco1 && mkdir -p $(EQ_DIR)/eco1/in
+	@echo "equivalence: ECO 1 final netlist against the patched RTL, scan held off"
+	@NETLIST_DB=$(ECO_RESULTS)/6_final.odb NETLIST_OUT=$(EQ_DIR)/eco1/in/netlist.v \
+	  $(call run_layout_script,flow/write_netlist.tcl,$(EQ_DIR)/eco1/write_netlist.log)
+	cp -r $(ECO_SYNTH_DIR)/stages $(EQ_DIR)/eco1/in/stages
+	@$(call run_reference,$(EQ_DIR)/eco1/in,remove,$(ECO_RTL))
+	@python3 tools/equivalence_job.py --top $(DESIGN) --folder $(EQ_DIR)/eco1 --libs $(SYNTH_LIBS) > $(EQ_DIR)/eco1/job.yaml
+	@$(call run_equivalence,$(EQ_DIR)/eco1)
+	touch $@
+eco-equivalence: $(EQ_DIR)/eco1.pass
+
+# Every bench run to its end in four states, on the patched RTL and on the ECO's final
+# netlist with the kit's cell models
+fourstate-eco: $(ECO_SOURCES)/applied
+	tools/fourstate_bench.sh $(ECO_DIR)/design.json $(ECO_DIR)/fourstate_rtl
+
+fourstate-eco-final: $(ECO_RESULTS)/6_final.gds $(ECO_SOURCES)/applied
+	tools/fourstate_bench.sh $(ECO_DIR)/design.json $(ECO_DIR)/fourstate_final $(ECO_RESULTS)/6_final.v
+
+# Sign-off of the ECO layout, and the project's own checks on it
+signoff-eco-run: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH_DIR)/$(DESIGN).v $(ECO_SOURCES)/applied
+	signoff run $(ECO_CONFIG) -D build=$(BUILD_DIR) --out $(ECO_SIGNOFF_OUT) -j $(CORES)
+
+withdrawn-eco: $(ECO_RESULTS)/6_final.gds
+	python3 scripts/check_withdrawn.py $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.gds
+
+check-eco: $(ECO_RESULTS)/6_final.gds
+	python3 scripts/check_floorplan.py --def $(ECO_RESULTS)/6_final.def --chains $(FLOW_WORK)/scan_chains.txt \
+	  --config flow/config.mk --pin-order flow/pin_order.txt --platform $(PLATFORM_DIR)
+	python3 scripts/cell_count.py $(ECO_RESULTS)/6_final.v --slvt-max 28
+
+$(ECO_DIR)/insertion.txt: $(ECO_RESULTS)/6_final.gds scripts/clock_insertion.tcl scripts/check_insertion.py $(FUNC_SDC)
+	@for corner in SS FF; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="$(MACROS)" CORNER=$$corner LAYOUT_DEF=$(ECO_RESULTS)/6_final.def \
+	  LAYOUT_SPEF=$(ECO_RESULTS)/6_final.spef LAYOUT_SDC=$(FUNC_SDC) ARRIVALS_OUT=$(ECO_DIR)/arrivals_$$corner.txt \
+	  openroad -no_splash -exit scripts/clock_insertion.tcl > $(ECO_DIR)/insertion_$$corner.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/insertion_$$corner.log; exit 1; }; \
+	done
+	@python3 scripts/check_insertion.py --limit $(INSERTION_LIMIT) $(ECO_DIR)/arrivals_SS.txt $(ECO_DIR)/arrivals_FF.txt > $@.new; \
+	  status=$$?; cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; else mv $@.new $(ECO_DIR)/insertion.failed.txt; fi; exit $$status
+insertion-eco: $(ECO_DIR)/insertion.txt
+
+scan-shift-eco: $(ECO_RESULTS)/6_final.gds
+	SCAN_SHIFT_WORK=$(BUILD_DIR)/scan_shift/eco1 tools/scan_shift.sh $(ECO_RESULTS)/6_final.v $(FLOW_WORK)/scan_chains.txt
+
 # Hand-off views of the final layout
-# HANDOFF_FLOW names the flow folder whose final layout is handed off, by default the one
-# that make builds. The views are read back, and their timing is compared with the
-# sign-off run of the same layout (SIGNOFF_OUT).
+# Release 1.1 is the layout of ECO 1 (HANDOFF_VARIANT eco1), and release 1.0 stays buildable
+# with HANDOFF_VARIANT=base. HANDOFF_FLOW names the flow folder whose final layout is handed
+# off, by default the one that make builds. The views are read back, and their timing is
+# compared with the sign-off run of the same layout.
+HANDOFF_VARIANT ?= $(ECO)
 HANDOFF_FLOW ?= $(FLOW_WORK)
-HANDOFF_RESULTS = $(HANDOFF_FLOW)/results/asap7/$(DESIGN)/base
+HANDOFF_RESULTS = $(HANDOFF_FLOW)/results/asap7/$(DESIGN)/$(HANDOFF_VARIANT)
 HANDOFF_FINAL = $(HANDOFF_RESULTS)/6_final.gds
-HANDOFF_DIR := $(BUILD_DIR)/handoff
-HANDOFF_LOGS := $(BUILD_DIR)/handoff_logs
+HANDOFF_SIGNOFF_OUT = $(if $(filter base,$(HANDOFF_VARIANT)),$(SIGNOFF_OUT),$(ECO_SIGNOFF_OUT))
+HANDOFF_DIR := $(BUILD_DIR)/handoff/$(HANDOFF_VARIANT)
+HANDOFF_LOGS := $(BUILD_DIR)/handoff_logs/$(HANDOFF_VARIANT)
 HANDOFF_CORNERS := SS FF
 HANDOFF_MODES := func shift
 
@@ -324,11 +429,11 @@ $(HANDOFF_SLACKS): $(HANDOFF_LOGS)/slack_%.txt: $(HANDOFF_DIR)/$(DESIGN).v $(HAN
 	  || { tail -20 $(HANDOFF_LOGS)/slack_$*.log; exit 1; }
 	mv $@.new $@
 
-$(SIGNOFF_OUT)/report.json:
-	@echo "handoff: no sign-off report of this layout in $(SIGNOFF_OUT); run make signoff first"; exit 1
+$(HANDOFF_SIGNOFF_OUT)/report.json:
+	@echo "handoff: no sign-off report of this layout in $(HANDOFF_SIGNOFF_OUT); run make signoff first"; exit 1
 
-$(HANDOFF_LOGS)/slack.txt: $(HANDOFF_SLACKS) $(SIGNOFF_OUT)/report.json scripts/compare_slack.py
-	@python3 scripts/compare_slack.py --report $(SIGNOFF_OUT)/report.json --def $(HANDOFF_RESULTS)/6_final.def \
+$(HANDOFF_LOGS)/slack.txt: $(HANDOFF_SLACKS) $(HANDOFF_SIGNOFF_OUT)/report.json scripts/compare_slack.py
+	@python3 scripts/compare_slack.py --report $(HANDOFF_SIGNOFF_OUT)/report.json --def $(HANDOFF_RESULTS)/6_final.def \
 	  --tolerance 2 $(HANDOFF_SLACKS) > $@.new; \
 	  status=$$?; cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; fi; exit $$status
 

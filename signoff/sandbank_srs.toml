@@ -1,4 +1,4 @@
-include = "signoff/sandbank_srs.limits.toml"
+include = ["signoff/sandbank_srs.limits.toml", "signoff/sandbank_srs_common.toml"]
 design = "design.json"
 
 # Layout files, from the flow's default build folder (-D build=DIR for another)
@@ -10,145 +10,3 @@ synth = "$build/synth/sandbank_srs.v"
 def = "$build/flow/results/asap7/sandbank_srs/base/6_final.def"
 gds = "$build/flow/results/asap7/sandbank_srs/base/6_final.gds"
 
-# Modes: functional, and scan shift with both clocks at 100 MHz
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# The three top bits of TUSER are reserved and ignored by the sequencer.
-[[allow]]
-what = "unread_input"
-names = ["s_axis_tuser[13]", "s_axis_tuser[14]", "s_axis_tuser[15]"]
-reason = "TUSER bits 15 to 13 are reserved and ignored by the input sequencer"
-
-# Ports that the specification's entries leave out in a mode, with the budgets the
-# constraints give them
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.3]
-output_ns = [0.0, 0.3]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "clk_*"
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name = "rst_*"
-input_ns = [0.0, 0.0]
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name = "s_axis_*"
-modes = ["shift"]
-input_ns = [0.0, 0.425]
-output_ns = [0.0, 0.470]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "chan_*"
-modes = ["shift"]
-input_ns = [0.0, 0.425]
-output_ns = [0.0, 0.470]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "res_*"
-modes = ["shift"]
-input_ns = [0.0, 0.425]
-output_ns = [0.0, 0.470]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "reg_*"
-modes = ["shift"]
-input_ns = [0.0, 2.25]
-output_ns = [0.0, 2.25]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-# memories, with the project's own simulation models
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["sim/fakeram7_128x64.v"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["sim/fakeram7_256x32.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.v"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["sim/fakeregfile_64x64.v"]
-
-[[macro]]
-name = "fakeregfile_32x46"
-model = ["sim/fakeregfile_32x46.v"]
-
-# Activity of the workload's symbol, from its first beat to its last result; the specification's
-# power estimates are added on top of each macro's Liberty power.
-[power]
-workload = "test=workload"
-from_ns = "symbol_start_ns"
-to_ns = "symbol_end_ns"
-macro_mw = { fakeram_256x64 = 1.5, fakeram7_128x64 = 1.0, fakeram7_256x32 = 1.0, fakeregfile_128x64 = 1.0, fakeregfile_64x64 = 1.0, fakeregfile_32x46 = 1.0 }
-# The supply is fed where the SoC's bumps land: each rail has a 16 um pad every 50 um, VSS
-# half a pitch off VDD, on the M9 strap of its rail nearest the bump, with points every 4 um
-# under the pad. These lines are written by scripts/bump_sources.py from the final DEF
-# (--pitch 50 --pad 16 --step 4).
-sources.VDD = [["M9", 28.080, 17.000], ["M9", 28.080, 21.000], ["M9", 28.080, 25.000], ["M9", 28.080, 29.000], ["M9", 28.080, 33.000], ["M9", 28.080, 67.000], ["M9", 28.080, 71.000], ["M9", 28.080, 75.000], ["M9", 28.080, 79.000], ["M9", 28.080, 83.000], ["M9", 28.080, 117.000], ["M9", 28.080, 121.000], ["M9", 28.080, 125.000], ["M9", 28.080, 129.000], ["M9", 28.080, 133.000], ["M9", 71.280, 17.000], ["M9", 71.280, 21.000], ["M9", 71.280, 25.000], ["M9", 71.280, 29.000], ["M9", 71.280, 33.000], ["M9", 71.280, 67.000], ["M9", 71.280, 71.000], ["M9", 71.280, 75.000], ["M9", 71.280, 79.000], ["M9", 71.280, 83.000], ["M9", 71.280, 117.000], ["M9", 71.280, 121.000], ["M9", 71.280, 125.000], ["M9", 71.280, 129.000], ["M9", 71.280, 133.000], ["M9", 125.280, 17.000], ["M9", 125.280, 21.000], ["M9", 125.280, 25.000], ["M9", 125.280, 29.000], ["M9", 125.280, 33.000], ["M9", 125.280, 67.000], ["M9", 125.280, 71.000], ["M9", 125.280, 75.000], ["M9", 125.280, 79.000], ["M9", 125.280, 83.000], ["M9", 125.280, 117.000], ["M9", 125.280, 121.000], ["M9", 125.280, 125.000], ["M9", 125.280, 129.000], ["M9", 125.280, 133.000], ["M9", 179.280, 17.000], ["M9", 179.280, 21.000], ["M9", 179.280, 25.000], ["M9", 179.280, 29.000], ["M9", 179.280, 33.000], ["M9", 179.280, 67.000], ["M9", 179.280, 71.000], ["M9", 179.280, 75.000], ["M9", 179.280, 79.000], ["M9", 179.280, 83.000], ["M9", 179.280, 117.000], ["M9", 179.280, 121.000], ["M9", 179.280, 125.000], ["M9", 179.280, 129.000], ["M9", 179.280, 133.000]]
-sources.VSS = [["M9", 3.080, 1.071], ["M9", 3.080, 5.071], ["M9", 3.080, 42.000], ["M9", 3.080, 46.000], ["M9", 3.080, 50.000], ["M9", 3.080, 54.000], ["M9", 3.080, 58.000], ["M9", 3.080, 92.000], ["M9", 3.080, 96.000], ["M9", 3.080, 100.000], ["M9", 3.080, 104.000], ["M9", 3.080, 108.000], ["M9", 3.080, 142.000], ["M9", 3.080, 146.000], ["M9", 3.080, 150.000], ["M9", 46.280, 1.071], ["M9", 46.280, 5.071], ["M9", 46.280, 42.000], ["M9", 46.280, 46.000], ["M9", 46.280, 50.000], ["M9", 46.280, 54.000], ["M9", 46.280, 58.000], ["M9", 46.280, 92.000], ["M9", 46.280, 96.000], ["M9", 46.280, 100.000], ["M9", 46.280, 104.000], ["M9", 46.280, 108.000], ["M9", 46.280, 142.000], ["M9", 46.280, 146.000], ["M9", 46.280, 150.000], ["M9", 100.280, 1.071], ["M9", 100.280, 5.071], ["M9", 100.280, 42.000], ["M9", 100.280, 46.000], ["M9", 100.280, 50.000], ["M9", 100.280, 54.000], ["M9", 100.280, 58.000], ["M9", 100.280, 92.000], ["M9", 100.280, 96.000], ["M9", 100.280, 100.000], ["M9", 100.280, 104.000], ["M9", 100.280, 108.000], ["M9", 100.280, 142.000], ["M9", 100.280, 146.000], ["M9", 100.280, 150.000], ["M9", 154.280, 1.071], ["M9", 154.280, 5.071], ["M9", 154.280, 42.000], ["M9", 154.280, 46.000], ["M9", 154.280, 50.000], ["M9", 154.280, 54.000], ["M9", 154.280, 58.000], ["M9", 154.280, 92.000], ["M9", 154.280, 96.000], ["M9", 154.280, 100.000], ["M9", 154.280, 104.000], ["M9", 154.280, 108.000], ["M9", 154.280, 142.000], ["M9", 154.280, 146.000], ["M9", 154.280, 150.000], ["M9", 197.480, 1.071], ["M9", 197.480, 5.071], ["M9", 197.480, 42.000], ["M9", 197.480, 46.000], ["M9", 197.480, 50.000], ["M9", 197.480, 54.000], ["M9", 197.480, 58.000], ["M9", 197.480, 92.000], ["M9", 197.480, 96.000], ["M9", 197.480, 100.000], ["M9", 197.480, 104.000], ["M9", 197.480, 108.000], ["M9", 197.480, 142.000], ["M9", 197.480, 146.000], ["M9", 197.480, 150.000]]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched into nine chains by the layout; the RTL ties scan_out low"
-
-# register port crossings; synthesis appends the flop's kind to each register's name
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_reg_n"]
-reason = "both resets are asserted asynchronously by the SoC and released through a two-flop reset synchroniser in their own domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_frontend.xreq*"]
-reason = "the front end's level request into clk_core, through the core's two-flop synchroniser"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.xack*"]
-reason = "the core's level acknowledge into clk_reg, through the front end's two-flop synchroniser"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_frontend.x_write*", "u_frontend.x_addr*", "u_frontend.x_wdata*"]
-reason = "held by the front end while its request is high and captured by the core on the rising edge of the synchronised request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.x_rdata*"]
-reason = "held by the core while its acknowledge is high and captured by the front end with the synchronised acknowledge"
-
-# Coverage points that no input within the specification reaches
-[[coverage.exclude]]
-module = "srs_input"
-text = ["group_msc == 11'd0"]
-reason = "the specification limits MSC to 12 to 2047, so the sequencer's guard for a header with MSC 0 is never taken"

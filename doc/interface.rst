@@ -340,6 +340,27 @@ A request raised at the first ``clk_reg`` edge after ``rst_reg_n`` has risen
 is served normally, once the core is out of reset and its acknowledge of any
 cut access has fallen.
 
+Unknown values
+--------------
+
+The data ports are defined only while their valid or acknowledge says so. In
+four-state simulation from power-up, ``res_data``, ``chan_rsp_data`` and
+``reg_rdata`` are unknown until they are first loaded, because their flops
+have no reset. A read of a channel entry that was never written returns an
+undefined ``chan_rsp_data`` with ``chan_rsp_valid`` high, and so does a register
+read of a configuration word, sine table word or ROW register that was never
+written. The control outputs (``s_axis_tready``, ``chan_req_ready``,
+``chan_rsp_valid``, ``res_valid`` and ``reg_ack``) are known from the first edge
+of their clock in reset.
+
+Release 1.1 changes one thing here. In release 1.0 the RTL in four-state
+simulation held the first group start for good, with ``s_axis_tready`` low
+after its first beats. The sequencer's ``busy_set_u0`` had no reset, and the
+result sender shifts the busy mask by it on every cycle. The gates of either
+release shift a run of zero busy bits to zero whatever the amount, so the final
+netlists of both releases pass every bench run in four states with the kit's
+cell models. From 1.1 the register is reset to 0 by the core reset.
+
 Ordering
 ========
 

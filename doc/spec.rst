@@ -726,18 +726,31 @@ Resets
 ======
 
 Each domain has its own active-low reset, asserted asynchronously by the SoC
-and released synchronously through a two-flop reset synchroniser. Every other
-flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous
-one. A synchronous reset needs clock edges, so the synchronised reset is ORed
-into the enable of every clock gate (design review case DR-7). Both clocks must
-run during either reset.
+and released synchronously through a two-flop reset synchroniser. Every control
+flop (states, valid bits, counters, masks and pointers) has a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one. A synchronous reset needs
+clock edges, so the synchronised reset is ORed into the enable of every clock
+gate (design review case DR-7). Both clocks must run during either reset.
+
+Datapath flops have no reset. Each is written before it is read, or its value
+is used only under a valid bit, state or select that is reset. This includes
+the port data flops (``res_data``, ``chan_rsp_data`` and ``reg_rdata``), the
+ROW registers and the CONFIG holding register. In release 1.0, one control
+value was among them as well: ``busy_set_u0``, the first user of the group
+whose busy bits the sequencer sets, is the shift amount of the busy-mask update
+in the result sender on every cycle. Hardware shifts a run of zero busy bits
+to zero whatever the amount, but in four-state simulation of the RTL an
+unknown shift amount leaves the whole busy mask unknown, and the first group
+start then waits for good. Release 1.1 (ECO 1) resets ``busy_set_u0`` to 0 with
+the core reset, and changes nothing else.
 
 ============  ========  =====================================================
 Reset         Minimum   Clears
 ============  ========  =====================================================
 rst_core_n    8 cycles  the sequencer, IFFT and reorder control, engines,
-              of        writer, sender, busy and unsent masks, in-flight
-              clk_core  counts, pending channel writes, the east read
+              of        writer, sender, busy and unsent masks and the
+              clk_core  sequencer's busy-set user (from 1.1), in-flight
+                        counts, pending channel writes, the east read
                         pipeline, CTRL, STATUS, the active slot and the core
                         side of the register crossing
 rst_reg_n     8 cycles  the register front end: ``reg_ack``, its request and

@@ -5,10 +5,11 @@ Commit ``63e68cb`` copies in the limits locked at RTL freeze (a die of at most
 32,000 um2, and 100,000 cells as the ceiling itself) and drops the cell limit
 row from ``signoff/pending``, which no longer held. We cloned that commit into
 an empty folder, linked ``build`` to an empty folder under ``/var/cache`` and
-ran ``make signoff CORES=8``. The clone stood outside the project's own
-folder, so the sign-off found no lock to compare and printed the lock check as
-not applicable; the release run below, from a second clone of the same commit
-beside the project, compared it and passed.
+ran ``make signoff CORES=8``. The clone stood where the locked limits of the
+specification could not be found beside it, so the sign-off printed the lock
+check as not applicable, with nothing compared. The release run below, from a
+second clone of the same commit beside the project, compared the lock and
+passed.
 
 The run took 22 minutes: synthesis 8 s, the flow to the GDS 1 min 41 s, the
 project's own checks 2 min 19 s, and the whole sign-off run 18 minutes::
@@ -16,7 +17,6 @@ project's own checks 2 min 19 s, and the whole sign-off run 18 minutes::
   pass: clk_core insertion delay within 350.0 ps at every corner
   scan shift: PASS (9 chains, see .../build/scan_shift/final/sim.log)
   fourstate: PASS (no unknown control output in 400 cycles after reset)
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   PASS  goals        3 of 3 items passed, 0 s
   PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS sandbank_srs: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults

@@ -225,7 +225,7 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 ECO_CONFIG := signoff/$(DESIGN)_$(ECO).toml
 ECO_SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(ECO)
 
-.PHONY: eco-source eco-synth eco-layout insertion-eco eco-equivalence fourstate-eco fourstate-eco-final signoff-eco-run withdrawn-eco check-eco scan-shift-eco
+.PHONY: ci-eco eco-source eco-synth eco-layout insertion-eco eco-equivalence fourstate-eco fourstate-eco-final signoff-eco-run withdrawn-eco check-eco scan-shift-eco
 $(eval $(call stamp,eco-source,design.json scripts/eco_design.py $(RTL_SOURCES) tb/sandbank_srs_tb.sv $(ECO_PATCHES),$(ECO_PATCHES)))
 $(ECO_SOURCES)/applied: $(STAMPS)/eco-source.sha
 	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
@@ -440,7 +440,13 @@ $(HANDOFF_LOGS)/slack.txt: $(HANDOFF_SLACKS) $(HANDOFF_SIGNOFF_OUT)/report.json 
 test:
 	python3 -m pytest -q tests
 
-ci: test bench synth cell-count place equivalence early check-floorplan
+# ECO 1 in CI: the patch applies to a copy, the ECO configuration's lock and design pass,
+# and every bench run of the patched RTL passes in four states.
+ci-eco: $(ECO_SOURCES)/applied
+	signoff run $(ECO_CONFIG) --only lock,design --out $(BUILD_DIR)/signoff/eco1_design -j $(CORES)
+	tools/fourstate_bench.sh $(ECO_DIR)/design.json $(ECO_DIR)/fourstate_rtl
+
+ci: test bench ci-eco synth cell-count place equivalence early check-floorplan
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(BUILD_DIR)/synth_units $(FLOW_WORK) $(EQ_DIR) $(STAMPS)

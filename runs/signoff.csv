@@ -16,3 +16,20 @@ sandbank_srs,setup_slack_ns,0.040116
 sandbank_srs,synth_cells,51969
 sandbank_srs,timed_endpoints,50550
 sandbank_srs,wire_length_um,340977
+sandbank_srs_eco1,bench_read_latency_max,4
+sandbank_srs_eco1,bench_symbol_cycles,33433
+sandbank_srs_eco1,bench_symbol_end_ns,46193
+sandbank_srs_eco1,bench_symbol_start_ns,14666
+sandbank_srs_eco1,cell_area_um2,9265.39
+sandbank_srs_eco1,core_area_um2,31146.4
+sandbank_srs_eco1,die_area_um2,31978
+sandbank_srs_eco1,excepted_endpoints,332
+sandbank_srs_eco1,exceptions,14
+sandbank_srs_eco1,hold_slack_ns,0.005767
+sandbank_srs_eco1,max_delays_ns,0.943
+sandbank_srs_eco1,period_ns,0.943
+sandbank_srs_eco1,power_mw,78.8913
+sandbank_srs_eco1,setup_slack_ns,0.040116
+sandbank_srs_eco1,synth_cells,52196
+sandbank_srs_eco1,timed_endpoints,50550
+sandbank_srs_eco1,wire_length_um,340993

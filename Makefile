@@ -128,15 +128,20 @@ $(FLOW_WORK)/insertion.txt: $(RESULTS)/6_final.gds scripts/clock_insertion.tcl s
 insertion: $(FLOW_WORK)/insertion.txt
 
 # Pictures of the final layout: a small one with the cells coloured by unit and no supply
-# straps, and a routed one with the signal wires
+# straps, and a routed one with the signal wires. PICTURE_VARIANT picks the layout, by
+# default that of ECO 1 (release 1.1); base gives release 1.0's.
 PYTHON_EXE ?= python3
+PICTURE_VARIANT ?= eco1
+PICTURE_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN)/$(PICTURE_VARIANT)
+PICTURE_DIR = $(FLOW_WORK)/pictures/$(PICTURE_VARIANT)
 PICTURE_LEFS = $(SYNTH_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef
-PICTURES := $(FLOW_WORK)/layout-small.png $(FLOW_WORK)/layout-routed.png
-$(PICTURES) &: $(RESULTS)/6_final.gds scripts/layout_pictures.py
-	@QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_pictures.py --def $(RESULTS)/6_final.def \
-	  $(addprefix --lef ,$(PICTURE_LEFS)) --small $(FLOW_WORK)/layout-small.png --routed $(FLOW_WORK)/layout-routed.png \
-	  > $(FLOW_WORK)/pictures.log 2>&1 || { tail -20 $(FLOW_WORK)/pictures.log; exit 1; }
-	cat $(FLOW_WORK)/pictures.log
+PICTURES = $(PICTURE_DIR)/layout-small.png $(PICTURE_DIR)/layout-routed.png
+$(PICTURE_DIR)/layout-small.png $(PICTURE_DIR)/layout-routed.png &: $(PICTURE_RESULTS)/6_final.gds scripts/layout_pictures.py
+	@mkdir -p $(PICTURE_DIR)
+	@QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_pictures.py --def $(PICTURE_RESULTS)/6_final.def \
+	  $(addprefix --lef ,$(PICTURE_LEFS)) --small $(PICTURE_DIR)/layout-small.png --routed $(PICTURE_DIR)/layout-routed.png \
+	  > $(PICTURE_DIR)/pictures.log 2>&1 || { tail -20 $(PICTURE_DIR)/pictures.log; exit 1; }
+	cat $(PICTURE_DIR)/pictures.log
 pictures: $(PICTURES)
 
 # Equivalence of the synthesized netlist with the RTL

@@ -299,6 +299,7 @@ check-eco: $(ECO_RESULTS)/6_final.gds
 	python3 scripts/cell_count.py $(ECO_RESULTS)/6_final.v --slvt-max 28
 
 $(ECO_DIR)/insertion.txt: $(ECO_RESULTS)/6_final.gds scripts/clock_insertion.tcl scripts/check_insertion.py $(FUNC_SDC)
+	@mkdir -p $(@D)
 	@for corner in SS FF; do \
 	  PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="$(MACROS)" CORNER=$$corner LAYOUT_DEF=$(ECO_RESULTS)/6_final.def \
 	  LAYOUT_SPEF=$(ECO_RESULTS)/6_final.spef LAYOUT_SDC=$(FUNC_SDC) ARRIVALS_OUT=$(ECO_DIR)/arrivals_$$corner.txt \

@@ -29,6 +29,9 @@ route-05  ``68080b2`` [#r]_  ``1bcdd76``  GDS             +40.1     0.0       +5
 clean-01  ``63e68cb``        ``1bcdd76``  sign-off        +40.1     0.0       +5.8        0         0        211.2 x 151.4  51,985 / 58,740
 clean-02  ``44ac0dc``        ``1bcdd76``  sign-off        +40.1     0.0       +5.8        0         0        211.2 x 151.4  51,985 / 58,740
 clean-03  ``0e5776b``        ``1bcdd76``  sign-off        +40.1     0.0       +5.8        0         0        211.2 x 151.4  51,985 / 58,740
+eco1-01   ``989c90f``        ``1bcdd76``  ECO, sign-off   +40.1     0.0       +5.8        0         0        211.2 x 151.4  51,985 / 58,746 [#e]_
+clean-04  ``c64a83d``        ``1bcdd76``  sign-off, 1.1   +40.1     0.0       +5.8        0         0        211.2 x 151.4  51,985 / 58,746 [#e]_
+clean-05  ``4dc096f``        ``1bcdd76``  sign-off, 1.1   +40.1     0.0       +5.8        0         0        211.2 x 151.4  51,985 / 58,746 [#e]_
 ========  =================  ===========  ==============  ========  ========  ==========  ========  =======  =============  ======================
 
 .. [#n] Synthesized cells as ``scripts/cell_count.py`` counts them, the 16 memories
@@ -42,6 +45,8 @@ clean-03  ``0e5776b``        ``1bcdd76``  sign-off        +40.1     0.0       +5
 .. [#g] The flow's global route estimates; detailed routing left faults that stopped extraction.
 .. [#h3] Of which 3,345 hold cells. Cell area 9,231 um2, utilization 58.1% (cells, taps and memories over the core).
 .. [#h5] Of which 3,291 hold cells. Cell area 9,265 um2, utilization 58.2%.
+.. [#e] The RTL is 1.0's with the patch of ``eco/`` applied. The placed count is 1.0's
+   layout with the six gates of ECO 1, which keeps 1.0's synthesized netlist.
 .. [#r] The first commit that holds every input of the route-05 layout (RTL, constraints,
    synthesis script and flow scripts). clean-01 rebuilt it from a clean checkout of a
    later commit with the same inputs, and its final DEF equals route-05's byte for byte.
@@ -52,6 +57,10 @@ clean-01, clean-02 and clean-03 rebuilt it from clean checkouts with ``make sign
 (their run records). Each also passed ``signoff run --release``. clean-03,
 at the release commit of 1.0, repeated clean-02 after the hand-off rules moved
 into the Makefile and their checks were tightened.
+eco1-01 made ECO 1 on the clean-03 layout and signed it off. clean-04 rebuilt 1.0 and
+ECO 1 from a clean checkout, and both sign-off runs passed, but the ECO's
+insertion check failed for want of its build folder. clean-05, at the release
+commit of 1.1, repeated it with that fixed (their run records).
 route-02's sign-off run failed on the grid's via stacks, the drop and the scan
 ports' budgets. route-04 (three hookups of the memory clock gates) was judged
 on the flow's figures alone and not kept.
@@ -59,9 +68,10 @@ on the flow's figures alone and not kept.
 Other runs
 ----------
 
-Four records hold runs that built no layout: probe-01 and probe-03 ran the
-two surviving mutants through every bench run, probe-02 ran the bench to its
-end in four states, and drc-01 repeated the sign-off's DRC with other draws of windows on
+Five records hold runs that built no layout: probe-01 and probe-03 ran the
+two surviving mutants through every bench run, probe-02 ran the bench's reads
+run to its end in four states, fourstate-01 all twelve runs on the frozen RTL,
+the patched RTL and both final netlists, and drc-01 repeated the sign-off's DRC with other draws of windows on
 the released layout.
 
 Cells by unit

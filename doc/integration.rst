@@ -6,21 +6,25 @@ Sandbank-SRS is handed to the SoC as one hard block, ``sandbank_srs``, of
 211.154 x 151.444 um on ASAP7. The SoC places 16 copies. Signals are routed on
 M2 to M7 inside the block and reach its edges on M4 (east and west) and M5
 (north and south). The supply enters on M9 straps, and M8 and M9 carry nothing
-else. Every figure below comes from the layout of run clean-03, which a clean
-checkout of the release commit rebuilt and signed off (run record clean-03).
-Its DEF is the same, byte for byte, as that of run route-05.
+else. Release 1.1 is the current one. Every figure below comes from the
+layouts of run clean-05, which a clean checkout of the release commit rebuilt
+and signed off (run record clean-05), and holds for 1.1 and 1.0 alike unless
+section Release 1.1 says otherwise.
 
 Hand-off views
 ==============
 
-``make handoff`` builds the views from the final layout into
-``build/handoff/``, reads them back and times them alone. By default it takes
-the layout that the flow builds in ``build/flow``, and it needs the whole
-sign-off run of that layout (``make signoff``), whose slacks it compares with.
+``make handoff`` builds the views of release 1.1 from the ECO's final layout
+into ``build/handoff/eco1/``, reads them back and times them alone, and
+``make handoff HANDOFF_VARIANT=base`` does the same for release 1.0 into
+``build/handoff/base/``. By default it takes the layouts that the flow builds
+in ``build/flow``, and it needs the whole sign-off run of the same layout
+(``make signoff``), whose slacks it compares with.
 It refuses a sign-off report whose DEF is not the one it hands off.
 ``HANDOFF_FLOW`` names the flow folder of another finished layout, the one
 that holds its ``results`` and ``scan_chains.txt``. Logs, the reference pins
-and the model constraints go to ``build/handoff_logs/``.
+and the model constraints go to ``build/handoff_logs/``, in a folder for each
+release.
 
 =============================  ==============================================
 File                           Content
@@ -43,8 +47,8 @@ File                           Content
 =============================  ==============================================
 
 Every view is rebuilt by ``make handoff`` from the final database, and the
-final database by ``make final`` (``make signoff`` runs both the flow and the
-sign-off). The GDS, the logical netlist and the scan chains are copies of
+final database by ``make final`` for 1.0 and ``make eco-layout`` for 1.1
+(``make signoff`` runs the flow, the ECO and both sign-off runs). The GDS, the logical netlist and the scan chains are copies of
 the flow's output. The abstract and the physical netlist are written from the
 final database, and the SPEF is extracted from the final DEF with the kit's
 rules and the platform's via resistances, as sign-off extracts. The kit has a
@@ -71,7 +75,8 @@ LEF or from either timing model, or where the LEF's outline differs from the
 die (``scripts/check_handoff.py``). It then times the views alone: a plain
 OpenSTA session for each mode and corner reads the kit's Liberty and the
 hand-off netlist, SPEF and constraints, and its worst slacks must lie within
-2 ps of the sign-off run's (``scripts/compare_slack.py``). On clean-03:
+2 ps of the sign-off run's (``scripts/compare_slack.py``). On the views of
+1.1 in clean-05:
 
 ======  ======  ======  ==========  =============  ==========
 Mode    Corner  Check   Views (ps)  Sign-off (ps)  Difference
@@ -96,7 +101,7 @@ the kit's Liberty has the same blind spot.
 The timing models leave out path exceptions with ``-through`` or ``-to``
 (the clock-to-clock bounds of the register crossing), and the writer warns
 that a model may then be tighter than the layout. These arcs were read from
-the clean-03 models, each the larger of rise and fall at the smallest input
+the clean-05 models of 1.1, each the larger of rise and fall at the smallest input
 slew and load:
 
 =======================================  =============  =============
@@ -146,7 +151,7 @@ Resets.
 
 The specification caps the insertion delay of ``clk_core`` at 350 ps at SS, to
 keep the block in step with its front-end and beamforming-weight neighbours.
-In clean-03 (``make insertion``) the largest was 248.7 ps at SS, with a mean
+In clean-05 (``make insertion`` and ``make insertion-eco``, the same for both releases) the largest was 248.7 ps at SS, with a mean
 of 235.5 ps over the registers and 226.4 to 243.2 ps at the memories, and
 148.3 ps at FF (mean 138.1 ps). A neighbour balances against these figures,
 and the SS figure leaves 101 ps of the 350 ps cap. The models carry the tree
@@ -222,7 +227,7 @@ feed points           every 4 um along the strap under the pad
 ====================  =====================================================
 
 With these bumps the static drop inside the block was 2.16% on ``VDD`` and
-2.05% on ``VSS`` (sign-off of clean-03), against the specification's 3% per
+2.05% on ``VSS`` (both sign-off runs of clean-05), against the specification's 3% per
 rail, which is 72% of that limit. Where the SoC shares the 3% between its
 levels, the block needs 2.16% of it from the bumps down. The drop of the SoC's
 bumps and package comes on top, so a coarser bump pitch or a different offset
@@ -238,7 +243,7 @@ Every flop is a scan flop, and the clock gates open while ``scan_en`` is high.
 it at 1, drives both clocks at 100 MHz and holds both resets high.
 
 =====  ========  ====================================  ================
-Chain  Clock     Ports                                 Flops (clean-03)
+Chain  Clock     Ports                                 Flops (clean-05)
 =====  ========  ====================================  ================
 0      clk_core  ``scan_in[0]``, ``scan_out[0]``       1,474
 1 to   clk_core  ``scan_in[1]`` to ``scan_in[7]``,     1,475 each
@@ -266,3 +271,42 @@ synchroniser passes each way and the wait of the register addressed. The
 register map and its waits are given in the Sandbank-SRS interface, sections
 Register port and Registers, and the protocols of the other ports in its
 sections Sample input, Result port and Channel read port.
+
+Release 1.1
+===========
+
+Release 1.1 adds a reset to one register, ``busy_set_u0`` of the input
+sequencer, as a functional ECO on the routed 1.0 layout (Sandbank-SRS release
+1.1 notes). Six ``AND2x2`` gates were placed in free sites, and 15 nets were
+routed again. Ports, pins, pin order, outline, the placement of every 1.0 cell
+and the clock tree are unchanged, and so are the timing, insertion delay, drop
+and power figures above.
+
+The SoC team must take these views again:
+
+=============================  ==============================================
+File                           Change from 1.0
+=============================  ==============================================
+``sandbank_srs.gds``           six gates, their wires and the fill around
+                               them
+``sandbank_srs.v``             six gates and six nets
+``sandbank_srs_physical.v``    the same, and the fill around the gates
+``sandbank_srs.spef``          the 15 nets routed again
+``sandbank_srs_SS.lib``,       area 0.525 um2 larger, ``res_ready`` setup
+``sandbank_srs_FF.lib``        and hold arcs up to 0.23 ps apart, other arcs
+                               0.01 ps or less
+=============================  ==============================================
+
+The LEF, ``func.sdc``, ``shift.sdc``, the pin order and the scan chains are
+the same as 1.0's, byte for byte, so a top's floorplan, pin access, constraints
+and test patterns need no change.
+
+In four-state simulation the 1.0 RTL stalls at the first group start of every
+bench run, and the 1.1 RTL passes all twelve runs to their end (run
+fourstate-01). The final netlists of both releases pass all twelve runs in four
+states with the kit's cell models, from unknown flops and without delays. A
+top that simulates the block's netlist in four states sees no difference
+between the releases, and one that simulates its RTL needs 1.1. The data ports
+``res_data``, ``chan_rsp_data`` and ``reg_rdata`` stay unknown until first
+loaded in both releases, which the Sandbank-SRS interface, section Unknown
+values, describes.

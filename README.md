@@ -9,9 +9,11 @@ of delay taps. For each user it returns a timing advance, a power and an SNR
 north to the scheduler, and it keeps a wideband channel coefficient per user,
 antenna and segment in a channel store that the beamforming-weight block reads
 from the east edge. The block is one flat level, `sandbank_srs`, on ASAP7 at
-1.06 GHz (943 ps), with 16 SRAM macros and 51,969 synthesized cells.
+1.06 GHz (943 ps), with 16 SRAM macros and 51,969 synthesized cells. Release
+1.1 is release 1.0 with one functional ECO on its routed layout, which resets
+the input sequencer's `busy_set_u0`.
 
-![Final layout of run clean-03: standard cells coloured by unit, memories labelled by function, pin groups on the edges, supply straps left out](runs/layout-small.png)
+![Final layout of release 1.1, run clean-05: standard cells coloured by unit, memories labelled by function, pin groups on the edges, supply straps left out](runs/layout-small.png)
 
 Data enter on the west edge and cross the die eastwards: the input sequencer
 with the sequence generator (red), the IFFT along the south with its feedback
@@ -21,51 +23,76 @@ east edge. The documents under `doc/` describe the design: the Sandbank-SRS
 specification (with floorplan and clocking), the interface (ports, registers
 and every ordering rule), the design review (faults found in the plan, their
 fixes and the tests that cover them) and the integration notes for the SoC
-team. The release notes of 1.0 stand beside them, and `runs/` holds every run
-with its record.
+team. The release notes of 1.0 and 1.1 stand beside them, and `runs/` holds
+every run with its record.
 
 ## Targets and results
 
-Every figure comes from run clean-03: a clean checkout of commit `0e5776b`
-(RTL frozen at `1bcdd76`), `make signoff` from an empty build folder on 8
-cores, then `signoff run --release` and `make handoff` on the same layout.
-Timing is sign-off's, on extracted parasitics in both modes; memory paths rest
-on the memories' typical-only views and are estimates.
+Every figure comes from run clean-05: a clean checkout of commit `4dc096f`,
+`make signoff` from an empty build folder on 8 cores, which rebuilt and
+signed off release 1.0 and ECO 1, then `signoff run --release` on the ECO
+configuration and `make handoff` for both releases. The figures are those of
+release 1.1, the ECO's layout. Timing is sign-off's, on extracted parasitics
+in both modes; memory paths rest on the memories' typical-only views and are
+estimates.
 
-| Target (specification) | Limit | Measured | Run, commit |
+| Target (specification) | Limit | Measured (1.1) | Run, commit |
 |---|---|---|---|
-| Clock (SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty) | 943 ps | setup slack +40.1 ps (func), +710.0 ps (shift) | clean-03, `0e5776b` |
-| Hold at FF (8 ps uncertainty) | 0 ps | +5.8 ps (both modes) | clean-03, `0e5776b` |
-| Clock insertion delay at SS | 350 ps | 248.7 ps largest, 235.5 ps mean (FF: 148.3 ps largest) | clean-03, `0e5776b` |
-| Clock skew (plan's target) | 40 ps | 19.5 ps | clean-03, `0e5776b` |
-| SLVT share of cells | 28% | 8.1% | clean-03, `0e5776b` |
-| Static IR drop per rail | 3% | 2.16% (VDD), 2.05% (VSS), fed at 16 um bumps every 50 um | clean-03, `0e5776b` |
-| Signal layers | M1 to M7 | M2 to M7 (18,889 um on M7, none on M8 and M9); M7 also carries supply straps (specification, section Clock, power and scan) | clean-03, `0e5776b` |
-| Outline | 1.4:1, die at most 32,000 um2 | 211.154 x 151.444 um (1.394:1), 31,978 um2 | clean-03, `0e5776b` |
-| Starting utilization | 53% | 53% (58.2% final, with hold cells and taps) | clean-03, `0e5776b` |
-| Cells (synthesized, without hold cells) | about 50,000, at most 100,000 | 51,969 with `N_ENGINES` = 4; 58,740 placed | clean-03, `0e5776b` |
-| Withdrawn 256x256 memory (memory release) | none | none in the final netlist or GDS | clean-03, `0e5776b` |
-| Throughput (memory release): symbol cycles, comb-4, 128 segments | 35,348 | 33,433 (bench, workload run) | clean-03, `0e5776b` |
-| Read latency (memory release) | 4 cycles | 4 at most (bench, reads run) | clean-03, `0e5776b` |
-| DRC, LVS, routing | clean | no DRC marker beyond the stock block's rules, LVS clean, 0 router faults | clean-03, `0e5776b` |
-| Coverage (lines, branches) | 90% | 100%, 100% | clean-03, `0e5776b` |
-| Mutants (all, control) | 26/30, 14/20 | 29/30, 19/20 | clean-03, `0e5776b` |
-| Hand-off views' worst slacks against sign-off's (project check) | 2 ps | worst slacks within 1.26 ps in both modes at SS and FF | clean-03, `0e5776b` |
+| Clock (SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty) | 943 ps | setup slack +40.1 ps (func), +710.0 ps (shift) | clean-05, `4dc096f` |
+| Hold at FF (8 ps uncertainty) | 0 ps | +5.8 ps (both modes) | clean-05, `4dc096f` |
+| Clock insertion delay at SS | 350 ps | 248.7 ps largest, 235.5 ps mean (FF: 148.3 ps largest) | clean-05, `4dc096f` |
+| Clock skew (plan's target) | 40 ps | 19.5 ps | clean-05, `4dc096f` |
+| SLVT share of cells | 28% | 8.1% | clean-05, `4dc096f` |
+| Static IR drop per rail | 3% | 2.16% (VDD), 2.05% (VSS), fed at 16 um bumps every 50 um | clean-05, `4dc096f` |
+| Signal layers | M1 to M7 | M2 to M7 (18,889 um on M7, none on M8 and M9); M7 also carries supply straps (specification, section Clock, power and scan) | clean-05, `4dc096f` |
+| Outline | 1.4:1, die at most 32,000 um2 | 211.154 x 151.444 um (1.394:1), 31,978 um2 | clean-05, `4dc096f` |
+| Starting utilization | 53% | 53% (58.2% final, with hold cells and taps) | clean-05, `4dc096f` |
+| Cells (synthesized, without hold cells) | about 50,000, at most 100,000 | 51,969 with `N_ENGINES` = 4 (1.0's synthesis, which the ECO keeps); 58,746 placed | clean-05, `4dc096f` |
+| Withdrawn 256x256 memory (memory release) | none | none in the final netlist or GDS | clean-05, `4dc096f` |
+| Throughput (memory release): symbol cycles, comb-4, 128 segments | 35,348 | 33,433 (bench, workload run) | clean-05, `4dc096f` |
+| Read latency (memory release) | 4 cycles | 4 at most (bench, reads run) | clean-05, `4dc096f` |
+| DRC, LVS, routing | clean | no DRC marker beyond the stock block's rules, LVS clean, 0 router faults | clean-05, `4dc096f` |
+| Coverage (lines, branches) | 90% | 100%, 100% | clean-05, `4dc096f` |
+| Mutants (all, control) | 26/30, 14/20 | 29/30, 19/20 | clean-05, `4dc096f` |
+| ECO: cells added, moved, resized, removed (own goals) | 6, 0, 0, 0 | 6, 0, 0, 0 | clean-05, `4dc096f` |
+| ECO: nets routed again (own goal) | 18 | 15 | clean-05, `4dc096f` |
+| ECO: pins, pin order, outline, placement, clock tree of 1.0 | unchanged | unchanged | clean-05, `4dc096f` |
+| Four-state bench runs to their end (project check) | all 12 | 12 of 12 on the patched RTL and on the final netlist | clean-05, `4dc096f` |
+| Hand-off views' worst slacks against sign-off's (project check) | 2 ps | worst slacks within 1.26 ps in both modes at SS and FF | clean-05, `4dc096f` |
+
+## Changes since 1.0
+
+Release 1.1 resets `busy_set_u0` to 0 with the core reset. In four-state
+simulation of the 1.0 RTL the result sender's shift by that register made the
+whole busy mask unknown, and every bench run stalled at its first group
+start (run fourstate-01). The RTL change is `eco/0001-reset-busy-set-u0.patch`,
+which make applies to a copy of the frozen RTL. On the layout,
+`flow/eco1.tcl` puts an `AND2x2` with the active-low core reset in front of
+each of the six D pins, in free sites beside the flops, and routes only the
+touched nets again (run eco1-01). The sign-off configuration
+`signoff/sandbank_srs_eco1.toml` holds the change to its plan with a frozen
+table and goals. All twelve bench runs now pass in four states on the patched
+RTL. The GDS, both netlists, the SPEF and the timing models change, and the
+LEF, constraints, pin order and scan chains stay as in 1.0 (integration
+notes, section Release 1.1).
 
 ## Status
 
-The block is **signed off**. In run clean-03 the whole `signoff run` gave
-SIGNOFF PASS in both modes at every corner, and the project's own checks in
-`make signoff` passed: clock insertion delay, floorplan, Vt share and scan
-chains on the final layout, the withdrawn memory in the final netlist and GDS,
-the scan shift simulation of all nine chains and the four-state run of the
-RTL. `signoff run --release` on the same layout also gave SIGNOFF PASS and
-named no bar. Its final DEF is the same, byte for byte, as that of run
-route-05, the first signed-off layout.
+Releases 1.0 and 1.1 are **signed off**. In run clean-05 `make signoff`
+rebuilt both from a clean checkout, and both whole sign-off runs gave SIGNOFF
+PASS in both modes at every corner, together with the project's own checks of
+each: clock insertion delay, floorplan, Vt share and scan chains on the final
+layout, the withdrawn memory in the final netlist and GDS, the scan shift
+simulation of all nine chains, the four-state runs (1.0: the 400 cycles after
+reset; 1.1: every bench run to its end on the patched RTL and on the final
+netlist) and, for the ECO, the equivalence of its final netlist with the
+patched RTL. `signoff run --release` on the ECO configuration also gave
+SIGNOFF PASS and named no bar.
 
 The limits were locked again at RTL freeze (a die of at most 32,000 um2, and
-100,000 cells as the ceiling itself). No item is open, so the project keeps
-no `signoff/pending`.
+100,000 cells as the ceiling itself), and ECO 1's limits include them
+unchanged. No item is open, so the project keeps no `signoff/pending` and no
+`tb/pending`.
 
 The RTL is frozen at commit `1bcdd76`. At freeze the synthesized standard
 cells take 7,609 um2 and the 16 memories 8,713 um2; at 53% starting
@@ -83,30 +110,32 @@ Build output goes to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the bench through sign-off (lock, design, bench, coverage and mutants), synthesis, cell count, the flow through placement, equivalence of the synthesized and placed netlists with the RTL, early sign-off on the placed layout, and the floorplan and scan check |
+| `make ci` | the test command: model tests, the bench through sign-off (lock, design, bench, coverage and mutants), the ECO patch applied to a copy with the ECO configuration's lock and design checks and its four-state bench runs, synthesis, cell count, the flow through placement, equivalence of the synthesized and placed netlists with the RTL, early sign-off on the placed layout, and the floorplan and scan check |
 | `make synth`, `make place` | synthesis, and the flow through global and detailed placement |
 | `make route`, `make final` | clock tree and routing, then the timing ECO, fill, GDS and SPEF of the final layout |
-| `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks on the final layout; every part runs, and any failure fails it |
-| `make handoff` | after `make signoff`: the hand-off views in `build/handoff/`, read back against the layout and timed alone against sign-off |
-| `make pictures` | the small and the routed picture of the final layout |
+| `make eco-source`, `make eco-layout` | the ECO patch applied to a copy of the RTL and bench in `build/eco1/src`, and the ECO stage on the final 1.0 database with its final report and GDS (flow variant `eco1`) |
+| `make signoff` | the flow to GDS, ECO 1 on it, the whole sign-off run of each configuration and the project's own checks on each final layout; every part runs, and any failure fails it |
+| `make handoff` | after `make signoff`: the views of release 1.1 in `build/handoff/eco1/`, read back against the layout and timed alone against sign-off; `HANDOFF_VARIANT=base` gives release 1.0's in `build/handoff/base/` |
+| `make pictures` | the small and the routed picture of the final layout of 1.1 (`PICTURE_VARIANT=base` for 1.0) |
 
 `.ci/run` installs what it uses and runs `make ci`. The model and script tests
 in `make test` skip one test, the scan shift run of a netlist, unless `make
 scan-shift` sets `SCAN_SHIFT_NETLIST`. `make signoff` runs the scan shift of
-the final netlist in its part `scan-shift-final`. From a clean checkout, `make
-signoff` took 21 minutes on 8 cores in run clean-03, of which the flow to GDS
-took under two and the sign-off run 17.
+the final netlists in its parts `scan-shift-final` and `scan-shift-eco`. From a
+clean checkout, `make signoff` took 45 minutes on 8 cores in run
+clean-05, most of it in the two sign-off runs.
 
 ## Hand-off
 
-`make handoff` writes the GDS, the LEF abstract (M1 to M7 blocked, the M8
+`make handoff` writes, for release 1.1, the GDS, the LEF abstract (M1 to M7 blocked, the M8
 straps as obstructions, supply pins on M9), timing models at SS and FF, the
 logical and physical netlists, the SPEF, stand-alone constraints of both
 modes, the east and west pin order and the scan chains. It fails where a port
 of the layout is missing from the LEF or from a timing model, or where the
 LEF's outline differs from the die, and where a plain STA session on the views
 misses sign-off's worst slacks by more than 2 ps. The integration notes,
-section Hand-off views, describe each view and how it is rebuilt.
+section Hand-off views, describe each view and how it is rebuilt, and section
+Release 1.1 which views changed since 1.0.
 
 ## Known weaknesses
 
@@ -146,13 +175,12 @@ section Hand-off views, describe each view and how it is rebuilt.
   it read 7.03 ps of hold slack at FF where sign-off, which times them, read
   5.77 ps.
 - The scan shift simulation runs the final netlist without delays.
-- In four-state simulation the bench's full runs stall and end on their
-  watchdog (the reads run after 150,000 core cycles, run probe-02). Every
-  run passes in sign-off's two-state Verilator runs of the RTL and of the
-  final netlist, from all-ones and random start states (run clean-03). The
-  sender shifts its run of busy bits by `busy_set_u0`, a register without
-  reset, and a shift by an unknown amount is unknown in every bit even when
-  the run is zero. `busy_mask` then stays unknown and the input sequencer's
-  busy check holds the next group. Hardware shifts zeros whatever the
-  amount. The project's four-state run covers only the 400 cycles after
-  reset, in which no control output is unknown.
+- Four-state simulation of the final netlist does not show the ECO's fix: the
+  1.0 netlist passes all twelve bench runs in four states with the kit's cell
+  models too, because its shifter gives 0 for zero busy bits whatever the
+  select (run fourstate-01). Only the RTL runs tell the releases apart.
+- Unknowns that no bench run reaches stay as they are, each forbidden by the
+  specification or allowed by the interface (run fourstate-01): a group on
+  configuration words that were never written, a short sequence on a ROW
+  register that was never written, traffic before the sine table is loaded,
+  port data while its valid is low, and an unknown `scan_en`.

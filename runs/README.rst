@@ -14,7 +14,8 @@ folder, ``make -k ci`` took 3 min 42 s on 8 cores at place-03, of which the
 flow through placement and both equivalence proofs take about 75 s; the flow
 from the clock tree to the GDS takes about two minutes more, and a whole
 sign-off run 18 to 20 minutes. The clean runs cloned the commit into an empty
-folder and ran ``make signoff`` there, which took 22 minutes in all.
+folder and ran ``make signoff`` there, which took 22 minutes in all for 1.0
+alone and 45 minutes from clean-04 on, with ECO 1 and its sign-off run.
 
 ========  =================  ===========  ==============  ========  ========  ==========  ========  =======  =============  ======================
 Run       Commit             RTL          Stage           WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC      Die (um)       Cells [#n]_

@@ -313,6 +313,59 @@ insertion-eco: $(ECO_DIR)/insertion.txt
 scan-shift-eco: $(ECO_RESULTS)/6_final.gds
 	SCAN_SHIFT_WORK=$(BUILD_DIR)/scan_shift/eco1 tools/scan_shift.sh $(ECO_RESULTS)/6_final.v $(FLOW_WORK)/scan_chains.txt
 
+# Compact derivative (release 2.0)
+# Release 1.1's function, from the patched RTL's netlist, on the smaller outline of
+# flow/compact.mk. The stages follow the block's own, each saved as the flow variant
+# compact, and a stage reruns when its inputs' content changes.
+COMPACT := compact
+COMPACT_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/$(COMPACT)
+COMPACT_REPORTS := $(FLOW_WORK)/reports/asap7/$(DESIGN)/$(COMPACT)
+COMPACT_LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN)/$(COMPACT)
+COMPACT_DIR := $(BUILD_DIR)/$(COMPACT)
+COMPACT_PLACE_CHAINS := $(FLOW_WORK)/scan_chains_compact.txt
+COMPACT_CHAINS := $(FLOW_WORK)/scan_chains_compact_final.txt
+COMPACT_CONFIG := signoff/$(DESIGN)_$(COMPACT).toml
+COMPACT_SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(COMPACT)
+COMPACT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/compact.mk \
+               WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(COMPACT) BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(CORES) $(FLOW_TOOL_ARGS)
+COMPACT_FLOORPLAN_FILES := flow/compact.mk flow/compact_floorplan.tcl flow/compact_macro_place.tcl flow/compact_pins.tcl \
+                           $(filter-out flow/floorplan.tcl flow/macro_place.tcl flow/pins.tcl,$(FLOORPLAN_FILES))
+COMPACT_CTS_FILES := flow/compact.mk flow/compact_cts_post.tcl flow/scan_restitch.tcl $(CTS_FILES)
+
+.PHONY: floorplan-compact place-compact cts-compact route-compact final-compact
+$(eval $(call stamp,floorplan-compact,$(COMPACT_FLOORPLAN_FILES),$(LAYOUT)))
+$(COMPACT_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan-compact.sha $(ECO_SYNTH_DIR)/$(DESIGN).v
+	rm -rf $(COMPACT_RESULTS) $(COMPACT_REPORTS) $(COMPACT_LOGS)
+	$(COMPACT_FLOW) do-yosys do-1_synth do-floorplan
+floorplan-compact: $(COMPACT_RESULTS)/2_floorplan.odb
+
+$(eval $(call stamp,place-compact,flow/compact.mk $(PLACE_FILES),$(LAYOUT)))
+$(COMPACT_RESULTS)/3_place.odb: $(STAMPS)/place-compact.sha $(COMPACT_RESULTS)/2_floorplan.odb
+	rm -f $(COMPACT_RESULTS)/3_*
+	$(COMPACT_FLOW) do-place
+	python3 scripts/check_withdrawn.py $(COMPACT_RESULTS)/3_place.def
+place-compact: $(COMPACT_RESULTS)/3_place.odb
+
+$(eval $(call stamp,cts-compact,$(COMPACT_CTS_FILES),$(LAYOUT)))
+$(COMPACT_RESULTS)/4_cts.odb: $(STAMPS)/cts-compact.sha $(COMPACT_RESULTS)/3_place.odb
+	rm -f $(COMPACT_RESULTS)/4_* $(COMPACT_RESULTS)/5_* $(COMPACT_RESULTS)/6_*
+	$(COMPACT_FLOW) do-cts
+cts-compact: $(COMPACT_RESULTS)/4_cts.odb
+
+$(eval $(call stamp,route-compact,flow/compact.mk $(ROUTE_FILES),$(LAYOUT)))
+$(COMPACT_RESULTS)/5_route.odb: $(STAMPS)/route-compact.sha $(COMPACT_RESULTS)/4_cts.odb
+	rm -f $(COMPACT_RESULTS)/5_* $(COMPACT_RESULTS)/6_*
+	$(COMPACT_FLOW) do-route
+route-compact: $(COMPACT_RESULTS)/5_route.odb
+
+$(eval $(call stamp,final-compact,flow/compact.mk $(FINAL_FILES),$(LAYOUT)))
+$(COMPACT_RESULTS)/6_final.gds: $(STAMPS)/final-compact.sha $(COMPACT_RESULTS)/5_route.odb
+	rm -f $(COMPACT_RESULTS)/6_*
+	$(COMPACT_FLOW) do-finish
+	$(COMPACT_FLOW) do-gds
+	python3 scripts/check_withdrawn.py $(COMPACT_RESULTS)/6_final.v $@
+final-compact: $(COMPACT_RESULTS)/6_final.gds
+
 # Hand-off views of the final layout
 # Release 1.1 is the layout of ECO 1 (HANDOFF_VARIANT eco1), and release 1.0 stays buildable
 # with HANDOFF_VARIANT=base. HANDOFF_FLOW names the flow folder whose final layout is handed

@@ -1,0 +1,3 @@
+# After the clock tree: chains stitched again by leaf, then the block's own steps
+source $::env(PROJECT_DIR)/flow/scan_restitch.tcl
+source $::env(PROJECT_DIR)/flow/cts_post.tcl

@@ -1,0 +1,153 @@
+# Scan chains stitched again by clock tree leaf
+# The chains were stitched by location after global placement, before the tree had
+# leaves, so a QN to SI hop often runs between flops on different leaves. Such a hop
+# sees the 5% derate on both unshared clock paths at hold, which is most of the margin
+# that a short hop has. Once the tree is built, each chain keeps its flops, its scan
+# ports and its course along the column, but takes the flops leaf by leaf: the flops of
+# one leaf follow each other, and the leaves come in the order in which the old chain
+# first reached them. Hold repair then finds only the hops between leaves.
+
+set block [ord::get_db_block]
+
+proc scan_input {inst} {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    return [$inst findITerm SI]
+  }
+  set mux [[ord::get_db_block] findInst "[$inst getName]_scan_mux"]
+  if {$mux ne "NULL"} {
+    return [$mux findITerm A2]
+  }
+  return {}
+}
+
+proc clock_leaf {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+proc crossing_ends {from to} {
+  set ends {}
+  foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    dict set ends [get_full_name [get_property $path_end endpoint]] 1
+  }
+  return $ends
+}
+
+# Chains as stitched at placement
+set chains {}
+set file [open $::env(SCAN_CHAIN_REPORT)]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^# chain ([0-9]+),} $line -> index]} {
+    dict set chains $index {}
+  } elseif {$line ne "" && [string index $line 0] ne "#" && ![string match "chain *" $line]} {
+    dict lappend chains $index $line
+  }
+}
+close $file
+if {[dict size $chains] != 9} {
+  utl::error FLW 955 "scan restitch: [dict size $chains] chains in $::env(SCAN_CHAIN_REPORT), not 9"
+}
+
+set ends [dict merge [crossing_ends clk_reg clk_core] [crossing_ends clk_core clk_reg]]
+set runs_before 0
+set runs_after 0
+set report_chains {}
+dict for {index names} $chains {
+  set flops [lmap name $names { $block findInst $name }]
+  if {"NULL" in $flops} {
+    utl::error FLW 956 "scan restitch: chain $index names a flop that the layout lacks"
+  }
+
+  # The chain's ends: the net that feeds its first scan input, and the input of the
+  # buffer chain from its last QN to the scan_out port, which is traced back from the port
+  set first_net [[scan_input [lindex $flops 0]] getNet]
+  set last_net [[[lindex $flops end] findITerm QN] getNet]
+  set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set out_input {}
+  for {set step 0} {$step < 20 && $out_input eq ""} {incr step} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]]} {
+      break
+    }
+    if {[[$driver findITerm A] getNet] eq $last_net} {
+      set out_input [$driver findITerm A]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$out_input eq ""} {
+    utl::error FLW 957 "scan restitch: chain $index does not end in buffers to scan_out\[$index\]"
+  }
+
+  # Leaves in the order the old chain reached them
+  set leaves {}
+  set previous_leaf {}
+  foreach inst $flops {
+    set leaf [clock_leaf $inst]
+    dict lappend leaves $leaf $inst
+    if {$leaf ne $previous_leaf} {
+      incr runs_before
+    }
+    set previous_leaf $leaf
+  }
+  set order [concat {*}[dict values $leaves]]
+  incr runs_after [dict size $leaves]
+
+  # A chain never ends on a synchroniser's first stage or a reset synchroniser's flop.
+  for {set position [expr {[llength $order] - 1}]} {$position >= 0} {incr position -1} {
+    set inst [lindex $order $position]
+    if {![dict exists $ends "[$inst getName]/D"] && ![string match DFFASR* [[$inst getMaster] getName]]} {
+      break
+    }
+  }
+  if {$position < 0} {
+    utl::error FLW 958 "scan restitch: chain $index has no flop that may end it"
+  }
+  if {$position != [llength $order] - 1} {
+    set plain [lindex $order $position]
+    set order [concat [lreplace $order $position $position] [list $plain]]
+  }
+
+  # Stitch
+  set previous $first_net
+  foreach inst $order {
+    set scan_in [scan_input $inst]
+    $scan_in disconnect
+    $scan_in connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan_out"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+  $out_input disconnect
+  $out_input connect $previous
+
+  dict set report_chains $index $order
+}
+
+# Chain report, in the form of the one written at placement
+set report [open $::env(SCAN_RESTITCH_REPORT) w]
+puts $report "# index, clock, length, first and last flop"
+dict for {index order} $report_chains {
+  set clock [expr {$index == 8 ? "clk_reg" : "clk_core"}]
+  puts $report "chain $index $clock [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
+}
+dict for {index order} $report_chains {
+  puts $report ""
+  puts $report "# chain $index, scan_in\[$index\] to scan_out\[$index\]"
+  foreach inst $order {
+    puts $report [$inst getName]
+  }
+}
+close $report
+puts "Scan restitch: runs of flops on one leaf along the chains, $runs_before before and $runs_after after"

@@ -933,6 +933,164 @@ clock, and no lockup latch is needed. No chain ends on the first stage of a
 synchroniser. The scan ports are declared in the RTL with ``scan_out`` tied low
 until stitching.
 
+Compact derivative floorplan (release 2.0)
+===========================================
+
+Release 2.0 carries release 1.1's function (the frozen RTL with the ECO 1
+patch, and the same testbench) into a smaller slot of the SoC floorplan. The
+SoC places sixteen copies of the block, so every um^2 counts sixteen times.
+The slot fixes the outline, and the starting utilization follows from it. It
+is the one planned departure from the block's limits, whose 53% stays the
+figure for releases 1.0 and 1.1. Every other limit holds unchanged. This
+section is the plan of the derivative, and the sections above stay the plan of
+1.0 and 1.1.
+
+Outline and utilization
+-----------------------
+
+The die is 198.0 x 141.4 um (27,997 um^2, 1.4:1 wide east to west), and the
+core is set 1.08 um inside it, 195.84 x 139.24 um or 27,269 um^2. The patched
+RTL synthesizes to 52,196 cells of 7,817 um^2, and with the 8,713 um^2 of
+macros that is a starting utilization of (7,817 + 8,713) / 27,269 = 60.6%.
+Outside the macros 18,556 um^2 remain, so the logic starts at 42% of that
+area. Release 1.1 ended at 9,265 um^2 of cells, which would be 50% of it. At
+1.1's 6,009 tracks over on the first global routes, the same cells on 11%
+less free area were expected to crowd the router more, so the derivative aims
+at fewer hold cells and a shorter data path rather than at a higher placement
+density.
+
+=================  ====================  ===========  ========================
+Item               Width x height (um)   Area (um^2)  Note
+=================  ====================  ===========  ========================
+die                198.0 x 141.4         27,997       at most 28,000
+core               195.84 x 139.24       27,269       1.08 um inside the die
+macros                                   8,713        16 memories
+cells, synthesis                         7,817        52,196 cells
+start                                    60.6%        cells and macros / core
+=================  ====================  ===========  ========================
+
+Data flow and placement
+-----------------------
+
+The samples enter at the middle of the west edge and the data leaves at the
+east and north edges, as in 1.0. In 1.0 the IFFT's register stages spread
+along the whole south half, under the channel store, and its output went back
+north-west to the reorder pair and the engines. The derivative puts the
+reorder pair where the IFFT ends:
+
+* West: the input sequencer, the sequence generator and the multiplier behind
+  the ``s_axis_*`` pins. The sine table is in the north-west corner (MY, pins
+  east) and the configuration memory in the south-west corner (MY, pins east)
+  beside the ``reg_*`` pins and the register block.
+* South: the three feedback register files in stage order between the
+  configuration memory and the reorder pair, each with its pins west and its
+  butterfly in front of them, 11.7 um apart. The twiddle multipliers and the
+  stages held in flops lie north of them, and the IFFT's last stage ends at the
+  reorder pair.
+* South-centre: the reorder pair on the south edge, mirrored (MY, R0) round a
+  shared pin channel that opens north towards the tap power and the engines.
+* Centre and north: the window engines between the reorder pair and the
+  writer, and the writer beside the results memory (north edge, R0, under the
+  ``res_*`` pins) and the channel store.
+* North-east: the channel store, four columns of two flush with the north and
+  east edges (MY, R0, MY, R0), its two pin channels open to the south. The
+  read pipeline's bank multiplexer and east output flops stand below it at the
+  ``chan_*`` pins.
+
+===============================  ===============  =================  ======
+Memory                           Lower left (um)  Size (um)          Orient
+===============================  ===============  =================  ======
+channel store, bank 0 (4)        119.0, 98.1      16.72 x 42.0 each  MY R0
+channel store, bank 1 (4)        119.0, 56.0      16.72 x 42.0 each  MY R0
+per-user results                 92.3, 118.5      16.72 x 21.6       R0
+reorder pair                     97.2, 1.1        38.4 x 42.0        MY R0
+feedback, 128x64 (stage 1)       39.5, 1.1        8.36 x 33.6        R0
+feedback, 64x64 (stage 2)        59.5, 1.1        8.36 x 28.0        R0
+feedback, 32x46 (stage 3)        79.5, 1.1        6.08 x 16.8        R0
+sine table                       1.1, 98.1        8.36 x 42.0        MY
+user configuration               1.1, 1.1         16.72 x 21.6       MY
+===============================  ===============  =================  ======
+
+The channel store's columns start at x 119.0, 140.7, 158.4 and 180.2 um (5 um
+pin channels, 1 um between backs). Every memory is flush with a core edge and
+has a halo of 0.5 um for rows, and the 5 um in front of its pins is a soft
+placement blockage, which keeps logic out of it during global placement and
+leaves room for hold cells on the memory inputs. The placer's target density
+is 0.62, as in 1.1. An idea is judged at global routing, where the router's
+own passes must end with no overflow and the first routes may not exceed 1.1's
+6,009 tracks over by more than 10%.
+
+Pins
+----
+
+The pin sides and the committed east and west order are 1.1's, and so are the
+pitches. The derivative's pin script places each group from its own floorplan,
+on routing tracks.
+
+=====  ===============================  ====  =======  ========================
+Edge   Ports                            Pins  Pitch    Segment (um)
+=====  ===============================  ====  =======  ========================
+West   ``s_axis_*``                     51    0.192    65.8 to 75.5, mid-edge
+East   ``chan_*``                       268   0.144    8.7 to 47.3, below store
+North  ``res_*``                        66    0.192    94.3 to 106.9, over
+                                                       the results memory
+South  ``reg_*``, ``clk_reg``,          81    0.144    19.8 to 31.4
+       ``rst_reg_n``
+South  ``clk_core``                     1              99.0, mid-edge
+South  ``rst_core_n``, ``scan_*``       20    0.144    101.0 to 103.8
+=====  ===============================  ====  =======  ========================
+
+Power grid and supply points
+----------------------------
+
+The grid is 1.1's, built by the same script from the core outline: M1 and M2
+rails, M5, M6 and M7 straps every 5.4 um, the M8 and M9 mesh of 1.8 um straps
+every 10.8 um with the supply pins on M9, and the memory grids with their
+denser straps over the feedback and reorder memories. The feedback memories
+now stand 11.7 um apart instead of about 14.6 um, so their M6 and M7 straps
+and the core grid between them carry the same current over a shorter stretch.
+The static drop is estimated with the SoC's bumps over the derivative's own
+die: a 16 um pad for each rail every 50 um, VDD at 25 um from the die's lower
+left corner in x and y and VSS at 0, each on the nearest M9 strap of its rail.
+These points are written from the derivative's final DEF into its sign-off
+configuration.
+
+Clock tree and scan
+-------------------
+
+The clock plan is 1.1's: ``clk_core`` at the middle of the south edge, the
+root trunk at double width and spacing, a tree of BUFx12f with at most 40 ps
+of skew, each memory's clock gate at its clock pin and on the register tree.
+The target is 300 ps of insertion at SS, under the cap of 350 ps.
+
+The scan chains are stitched by location after global placement, as in 1.1,
+and then stitched again once the tree is built, before hold repair. In 1.1
+most QN to SI hops joined flops on different leaves of the tree. A hop between
+two leaves has a launch and a capture clock path that share only the trunk,
+and at hold the 5% derate takes 5% off the launch side and adds 5% to the
+capture side of the unshared part, about 14 ps for the 140 ps of unshared path
+at FF. A short hop has about 16 ps of hold margin at FF (clock to QN of 35 to
+42 ps against about 7 ps of hold time and 8 ps of uncertainty), so the hop
+needed a delay cell. The second stitch keeps each chain's flops, ports and
+course, but takes the flops of one leaf one after the other, so that only the
+hops between leaves cross the tree. The chains stay eight on ``clk_core``, one
+on ``clk_reg``, balanced, and never end on a synchroniser's first stage.
+
+Channel read path
+-----------------
+
+The 256-bit read runs from the channel store's two pin channels, which open to
+the south at y 56 um, down to the east output flops at the ``chan_*`` pins.
+Edge 1 is the macros' own access (218 ps at SS). At edge 2 the words are
+registered in the flops beside the channel mouths, and at edge 3 the bank
+multiplexer drives the east output flops at the pins. The longest leg is from
+the north bank's outputs through its channel to the mouth (about 84 um) and the
+longest after that from the western mouth to the southern end of the pin
+segment (about 106 um), each in a cycle of its own, so the latency stays 4. The flops
+beside the macros and the output flops share the leaves of the east part of
+the tree, and the output flops' clock must not come late against the mean
+arrival, since the east output budget leaves 443 ps inside.
+
 Timing budgets
 ==============
 

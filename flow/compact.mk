@@ -14,6 +14,8 @@ override export CORE_UTILIZATION =
 export DIE_AREA = 0 0 198.0 141.4
 export CORE_AREA = 1.08 1.08 196.92 140.32
 export DIE_AREA_MAX = 28000
+export START_UTILIZATION = 60.6
+export REORDER_EDGE = south
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/compact_floorplan.tcl
 
 # Placement

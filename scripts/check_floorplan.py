@@ -145,8 +145,13 @@ def lef_sizes(paths):
 
 def settings(path):
     values = {}
+    folder = os.path.dirname(os.path.abspath(path))
     with open(path) as stream:
         for line in stream:
+            include = re.match(r"^\s*include\s+(.+?)\s*$", line)
+            if include:
+                values.update(settings(os.path.join(folder, include.group(1).replace("$(dir $(DESIGN_CONFIG))", ""))))
+                continue
             match = re.match(r"^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", line)
             if match:
                 values[match.group(1)] = match.group(2)
@@ -188,17 +193,39 @@ def chains(path):
 
 # Checks: each returns a list of faults, empty when it passes.
 
-def check_outline(layout):
+def check_outline(layout, config):
+    faults = []
     x0, y0, x1, y1 = layout.die
     aspect = (x1 - x0) / (y1 - y0)
     if abs(aspect - ASPECT) > ASPECT_TOLERANCE * ASPECT:
-        return [f"die {x1 - x0:.1f} x {y1 - y0:.1f} um is {aspect:.3f}:1, not {ASPECT}:1 wide east-west"]
-    return []
+        faults.append(f"die {x1 - x0:.1f} x {y1 - y0:.1f} um is {aspect:.3f}:1, not {ASPECT}:1 wide east-west")
+    # A layout whose settings give the die directly must have that die, within its area bound.
+    if config.get("DIE_AREA"):
+        planned = tuple(float(value) for value in config["DIE_AREA"].split())
+        if any(abs(found - wanted) > 0.001 for found, wanted in zip(layout.die, planned)):
+            faults.append(f"die {layout.die} is not the planned {planned}")
+        area = (x1 - x0) * (y1 - y0)
+        NOTES.append(f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, {area:.1f} um2")
+        if "DIE_AREA_MAX" not in config:
+            faults.append("the settings give the die but no DIE_AREA_MAX")
+        elif area > float(config["DIE_AREA_MAX"]):
+            faults.append(f"die area {area:.1f} um2 is over {config['DIE_AREA_MAX']} um2")
+    return faults
 
 
 def check_utilization(layout, config):
     faults = []
-    if config.get("CORE_UTILIZATION") != str(START_UTILIZATION):
+    # The block starts at the specification's 53%. A derivative with a given die starts at
+    # the utilization that its settings derive from that die instead.
+    start = START_UTILIZATION
+    if config.get("DIE_AREA"):
+        if config.get("CORE_UTILIZATION"):
+            faults.append("the settings give both a die and a starting utilization")
+        if not config.get("START_UTILIZATION"):
+            faults.append("the settings give the die but no START_UTILIZATION")
+        else:
+            start = float(config["START_UTILIZATION"])
+    elif config.get("CORE_UTILIZATION") != str(START_UTILIZATION):
         faults.append(f"starting utilization is {config.get('CORE_UTILIZATION')}, not {START_UTILIZATION}")
     x0, y0, x1, y1 = layout.core()
     area = 0.0
@@ -213,8 +240,8 @@ def check_utilization(layout, config):
     utilization = 100.0 * area / ((x1 - x0) * (y1 - y0))
     NOTES.append(f"core {x1 - x0:.1f} x {y1 - y0:.1f} um, placed utilization {utilization:.1f}% "
                  f"(cells, taps and memories over the core)")
-    if not START_UTILIZATION <= utilization <= PLACED_UTILIZATION_MAX:
-        faults.append(f"placed utilization {utilization:.1f}% lies outside {START_UTILIZATION} to {PLACED_UTILIZATION_MAX}%")
+    if not start <= utilization <= PLACED_UTILIZATION_MAX:
+        faults.append(f"placed utilization {utilization:.1f}% lies outside {start:g} to {PLACED_UTILIZATION_MAX}%")
     return faults
 
 
@@ -223,7 +250,7 @@ def macros(layout):
             if component["master"] in layout.sizes and layout.sizes[component["master"]][1] > 10}
 
 
-def check_macros(layout):
+def check_macros(layout, config):
     faults = []
     core = layout.core()
     found = macros(layout)
@@ -265,12 +292,16 @@ def check_macros(layout):
         if max(layout.box(name)[2] for name in store) < core[2] - FLUSH:
             faults.append("channel store is not against the east edge")
 
+    # The reorder pair stands on the north edge in the block's floorplan, and on the edge
+    # that REORDER_EDGE names in a derivative's.
     reorder = sorted(reorder, key=lambda name: layout.box(name)[0])
     if [found[name]["orient"] for name in reorder] != ["FN", "N"]:
         faults.append("reorder pair is not mirrored MY, R0 from west to east")
+    reorder_edge = config.get("REORDER_EDGE", "north")
     for name in reorder:
-        if core[3] - layout.box(name)[3] > FLUSH:
-            faults.append(f"{name} is not flush with the north edge")
+        gap = core[3] - layout.box(name)[3] if reorder_edge == "north" else layout.box(name)[1] - core[1]
+        if gap > FLUSH:
+            faults.append(f"{name} is not flush with the {reorder_edge} edge")
 
     feedback = [by_master[master][0] for master in ("fakeregfile_128x64", "fakeregfile_64x64", "fakeregfile_32x46")]
     xs = [layout.box(name)[0] for name in feedback]
@@ -438,23 +469,22 @@ def check_chains(layout, found):
             return (instance, pin) if inversions % 2 == 0 else None
         return None
 
-    def sink(instance, pin):
+    # The last QN may also drive logic, so every buffer or inverter branch from it is
+    # followed until one reaches the port.
+    def sink(instance, pin, depth=0, inversions=0):
         net = net_of.get((instance, pin))
-        inversions = 0
-        for _ in range(50):
-            ends = [end for end in loads.get(net, []) if end[1] != "SI" or True]
-            ports = [end for end in ends if end[0] == "PIN"]
-            if ports:
-                return ports[0] if inversions % 2 == 0 else None
-            buffers = [end for end in ends
-                       if layout.components.get(end[0], {}).get("master", "").startswith(("BUF", "HB"))]
-            if not buffers:
-                buffers = [end for end in ends
-                           if layout.components.get(end[0], {}).get("master", "").startswith("INV")]
-            if len(buffers) != 1:
-                return None
-            inversions += layout.components[buffers[0][0]]["master"].startswith("INV")
-            net = net_of.get((buffers[0][0], "Y"))
+        ends = loads.get(net, [])
+        ports = [end for end in ends if end[0] == "PIN"]
+        if ports:
+            return ports[0] if inversions % 2 == 0 else None
+        if depth >= 50:
+            return None
+        for end in ends:
+            master = layout.components.get(end[0], {}).get("master", "")
+            if end[1] == "A" and master.startswith(("BUF", "HB", "INV")):
+                found = sink(end[0], "Y", depth + 1, inversions + master.startswith("INV"))
+                if found:
+                    return found
         return None
 
     scan_enable = [net for net, pins in layout.nets.items() if ("PIN", "scan_en") in pins]
@@ -523,9 +553,9 @@ def main():
     config = settings(args.config)
 
     results = [
-        ("outline", check_outline(layout)),
+        ("outline", check_outline(layout, config)),
         ("utilization", check_utilization(layout, config)),
-        ("macros", check_macros(layout)),
+        ("macros", check_macros(layout, config)),
         ("pins", check_pins(layout, pin_order(args.pin_order))),
         ("chains", check_chains(layout, chains(args.chains))),
         ("vt", check_vt(layout)),

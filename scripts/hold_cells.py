@@ -180,7 +180,14 @@ def main():
         if not any(is_delay_cell(instances[cell][0]) for cell in chain):
             continue
 
-        ends = loads.get(output_net(chain[-1]), [])
+        # Through any further buffers of the path, such as a port buffer, to the loads
+        net = output_net(chain[-1])
+        for _ in range(20):
+            ends = loads.get(net, [])
+            if len(ends) != 1 or ends[0][0] == "PORT" or not is_buffer(instances[ends[0][0]][0]):
+                break
+            net = output_net(ends[0][0])
+        ends = loads.get(net, [])
         masters = [instances[end][0] if end != "PORT" else "PORT" for end, _, _ in ends]
         if any(end == "PORT" for end, _, _ in ends):
             kind = "output ports"

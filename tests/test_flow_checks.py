@@ -240,6 +240,51 @@ def test_floorplan_check_fails_signals_on_m8(tmp_path):
     assert "FAIL layers" in result.stdout
 
 
+# A derivative whose settings give the die: its die, area bound and reorder edge are checked.
+DERIVATIVE = ("include $(dir $(DESIGN_CONFIG))config.mk\n"
+              "override export CORE_UTILIZATION =\n"
+              "export DIE_AREA = 0 0 222.0 159.0\nexport DIE_AREA_MAX = {area_max}\n"
+              "export START_UTILIZATION = 53\nexport REORDER_EDGE = {edge}\n")
+
+
+def check_derivative(tmp_path, area_max=36000, edge="north", die="0 0 222.0 159.0"):
+    def_text, chain_text = layout()
+    check(tmp_path, def_text, chain_text)
+    (tmp_path / "compact.mk").write_text(DERIVATIVE.format(area_max=area_max, edge=edge).replace("0 0 222.0 159.0", die))
+    return run("check_floorplan.py", "--def", str(tmp_path / "placed.def"), "--chains", str(tmp_path / "chains.txt"),
+               "--config", str(tmp_path / "compact.mk"), "--pin-order", str(tmp_path / "pin_order.txt"),
+               "--platform", str(tmp_path / "platform"))
+
+
+def test_floorplan_check_passes_a_derivative_to_its_settings(tmp_path):
+    result = check_derivative(tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "35298.0 um2" in result.stdout
+
+
+@pytest.mark.parametrize("changes, fault", [
+    ({"area_max": 35000}, "FAIL outline: die area 35298.0 um2 is over 35000"),
+    ({"die": "0 0 220.0 159.0"}, "FAIL outline: die"),
+    ({"edge": "south"}, "FAIL macros"),
+])
+def test_floorplan_check_fails_a_derivative_off_its_settings(tmp_path, changes, fault):
+    result = check_derivative(tmp_path, **changes)
+    assert result.returncode == 1
+    assert fault in result.stdout
+
+
+def test_floorplan_check_finds_a_chain_end_beside_logic(tmp_path):
+    changes = {"cells": [("logic_0", "BUFx2_ASAP7_75t_R"), ("out_0", "BUFx2_ASAP7_75t_R")],
+               "nets": {"scan_out_3": [("u_unit.flop[3][1]", "QN"), ("logic_0", "A"), ("out_0", "A")],
+                        "scan_out_3a": [("out_0", "Y"), ("PIN", "scan_out[3]")]}}
+    result = check(tmp_path, *layout(**changes))
+    assert result.returncode == 0, result.stdout + result.stderr
+    changes["nets"]["scan_out_3a"] = [("out_0", "Y")]
+    result = check(tmp_path / "cut", *layout(**changes))
+    assert result.returncode == 1
+    assert "FAIL chains: chain 3 does not end at scan_out[3]" in result.stdout
+
+
 # Clock insertion delay
 
 def arrivals(path, corner, registers, memories=()):
@@ -356,3 +401,58 @@ def test_handoff_slack_comparison(tmp_path):
     report.write_text('{"inputs": {"build/6_final.def": "%s"}, %s}' % ("0" * 64, figures))
     result = compare()
     assert result.returncode == 1 and "not the sign-off run" in result.stderr
+
+
+# Hold cells
+
+def lef_macro(name, pins):
+    text = f"MACRO {name}\n"
+    for pin, direction, use in pins:
+        text += f"  PIN {pin}\n    DIRECTION {direction} ;\n    USE {use} ;\n  END {pin}\n"
+    return text + f"END {name}\n"
+
+
+HOLD_LEF = (lef_macro("SDFHx1_ASAP7_75t_R", [("CLK", "INPUT", "CLOCK"), ("D", "INPUT", "SIGNAL"), ("SI", "INPUT", "SIGNAL"),
+                                             ("SE", "INPUT", "SIGNAL"), ("QN", "OUTPUT", "SIGNAL")])
+            + lef_macro("HB1xp67_ASAP7_75t_R", [("A", "INPUT", "SIGNAL"), ("Y", "OUTPUT", "SIGNAL")])
+            + lef_macro("BUFx2_ASAP7_75t_R", [("A", "INPUT", "SIGNAL"), ("Y", "OUTPUT", "SIGNAL")]))
+
+
+def flop(name, clock, data, scan, out):
+    return f" SDFHx1_ASAP7_75t_R {name} (.CLK({clock}), .D({data}), .SI({scan}), .SE(se), .QN({out}));\n"
+
+
+def hold_netlists(tmp_path, final_cells):
+    (tmp_path / "platform" / "lef").mkdir(parents=True)
+    (tmp_path / "platform" / "lef" / "cells.lef").write_text(HOLD_LEF)
+    head = "module top (clk, se, d, q);\n input clk;\n input se;\n input d;\n output q;\n"
+    synth = head + flop("a", "clk", "d", "d", "qa") + flop("b", "clk", "qa", "qa", "qb") + " BUFx2_ASAP7_75t_R out (.A(qb), .Y(q));\nendmodule\n"
+    (tmp_path / "synth.v").write_text(synth)
+    (tmp_path / "final.v").write_text(head + final_cells + "endmodule\n")
+    return [str(tmp_path / "final.v"), "--synth", str(tmp_path / "synth.v"), "--platform", str(tmp_path / "platform")]
+
+
+HOLD_FINAL = (flop("a", "clk_leaf", "d", "d", "qa") + flop("b", "clk_leaf", "qa", "hop1", "qb")
+              + " HB1xp67_ASAP7_75t_R hold_a (.A(qa), .Y(hop0));\n BUFx2_ASAP7_75t_R hold_b (.A(hop0), .Y(hop1));\n"
+              + " BUFx2_ASAP7_75t_R clock_buffer (.A(clk), .Y(clk_leaf));\n"
+              + " HB1xp67_ASAP7_75t_R renamed (.A(qb), .Y(qb_late));\n BUFx2_ASAP7_75t_R out (.A(qb_late), .Y(q));\n")
+
+
+def test_hold_cells_counted_by_class(tmp_path):
+    result = run("hold_cells.py", *hold_netlists(tmp_path, HOLD_FINAL), "--max", "3")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "scan hops                      2" in result.stdout
+    assert "output ports                   1" in result.stdout
+    assert "total                          3" in result.stdout
+
+
+def test_hold_cells_over_the_bound_fail(tmp_path):
+    result = run("hold_cells.py", *hold_netlists(tmp_path, HOLD_FINAL), "--max", "2")
+    assert result.returncode == 1
+    assert "FAIL 3 hold cells, over 2" in result.stdout
+
+
+def test_hold_cells_fail_on_a_pin_without_direction(tmp_path):
+    result = run("hold_cells.py", *hold_netlists(tmp_path, HOLD_FINAL + " HB1xp67_ASAP7_75t_R odd (.B(qa), .Y(x));\n"))
+    assert result.returncode == 1
+    assert "FAIL pins with no direction" in result.stdout

@@ -27,7 +27,7 @@ From the log of ``make signoff``::
   scan shift: PASS (9 chains, see .../build/scan_shift/eco1/sim.log)
   fourstate bench: PASS (12 runs of .../build/eco1/design.json to their end)
   fourstate bench: PASS (12 runs of .../eco1/6_final.v to their end)
-  [eqcheck] Verdict: EQUIVALENT (exit 0) ...
+  equivalence: ECO 1 final netlist against the patched RTL, scan held off: proved equal
   PASS  frozen       6 of 6 items passed, 183 s
   PASS  goals        8 of 8 items passed, 0 s
   PASS  record       19 of 19 items passed, 0 s
@@ -70,3 +70,6 @@ um2, the six gates), in the ``res_ready`` setup and hold arcs (at most
 0.23 ps) and by 0.01 ps or less in a few other arcs.
 
 Not run from this checkout: the DRC draws of drc-01, which used 1.0's layout.
+
+A later change of wording only: the equivalence check's result is given here in
+the project's terms instead of the tool's own message. Nothing was run again for it.

@@ -77,9 +77,8 @@ not count, are the only cells taken out.
 
 The ECO's final netlist was also proved equal to the patched RTL by the
 project's equivalence check (``make eco-equivalence``, scan held off, scan
-outputs off both sides)::
-
-  Verdict: EQUIVALENT (exit 0)
+outputs off both sides), which ended with exit status 0, the proof of
+equality.
 
 Its final netlist passed all twelve bench runs in four states with the kit's
 cell models (``make fourstate-eco-final``), and the scan shift run of its
@@ -128,3 +127,6 @@ Fillers                             13 taken out, 22 added
 
 Not done: a zoomed picture of the changed area, and a four-state run of the
 netlist with delays.
+
+A later change of wording only: the equivalence check's result is given here in
+the project's terms instead of the tool's own message. Nothing was run again for it.

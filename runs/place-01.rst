@@ -55,8 +55,8 @@ Check                                    Result
 =======================================  =============================================
 Constraint check (flow hook)             every query matches, no unconstrained endpoint
 Supply and memory checks (flow hooks)    pass at floorplan and after placement
-Equivalence, synthesized netlist         EQUIVALENT
-Equivalence, placed netlist (scan_en 0)  EQUIVALENT
+Equivalence, synthesized netlist         proved equal
+Equivalence, placed netlist (scan_en 0)  proved equal
 Floorplan and scan target check          pass (outline, utilization, macros, pins,
                                          chains, layers)
 Withdrawn memory check                   no fakeram7_256x256 in netlist or DEF
@@ -70,8 +70,8 @@ puts a memory's pins on tracks, which left the eight memories flush with the
 north edge 6 nm above the core. The placement script now steps such a memory
 back inside by the overshoot and one more track.
 
-The first equivalence run of the placed netlist reported NOT-EQUIVALENT at
-chan_rsp_data[0]. The RTL had been edited between synthesis and the writing of
+The first equivalence run of the placed netlist found the two designs different
+at chan_rsp_data[0]. The RTL had been edited between synthesis and the writing of
 the reference. Synthesis now works on a snapshot of the sources, from which the
 reference is written too; the same netlist then proved equivalent.
 
@@ -93,3 +93,6 @@ and reset ports, and the interface ports in shift mode, each with the
 constraints' delays, BUFx2 driver and 5 fF load. Without them the sdc check
 fails on every port that no limit names in that mode. The clock tree, routing,
 hold repair, overflow and DRC are not reached in this run.
+
+A later change of wording only: the equivalence check's result is given here in
+the project's terms instead of the tool's own message. Nothing was run again for it.

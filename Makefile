@@ -175,15 +175,19 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/bench -j $(CORES)
 
-# Sign-off of the routed layouts of 1.0 and of ECO 1, and the project's own checks on each:
-# clock insertion delay, floorplan, Vt share and chains on the final layout, the withdrawn
-# memory in the final netlist and GDS, the scan shift run of the final netlist, and the
-# four-state runs (1.0: of the RTL after reset; ECO 1: every bench run to its end, on the
-# patched RTL and on the final netlist, and the ECO netlist's equivalence with the patched RTL).
+# Sign-off of the routed layouts of 1.0, of ECO 1 and of the compact derivative, and the
+# project's own checks on each: clock insertion delay, floorplan, Vt share and chains on the
+# final layout, the withdrawn memory in the final netlist and GDS, the scan shift run of the
+# final netlist, and the four-state runs (1.0: of the RTL after reset; ECO 1 and the
+# derivative: every bench run to its end, on the patched RTL and on the final netlist, and
+# the final netlist's equivalence with the patched RTL). The derivative adds its hold cells
+# and its supply points.
 # Every part runs, since make keeps going for this goal, and any failure fails the target.
 SIGNOFF_PARTS := insertion check-final withdrawn-final scan-shift-final fourstate signoff-run \
                  insertion-eco check-eco withdrawn-eco scan-shift-eco fourstate-eco fourstate-eco-final \
-                 eco-equivalence signoff-eco-run
+                 eco-equivalence signoff-eco-run \
+                 insertion-compact check-compact withdrawn-compact scan-shift-compact fourstate-compact-final \
+                 compact-equivalence hold-cells-compact bumps-compact signoff-compact-run
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 MAKEFLAGS += -k
 endif
@@ -366,6 +370,87 @@ $(COMPACT_RESULTS)/6_final.gds: $(STAMPS)/final-compact.sha $(COMPACT_RESULTS)/5
 	python3 scripts/check_withdrawn.py $(COMPACT_RESULTS)/6_final.v $@
 final-compact: $(COMPACT_RESULTS)/6_final.gds
 
+# Sign-off of the derivative and the project's own checks on it
+HOLD_CELLS_MAX := 1645
+.PHONY: signoff-compact-run check-compact withdrawn-compact insertion-compact scan-shift-compact \
+        fourstate-compact-final compact-equivalence hold-cells-compact bumps-compact
+signoff-compact-run: $(COMPACT_RESULTS)/6_final.gds $(ECO_SYNTH_DIR)/$(DESIGN).v $(ECO_SOURCES)/applied
+	signoff run $(COMPACT_CONFIG) -D build=$(BUILD_DIR) --out $(COMPACT_SIGNOFF_OUT) -j $(CORES)
+
+check-compact: $(COMPACT_RESULTS)/6_final.gds
+	python3 scripts/check_floorplan.py --def $(COMPACT_RESULTS)/6_final.def --chains $(COMPACT_CHAINS) \
+	  --config flow/compact.mk --pin-order flow/pin_order.txt --platform $(PLATFORM_DIR)
+	python3 scripts/cell_count.py $(COMPACT_RESULTS)/6_final.v --slvt-max 28
+
+withdrawn-compact: $(COMPACT_RESULTS)/6_final.gds
+	python3 scripts/check_withdrawn.py $(COMPACT_RESULTS)/6_final.v $(COMPACT_RESULTS)/6_final.gds
+
+$(COMPACT_DIR)/insertion.txt: $(COMPACT_RESULTS)/6_final.gds scripts/clock_insertion.tcl scripts/check_insertion.py $(FUNC_SDC)
+	@mkdir -p $(@D)
+	@for corner in SS FF; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="$(MACROS)" CORNER=$$corner LAYOUT_DEF=$(COMPACT_RESULTS)/6_final.def \
+	  LAYOUT_SPEF=$(COMPACT_RESULTS)/6_final.spef LAYOUT_SDC=$(FUNC_SDC) ARRIVALS_OUT=$(COMPACT_DIR)/arrivals_$$corner.txt \
+	  openroad -no_splash -exit scripts/clock_insertion.tcl > $(COMPACT_DIR)/insertion_$$corner.log 2>&1 \
+	  || { tail -20 $(COMPACT_DIR)/insertion_$$corner.log; exit 1; }; \
+	done
+	@python3 scripts/check_insertion.py --limit $(INSERTION_LIMIT) $(COMPACT_DIR)/arrivals_SS.txt $(COMPACT_DIR)/arrivals_FF.txt > $@.new; \
+	  status=$$?; cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; else mv $@.new $(COMPACT_DIR)/insertion.failed.txt; fi; exit $$status
+insertion-compact: $(COMPACT_DIR)/insertion.txt
+
+scan-shift-compact: $(COMPACT_RESULTS)/6_final.gds
+	SCAN_SHIFT_WORK=$(BUILD_DIR)/scan_shift/compact tools/scan_shift.sh $(COMPACT_RESULTS)/6_final.v $(COMPACT_CHAINS)
+
+fourstate-compact-final: $(COMPACT_RESULTS)/6_final.gds $(ECO_SOURCES)/applied
+	tools/fourstate_bench.sh $(ECO_DIR)/design.json $(COMPACT_DIR)/fourstate_final $(COMPACT_RESULTS)/6_final.v
+
+# Hold cells of the final netlist, by class, against the derivative's bound (half of
+# release 1.1's count in its route-05 record)
+hold-cells-compact: $(COMPACT_RESULTS)/6_final.gds scripts/hold_cells.py
+	python3 scripts/hold_cells.py $(COMPACT_RESULTS)/6_final.v --synth $(ECO_SYNTH_DIR)/$(DESIGN).v \
+	  --platform $(PLATFORM_DIR) --list $(COMPACT_DIR)/hold_cells.txt --max $(HOLD_CELLS_MAX)
+
+# The supply points in the derivative's configuration are those that the bump script
+# gives for its final DEF.
+bumps-compact: $(COMPACT_RESULTS)/6_final.gds scripts/bump_sources.py
+	@mkdir -p $(COMPACT_DIR)
+	python3 scripts/bump_sources.py $(COMPACT_RESULTS)/6_final.def | grep '^sources' > $(COMPACT_DIR)/sources.txt
+	grep '^sources' $(COMPACT_CONFIG) | diff - $(COMPACT_DIR)/sources.txt \
+	  || { echo "FAIL supply points in $(COMPACT_CONFIG) differ from the final DEF's bumps"; exit 1; }
+
+# Equivalence of the derivative's placed and final netlists with the patched RTL, scan held off
+define compact_equivalence
+rm -rf $(EQ_DIR)/$(1) && mkdir -p $(EQ_DIR)/$(1)/in
+@echo "equivalence: derivative's $(1) netlist against the patched RTL, scan held off"
+@NETLIST_DB=$(2) NETLIST_OUT=$(EQ_DIR)/$(1)/in/netlist.v \
+  $(call run_layout_script,flow/write_netlist.tcl,$(EQ_DIR)/$(1)/write_netlist.log)
+cp -r $(ECO_SYNTH_DIR)/stages $(EQ_DIR)/$(1)/in/stages
+@$(call run_reference,$(EQ_DIR)/$(1)/in,remove,$(ECO_RTL))
+@python3 tools/equivalence_job.py --top $(DESIGN) --folder $(EQ_DIR)/$(1) --libs $(SYNTH_LIBS) > $(EQ_DIR)/$(1)/job.yaml
+@$(call run_equivalence,$(EQ_DIR)/$(1))
+touch $(EQ_DIR)/$(1).pass
+endef
+
+$(EQ_DIR)/compact_place.pass: $(STAMPS)/equivalence.sha $(COMPACT_RESULTS)/3_place.odb $(ECO_SYNTH_DIR)/$(DESIGN).v flow/write_netlist.tcl
+	$(call compact_equivalence,compact_place,$(COMPACT_RESULTS)/3_place.odb)
+
+$(EQ_DIR)/compact_final.pass: $(STAMPS)/equivalence.sha $(COMPACT_RESULTS)/6_final.gds $(ECO_SYNTH_DIR)/$(DESIGN).v flow/write_netlist.tcl
+	$(call compact_equivalence,compact_final,$(COMPACT_RESULTS)/6_final.odb)
+compact-equivalence: $(EQ_DIR)/compact_final.pass
+
+# The derivative in CI: its flow through placement, the early sign-off of the placed
+# layout, the placed netlist's equivalence, and the floorplan and scan check
+.PHONY: ci-compact early-compact check-floorplan-compact
+early-compact: $(COMPACT_RESULTS)/3_place.odb $(ECO_SOURCES)/applied
+	signoff run $(COMPACT_CONFIG) -D build=$(BUILD_DIR) --early $(COMPACT_RESULTS)/3_place.def --out $(BUILD_DIR)/signoff/compact_early -j $(CORES)
+
+check-floorplan-compact: $(COMPACT_RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(COMPACT_RESULTS)/3_place.def --chains $(COMPACT_PLACE_CHAINS) \
+	  --config flow/compact.mk --pin-order flow/pin_order.txt --platform $(PLATFORM_DIR)
+
+ci-compact: $(ECO_SOURCES)/applied $(COMPACT_RESULTS)/3_place.odb
+	signoff run $(COMPACT_CONFIG) --only lock,design --out $(BUILD_DIR)/signoff/compact_design -j $(CORES)
+	$(MAKE) --no-print-directory early-compact $(EQ_DIR)/compact_place.pass check-floorplan-compact
+
 # Hand-off views of the final layout
 # Release 1.1 is the layout of ECO 1 (HANDOFF_VARIANT eco1), and release 1.0 stays buildable
 # with HANDOFF_VARIANT=base. HANDOFF_FLOW names the flow folder whose final layout is handed
@@ -505,7 +590,7 @@ ci-eco: $(ECO_SOURCES)/applied
 	signoff run $(ECO_CONFIG) --only lock,design --out $(BUILD_DIR)/signoff/eco1_design -j $(CORES)
 	tools/fourstate_bench.sh $(ECO_DIR)/design.json $(ECO_DIR)/fourstate_rtl
 
-ci: test bench ci-eco synth cell-count place equivalence early check-floorplan
+ci: test bench ci-eco synth cell-count place equivalence early check-floorplan ci-compact
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(BUILD_DIR)/synth_units $(FLOW_WORK) $(EQ_DIR) $(STAMPS)

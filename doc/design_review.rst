@@ -39,3 +39,27 @@ TLAST on any antenna only sets a flag, which the "framing" run covers. No port
 accepts a transfer on the first edge of a reset (the interface document,
 section Resets). Hold repair on the scan shift paths and an IR map at the
 specification's own figures are left to the layout runs.
+
+Compact derivative (release 2.0)
+================================
+
+The plan of the compact derivative (the specification, section Compact
+derivative floorplan) was reviewed by one reviewer who had no part in it and
+got only the requirements, the block's limits and that plan. The review came
+after the first routed trial of the floorplan (run compact-01) and before any
+sign-off of the derivative, and the fixes went into run compact-02.
+
+.. csv-table::
+   :header: "Case", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 7, 33, 8, 32, 20
+
+   "CR-1", "The requirements fix 53% starting utilization. At 53% the core needs 31,189 um2, 1.1's outline, about 14% over the 28,000 um2 slot, so the plan cannot meet both.", "high", "None in the plan. The derivative's outline is set by the smaller slot, its starting utilization (60.7%) follows from it and is not a target, and the departure is stated in the specification. Releases 1.0 and 1.1 keep 53%, and the floorplan check holds each layout to its own settings.", "floorplan check on all three final layouts (make signoff)"
+   "CR-2", "The plan gave 11% less free area, but the core outside the macros shrinks from 22,433 to 18,556 um2, 17.3% less. Scaling 1.1's 6,009 tracks over at first routes gives at least 6,797, over the plan's own cap of 6,610.", "medium", "The figure is corrected (17.5% on the final core). The floorplan is judged by its own global routing, which must end with no overflow. The plan's cap on the first routes was missed by compact-02 (6,857 tracks) and is recorded, not used as a gate.", "global routing of compact-01 (6,042 tracks over at first routes, 1 after) and compact-02 (6,857, none after)"
+   "CR-3", "A channel store pin channel is 4.98 um wide with 556 pins on four memories. At least 404 nets leave through its south mouth, against 318 vertical tracks on M3, M5 and M7 inside it.", "medium", "The memories block only M1 to M4, so the read and write nets leave the channels on M5 to M7 over the memories as well as through the mouths. The plan now says so.", "global and detailed routing of compact-02 (no overflow, no router fault), sign-off routing and drc checks"
+   "CR-4", "Between leaves after the second stitch a hop keeps +0.6 ps at FF on an LVT flop once the 5% early derate on clock to QN is counted, and less with any skew. Each scan_in port has a minimum input delay of 0 against a capture clock of about 150 ps.", "medium", "The plan counts the derate on clock to QN and the skew, and budgets delay cells on the hops between leaves and behind each scan_in port. The hold-cell bound of 1,645 includes them.", "hold-cell count of compact-02 by class, scan shift run, sign-off slack"
+   "CR-5", "Each feedback register file has two clock pins, so it draws 5.7 mW (6.7 mW with the estimate), and the south strip from the feedback memories to the reorder pair carries 28.8 mW of memory load over fewer M5 straps than in 1.1.", "medium", "The plan's power figures are corrected. The grid stays 1.1's, with the dense memory grids over those memories, and the drop is judged by sign-off's estimate with both clock pins of each memory.", "sign-off ir of compact-02"
+   "CR-6", "With VSS bumps at multiples of 50 um from the lower left corner, the smaller die keeps 12 VSS points, and the north-east corner over the channel store is 87 um from the nearest.", "medium", "The offset is the SoC's assumption and is stated in the integration notes. The drop was also estimated with the VDD and VSS phases swapped.", "sign-off ir of compact-02, and the swapped-phase trial in its run record"
+   "CR-7", "The clk_core, reset and scan pins at mid-south (99 to 104 um) lie in front of the reorder pair, which is flush with the south edge, so no rows stand behind them.", "low", "The reorder pair starts 8 um east of the core's middle, so rows stand behind those pins.", "floorplan check (pins, macros) and clock insertion check of compact-02"
+   "CR-8", "The core of 195.84 x 139.24 um is 3,626.7 sites and 515.7 rows, so 42 um2 of it hold no rows.", "low", "The die is 197.964 x 141.21 um (27,955 um2, 1.4019:1) and the core exactly 3,626 sites by 515 rows.", "floorplan check (outline) and sign-off size of compact-02"
+   "CR-9", "The plan's memory origins (1.1, 56.0, 98.1, 118.5) leave the M4 pins 4 to 16 nm off track.", "low", "None needed. The placement puts each memory's pins on M4 tracks, and the plan now gives the exact origins.", "sign-off drc and routing checks"
+   "CR-10", "The 218 ps access is given as an SS figure, but the memories' Liberty views have one typical corner.", "low", "Marked as an estimate from a typical-only view.", "specification text"

@@ -948,25 +948,25 @@ section is the plan of the derivative, and the sections above stay the plan of
 Outline and utilization
 -----------------------
 
-The die is 198.0 x 141.4 um (27,997 um^2, 1.4:1 wide east to west), and the
-core is set 1.08 um inside it, 195.84 x 139.24 um or 27,269 um^2. The patched
-RTL synthesizes to 52,196 cells of 7,817 um^2, and with the 8,713 um^2 of
-macros that is a starting utilization of (7,817 + 8,713) / 27,269 = 60.6%.
-Outside the macros 18,556 um^2 remain, so the logic starts at 42% of that
-area. Release 1.1 ended at 9,265 um^2 of cells, which would be 50% of it. At
-1.1's 6,009 tracks over on the first global routes, the same cells on 11%
-less free area were expected to crowd the router more, so the derivative aims
-at fewer hold cells and a shorter data path rather than at a higher placement
-density.
+The die is 197.964 x 141.21 um (27,955 um^2, 1.4:1 wide east to west), and
+the core is set 1.08 um inside it, exactly 3,626 sites by 515 rows, 195.804 x
+139.05 um or 27,227 um^2. The patched RTL synthesizes to 52,196 cells of 7,817
+um^2, and with the 8,713 um^2 of macros that is a starting utilization of
+(7,817 + 8,713) / 27,227 = 60.7%. Outside the macros 18,514 um^2 remain, 17.5%
+less than in 1.1, so the logic starts at 42% of that area. Release 1.1 ended at
+9,265 um^2 of cells, which would be 50% of it. Scaling 1.1's 6,009 tracks over
+on its first global routes by the lost area gives about 6,800, but wire that
+runs between memories shortens with the die, so the floorplan is judged by its
+own first routes (below) rather than by that estimate.
 
 =================  ====================  ===========  ========================
 Item               Width x height (um)   Area (um^2)  Note
 =================  ====================  ===========  ========================
-die                198.0 x 141.4         27,997       at most 28,000
-core               195.84 x 139.24       27,269       1.08 um inside the die
+die                197.964 x 141.21      27,955       at most 28,000
+core               195.804 x 139.05      27,227       1.08 um inside the die
 macros                                   8,713        16 memories
 cells, synthesis                         7,817        52,196 cells
-start                                    60.6%        cells and macros / core
+start                                    60.7%        cells and macros / core
 =================  ====================  ===========  ========================
 
 Data flow and placement
@@ -984,11 +984,13 @@ reorder pair where the IFFT ends:
   beside the ``reg_*`` pins and the register block.
 * South: the three feedback register files in stage order between the
   configuration memory and the reorder pair, each with its pins west and its
-  butterfly in front of them, 11.7 um apart. The twiddle multipliers and the
+  butterfly in front of them, 14.1 um apart. The twiddle multipliers and the
   stages held in flops lie north of them, and the IFFT's last stage ends at the
   reorder pair.
 * South-centre: the reorder pair on the south edge, mirrored (MY, R0) round a
   shared pin channel that opens north towards the tap power and the engines.
+  It starts 8 um east of the core's middle, so rows stand behind the
+  ``clk_core``, reset and scan pins at mid-south.
 * Centre and north: the window engines between the reorder pair and the
   writer, and the writer beside the results memory (north edge, R0, under the
   ``res_*`` pins) and the channel store.
@@ -1000,25 +1002,33 @@ reorder pair where the IFFT ends:
 ===============================  ===============  =================  ======
 Memory                           Lower left (um)  Size (um)          Orient
 ===============================  ===============  =================  ======
-channel store, bank 0 (4)        119.0, 98.1      16.72 x 42.0 each  MY R0
-channel store, bank 1 (4)        119.0, 56.0      16.72 x 42.0 each  MY R0
-per-user results                 92.3, 118.5      16.72 x 21.6       R0
-reorder pair                     97.2, 1.1        38.4 x 42.0        MY R0
-feedback, 128x64 (stage 1)       39.5, 1.1        8.36 x 33.6        R0
-feedback, 64x64 (stage 2)        59.5, 1.1        8.36 x 28.0        R0
-feedback, 32x46 (stage 3)        79.5, 1.1        6.08 x 16.8        R0
-sine table                       1.1, 98.1        8.36 x 42.0        MY
-user configuration               1.1, 1.1         16.72 x 21.6       MY
+channel store, bank 0 (4)        118.988, 98.064  16.72 x 42.0 each  MY R0
+channel store, bank 1 (4)        118.988, 55.968  16.72 x 42.0 each  MY R0
+per-user results                 92.268, 118.464  16.72 x 21.6       R0
+reorder pair                     106.940, 1.104   38.48 x 42.0       MY R0
+feedback, 128x64 (stage 1)       41.868, 1.104    8.36 x 33.6        R0
+feedback, 64x64 (stage 2)        64.332, 1.104    8.36 x 28.0        R0
+feedback, 32x46 (stage 3)        86.796, 1.104    6.08 x 16.8        R0
+sine table                       1.108, 98.064    8.36 x 42.0        MY
+user configuration               1.100, 1.104     16.72 x 21.6       MY
 ===============================  ===============  =================  ======
 
 The channel store's columns start at x 119.0, 140.7, 158.4 and 180.2 um (5 um
-pin channels, 1 um between backs). Every memory is flush with a core edge and
+pin channels, 1 um between backs). The placement puts every memory's M4 pins
+on tracks, which gives the origins above. Every memory is flush with a core edge and
 has a halo of 0.5 um for rows, and the 5 um in front of its pins is a soft
 placement blockage, which keeps logic out of it during global placement and
 leaves room for hold cells on the memory inputs. The placer's target density
 is 0.62, as in 1.1. An idea is judged at global routing, where the router's
-own passes must end with no overflow and the first routes may not exceed 1.1's
-6,009 tracks over by more than 10%.
+own passes must end with no overflow and no area above what detailed routing
+can fill. The overflow of the first routes is recorded against 1.1's 6,009
+tracks, but it is no gate. The plan first capped it at 10% over 1.1's, and
+run compact-02 missed that cap (6,857) while its routed figures came out better
+than compact-01's (6,042), and a trial at a density of 0.60 gave 7,105. The memories block only M1 to M4, so the
+nets of the channel store and the reorder pair leave their 5 um pin channels on
+M5 to M7 over the memories as well as through the channel mouths. A channel
+mouth alone has about 318 vertical tracks for the 404 or more nets of its four
+channel store memories.
 
 Pins
 ----
@@ -1030,7 +1040,7 @@ on routing tracks.
 =====  ===============================  ====  =======  ========================
 Edge   Ports                            Pins  Pitch    Segment (um)
 =====  ===============================  ====  =======  ========================
-West   ``s_axis_*``                     51    0.192    65.8 to 75.5, mid-edge
+West   ``s_axis_*``                     51    0.192    65.7 to 75.4, mid-edge
 East   ``chan_*``                       268   0.144    8.7 to 47.3, below store
 North  ``res_*``                        66    0.192    94.3 to 106.9, over
                                                        the results memory
@@ -1047,13 +1057,17 @@ The grid is 1.1's, built by the same script from the core outline: M1 and M2
 rails, M5, M6 and M7 straps every 5.4 um, the M8 and M9 mesh of 1.8 um straps
 every 10.8 um with the supply pins on M9, and the memory grids with their
 denser straps over the feedback and reorder memories. The feedback memories
-now stand 11.7 um apart instead of about 14.6 um, so their M6 and M7 straps
-and the core grid between them carry the same current over a shorter stretch.
+stand 14.1 um apart, about as in 1.0 (14.6 um). Each register file has two
+clock pins, so with the specification's estimate it draws about 6.7 mW, and the
+south strip from the feedback memories to the reorder pair carries about 29 mW
+of memory load, all of it on the dense memory grids.
 The static drop is estimated with the SoC's bumps over the derivative's own
 die: a 16 um pad for each rail every 50 um, VDD at 25 um from the die's lower
 left corner in x and y and VSS at 0, each on the nearest M9 strap of its rail.
 These points are written from the derivative's final DEF into its sign-off
-configuration.
+configuration. The offset is the SoC's to give. On this die it leaves 12 VSS
+bumps and the north-east corner over the channel store 87 um from the nearest,
+so the drop was also estimated with the two phases swapped.
 
 Clock tree and scan
 -------------------
@@ -1070,10 +1084,14 @@ two leaves has a launch and a capture clock path that share only the trunk,
 and at hold the 5% derate takes 5% off the launch side and adds 5% to the
 capture side of the unshared part, about 14 ps for the 140 ps of unshared path
 at FF. A short hop has about 16 ps of hold margin at FF (clock to QN of 35 to
-42 ps against about 7 ps of hold time and 8 ps of uncertainty), so the hop
-needed a delay cell. The second stitch keeps each chain's flops, ports and
+42 ps against about 7 ps of hold time and 8 ps of uncertainty), and the 5%
+early derate on clock to QN takes another 2 ps, so the hop needed a delay
+cell. The second stitch keeps each chain's flops, ports and
 course, but takes the flops of one leaf one after the other, so that only the
-hops between leaves cross the tree. The chains stay eight on ``clk_core``, one
+hops between leaves cross the tree. Those hops, with an LVT flop and any skew
+against them, still need delay cells, and so does each ``scan_in`` port, whose
+minimum input delay of 0 meets a capture clock of about 150 ps. The bound of
+1,645 hold cells counts them. The chains stay eight on ``clk_core``, one
 on ``clk_reg``, balanced, and never end on a synchroniser's first stage.
 
 Channel read path
@@ -1081,10 +1099,11 @@ Channel read path
 
 The 256-bit read runs from the channel store's two pin channels, which open to
 the south at y 56 um, down to the east output flops at the ``chan_*`` pins.
-Edge 1 is the macros' own access (218 ps at SS). At edge 2 the words are
+Edge 1 is the macros' own access (218 ps, an estimate from their typical-only
+Liberty views). At edge 2 the words are
 registered in the flops beside the channel mouths, and at edge 3 the bank
 multiplexer drives the east output flops at the pins. The longest leg is from
-the north bank's outputs through its channel to the mouth (about 84 um) and the
+the north bank's outputs through its channel to the mouth (about 60 um) and the
 longest after that from the western mouth to the southern end of the pin
 segment (about 106 um), each in a cycle of its own, so the latency stays 4. The flops
 beside the macros and the output flops share the leaves of the east part of

@@ -8,13 +8,14 @@ include $(dir $(DESIGN_CONFIG))config.mk
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/eco1/synth/sandbank_srs.v
 
 # Floorplan
-# The slot in the SoC floorplan sets the outline: a die of 198.0 x 141.4 um (27,997 um2,
-# 1.4:1) with the core 1.08 um inside it. The starting utilization follows from it.
+# The slot in the SoC floorplan sets the outline: a die of 197.964 x 141.21 um (27,955 um2,
+# 1.4:1) with the core 1.08 um inside it, 3,626 sites wide and 515 rows high. The starting
+# utilization follows from it.
 override export CORE_UTILIZATION =
-export DIE_AREA = 0 0 198.0 141.4
-export CORE_AREA = 1.08 1.08 196.92 140.32
+export DIE_AREA = 0 0 197.964 141.21
+export CORE_AREA = 1.08 1.08 196.884 140.13
 export DIE_AREA_MAX = 28000
-export START_UTILIZATION = 60.6
+export START_UTILIZATION = 60.7
 export REORDER_EDGE = south
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/compact_floorplan.tcl
 

@@ -129,10 +129,10 @@ set results_x [expr {$column_x0 - 2 * $channel - $width}]
 place [lindex $results 0] $results_x [expr {$core_y1 - $height}] R0
 
 # Reorder pair, south edge, mirrored round one shared pin channel that opens north to the
-# tap power and the engines. Its west side ends the IFFT, and its east side lines up with
-# the channel store's first column, so the read pipeline keeps the south-east corner.
-set reorder_x1 [expr {$column_x0 + $ram_width}]
-set reorder_x0 [expr {$reorder_x1 - 2 * $ram_width - $channel}]
+# tap power and the engines. Its west side ends the IFFT. It starts 8 um east of the core's
+# middle, so that rows stand behind the clk_core, reset and scan pins at mid-south, and the
+# read pipeline keeps the south-east corner.
+set reorder_x0 [expr {0.5 * ($core_x0 + $core_x1) + 8.0}]
 place [lindex $reorder 0] $reorder_x0 $core_y0 MY
 place [lindex $reorder 1] [expr {$reorder_x0 + $ram_width + $channel}] $core_y0 R0
 

@@ -129,9 +129,10 @@ insertion: $(FLOW_WORK)/insertion.txt
 
 # Pictures of the final layout: a small one with the cells coloured by unit and no supply
 # straps, and a routed one with the signal wires. PICTURE_VARIANT picks the layout, by
-# default that of ECO 1 (release 1.1); base gives release 1.0's.
+# default that of the compact derivative (release 2.0); eco1 gives release 1.1's and base
+# release 1.0's.
 PYTHON_EXE ?= python3
-PICTURE_VARIANT ?= eco1
+PICTURE_VARIANT ?= compact
 PICTURE_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN)/$(PICTURE_VARIANT)
 PICTURE_DIR = $(FLOW_WORK)/pictures/$(PICTURE_VARIANT)
 PICTURE_LEFS = $(SYNTH_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef
@@ -452,15 +453,17 @@ ci-compact: $(ECO_SOURCES)/applied $(COMPACT_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory early-compact $(EQ_DIR)/compact_place.pass check-floorplan-compact
 
 # Hand-off views of the final layout
-# Release 1.1 is the layout of ECO 1 (HANDOFF_VARIANT eco1), and release 1.0 stays buildable
-# with HANDOFF_VARIANT=base. HANDOFF_FLOW names the flow folder whose final layout is handed
-# off, by default the one that make builds. The views are read back, and their timing is
-# compared with the sign-off run of the same layout.
-HANDOFF_VARIANT ?= $(ECO)
+# Release 2.0 is the compact derivative (HANDOFF_VARIANT compact). Release 1.1, the layout
+# of ECO 1, stays buildable with HANDOFF_VARIANT=eco1, and release 1.0 with base. HANDOFF_FLOW
+# names the flow folder whose final layout is handed off, by default the one that make
+# builds. The views are read back, and their timing is compared with the sign-off run of the
+# same layout.
+HANDOFF_VARIANT ?= $(COMPACT)
 HANDOFF_FLOW ?= $(FLOW_WORK)
 HANDOFF_RESULTS = $(HANDOFF_FLOW)/results/asap7/$(DESIGN)/$(HANDOFF_VARIANT)
 HANDOFF_FINAL = $(HANDOFF_RESULTS)/6_final.gds
-HANDOFF_SIGNOFF_OUT = $(if $(filter base,$(HANDOFF_VARIANT)),$(SIGNOFF_OUT),$(ECO_SIGNOFF_OUT))
+HANDOFF_SIGNOFF_OUT = $(if $(filter base,$(HANDOFF_VARIANT)),$(SIGNOFF_OUT),$(if $(filter $(ECO),$(HANDOFF_VARIANT)),$(ECO_SIGNOFF_OUT),$(COMPACT_SIGNOFF_OUT)))
+HANDOFF_CHAINS = $(HANDOFF_FLOW)/$(if $(filter $(COMPACT),$(HANDOFF_VARIANT)),scan_chains_compact_final.txt,scan_chains.txt)
 HANDOFF_DIR := $(BUILD_DIR)/handoff/$(HANDOFF_VARIANT)
 HANDOFF_LOGS := $(BUILD_DIR)/handoff_logs/$(HANDOFF_VARIANT)
 HANDOFF_CORNERS := SS FF
@@ -549,7 +552,7 @@ $(HANDOFF_DIR)/pin_order.txt: flow/pin_order.txt
 
 $(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_FINAL)
 	@mkdir -p $(@D)
-	cp $(HANDOFF_FLOW)/scan_chains.txt $@
+	cp $(HANDOFF_CHAINS) $@
 
 # Read-back of the views
 # Every port of the final layout must stand in the LEF and in both timing models, and the

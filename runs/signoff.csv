@@ -16,6 +16,23 @@ sandbank_srs,setup_slack_ns,0.040116
 sandbank_srs,synth_cells,51969
 sandbank_srs,timed_endpoints,50550
 sandbank_srs,wire_length_um,340977
+sandbank_srs_compact,bench_read_latency_max,4
+sandbank_srs_compact,bench_symbol_cycles,33433
+sandbank_srs_compact,bench_symbol_end_ns,46193
+sandbank_srs_compact,bench_symbol_start_ns,14666
+sandbank_srs_compact,cell_area_um2,9090.15
+sandbank_srs_compact,core_area_um2,27226.5
+sandbank_srs_compact,die_area_um2,27954.5
+sandbank_srs_compact,excepted_endpoints,332
+sandbank_srs_compact,exceptions,14
+sandbank_srs_compact,hold_slack_ns,0.005972
+sandbank_srs_compact,max_delays_ns,0.943
+sandbank_srs_compact,period_ns,0.943
+sandbank_srs_compact,power_mw,78.6847
+sandbank_srs_compact,setup_slack_ns,0.037223
+sandbank_srs_compact,synth_cells,52196
+sandbank_srs_compact,timed_endpoints,50550
+sandbank_srs_compact,wire_length_um,327874
 sandbank_srs_eco1,bench_read_latency_max,4
 sandbank_srs_eco1,bench_symbol_cycles,33433
 sandbank_srs_eco1,bench_symbol_end_ns,46193

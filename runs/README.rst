@@ -17,23 +17,25 @@ sign-off run 18 to 20 minutes. The clean runs cloned the commit into an empty
 folder and ran ``make signoff`` there, which took 22 minutes in all for 1.0
 alone and 45 minutes from clean-04 on, with ECO 1 and its sign-off run.
 
-========  =================  ===========  ==============  ========  ========  ==========  ========  =======  =============  ======================
-Run       Commit             RTL          Stage           WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC      Die (um)       Cells [#n]_
-========  =================  ===========  ==============  ========  ========  ==========  ========  =======  =============  ======================
-place-01  ``10fc342`` [#c]_  ``fc5c2df``  placement       -10.9     -19.1     -6.2 [#i]_  not run   not run  211.0 x 151.3  51,932 / 54,800
-place-02  ``8085008``        ``fc5c2df``  placement       -6.9      -7.4      -4.9 [#i]_  not run   not run  211.0 x 151.3  51,932 / 54,871
-place-03  ``c66e56b``        ``fc5c2df``  placement       +2.5      0.0       -4.7 [#i]_  not run   not run  211.0 x 151.3  51,932 / 54,751
-route-01  ``bde9c5d``        ``fc5c2df``  detailed route  +20.4     0.0       +5.0 [#g]_  0         9        211.0 x 151.3  51,932 / not written
-route-02  ``bde9c5d``        ``fc5c2df``  GDS             +31.6     0.0       +5.9        0         0        211.0 x 151.3  51,932 / 58,318
-route-03  ``bde9c5d``        ``1bcdd76``  GDS, ECO        +38.8     0.0       +7.6        0         0        211.2 x 151.4  51,985 / 58,485 [#h3]_
-route-05  ``68080b2`` [#r]_  ``1bcdd76``  GDS             +40.1     0.0       +5.8        0         0        211.2 x 151.4  51,985 / 58,740 [#h5]_
-clean-01  ``63e68cb``        ``1bcdd76``  sign-off        +40.1     0.0       +5.8        0         0        211.2 x 151.4  51,985 / 58,740
-clean-02  ``44ac0dc``        ``1bcdd76``  sign-off        +40.1     0.0       +5.8        0         0        211.2 x 151.4  51,985 / 58,740
-clean-03  ``0e5776b``        ``1bcdd76``  sign-off        +40.1     0.0       +5.8        0         0        211.2 x 151.4  51,985 / 58,740
-eco1-01   ``989c90f``        ``1bcdd76``  ECO, sign-off   +40.1     0.0       +5.8        0         0        211.2 x 151.4  51,985 / 58,746 [#e]_
-clean-04  ``c64a83d``        ``1bcdd76``  sign-off, 1.1   +40.1     0.0       +5.8        0         0        211.2 x 151.4  51,985 / 58,746 [#e]_
-clean-05  ``4dc096f``        ``1bcdd76``  sign-off, 1.1   +40.1     0.0       +5.8        0         0        211.2 x 151.4  51,985 / 58,746 [#e]_
-========  =================  ===========  ==============  ========  ========  ==========  ========  =======  =============  ======================
+==========  =================  ===========  ==============  ========  ========  ==========  ========  =======  =============  ======================
+Run         Commit             RTL          Stage           WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC      Die (um)       Cells [#n]_
+==========  =================  ===========  ==============  ========  ========  ==========  ========  =======  =============  ======================
+place-01    ``10fc342`` [#c]_  ``fc5c2df``  placement       -10.9     -19.1     -6.2 [#i]_  not run   not run  211.0 x 151.3  51,932 / 54,800
+place-02    ``8085008``        ``fc5c2df``  placement       -6.9      -7.4      -4.9 [#i]_  not run   not run  211.0 x 151.3  51,932 / 54,871
+place-03    ``c66e56b``        ``fc5c2df``  placement       +2.5      0.0       -4.7 [#i]_  not run   not run  211.0 x 151.3  51,932 / 54,751
+route-01    ``bde9c5d``        ``fc5c2df``  detailed route  +20.4     0.0       +5.0 [#g]_  0         9        211.0 x 151.3  51,932 / not written
+route-02    ``bde9c5d``        ``fc5c2df``  GDS             +31.6     0.0       +5.9        0         0        211.0 x 151.3  51,932 / 58,318
+route-03    ``bde9c5d``        ``1bcdd76``  GDS, ECO        +38.8     0.0       +7.6        0         0        211.2 x 151.4  51,985 / 58,485 [#h3]_
+route-05    ``68080b2`` [#r]_  ``1bcdd76``  GDS             +40.1     0.0       +5.8        0         0        211.2 x 151.4  51,985 / 58,740 [#h5]_
+clean-01    ``63e68cb``        ``1bcdd76``  sign-off        +40.1     0.0       +5.8        0         0        211.2 x 151.4  51,985 / 58,740
+clean-02    ``44ac0dc``        ``1bcdd76``  sign-off        +40.1     0.0       +5.8        0         0        211.2 x 151.4  51,985 / 58,740
+clean-03    ``0e5776b``        ``1bcdd76``  sign-off        +40.1     0.0       +5.8        0         0        211.2 x 151.4  51,985 / 58,740
+eco1-01     ``989c90f``        ``1bcdd76``  ECO, sign-off   +40.1     0.0       +5.8        0         0        211.2 x 151.4  51,985 / 58,746 [#e]_
+clean-04    ``c64a83d``        ``1bcdd76``  sign-off, 1.1   +40.1     0.0       +5.8        0         0        211.2 x 151.4  51,985 / 58,746 [#e]_
+clean-05    ``4dc096f``        ``1bcdd76``  sign-off, 1.1   +40.1     0.0       +5.8        0         0        211.2 x 151.4  51,985 / 58,746 [#e]_
+compact-01  ``900fd64``        ``1bcdd76``  sign-off, 2.0   +29.3     0.0       +6.6        1         0        198.0 x 141.4  52,212 / 56,854 [#d]_
+compact-02  ``3cfdec6``        ``1bcdd76``  sign-off, 2.0   +37.2     0.0       +6.0        0         0        198.0 x 141.2  52,212 / 56,500 [#d]_
+==========  =================  ===========  ==============  ========  ========  ==========  ========  =======  =============  ======================
 
 .. [#n] Synthesized cells as ``scripts/cell_count.py`` counts them, the 16 memories
    included (sign-off's ``synth_cells`` leaves them out: 51,969 for RTL ``1bcdd76``),
@@ -48,6 +50,11 @@ clean-05  ``4dc096f``        ``1bcdd76``  sign-off, 1.1   +40.1     0.0       +5
 .. [#h5] Of which 3,291 hold cells. Cell area 9,265 um2, utilization 58.2%.
 .. [#e] The RTL is 1.0's with the patch of ``eco/`` applied. The placed count is 1.0's
    layout with the six gates of ECO 1, which keeps 1.0's synthesized netlist.
+.. [#d] The compact derivative (release 2.0): the RTL is 1.0's with the patch of ``eco/``,
+   synthesized anew, on a die of its own. compact-01's sign-off passed every check but the
+   record, which had no row of the new configuration yet. Hold cells by
+   ``scripts/hold_cells.py``: 1,317 in compact-01 and 1,278 in compact-02, against 3,740 in
+   clean-05 (run record hold-01).
 .. [#r] The first commit that holds every input of the route-05 layout (RTL, constraints,
    synthesis script and flow scripts). clean-01 rebuilt it from a clean checkout of a
    later commit with the same inputs, and its final DEF equals route-05's byte for byte.

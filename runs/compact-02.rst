@@ -88,4 +88,11 @@ the engines, through the tap power's register stage, which timing allows. No
 placement region or fence steers the units, since the flat netlist names only
 its registers. This is listed in the README.
 
+The new project checks were each seen to fail on a bad input: the supply
+point check on a copy of the configuration with one VDD point moved by 1 um,
+and the hold-cell count and the derivative's floorplan check in the model and
+script tests (``tests/test_flow_checks.py``: a bound below the count, a pin
+without a direction, a die over its bound or off its settings, a reorder pair
+on the wrong edge, a chain that misses its ``scan_out``).
+
 Not run on this layout: DRC windows beyond the 60 of 300 that sign-off drew.

@@ -35,6 +35,7 @@ clean-04    ``c64a83d``        ``1bcdd76``  sign-off, 1.1   +40.1     0.0       
 clean-05    ``4dc096f``        ``1bcdd76``  sign-off, 1.1   +40.1     0.0       +5.8        0         0        211.2 x 151.4  51,985 / 58,746 [#e]_
 compact-01  ``900fd64``        ``1bcdd76``  sign-off, 2.0   +29.3     0.0       +6.6        1         0        198.0 x 141.4  52,212 / 56,854 [#d]_
 compact-02  ``3cfdec6``        ``1bcdd76``  sign-off, 2.0   +37.2     0.0       +6.0        0         0        198.0 x 141.2  52,212 / 56,500 [#d]_
+clean-06    ``747ee96``        ``1bcdd76``  sign-off, 2.0   +37.2     0.0       +6.0        0         0        198.0 x 141.2  52,212 / 56,500 [#d]_
 ==========  =================  ===========  ==============  ========  ========  ==========  ========  =======  =============  ======================
 
 .. [#n] Synthesized cells as ``scripts/cell_count.py`` counts them, the 16 memories
@@ -107,3 +108,11 @@ Area counts the memories inside each unit (channel store and results in
 ``srs_back``, reorder and feedback in ``srs_ifft``, configuration and sine table
 in ``srs_regs``). The back end is 57% over its estimate. The flat netlist is
 17.5% LVT, 71.6% RVT and 10.9% SLVT by cell count, within the 28% SLVT share.
+
+hold-01 found why 1.1's scan hops needed hold cells (hops between clock tree
+leaves), and compact-01 and compact-02 laid out the compact derivative
+(release 2.0) with its chains stitched again by leaf. clean-06 rebuilt 1.0,
+1.1 and 2.0 from a clean checkout with ``make signoff`` in 67 minutes, with
+1.0's and 1.1's final DEFs equal to clean-05's and 2.0's to compact-02's, and
+``signoff run --release`` passed on the derivative.
+

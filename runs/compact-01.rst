@@ -55,7 +55,7 @@ Hold, FF (ps)                         +5.8            +6.6
 Wire length (um)                      340,993         328,601
 Power, workload (mW)                  78.89           78.81
 IR drop (worst rail)                  2.16%           2.36%
-Hold cells (``scripts/hold_cells.py``)  3,740           1,317
+Hold cells (hold_cells.py)            3,740           1,317
 Placed cells                          58,746          56,854
 ====================================  ==============  ==============
 

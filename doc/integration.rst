@@ -2,21 +2,25 @@
 Sandbank-SRS integration notes
 ================================
 
-Sandbank-SRS is handed to the SoC as one hard block, ``sandbank_srs``, of
-211.154 x 151.444 um on ASAP7. The SoC places 16 copies. Signals are routed on
-M2 to M7 inside the block and reach its edges on M4 (east and west) and M5
-(north and south). The supply enters on M9 straps, and M8 and M9 carry nothing
-else. Release 1.1 is the current one. Every figure below comes from the
-layouts of run clean-05, which a clean checkout of the release commit rebuilt
-and signed off (run record clean-05), and holds for 1.1 and 1.0 alike unless
-section Release 1.1 says otherwise.
+Sandbank-SRS is handed to the SoC as one hard block, ``sandbank_srs``, on
+ASAP7. The SoC places 16 copies. Signals are routed on M2 to M7 inside the
+block and reach its edges on M4 (east and west) and M5 (north and south). The
+supply enters on M9 straps, and M8 and M9 carry nothing else. Two abstracts
+are released. Release 1.1, of 211.154 x 151.444 um, remains the release for
+the present slot in the SoC floorplan. Release 2.0, of 197.964 x 141.21 um,
+has the same function and ports for a floorplan with a smaller slot, and it is
+a new abstract: its outline, its pin positions and every view differ from
+1.1's (section Release 2.0). The figures below come from the layouts of run
+clean-05 and hold for 1.1 and 1.0 alike, unless section Release 1.1 or
+Release 2.0 says otherwise.
 
 Hand-off views
 ==============
 
-``make handoff`` builds the views of release 1.1 from the ECO's final layout
-into ``build/handoff/eco1/``, reads them back and times them alone, and
-``make handoff HANDOFF_VARIANT=base`` does the same for release 1.0 into
+``make handoff`` builds the views of release 2.0 from the derivative's final
+layout into ``build/handoff/compact/``, reads them back and times them alone.
+``make handoff HANDOFF_VARIANT=eco1`` does the same for release 1.1 into
+``build/handoff/eco1/``, and ``HANDOFF_VARIANT=base`` for release 1.0 into
 ``build/handoff/base/``. By default it takes the layouts that the flow builds
 in ``build/flow``, and it needs the whole sign-off run of the same layout
 (``make signoff``), whose slacks it compares with.
@@ -310,3 +314,71 @@ between the releases, and one that simulates its RTL needs 1.1. The data ports
 ``res_data``, ``chan_rsp_data`` and ``reg_rdata`` stay unknown until first
 loaded in both releases, which the Sandbank-SRS interface, section Unknown
 values, describes.
+
+Release 2.0
+===========
+
+Release 2.0 carries release 1.1's function, ports and constraints into a
+smaller slot (Sandbank-SRS release 2.0 notes). It suits an SoC floorplan whose
+slot for the block is at most 28,000 um2, and it does not fit the present
+slot's pin positions. A top that keeps 1.1's slot keeps 1.1.
+
+=============================  ==============================================
+Item                           2.0 (run clean-06)
+=============================  ==============================================
+Outline                        197.964 x 141.21 um, 27,955 um2 (1.1: 211.154
+                               x 151.444 um)
+Pin sides, east and west       as 1.1
+order, pitches, layers
+Pin positions                  new, from the derivative's floorplan (table
+                               below, and the LEF)
+Constraints of both modes      as 1.1 (the stand-alone copies name their own
+                               reference pins)
+Scan chains                    nine, of 1,474, 1,475 (seven) and 88 flops as
+                               in 1.1, in a new order
+Views                          all new: GDS, LEF, netlists, SPEF, SS and FF
+                               timing models
+=============================  ==============================================
+
+=====  =============================  ====  =====  ==========================
+Edge   Ports                          Pins  Layer  Place (um along the edge)
+=====  =============================  ====  =====  ==========================
+West   ``s_axis_*``                   51    M4     65.7 to 75.4, 0.192 apart
+East   ``chan_*``                     268   M4     8.7 to 47.3, 0.144 apart
+North  ``res_*``                      66    M5     94.3 to 106.9
+South  ``reg_*``, ``clk_reg``,        81    M5     19.8 to 31.4
+       ``rst_reg_n``
+South  ``clk_core``, ``rst_core_n``,  21    M5     99.0 to 103.7
+       ``scan_*``
+=====  =============================  ====  =====  ==========================
+
+The drop estimate of 2.0 assumes the SoC's bumps at the same 50 um pitch and
+16 um pads as for 1.1, counted from the 2.0 die's own lower left corner:
+``VDD`` at 25 um from the corner in x and y, ``VSS`` at the corner. On this
+die that gives 12 bumps of each rail, and the static drop inside the
+block was 2.48% on ``VDD`` and 1.91% on ``VSS``. With the two phases swapped
+(``VSS`` at 25 um, ``VDD`` at the corner) it was 2.66% and 2.13% (run
+compact-02). Another offset or pitch needs a new estimate, which the
+derivative's own configuration and ``scripts/bump_sources.py`` give from its
+final DEF.
+
+``make handoff`` read the 2.0 views back and timed them alone in run
+clean-06, as for 1.1:
+
+======  ======  ======  ==========  =============  ==========
+Mode    Corner  Check   Views (ps)  Sign-off (ps)  Difference
+======  ======  ======  ==========  =============  ==========
+func    SS      setup   37.22       37.22          0.00
+func    SS      hold    15.83       15.83          0.00
+func    FF      setup   248.40      249.68         -1.28
+func    FF      hold    5.97        5.97           0.00
+shift   SS      setup   703.68      703.68         0.00
+shift   SS      hold    15.83       15.83          0.00
+shift   FF      setup   832.40      832.40         0.00
+shift   FF      hold    5.97        5.97           0.00
+======  ======  ======  ==========  =============  ==========
+
+In 2.0 the shift-mode hold at FF agrees, because its worst hold path does not
+start behind a clock gate. The blind spot of plain OpenSTA in shift mode
+(section Hand-off views) stays.
+

@@ -9,56 +9,91 @@ of delay taps. For each user it returns a timing advance, a power and an SNR
 north to the scheduler, and it keeps a wideband channel coefficient per user,
 antenna and segment in a channel store that the beamforming-weight block reads
 from the east edge. The block is one flat level, `sandbank_srs`, on ASAP7 at
-1.06 GHz (943 ps), with 16 SRAM macros and 51,969 synthesized cells. Release
-1.1 is release 1.0 with one functional ECO on its routed layout, which resets
-the input sequencer's `busy_set_u0`.
+1.06 GHz (943 ps), with 16 SRAM macros and about 52,000 synthesized cells.
+Release 1.1 is release 1.0 with one functional ECO on its routed layout, which
+resets the input sequencer's `busy_set_u0`. Release 2.0 is 1.1's function on a
+die 12.6% smaller, for a smaller slot in the SoC floorplan, with a floorplan
+of its own and scan chains stitched again by clock tree leaf. Release 1.1
+remains the release for the present slot.
 
-![Final layout of release 1.1, run clean-05: standard cells coloured by unit, memories labelled by function, pin groups on the edges, supply straps left out](runs/layout-small.png)
+![Final layout of release 2.0, run clean-06: standard cells coloured by unit, memories labelled by function, pin groups on the edges, supply straps left out](runs/layout-small.png)
 
-Data enter on the west edge and cross the die eastwards: the input sequencer
-with the sequence generator (red), the IFFT along the south with its feedback
-memories (orange), the window engines and result writer in the north (blue),
-and the channel store's read pipeline (green) beside its eight memories at the
-east edge. The documents under `doc/` describe the design: the Sandbank-SRS
-specification (with floorplan and clocking), the interface (ports, registers
-and every ordering rule), the design review (faults found in the plan, their
+Data enter on the west edge: the input sequencer with the sequence generator
+(red), then the IFFT along the south with its three feedback memories and the
+reorder pair where it ends (orange), the window engines and result writer in
+the north (blue), and the channel store's read pipeline (green) beside its
+eight memories in the north-east and down to the east pins. The documents
+under `doc/` describe the design: the Sandbank-SRS specification (with the
+floorplans of 1.0 and of 2.0, and clocking), the interface (ports, registers
+and every ordering rule), the design review (faults found in the plans, their
 fixes and the tests that cover them) and the integration notes for the SoC
-team. The release notes of 1.0 and 1.1 stand beside them, and `runs/` holds
-every run with its record.
+team. The release notes of 1.0, 1.1 and 2.0 stand beside them, and `runs/`
+holds every run with its record.
 
 ## Targets and results
 
-Every figure comes from run clean-05: a clean checkout of commit `4dc096f`,
-`make signoff` from an empty build folder on 8 cores, which rebuilt and
-signed off release 1.0 and ECO 1, then `signoff run --release` on the ECO
-configuration and `make handoff` for both releases. The figures are those of
-release 1.1, the ECO's layout. Timing is sign-off's, on extracted parasitics
-in both modes; memory paths rest on the memories' typical-only views and are
-estimates.
+The figures of 2.0 come from run clean-06: a clean checkout of commit
+`747ee96`, `make signoff` from an empty build folder on 8 cores, which rebuilt
+and signed off releases 1.0 and 1.1 and the derivative, then `signoff run
+--release` on the derivative's configuration and `make handoff` for all three
+releases. The figures of 1.1 come from run clean-05 (commit `4dc096f`), and
+clean-06 rebuilt 1.1's layout byte for byte. Timing is sign-off's, on
+extracted parasitics in both modes; memory paths rest on the memories'
+typical-only views and are estimates.
 
-| Target (specification) | Limit | Measured (1.1) | Run, commit |
+| Target (specification) | Limit | 2.0 (clean-06, `747ee96`) | 1.1 (clean-05, `4dc096f`) |
 |---|---|---|---|
-| Clock (SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty) | 943 ps | setup slack +40.1 ps (func), +710.0 ps (shift) | clean-05, `4dc096f` |
-| Hold at FF (8 ps uncertainty) | 0 ps | +5.8 ps (both modes) | clean-05, `4dc096f` |
-| Clock insertion delay at SS | 350 ps | 248.7 ps largest, 235.5 ps mean (FF: 148.3 ps largest) | clean-05, `4dc096f` |
-| Clock skew (plan's target) | 40 ps | 19.5 ps | clean-05, `4dc096f` |
-| SLVT share of cells | 28% | 8.1% | clean-05, `4dc096f` |
-| Static IR drop per rail | 3% | 2.16% (VDD), 2.05% (VSS), fed at 16 um bumps every 50 um | clean-05, `4dc096f` |
-| Signal layers | M1 to M7 | M2 to M7 (18,889 um on M7, none on M8 and M9); M7 also carries supply straps (specification, section Clock, power and scan) | clean-05, `4dc096f` |
-| Outline | 1.4:1, die at most 32,000 um2 | 211.154 x 151.444 um (1.394:1), 31,978 um2 | clean-05, `4dc096f` |
-| Starting utilization | 53% | 53% (58.2% final, with hold cells and taps) | clean-05, `4dc096f` |
-| Cells (synthesized, without hold cells) | about 50,000, at most 100,000 | 51,969 with `N_ENGINES` = 4 (1.0's synthesis, which the ECO keeps); 58,746 placed | clean-05, `4dc096f` |
-| Withdrawn 256x256 memory (memory release) | none | none in the final netlist or GDS | clean-05, `4dc096f` |
-| Throughput (memory release): symbol cycles, comb-4, 128 segments | 35,348 | 33,433 (bench, workload run) | clean-05, `4dc096f` |
-| Read latency (memory release) | 4 cycles | 4 at most (bench, reads run) | clean-05, `4dc096f` |
-| DRC, LVS, routing | clean | no DRC marker beyond the stock block's rules, LVS clean, 0 router faults | clean-05, `4dc096f` |
-| Coverage (lines, branches) | 90% | 100%, 100% | clean-05, `4dc096f` |
-| Mutants (all, control) | 26/30, 14/20 | 29/30, 19/20 | clean-05, `4dc096f` |
-| ECO: cells added, moved, resized, removed (own goals) | 6, 0, 0, 0 | 6, 0, 0, 0 | clean-05, `4dc096f` |
-| ECO: nets routed again (own goal) | 18 | 15 | clean-05, `4dc096f` |
-| ECO: pins, pin order, outline, placement, clock tree of 1.0 | unchanged | unchanged | clean-05, `4dc096f` |
-| Four-state bench runs to their end (project check) | all 12 | 12 of 12 on the patched RTL and on the final netlist | clean-05, `4dc096f` |
-| Hand-off views' worst slacks against sign-off's (project check) | 2 ps | worst slacks within 1.26 ps in both modes at SS and FF | clean-05, `4dc096f` |
+| Clock (SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty) | 943 ps | setup slack +37.2 ps (func), +703.7 ps (shift) | +40.1 ps (func), +710.0 ps (shift) |
+| Hold at FF (8 ps uncertainty) | 0 ps | +6.0 ps (both modes) | +5.8 ps (both modes) |
+| Clock insertion delay at SS | 350 ps | 248.4 ps largest, 233.0 ps mean (FF: 145.3 ps) | 248.7 ps, 235.5 ps (FF: 148.3 ps) |
+| Clock skew (plan's target) | 40 ps | 21.6 ps (port skew 7.0 ps) | 19.5 ps (port skew 11.2 ps) |
+| SLVT share of cells | 28% | 10.4% | 8.1% |
+| Static IR drop per rail | 3% | 2.48% (VDD), 1.91% (VSS); 2.66% and 2.13% with the bump phases swapped | 2.16%, 2.05% |
+| Signal layers | M1 to M7 | M2 to M7, none on M8 and M9; M7 also carries supply straps | the same |
+| Outline | 1.4:1; die at most 32,000 um2 (block), 28,000 um2 (2.0's own goal) | 197.964 x 141.21 um (1.402:1), 27,955 um2 | 211.154 x 151.444 um (1.394:1), 31,978 um2 |
+| Starting utilization | 53% for 1.0 and 1.1; 2.0's follows from its outline | 60.7% (65.9% final) | 53% (58.2% final) |
+| Hold cells in the final netlist (2.0's own goal, `scripts/hold_cells.py`) | 1,645 | 1,278 (183 on scan hops) | 3,740 (2,391 on scan hops) |
+| Workload power (2.0's own goal) | 78.9 mW | 78.68 mW | 78.89 mW |
+| Wire length (2.0's own goal) | 340,993 um | 327,874 um | 340,993 um |
+| Cells (synthesized, without hold cells) | about 50,000, at most 100,000 | 52,196 (the patched RTL's synthesis); 56,500 placed | 51,969 (1.0's synthesis, which the ECO keeps); 58,746 placed |
+| Withdrawn 256x256 memory (memory release) | none | none in the final netlist or GDS | none |
+| Throughput (memory release): symbol cycles, comb-4, 128 segments | 35,348 | 33,433 (bench, workload run) | 33,433 |
+| Read latency (memory release) | 4 cycles | 4 at most (bench, reads run) | 4 |
+| DRC, LVS, routing | clean | no DRC marker beyond the stock block's rules (60 of 300 windows), LVS clean, 0 router faults | the same (71 of 352 windows) |
+| Coverage (lines, branches) | 90% | 100%, 100% | 100%, 100% |
+| Mutants (all, control) | 26/30, 14/20 | 29/30, 19/20 | 29/30, 19/20 |
+| Four-state bench runs to their end (project check) | all 12 | 12 of 12 on the patched RTL and on the final netlist | the same |
+| Scan shift of every chain (project check) | all 9 | 9 of 9 on the final netlist | the same |
+| Hand-off views' worst slacks against sign-off's (project check) | 2 ps | worst slacks within 1.28 ps in both modes at SS and FF | within 1.26 ps |
+
+Release 1.1's ECO goals (6 cells added, none moved, resized or removed, at
+most 18 nets routed again, and 1.0's pins, pin order, outline, placement and
+clock tree unchanged) were met with 6, 0, 0, 0 and 15 nets (run clean-05).
+
+## Changes in 2.0
+
+Release 2.0 keeps 1.1's RTL, bench, constraints, pin sides, east and west pin
+order and pitches, and changes the layout only (runs hold-01, compact-01 and
+compact-02):
+
+- The die is set directly to 197.964 x 141.21 um by `flow/compact.mk`, a flow
+  variant on top of the block's settings, and the starting utilization of
+  60.7% follows from it.
+- `flow/compact_macro_place.tcl` puts the reorder pair on the south edge where
+  the IFFT ends, the feedback memories between it and the configuration
+  memory, and the channel store and results memory as in 1.1.
+  `flow/compact_pins.tcl` places the pins from that floorplan at 1.1's
+  pitches. The plan is in the specification, section Compact derivative
+  floorplan, and its review in the design review (CR-1 to CR-10).
+- `flow/scan_restitch.tcl` stitches each chain again once the clock tree is
+  built and before hold repair, taking its flops leaf by leaf. In 1.1, 1,861
+  of the 1,879 scan hops with hold cells joined two leaves, which cost them
+  the derate on up to 100 ps of unshared clock path and the skew between the
+  leaves (run hold-01). The hold cells fell from 3,740 to 1,278.
+- `signoff/sandbank_srs_compact.toml` signs the derivative off with its own
+  supply points, written by `scripts/bump_sources.py` from its final DEF, and
+  its goals for die area, power and wire length. The supply points of 1.0 and
+  1.1 moved from the shared settings into their own configurations, unchanged.
 
 ## Changes since 1.0
 
@@ -78,27 +113,31 @@ notes, section Release 1.1).
 
 ## Status
 
-Releases 1.0 and 1.1 are **signed off**. In run clean-05 `make signoff`
-rebuilt both from a clean checkout, and both whole sign-off runs gave SIGNOFF
-PASS in both modes at every corner, together with the project's own checks of
-each: clock insertion delay, floorplan, Vt share and scan chains on the final
-layout, the withdrawn memory in the final netlist and GDS, the scan shift
-simulation of all nine chains, the four-state runs (1.0: the 400 cycles after
-reset; 1.1: every bench run to its end on the patched RTL and on the final
-netlist) and, for the ECO, the equivalence of its final netlist with the
-patched RTL. `signoff run --release` on the ECO configuration also gave
-SIGNOFF PASS and named no bar.
+Releases 1.0, 1.1 and 2.0 are **signed off**. In run clean-06 `make signoff`
+rebuilt all three from a clean checkout, and each whole sign-off run gave
+SIGNOFF PASS in both modes at every corner, together with the project's own
+checks of each: clock insertion delay, floorplan, Vt share and scan chains on
+the final layout, the withdrawn memory in the final netlist and GDS, the scan
+shift simulation of all nine chains, the four-state runs (1.0: the 400 cycles
+after reset; 1.1 and 2.0: every bench run to its end on the patched RTL and on
+the final netlist), the equivalence of the final netlists of 1.1 and 2.0 with
+the patched RTL, and for 2.0 its hold-cell bound and its supply points. The
+final DEFs of 1.0 and 1.1 equal clean-05's byte for byte. `signoff run
+--release` on the derivative's configuration gave SIGNOFF PASS and named no
+bar.
 
 The limits were locked again at RTL freeze (a die of at most 32,000 um2, and
-100,000 cells as the ceiling itself), and ECO 1's limits include them
-unchanged. No item is open, so the project keeps no `signoff/pending` and no
+100,000 cells as the ceiling itself), and the limits of ECO 1 and of the
+derivative include them unchanged. The derivative departs on purpose from the
+block's 53% starting utilization, which its slot's outline sets instead (the
+specification, section Compact derivative floorplan, and design review case
+CR-1). No item is open, so the project keeps no `signoff/pending` and no
 `tb/pending`.
 
 The RTL is frozen at commit `1bcdd76`. At freeze the synthesized standard
 cells take 7,609 um2 and the 16 memories 8,713 um2; at 53% starting
-utilization and 1.4:1 this gives a core of 208.98 x 149.04 um and a die of
+utilization and 1.4:1 this gives 1.0's core of 208.98 x 149.04 um and die of
 211.15 x 151.44 um (the rows' 0.27 um pitch makes the die 1.394:1).
-
 ## Building
 
 The project needs the installed tools listed in `tools/README.rst` (synthesis,
@@ -110,33 +149,37 @@ Build output goes to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the bench through sign-off (lock, design, bench, coverage and mutants), the ECO patch applied to a copy with the ECO configuration's lock and design checks and its four-state bench runs, synthesis, cell count, the flow through placement, equivalence of the synthesized and placed netlists with the RTL, early sign-off on the placed layout, and the floorplan and scan check |
+| `make ci` | the test command: model tests, the bench through sign-off (lock, design, bench, coverage and mutants), the ECO patch applied to a copy with the ECO configuration's lock and design checks and its four-state bench runs, synthesis, cell count, the flow through placement, equivalence of the synthesized and placed netlists with the RTL, early sign-off on the placed layout, and the floorplan and scan check; then the same for the derivative: its lock and design checks, its flow through placement, early sign-off, the placed netlist's equivalence with the patched RTL, and its floorplan and scan check |
 | `make synth`, `make place` | synthesis, and the flow through global and detailed placement |
 | `make route`, `make final` | clock tree and routing, then the timing ECO, fill, GDS and SPEF of the final layout |
 | `make eco-source`, `make eco-layout` | the ECO patch applied to a copy of the RTL and bench in `build/eco1/src`, and the ECO stage on the final 1.0 database with its final report and GDS (flow variant `eco1`) |
-| `make signoff` | the flow to GDS, ECO 1 on it, the whole sign-off run of each configuration and the project's own checks on each final layout; every part runs, and any failure fails it |
-| `make handoff` | after `make signoff`: the views of release 1.1 in `build/handoff/eco1/`, read back against the layout and timed alone against sign-off; `HANDOFF_VARIANT=base` gives release 1.0's in `build/handoff/base/` |
-| `make pictures` | the small and the routed picture of the final layout of 1.1 (`PICTURE_VARIANT=base` for 1.0) |
+| `make place-compact`, `make final-compact` | the compact derivative (release 2.0, flow variant `compact`) through placement, and on to its final layout |
+| `make signoff` | the flow to GDS, ECO 1 on it, the derivative's flow to GDS, the whole sign-off run of each of the three configurations and the project's own checks on each final layout; every part runs, and any failure fails it |
+| `make handoff` | after `make signoff`: the views of release 2.0 in `build/handoff/compact/`, read back against the layout and timed alone against sign-off; `HANDOFF_VARIANT=eco1` gives release 1.1's in `build/handoff/eco1/` and `base` release 1.0's |
+| `make pictures` | the small and the routed picture of the final layout of 2.0 (`PICTURE_VARIANT=eco1` for 1.1, `base` for 1.0) |
 
 `.ci/run` installs what it uses and runs `make ci`. The model and script tests
 in `make test` skip one test, the scan shift run of a netlist, unless `make
 scan-shift` sets `SCAN_SHIFT_NETLIST`. `make signoff` runs the scan shift of
-the final netlists in its parts `scan-shift-final` and `scan-shift-eco`. From a
-clean checkout, `make signoff` took 45 minutes on 8 cores in run
-clean-05, most of it in the two sign-off runs.
+the final netlists in its parts `scan-shift-final`, `scan-shift-eco` and
+`scan-shift-compact`. From a clean checkout, `make signoff` took
+67 minutes on 8 cores in run clean-06, most of it in the three sign-off
+runs, and `.ci/run` (which calls `make ci`) took 10 min 28 s from a fresh clone of
+`747ee96` with an empty HOME, beside that run.
 
 ## Hand-off
 
-`make handoff` writes, for release 1.1, the GDS, the LEF abstract (M1 to M7 blocked, the M8
-straps as obstructions, supply pins on M9), timing models at SS and FF, the
-logical and physical netlists, the SPEF, stand-alone constraints of both
-modes, the east and west pin order and the scan chains. It fails where a port
-of the layout is missing from the LEF or from a timing model, or where the
-LEF's outline differs from the die, and where a plain STA session on the views
-misses sign-off's worst slacks by more than 2 ps. The integration notes,
-section Hand-off views, describe each view and how it is rebuilt, and section
-Release 1.1 which views changed since 1.0.
-
+`make handoff` writes, for release 2.0, the GDS, the LEF abstract (M1 to M7 blocked, the M8
+straps as obstructions, supply pins on M9), timing models at SS and FF, each
+written in a session of its own, the logical and physical netlists, the SPEF,
+stand-alone constraints of both modes, the east and west pin order and the
+scan chains. It fails where a port of the layout is missing from the LEF or
+from a timing model, or where the LEF's outline differs from the die, and
+where a plain STA session on the views misses sign-off's worst slacks by more
+than 2 ps. The integration notes, section Hand-off views, describe each view
+and how it is rebuilt, section Release 1.1 which views changed from 1.0, and
+section Release 2.0 the new abstract, its pin positions and the supply bumps
+it assumed.
 ## Known weaknesses
 
 - The SNR reads low at high SNR, because sidelobes of a partial last segment
@@ -157,9 +200,9 @@ Release 1.1 which views changed since 1.0.
 - Three engines would come nearest the 50,000-cell estimate (50,728 cells),
   but would not serve a full comb-4 group at every readout start, so
   `N_ENGINES` is 4 (specification, section Size).
-- The sign-off's DRC runs the flow's KLayout deck on 71 of the die's 352
-  windows of 10 um, which it draws. The other windows of a run are not
-  checked. Sixteen more draws on the same layout passed too, and the
+- The sign-off's DRC runs the flow's KLayout deck on a sample of the die's
+  windows of 10 um, which it draws: 71 of 352 for 1.0 and 1.1, 60 of 300 for
+  2.0. The other windows of a run are not checked. Sixteen more draws on the same layout passed too, and the
   seventeen reached about 216 of the windows, so about 39% of the die was
   checked by no run (run drc-01).
 - M7 carries supply straps besides signals, where the plan kept it for signals
@@ -169,11 +212,26 @@ Release 1.1 which views changed since 1.0.
 - The timing models leave out path exceptions with `-through` or `-to` (the
   clock-to-clock bounds of the register crossing), so they can be tighter than
   the layout there.
+- 2.0's placement does not follow its plan everywhere (run compact-02). The
+  IFFT's last stages also fill the south-east corner under the channel store,
+  and the window engines, scheduler and writer settle north-west to north
+  centre, drawn by the configuration reads and the results memory, so the
+  reorder pair's taps travel about 100 um to the engines. No placement region
+  steers the units, because the flat netlist names only its registers.
+- 2.0's floorplan was reviewed after its first routed trial (run compact-01),
+  not before it, and the fixes went into compact-02.
+- 2.0's drop estimate assumes the SoC's bumps at a 50 um pitch counted from the
+  2.0 die's lower left corner, in both phases (integration notes, section
+  Release 2.0). Other offsets were not estimated.
+- 2.0 has more hold cells on memory inputs than 1.1 (566 against 447), and its
+  power stands 0.2 mW under its bound of 78.9 mW.
 - In shift mode, OpenSTA with the kit's clock gate view passes no clock edge
   through a gate whose test enable is held at 1, so a plain STA session on the
   hand-off views leaves the registers behind clock gates untimed. On clean-03
   it read 7.03 ps of hold slack at FF where sign-off, which times them, read
-  5.77 ps.
+  5.77 ps. The same blind spot leaves about half of the scan hops untimed in
+  OpenROAD under the shift constraints (run hold-01), so the layout flow
+  repairs shift-mode hold with the scan enable left free instead.
 - The scan shift simulation runs the final netlist without delays.
 - Four-state simulation of the final netlist does not show the ECO's fix: the
   1.0 netlist passes all twelve bench runs in four states with the kit's cell

@@ -999,6 +999,11 @@ reorder pair where the IFFT ends:
   read pipeline's bank multiplexer and east output flops stand below it at the
   ``chan_*`` pins.
 
+Run compact-02 shows where the placement departs from this plan: the IFFT's
+last stages also fill the south-east corner, and the engines settle north-west
+of the writer, drawn there by the configuration reads of the window fetch and
+the scheduler.
+
 ===============================  ===============  =================  ======
 Memory                           Lower left (um)  Size (um)          Orient
 ===============================  ===============  =================  ======

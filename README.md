@@ -20,8 +20,9 @@ remains the release for the present slot.
 
 Data enter on the west edge: the input sequencer with the sequence generator
 (red), then the IFFT along the south with its three feedback memories and the
-reorder pair where it ends (orange), the window engines and result writer in
-the north (blue), and the channel store's read pipeline (green) beside its
+reorder pair where it ends (orange), whose last stages also fill the
+south-east corner, the window engines and result writer in the north-west and
+north (blue), and the channel store's read pipeline (green) beside its
 eight memories in the north-east and down to the east pins. The documents
 under `doc/` describe the design: the Sandbank-SRS specification (with the
 floorplans of 1.0 and of 2.0, and clocking), the interface (ports, registers

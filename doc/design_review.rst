@@ -60,6 +60,6 @@ sign-off of the derivative, and the fixes went into run compact-02.
    "CR-5", "Each feedback register file has two clock pins, so it draws 5.7 mW (6.7 mW with the estimate), and the south strip from the feedback memories to the reorder pair carries 28.8 mW of memory load over fewer M5 straps than in 1.1.", "medium", "The plan's power figures are corrected. The grid stays 1.1's, with the dense memory grids over those memories, and the drop is judged by sign-off's estimate with both clock pins of each memory.", "sign-off ir of compact-02"
    "CR-6", "With VSS bumps at multiples of 50 um from the lower left corner, the smaller die keeps 12 VSS points, and the north-east corner over the channel store is 87 um from the nearest.", "medium", "The offset is the SoC's assumption and is stated in the integration notes. The drop was also estimated with the VDD and VSS phases swapped.", "sign-off ir of compact-02, and the swapped-phase trial in its run record"
    "CR-7", "The clk_core, reset and scan pins at mid-south (99 to 104 um) lie in front of the reorder pair, which is flush with the south edge, so no rows stand behind them.", "low", "The reorder pair starts 8 um east of the core's middle, so rows stand behind those pins.", "floorplan check (pins, macros) and clock insertion check of compact-02"
-   "CR-8", "The core of 195.84 x 139.24 um is 3,626.7 sites and 515.7 rows, so 42 um2 of it hold no rows.", "low", "The die is 197.964 x 141.21 um (27,955 um2, 1.4019:1) and the core exactly 3,626 sites by 515 rows.", "floorplan check (outline) and sign-off size of compact-02"
+   "CR-8", "The core of 195.84 x 139.24 um is 3,626.7 sites and 515.7 rows, so 42 um2 of it hold no rows.", "low", "The die is 197.964 x 141.21 um (27,954 um2, 1.4019:1) and the core exactly 3,626 sites by 515 rows.", "floorplan check (outline) and sign-off size of compact-02"
    "CR-9", "The plan's memory origins (1.1, 56.0, 98.1, 118.5) leave the M4 pins 4 to 16 nm off track.", "low", "None needed. The placement puts each memory's pins on M4 tracks, and the plan now gives the exact origins.", "sign-off drc and routing checks"
    "CR-10", "The 218 ps access is given as an SS figure, but the memories' Liberty views have one typical corner.", "low", "Marked as an estimate from a typical-only view.", "specification text"

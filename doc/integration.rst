@@ -326,7 +326,7 @@ slot's pin positions. A top that keeps 1.1's slot keeps 1.1.
 =============================  ==============================================
 Item                           2.0 (run clean-06)
 =============================  ==============================================
-Outline                        197.964 x 141.21 um, 27,955 um2 (1.1: 211.154
+Outline                        197.964 x 141.21 um, 27,954 um2 (1.1: 211.154
                                x 151.444 um)
 Pin sides, east and west       as 1.1
 order, pitches, layers

@@ -4,7 +4,7 @@ Sandbank-SRS release 2.0
 
 Release 2.0 is release 1.1's function on a smaller die, for a smaller slot in
 the SoC floorplan. The RTL is 1.1's, the frozen 1.0 RTL with the ECO 1 patch,
-and so is the bench. The die is 197.964 x 141.21 um (27,955 um2) against 1.1's
+and so is the bench. The die is 197.964 x 141.21 um (27,954 um2) against 1.1's
 211.154 x 151.444 um (31,978 um2), 12.6% smaller, which the SoC gains sixteen
 times. The floorplan puts the IFFT's reorder pair on the south edge where the
 IFFT ends (specification, section Compact derivative floorplan), and the scan
@@ -57,7 +57,7 @@ Every other limit of the block holds unchanged.
 =====================================  ==============  ===============
 Target                                 Bound           2.0
 =====================================  ==============  ===============
-Die area, 1.4:1                        28,000 um2      27,955 um2 (1.402:1)
+Die area, 1.4:1                        28,000 um2      27,954 um2 (1.402:1)
 Hold cells in the final netlist        1,645           1,278
 Workload power                         78.9 mW         78.68 mW
 Wire length                            340,993 um      327,874 um
@@ -79,7 +79,7 @@ own checks:
 Figure                                1.1 (clean-05)        2.0 (clean-06)
 ====================================  ====================  ====================
 Die                                   211.154 x 151.444 um  197.964 x 141.21 um
-                                      31,978 um2            27,955 um2
+                                      31,978 um2            27,954 um2
 Starting utilization                  53%                   60.7%
 Final utilization                     58.2%                 65.9%
 Setup, SS (func / shift)              +40.1 / +710.0 ps     +37.2 / +703.7 ps
@@ -137,3 +137,7 @@ No sign-off item is open, and the project keeps no ``signoff/pending`` or
   from the die's lower left corner. The swapped phase read 2.66% on VDD, also
   within 3%, and any other offset was not estimated.
 - Hold cells on memory inputs rose from 447 to 566.
+
+A later change of wording only: the die area of 2.0 is given as 27,954 um2, as
+sign-off reports it (197.964 x 141.21 um is 27,954.5 um2), where it read 27,955.
+Nothing was run again for it.

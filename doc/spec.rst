@@ -948,7 +948,7 @@ section is the plan of the derivative, and the sections above stay the plan of
 Outline and utilization
 -----------------------
 
-The die is 197.964 x 141.21 um (27,955 um^2, 1.4:1 wide east to west), and
+The die is 197.964 x 141.21 um (27,954 um^2, 1.4:1 wide east to west), and
 the core is set 1.08 um inside it, exactly 3,626 sites by 515 rows, 195.804 x
 139.05 um or 27,227 um^2. The patched RTL synthesizes to 52,196 cells of 7,817
 um^2, and with the 8,713 um^2 of macros that is a starting utilization of
@@ -962,7 +962,7 @@ own first routes (below) rather than by that estimate.
 =================  ====================  ===========  ========================
 Item               Width x height (um)   Area (um^2)  Note
 =================  ====================  ===========  ========================
-die                197.964 x 141.21      27,955       at most 28,000
+die                197.964 x 141.21      27,954       at most 28,000
 core               195.804 x 139.05      27,227       1.08 um inside the die
 macros                                   8,713        16 memories
 cells, synthesis                         7,817        52,196 cells

@@ -8,7 +8,7 @@ include $(dir $(DESIGN_CONFIG))config.mk
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/eco1/synth/sandbank_srs.v
 
 # Floorplan
-# The slot in the SoC floorplan sets the outline: a die of 197.964 x 141.21 um (27,955 um2,
+# The slot in the SoC floorplan sets the outline: a die of 197.964 x 141.21 um (27,954 um2,
 # 1.4:1) with the core 1.08 um inside it, 3,626 sites wide and 515 rows high. The starting
 # utilization follows from it.
 override export CORE_UTILIZATION =

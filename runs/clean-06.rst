@@ -42,7 +42,7 @@ The final DEFs::
 
 Releases 1.0 and 1.1 are therefore unchanged from clean-05, and 2.0 equals the
 working build's compact-02. Its figures are compact-02's: setup +37.2 ps at
-SS, hold +6.0 ps at FF, 27,955 um2 of die, 1,278 hold cells, 327,874 um of
+SS, hold +6.0 ps at FF, 27,954 um2 of die, 1,278 hold cells, 327,874 um of
 wire and 78.68 mW (the release notes of 2.0 give the whole table against 1.1).
 
 The 2.0 views timed alone read the sign-off's worst slacks within 1.28 ps
@@ -53,3 +53,7 @@ CI (``.ci/run`` with an empty HOME in a fresh clone of ``747ee96``) passed in
 
 Not run from this checkout: the DRC draws of drc-01, which used 1.0's layout,
 and DRC windows of 2.0 beyond the 60 of 300 that sign-off drew.
+
+A later change of wording only: the die area of 2.0 is given as 27,954 um2, as
+sign-off reports it (197.964 x 141.21 um is 27,954.5 um2), where it read 27,955.
+Nothing was run again for it.

@@ -63,7 +63,7 @@ and the hold-cell bound::
 ====================================  ==============  ==============  ==============
 Figure                                clean-05 (1.1)  compact-01      compact-02
 ====================================  ==============  ==============  ==============
-Die (um2)                             31,978          27,997          27,955
+Die (um2)                             31,978          27,997          27,954
 Setup, SS (ps)                        +40.1           +29.3           +37.2
 Hold, FF (ps)                         +5.8            +6.6            +6.0
 Wire length (um)                      340,993         328,601         327,874
@@ -96,3 +96,7 @@ without a direction, a die over its bound or off its settings, a reorder pair
 on the wrong edge, a chain that misses its ``scan_out``).
 
 Not run on this layout: DRC windows beyond the 60 of 300 that sign-off drew.
+
+A later change of wording only: the die area of 2.0 is given as 27,954 um2, as
+sign-off reports it (197.964 x 141.21 um is 27,954.5 um2), where it read 27,955.
+Nothing was run again for it.

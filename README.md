@@ -40,7 +40,9 @@ and signed off releases 1.0 and 1.1 and the derivative, then `signoff run
 releases. The figures of 1.1 come from run clean-05 (commit `4dc096f`), and
 clean-06 rebuilt 1.1's layout byte for byte. Timing is sign-off's, on
 extracted parasitics in both modes; memory paths rest on the memories'
-typical-only views and are estimates.
+typical-only views and are estimates. The die area of 2.0 read 27,955 um2 here
+before a later change of wording only; sign-off reports 27,954 um2, and
+nothing was run again for it.
 
 | Target (specification) | Limit | 2.0 (clean-06, `747ee96`) | 1.1 (clean-05, `4dc096f`) |
 |---|---|---|---|
@@ -51,7 +53,7 @@ typical-only views and are estimates.
 | SLVT share of cells | 28% | 10.4% | 8.1% |
 | Static IR drop per rail | 3% | 2.48% (VDD), 1.91% (VSS); 2.66% and 2.13% with the bump phases swapped | 2.16%, 2.05% |
 | Signal layers | M1 to M7 | M2 to M7, none on M8 and M9; M7 also carries supply straps | the same |
-| Outline | 1.4:1; die at most 32,000 um2 (block), 28,000 um2 (2.0's own goal) | 197.964 x 141.21 um (1.402:1), 27,955 um2 | 211.154 x 151.444 um (1.394:1), 31,978 um2 |
+| Outline | 1.4:1; die at most 32,000 um2 (block), 28,000 um2 (2.0's own goal) | 197.964 x 141.21 um (1.402:1), 27,954 um2 | 211.154 x 151.444 um (1.394:1), 31,978 um2 |
 | Starting utilization | 53% for 1.0 and 1.1; 2.0's follows from its outline | 60.7% (65.9% final) | 53% (58.2% final) |
 | Hold cells in the final netlist (2.0's own goal, `scripts/hold_cells.py`) | 1,645 | 1,278 (183 on scan hops) | 3,740 (2,391 on scan hops) |
 | Workload power (2.0's own goal) | 78.9 mW | 78.68 mW | 78.89 mW |

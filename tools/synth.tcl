@@ -31,6 +31,12 @@ set_design_rules -same_polarity
 if {[info exists ::env(SYNTH_KEEP_UNITS)]} {
   set_keep_hierarchy {*}$::env(SYNTH_KEEP_UNITS)
 }
+
+# Units named on their logic, for placement by unit (SYNTH_NAMED_UNITS): they are built
+# apart and written flat, each cell's name beginning with its unit's path.
+if {[info exists ::env(SYNTH_NAMED_UNITS)]} {
+  set_keep_hierarchy {*}$::env(SYNTH_NAMED_UNITS)
+}
 read_rtl -top $top -unit_per_file {*}$::env(SYNTH_SOURCES)
 link_design $top
 
@@ -42,10 +48,25 @@ if {[llength $clock_gates] > 0} {
 
 read_sdc -read_dir [file dirname $::env(SYNTH_SIGNOFF_SDC)] $::env(SYNTH_SDC)
 
+# Inferred clock gates, for a variant that asks for them (SYNTH_CLOCK_GATE names the cell,
+# SYNTH_CLOCK_GATE_MIN_BITS the smallest bank). The hints then go with the stages, since
+# the equivalence check needs them to pair the gated registers.
+if {[info exists ::env(SYNTH_CLOCK_GATE)]} {
+  unset_dont_use $::env(SYNTH_CLOCK_GATE)
+  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS)
+}
+
 synthesize -stages $out/stages
+if {[info exists ::env(SYNTH_CLOCK_GATE)]} {
+  write_hints $out/stages
+}
 
 # Results
-write_netlist $out/$top.v
+if {[info exists ::env(SYNTH_NAMED_UNITS)]} {
+  write_netlist -flat -paths $out/$top.v
+} else {
+  write_netlist $out/$top.v
+}
 report_results > $out/results.txt
 report_cell_usage > $out/cell_usage.txt
 report_estimate -path_count 20 > $out/estimate.txt

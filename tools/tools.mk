@@ -16,10 +16,13 @@ SYNTH_DONT_USE := DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT)
 
+# The fourth argument of run_synthesis adds settings, such as inferred clock gates.
+clock_gating = SYNTH_CLOCK_GATE=$(1) SYNTH_CLOCK_GATE_MIN_BITS=$(2)
+
 define run_synthesis
 $(if $(2),SYNTH_KEEP_UNITS="$(2)") SYNTH_TOP=$(DESIGN) SYNTH_SOURCES="$(3)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
 SYNTH_SDC=$(FUNC_SDC) SYNTH_SIGNOFF_SDC=$(SIGNOFF_SDC) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-SYNTH_OUT=$(1) SYNTH_THREADS=$(CORES) \
+SYNTH_OUT=$(1) SYNTH_THREADS=$(CORES) $(4) \
 $(SYNTHESIS) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
 endef
 

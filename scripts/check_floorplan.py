@@ -34,6 +34,9 @@ EDGES = [
 # The first stage of a two-flop synchroniser (srs_sync2 instances are named *_sync).
 SYNCHRONISER_FIRST_STAGE = re.compile(r"_sync\.stage1\b")
 SCAN_ENABLE_FANOUT_MAX = 64
+# Spare flops for metal-only ECOs stand in no chain: see spare_faults.
+SPARE_PREFIX = "spare_"
+SPARE_CLOCK = "clk_core"
 
 
 NOTES = []
@@ -48,6 +51,7 @@ class Layout:
         die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
         self.die = tuple(int(value) / self.dbu for value in die.groups())
         self.sizes = lef_sizes(lef_paths)
+        self.master_pins = lef_pins(lef_paths)
         self.rows = self._rows(text)
         self.components = self._components(section(text, "COMPONENTS"))
         self.pins = self._pins(section(text, "PINS"))
@@ -141,6 +145,20 @@ def lef_sizes(paths):
             if match:
                 sizes[name] = (float(match.group(1)), float(match.group(2)))
     return sizes
+
+
+def lef_pins(paths):
+    pins = {}
+    for path in paths:
+        with open(path) as stream:
+            text = stream.read()
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.MULTILINE | re.DOTALL):
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", body, re.MULTILINE | re.DOTALL):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+                use = re.search(r"USE\s+(\w+)", pin_body)
+                if direction:
+                    pins.setdefault(name, {})[pin] = (direction.group(1).upper(), use.group(1).upper() if use else "SIGNAL")
+    return pins
 
 
 def settings(path):
@@ -404,6 +422,56 @@ def check_pins(layout, order):
     return faults
 
 
+def spare_faults(layout, name, members_of, net_of):
+    """Why a flop under the spare prefix is no spare: every input must come from a tie cell,
+    but the clock pin, which must be on the clk_core tree, and every output must be open."""
+    master = layout.components[name]["master"]
+    pins = layout.master_pins.get(master)
+    if not pins:
+        return [f"no pin directions for {master} in the LEF files"]
+
+    def driver(net):
+        for instance, pin in members_of.get(net, []):
+            master_pins = layout.master_pins.get(layout.components.get(instance, {}).get("master"), {})
+            if master_pins.get(pin, ("",))[0] == "OUTPUT":
+                return instance, pin
+        return None
+
+    # Back through the tree's buffers, inverters and clock gates to the clock port
+    def on_clock_tree(net):
+        for _ in range(100):
+            if ("PIN", SPARE_CLOCK) in members_of.get(net, []):
+                return True
+            source = driver(net)
+            if source is None:
+                return False
+            master = layout.components[source[0]]["master"]
+            if master.startswith(("BUF", "INV", "HB")):
+                net = net_of.get((source[0], "A"))
+            elif master.startswith("ICG"):
+                net = net_of.get((source[0], "CLK"))
+            else:
+                return False
+        return False
+
+    faults = []
+    for pin, (direction, use) in sorted(pins.items()):
+        if use in ("POWER", "GROUND"):
+            continue
+        net = net_of.get((name, pin))
+        if direction == "OUTPUT":
+            if net is not None and any(member != (name, pin) for member in members_of[net]):
+                faults.append(f"output {pin} is connected (net {net})")
+        elif use == "CLOCK":
+            if net is None or not on_clock_tree(net):
+                faults.append(f"clock pin {pin} is not on the {SPARE_CLOCK} tree")
+        else:
+            source = driver(net) if net is not None else None
+            if source is None or not layout.components[source[0]]["master"].startswith(("TIEHI", "TIELO")):
+                faults.append(f"input {pin} is not tied")
+    return faults
+
+
 def check_chains(layout, found):
     faults = []
     if len(found) != CORE_CHAINS + 1:
@@ -424,11 +492,24 @@ def check_chains(layout, found):
     if max(lengths) - min(lengths) > 1:
         faults.append(f"core chains are not balanced: {lengths}")
 
+    # Spare flops, every input tied and every output open, are neither plain flops nor scan
+    # flops to be chained. Any other flop under the prefix fails, with its reasons.
+    members_of = {net: [member for member in pins if member[0] == "PIN" or member[0] in layout.components]
+                  for net, pins in layout.nets.items()}
+    pin_net = {member: net for net, pins in members_of.items() for member in pins}
+    spares = set()
+    for name, component in sorted(layout.components.items()):
+        if name.startswith(SPARE_PREFIX) and component["master"].startswith(("DFF", "SDFH")):
+            reasons = spare_faults(layout, name, members_of, pin_net)
+            faults += [f"spare flop {name}: {reason}" for reason in reasons]
+            if not reasons:
+                spares.add(name)
+
     muxed = {name[:-len("_scan_mux")] for name in layout.components if name.endswith("_scan_mux")}
     scan_flops = {name for name, component in layout.components.items()
-                  if component["master"].startswith("SDFH") or name in muxed}
+                  if (component["master"].startswith("SDFH") or name in muxed) and name not in spares}
     plain_flops = sorted(name for name, component in layout.components.items()
-                         if component["master"].startswith("DFF") and name not in muxed)
+                         if component["master"].startswith("DFF") and name not in muxed and name not in spares)
     if plain_flops:
         faults.append(f"{len(plain_flops)} flops are not scan flops, such as {plain_flops[0]}")
     chained = [flop for chain in found for flop in chain["flops"]]

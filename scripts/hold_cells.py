@@ -84,6 +84,8 @@ def main():
     parser.add_argument("--platform", required=True, help="folder of the reduced platform, for pin directions")
     parser.add_argument("--max", type=int, help="most hold cells allowed")
     parser.add_argument("--list", help="write every hold cell with its class to this file")
+    parser.add_argument("--class-max", action="append", default=[], metavar="CLASS=N",
+                        help="most hold cells allowed in one class (repeatable)")
     args = parser.parse_args()
 
     for path in (args.netlist, args.synth):
@@ -139,13 +141,14 @@ def main():
                 if directions[(master, pin)][0] == "INPUT" and pin in ("A", "CLK"):
                     pending.extend(nets)
 
+    # A pin written as .Y(), such as a spare cell's open output, has no net.
     def output_net(name):
         master, pins = instances[name]
-        return pins.get("Y", [None])[0]
+        return (pins.get("Y") or [None])[0]
 
     def input_net(name):
         master, pins = instances[name]
-        return pins.get("A", [None])[0]
+        return (pins.get("A") or [None])[0]
 
     added = {name for name, (master, _) in instances.items() if name not in synthesized and is_buffer(master)}
     added = {name for name in added if output_net(name) not in clock_nets}
@@ -217,12 +220,23 @@ def main():
             for cell in sorted(hold):
                 stream.write(f"{hold[cell]}\t{instances[cell][0]}\t{cell}\n")
 
+    status = 0
     if args.max is not None and len(hold) > args.max:
         print(f"FAIL {len(hold)} hold cells, over {args.max}")
-        return 1
-    if args.max is not None:
+        status = 1
+    elif args.max is not None:
         print(f"pass {len(hold)} hold cells, at most {args.max}")
-    return 0
+    for bound in args.class_max:
+        kind, _, most = bound.rpartition("=")
+        if kind not in CLASSES or not most.isdigit():
+            print(f"FAIL class bound {bound!r} names no class of {', '.join(CLASSES)}")
+            return 1
+        if by_class[kind] > int(most):
+            print(f"FAIL {by_class[kind]} hold cells on {kind}, over {most}")
+            status = 1
+        else:
+            print(f"pass {by_class[kind]} hold cells on {kind}, at most {most}")
+    return status
 
 
 if __name__ == "__main__":

@@ -57,7 +57,14 @@ MACROS = {"fakeram_256x64": (16.72, 42.0), "fakeram7_128x64": (16.72, 21.6), "fa
           "fakeregfile_128x64": (8.36, 33.6), "fakeregfile_64x64": (8.36, 28.0), "fakeregfile_32x46": (6.08, 16.8)}
 CELLS = {"SDFHx1_ASAP7_75t_R": (1.188, 0.27), "BUFx2_ASAP7_75t_R": (0.324, 0.27), "BUFx2_ASAP7_75t_SL": (0.324, 0.27),
          "HB1xp67_ASAP7_75t_R": (0.216, 0.27), "INVx1_ASAP7_75t_R": (0.162, 0.27),
+         "DFFHQNx1_ASAP7_75t_R": (1.08, 0.27), "TIELOx1_ASAP7_75t_R": (0.162, 0.27), "BUFx12f_ASAP7_75t_L": (0.864, 0.27),
          "FILL": (90.0, 2.7)}
+# Pins of the cells that the spare flop check follows
+CELL_PINS = {"DFFHQNx1_ASAP7_75t_R": [("CLK", "INPUT", "CLOCK"), ("D", "INPUT", "SIGNAL"), ("QN", "OUTPUT", "SIGNAL"),
+                                      ("VDD", "INOUT", "POWER"), ("VSS", "INOUT", "GROUND")],
+             "TIELOx1_ASAP7_75t_R": [("L", "OUTPUT", "SIGNAL")],
+             "BUFx2_ASAP7_75t_R": [("A", "INPUT", "SIGNAL"), ("Y", "OUTPUT", "SIGNAL")],
+             "BUFx12f_ASAP7_75t_L": [("A", "INPUT", "SIGNAL"), ("Y", "OUTPUT", "SIGNAL")]}
 WEST = ["s_axis_tvalid", "s_axis_tready"]
 EAST = ["chan_req_valid", "chan_rsp_data[0]", "chan_rsp_data[1]"]
 
@@ -172,7 +179,10 @@ def write_platform(folder):
     lef.mkdir(parents=True)
     text = ""
     for name, (width, height) in {**MACROS, **CELLS}.items():
-        text += f"MACRO {name}\n  SIZE {width} BY {height} ;\nEND {name}\n"
+        text += f"MACRO {name}\n  SIZE {width} BY {height} ;\n"
+        for pin, direction, use in CELL_PINS.get(name, []):
+            text += f"  PIN {pin}\n    DIRECTION {direction} ;\n    USE {use} ;\n  END {pin}\n"
+        text += f"END {name}\n"
     (lef / "cells.lef").write_text(text)
 
 
@@ -283,6 +293,93 @@ def test_floorplan_check_finds_a_chain_end_beside_logic(tmp_path):
     result = check(tmp_path / "cut", *layout(**changes))
     assert result.returncode == 1
     assert "FAIL chains: chain 3 does not end at scan_out[3]" in result.stdout
+
+
+# Spare flops: under the spare prefix, D from a tie cell, QN open, the clock on clk_core's tree
+
+def spare_flop(name="spare_0_0_flop_0", clock=None, **nets):
+    changes = {"cells": [(name, "DFFHQNx1_ASAP7_75t_R"), ("spare_0_0_tielo", "TIELOx1_ASAP7_75t_R"),
+                         ("clock_leaf_buffer", "BUFx12f_ASAP7_75t_L"), ("logic_0", "BUFx2_ASAP7_75t_R")],
+               "nets": {"spare_0_0_low": [("spare_0_0_tielo", "L"), (name, "D")],
+                        "clk_core": [("PIN", "clk_core"), ("clock_leaf_buffer", "A")],
+                        "clock_leaf": [("clock_leaf_buffer", "Y"), (name, "CLK")]}}
+    if clock:
+        changes["nets"]["clock_leaf"] = [(name, "CLK")]
+    changes["nets"].update(nets)
+    return changes
+
+
+def test_floorplan_check_passes_a_spare_flop(tmp_path):
+    result = check(tmp_path, *layout(**spare_flop()))
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+@pytest.mark.parametrize("changes, fault", [
+    (spare_flop(name="u_unit.plain"), "FAIL chains: 1 flops are not scan flops, such as u_unit.plain"),
+    (spare_flop(spare_0_0_q=[("spare_0_0_flop_0", "QN"), ("logic_0", "A")]),
+     "FAIL chains: spare flop spare_0_0_flop_0: output QN is connected"),
+    (spare_flop(spare_0_0_low=[("spare_0_0_tielo", "L")], spare_0_0_d=[("logic_0", "Y"), ("spare_0_0_flop_0", "D")]),
+     "FAIL chains: spare flop spare_0_0_flop_0: input D is not tied"),
+    (spare_flop(clock="open"), "FAIL chains: spare flop spare_0_0_flop_0: clock pin CLK is not on the clk_core tree"),
+])
+def test_floorplan_check_fails_a_flop_that_is_no_spare(tmp_path, changes, fault):
+    result = check(tmp_path, *layout(**changes))
+    assert result.returncode == 1
+    assert fault in result.stdout
+
+
+# Spare cell inventory of a final layout
+
+def spare_layout(path, clusters, used=False):
+    """A 60 x 40 um core of rows with a pin channel keep-out, and clusters of a NAND2 and a
+    flop tied to a TIELO, one for each (column, row, x, y) given."""
+    rows = [f"ROW ROW_{index} asap7sc7p5t 0 {index * 270} N DO 1111 BY 1 STEP 54 0 ;" for index in range(148)]
+    components, nets = [], []
+    for column, row, x, y in clusters:
+        name = f"spare_{column}_{row}"
+        for kind, master, offset in (("tielo", "TIELOx1_ASAP7_75t_R", 0), ("nand2_0", "NAND2x1_ASAP7_75t_R", 162),
+                                     ("flop_0", "DFFHQNx1_ASAP7_75t_R", 486)):
+            components.append(f"    - {name}_{kind} {master} + PLACED ( {int(x * DBU) + offset} {int(y * DBU)} ) N ;")
+        nets.append(f"    - {name}_low ( {name}_tielo L ) ( {name}_nand2_0 A ) ( {name}_nand2_0 B ) ( {name}_flop_0 D ) + USE SIGNAL ;")
+    clock = " ".join(f"( spare_{column}_{row}_flop_0 CLK )" for column, row, _, _ in clusters)
+    nets.append(f"    - clk_core ( PIN clk_core ) {clock} + USE CLOCK ;")
+    if used:
+        components.append("    - u_logic BUFx2_ASAP7_75t_R + PLACED ( 30000 20000 ) N ;")
+        nets.append(f"    - eco_net ( spare_{clusters[0][0]}_{clusters[0][1]}_nand2_0 Y ) ( u_logic A ) + USE SIGNAL ;")
+    lines = ["VERSION 5.8 ;", "DESIGN sandbank_srs ;", f"UNITS DISTANCE MICRONS {DBU} ;",
+             "DIEAREA ( 0 0 ) ( 60000 40000 ) ;", *rows, f"COMPONENTS {len(components)} ;", *components,
+             "END COMPONENTS", "BLOCKAGES 1 ;", "    - PLACEMENT + SOFT RECT ( 55000 0 ) ( 60000 40000 ) ;", "END BLOCKAGES",
+             f"NETS {len(nets)} ;", *nets, "END NETS", "END DESIGN"]
+    path.write_text("\n".join(lines) + "\n")
+    return str(path)
+
+
+SPARE_GRID = [(column, row, 5.0 + 20.0 * column, 8.0 + 20.0 * row) for column in range(3) for row in range(2)]
+
+
+def test_spare_inventory_lists_and_passes(tmp_path):
+    inventory = tmp_path / "spares.txt"
+    result = run("spare_inventory.py", spare_layout(tmp_path / "final.def", SPARE_GRID), "--out", str(inventory),
+                 "--min-cells", "12")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "spare clusters: 6" in result.stdout
+    assert f"  {'spare cells':<24}{12:>6}" in result.stdout
+    assert f"  {'tie cells':<24}{6:>6}" in result.stdout
+    lines = inventory.read_text().splitlines()
+    assert lines[2] == "spare_0_0_flop_0\tDFFHQNx1_ASAP7_75t_R\t5.486\t8.000\tN\tfree"
+    assert len(lines) == 2 + 18
+
+
+@pytest.mark.parametrize("clusters, options, used, fault", [
+    (SPARE_GRID, ["--min-cells", "13"], False, "FAIL 12 spare cells, under 13"),
+    (SPARE_GRID[1:], ["--min-cells", "10"], False, "from the nearest cluster, over 20.0"),
+    (SPARE_GRID, ["--min-cells", "12"], True, "FAIL 11 spare cells, under 12"),
+    ([], [], False, "FAIL no free spare cells"),
+])
+def test_spare_inventory_fails(tmp_path, clusters, options, used, fault):
+    result = run("spare_inventory.py", spare_layout(tmp_path / "final.def", clusters, used), *options)
+    assert result.returncode == 1
+    assert fault in result.stdout
 
 
 # Clock insertion delay
@@ -415,7 +512,8 @@ def lef_macro(name, pins):
 HOLD_LEF = (lef_macro("SDFHx1_ASAP7_75t_R", [("CLK", "INPUT", "CLOCK"), ("D", "INPUT", "SIGNAL"), ("SI", "INPUT", "SIGNAL"),
                                              ("SE", "INPUT", "SIGNAL"), ("QN", "OUTPUT", "SIGNAL")])
             + lef_macro("HB1xp67_ASAP7_75t_R", [("A", "INPUT", "SIGNAL"), ("Y", "OUTPUT", "SIGNAL")])
-            + lef_macro("BUFx2_ASAP7_75t_R", [("A", "INPUT", "SIGNAL"), ("Y", "OUTPUT", "SIGNAL")]))
+            + lef_macro("BUFx2_ASAP7_75t_R", [("A", "INPUT", "SIGNAL"), ("Y", "OUTPUT", "SIGNAL")])
+            + lef_macro("TIEHIx1_ASAP7_75t_R", [("H", "OUTPUT", "SIGNAL")]))
 
 
 def flop(name, clock, data, scan, out):
@@ -452,7 +550,35 @@ def test_hold_cells_over_the_bound_fail(tmp_path):
     assert "FAIL 3 hold cells, over 2" in result.stdout
 
 
+def test_hold_cells_class_bound(tmp_path):
+    netlists = hold_netlists(tmp_path, HOLD_FINAL)
+    result = run("hold_cells.py", *netlists, "--max", "3", "--class-max", "scan hops=1")
+    assert result.returncode == 1
+    assert "FAIL 2 hold cells on scan hops, over 1" in result.stdout
+    result = run("hold_cells.py", *netlists, "--class-max", "scan hops=2")
+    assert result.returncode == 0, result.stdout
+    result = run("hold_cells.py", *netlists, "--class-max", "scans=2")
+    assert result.returncode == 1
+    assert "names no class" in result.stdout
+
+
 def test_hold_cells_fail_on_a_pin_without_direction(tmp_path):
     result = run("hold_cells.py", *hold_netlists(tmp_path, HOLD_FINAL + " HB1xp67_ASAP7_75t_R odd (.B(qa), .Y(x));\n"))
     assert result.returncode == 1
     assert "FAIL pins with no direction" in result.stdout
+
+
+# Spare buffers, input tied and output open (written out empty or left out), are no hold cells.
+HOLD_SPARES = (" TIEHIx1_ASAP7_75t_R spare_0_0_tiehi (.H(spare_0_0_high));\n"
+               " BUFx2_ASAP7_75t_R spare_0_0_buf_0 (.A(spare_0_0_high));\n"
+               " BUFx2_ASAP7_75t_R spare_0_0_buf_1 (.A(spare_0_0_high), .Y());\n"
+               " TIEHIx1_ASAP7_75t_R spare_0_1_tiehi (.H(spare_0_1_high));\n"
+               " BUFx2_ASAP7_75t_R spare_0_1_buf_0 (.A(spare_0_1_high), .Y());\n")
+
+
+def test_hold_cells_leave_spare_buffers_out(tmp_path):
+    result = run("hold_cells.py", *hold_netlists(tmp_path, HOLD_FINAL + HOLD_SPARES), "--max", "3")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "scan hops                      2" in result.stdout
+    assert "output ports                   1" in result.stdout
+    assert "total                          3" in result.stdout

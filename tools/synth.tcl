@@ -37,6 +37,7 @@ if {[info exists ::env(SYNTH_KEEP_UNITS)]} {
 if {[info exists ::env(SYNTH_NAMED_UNITS)]} {
   set_keep_hierarchy {*}$::env(SYNTH_NAMED_UNITS)
 }
+
 read_rtl -top $top -unit_per_file {*}$::env(SYNTH_SOURCES)
 link_design $top
 
@@ -49,11 +50,12 @@ if {[llength $clock_gates] > 0} {
 read_sdc -read_dir [file dirname $::env(SYNTH_SIGNOFF_SDC)] $::env(SYNTH_SDC)
 
 # Inferred clock gates, for a variant that asks for them (SYNTH_CLOCK_GATE names the cell,
-# SYNTH_CLOCK_GATE_MIN_BITS the smallest bank). The hints then go with the stages, since
+# SYNTH_CLOCK_GATE_MIN_BITS and _MAX_BITS the smallest and largest bank). The hints then go with the stages, since
 # the equivalence check needs them to pair the gated registers.
 if {[info exists ::env(SYNTH_CLOCK_GATE)]} {
   unset_dont_use $::env(SYNTH_CLOCK_GATE)
-  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS)
+  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS) \
+    -max_bits $::env(SYNTH_CLOCK_GATE_MAX_BITS)
 }
 
 synthesize -stages $out/stages

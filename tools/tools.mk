@@ -17,7 +17,7 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT)
 
 # The fourth argument of run_synthesis adds settings, such as inferred clock gates.
-clock_gating = SYNTH_CLOCK_GATE=$(1) SYNTH_CLOCK_GATE_MIN_BITS=$(2)
+clock_gating = SYNTH_CLOCK_GATE=$(1) SYNTH_CLOCK_GATE_MIN_BITS=$(2) SYNTH_CLOCK_GATE_MAX_BITS=$(3)
 
 define run_synthesis
 $(if $(2),SYNTH_KEEP_UNITS="$(2)") SYNTH_TOP=$(DESIGN) SYNTH_SOURCES="$(3)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \

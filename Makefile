@@ -188,7 +188,10 @@ SIGNOFF_PARTS := insertion check-final withdrawn-final scan-shift-final fourstat
                  insertion-eco check-eco withdrawn-eco scan-shift-eco fourstate-eco fourstate-eco-final \
                  eco-equivalence signoff-eco-run \
                  insertion-compact check-compact withdrawn-compact scan-shift-compact fourstate-compact-final \
-                 compact-equivalence hold-cells-compact bumps-compact signoff-compact-run
+                 compact-equivalence hold-cells-compact bumps-compact signoff-compact-run \
+                 insertion-compact-lp check-compact-lp withdrawn-compact-lp scan-shift-compact-lp \
+                 fourstate-compact-lp fourstate-compact-lp-final compact-lp-equivalence hold-cells-compact-lp \
+                 bumps-compact-lp spares-compact-lp tap-route-compact-lp signoff-compact-lp-run
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 MAKEFLAGS += -k
 endif
@@ -220,13 +223,14 @@ check-floorplan: $(RESULTS)/3_place.odb
 	  --config flow/config.mk --pin-order flow/pin_order.txt --platform $(PLATFORM_DIR)
 
 # ECO 1 on the released layout
-# The frozen RTL and bench are copied and the patches in eco/ applied to the copy. The
+# The frozen RTL and bench are copied and ECO 1's patch applied to the copy. The
 # patched copy is synthesised for the equivalence checks, and the change itself is made on
 # the routed 1.0 database by flow/eco1.tcl, then reported and streamed as a flow variant.
 ECO := eco1
 ECO_DIR := $(BUILD_DIR)/$(ECO)
 ECO_SOURCES := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# ECO 1's own patch, named, so that a later patch in eco/ leaves 1.1 and 2.0 where they are
+ECO_PATCHES := eco/0001-reset-busy-set-u0.patch
 ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(RTL_SOURCES))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/$(ECO)
@@ -452,6 +456,196 @@ ci-compact: $(ECO_SOURCES)/applied $(COMPACT_RESULTS)/3_place.odb
 	signoff run $(COMPACT_CONFIG) --only lock,design --out $(BUILD_DIR)/signoff/compact_design -j $(CORES)
 	$(MAKE) --no-print-directory early-compact $(EQ_DIR)/compact_place.pass check-floorplan-compact
 
+# Power-recovered derivative (release 2.1)
+# Release 2.0's abstract and function with inferred clock gates, the back end placed by the
+# data flow and spare cells. It takes a patched copy of its own, with every patch in eco/,
+# its own design file and synthesis, and its stages are saved as the flow variant compact_lp.
+LP := compact_lp
+LP_DIR := $(BUILD_DIR)/$(LP)
+LP_SOURCES := $(LP_DIR)/src
+LP_PATCHES := $(sort $(wildcard eco/*.patch))
+LP_RTL := $(addprefix $(LP_SOURCES)/,$(RTL_SOURCES))
+LP_SYNTH_DIR := $(LP_DIR)/synth
+LP_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/$(LP)
+LP_REPORTS := $(FLOW_WORK)/reports/asap7/$(DESIGN)/$(LP)
+LP_LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN)/$(LP)
+LP_PLACE_CHAINS := $(FLOW_WORK)/scan_chains_compact_lp.txt
+LP_CHAINS := $(FLOW_WORK)/scan_chains_compact_lp_final.txt
+LP_CONFIG := signoff/$(DESIGN)_$(LP).toml
+LP_SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(LP)
+LP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/compact_lp.mk \
+          WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(LP) BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(CORES) $(FLOW_TOOL_ARGS)
+
+.PHONY: lp-source lp-synth floorplan-compact-lp place-compact-lp cts-compact-lp route-compact-lp final-compact-lp
+$(eval $(call stamp,lp-source,design.json scripts/eco_design.py $(RTL_SOURCES) tb/sandbank_srs_tb.sv $(LP_PATCHES),$(LP_PATCHES)))
+$(LP_SOURCES)/applied: $(STAMPS)/lp-source.sha
+	rm -rf $(LP_SOURCES) && mkdir -p $(LP_SOURCES)
+	cp -r rtl tb $(LP_SOURCES)/
+	for patch in $(LP_PATCHES); do patch -p1 --batch --fuzz=0 -d $(LP_SOURCES) < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json --sources $(LP_SOURCES) -o $(LP_DIR)/design.json
+	touch $@
+lp-source: $(LP_SOURCES)/applied
+
+# Clock gates are inferred for register banks that load through an enable, of 8 to 64 bits
+# a gate, on the RVT gate that the RTL's own gates use. Each gate pays for itself from two
+# bits on (run power-01), but each becomes a leaf of the tree, and leaves cost hold cells
+# on the hops between them, so banks under 8 bits keep their multiplexers.
+# The back end's units that the placement steers are built apart, so that every cell of
+# theirs carries the unit's name.
+LP_GATE_CELL := ICGx1_ASAP7_75t_R
+LP_GATE_MIN_BITS := 8
+LP_GATE_MAX_BITS := 64
+LP_NAMED_UNITS := srs_ifft_reorder srs_back_power srs_back_engine srs_back_writer srs_back_sched srs_back_fetch srs_back_sender
+$(eval $(call stamp,lp-synth,$(FUNC_SDC) $(SYNTH_TOOL_FILES),$(LP_GATE_CELL) $(LP_GATE_MIN_BITS) $(LP_GATE_MAX_BITS) $(LP_NAMED_UNITS)))
+$(LP_SYNTH_DIR)/$(DESIGN).v: $(LP_SOURCES)/applied $(STAMPS)/lp-synth.sha $(PLATFORM_DIR)/config.mk
+	rm -rf $(LP_SYNTH_DIR) && mkdir -p $(LP_SYNTH_DIR)
+	@$(call run_synthesis,$(LP_SYNTH_DIR),,$(LP_RTL),$(call clock_gating,$(LP_GATE_CELL),$(LP_GATE_MIN_BITS),$(LP_GATE_MAX_BITS)) SYNTH_NAMED_UNITS="$(LP_NAMED_UNITS)")
+	python3 scripts/check_withdrawn.py $@
+	python3 scripts/cell_count.py $@ --slvt-max 28 > $(LP_SYNTH_DIR)/cell_count.txt
+	cat $(LP_SYNTH_DIR)/cell_count.txt
+lp-synth: $(LP_SYNTH_DIR)/$(DESIGN).v
+
+LP_FLOORPLAN_FILES := flow/compact_lp.mk $(COMPACT_FLOORPLAN_FILES)
+LP_PLACE_FILES := flow/compact_lp.mk flow/compact.mk flow/placement_regions.tcl flow/compact_lp_place_post.tcl \
+                  flow/spare_cells.tcl $(PLACE_FILES)
+LP_CTS_FILES := flow/compact_lp.mk flow/compact_lp_cts_post.tcl flow/spare_dont_touch.tcl $(COMPACT_CTS_FILES)
+
+$(eval $(call stamp,floorplan-compact-lp,$(LP_FLOORPLAN_FILES),$(LAYOUT)))
+$(LP_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan-compact-lp.sha $(LP_SYNTH_DIR)/$(DESIGN).v
+	rm -rf $(LP_RESULTS) $(LP_REPORTS) $(LP_LOGS)
+	$(LP_FLOW) do-yosys do-1_synth do-floorplan
+floorplan-compact-lp: $(LP_RESULTS)/2_floorplan.odb
+
+$(eval $(call stamp,place-compact-lp,$(LP_PLACE_FILES),$(LAYOUT)))
+$(LP_RESULTS)/3_place.odb: $(STAMPS)/place-compact-lp.sha $(LP_RESULTS)/2_floorplan.odb
+	rm -f $(LP_RESULTS)/3_*
+	$(LP_FLOW) do-place
+	python3 scripts/check_withdrawn.py $(LP_RESULTS)/3_place.def
+place-compact-lp: $(LP_RESULTS)/3_place.odb
+
+$(eval $(call stamp,cts-compact-lp,$(LP_CTS_FILES),$(LAYOUT)))
+$(LP_RESULTS)/4_cts.odb: $(STAMPS)/cts-compact-lp.sha $(LP_RESULTS)/3_place.odb
+	rm -f $(LP_RESULTS)/4_* $(LP_RESULTS)/5_* $(LP_RESULTS)/6_*
+	$(LP_FLOW) do-cts
+cts-compact-lp: $(LP_RESULTS)/4_cts.odb
+
+$(eval $(call stamp,route-compact-lp,flow/compact_lp.mk flow/compact.mk $(ROUTE_FILES),$(LAYOUT)))
+$(LP_RESULTS)/5_route.odb: $(STAMPS)/route-compact-lp.sha $(LP_RESULTS)/4_cts.odb
+	rm -f $(LP_RESULTS)/5_* $(LP_RESULTS)/6_*
+	$(LP_FLOW) do-route
+route-compact-lp: $(LP_RESULTS)/5_route.odb
+
+$(eval $(call stamp,final-compact-lp,flow/compact_lp.mk flow/compact.mk $(FINAL_FILES),$(LAYOUT)))
+$(LP_RESULTS)/6_final.gds: $(STAMPS)/final-compact-lp.sha $(LP_RESULTS)/5_route.odb
+	rm -f $(LP_RESULTS)/6_*
+	$(LP_FLOW) do-finish
+	$(LP_FLOW) do-gds
+	python3 scripts/check_withdrawn.py $(LP_RESULTS)/6_final.v $@
+final-compact-lp: $(LP_RESULTS)/6_final.gds
+
+# Sign-off of release 2.1 and the project's own checks on it
+# The hold cells stay within 2.0's count in all, with fewer on memory inputs than 2.0's 566;
+# the spares must be at least 1% of 2.0's placed cells, with a cluster within 20 um of every
+# point of the standard-cell area; and the tap route must be at most half of 2.0's.
+LP_HOLD_CELLS_MAX := 1278
+LP_MEMORY_HOLD_CELLS_MAX := 565
+LP_SPARES_MIN := 565
+LP_SPARE_DISTANCE_MAX := 20
+.PHONY: signoff-compact-lp-run check-compact-lp withdrawn-compact-lp insertion-compact-lp scan-shift-compact-lp \
+        fourstate-compact-lp fourstate-compact-lp-final compact-lp-equivalence hold-cells-compact-lp \
+        bumps-compact-lp spares-compact-lp tap-route-compact-lp
+signoff-compact-lp-run: $(LP_RESULTS)/6_final.gds $(COMPACT_RESULTS)/6_final.gds $(LP_SYNTH_DIR)/$(DESIGN).v $(LP_SOURCES)/applied
+	signoff run $(LP_CONFIG) -D build=$(BUILD_DIR) --out $(LP_SIGNOFF_OUT) -j $(CORES)
+
+check-compact-lp: $(LP_RESULTS)/6_final.gds
+	python3 scripts/check_floorplan.py --def $(LP_RESULTS)/6_final.def --chains $(LP_CHAINS) \
+	  --config flow/compact_lp.mk --pin-order flow/pin_order.txt --platform $(PLATFORM_DIR)
+	python3 scripts/cell_count.py $(LP_RESULTS)/6_final.v --slvt-max 28
+
+withdrawn-compact-lp: $(LP_RESULTS)/6_final.gds
+	python3 scripts/check_withdrawn.py $(LP_RESULTS)/6_final.v $(LP_RESULTS)/6_final.gds
+
+$(LP_DIR)/insertion.txt: $(LP_RESULTS)/6_final.gds scripts/clock_insertion.tcl scripts/check_insertion.py $(FUNC_SDC)
+	@mkdir -p $(@D)
+	@for corner in SS FF; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="$(MACROS)" CORNER=$$corner LAYOUT_DEF=$(LP_RESULTS)/6_final.def \
+	  LAYOUT_SPEF=$(LP_RESULTS)/6_final.spef LAYOUT_SDC=$(FUNC_SDC) ARRIVALS_OUT=$(LP_DIR)/arrivals_$$corner.txt \
+	  openroad -no_splash -exit scripts/clock_insertion.tcl > $(LP_DIR)/insertion_$$corner.log 2>&1 \
+	  || { tail -20 $(LP_DIR)/insertion_$$corner.log; exit 1; }; \
+	done
+	@python3 scripts/check_insertion.py --limit $(INSERTION_LIMIT) $(LP_DIR)/arrivals_SS.txt $(LP_DIR)/arrivals_FF.txt > $@.new; \
+	  status=$$?; cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; else mv $@.new $(LP_DIR)/insertion.failed.txt; fi; exit $$status
+insertion-compact-lp: $(LP_DIR)/insertion.txt
+
+scan-shift-compact-lp: $(LP_RESULTS)/6_final.gds
+	SCAN_SHIFT_WORK=$(BUILD_DIR)/scan_shift/compact_lp tools/scan_shift.sh $(LP_RESULTS)/6_final.v $(LP_CHAINS)
+
+fourstate-compact-lp: $(LP_SOURCES)/applied
+	tools/fourstate_bench.sh $(LP_DIR)/design.json $(LP_DIR)/fourstate_rtl
+
+fourstate-compact-lp-final: $(LP_RESULTS)/6_final.gds $(LP_SOURCES)/applied
+	tools/fourstate_bench.sh $(LP_DIR)/design.json $(LP_DIR)/fourstate_final $(LP_RESULTS)/6_final.v
+
+hold-cells-compact-lp: $(LP_RESULTS)/6_final.gds scripts/hold_cells.py
+	python3 scripts/hold_cells.py $(LP_RESULTS)/6_final.v --synth $(LP_SYNTH_DIR)/$(DESIGN).v \
+	  --platform $(PLATFORM_DIR) --list $(LP_DIR)/hold_cells.txt --max $(LP_HOLD_CELLS_MAX) \
+	  --class-max "memory inputs=$(LP_MEMORY_HOLD_CELLS_MAX)"
+
+# The supply points are release 2.0's, line for line.
+bumps-compact-lp: $(LP_CONFIG) $(COMPACT_CONFIG)
+	@mkdir -p $(LP_DIR)
+	grep '^sources' $(LP_CONFIG) > $(LP_DIR)/sources.txt
+	grep '^sources' $(COMPACT_CONFIG) | diff - $(LP_DIR)/sources.txt \
+	  || { echo "FAIL supply points in $(LP_CONFIG) differ from release 2.0's"; exit 1; }
+
+spares-compact-lp: $(LP_RESULTS)/6_final.gds scripts/spare_inventory.py
+	@mkdir -p $(LP_DIR)
+	python3 scripts/spare_inventory.py $(LP_RESULTS)/6_final.def \
+	  --min-cells $(LP_SPARES_MIN) --max-distance $(LP_SPARE_DISTANCE_MAX) --out $(LP_DIR)/spares.txt
+
+# The tap route of release 2.0's final layout sets the bound: release 2.1's may be at most half.
+tap-route-compact-lp: $(LP_RESULTS)/6_final.gds $(COMPACT_RESULTS)/6_final.gds scripts/tap_route.py
+	@mkdir -p $(LP_DIR)
+	python3 scripts/tap_route.py $(COMPACT_RESULTS)/6_final.def --lef $(PLATFORM_DIR)/lef > $(LP_DIR)/tap_route_2.0.txt
+	@figure=$$(sed -n 's/^tap route mean \([0-9.]*\) um.*/\1/p' $(LP_DIR)/tap_route_2.0.txt); \
+	  test -n "$$figure" || { echo "FAIL no tap route figure for release 2.0"; exit 1; }; \
+	  echo "release 2.0 tap route $$figure um, bound $$(python3 -c "print(round($$figure / 2, 2))") um"; \
+	  python3 scripts/tap_route.py $(LP_RESULTS)/6_final.def --lef $(PLATFORM_DIR)/lef --max $$(python3 -c "print(round($$figure / 2, 2))")
+
+# Equivalence of release 2.1's placed and final netlists with its patched RTL, scan held off
+define lp_equivalence
+rm -rf $(EQ_DIR)/$(1) && mkdir -p $(EQ_DIR)/$(1)/in
+@echo "equivalence: release 2.1's $(1) netlist against its patched RTL, scan held off"
+@NETLIST_DB=$(2) NETLIST_OUT=$(EQ_DIR)/$(1)/in/netlist.v \
+  $(call run_layout_script,flow/write_netlist.tcl,$(EQ_DIR)/$(1)/write_netlist.log)
+cp -r $(LP_SYNTH_DIR)/stages $(EQ_DIR)/$(1)/in/stages
+@$(call run_reference,$(EQ_DIR)/$(1)/in,remove,$(LP_RTL))
+@python3 tools/equivalence_job.py --top $(DESIGN) --folder $(EQ_DIR)/$(1) --libs $(SYNTH_LIBS) > $(EQ_DIR)/$(1)/job.yaml
+@$(call run_equivalence,$(EQ_DIR)/$(1))
+touch $(EQ_DIR)/$(1).pass
+endef
+
+$(EQ_DIR)/compact_lp_place.pass: $(STAMPS)/equivalence.sha $(LP_RESULTS)/3_place.odb $(LP_SYNTH_DIR)/$(DESIGN).v flow/write_netlist.tcl
+	$(call lp_equivalence,compact_lp_place,$(LP_RESULTS)/3_place.odb)
+
+$(EQ_DIR)/compact_lp_final.pass: $(STAMPS)/equivalence.sha $(LP_RESULTS)/6_final.gds $(LP_SYNTH_DIR)/$(DESIGN).v flow/write_netlist.tcl
+	$(call lp_equivalence,compact_lp_final,$(LP_RESULTS)/6_final.odb)
+compact-lp-equivalence: $(EQ_DIR)/compact_lp_final.pass
+
+# Release 2.1 in CI: its lock and design, its synthesis and flow through placement, the early
+# sign-off of the placed layout, the placed netlist's equivalence, and the floorplan and scan check
+.PHONY: ci-compact-lp early-compact-lp check-floorplan-compact-lp
+early-compact-lp: $(LP_RESULTS)/3_place.odb $(LP_SOURCES)/applied
+	signoff run $(LP_CONFIG) -D build=$(BUILD_DIR) --early $(LP_RESULTS)/3_place.def --out $(BUILD_DIR)/signoff/compact_lp_early -j $(CORES)
+
+check-floorplan-compact-lp: $(LP_RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(LP_RESULTS)/3_place.def --chains $(LP_PLACE_CHAINS) \
+	  --config flow/compact_lp.mk --pin-order flow/pin_order.txt --platform $(PLATFORM_DIR)
+
+ci-compact-lp: $(LP_SOURCES)/applied $(LP_RESULTS)/3_place.odb
+	signoff run $(LP_CONFIG) --only lock,design --out $(BUILD_DIR)/signoff/compact_lp_design -j $(CORES)
+	$(MAKE) --no-print-directory early-compact-lp $(EQ_DIR)/compact_lp_place.pass check-floorplan-compact-lp
+
 # Hand-off views of the final layout
 # Release 2.0 is the compact derivative (HANDOFF_VARIANT compact). Release 1.1, the layout
 # of ECO 1, stays buildable with HANDOFF_VARIANT=eco1, and release 1.0 with base. HANDOFF_FLOW
@@ -593,7 +787,7 @@ ci-eco: $(ECO_SOURCES)/applied
 	signoff run $(ECO_CONFIG) --only lock,design --out $(BUILD_DIR)/signoff/eco1_design -j $(CORES)
 	tools/fourstate_bench.sh $(ECO_DIR)/design.json $(ECO_DIR)/fourstate_rtl
 
-ci: test bench ci-eco synth cell-count place equivalence early check-floorplan ci-compact
+ci: test bench ci-eco synth cell-count place equivalence early check-floorplan ci-compact ci-compact-lp
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(BUILD_DIR)/synth_units $(FLOW_WORK) $(EQ_DIR) $(STAMPS)

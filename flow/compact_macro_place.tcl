@@ -132,9 +132,12 @@ place [lindex $results 0] $results_x [expr {$core_y1 - $height}] R0
 # tap power and the engines. Its west side ends the IFFT. It starts 8 um east of the core's
 # middle, so that rows stand behind the clk_core, reset and scan pins at mid-south, and the
 # read pipeline keeps the south-east corner.
+# A derivative may widen the channel between the pair (REORDER_CHANNEL, um) to hold the
+# logic that reads it.
 set reorder_x0 [expr {0.5 * ($core_x0 + $core_x1) + 8.0}]
+set reorder_channel [expr {[info exists ::env(REORDER_CHANNEL)] ? $::env(REORDER_CHANNEL) : $channel}]
 place [lindex $reorder 0] $reorder_x0 $core_y0 MY
-place [lindex $reorder 1] [expr {$reorder_x0 + $ram_width + $channel}] $core_y0 R0
+place [lindex $reorder 1] [expr {$reorder_x0 + $ram_width + $reorder_channel}] $core_y0 R0
 
 # Sine table, north-west corner, pins east towards the sequence generator
 lassign [macro_size [lindex $sine 0]] width height

@@ -55,9 +55,17 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"]] {
 report_clock_latency
 
 # Setup and hold at both corners, then legal places for the new cells
-# The HB delay cells serve hold repair from here on.
-unset_dont_use [get_lib_cells HB*]
-repair_timing_helper
+# The HB delay cells serve hold repair from here on. A variant that sets
+# HOLD_CELLS_AFTER_SETUP repairs setup first with them still barred, because setup repair
+# otherwise sizes port buffers down to HB1 delay cells where a port has slack to spare.
+if {[info exists ::env(HOLD_CELLS_AFTER_SETUP)]} {
+  repair_timing_helper -setup
+  unset_dont_use [get_lib_cells HB*]
+  repair_timing_helper -hold
+} else {
+  unset_dont_use [get_lib_cells HB*]
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 

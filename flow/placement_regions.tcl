@@ -1,0 +1,116 @@
+# Placement regions by data flow
+# Synthesis names every cell of the back end's units by its unit, so whole units can be
+# steered. Global placement keeps a region's members inside it and every other cell
+# outside, so each region is sized to its members at the placement density. The regions
+# guide global placement only and are removed after it (flow/compact_lp_place_post.tcl),
+# so that repair buffers and the tree, which join no region, are placed freely.
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+proc macro_box {pattern} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[llength $boxes] == 0} {
+    utl::error FLW 940 "placement regions: no memory matches $pattern"
+  }
+  list [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]] \
+    [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
+}
+
+proc members_of {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return $area
+}
+
+proc box_area {boxes} {
+  set area 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set area [expr {$area + double($x1 - $x0) * ($y1 - $y0)}]
+  }
+  return $area
+}
+
+lassign [macro_box u_ifft.u_reorder.*] reorder_x0 reorder_y0 reorder_x1 reorder_y1
+
+# The pair's inner pin edges: the west memory's east edge and the east memory's west edge
+set pair {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match u_ifft.u_reorder.* [$inst getName]]} {
+    lappend pair [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+}
+set pair [lsort -integer -index 0 $pair]
+set bank0_x1 [lindex $pair 0 1]
+set bank1_x0 [lindex $pair 1 0]
+lassign [macro_box u_back.u_chan.*] store_x0 store_y0 store_x1 store_y1
+lassign [macro_box u_back.u_writer.u_results.*] results_x0 results_y0 results_x1 results_y1
+set halo [expr {round(0.5 * $micron)}]
+set density $::env(PLACE_DENSITY)
+
+# Taps: the reorder unit's output stage, the tap power and the engines, in the channel
+# between the reorder pair, whose read pins face it, and in the strip above the pair up to
+# the channel store.
+set taps_patterns {u_ifft.u_reorder.* u_back.u_power.* u_back.g_engine*}
+set taps_boxes [list \
+  [list [expr {$bank0_x1 + $halo}] $reorder_y0 [expr {$bank1_x0 - $halo}] $reorder_y1] \
+  [list $reorder_x0 [expr {$reorder_y1 + $halo}] $reorder_x1 [expr {$store_y0 - $halo}]]]
+
+# Control: the writer, scheduler, window fetch and result sender, west of the channel store
+# from its lower edge up to the results memory, as wide as their cells need.
+set control_patterns {u_back.u_writer.* u_back.u_sched.* u_back.u_fetch.* u_back.u_sender.*}
+set control_y0 [expr {$store_y0 - $halo}]
+set control_y1 [expr {$results_y0 - $halo}]
+set control_x1 [expr {$store_x0 - $halo}]
+set control_width [expr {[cell_area [members_of $control_patterns]] / $density / ($control_y1 - $control_y0)}]
+set control_boxes [list [list [expr {round($control_x1 - $control_width)}] $control_y0 $control_x1 $control_y1]]
+
+foreach {name patterns boxes} [list taps $taps_patterns $taps_boxes control $control_patterns $control_boxes] {
+  set members [members_of $patterns]
+  if {[llength $members] == 0} {
+    utl::error FLW 941 "placement regions: region $name has no members"
+  }
+  set fill [expr {[cell_area $members] / [box_area $boxes]}]
+  if {$fill > 0.75} {
+    utl::error FLW 942 [format "placement regions: region %s would be %.0f%% full" $name [expr {100 * $fill}]]
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+    puts [format "Placement regions: %-8s box %.1f %.1f %.1f %.1f um" $name \
+      {*}[lmap value $box { expr {$value / double($micron)} }]]
+  }
+  foreach inst $members {
+    $region addInst $inst
+  }
+  puts [format "Placement regions: %-8s %5d cells, %.0f%% of its area" $name [llength $members] [expr {100 * $fill}]]
+}

@@ -1,0 +1,1 @@
+set ::so::libs [list "cells.lib" "macro0.lib"]

@@ -508,7 +508,7 @@ lp-synth: $(LP_SYNTH_DIR)/$(DESIGN).v
 LP_FLOORPLAN_FILES := flow/compact_lp.mk $(COMPACT_FLOORPLAN_FILES)
 LP_PLACE_FILES := flow/compact_lp.mk flow/compact.mk flow/placement_regions.tcl flow/compact_lp_place_post.tcl \
                   flow/spare_cells.tcl $(PLACE_FILES)
-LP_CTS_FILES := flow/compact_lp.mk flow/compact_lp_cts_post.tcl flow/spare_dont_touch.tcl $(COMPACT_CTS_FILES)
+LP_CTS_FILES := flow/compact_lp.mk flow/compact_lp_cts_post.tcl flow/spare_dont_touch.tcl flow/memory_clock_lead.tcl $(COMPACT_CTS_FILES)
 
 $(eval $(call stamp,floorplan-compact-lp,$(LP_FLOORPLAN_FILES),$(LAYOUT)))
 $(LP_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan-compact-lp.sha $(LP_SYNTH_DIR)/$(DESIGN).v

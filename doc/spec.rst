@@ -1115,6 +1115,199 @@ beside the macros and the output flops share the leaves of the east part of
 the tree, and the output flops' clock must not come late against the mean
 arrival, since the east output budget leaves 443 ps inside.
 
+Power-recovered derivative (release 2.1)
+=========================================
+
+Release 2.1 is a layout release of the compact derivative for the same slot.
+Its abstract is 2.0's: the ports, pin shapes and order, the outline, the LEF
+(byte for byte) and the supply points do not change, and neither does the
+function, which is 1.1's. It draws less power, places the back end by the data
+flow, and carries spare cells for metal-only ECOs. The sections on 2.0 above
+hold for 2.1 except where this section says otherwise.
+
+==============================  ==================  ========================
+Goal                            Bound               2.0 (run clean-06)
+==============================  ==================  ========================
+Workload power (sign-off)       at most 76.5 mW     78.68 mW
+Wire length, spares included    at most 327,874 um  327,874 um
+Die area                        at most 28,000 um2  27,954 um2
+Hold cells                      at most 1,278       1,278
+Hold cells on memory inputs     at most 565         566
+Spare cells                     at least 565        none
+Tap route                       at most half 2.0's  127.56 um
+==============================  ==================  ========================
+
+Power
+-----
+
+Run power-01 splits 2.0's 78.68 mW by class from sign-off's power of each
+instance. Of it, 21.0 mW is the specification's fixed macro estimate and 27.9
+mW the macros' own Liberty power, which a layout change does not reach. The
+registers draw 14.9 mW, nearly all of it at their clock pins, and the clock
+tree 4.7 mW. Most registers that hold their value are still clocked in every
+cycle, because they load through a multiplexer rather than behind a clock
+gate. Gating a register that holds saves at most about 1.6 uW (its clock pin
+and its share of the leaf net), so the power must come from many registers.
+
+2.1 synthesizes the patched RTL again with clock gates inferred for register
+banks that load through an enable. The gate is ICGx1_ASAP7_75t_R, the cell of
+the RTL's own gates, with ``scan_en`` on its test enable, so every register
+behind it is clocked in scan shift. A bank gets a gate from 8 bits on, and a
+gate takes at most 64. The estimate for each bank is
+(1 - duty) x (register power + leaf net power) - gate power, with the duty
+bounded by the sum of the bits' toggle rates. A gate pays from two bits on,
+but each gate is a leaf of the tree of its own, and hops between leaves cost
+hold cells (run hold-01), so small banks keep their multiplexers. The gate's
+enable path is timed at SS like any other path, and the tree step places each
+gate at the centre of its registers.
+
+Placement by data flow
+----------------------
+
+The tap route measures how far the IFFT's output taps travel from the reorder
+pair to the registers that capture them. Each of the 40 bits of a tap
+(``tap_re`` and ``tap_im``) leaves a reorder memory at its read-data pin and is
+registered in the IFFT output register. The tap power captures it in its input
+stage and carries it through two delay stages to its fan-out stage, from which
+the peak and done registers of every engine capture it. The tap route is the
+mean, over every bit, both memories and every capturing register, of the
+Manhattan length of that path: the sum of the Manhattan distances between its
+consecutive points, with the memory pin at the centre of its shape and each
+register at the centre of its cell. With four engines that is 720 paths. The
+longest is reported beside the mean. Buffers and detours of the routes are
+left out, so a placed layout reads almost the same as its routed one.
+
+=======  ===================  =========  ========
+Release  Layout (run)         Mean (um)  Max (um)
+=======  ===================  =========  ========
+1.1      final (clean-06)     49.81      69.62
+2.0      placed (clean-06)    127.26     184.07
+2.0      final (clean-06)     127.56     184.34
+=======  ===================  =========  ========
+
+In 2.0 the tap power's stages spread from the reorder pair in the south to the
+engines' tap registers near (71, 82) um, drawn north-west with the engines'
+accumulators by the scheduler, window fetch and writer, which read the
+configuration through the register block on the west edge. So 2.1 moves the
+logic and not only the registers. Synthesis builds the reorder unit, the tap
+power, the engines, the writer, the scheduler, the window fetch and the
+result sender apart and writes every cell of theirs under its unit's name.
+The reorder pair then stands 42 um apart, the west memory where 2.0 has it and
+the east one moved 37 um east, with their read pins facing each other across
+a channel that holds the taps. East of it 14.5 um remain for the channel read
+pipeline's output flops at the ``chan_*`` pins.
+
+Two placement regions steer global placement:
+
+* Taps: the reorder unit, the tap power and the engines, in the channel
+  between the pair, in the strip above the pair up to the channel store but
+  8 um short of the store's west pin channel, where the read pipeline
+  registers the words, and up the west side of the store for 30 um.
+* Control: the writer, scheduler, window fetch and result sender, west of the
+  channel store from the taps up to the results memory, as wide as their
+  cells need at the placement density.
+
+A region's fill is its members' cell area over its area less the pin
+channels' blockages, and the script stops above 72%. The taps take 64% and
+the control 62% in the placement of run compact-lp-04.
+
+The placer keeps other cells out of a region, so each is sized to its members,
+and the regions are removed right after global placement. Repair buffers,
+the clock tree and the spare cells, which belong to no unit, are then placed
+freely, and detailed placement moves the units' cells only to legal sites
+nearby. The IFFT's last stages end at the west memory of the pair, and the
+channel read pipeline keeps the strip between the east memory and the
+``chan_*`` pins.
+
+Clock tree and memory clocks
+----------------------------
+
+The tree's power sits at its leaves (run power-01): in 2.0 the 333 leaf
+BUFx12f and the nets they drive drew 3.7 of the tree's 4.7 mW, while a median
+leaf drives 32 flops and its worst clock pin slew at TT is 36 ps. The tree
+builder of 2.1 may take BUFx8 as well as BUFx12f, with the same 60 ps slew aim
+and 40 ps skew bound, so that it sizes each buffer to its load. The clock
+gates' branches stop in most cycles, which takes most of the leaf nets'
+power off the registers that hold.
+
+The memory inputs need 50 ps of hold at every corner, and in 2.0 the memory
+clocks came 0.3 to 14 ps after their launching flops' at FF (run hold-02), so
+about 140 hold cells paid for skew alone. After the tree is built and before
+hold repair, ``flow/memory_clock_lead.tcl`` takes each memory clock earlier
+by removing the buffer above its clock gate that drives nothing else, and
+then the buffers between the gate and its pins, so that the ICGx5 drives the
+pins. A step is kept only while the memory clock stays within 35 ps / 1.05 of
+the latest register at SS (the 40 ps skew plan, with 5 ps kept for routing)
+and every input of the memory keeps 20 ps of setup slack at SS on the
+placement estimate. Margins, uncertainty and derates are unchanged. The short
+paths against the 50 ps requirement remain and are fixed by hold repair.
+
+Spare cells
+-----------
+
+The spares stand in clusters on a grid over the core, each with the same RVT
+cells, every input tied to a tie cell of the cluster and every output open.
+They are placed right after the scan stitch that follows global placement and
+take the name prefix ``spare_``. The scan swap runs at the floorplan, so the
+spare flops stay plain DFFHQN and stand in no chain.
+
+=============  =====  ========  ==============================================
+Cell           Count  Inputs    Use in an ECO
+=============  =====  ========  ==============================================
+``NAND2x1``    2      high      any two-input function, with the inverters
+``NOR2x1``     2      low       any two-input function, with the inverters
+``INVx1``      2      low       polarity, or a multiplexer's select
+``BUFx2``      2      high      a split load or a short delay
+``AOI21x1``    1      high      an and-or term, such as an enable on a set
+``OAI21x1``    1      low       an or-and term, such as an enable on a clear
+``AO22x1``     1      high      a two-input multiplexer, select through INVx1
+``XOR2x1``     1      low       a compare or a parity bit
+``DFFHQNx1``   1      low (D)   a register bit, clocked by ``clk_core``
+``TIEHIx1``    1                drives the inputs marked high
+``TIELOx1``    1                drives the inputs marked low
+=============  =====  ========  ==============================================
+
+These are the gates that small fixes are made of: an inverter, a two-input
+gate or an and-or term in front of a register, a changed select, or one more
+register bit. NAND2, NOR2, INV and BUF come twice, since most fixes need more
+than one of them. The kit has no two-input multiplexer, so AO22 stands in for
+it, with one of the cluster's inverters on the select. The x1 drives are the
+smallest that the flow's repair may use. A cluster holds 13 spare cells and
+two tie cells in about 1.5 um2.
+
+The grid has 9 columns and 7 rows over the core, 21.76 by 19.86 um apart, so
+an open core has no point farther than 14.7 um from a cluster. A cluster whose
+grid point falls on a memory, its halo or a pin channel moves to the nearest
+place in the rows where it fits. A moved cluster within half a pitch of another
+is dropped, and so is one with no free place within two pitches, since its
+neighbours serve the area around it. The block must carry at least 565 spare
+cells, tie cells not counted, and every point of the standard-cell area must
+lie within 20 um of a cluster. That area is the rows less the pin channels'
+placement blockages, which are kept for the memory inputs' hold cells. Inside
+the channel store's east pin channel a point can lie up to 64 um from a
+cluster, so an ECO on a memory input there takes its gates from the cluster
+at the channel's mouth.
+
+Each cluster has one TIEHI and one TIELO, and the inputs split between them
+(13 and 12 pins), so both constants are at hand for an ECO. The logic cells,
+the tie cells and the tie nets are dont_touch, so that repair neither sizes
+nor removes them. The spare cells are placed, not fixed, and detailed
+placement legalizes them with the rest.
+
+The spare flop is clocked by ``clk_core`` and its D is tied low. A clocked
+spare draws about 1.3 uW, but a metal-only ECO that needs a register bit then
+needs no new clock branch, which could not be added without a new cell. The
+flop stays free while the tree is built, since a dont_touch flop can stop the
+tree builder, and becomes dont_touch right after it. The spare flops are
+registers of ``clk_core``, so they also enter the mean clock arrival that the
+port budgets follow.
+
+The floorplan check exempts a flop under the prefix from the chains only while
+each input is driven by a tie cell, its clock pin is on the tree of
+``clk_core`` and its outputs are open, and ``scripts/spare_inventory.py``
+lists the spares of the final layout for the hand-off and fails if fewer than
+565 are free or a point lies farther than 20 um from a cluster.
+
 Timing budgets
 ==============
 

@@ -8,9 +8,9 @@ include $(dir $(DESIGN_CONFIG))compact.mk
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/compact_lp/synth/sandbank_srs.v
 
 # Floorplan
-# The reorder pair stands 34 um apart, its read pins facing each other across the channel
+# The reorder pair stands 42 um apart, its read pins facing each other across the channel
 # that holds the tap power and the engines.
-export REORDER_CHANNEL = 34
+export REORDER_CHANNEL = 42
 
 # Placement
 # The back end's registers are held between the reorder pair and the writer, and the spare
@@ -21,6 +21,9 @@ export SCAN_CHAIN_REPORT = $(BUILD_DIR)/flow/scan_chains_compact_lp.txt
 export SPARE_REPORT = $(BUILD_DIR)/flow/spares_compact_lp.txt
 
 # Clock tree
+# The leaves may take BUFx8, which holds the slew aim for a median leaf of 32 flops at less
+# power than BUFx12f (run power-01).
+export CTS_ARGS = -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_skew 40 -max_slew 60
 export HOLD_CELLS_AFTER_SETUP = 1
 export SCAN_RESTITCH_REPORT = $(BUILD_DIR)/flow/scan_chains_compact_lp_final.txt
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/compact_lp_cts_post.tcl

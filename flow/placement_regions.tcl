@@ -50,11 +50,21 @@ proc cell_area {insts} {
   return $area
 }
 
+# Free area of a region: its boxes less the placement blockages (the memories' pin
+# channels), which global placement keeps clear.
 proc box_area {boxes} {
   set area 0.0
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
     set area [expr {$area + double($x1 - $x0) * ($y1 - $y0)}]
+    foreach blockage [[ord::get_db_block] getBlockages] {
+      set blocked [$blockage getBBox]
+      set width [expr {min($x1, [$blocked xMax]) - max($x0, [$blocked xMin])}]
+      set height [expr {min($y1, [$blocked yMax]) - max($y0, [$blocked yMin])}]
+      if {$width > 0 && $height > 0} {
+        set area [expr {$area - double($width) * $height}]
+      }
+    }
   }
   return $area
 }
@@ -76,18 +86,32 @@ lassign [macro_box u_back.u_writer.u_results.*] results_x0 results_y0 results_x1
 set halo [expr {round(0.5 * $micron)}]
 set density $::env(PLACE_DENSITY)
 
+# The channel store's west pin channel opens south between its first two columns, where
+# the read pipeline registers the words (edge 2).
+set columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match u_back.u_chan.* [$inst getName]]} {
+    lappend columns [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+}
+set columns [lsort -integer -unique -index 0 $columns]
+set mouth_x0 [lindex $columns 0 1]
+
 # Taps: the reorder unit's output stage, the tap power and the engines, in the channel
-# between the reorder pair, whose read pins face it, and in the strip above the pair up to
-# the channel store.
+# between the reorder pair, whose read pins face it, in the strip above the pair up to 8 um
+# short of the store's west mouth, and up the west side of the store for 30 um.
 set taps_patterns {u_ifft.u_reorder.* u_back.u_power.* u_back.g_engine*}
+set mouth_clear [expr {round(8 * $micron)}]
+set taps_top [expr {$store_y0 + round(30 * $micron)}]
 set taps_boxes [list \
   [list [expr {$bank0_x1 + $halo}] $reorder_y0 [expr {$bank1_x0 - $halo}] $reorder_y1] \
-  [list $reorder_x0 [expr {$reorder_y1 + $halo}] $reorder_x1 [expr {$store_y0 - $halo}]]]
+  [list $reorder_x0 [expr {$reorder_y1 + $halo}] [expr {$mouth_x0 - $mouth_clear}] [expr {$store_y0 - $halo}]] \
+  [list $reorder_x0 [expr {$store_y0 - $halo}] [expr {$store_x0 - $halo}] $taps_top]]
 
 # Control: the writer, scheduler, window fetch and result sender, west of the channel store
-# from its lower edge up to the results memory, as wide as their cells need.
+# from the taps up to the results memory, as wide as their cells need.
 set control_patterns {u_back.u_writer.* u_back.u_sched.* u_back.u_fetch.* u_back.u_sender.*}
-set control_y0 [expr {$store_y0 - $halo}]
+set control_y0 $taps_top
 set control_y1 [expr {$results_y0 - $halo}]
 set control_x1 [expr {$store_x0 - $halo}]
 set control_width [expr {[cell_area [members_of $control_patterns]] / $density / ($control_y1 - $control_y0)}]
@@ -99,7 +123,7 @@ foreach {name patterns boxes} [list taps $taps_patterns $taps_boxes control $con
     utl::error FLW 941 "placement regions: region $name has no members"
   }
   set fill [expr {[cell_area $members] / [box_area $boxes]}]
-  if {$fill > 0.75} {
+  if {$fill > 0.72} {
     utl::error FLW 942 [format "placement regions: region %s would be %.0f%% full" $name [expr {100 * $fill}]]
   }
   set region [odb::dbRegion_create $block $name]

@@ -129,10 +129,10 @@ insertion: $(FLOW_WORK)/insertion.txt
 
 # Pictures of the final layout: a small one with the cells coloured by unit and no supply
 # straps, and a routed one with the signal wires. PICTURE_VARIANT picks the layout, by
-# default that of the compact derivative (release 2.0); eco1 gives release 1.1's and base
-# release 1.0's.
+# default that of release 2.1 (compact_lp); compact gives release 2.0's, eco1 release 1.1's
+# and base release 1.0's.
 PYTHON_EXE ?= python3
-PICTURE_VARIANT ?= compact
+PICTURE_VARIANT ?= compact_lp
 PICTURE_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN)/$(PICTURE_VARIANT)
 PICTURE_DIR = $(FLOW_WORK)/pictures/$(PICTURE_VARIANT)
 PICTURE_LEFS = $(SYNTH_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef
@@ -493,7 +493,7 @@ lp-source: $(LP_SOURCES)/applied
 # The back end's units that the placement steers are built apart, so that every cell of
 # theirs carries the unit's name.
 LP_GATE_CELL := ICGx1_ASAP7_75t_R
-LP_GATE_MIN_BITS := 8
+LP_GATE_MIN_BITS := 4
 LP_GATE_MAX_BITS := 64
 LP_NAMED_UNITS := srs_ifft_reorder srs_back_power srs_back_engine srs_back_writer srs_back_sched srs_back_fetch srs_back_sender
 $(eval $(call stamp,lp-synth,$(FUNC_SDC) $(SYNTH_TOOL_FILES),$(LP_GATE_CELL) $(LP_GATE_MIN_BITS) $(LP_GATE_MAX_BITS) $(LP_NAMED_UNITS)))
@@ -647,17 +647,18 @@ ci-compact-lp: $(LP_SOURCES)/applied $(LP_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory early-compact-lp $(EQ_DIR)/compact_lp_place.pass check-floorplan-compact-lp
 
 # Hand-off views of the final layout
-# Release 2.0 is the compact derivative (HANDOFF_VARIANT compact). Release 1.1, the layout
-# of ECO 1, stays buildable with HANDOFF_VARIANT=eco1, and release 1.0 with base. HANDOFF_FLOW
-# names the flow folder whose final layout is handed off, by default the one that make
-# builds. The views are read back, and their timing is compared with the sign-off run of the
-# same layout.
-HANDOFF_VARIANT ?= $(COMPACT)
+# Release 2.1 is the power-recovered derivative (HANDOFF_VARIANT compact_lp), a drop-in for
+# release 2.0: its LEF must equal 2.0's byte for byte, and its views carry the spare list.
+# Release 2.0 (compact), 1.1 (the layout of ECO 1, eco1) and 1.0 (base) stay buildable.
+# HANDOFF_FLOW names the flow folder whose final layout is handed off, by default the one
+# that make builds. The views are read back, and their timing is compared with the sign-off
+# run of the same layout.
+HANDOFF_VARIANT ?= $(LP)
 HANDOFF_FLOW ?= $(FLOW_WORK)
 HANDOFF_RESULTS = $(HANDOFF_FLOW)/results/asap7/$(DESIGN)/$(HANDOFF_VARIANT)
 HANDOFF_FINAL = $(HANDOFF_RESULTS)/6_final.gds
-HANDOFF_SIGNOFF_OUT = $(if $(filter base,$(HANDOFF_VARIANT)),$(SIGNOFF_OUT),$(if $(filter $(ECO),$(HANDOFF_VARIANT)),$(ECO_SIGNOFF_OUT),$(COMPACT_SIGNOFF_OUT)))
-HANDOFF_CHAINS = $(HANDOFF_FLOW)/$(if $(filter $(COMPACT),$(HANDOFF_VARIANT)),scan_chains_compact_final.txt,scan_chains.txt)
+HANDOFF_SIGNOFF_OUT = $(if $(filter base,$(HANDOFF_VARIANT)),$(SIGNOFF_OUT),$(if $(filter $(ECO),$(HANDOFF_VARIANT)),$(ECO_SIGNOFF_OUT),$(if $(filter $(LP),$(HANDOFF_VARIANT)),$(LP_SIGNOFF_OUT),$(COMPACT_SIGNOFF_OUT))))
+HANDOFF_CHAINS = $(HANDOFF_FLOW)/$(if $(filter $(COMPACT),$(HANDOFF_VARIANT)),scan_chains_compact_final.txt,$(if $(filter $(LP),$(HANDOFF_VARIANT)),scan_chains_compact_lp_final.txt,scan_chains.txt))
 HANDOFF_DIR := $(BUILD_DIR)/handoff/$(HANDOFF_VARIANT)
 HANDOFF_LOGS := $(BUILD_DIR)/handoff_logs/$(HANDOFF_VARIANT)
 HANDOFF_CORNERS := SS FF
@@ -667,9 +668,11 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _physical.v .
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib) \
                  $(addprefix $(HANDOFF_DIR)/,func.sdc shift.sdc pin_order.txt scan_chains.txt)
 
+HANDOFF_EXTRA = $(if $(filter $(LP),$(HANDOFF_VARIANT)),$(HANDOFF_DIR)/spares.txt $(HANDOFF_LOGS)/lef_equal.txt)
+
 .PHONY: handoff
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_LOGS)/readback.txt $(HANDOFF_LOGS)/slack.txt
-	@ls -l $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_EXTRA) $(HANDOFF_LOGS)/readback.txt $(HANDOFF_LOGS)/slack.txt
+	@ls -l $(HANDOFF_VIEWS) $(HANDOFF_EXTRA)
 
 # Layout and netlist
 $(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_FINAL)
@@ -689,6 +692,27 @@ $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_physical.v &: $(HANDOFF_FI
 	  $(call run_layout_script,flow/handoff_lef.tcl,$(HANDOFF_LOGS)/lef.log)
 	mv $(HANDOFF_DIR)/$(DESIGN).lef.new $(HANDOFF_DIR)/$(DESIGN).lef
 	mv $(HANDOFF_DIR)/$(DESIGN)_physical.v.new $(HANDOFF_DIR)/$(DESIGN)_physical.v
+
+# Release 2.1's abstract against release 2.0's
+# The reference is written from 2.0's final layout by the same script, in a folder of its own.
+HANDOFF_REFERENCE_LEF := $(BUILD_DIR)/handoff_logs/$(LP)/reference_2.0/$(DESIGN).lef
+$(HANDOFF_REFERENCE_LEF): $(COMPACT_RESULTS)/6_final.gds flow/handoff_lef.tcl
+	@mkdir -p $(@D)
+	@HANDOFF_DB=$(COMPACT_RESULTS)/6_final.odb HANDOFF_LEF=$@.new HANDOFF_PHYSICAL_NETLIST=$(@D)/physical.v \
+	  $(call run_layout_script,flow/handoff_lef.tcl,$(@D)/lef.log)
+	mv $@.new $@
+
+$(HANDOFF_LOGS)/lef_equal.txt: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_REFERENCE_LEF)
+	@cmp $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_REFERENCE_LEF) > $@.new 2>&1 \
+	  || { cat $@.new; echo "FAIL release 2.1's LEF differs from release 2.0's"; exit 1; }
+	@echo "pass release 2.1's LEF equals release 2.0's byte for byte" | tee -a $@.new
+	mv $@.new $@
+
+# Spare cells of the final layout, for metal-only ECOs
+$(HANDOFF_DIR)/spares.txt: $(HANDOFF_FINAL) scripts/spare_inventory.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_inventory.py $(HANDOFF_RESULTS)/6_final.def --min-cells $(LP_SPARES_MIN) \
+	  --max-distance $(LP_SPARE_DISTANCE_MAX) --out $@
 
 # Parasitics
 # The kit has one extraction model, so one SPEF serves both corners. OpenROAD extracts it

@@ -63,3 +63,30 @@ sign-off of the derivative, and the fixes went into run compact-02.
    "CR-8", "The core of 195.84 x 139.24 um is 3,626.7 sites and 515.7 rows, so 42 um2 of it hold no rows.", "low", "The die is 197.964 x 141.21 um (27,954 um2, 1.4019:1) and the core exactly 3,626 sites by 515 rows.", "floorplan check (outline) and sign-off size of compact-02"
    "CR-9", "The plan's memory origins (1.1, 56.0, 98.1, 118.5) leave the M4 pins 4 to 16 nm off track.", "low", "None needed. The placement puts each memory's pins on M4 tracks, and the plan now gives the exact origins.", "sign-off drc and routing checks"
    "CR-10", "The 218 ps access is given as an SS figure, but the memories' Liberty views have one typical corner.", "low", "Marked as an estimate from a typical-only view.", "specification text"
+
+Power-recovered derivative (release 2.1)
+========================================
+
+The plan of release 2.1 (the specification, section Power-recovered
+derivative) was reviewed twice by one reviewer each, who had no part in it.
+The first review read the requirements, the plan, release 2.0's records and
+scripts, and sign-off's power of each instance and activity of release 1.0's
+layout, before any layout of 2.1. The second read the plan's sections on
+placement and spare cells with the flow scripts and the placed layout of an
+early form of the plan (run compact-lp-02) before the layout runs that decided
+the release (compact-lp-03 on).
+
+.. csv-table::
+   :header: "Case", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 7, 33, 8, 32, 20
+
+   "RL-1", "The floorplan and chain check fails every plain flop and every scan flop outside the chains, and the scan swap turns every plain flop present at its step into a scan flop, so a spare flop fails the first placed run, in CI too. A dont_touch spare flop can stop the tree builder.", "high", "Spares are created after the scan stitch that follows global placement, under the prefix spare_. The check exempts exactly those with tied inputs, the clock on the tree and open outputs. The spare flop is clocked by clk_core (about 1.3 uW) and becomes dont_touch after the tree.", "floorplan check of the placed layout in CI and of the final layout in make signoff, and the check's tests on a plain flop, a connected output, an untied input and a clock off the tree"
+   "RL-2", "The patch list was a wildcard over eco/*.patch, and that copy is 1.1's equivalence reference and 2.0's netlist, so a second patch would synthesize 2.0 anew and break 1.1's proofs.", "high", "Release 2.1 has a patched copy, design file and synthesis of its own (every patch in eco/). The copy of 1.1 and 2.0 names ECO 1's patch.", "the final DEFs of 1.0, 1.1 and 2.0 with their SHA-256 in the clean run (2.0's also rebuilt in the working build)"
+   "RL-3", "Gating a holding register saves at most about 1.6 uW, so the ideal saving is 3.2 to 4.5 mW before the gates' own power and the cycles in which a bank loads, and 75.5 mW needs 3.2 mW.", "high", "The goal is 76.5 mW. The per-bank estimate (1 - duty) x (register + leaf net power) - gate power was committed with the goals: 1.81 mW over 38 banks that load through an enable. The tree's leaves and the registers without an enable were to give the rest.", "run power-01, and sign-off power of each layout run of 2.1"
+   "RL-4", "Each gated bank is a clock leaf of its own, and at hold-01's rate of about 0.38 hold cells per leaf change 125 to 250 new leaf changes cost 47 to 94 cells. The memory-input bound of 447 was 1.1's count on another floorplan.", "medium", "The total stays at most 1,278, and the memory-input count must fall below 566 from a cause shown in the paths (run hold-02). The re-stitch takes each leaf's flops together, so a bank's registers stay together. The hand-off check keeps its 2 ps.", "hold-cell count by class, scan shift, make handoff"
+   "RV-1", "The taps region's fill counted the reorder pair's pin-channel blockages (376 of its 2,186 um2) as room and read 57%, while the cells filled the free area to about 70%, over the 0.62 density.", "medium", "The fill is taken over the free area, the script stops above 72%, and the region grew (the pair 42 um apart, 30 um up the west side of the channel store).", "region report of the placement of compact-lp-04 (64% and 62%), router overflow"
+   "RV-2", "The taps strip above the pair covered the channel store's west pin channel, so the 512 flops that register the read words moved into the east strip, 129 um from the memories against the plan's 60 um.", "high", "The strip stops 8 um short of that pin channel.", "placement of compact-lp-04 and sign-off setup of the read paths"
+   "RV-3", "Of the 1,819 bits behind inferred gates, 754 take D straight from a flop on another clock leaf, since the gate replaces their multiplexer. The trial had 769 hold cells on flop data inputs (2.0: 280) and 428 on scan hops (183).", "high", "Banks under 8 bits keep their multiplexers (60 gates instead of 347), setup repair runs before the delay cells are freed, and the memory clocks lead. The total remained over 1,278, and the miss is listed.", "hold-cell count by class of compact-lp-03 to compact-lp-06"
+   "RV-4", "At 1.6 uW per register, gating gives at most 2.91 mW, 1.95 mW once the enable logic is counted, and less without the short-path bits, against the 2.18 mW needed.", "high", "The leaves may take BUFx8, and the flow recovers power after repair at global routing. BUFx6f leaves and gates from 4 bits were tried and not kept. The writer's registers without an enable need an RTL change, which this release does not make, and the goal stays open with its figure.", "sign-off power of compact-lp-03, -04, -08 and -09"
+   "RV-5", "The memory clock lead checked no setup into the memories, and a placed path at +28.0 ps would fall to -8.8 ps under the 36.75 ps of lead it allowed, since it multiplied the allowance by the derate.", "medium", "A step is kept only while every input of the memory keeps 20 ps of setup slack at SS, and the allowance is 35 ps / 1.05.", "the tree step's log and sign-off setup of compact-lp-04"
+   "RV-6", "The reach check leaves out the pin channels, and a point in the channel store's east pin channel lies up to 63.6 um from a cluster.", "low", "Stated in the plan: an ECO on a memory input there takes its gates from the cluster at the channel's mouth.", "spare inventory of the final layout"

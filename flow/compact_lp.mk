@@ -21,9 +21,15 @@ export SCAN_CHAIN_REPORT = $(BUILD_DIR)/flow/scan_chains_compact_lp.txt
 export SPARE_REPORT = $(BUILD_DIR)/flow/spares_compact_lp.txt
 
 # Clock tree
-# The leaves may take BUFx8, which holds the slew aim for a median leaf of 32 flops at less
-# power than BUFx12f (run power-01).
+# The leaves may take BUFx8, which holds the slew aim for a median leaf of 32 flops
+# at less power than BUFx12f (run power-01).
 export CTS_ARGS = -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_skew 40 -max_slew 60
 export HOLD_CELLS_AFTER_SETUP = 1
 export SCAN_RESTITCH_REPORT = $(BUILD_DIR)/flow/scan_chains_compact_lp_final.txt
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/compact_lp_cts_post.tcl
+
+# Global routing
+# After repair, cells on half of the paths with slack to spare are sized down or moved to a
+# higher threshold, which lowers their switching and internal power.
+export RECOVER_POWER = 50
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/compact_lp_grt_pre.tcl

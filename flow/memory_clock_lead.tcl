@@ -3,9 +3,11 @@
 # to spare at SS (run hold-02), so each memory clock is taken earlier, step by step, as long
 # as the memory stays within the plan's 40 ps of skew of the latest register at the slow
 # corner and its inputs keep 20 ps of setup slack.
-# A step hangs the memory's clock gate one buffer higher on the tree (the buffer stays where
-# it has other loads), or then takes out the buffers between the gate and its pins, so that
-# the ICGx5 drives the pins as planned. Run it before hold repair. The estimates after the tree miss most of
+# A step takes out a buffer with no other load that the tree builder put above the memory's
+# clock gate, or then the buffers between the gate and its pins, so that the ICGx5 drives the
+# pins as planned. A gate is not hung higher on a buffer that other sinks share: run
+# compact-lp-06 did that, and the netlist simulation without cell delays then clocked those
+# memories ahead of the flops that capture their read data, which took the new word. Run it before hold repair. The estimates after the tree miss most of
 # the memory inputs that fall short once routed, so the steps do not wait for a hold miss.
 
 set block [ord::get_db_block]
@@ -172,7 +174,7 @@ foreach memory $memories {
     set now [latest_pin $clocks]
     set gate_clock [$gate findITerm CLK]
     set tap [driver [$gate_clock getNet]]
-    if {!$taps_done && $tap ne "NULL" && [is_buffer [$tap getInst]]} {
+    if {!$taps_done && $tap ne "NULL" && [is_buffer [$tap getInst]] && [llength [loads [$gate_clock getNet]]] == 1} {
       set lower [$gate_clock getNet]
       connect_all [list $gate_clock] [[input_of [$tap getInst]] getNet]
       set undo { connect_all [list $gate_clock] $lower }

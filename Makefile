@@ -506,7 +506,7 @@ $(LP_SYNTH_DIR)/$(DESIGN).v: $(LP_SOURCES)/applied $(STAMPS)/lp-synth.sha $(PLAT
 	cat $(LP_SYNTH_DIR)/cell_count.txt
 lp-synth: $(LP_SYNTH_DIR)/$(DESIGN).v
 
-LP_FLOORPLAN_FILES := flow/compact_lp.mk $(COMPACT_FLOORPLAN_FILES)
+LP_FLOORPLAN_FILES := flow/compact_lp.mk flow/compact_lp_floorplan_post.tcl flow/gate_test_enable.tcl $(COMPACT_FLOORPLAN_FILES)
 LP_PLACE_FILES := flow/compact_lp.mk flow/compact.mk flow/placement_regions.tcl flow/compact_lp_place_post.tcl \
                   flow/spare_cells.tcl $(PLACE_FILES)
 LP_CTS_FILES := flow/compact_lp.mk flow/compact_lp_cts_post.tcl flow/spare_dont_touch.tcl flow/memory_clock_lead.tcl $(COMPACT_CTS_FILES)

@@ -10,7 +10,9 @@ are released. Release 1.1, of 211.154 x 151.444 um, remains the release for
 the present slot in the SoC floorplan. Release 2.0, of 197.964 x 141.21 um,
 has the same function and ports for a floorplan with a smaller slot, and it is
 a new abstract: its outline, its pin positions and every view differ from
-1.1's (section Release 2.0). The figures below come from the layouts of run
+1.1's (section Release 2.0). Release 2.1 replaces 2.0 in that slot with the
+same abstract, less power and spare cells for metal-only ECOs (section
+Release 2.1). The figures below come from the layouts of run
 clean-05 and hold for 1.1 and 1.0 alike, unless section Release 1.1 or
 Release 2.0 says otherwise.
 
@@ -382,3 +384,55 @@ In 2.0 the shift-mode hold at FF agrees, because its worst hold path does not
 start behind a clock gate. The blind spot of plain OpenSTA in shift mode
 (section Hand-off views) stays.
 
+
+Release 2.1
+===========
+
+Release 2.1 is a drop-in for release 2.0's slot (Sandbank-SRS release 2.1
+notes). It carries the same function, ports and constraints, and its LEF is
+2.0's byte for byte: the outline, the pin shapes, layers and order, the M8
+straps and the M9 supply pins do not change, so a top that holds 2.0 takes
+2.1 without a change of floorplan, routing or supply bumps. ``make handoff``
+fails if the LEF differs from one written from 2.0's final layout by the same
+script. The GDS, both netlists, the SPEF, the timing models and the scan
+chains are new, and the stand-alone constraints name new reference pins. The
+spare list is a new view.
+
+=============================  ==============================================
+Item                           2.1 against 2.0
+=============================  ==============================================
+LEF, outline, pins             the same, byte for byte
+Constraints of both modes      the same (the stand-alone copies name their
+                               own reference pins)
+Supply bumps assumed           the same (section Release 2.0)
+Scan chains                    nine, of the same lengths, in a new order
+GDS, netlists, SPEF, timing    new
+models
+``spares.txt``                 new: the spare cells of the final layout
+=============================  ==============================================
+
+Spare cells
+-----------
+
+The block carries spare cells for metal-only ECOs in clusters on a grid of 9
+by 7 over the core, so that every point of the standard-cell area has a
+cluster within 20 um (the specification, section Spare cells). Each cluster
+holds two NAND2x1, two NOR2x1, two INVx1, two BUFx2, an AOI21x1, an OAI21x1,
+an AO22x1, an XOR2x1 and a DFFHQNx1, all RVT, with a TIEHI and a TIELO that
+tie every input. Outputs are open. ``spares.txt`` lists each spare cell with
+its name (prefix ``spare_``), cell, position in um and orientation.
+
+A metal-only ECO takes its gates from that list. For each new gate the
+nearest free spare of the right kind is chosen, its inputs are taken off the
+cluster's tie net and joined to the signals, and its output drives the loads
+that the old driver gives up. A two-input multiplexer is the cluster's AO22
+with the cluster's inverter on the select. A new register bit is the
+cluster's DFFHQN, whose clock pin is already on a leaf of the ``clk_core``
+tree, so only its D and QN are wired. Every cell stays where it is, so the
+base layers of the GDS do not change, and only the touched nets are routed
+again. The GDS metal and via layers, both netlists, the SPEF and the timing
+models then change, while the LEF, the pins and the scan chains stay. A spare
+that an ECO has used counts as in use in the next list. In the channel
+store's east pin channel a point can lie up to 64 um from a cluster, so an ECO
+on a memory input there takes its gates from the cluster at the channel's
+mouth.

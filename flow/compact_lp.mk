@@ -8,6 +8,9 @@ include $(dir $(DESIGN_CONFIG))compact.mk
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/compact_lp/synth/sandbank_srs.v
 
 # Floorplan
+# Every clock gate's test enable is scan_en, the inferred ones' too.
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/compact_lp_floorplan_post.tcl
+
 # The reorder pair stands 42 um apart, its read pins facing each other across the channel
 # that holds the tap power and the engines.
 export REORDER_CHANNEL = 42

@@ -1,8 +1,8 @@
 # Clock gates' test enable
 # Synthesis ties the test enable of the clock gates that it infers inside the named units
 # to 0 (run clean-07), so in scan shift their registers would get no clock whenever the
-# enable is off. Every clock gate's SE goes to scan_en, and tie cells left without a load
-# are removed.
+# enable is off. Each clock gate whose SE a tie cell drives gets scan_en there, and tie
+# cells left without a load are removed. Other gates keep their SE as synthesis wrote it.
 set block [ord::get_db_block]
 set scan_en [[$block findBTerm scan_en] getNet]
 set gates {}
@@ -16,7 +16,11 @@ set moved 0
 foreach inst $gates {
   set test_enable [$inst findITerm SE]
   set net [$test_enable getNet]
-  if {$net ne "NULL" && [$net getName] eq [$scan_en getName]} {
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
   $test_enable disconnect
@@ -35,4 +39,4 @@ foreach inst $gates {
     odb::dbNet_destroy $net
   }
 }
-puts "Clock gates: $moved test enables moved to scan_en"
+puts "Clock gates: $moved tied test enables moved to scan_en"

@@ -80,8 +80,8 @@ the release (compact-lp-03 on).
    :header: "Case", "Failing case", "Severity", "Fix", "Covered by"
    :widths: 7, 33, 8, 32, 20
 
-   "RL-1", "The floorplan and chain check fails every plain flop and every scan flop outside the chains, and the scan swap turns every plain flop present at its step into a scan flop, so a spare flop fails the first placed run, in CI too. A dont_touch spare flop can stop the tree builder.", "high", "Spares are created after the scan stitch that follows global placement, under the prefix spare_. The check exempts exactly those with tied inputs, the clock on the tree and open outputs. The spare flop is clocked by clk_core (about 1.3 uW) and becomes dont_touch after the tree.", "floorplan check of the placed layout in CI and of the final layout in make signoff, and the check's tests on a plain flop, a connected output, an untied input and a clock off the tree"
-   "RL-2", "The patch list was a wildcard over eco/*.patch, and that copy is 1.1's equivalence reference and 2.0's netlist, so a second patch would synthesize 2.0 anew and break 1.1's proofs.", "high", "Release 2.1 has a patched copy, design file and synthesis of its own (every patch in eco/). The copy of 1.1 and 2.0 names ECO 1's patch.", "the final DEFs of 1.0, 1.1 and 2.0 with their SHA-256 in the clean run (2.0's also rebuilt in the working build)"
+   "RL-1", "The floorplan and chain check fails every plain flop and every scan flop outside the chains, and the scan swap turns every plain flop present at its step into a scan flop, so a spare flop fails the first placed run, in CI too. A dont_touch spare flop can stop the tree builder.", "high", "Spares are created after the scan stitch that follows global placement, under the prefix ``spare_``. The check exempts exactly those with tied inputs, the clock on the tree and open outputs. The spare flop is clocked by clk_core (about 1.3 uW) and becomes dont_touch after the tree.", "floorplan check of the placed layout in CI and of the final layout in make signoff, and the check's tests on a plain flop, a connected output, an untied input and a clock off the tree"
+   "RL-2", "The patch list was a wildcard over ``eco/*.patch``, and that copy is 1.1's equivalence reference and 2.0's netlist, so a second patch would synthesize 2.0 anew and break 1.1's proofs.", "high", "Release 2.1 has a patched copy, design file and synthesis of its own (every patch in ``eco/``). The copy of 1.1 and 2.0 names ECO 1's patch.", "the final DEFs of 1.0, 1.1 and 2.0 with their SHA-256 in the clean run (2.0's also rebuilt in the working build)"
    "RL-3", "Gating a holding register saves at most about 1.6 uW, so the ideal saving is 3.2 to 4.5 mW before the gates' own power and the cycles in which a bank loads, and 75.5 mW needs 3.2 mW.", "high", "The goal is 76.5 mW. The per-bank estimate (1 - duty) x (register + leaf net power) - gate power was committed with the goals: 1.81 mW over 38 banks that load through an enable. The tree's leaves and the registers without an enable were to give the rest.", "run power-01, and sign-off power of each layout run of 2.1"
    "RL-4", "Each gated bank is a clock leaf of its own, and at hold-01's rate of about 0.38 hold cells per leaf change 125 to 250 new leaf changes cost 47 to 94 cells. The memory-input bound of 447 was 1.1's count on another floorplan.", "medium", "The total stays at most 1,278, and the memory-input count must fall below 566 from a cause shown in the paths (run hold-02). The re-stitch takes each leaf's flops together, so a bank's registers stay together. The hand-off check keeps its 2 ps.", "hold-cell count by class, scan shift, make handoff"
    "RV-1", "The taps region's fill counted the reorder pair's pin-channel blockages (376 of its 2,186 um2) as room and read 57%, while the cells filled the free area to about 70%, over the 0.62 density.", "medium", "The fill is taken over the free area, the script stops above 72%, and the region grew (the pair 42 um apart, 30 um up the west side of the channel store).", "region report of the placement of compact-lp-04 (64% and 62%), router overflow"

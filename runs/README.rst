@@ -116,3 +116,29 @@ leaves), and compact-01 and compact-02 laid out the compact derivative
 1.0's and 1.1's final DEFs equal to clean-05's and 2.0's to compact-02's, and
 ``signoff run --release`` passed on the derivative.
 
+Release 2.1's runs are listed apart, since their names are longer. Stage
+"power, slack" means the layout went to the GDS and sign-off ran only its
+power and slack groups; timing is then sign-off's. The cells are the
+synthesized count and, where counted, the placed one.
+
+=============  ===========  ==============  ========  ========  =========  ========  ===  ===============
+Run            Commit       Stage           WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Cells
+=============  ===========  ==============  ========  ========  =========  ========  ===  ===============
+compact-lp-01  ``b6d03bf``  placement       -134.1    -1378.9   -5.1       not run   no   50,219
+compact-lp-02  ``b6d03bf``  GDS (flow)      +22.0     0.0       +5.4       0         0    51,341
+compact-lp-03  ``b6d03bf``  power           not run   not run   not run    0         0    51,415
+compact-lp-04  ``a6620f5``  power, slack    +37.6     0.0       +3.9       0         0    51,415
+compact-lp-06  ``eb5b9ec``  power, slack    +56.4     0.0       +6.5       0         0    not recorded
+compact-lp-07  ``eb5b9ec``  power, slack    +33.0     0.0       +7.4       0         0    not recorded
+compact-lp-08  ``ee1cd45``  power, slack    +32.8     0.0       +7.0       0         0    51,415
+compact-lp-09  ``ee1cd45``  power, slack    +39.2     0.0       +7.1       0         0    51,415
+clean-07       ``ee1cd45``  sign-off, four  +39.2     0.0       +7.1       0         0    51,415 / 56,930
+compact-lp-11  ``7e2eb30``  sign-off, 2.1   +32.2     0.0       +6.7       0         0    51,415 / 57,180
+=============  ===========  ==============  ========  ========  =========  ========  ===  ===============
+
+Runs 04 to 08 were made with settings that the commit named was about to
+take, in the working build; compact-lp-05 repeated 04 exactly, and
+compact-lp-10 (a first test-enable fix) failed sign-off's equivalence and is
+described in compact-lp-11. The clean-07 row gives 2.1's figures of that run;
+1.0, 1.1 and 2.0 came out as in clean-06. All of 2.1's routed runs are on
+release 2.0's outline (197.964 x 141.21 um).

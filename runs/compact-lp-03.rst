@@ -10,19 +10,19 @@ first power figure of 2.1::
   PASS  power        4 of 4 items passed, 320 s
   figures: power_mw=76.838
 
-=================================  =============  =============
+=================================  ==============  =============
 Figure                             2.0 (clean-06)  compact-lp-03
-=================================  =============  =============
-Workload power                     78.685 mW      76.838 mW
-  registers, clock pin             13.214 mW      11.826 mW
-  clock tree buffers               4.741 mW       4.166 mW
-  clock gates, logic               0.065, 9.673   0.106, 9.806
-Hold cells                         1,278          1,800
-  scan hops, flop data inputs      183, 280       269, 725
-  memory inputs, other             566, 249       645, 161
-Tap route, final                   127.56 um      56.31 um
-Spare cells, farthest point        none           611, 14.85 um
-=================================  =============  =============
+=================================  ==============  =============
+Workload power                     78.685 mW       76.838 mW
+  registers, clock pin             13.214 mW       11.826 mW
+  clock tree buffers               4.741 mW        4.166 mW
+  clock gates, logic               0.065, 9.673    0.106, 9.806
+Hold cells                         1,278           1,800
+  scan hops, flop data inputs      183, 280        269, 725
+  memory inputs, other             566, 249        645, 161
+Tap route, final                   127.56 um       56.31 um
+Spare cells, farthest point        none            611, 14.85 um
+=================================  ==============  =============
 
 The gates took 1.39 mW off the registers' clock pins and 0.58 mW off the tree,
 close to the per-bank estimate of 1.81 mW committed with the goals, but 0.34

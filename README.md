@@ -14,64 +14,109 @@ Release 1.1 is release 1.0 with one functional ECO on its routed layout, which
 resets the input sequencer's `busy_set_u0`. Release 2.0 is 1.1's function on a
 die 12.6% smaller, for a smaller slot in the SoC floorplan, with a floorplan
 of its own and scan chains stitched again by clock tree leaf. Release 1.1
-remains the release for the present slot.
+remains the release for the present slot. Release 2.1 is laid out again on
+2.0's abstract with inferred clock gates, the back end placed by the data flow
+and spare cells for metal-only ECOs; it is **not signed off**, since its
+power, wire length and hold-cell count miss their goals (section Status).
 
-![Final layout of release 2.0, run clean-06: standard cells coloured by unit, memories labelled by function, pin groups on the edges, supply straps left out](runs/layout-small.png)
+![Final layout of release 2.1, run compact-lp-11: standard cells coloured by unit, memories labelled by function, pin groups on the edges, supply straps left out](runs/layout-small.png)
 
 Data enter on the west edge: the input sequencer with the sequence generator
-(red), then the IFFT along the south with its three feedback memories and the
-reorder pair where it ends (orange), whose last stages also fill the
-south-east corner, the window engines and result writer in the north-west and
-north (blue), and the channel store's read pipeline (green) beside its
-eight memories in the north-east and down to the east pins. The documents
+(red), then the IFFT over the south-west and centre with its three feedback
+memories (orange), the tap power and window engines in the channel between
+the two reorder memories on the south edge, and the writer, scheduler and
+window fetch west of the channel store (blue), whose read pipeline (green)
+stands beside its eight memories in the north-east and down to the east pins. The documents
 under `doc/` describe the design: the Sandbank-SRS specification (with the
 floorplans of 1.0 and of 2.0, and clocking), the interface (ports, registers
 and every ordering rule), the design review (faults found in the plans, their
 fixes and the tests that cover them) and the integration notes for the SoC
-team. The release notes of 1.0, 1.1 and 2.0 stand beside them, and `runs/`
+team. The release notes of 1.0, 1.1, 2.0 and 2.1 stand beside them, and `runs/`
 holds every run with its record.
 
 ## Targets and results
 
-The figures of 2.0 come from run clean-06: a clean checkout of commit
-`747ee96`, `make signoff` from an empty build folder on 8 cores, which rebuilt
-and signed off releases 1.0 and 1.1 and the derivative, then `signoff run
---release` on the derivative's configuration and `make handoff` for all three
-releases. The figures of 1.1 come from run clean-05 (commit `4dc096f`), and
-clean-06 rebuilt 1.1's layout byte for byte. Timing is sign-off's, on
+The figures of 2.1 come from run compact-lp-11 in the working build, at the
+commit that carries its last fix (``gate_test_enable.tcl``, narrowed to tied
+test enables), and not from a clean checkout: run clean-07 rebuilt 2.1 from
+`ee1cd45`, before that fix, and its scan shift failed there. The figures of
+2.0 come from run clean-06 (commit `747ee96`), and clean-07 rebuilt 1.0, 1.1
+and 2.0 byte for byte and signed them off again. Timing is sign-off's, on
 extracted parasitics in both modes; memory paths rest on the memories'
 typical-only views and are estimates. The die area of 2.0 read 27,955 um2 here
 before a later change of wording only; sign-off reports 27,954 um2, and
-nothing was run again for it.
+nothing was run again for it. Release 1.1's figures are in the release notes
+of 2.0.
 
-| Target (specification) | Limit | 2.0 (clean-06, `747ee96`) | 1.1 (clean-05, `4dc096f`) |
+| Target (specification) | Limit | 2.1 (compact-lp-11, working build) | 2.0 (clean-06, `747ee96`) |
 |---|---|---|---|
-| Clock (SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty) | 943 ps | setup slack +37.2 ps (func), +703.7 ps (shift) | +40.1 ps (func), +710.0 ps (shift) |
-| Hold at FF (8 ps uncertainty) | 0 ps | +6.0 ps (both modes) | +5.8 ps (both modes) |
-| Clock insertion delay at SS | 350 ps | 248.4 ps largest, 233.0 ps mean (FF: 145.3 ps) | 248.7 ps, 235.5 ps (FF: 148.3 ps) |
-| Clock skew (plan's target) | 40 ps | 21.6 ps (port skew 7.0 ps) | 19.5 ps (port skew 11.2 ps) |
-| SLVT share of cells | 28% | 10.4% | 8.1% |
-| Static IR drop per rail | 3% | 2.48% (VDD), 1.91% (VSS); 2.66% and 2.13% with the bump phases swapped | 2.16%, 2.05% |
-| Signal layers | M1 to M7 | M2 to M7, none on M8 and M9; M7 also carries supply straps | the same |
-| Outline | 1.4:1; die at most 32,000 um2 (block), 28,000 um2 (2.0's own goal) | 197.964 x 141.21 um (1.402:1), 27,954 um2 | 211.154 x 151.444 um (1.394:1), 31,978 um2 |
-| Starting utilization | 53% for 1.0 and 1.1; 2.0's follows from its outline | 60.7% (65.9% final) | 53% (58.2% final) |
-| Hold cells in the final netlist (2.0's own goal, `scripts/hold_cells.py`) | 1,645 | 1,278 (183 on scan hops) | 3,740 (2,391 on scan hops) |
-| Workload power (2.0's own goal) | 78.9 mW | 78.68 mW | 78.89 mW |
-| Wire length (2.0's own goal) | 340,993 um | 327,874 um | 340,993 um |
-| Cells (synthesized, without hold cells) | about 50,000, at most 100,000 | 52,196 (the patched RTL's synthesis); 56,500 placed | 51,969 (1.0's synthesis, which the ECO keeps); 58,746 placed |
-| Withdrawn 256x256 memory (memory release) | none | none in the final netlist or GDS | none |
-| Throughput (memory release): symbol cycles, comb-4, 128 segments | 35,348 | 33,433 (bench, workload run) | 33,433 |
-| Read latency (memory release) | 4 cycles | 4 at most (bench, reads run) | 4 |
-| DRC, LVS, routing | clean | no DRC marker beyond the stock block's rules (60 of 300 windows), LVS clean, 0 router faults | the same (71 of 352 windows) |
+| Clock (SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty) | 943 ps | setup slack +32.2 ps (func), +707.5 ps (shift) | setup slack +37.2 ps (func), +703.7 ps (shift) |
+| Hold at FF (8 ps uncertainty) | 0 ps | +6.7 ps (both modes) | +6.0 ps (both modes) |
+| Clock insertion delay at SS | 350 ps | 265.1 ps largest, 245.9 ps mean (FF: 153.1 ps) | 248.4 ps largest, 233.0 ps mean (FF: 145.3 ps) |
+| Clock skew (plan's target) | 40 ps | 29.8 ps (port skew 12.5 ps) | 21.6 ps (port skew 7.0 ps) |
+| SLVT share of cells | 28% | 8.3% | 10.4% |
+| Static IR drop per rail | 3% | 2.46% on the worse rail, at 2.0's supply points | 2.48% (VDD), 1.91% (VSS); 2.66% and 2.13% with the bump phases swapped |
+| Signal layers | M1 to M7 | M2 to M7, none on M8 and M9; M7 also carries supply straps | M2 to M7, none on M8 and M9; M7 also carries supply straps |
+| Outline | 1.4:1; die at most 28,000 um2 (2.0's and 2.1's goal) | 197.964 x 141.21 um, 27,954 um2; LEF equal to 2.0's byte for byte | 197.964 x 141.21 um (1.402:1), 27,954 um2 |
+| Starting utilization | 53% for 1.0 and 1.1; 2.0's and 2.1's follow from the outline | 60.7% (65.8% final) | 60.7% (65.9% final) |
+| Workload power (2.1's goal; 2.0's was 78.9 mW) | 76.5 mW | **76.56 mW, open** | 78.68 mW |
+| Wire length (2.1's goal, spares included; 2.0's was 340,993 um) | 327,874 um | **402,447 um, open** | 327,874 um |
+| Hold cells in the final netlist (`scripts/hold_cells.py`; 2.0's bound was 1,645) | 1,278 in all, under 566 on memory inputs | **1,611, open**; 555 on memory inputs, 211 on scan hops | 1,278 (566 on memory inputs, 183 on scan hops) |
+| Spare cells (2.1's goal) | at least 565, a cluster within 20 um | 637 in 49 clusters, farthest point 14.85 um | none |
+| Tap route (2.1's goal, `scripts/tap_route.py`) | half of 2.0's, 63.78 um | 54.10 um | 127.56 um |
+| Cells (synthesized, without hold cells) | about 50,000, at most 100,000 | 51,415 (2.1's own synthesis, 60 inferred clock gates); 57,180 placed | 52,196 (the patched RTL's synthesis); 56,500 placed |
+| Withdrawn 256x256 memory (memory release) | none | none in the final netlist or GDS | none in the final netlist or GDS |
+| Throughput (memory release): symbol cycles, comb-4, 128 segments | 35,348 | 33,433 (bench, workload run) | 33,433 (bench, workload run) |
+| Read latency (memory release) | 4 cycles | 4 at most (bench, reads run) | 4 at most (bench, reads run) |
+| DRC, LVS, routing | clean | no DRC marker beyond the stock block's rules in the windows drawn, LVS clean, 0 router faults | no DRC marker beyond the stock block's rules (60 of 300 windows), LVS clean, 0 router faults |
 | Coverage (lines, branches) | 90% | 100%, 100% | 100%, 100% |
 | Mutants (all, control) | 26/30, 14/20 | 29/30, 19/20 | 29/30, 19/20 |
-| Four-state bench runs to their end (project check) | all 12 | 12 of 12 on the patched RTL and on the final netlist | the same |
-| Scan shift of every chain (project check) | all 9 | 9 of 9 on the final netlist | the same |
-| Hand-off views' worst slacks against sign-off's (project check) | 2 ps | worst slacks within 1.28 ps in both modes at SS and FF | within 1.26 ps |
+| Four-state bench runs to their end (project check) | all 12 | 12 of 12 on the patched RTL (clean-07) and on the final netlist | 12 of 12 on the patched RTL and on the final netlist |
+| Scan shift of every chain (project check) | all 9 | 9 of 9 on the final netlist | 9 of 9 on the final netlist |
+| Hand-off views' worst slacks against sign-off's (project check) | 2 ps | HANDOFF21 | worst slacks within 1.28 ps in both modes at SS and FF |
+
+Workload power by class, from sign-off's power of each instance
+(`scripts/power_breakdown.py`, runs power-01 and compact-lp-11):
+
+| Class | 2.1 (mW) | 2.0 (mW) |
+|---|---|---|
+| Memories, Liberty | 25.85 | 25.84 |
+| Memories, the specification's estimate | 21.00 | 21.00 |
+| Registers, internal (mostly the clock pin) | 11.74 | 13.21 |
+| Registers, switching | 1.80 | 1.71 |
+| Clock tree buffers | 3.89 | 4.74 |
+| Clock gates | 0.14 | 0.07 |
+| Logic | 9.69 | 9.67 |
+| Hold cells | 0.31 | 0.30 |
+| Leakage, all cells | 2.13 | 2.14 |
+| Total | 76.56 | 78.69 |
 
 Release 1.1's ECO goals (6 cells added, none moved, resized or removed, at
 most 18 nets routed again, and 1.0's pins, pin order, outline, placement and
 clock tree unchanged) were met with 6, 0, 0, 0 and 15 nets (run clean-05).
+
+## Changes in 2.1
+
+Release 2.1 keeps 2.0's RTL, bench, constraints and abstract (runs power-01,
+hold-02 and compact-lp-01 to -11; specification, section Power-recovered
+derivative):
+
+- Its own patched copy, design file and synthesis (`make lp-source`, `make
+  lp-synth`), with clock gates inferred for banks of 8 to 64 bits that load
+  through an enable, and the back end's units built apart and written flat
+  under their names. ECO 1's patch is now named, so 1.1 and 2.0 do not move.
+- The reorder pair stands 42 um apart with the tap power and engines between
+  its read pins, and placement regions steer the units during global
+  placement (`flow/placement_regions.tcl`). The tap route fell from 127.56 to
+  54.10 um.
+- After the tree, the memory clocks are taken ahead of their launching flops
+  within the skew plan (`flow/memory_clock_lead.tcl`, run hold-02); the tree's
+  leaves may take BUFx8, setup repair runs before the delay cells are freed,
+  and the flow recovers power after global routing.
+- 637 spare cells in 49 clusters (`flow/spare_cells.tcl`), exempted from the
+  chain check only while tied and open, and listed in the hand-off.
+- Every tied test enable of a clock gate goes to `scan_en` after the floorplan
+  (`flow/gate_test_enable.tcl`).
 
 ## Changes in 2.0
 
@@ -116,6 +161,18 @@ notes, section Release 1.1).
 
 ## Status
 
+Release 2.1 is **not signed off**. Its sign-off run in the working build
+(compact-lp-11) passed every check but its goals: workload power 76.56 mW
+against 76.5 mW, after three attempts, and wire length 402,447 um against
+327,874 um, which was measured on that layout only and not attempted again.
+Its hold cells (1,611) miss the project's bound of 1,278 after three
+attempts, while those on memory inputs (555) meet theirs. The three misses
+stand in `signoff/pending` with their causes, so `make signoff` reports them
+as open, and `signoff run --release` on 2.1 fails on them. Run clean-07 (a
+clean checkout of `ee1cd45`) signed off 1.0, 1.1 and 2.0 again with their
+final DEFs unchanged, and found 2.1's scan chains broken by tied test enables;
+the fix was checked in the working build only, not from a clean checkout.
+
 Releases 1.0, 1.1 and 2.0 are **signed off**. In run clean-06 `make signoff`
 rebuilt all three from a clean checkout, and each whole sign-off run gave
 SIGNOFF PASS in both modes at every corner, together with the project's own
@@ -134,7 +191,7 @@ The limits were locked again at RTL freeze (a die of at most 32,000 um2, and
 derivative include them unchanged. The derivative departs on purpose from the
 block's 53% starting utilization, which its slot's outline sets instead (the
 specification, section Compact derivative floorplan, and design review case
-CR-1). No item is open, so the project keeps no `signoff/pending` and no
+CR-1). Only release 2.1's three misses are open (`signoff/pending`); there is no
 `tb/pending`.
 
 The RTL is frozen at commit `1bcdd76`. At freeze the synthesized standard
@@ -152,27 +209,29 @@ Build output goes to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the bench through sign-off (lock, design, bench, coverage and mutants), the ECO patch applied to a copy with the ECO configuration's lock and design checks and its four-state bench runs, synthesis, cell count, the flow through placement, equivalence of the synthesized and placed netlists with the RTL, early sign-off on the placed layout, and the floorplan and scan check; then the same for the derivative: its lock and design checks, its flow through placement, early sign-off, the placed netlist's equivalence with the patched RTL, and its floorplan and scan check |
+| `make ci` | the test command: model tests, the bench through sign-off (lock, design, bench, coverage and mutants), the ECO patch applied to a copy with the ECO configuration's lock and design checks and its four-state bench runs, synthesis, cell count, the flow through placement, equivalence of the synthesized and placed netlists with the RTL, early sign-off on the placed layout, and the floorplan and scan check; then the same for 2.0 and for 2.1: each one's lock and design checks, its flow through placement, early sign-off, the placed netlist's equivalence with the patched RTL, and its floorplan and scan check |
 | `make synth`, `make place` | synthesis, and the flow through global and detailed placement |
 | `make route`, `make final` | clock tree and routing, then the timing ECO, fill, GDS and SPEF of the final layout |
 | `make eco-source`, `make eco-layout` | the ECO patch applied to a copy of the RTL and bench in `build/eco1/src`, and the ECO stage on the final 1.0 database with its final report and GDS (flow variant `eco1`) |
 | `make place-compact`, `make final-compact` | the compact derivative (release 2.0, flow variant `compact`) through placement, and on to its final layout |
-| `make signoff` | the flow to GDS, ECO 1 on it, the derivative's flow to GDS, the whole sign-off run of each of the three configurations and the project's own checks on each final layout; every part runs, and any failure fails it |
-| `make handoff` | after `make signoff`: the views of release 2.0 in `build/handoff/compact/`, read back against the layout and timed alone against sign-off; `HANDOFF_VARIANT=eco1` gives release 1.1's in `build/handoff/eco1/` and `base` release 1.0's |
-| `make pictures` | the small and the routed picture of the final layout of 2.0 (`PICTURE_VARIANT=eco1` for 1.1, `base` for 1.0) |
+| `make lp-synth`, `make place-compact-lp`, `make final-compact-lp` | release 2.1 (flow variant `compact_lp`): its synthesis, its flow through placement, and on to its final layout |
+| `make signoff` | the flow to GDS, ECO 1 on it, 2.0's and 2.1's flows to GDS, the whole sign-off run of each of the four configurations and the project's own checks on each final layout; every part runs, and any failure not listed in `signoff/pending` fails it |
+| `make handoff` | after `make signoff`: the views of release 2.1 in `build/handoff/compact_lp/`, with its spare list and its LEF compared with 2.0's, read back against the layout and timed alone against sign-off; `HANDOFF_VARIANT=compact` gives 2.0's, `eco1` 1.1's and `base` 1.0's |
+| `make pictures` | the small and the routed picture of the final layout of 2.1 (`PICTURE_VARIANT=compact` for 2.0, `eco1` for 1.1, `base` for 1.0) |
 
 `.ci/run` installs what it uses and runs `make ci`. The model and script tests
 in `make test` skip one test, the scan shift run of a netlist, unless `make
 scan-shift` sets `SCAN_SHIFT_NETLIST`. `make signoff` runs the scan shift of
 the final netlists in its parts `scan-shift-final`, `scan-shift-eco` and
-`scan-shift-compact`. From a clean checkout, `make signoff` took
-67 minutes on 8 cores in run clean-06, most of it in the three sign-off
-runs, and `.ci/run` (which calls `make ci`) took 10 min 28 s from a fresh clone of
-`747ee96` with an empty HOME, beside that run.
+`scan-shift-compact` and `scan-shift-compact-lp`. From a clean checkout,
+`make signoff` took 93 minutes on 8 cores in run clean-07, most of it in the
+four sign-off runs, and `.ci/run` (which calls `make ci`) took 13 min 1 s from
+a fresh clone of `ee1cd45` with an empty HOME beside that run, and 16 min 57 s
+at `ec5c659` beside the working build's runs.
 
 ## Hand-off
 
-`make handoff` writes, for release 2.0, the GDS, the LEF abstract (M1 to M7 blocked, the M8
+`make handoff` writes, for release 2.1, the GDS, the LEF abstract (M1 to M7 blocked, the M8
 straps as obstructions, supply pins on M9), timing models at SS and FF, each
 written in a session of its own, the logical and physical netlists, the SPEF,
 stand-alone constraints of both modes, the east and west pin order and the
@@ -182,7 +241,9 @@ where a plain STA session on the views misses sign-off's worst slacks by more
 than 2 ps. The integration notes, section Hand-off views, describe each view
 and how it is rebuilt, section Release 1.1 which views changed from 1.0, and
 section Release 2.0 the new abstract, its pin positions and the supply bumps
-it assumed.
+it assumed, and section Release 2.1 the drop-in for 2.0 and the spare cells.
+For 2.1 the hand-off also writes `spares.txt` and fails unless its LEF equals
+one written from 2.0's final layout byte for byte.
 ## Known weaknesses
 
 - The SNR reads low at high SNR, because sidelobes of a partial last segment
@@ -245,3 +306,21 @@ it assumed.
   configuration words that were never written, a short sequence on a ROW
   register that was never written, traffic before the sine table is loaded,
   port data while its valid is low, and an unknown `scan_en`.
+- 2.1 misses its power goal by 0.06 mW: the writer's 1,284 registers load on
+  every edge without an enable and keep about 1.7 mW at their clock pins (run
+  power-01), which only an RTL change with stage enables could gate, and this
+  release makes none. Its wire length is 23% over 2.0's, measured on one
+  layout only (compact-lp-11), because the units built apart and the regions
+  draw the engines, writer and IFFT apart while the tap route falls. Its hold
+  cells (1,611) miss the bound of 1,278, mostly on flop data inputs (721),
+  where inferred gates took the multiplexer from in front of copy registers.
+- 2.1's final layout after the test-enable fix was not rebuilt from a clean
+  checkout, and `--release` was not run on it; clean-07 rebuilt the commit
+  before the fix.
+- Clock gates inferred from 4 bits on made the workload fail on the final
+  netlist in sign-off's simulation without cell delays (runs compact-lp-06
+  and -07), while the placed netlist was proved equivalent; the cause was not
+  found, and 2.1 takes gates from 8 bits on.
+- In 2.1 part of the channel store's read pipeline is placed north-west of
+  the results memory, away from the store, and the IFFT spreads over the
+  west and centre rather than along the south edge.

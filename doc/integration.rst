@@ -411,6 +411,11 @@ models
 ``spares.txt``                 new: the spare cells of the final layout
 =============================  ==============================================
 
+``make handoff`` read the 2.1 views back and timed them alone on the working
+build (run compact-lp-11). The worst slacks of the views equal sign-off's
+within 0.50 ps (func, FF, setup: 246.42 ps against 246.91 ps), and both modes'
+hold at FF is 6.67 ps. These views were not rebuilt from a clean checkout.
+
 Spare cells
 -----------
 

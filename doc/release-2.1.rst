@@ -126,5 +126,8 @@ Three items stand in ``signoff/pending``:
   -04 and -06/-07), most on flop data inputs, where the inferred gates took
   the multiplexer from in front of register copies.
 
-The hand-off check of 2.1's views was run on the working build (run
-compact-lp-11). The other weaknesses are in the README.
+``make handoff`` on the working build (run compact-lp-11) read 2.1's views
+back, found the LEF equal to 2.0's, and timed the views alone within 0.50 ps
+of sign-off's worst slacks in both modes at SS and FF. In clean-07, before the
+test-enable fix, the same check had failed in shift mode at SS by 5.54 ps.
+The other weaknesses are in the README.

@@ -73,7 +73,7 @@ of 2.0.
 | Mutants (all, control) | 26/30, 14/20 | 29/30, 19/20 | 29/30, 19/20 |
 | Four-state bench runs to their end (project check) | all 12 | 12 of 12 on the patched RTL (clean-07) and on the final netlist | 12 of 12 on the patched RTL and on the final netlist |
 | Scan shift of every chain (project check) | all 9 | 9 of 9 on the final netlist | 9 of 9 on the final netlist |
-| Hand-off views' worst slacks against sign-off's (project check) | 2 ps | HANDOFF21 | worst slacks within 1.28 ps in both modes at SS and FF |
+| Hand-off views' worst slacks against sign-off's (project check) | 2 ps | worst slacks within 0.50 ps in both modes at SS and FF (working build); LEF equal to 2.0's | worst slacks within 1.28 ps in both modes at SS and FF |
 
 Workload power by class, from sign-off's power of each instance
 (`scripts/power_breakdown.py`, runs power-01 and compact-lp-11):

@@ -64,27 +64,42 @@ dict for {index names} $chains {
   }
 
   # The chain's ends: the net that feeds its first scan input, and the input of the
-  # buffer chain from its last QN to the scan_out port, which is traced back from the port
+  # buffer chain from its last QN to the scan_out port, which is traced back from the port.
+  # Repair may have put a buffer on the last QN that also drives functional loads (run
+  # compact-lp-12: a load_slew buffer fed the scan-out buffer and a memory address gate).
+  # The chain's new end is joined at the input of the highest buffer whose output serves
+  # the scan-out path alone, so that a shared buffer keeps its other loads on the old flop.
   set first_net [[scan_input [lindex $flops 0]] getNet]
   set last_net [[[lindex $flops end] findITerm QN] getNet]
   set net [[$block findBTerm "scan_out\[$index\]"] getNet]
   set out_input {}
-  for {set step 0} {$step < 20 && $out_input eq ""} {incr step} {
+  set reached 0
+  set exclusive 1
+  for {set step 0} {$step < 20 && !$reached} {incr step} {
     set driver {}
+    set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
       }
     }
     if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]]} {
       break
     }
-    if {[[$driver findITerm A] getNet] eq $last_net} {
+    if {$exclusive && $loads + [llength [$net getBTerms]] == 1} {
       set out_input [$driver findITerm A]
+    } else {
+      set exclusive 0
+    }
+    if {[[$driver findITerm A] getNet] eq $last_net} {
+      set reached 1
+      set top_input [$driver findITerm A]
     }
     set net [[$driver findITerm A] getNet]
   }
-  if {$out_input eq ""} {
+  if {!$reached || $out_input eq ""} {
     utl::error FLW 957 "scan restitch: chain $index does not end in buffers to scan_out\[$index\]"
   }
 
@@ -128,6 +143,10 @@ dict for {index names} $chains {
       set previous [odb::dbNet_create $block "[$inst getName]_scan_out"]
       [$inst findITerm QN] connect $previous
     }
+  }
+  # A chain whose last flop stays is joined again where it was
+  if {$previous eq $last_net} {
+    set out_input $top_input
   }
   $out_input disconnect
   $out_input connect $previous

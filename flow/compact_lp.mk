@@ -16,10 +16,12 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/compact_lp_floorplan_post.tcl
 export REORDER_CHANNEL = 42
 
 # Placement
-# The back end's registers are held between the reorder pair and the writer, and the spare
-# cells are added once the chains are stitched.
+# The tap power and the engines are first held in the reorder pair's channel, then a free
+# incremental placement at a higher density relaxes the wire, and the spare cells are added
+# once the chains are stitched (run compact-lp-12).
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/placement_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/compact_lp_place_post.tcl
+export PLACE_RELAX_DENSITY = 0.85
 export SCAN_CHAIN_REPORT = $(BUILD_DIR)/flow/scan_chains_compact_lp.txt
 export SPARE_REPORT = $(BUILD_DIR)/flow/spares_compact_lp.txt
 

@@ -2,8 +2,9 @@
 # Synthesis names every cell of the back end's units by its unit, so whole units can be
 # steered. Global placement keeps a region's members inside it and every other cell
 # outside, so each region is sized to its members at the placement density. The regions
-# guide global placement only and are removed after it (flow/compact_lp_place_post.tcl),
-# so that repair buffers and the tree, which join no region, are placed freely.
+# guide the first global placement only and are removed after it; a free incremental
+# placement then relaxes the wire (flow/compact_lp_place_post.tcl), and repair buffers and
+# the tree, which join no region, are placed freely.
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -82,9 +83,7 @@ set pair [lsort -integer -index 0 $pair]
 set bank0_x1 [lindex $pair 0 1]
 set bank1_x0 [lindex $pair 1 0]
 lassign [macro_box u_back.u_chan.*] store_x0 store_y0 store_x1 store_y1
-lassign [macro_box u_back.u_writer.u_results.*] results_x0 results_y0 results_x1 results_y1
 set halo [expr {round(0.5 * $micron)}]
-set density $::env(PLACE_DENSITY)
 
 # The channel store's west pin channel opens south between its first two columns, where
 # the read pipeline registers the words (edge 2).
@@ -108,16 +107,10 @@ set taps_boxes [list \
   [list $reorder_x0 [expr {$reorder_y1 + $halo}] [expr {$mouth_x0 - $mouth_clear}] [expr {$store_y0 - $halo}]] \
   [list $reorder_x0 [expr {$store_y0 - $halo}] [expr {$store_x0 - $halo}] $taps_top]]
 
-# Control: the writer, scheduler, window fetch and result sender, west of the channel store
-# from the taps up to the results memory, as wide as their cells need.
-set control_patterns {u_back.u_writer.* u_back.u_sched.* u_back.u_fetch.* u_back.u_sender.*}
-set control_y0 $taps_top
-set control_y1 [expr {$results_y0 - $halo}]
-set control_x1 [expr {$store_x0 - $halo}]
-set control_width [expr {[cell_area [members_of $control_patterns]] / $density / ($control_y1 - $control_y0)}]
-set control_boxes [list [list [expr {round($control_x1 - $control_width)}] $control_y0 $control_x1 $control_y1]]
-
-foreach {name patterns boxes} [list taps $taps_patterns $taps_boxes control $control_patterns $control_boxes] {
+# The writer, scheduler, window fetch and result sender have no region: a region for them
+# west of the channel store (runs compact-lp-01 to -11) drew them away from the engines and
+# the results memory, and cost 44,000 um of placed wire (run compact-lp-12).
+foreach {name patterns boxes} [list taps $taps_patterns $taps_boxes] {
   set members [members_of $patterns]
   if {[llength $members] == 0} {
     utl::error FLW 941 "placement regions: region $name has no members"

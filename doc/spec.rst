@@ -1121,8 +1121,10 @@ Power-recovered derivative (release 2.1)
 Release 2.1 is a layout release of the compact derivative for the same slot.
 Its abstract is 2.0's: the ports, pin shapes and order, the outline, the LEF
 (byte for byte) and the supply points do not change, and neither does the
-function, which is 1.1's. It draws less power, places the back end by the data
-flow, and carries spare cells for metal-only ECOs. The sections on 2.0 above
+function at the ports, which is 1.1's. One RTL patch after ECO 1's gives the
+result writer's pipeline stage enables (below), so its internal registers hold
+where 1.1's load values that nothing reads. It draws less power, places the
+back end by the data flow, and carries spare cells for metal-only ECOs. The sections on 2.0 above
 hold for 2.1 except where this section says otherwise.
 
 ==============================  ==================  ========================
@@ -1161,6 +1163,24 @@ hold cells (run hold-01), so small banks keep their multiplexers. The gate's
 enable path is timed at SS like any other path, and the tree step places each
 gate at the centre of its registers.
 
+Synthesis infers a gate only where the RTL loads through an enable. The
+result writer's job pipeline loaded every stage on every edge, although a
+stage is valid in 4.6% of the workload's cycles (run power-01), so 1,284 of
+its flops drew about 1.7 mW at their clock pins while they held. The patch
+``eco/0002-writer-stage-enables.patch`` loads each stage's fields only with a
+job in the stage before it (``pick`` for stage 1, ``valid1`` to ``valid7``
+for stages 2 to 8), which the function allows because a stage's fields are
+read only while the stage is valid. The exceptions follow the pipeline's
+sharing: the rotation operands serve a job in stages 3 and 4 and load with
+``valid2 || valid3``, the products with ``valid3 || valid4``; the memory words
+load in the stage after their read, which is the same rule; the valid bits,
+the done-slot selects ``engine1`` to ``engine4``, the masks and the strobes
+stay clocked. The channel pair and the slot of a retired job load only with
+their strobes (``chan_write``, ``inflight_dec``), since the channel store and
+the slot counters read them only then. Synthesis then infers the stages' gates
+like any other bank's. The patch is applied to 2.1's copy of the RTL only;
+1.1 and 2.0 keep ECO 1's patch alone.
+
 Placement by data flow
 ----------------------
 
@@ -1197,27 +1217,31 @@ the east one moved 37 um east, with their read pins facing each other across
 a channel that holds the taps. East of it 14.5 um remain for the channel read
 pipeline's output flops at the ``chan_*`` pins.
 
-Two placement regions steer global placement:
+One placement region steers the first global placement: the reorder unit, the
+tap power and the engines, in the channel between the pair, in the strip
+above the pair up to the channel store but 8 um short of the store's west pin
+channel, where the read pipeline registers the words, and up the west side of
+the store for 30 um. A region's fill is its members' cell area over its area
+less the pin channels' blockages, and the script stops above 72%; the taps
+take 64%. Runs compact-lp-01 to -11 also had a control region for the writer,
+scheduler, window fetch and result sender west of the channel store; it drew
+the writer away from the engines and from the results memory and was dropped
+(run compact-lp-12).
 
-* Taps: the reorder unit, the tap power and the engines, in the channel
-  between the pair, in the strip above the pair up to the channel store but
-  8 um short of the store's west pin channel, where the read pipeline
-  registers the words, and up the west side of the store for 30 um.
-* Control: the writer, scheduler, window fetch and result sender, west of the
-  channel store from the taps up to the results memory, as wide as their
-  cells need at the placement density.
-
-A region's fill is its members' cell area over its area less the pin
-channels' blockages, and the script stops above 72%. The taps take 64% and
-the control 62% in the placement of run compact-lp-04.
-
-The placer keeps other cells out of a region, so each is sized to its members,
-and the regions are removed right after global placement. Repair buffers,
-the clock tree and the spare cells, which belong to no unit, are then placed
-freely, and detailed placement moves the units' cells only to legal sites
-nearby. The IFFT's last stages end at the west memory of the pair, and the
-channel read pipeline keeps the strip between the east memory and the
-``chan_*`` pins.
+The placer keeps other cells out of a region, and every unit that talks across
+its edge stretches its nets to it: with the regions held, 2.1's wire was a
+quarter over 2.0's (run compact-lp-11). So the region sets only the order.
+Right after the first global placement it is removed, and a second,
+incremental global placement starts from that placement without it, at a
+target density of 0.85 against the first one's 0.62. Each cell moves only as
+far as its nets pull it, so the units stay on their side of the die while the
+nets across the old edges shorten, and the higher density makes up for the
+wire that the order costs. The tap route stays at about 50 um (runs
+compact-lp-12 and -13). Repair buffers, the clock tree and the spare cells,
+which belong to no unit, are then placed freely, and detailed placement moves
+the units' cells only to legal sites nearby. The IFFT's last stages end at the
+west memory of the pair; the writer's rotation multipliers sit by the engines
+in the south-east and the rest of the writer by the results memory.
 
 Clock tree and memory clocks
 ----------------------------

@@ -189,7 +189,7 @@ For a group with NZC != 0 the base sequence is the Zadoff-Chu sequence
 x_q(m) = exp(-j*pi*q*m*(m+1)/NZC), extended cyclically over m = 0..MSC-1, and
 the generator produces its conjugate. In 1024 steps to the turn the conjugate's
 phase at subcarrier m is 1024*q*m*(m+1)/(2*NZC), which grows by
-1024*q*(m+1)/NZC from m to m+1. We keep this phase as an integer part and a
+1024*q*(m+1)/NZC from m to m+1. The generator keeps this phase as an integer part and a
 remainder modulo NZC, and update both by a second-order recurrence, which needs
 no multiplier or divider. Software writes QQ = floor(1024*q/NZC) and
 RQ = (1024*q) mod NZC into the header of the group.

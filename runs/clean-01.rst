@@ -3,9 +3,9 @@ clean-01: the signed-off layout rebuilt from a clean checkout
 
 Commit ``63e68cb`` copies in the limits locked at RTL freeze (a die of at most
 32,000 um2, and 100,000 cells as the ceiling itself) and drops the cell limit
-row from ``signoff/pending``, which no longer held. We cloned that commit into
-an empty folder, linked ``build`` to an empty folder under ``/var/cache`` and
-ran ``make signoff CORES=8``. The clone stood where the locked limits of the
+row from ``signoff/pending``, which no longer held. That commit was cloned into
+an empty folder, ``build`` linked to an empty folder under ``/var/cache``, and
+``make signoff CORES=8`` run there. The clone stood where the locked limits of the
 specification could not be found beside it, so the sign-off printed the lock
 check as not applicable, with nothing compared. The release run below, from a
 second clone of the same commit beside the project, compared the lock and

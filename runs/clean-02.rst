@@ -5,9 +5,9 @@ Commit ``44ac0dc`` held everything that builds and checks the release: the
 RTL frozen at ``1bcdd76``, the limits locked at RTL freeze, ``make signoff``
 as a target of prerequisites (so that ``make -n signoff`` runs nothing), the
 withdrawn-memory check of the final netlist and GDS in it, and the hand-off
-rules with stand-alone constraints and their checks. We cloned it into
+rules with stand-alone constraints and their checks. It was cloned into
 ``/work/clean2``, beside the project, so that the sign-off compared the lock,
-and linked ``build`` to an empty folder under ``/var/cache``. The script ran,
+with ``build`` linked to an empty folder under ``/var/cache``. The script ran,
 on 8 cores and one after the other:
 
 1. ``make -n signoff``: exit 0, and the build folder still empty after it.

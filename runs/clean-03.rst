@@ -8,8 +8,8 @@ locked at RTL freeze, ``make signoff`` as a target of prerequisites (so that
 netlist and GDS in it, and the hand-off rules in the Makefile with stand-alone
 constraints and their checks. Since run clean-02, a failed read-back is
 printed and the slack check refuses a sign-off report that is not of the
-handed-off DEF. We cloned it into ``/work/clean3``, beside the project, so
-that the sign-off compared the lock, and linked ``build`` to an empty folder
+handed-off DEF. It was cloned into ``/work/clean3``, beside the project, so
+that the sign-off compared the lock, with ``build`` linked to an empty folder
 under ``/var/cache``. The script ran, on 8 cores and one after the other:
 
 1. ``make -n signoff``: exit 0, and the build folder still empty after it.

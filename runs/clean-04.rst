@@ -2,9 +2,9 @@ clean-04: both releases from a clean checkout, the ECO's insertion check failing
 ================================================================================
 
 Commit ``c64a83d`` holds ECO 1 (the patch, the ECO stage, its sign-off
-configuration and its project checks) beside the unchanged 1.0 flow. We
-cloned it into an empty folder beside the project, linked ``build`` to an
-empty folder under ``/var/cache`` and ran ``make -n signoff`` (nothing ran, and
+configuration and its project checks) beside the unchanged 1.0 flow. It was
+cloned into an empty folder beside the project, ``build`` linked to an
+empty folder under ``/var/cache``, and ``make -n signoff`` run (nothing ran, and
 the build folder stayed empty) and then ``make signoff CORES=8``, which ended
 with exit 2 after 36 minutes.
 
@@ -22,8 +22,8 @@ shift, floorplan and both of its four-state checks. One part failed::
 The ECO's clock insertion check writes into ``build/eco1``, which only the
 patch step creates. In the working folder that step had always run first, but
 from a clean checkout make reached the insertion check before it. The rule now
-creates its folder (``4dc096f``). We stopped the run during the release run
-that followed and repeated all of it as clean-05.
+creates its folder (``4dc096f``). The run was stopped during the release run
+that followed, and all of it was repeated as clean-05.
 
 Both final DEFs equal those of the working build byte for byte: 1.0's hashes
 to SHA-256 ``b4039415a8f04365...`` as in route-05 and clean-03, and the ECO's to

@@ -2,8 +2,8 @@ clean-05: release 1.1 from a clean checkout
 ===========================================
 
 Commit ``4dc096f`` is clean-04's commit with the ECO's insertion check
-creating its own folder. We cloned it into an empty folder beside the
-project, so that the sign-off compared the lock, and linked ``build`` to an
+creating its own folder. It was cloned into an empty folder beside the
+project, so that the sign-off compared the lock, with ``build`` linked to an
 empty folder under ``/var/cache``. The script ran, on 8 cores and one after
 the other:
 

@@ -2,9 +2,9 @@ clean-06: releases 1.0, 1.1 and 2.0 from a clean checkout
 ==========================================================
 
 Commit ``747ee96`` holds the derivative's flow, its sign-off configuration and
-its recorded figures (run compact-02). We cloned it into an empty folder
-beside the project, so that the sign-off compared the lock, and linked
-``build`` to an empty folder under ``/var/cache``. The script ran, on 8 cores
+its recorded figures (run compact-02). It was cloned into an empty folder
+beside the project, so that the sign-off compared the lock, with
+``build`` linked to an empty folder under ``/var/cache``. The script ran, on 8 cores
 and one after the other:
 
 1. ``make signoff CORES=8``: exit 0 after 66 min 52 s. It rebuilt the 1.0

@@ -18,8 +18,16 @@ netlist is equivalent to the patched RTL (eqcheck), and setup and hold passed
 (+56.4 ps, +6.5 ps). Run compact-lp-07 took the shared-buffer step back out,
 and the workload failed again on the same entries, so the shared-buffer step
 is not the cause. What the two runs share against compact-lp-04 is the gates
-from 4 bits on. We did not find which gate's registers take the read word a
-cycle early in that simulation, and the runs are not used.
+from 4 bits on. Which registers took the wrong word in that simulation was not
+found then, and the runs are not used.
+
+Added after run compact-lp-12: that run met the same symptom (channel store
+entries read back wrong in the workload on the final netlist) and traced it to
+a fault of the scan re-stitch after the clock tree, which moved a repair
+buffer shared by a chain's end and a channel store address gate; only the
+placed netlist had been proved equal here, before the re-stitch. That fault
+is the likely cause of these two failures as well, but the runs were not
+repeated to show it.
 
 =================================  =============  =============  =============
 Figure                             compact-lp-04  compact-lp-06  compact-lp-07

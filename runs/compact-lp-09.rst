@@ -18,7 +18,7 @@ Setup at SS, hold at FF            +37.6, +3.9    +32.8, +7.0    +39.2, +7.1
 Tap route, final                   47.08 um       47.15 um       47.08 um
 =================================  =============  =============  =============
 
-We release this layout rather than compact-lp-08's, whose 0.09 mW less power
+This layout is released rather than compact-lp-08's, whose 0.09 mW less power
 cost 330 more hold cells and still missed the goal. The power goal and the
 hold-cell bounds stay open in ``signoff/pending`` with their figures and
 causes. The whole sign-off of this layout is run from a clean checkout in run

@@ -3,7 +3,7 @@ drc-01: more DRC windows on the released layout
 
 The sign-off's DRC runs the flow's KLayout deck on 71 of the die's 352 windows
 of 10 um, drawn afresh for each seed, and every sign-off run of the released
-layout used the default draw. To reach more of the die we ran the DRC check
+layout used the default draw. To reach more of the die the DRC check ran
 alone with sixteen other draws, ``signoff run --only drc --seed N`` for N = 2
 to 13 and 17 to 20, four cores each, from a clone of ``63e68cb`` on the
 clean-01 layout. That layout's DEF is the one released in clean-03, byte for
@@ -34,8 +34,8 @@ Seed   Result  Markers    Rules
 20     PASS    77,495     15
 =====  ======  =========  ========
 
-Seed 1 is the default draw of clean-03. We placed each window by the extent of
-its M1 shapes and counted the distinct 10 um windows: the seventeen draws
+Seed 1 is the default draw of clean-03. Each window was placed by the extent of
+its M1 shapes, and the distinct 10 um windows were counted: the seventeen draws
 reached about 216 of the 352, so the draws overlap far more than independent
 fifths would. About 136 windows, 39% of the die, were not checked by any run.
 Seeds 14 to 16 were not run.

@@ -2,10 +2,10 @@ fourstate-01: every bench run to its end in four states
 =======================================================
 
 Run probe-02 found that the reads run stalls in four-state simulation of the
-frozen RTL. We ran all twelve bench runs of the frozen RTL (``1bcdd76``, the
-released 1.0 design) in the simulator's four-state mode, each to its own end
-with no cycle limit, and traced every failure back to the register whose
-unknown start causes it. The runs use the project's file list (design files,
+frozen RTL. All twelve bench runs of the frozen RTL (``1bcdd76``, the
+released 1.0 design) ran in the simulator's four-state mode, each to its own
+end with no cycle limit, and every failure was traced back to the register
+whose unknown start causes it. The runs use the project's file list (design files,
 memory models, bench), seed 1 and the 943 ps core clock.
 
 Frozen RTL
@@ -120,9 +120,9 @@ two releases apart, so it is no test of the fix itself. The RTL run is.
 Registers without reset that the runs do not reach
 --------------------------------------------------
 
-We read every register without reset in the RTL (about 9,900 flop bits, listed
-with Yosys to make sure none was missed) and asked whether its unknown start
-can reach a control decision or a port. Only ``busy_set_u0`` does under legal
+Every register without reset in the RTL (about 9,900 flop bits, listed with
+Yosys to make sure none was missed) was read for whether its unknown start can
+reach a control decision or a port. Only ``busy_set_u0`` does under legal
 traffic. These unknowns remain, and none is fixed, each for the reason given.
 
 ================================================  ===============================================

@@ -56,7 +56,7 @@ Every memory input needs 50 ps of hold at every corner, and the layout flow's
 repair adds the 8 ps uncertainty and its 5 ps margin, so a data path must be
 63 ps long before any clock difference counts. That binds at FF alone: without
 their cells 732 inputs of 2.0 (440 of 1.1) miss the margin at FF and none at
-SS. We split each input's shortfall against the margin into three nominal
+SS. Each input's shortfall is split against the margin into three nominal
 parts: (a) the requirement less the data path (the data path's own derate
 included), (b) the skew, the memory clock's arrival after the launching
 flop's on the unshared part of the tree, and (c) the derate on that unshared
@@ -200,7 +200,7 @@ earliest sinks (224.6 ps at SS, against 248.4 ps for the latest register), so
 the skew target leaves them under 15 ps of lead. The model gives about 137 of
 554 cells for a lead of 20 ps at FF on every memory, about 35 ps at SS, which
 would break the 40 ps target. Hanging the gates on the leaf of their
-launching flops would put the gate and its buffer below that leaf and, by our
+launching flops would put the gate and its buffer below that leaf and, by this record's
 estimate, clock the memory 15 to 30 ps after them, and placing the launching
 flops at the pins would shorten paths that are already 9 to 15 um long, so
 neither helps.

@@ -226,9 +226,9 @@ sign-off's 60 ps (48.5 ps at SS).
 Two ways cut it. Gating the quiet registers stops their leaf nets, and where a
 whole leaf goes behind a gate, its buffer too; the estimate below counts only
 the nets. Smaller leaf buffers cut the buffers' internal power and the load
-on the level above. We swapped the 333 leaf buffers on the routed layout,
-keeping its parasitics, and read the Liberty power at TT with the workload's
-activity, and the ``clk_core`` arrival at every register and memory clock pin
+on the level above. The 333 leaf buffers were swapped on the routed layout,
+keeping its parasitics, and the Liberty power at TT with the workload's
+activity was read, with the ``clk_core`` arrival at every register and memory clock pin
 at SS without derates, as the project's insertion check reads it:
 
 ===========================  ========  ==========  ==========  ==========  =========  ======

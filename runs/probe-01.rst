@@ -3,8 +3,8 @@ probe-01: the writer's stuck transform tag on the bench
 
 The mutation run leaves one control mutant alive: ``tag3`` of the result
 writer stuck at 0 (``rtl/srs_back_writer.sv``, the stage 3 register block).
-We looked for a check that the specification supports and measured what the
-mutant changes at the ports. A copy of the frozen RTL (``1bcdd76``) outside the
+This probe looked for a check that the specification supports and measured
+what the mutant changes at the ports. A copy of the frozen RTL (``1bcdd76``) outside the
 repository had the line ``tag3 <= tag2;`` replaced by ``tag3 <= 1'b0;``, and
 the simulator ran the workload run of the bench in two states on both copies,
 from the same random start (seed 1)::

@@ -1,8 +1,8 @@
 probe-02: the bench's full runs in four states
 ===============================================
 
-The project's four-state run stops 400 cycles after reset. We ran the reads
-run of the bench to its end in four states, with the file list of that run
+The project's four-state run stops 400 cycles after reset. The reads
+run of the bench ran to its end in four states, with the file list of that run
 and the frozen RTL (``1bcdd76``), to see whether the unknown start of the
 unreset registers reaches the ports later::
 

@@ -1,5 +1,5 @@
 route-03: grid through M7, bump feed, fresh port budgets and the timing ECO
-==========================================================================
+===========================================================================
 
 This run answers route-02's sign-off at RTL ``1bcdd76``.
 

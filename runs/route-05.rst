@@ -22,15 +22,15 @@ every memory lay within 8.4 ps of their mean::
 
 ``make insertion`` on the routed layout:
 
-=============================  ==========  ==========
-Core clock at SS (ps)          route-03    route-05
-=============================  ==========  ==========
-Largest insertion delay        274.8       248.7
-Mean                           230.0       235.5
-Registers' spread              58.5        22.1
-Memories                       220.5-261.9 226.4-243.2
-Largest insertion delay, FF    169.0       148.3
-=============================  ==========  ==========
+=============================  ===========  ===========
+Core clock at SS (ps)          route-03     route-05
+=============================  ===========  ===========
+Largest insertion delay        274.8        248.7
+Mean                           230.0        235.5
+Registers' spread              58.5         22.1
+Memories                       220.5-261.9  226.4-243.2
+Largest insertion delay, FF    169.0        148.3
+=============================  ===========  ===========
 
 Global routing left no overflow after three extra iterations (6,009 tracks
 over on the first routes; tightest spot 91%, again at the stage 3 memory's

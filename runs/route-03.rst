@@ -25,8 +25,11 @@ Static drop (VDD, typical corner)          route-02      first grid   route-03
 =========================================  ============  ===========  ============
 Feed                                       all M9        bumps        bumps
 Worst drop                                 5.29%         2.96%        2.16%
-Where                                      stage 3 feedback memory, south edge
+Where                                      stage 3       stage 3      stage 3
 =========================================  ============  ===========  ============
+
+In all three the worst drop sits at the stage 3 feedback memory on the south
+edge.
 
 The middle column had the M7 straps every 10.8 um, 1.6 um M8 and M9 straps and
 M7 straps every 5.4 um over the busy memories. Halving the M7 pitch and

@@ -104,6 +104,18 @@ gate view in that state, so a plain session leaves such registers untimed
 (sign-off times them). A top that times the block flat in shift mode with
 the kit's Liberty has the same blind spot.
 
+With release 2.1's 85 inferred gates the difference grew past the 2 ps
+(views 23.42 and 8.42 ps of shift hold at SS and FF, against sign-off's 19.34
+and 5.45 ps, in run clean-08). The check (``scripts/handoff_sta.tcl``)
+therefore moves the shift mode's constant on ``scan_en`` from the port to
+every load of its buffer tree except the gates' test enables, which stay free
+as the functional enables do. The gates then pass the clock and their
+registers are timed, and the views equal sign-off's worst slacks in shift
+mode at both corners; the views of 1.1 then read 5.77 ps of shift hold at FF
+too (clean-08). The hand-off's own ``shift.sdc`` still holds the port,
+so a top that reads it as it stands keeps the blind spot and should do the
+same.
+
 The timing models leave out path exceptions with ``-through`` or ``-to``
 (the clock-to-clock bounds of the register crossing), and the writer warns
 that a model may then be tighter than the layout. These arcs were read from
@@ -389,7 +401,8 @@ Release 2.1
 ===========
 
 Release 2.1 is a drop-in for release 2.0's slot (Sandbank-SRS release 2.1
-notes). It carries the same function, ports and constraints, and its LEF is
+notes). It carries the same function at the ports, the same ports and the
+same constraints, and its LEF is
 2.0's byte for byte: the outline, the pin shapes, layers and order, the M8
 straps and the M9 supply pins do not change, so a top that holds 2.0 takes
 2.1 without a change of floorplan, routing or supply bumps. ``make handoff``
@@ -411,10 +424,21 @@ models
 ``spares.txt``                 new: the spare cells of the final layout
 =============================  ==============================================
 
-``make handoff`` read the 2.1 views back and timed them alone on the working
-build (run compact-lp-11). The worst slacks of the views equal sign-off's
-within 0.50 ps (func, FF, setup: 246.42 ps against 246.91 ps), and both modes'
-hold at FF is 6.67 ps. These views were not rebuilt from a clean checkout.
+``make handoff`` read the 2.1 views of run clean-08 (a clean checkout of
+``673dc93``) back and timed them alone. With the check's shift mode timing the
+registers behind the clock gates (commit ``952f80a``, section Hand-off views),
+the worst slacks of the views equal sign-off's within 0.36 ps (func, FF,
+setup: 254.54 ps against 254.90 ps), and both modes' hold is 19.34 ps at SS
+and 5.45 ps at FF. The spare list and the LEF comparison came from the same
+run.
+
+The function at the ports is 1.1's, but the netlist is no longer a copy of
+1.1's logic: an RTL patch for 2.1 alone gives the result writer's pipeline
+stage enables, so registers that 1.1 loads in every cycle hold while their
+stage is idle (Sandbank-SRS release 2.1 notes). A top that compares 2.1's
+netlist with 1.1's RTL in a logic equivalence check must take 2.1's patched
+RTL instead; the memories' pins differ in the cycles when a memory does not
+write.
 
 Spare cells
 -----------

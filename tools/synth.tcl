@@ -50,12 +50,17 @@ if {[llength $clock_gates] > 0} {
 read_sdc -read_dir [file dirname $::env(SYNTH_SIGNOFF_SDC)] $::env(SYNTH_SDC)
 
 # Inferred clock gates, for a variant that asks for them (SYNTH_CLOCK_GATE names the cell,
-# SYNTH_CLOCK_GATE_MIN_BITS and _MAX_BITS the smallest and largest bank). The hints then go with the stages, since
-# the equivalence check needs them to pair the gated registers.
+# SYNTH_CLOCK_GATE_MIN_BITS and _MAX_BITS the smallest and largest bank, and
+# SYNTH_CLOCK_GATE_EXCEPT the registers that keep their multiplexers). The hints then go with
+# the stages, since the equivalence check needs them to pair the gated registers.
 if {[info exists ::env(SYNTH_CLOCK_GATE)]} {
   unset_dont_use $::env(SYNTH_CLOCK_GATE)
-  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS) \
-    -max_bits $::env(SYNTH_CLOCK_GATE_MAX_BITS)
+  set gate_options [list -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS) \
+    -max_bits $::env(SYNTH_CLOCK_GATE_MAX_BITS)]
+  if {[info exists ::env(SYNTH_CLOCK_GATE_EXCEPT)] && $::env(SYNTH_CLOCK_GATE_EXCEPT) ne ""} {
+    lappend gate_options -except $::env(SYNTH_CLOCK_GATE_EXCEPT)
+  }
+  set_clock_gating {*}$gate_options
 }
 
 synthesize -stages $out/stages

@@ -491,16 +491,24 @@ lp-source: $(LP_SOURCES)/applied
 # bits on (run power-01), but each becomes a leaf of the tree, and leaves cost hold cells
 # on the hops between them, so banks under 8 bits keep their multiplexers (gates from 4 bits
 # also failed the workload in the netlist simulation without delays, run compact-lp-06).
+# Banks whose estimate is a loss keep their multiplexers: those loaded in every cycle of the
+# workload, and those already behind a gate of the RTL. So do the banks that capture an
+# input port through no logic, because behind a gate each of their bits needs about three
+# delay cells to meet the port's hold budget (run compact-lp-14).
 # The back end's units that the placement steers are built apart, so that every cell of
 # theirs carries the unit's name.
 LP_GATE_CELL := ICGx1_ASAP7_75t_R
 LP_GATE_MIN_BITS := 8
 LP_GATE_MAX_BITS := 64
+LP_GATE_ESTIMATE := runs/data/power-01-banks.tsv
+LP_GATE_PORT_BANKS := u_input.entry1 u_frontend.x_wdata u_frontend.x_addr
 LP_NAMED_UNITS := srs_ifft_reorder srs_back_power srs_back_engine srs_back_writer srs_back_sched srs_back_fetch srs_back_sender
-$(eval $(call stamp,lp-synth,$(FUNC_SDC) $(SYNTH_TOOL_FILES),$(LP_GATE_CELL) $(LP_GATE_MIN_BITS) $(LP_GATE_MAX_BITS) $(LP_NAMED_UNITS)))
+$(eval $(call stamp,lp-synth,$(FUNC_SDC) $(SYNTH_TOOL_FILES) $(LP_GATE_ESTIMATE) scripts/gate_exceptions.py,$(LP_GATE_CELL) $(LP_GATE_MIN_BITS) $(LP_GATE_MAX_BITS) $(LP_GATE_PORT_BANKS) $(LP_NAMED_UNITS)))
 $(LP_SYNTH_DIR)/$(DESIGN).v: $(LP_SOURCES)/applied $(STAMPS)/lp-synth.sha $(PLATFORM_DIR)/config.mk
 	rm -rf $(LP_SYNTH_DIR) && mkdir -p $(LP_SYNTH_DIR)
-	@$(call run_synthesis,$(LP_SYNTH_DIR),,$(LP_RTL),$(call clock_gating,$(LP_GATE_CELL),$(LP_GATE_MIN_BITS),$(LP_GATE_MAX_BITS)) SYNTH_NAMED_UNITS="$(LP_NAMED_UNITS)")
+	python3 scripts/gate_exceptions.py $(LP_GATE_ESTIMATE) --min-bits $(LP_GATE_MIN_BITS) \
+	  $(addprefix --bank ,$(LP_GATE_PORT_BANKS)) > $(LP_SYNTH_DIR)/gate_exceptions.txt
+	@$(call run_synthesis,$(LP_SYNTH_DIR),,$(LP_RTL),$(call clock_gating,$(LP_GATE_CELL),$(LP_GATE_MIN_BITS),$(LP_GATE_MAX_BITS)) SYNTH_CLOCK_GATE_EXCEPT="$$(cat $(LP_SYNTH_DIR)/gate_exceptions.txt)" SYNTH_NAMED_UNITS="$(LP_NAMED_UNITS)")
 	python3 scripts/check_withdrawn.py $@
 	python3 scripts/cell_count.py $@ --slvt-max 28 > $(LP_SYNTH_DIR)/cell_count.txt
 	cat $(LP_SYNTH_DIR)/cell_count.txt
@@ -530,7 +538,7 @@ $(LP_RESULTS)/4_cts.odb: $(STAMPS)/cts-compact-lp.sha $(LP_RESULTS)/3_place.odb
 	$(LP_FLOW) do-cts
 cts-compact-lp: $(LP_RESULTS)/4_cts.odb
 
-$(eval $(call stamp,route-compact-lp,flow/compact_lp.mk flow/compact.mk flow/compact_lp_grt_pre.tcl $(ROUTE_FILES),$(LAYOUT)))
+$(eval $(call stamp,route-compact-lp,flow/compact_lp.mk flow/compact.mk flow/compact_lp_grt_pre.tcl flow/merge_delay_cells.tcl $(ROUTE_FILES),$(LAYOUT)))
 $(LP_RESULTS)/5_route.odb: $(STAMPS)/route-compact-lp.sha $(LP_RESULTS)/4_cts.odb
 	rm -f $(LP_RESULTS)/5_* $(LP_RESULTS)/6_*
 	$(LP_FLOW) do-route

@@ -1163,6 +1163,19 @@ hold cells (run hold-01), so small banks keep their multiplexers. The gate's
 enable path is timed at SS like any other path, and the tree step places each
 gate at the centre of its registers.
 
+Two kinds of wide bank keep their multiplexers too (run compact-lp-14). A bank
+whose estimate is a loss would draw the gate's power and save nothing: it loads
+in every cycle of the workload (the twiddle words, the Zadoff-Chu phase
+registers, the reorder unit's tap registers, the sequencer's head entry) or
+already sits behind a gate of the RTL (the engines' peak registers).
+``scripts/gate_exceptions.py`` lists these 27 banks from the committed
+estimate. A bank that captures an input port through no logic (the
+sequencer's second entry, the register port's address and write data) loses
+with its multiplexer the delay that met the port's hold budget, a minimum input
+delay of 0 ps at the registers' mean clock arrival. Behind a gate each of its
+bits needed about three delay cells, 239 in all in run compact-lp-13, against
+the 83 uW that the three gates save.
+
 Synthesis infers a gate only where the RTL loads through an enable. The
 result writer's job pipeline loaded every stage on every edge, although a
 stage is valid in 4.6% of the workload's cycles (run power-01), so 1,284 of
@@ -1223,7 +1236,12 @@ above the pair up to the channel store but 8 um short of the store's west pin
 channel, where the read pipeline registers the words, and up the west side of
 the store for 30 um. A region's fill is its members' cell area over its area
 less the pin channels' blockages, and the script stops above 72%; the taps
-take 64%. Runs compact-lp-01 to -11 also had a control region for the writer,
+take 64%. A second region holds the channel read port's east output flops in
+the strip between the east reorder memory and the east edge, beside the
+``chan_*`` pins, as the plan draws them. Without it they spread along the
+store's south edge up to 55 um west of their pins, since the east reorder
+memory now stands between (run compact-lp-14).
+Runs compact-lp-01 to -11 also had a control region for the writer,
 scheduler, window fetch and result sender west of the channel store; it drew
 the writer away from the engines and from the results memory and was dropped
 (run compact-lp-12).
@@ -1248,11 +1266,15 @@ Clock tree and memory clocks
 
 The tree's power sits at its leaves (run power-01): in 2.0 the 333 leaf
 BUFx12f and the nets they drive drew 3.7 of the tree's 4.7 mW, while a median
-leaf drives 32 flops and its worst clock pin slew at TT is 36 ps. The tree
-builder of 2.1 may take BUFx8 as well as BUFx12f, with the same 60 ps slew aim
-and 40 ps skew bound, so that it sizes each buffer to its load. The clock
+leaf drives 32 flops and its worst clock pin slew at TT is 36 ps. The clock
 gates' branches stop in most cycles, which takes most of the leaf nets'
-power off the registers that hold.
+power off the registers that hold. The tree of 2.1 is built of BUFx12f alone,
+as the block's, with the 60 ps slew aim and 40 ps skew bound. With BUFx8 at
+the leaves as well (runs compact-lp-11 to -13) the builder left 30 to 38 ps of
+skew at the tree step against 20 to 30 ps, and the hops between gated leaves
+took 290 to 903 hold cells on flop data inputs in five layouts, against 305 to
+325 in four with BUFx12f alone (run compact-lp-14). The larger leaves cost
+about 1 mW.
 
 The memory inputs need 50 ps of hold at every corner, and in 2.0 the memory
 clocks came 0.3 to 14 ps after their launching flops' at FF (run hold-02), so
@@ -1265,6 +1287,24 @@ the latest register at SS (the 40 ps skew plan, with 5 ps kept for routing)
 and every input of the memory keeps 20 ps of setup slack at SS on the
 placement estimate. Margins, uncertainty and derates are unchanged. The short
 paths against the 50 ps requirement remain and are fixed by hold repair.
+
+Hold repair adds its smallest delay cell, HB1, one pass at a time, so a pin
+that needs 25 ps gets two in series and one that needs 36 ps three. In run
+compact-lp-13, 344 of 1,235 runs of delay cells held two to four. After the
+last repair at global routing, ``flow/merge_delay_cells.tcl`` replaces each
+run of hold cells in series by the fewest delay cells whose delays at FF add
+up to at least the run's (HB1 12 ps, HB2 19, HB3 27, HB4 35 at a light load),
+so two HB1 become one HB3 in 75% of their area. Hold repair then runs again
+for the pins that the change leaves short. The hold requirement is unchanged,
+and the count falls by the cells that the runs no longer need.
+
+The re-stitch after the tree keeps each leaf's flops together, as in 2.0, but
+2.1 chooses their order by distance. From the chain's first flop on, the next
+leaf is the one whose nearest flop lies closest to the chain's last flop, and
+inside a leaf the next flop is the nearest one left. The column course of the
+placement stitch crossed each leaf's cluster several times, and its hops added
+up to 34 mm of Manhattan length in run compact-lp-13. The chains keep their
+ports, clocks and lengths, and no chain ends on a synchronizer.
 
 Spare cells
 -----------

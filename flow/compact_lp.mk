@@ -16,9 +16,10 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/compact_lp_floorplan_post.tcl
 export REORDER_CHANNEL = 42
 
 # Placement
-# The tap power and the engines are first held in the reorder pair's channel, then a free
-# incremental placement at a higher density relaxes the wire, and the spare cells are added
-# once the chains are stitched (run compact-lp-12).
+# The tap power and the engines are first held in the reorder pair's channel, and the
+# channel read port's output flops at its pins, then a free incremental placement at a
+# higher density relaxes the wire, and the spare cells are added once the chains are
+# stitched (runs compact-lp-12 and -14).
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/placement_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/compact_lp_place_post.tcl
 export PLACE_RELAX_DENSITY = 0.85
@@ -26,15 +27,20 @@ export SCAN_CHAIN_REPORT = $(BUILD_DIR)/flow/scan_chains_compact_lp.txt
 export SPARE_REPORT = $(BUILD_DIR)/flow/spares_compact_lp.txt
 
 # Clock tree
-# The leaves may take BUFx8, which holds the slew aim for a median leaf of 32 flops
-# at less power than BUFx12f (run power-01).
-export CTS_ARGS = -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_skew 40 -max_slew 60
+# The tree is built of BUFx12f alone, as the block's. With BUFx8 at the leaves (run
+# power-01) the tree step left 30 to 38 ps of skew, against 20 to 30 ps, and the hops
+# between gated leaves took 290 to 903 hold cells on flop data inputs in five layouts,
+# against 305 to 325 in four (run compact-lp-14).
 export HOLD_CELLS_AFTER_SETUP = 1
+
+# The chains are stitched again leaf by leaf, in the order of the nearest flop.
+export SCAN_RESTITCH_NEAREST = 1
 export SCAN_RESTITCH_REPORT = $(BUILD_DIR)/flow/scan_chains_compact_lp_final.txt
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/compact_lp_cts_post.tcl
 
 # Global routing
 # After repair, cells on half of the paths with slack to spare are sized down or moved to a
-# higher threshold, which lowers their switching and internal power.
+# higher threshold, which lowers their switching and internal power. Then each run of hold
+# cells in series becomes the fewest larger delay cells (flow/merge_delay_cells.tcl).
 export RECOVER_POWER = 50
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/compact_lp_grt_pre.tcl

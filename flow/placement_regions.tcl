@@ -107,10 +107,25 @@ set taps_boxes [list \
   [list $reorder_x0 [expr {$reorder_y1 + $halo}] [expr {$mouth_x0 - $mouth_clear}] [expr {$store_y0 - $halo}]] \
   [list $reorder_x0 [expr {$store_y0 - $halo}] [expr {$store_x0 - $halo}] $taps_top]]
 
+# Channel read port: the east output flops in the strip between the east reorder memory and
+# the east edge, beside the chan_* pins. Left free, they spread along the store's south
+# edge up to 55 um from their pins, since the east reorder memory stands between
+# (run compact-lp-14).
+set core [$block getCoreArea]
+set pins_top 0
+foreach bterm [$block getBTerms] {
+  if {[string match chan_* [$bterm getName]]} {
+    set pins_top [expr {max($pins_top, [[$bterm getBBox] yMax])}]
+  }
+}
+set chan_patterns {u_back.u_chan.chan_rsp_data* u_back.u_chan.chan_rsp_valid*}
+set chan_boxes [list [list [expr {[lindex $pair 1 1] + $halo}] [$core yMin] [$core xMax] \
+  [expr {$pins_top + round(2 * $micron)}]]]
+
 # The writer, scheduler, window fetch and result sender have no region: a region for them
 # west of the channel store (runs compact-lp-01 to -11) drew them away from the engines and
 # the results memory, and cost 44,000 um of placed wire (run compact-lp-12).
-foreach {name patterns boxes} [list taps $taps_patterns $taps_boxes] {
+foreach {name patterns boxes} [list taps $taps_patterns $taps_boxes chan_out $chan_patterns $chan_boxes] {
   set members [members_of $patterns]
   if {[llength $members] == 0} {
     utl::error FLW 941 "placement regions: region $name has no members"

@@ -38,6 +38,58 @@ proc crossing_ends {from to} {
   return $ends
 }
 
+# Shorter hops (SCAN_RESTITCH_NEAREST): each leaf's flops still follow each other, but from
+# the chain's first flop on, the next leaf is the one whose nearest flop lies closest to the
+# chain's last, and inside a leaf the next flop is the nearest one left. The column course
+# crossed each leaf's cluster several times, and in 2.1 the hops added up to 34 mm
+# (run compact-lp-14).
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc nearest_order {leaves start} {
+  set here [centre_of [$start getInst]]
+  set left {}
+  dict for {leaf insts} $leaves {
+    dict set left $leaf [lmap inst $insts { list $inst {*}[centre_of $inst] }]
+  }
+  set order {}
+  while {[dict size $left]} {
+    set best_leaf {}
+    set best 1e18
+    dict for {leaf points} $left {
+      foreach point $points {
+        set distance [expr {abs([lindex $point 1] - [lindex $here 0]) + abs([lindex $point 2] - [lindex $here 1])}]
+        if {$distance < $best} {
+          set best $distance
+          set best_leaf $leaf
+        }
+      }
+    }
+    set points [dict get $left $best_leaf]
+    dict unset left $best_leaf
+    while {[llength $points]} {
+      set best_index 0
+      set best 1e18
+      set index 0
+      foreach point $points {
+        set distance [expr {abs([lindex $point 1] - [lindex $here 0]) + abs([lindex $point 2] - [lindex $here 1])}]
+        if {$distance < $best} {
+          set best $distance
+          set best_index $index
+        }
+        incr index
+      }
+      set point [lindex $points $best_index]
+      set points [lreplace $points $best_index $best_index]
+      lappend order [lindex $point 0]
+      set here [lrange $point 1 2]
+    }
+  }
+  return $order
+}
+
 # Chains as stitched at placement
 set chains {}
 set file [open $::env(SCAN_CHAIN_REPORT)]
@@ -114,7 +166,11 @@ dict for {index names} $chains {
     }
     set previous_leaf $leaf
   }
-  set order [concat {*}[dict values $leaves]]
+  if {[info exists ::env(SCAN_RESTITCH_NEAREST)]} {
+    set order [nearest_order $leaves [scan_input [lindex $flops 0]]]
+  } else {
+    set order [concat {*}[dict values $leaves]]
+  }
   incr runs_after [dict size $leaves]
 
   # A chain never ends on a synchroniser's first stage or a reset synchroniser's flop.

@@ -37,19 +37,19 @@ sandbank_srs_compact_lp,bench_read_latency_max,4
 sandbank_srs_compact_lp,bench_symbol_cycles,33433
 sandbank_srs_compact_lp,bench_symbol_end_ns,46193
 sandbank_srs_compact_lp,bench_symbol_start_ns,14666
-sandbank_srs_compact_lp,cell_area_um2,9034.61
+sandbank_srs_compact_lp,cell_area_um2,9133.89
 sandbank_srs_compact_lp,core_area_um2,27226.5
 sandbank_srs_compact_lp,die_area_um2,27954.5
 sandbank_srs_compact_lp,excepted_endpoints,332
 sandbank_srs_compact_lp,exceptions,14
-sandbank_srs_compact_lp,hold_slack_ns,0.00545
+sandbank_srs_compact_lp,hold_slack_ns,0.005668
 sandbank_srs_compact_lp,max_delays_ns,0.943
 sandbank_srs_compact_lp,period_ns,0.943
-sandbank_srs_compact_lp,power_mw,74.2458
-sandbank_srs_compact_lp,setup_slack_ns,0.039185
-sandbank_srs_compact_lp,synth_cells,51117
-sandbank_srs_compact_lp,timed_endpoints,50720
-sandbank_srs_compact_lp,wire_length_um,330419
+sandbank_srs_compact_lp,power_mw,75.2141
+sandbank_srs_compact_lp,setup_slack_ns,0.034845
+sandbank_srs_compact_lp,synth_cells,51459
+sandbank_srs_compact_lp,timed_endpoints,50690
+sandbank_srs_compact_lp,wire_length_um,318492
 sandbank_srs_eco1,bench_read_latency_max,4
 sandbank_srs_eco1,bench_symbol_cycles,33433
 sandbank_srs_eco1,bench_symbol_end_ns,46193

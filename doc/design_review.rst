@@ -86,7 +86,7 @@ the release (compact-lp-03 on).
    "RL-4", "Each gated bank is a clock leaf of its own, and at hold-01's rate of about 0.38 hold cells per leaf change 125 to 250 new leaf changes cost 47 to 94 cells. The memory-input bound of 447 was 1.1's count on another floorplan.", "medium", "The total stays at most 1,278, and the memory-input count must fall below 566 from a cause shown in the paths (run hold-02). The re-stitch takes each leaf's flops together, so a bank's registers stay together. The hand-off check keeps its 2 ps.", "hold-cell count by class, scan shift, make handoff"
    "RV-1", "The taps region's fill counted the reorder pair's pin-channel blockages (376 of its 2,186 um2) as room and read 57%, while the cells filled the free area to about 70%, over the 0.62 density.", "medium", "The fill is taken over the free area, the script stops above 72%, and the region grew (the pair 42 um apart, 30 um up the west side of the channel store).", "region report of the placement of compact-lp-04 (64% and 62%), router overflow"
    "RV-2", "The taps strip above the pair covered the channel store's west pin channel, so the 512 flops that register the read words moved into the east strip, 129 um from the memories against the plan's 60 um.", "high", "The strip stops 8 um short of that pin channel.", "placement of compact-lp-04 and sign-off setup of the read paths"
-   "RV-3", "Of the 1,819 bits behind inferred gates, 754 take D straight from a flop on another clock leaf, since the gate replaces their multiplexer. The trial had 769 hold cells on flop data inputs (2.0: 280) and 428 on scan hops (183).", "high", "Banks under 8 bits keep their multiplexers (60 gates instead of 347), setup repair runs before the delay cells are freed, and the memory clocks lead. The total remained over 1,278, and the miss is listed.", "hold-cell count by class of compact-lp-03 to compact-lp-06"
-   "RV-4", "At 1.6 uW per register, gating gives at most 2.91 mW, 1.95 mW once the enable logic is counted, and less without the short-path bits, against the 2.18 mW needed.", "high", "The leaves may take BUFx8, and the flow recovers power after repair at global routing. BUFx6f leaves and gates from 4 bits were tried and not kept. The writer's registers without an enable needed an RTL change. (Changed after run compact-lp-13: the stage enables came as a patch after ECO 1's, and the goal was met.)", "sign-off power of compact-lp-03, -04, -08 and -09, and of compact-lp-13 (74.246 mW)"
+   "RV-3", "Of the 1,819 bits behind inferred gates, 754 take D straight from a flop on another clock leaf, since the gate replaces their multiplexer. The trial had 769 hold cells on flop data inputs (2.0: 280) and 428 on scan hops (183).", "high", "Banks under 8 bits keep their multiplexers (60 gates instead of 347), setup repair runs before the delay cells are freed, and the memory clocks lead. The total remained over 1,278, and the miss is listed. (Changed after run compact-lp-14: banks whose estimate is a loss and banks that capture a port through no logic keep their multiplexers, the tree is of BUFx12f alone, and runs of delay cells in series are merged; 1,255 cells, the miss no longer listed.)", "hold-cell count by class of compact-lp-03 to compact-lp-06, and of compact-lp-14 (1,255)"
+   "RV-4", "At 1.6 uW per register, gating gives at most 2.91 mW, 1.95 mW once the enable logic is counted, and less without the short-path bits, against the 2.18 mW needed.", "high", "The leaves may take BUFx8, and the flow recovers power after repair at global routing. BUFx6f leaves and gates from 4 bits were tried and not kept. The writer's registers without an enable needed an RTL change. (Changed after run compact-lp-13: the stage enables came as a patch after ECO 1's, and the goal was met. Changed after run compact-lp-14: the leaves are BUFx12f again, for the hold cells, at about 0.9 mW; 75.214 mW.)", "sign-off power of compact-lp-03, -04, -08 and -09, of compact-lp-13 (74.246 mW) and of compact-lp-14 (75.214 mW)"
    "RV-5", "The memory clock lead checked no setup into the memories, and a placed path at +28.0 ps would fall to -8.8 ps under the 36.75 ps of lead it allowed, since it multiplied the allowance by the derate.", "medium", "A step is kept only while every input of the memory keeps 20 ps of setup slack at SS, and the allowance is 35 ps / 1.05.", "the tree step's log and sign-off setup of compact-lp-04"
    "RV-6", "The reach check leaves out the pin channels, and a point in the channel store's east pin channel lies up to 63.6 um from a cluster.", "low", "Stated in the plan: an ECO on a memory input there takes its gates from the cluster at the channel's mouth.", "spare inventory of the final layout"

@@ -104,15 +104,15 @@ gate view in that state, so a plain session leaves such registers untimed
 (sign-off times them). A top that times the block flat in shift mode with
 the kit's Liberty has the same blind spot.
 
-With release 2.1's 85 inferred gates the difference grew past the 2 ps
+With the 85 inferred gates of 2.1's first layouts the difference grew past the 2 ps
 (views 23.42 and 8.42 ps of shift hold at SS and FF, against sign-off's 19.34
 and 5.45 ps, in run clean-08). The check (``scripts/handoff_sta.tcl``)
 therefore moves the shift mode's constant on ``scan_en`` from the port to
 every load of its buffer tree except the gates' test enables, which stay free
 as the functional enables do. The gates then pass the clock and their
 registers are timed, and the views equal sign-off's worst slacks in shift
-mode at both corners; the views of 1.1 then read 5.77 ps of shift hold at FF
-too (clean-08). The hand-off's own ``shift.sdc`` still holds the port,
+mode at both corners in clean-08, and within 0.41 ps in clean-09; the views
+of 1.1 then read 5.77 ps of shift hold at FF too (clean-08). The hand-off's own ``shift.sdc`` still holds the port,
 so a top that reads it as it stands keeps the blind spot and should do the
 same.
 
@@ -424,13 +424,13 @@ models
 ``spares.txt``                 new: the spare cells of the final layout
 =============================  ==============================================
 
-``make handoff`` read the 2.1 views of run clean-08 (a clean checkout of
-``673dc93``) back and timed them alone. With the check's shift mode timing the
-registers behind the clock gates (commit ``952f80a``, section Hand-off views),
-the worst slacks of the views equal sign-off's within 0.36 ps (func, FF,
-setup: 254.54 ps against 254.90 ps), and both modes' hold is 19.34 ps at SS
-and 5.45 ps at FF. The spare list and the LEF comparison came from the same
-run.
+``make handoff`` read the 2.1 views of run clean-09 (a clean checkout of
+``c7c69dc``) back and timed them alone, with the check's shift mode timing the
+registers behind the clock gates (section Hand-off views). The worst slacks
+of the views equal sign-off's within 0.55 ps (func, FF, setup: 264.78 ps
+against 265.33 ps). Hold is 17.00 ps at SS in both modes and 5.67 ps at FF,
+where the views read 6.08 ps in shift mode. The spare list and the LEF
+comparison came from the same run.
 
 The function at the ports is 1.1's, but the netlist is no longer a copy of
 1.1's logic: an RTL patch for 2.1 alone gives the result writer's pipeline

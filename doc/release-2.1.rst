@@ -13,23 +13,20 @@ the two reorder memories, the memory clocks are taken ahead of their
 launching registers after the tree, and the layout carries 637 spare cells
 for metal-only ECOs (specification, section Power-recovered derivative).
 
-**Release 2.1 is not signed off.** It meets its power goal, but its wire
-length misses its goal by 0.8% and its hold cells miss their bound. Each miss
-stands in ``signoff/pending`` with its figure and cause, and 2.0 stays the
-signed-off release for the smaller slot.
+Release 2.1 is signed off. It meets every goal: 75.21 mW against 76.5 mW,
+318,492 um of wire against 327,874 um, and 1,255 hold cells against 1,278.
 
 Runs
 ====
 
-Run clean-08 rebuilt releases 1.0, 1.1, 2.0 and 2.1 from a clean checkout of
-``673dc93`` with ``make signoff`` on 8 cores (89 minutes). 1.0, 1.1 and 2.0
-gave SIGNOFF PASS with every project check, and their final DEFs kept their
-SHA-256 (``b4039415...``, ``2a462285...``, ``5bebb4db...``). 2.1's sign-off
-passed 29 checks with its wire goal open, its project checks passed but the
-hold-cell bound, and both misses are listed, so ``make signoff`` passed. 2.1's
-final DEF (``8b4d9721...``) equals that of run compact-lp-13 in the working
-build, whose record gives the trials behind it. ``signoff run --release`` on
-2.1 failed on its goals, since a release run allows nothing open.
+Run clean-09 rebuilt releases 1.0, 1.1, 2.0 and 2.1 from a clean checkout of
+``c7c69dc`` with ``make signoff`` on 8 cores (71 minutes). All four
+gave SIGNOFF PASS with every project check, and the final DEFs of 1.0, 1.1 and
+2.0 kept their SHA-256 (``b4039415...``, ``2a462285...``, ``5bebb4db...``).
+2.1's final DEF (``8f818fc8...``) equals that of run compact-lp-14 in the
+working build, whose record gives the causes and trials behind it.
+``signoff run --release`` on 2.1 gave SIGNOFF PASS with 30 checks passed,
+the record among them.
 
 Goals
 =====
@@ -40,42 +37,42 @@ estimate of the planned clock gates (1.81 mW over 38 banks). Every limit of
 the block holds unchanged.
 
 =========================================  ===================  =====================
-Goal                                       Bound                2.1 (clean-08)
+Goal                                       Bound                2.1 (clean-09)
 =========================================  ===================  =====================
-Workload power                             76.5 mW              74.25 mW
-Wire length, spares included               327,874 um           330,420 um, open
+Workload power                             76.5 mW              75.21 mW
+Wire length, spares included               327,874 um           318,492 um
 Die area, the same outline                 28,000 um2           27,954 um2
-Hold cells                                 1,278                1,674, open
-Hold cells on memory inputs                under 566            559
-Spare cells, reach                         565, 20 um           637, 14.98 um
-Tap route                                  63.78 um             50.14 um
-LEF equal to 2.0's                         byte for byte        equal (clean-08)
+Hold cells                                 1,278                1,255
+Hold cells on memory inputs                under 566            476
+Spare cells, reach                         565, 20 um           637, 14.79 um
+Tap route                                  63.78 um             42.71 um
+LEF equal to 2.0's                         byte for byte        equal (clean-09)
 =========================================  ===================  =====================
 
 Figures against 2.0
 ===================
 
 ====================================  ====================  ====================
-Figure                                2.0 (clean-06)        2.1 (clean-08)
+Figure                                2.0 (clean-06)        2.1 (clean-09)
 ====================================  ====================  ====================
-Setup, SS (func / shift)              +37.2 / +703.7 ps     +39.2 / +756.1 ps
-Hold, FF (both modes)                 +6.0 ps               +5.5 ps
-Clock insertion, SS largest / mean    248.4 / 233.0 ps      257.9 / 240.1 ps
-Clock insertion, FF largest           145.3 ps              148.8 ps
-Clock skew, port skew                 21.6 ps, 7.0 ps       37.2 ps, 20.2 ps
-SLVT share                            10.4%                 11.2%
-IR drop, worse rail                   2.48%                 2.38%
-Final utilization                     65.9%                 65.7%
-Cells synthesized, placed             52,196, 56,500        51,117, 56,679
-Inferred clock gates                  none                  85
-Hold cells: scan hops                 183                   296
-Hold cells: flop data inputs          280                   695
-Hold cells: memory inputs             566                   559
-Hold cells: other and ports           249                   124
-Hold cells: total                     1,278                 1,674
-Wire length                           327,874 um            330,420 um
-Power, workload                       78.68 mW              74.25 mW
-Tap route                             127.56 um             50.14 um
+Setup, SS (func / shift)              +37.2 / +703.7 ps     +34.8 / +766.3 ps
+Hold, FF (both modes)                 +6.0 ps               +5.7 ps
+Clock insertion, SS largest / mean    248.4 / 233.0 ps      259.4 / 237.8 ps
+Clock insertion, FF largest           145.3 ps              150.3 ps
+Clock skew, port skew                 21.6 ps, 7.0 ps       27.8 ps, 12.4 ps
+SLVT share                            10.4%                 8.8%
+IR drop, worse rail                   2.48%                 2.31%
+Final utilization                     65.9%                 66.0%
+Cells synthesized, placed             52,196, 56,500        51,459, 56,939
+Inferred clock gates                  none                  70
+Hold cells: scan hops                 183                   286
+Hold cells: flop data inputs          280                   305
+Hold cells: memory inputs             566                   476
+Hold cells: other and ports           249                   188
+Hold cells: total                     1,278                 1,255
+Wire length                           327,874 um            318,492 um
+Power, workload                       78.68 mW              75.21 mW
+Tap route                             127.56 um             42.71 um
 Symbol cycles, read latency           33,433, 4             33,433, 4
 ====================================  ====================  ====================
 
@@ -85,21 +82,41 @@ Power by class
 =====================================  ========  ========
 Class (mW)                             2.0       2.1
 =====================================  ========  ========
-Memories, Liberty                      25.84     25.85
+Memories, Liberty                      25.84     25.84
 Memories, specification's estimate     21.00     21.00
-Registers, internal (clock pin)        13.21     10.25
-Registers, switching                   1.71      1.63
-Clock tree buffers                     4.74      3.45
-Clock gates                            0.07      0.14
-Logic                                  9.67      9.49
-Hold cells                             0.30      0.30
-Leakage                                2.14      2.15
-Total                                  78.69     74.25
+Registers, internal (clock pin)        13.21     10.44
+Registers, switching                   1.71      1.58
+Clock tree buffers                     4.74      4.38
+Clock gates                            0.07      0.12
+Logic                                  9.67      9.50
+Hold cells                             0.30      0.23
+Leakage                                2.14      2.14
+Total                                  78.69     75.21
 =====================================  ========  ========
 
-The gates took 2.96 mW off the registers' clock pins, 1.53 mW of it from the
-writer's stage enables (run compact-lp-13), and with the BUFx8 leaves and
-the gated branches 1.29 mW off the tree.
+The gates took 2.77 mW off the registers' clock pins, about 1.5 mW of it from
+the writer's stage enables (run compact-lp-13), and with the gated branches
+0.36 mW off the tree, which is built of the block's BUFx12f.
+
+Changes from the first layouts of 2.1
+=====================================
+
+Runs compact-lp-11 to -13 left 2.1 with 330,420 um of wire and 1,674 hold
+cells. Run compact-lp-14 found the causes on that layout and changed them:
+
+- Synthesis leaves 30 banks without gates: the 27 whose committed estimate
+  is a loss, and the three that capture an input port through no logic, whose
+  bits each needed three delay cells to meet the port's hold budget.
+- The channel read port's output flops are held beside their pins in the
+  first global placement; they had spread up to 55 um west of them.
+- The tree is built of BUFx12f alone. With BUFx8 at the leaves it left 30 to
+  38 ps of skew at the tree step, and the hold cells on flop data inputs moved
+  between 290 and 903 from one layout to the next.
+- Each run of hold cells in series becomes the fewest delay cells with at
+  least its delay, and hold repair runs again.
+- The scan re-stitch takes the leaves and the flops in each leaf in the order
+  of the nearest flop, which shortened the scan hops from 34.3 to 22.3 mm and
+  the wire by about 10,000 um.
 
 Hand-off files
 ==============
@@ -109,29 +126,15 @@ the GDS, the LEF abstract, the timing models at SS and FF, the logical and
 physical netlists, the SPEF, stand-alone constraints of both modes, the pin
 order, the scan chains and ``spares.txt``, the list of spare cells. It fails
 if the LEF differs from one written from 2.0's final layout by the same
-script, and in clean-08 it was equal byte for byte. The integration notes,
-section Release 2.1, say what changes for the SoC and how a metal-only ECO
-uses the spares.
+script. In clean-09 it was equal byte for byte, and the views read back
+equal to the final layout and within 0.55 ps of sign-off's worst slacks in
+both modes at SS and FF. The integration notes, section Release 2.1, say what
+changes for the SoC and how a metal-only ECO uses the spares.
 
 Open items
 ==========
 
-Two items stand in ``signoff/pending``:
-
-- Wire length, 330,420 um against 327,874 um after three attempts (runs
-  compact-lp-11, -12 and -13). Holding the engines in the reorder pair's
-  channel for the tap route costs about 7,000 um, and the writer's stage
-  gates add 44 clock leaves and about 3,300 um of clock wire; without those
-  gates the same placement routed 323,416 um but drew 76.91 mW.
-- Hold cells, 1,674 against 1,278 after three attempts (runs compact-lp-03,
-  -04 and -06/-07), most on flop data inputs, where the inferred gates took
-  the multiplexer from in front of register copies.
-
-``make handoff`` in clean-08 found 2.1's LEF equal to 2.0's and its views
-equal to the final layout, and then failed its timing check in shift mode,
-where plain STA leaves the registers behind the clock gates untimed (4.08 ps
-of hold over sign-off's at SS). The check now leaves the gates' test enables
-free in shift mode (commit ``952f80a``); run again on the same layouts, the
-views of 2.1 equal sign-off's worst slacks within 0.36 ps in both modes at SS
-and FF.
-The other weaknesses are in the README.
+None stands in ``signoff/pending``. The hold cells meet their bound by 23
+cells, and the count moved by 200 to 500 between trial layouts that differed
+only slightly (run compact-lp-14), so a later layout change can put it over
+again. The weaknesses are in the README.

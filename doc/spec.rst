@@ -1255,11 +1255,14 @@ target density of 0.85 against the first one's 0.62. Each cell moves only as
 far as its nets pull it, so the units stay on their side of the die while the
 nets across the old edges shorten, and the higher density makes up for the
 wire that the order costs. The tap route stays at about 50 um (runs
-compact-lp-12 and -13). Repair buffers, the clock tree and the spare cells,
-which belong to no unit, are then placed freely, and detailed placement moves
-the units' cells only to legal sites nearby. The IFFT's last stages end at the
-west memory of the pair; the writer's rotation multipliers sit by the engines
-in the south-east and the rest of the writer by the results memory.
+compact-lp-12 and -13), and at 42.71 um once the output flops of the channel
+read port no longer crowd the strip above the pair (run compact-lp-14).
+Repair buffers, the clock tree and the spare cells, which belong to no unit,
+are then placed freely, and detailed placement moves the units' cells only to
+legal sites nearby. The IFFT's last stages end at the west memory of the
+pair, and the writer spreads from its rotation multipliers in the south, west
+of the pair and beside the engines, to the rest of the writer by the results
+memory.
 
 Clock tree and memory clocks
 ----------------------------

@@ -138,6 +138,7 @@ compact-lp-12  ``9888fef``  power, slack    +40.3     0.0       +6.2       0    
 compact-lp-13  ``09873fe``  sign-off, 2.1   +39.2     0.0       +5.5       0         0    51,117 / 56,679
 clean-08       ``673dc93``  sign-off, four  +39.2     0.0       +5.5       0         0    51,117 / 56,679
 compact-lp-14  ``d2c4b13``  sign-off, 2.1   +34.8     0.0       +5.7       0         0    51,459 / 56,939
+clean-09       ``c7c69dc``  sign-off, four  +34.8     0.0       +5.7       0         0    51,459 / 56,939
 =============  ===========  ==============  ========  ========  =========  ========  ===  ===============
 
 Runs 04 to 08 were made with settings that the commit named was about to
@@ -149,6 +150,6 @@ power read by sign-off, from ``9888fef`` with the placement and re-stitch
 changes that ``25aa12f`` and ``909c105`` committed; compact-lp-13 adds the
 writer's stage enables (``09873fe``), and compact-lp-14 the changes of ``4ecddd8``
 and ``d2c4b13`` at the causes of the hold cells and the wire, the first layout of
-2.1 that signed off. The clean-07 and clean-08 rows give 2.1's figures of those runs;
+2.1 that signed off. The clean-07, clean-08 and clean-09 rows give 2.1's figures of those runs;
 1.0, 1.1 and 2.0 came out as in clean-06. All of 2.1's routed runs are on
 release 2.0's outline (197.964 x 141.21 um).

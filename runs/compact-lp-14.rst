@@ -163,3 +163,37 @@ ps. Power rose 0.97 mW, within the goal of 76.5 mW: the tree of BUFx12f
 alone costs about 1.0 mW, and the 30 banks without gates cost little, since
 27 of them were estimated as a loss. The final DEF's SHA-256 begins
 ``8f818fc8``.
+
+Power by class
+--------------
+
+From ``scripts/power_breakdown.py`` on sign-off's power of each instance,
+each total equal to sign-off's figure:
+
+=================================  =============  =============
+Class (mW)                         compact-lp-13  compact-lp-14
+=================================  =============  =============
+Macros, Liberty                    25.846         25.842
+Macros, specification's estimate   21.000         21.000
+Registers, clock pin (internal)    10.246         10.438
+Registers, switching               1.630          1.575
+Clock tree buffers                 3.454          4.379
+Clock gates                        0.138          0.119
+Logic                              9.485          9.495
+Hold cells                         0.301          0.226
+Leakage, all cells                 2.146          2.140
+Total                              74.246         75.214
+=================================  =============  =============
+
+The tree of BUFx12f alone draws 0.93 mW more. The 30 banks without gates add
+0.19 mW at the registers' clock pins and save 0.02 mW in the gates, and the
+hold cells draw 0.08 mW less.
+
+Not run
+-------
+
+The trials were judged on the flow's figures and the project's hold-cell and
+tap route scripts. Sign-off ran only its power and routing groups on the
+layout with the delay cells merged, and its power group on the same with BUFx8
+kept. Sign-off's whole run and the project's checks were made on the kept
+layout only.

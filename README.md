@@ -17,21 +17,21 @@ of its own and scan chains stitched again by clock tree leaf. Release 1.1
 remains the release for the present slot. Release 2.1 is laid out again on
 2.0's abstract with inferred clock gates, stage enables in the result
 writer's pipeline, the back end placed by the data flow and spare cells for
-metal-only ECOs. It meets its power goal (74.25 mW against 76.5), but it is
-**not signed off**, since its wire length and hold-cell count miss their
-goals (section Status).
+metal-only ECOs. It is signed off and meets its goals: 75.21 mW against 76.5,
+318,492 um of wire against 327,874 and 1,255 hold cells against 1,278
+(section Status).
 
-![Final layout of release 2.1, run clean-08: standard cells coloured by unit, memories labelled by function, pin groups on the edges, supply straps left out](runs/layout-small.png)
+![Final layout of release 2.1, run clean-09: standard cells coloured by unit, memories labelled by function, pin groups on the edges, supply straps left out](runs/layout-small.png)
 
 Data enter on the west edge: the input sequencer with the sequence generator
 (red), then the IFFT over the west and centre with its three feedback
 memories on the south edge (orange). The back end (blue) starts in the channel
-between the two reorder memories on the south edge, where the tap power, the
-window engines and the writer's rotation multipliers stand, and runs up the
-west side of the channel store, past the scheduler and the window fetch in
+between the two reorder memories on the south edge, where the tap power and the
+window engines stand, with the writer's rotation multipliers just west of the
+pair, and runs up the west side of the channel store, past the scheduler and the window fetch in
 the centre, to the writer's pipeline by the results memory in the north. The store's read
-pipeline (green) stands below its eight memories in the north-east and down
-to the east pins. The documents
+pipeline (green) stands below its eight memories in the north-east, with its
+output flops by the east pins. The documents
 under `doc/` describe the design: the Sandbank-SRS specification (with the
 floorplans of 1.0 and of 2.0, and clocking), the interface (ports, registers
 and every ordering rule), the design review (faults found in the plans, their
@@ -41,10 +41,10 @@ holds every run with its record.
 
 ## Targets and results
 
-The figures of 2.1 come from run clean-08, which rebuilt all four releases
-from a clean checkout of commit `673dc93` with `make signoff`; they equal
-those of run compact-lp-13 in the working build. The figures of 2.0 come
-from run clean-06 (commit `747ee96`), and clean-08 rebuilt 1.0, 1.1 and 2.0
+The figures of 2.1 come from run clean-09, which rebuilt all four releases
+from a clean checkout of commit `c7c69dc` with `make signoff`; they equal
+those of run compact-lp-14 in the working build. The figures of 2.0 come
+from run clean-06 (commit `747ee96`), and clean-09 rebuilt 1.0, 1.1 and 2.0
 byte for byte and signed them off again. Timing is sign-off's, on
 extracted parasitics in both modes; memory paths rest on the memories'
 typical-only views and are estimates. The die area of 2.0 read 27,955 um2 here
@@ -52,23 +52,23 @@ before a later change of wording only; sign-off reports 27,954 um2, and
 nothing was run again for it. Release 1.1's figures are in the release notes
 of 2.0.
 
-| Target (specification) | Limit | 2.1 (clean-08, `673dc93`) | 2.0 (clean-06, `747ee96`) |
+| Target (specification) | Limit | 2.1 (clean-09, `c7c69dc`) | 2.0 (clean-06, `747ee96`) |
 |---|---|---|---|
-| Clock (SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty) | 943 ps | setup slack +39.2 ps (func), +756.1 ps (shift) | setup slack +37.2 ps (func), +703.7 ps (shift) |
-| Hold at FF (8 ps uncertainty) | 0 ps | +5.5 ps (both modes) | +6.0 ps (both modes) |
-| Clock insertion delay at SS | 350 ps | 257.9 ps largest, 240.1 ps mean (FF: 148.8 ps) | 248.4 ps largest, 233.0 ps mean (FF: 145.3 ps) |
-| Clock skew (plan's target) | 40 ps | 37.2 ps (port skew 20.2 ps) | 21.6 ps (port skew 7.0 ps) |
-| SLVT share of cells | 28% | 11.2% | 10.4% |
-| Static IR drop per rail | 3% | 2.38% on the worse rail, at 2.0's supply points | 2.48% (VDD), 1.91% (VSS); 2.66% and 2.13% with the bump phases swapped |
+| Clock (SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty) | 943 ps | setup slack +34.8 ps (func), +766.3 ps (shift) | setup slack +37.2 ps (func), +703.7 ps (shift) |
+| Hold at FF (8 ps uncertainty) | 0 ps | +5.7 ps (both modes) | +6.0 ps (both modes) |
+| Clock insertion delay at SS | 350 ps | 259.4 ps largest, 237.8 ps mean (FF: 150.3 ps) | 248.4 ps largest, 233.0 ps mean (FF: 145.3 ps) |
+| Clock skew (plan's target) | 40 ps | 27.8 ps (port skew 12.4 ps) | 21.6 ps (port skew 7.0 ps) |
+| SLVT share of cells | 28% | 8.8% | 10.4% |
+| Static IR drop per rail | 3% | 2.31% on the worse rail, at 2.0's supply points | 2.48% (VDD), 1.91% (VSS); 2.66% and 2.13% with the bump phases swapped |
 | Signal layers | M1 to M7 | M2 to M7, none on M8 and M9; M7 also carries supply straps | M2 to M7, none on M8 and M9; M7 also carries supply straps |
 | Outline | 1.4:1; die at most 28,000 um2 (2.0's and 2.1's goal) | 197.964 x 141.21 um, 27,954 um2; LEF equal to 2.0's byte for byte | 197.964 x 141.21 um (1.402:1), 27,954 um2 |
-| Starting utilization | 53% for 1.0 and 1.1; 2.0's and 2.1's follow from the outline | 60.7% (65.7% final) | 60.7% (65.9% final) |
-| Workload power (2.1's goal; 2.0's was 78.9 mW) | 76.5 mW | 74.25 mW | 78.68 mW |
-| Wire length (2.1's goal, spares included; 2.0's was 340,993 um) | 327,874 um | **330,420 um, open** | 327,874 um |
-| Hold cells in the final netlist (`scripts/hold_cells.py`; 2.0's bound was 1,645) | 1,278 in all, under 566 on memory inputs | **1,674, open**; 559 on memory inputs, 296 on scan hops | 1,278 (566 on memory inputs, 183 on scan hops) |
-| Spare cells (2.1's goal) | at least 565, a cluster within 20 um | 637 in 49 clusters, farthest point 14.98 um | none |
-| Tap route (2.1's goal, `scripts/tap_route.py`) | half of 2.0's, 63.78 um | 50.14 um | 127.56 um |
-| Cells (synthesized, without hold cells) | about 50,000, at most 100,000 | 51,117 (2.1's own synthesis of the RTL with both patches, 85 inferred clock gates); 56,679 placed | 52,196 (the patched RTL's synthesis); 56,500 placed |
+| Starting utilization | 53% for 1.0 and 1.1; 2.0's and 2.1's follow from the outline | 60.7% (66.0% final) | 60.7% (65.9% final) |
+| Workload power (2.1's goal; 2.0's was 78.9 mW) | 76.5 mW | 75.21 mW | 78.68 mW |
+| Wire length (2.1's goal, spares included; 2.0's was 340,993 um) | 327,874 um | 318,492 um | 327,874 um |
+| Hold cells in the final netlist (`scripts/hold_cells.py`; 2.0's bound was 1,645) | 1,278 in all, under 566 on memory inputs | 1,255; 476 on memory inputs, 286 on scan hops | 1,278 (566 on memory inputs, 183 on scan hops) |
+| Spare cells (2.1's goal) | at least 565, a cluster within 20 um | 637 in 49 clusters, farthest point 14.79 um | none |
+| Tap route (2.1's goal, `scripts/tap_route.py`) | half of 2.0's, 63.78 um | 42.71 um | 127.56 um |
+| Cells (synthesized, without hold cells) | about 50,000, at most 100,000 | 51,459 (2.1's own synthesis of the RTL with both patches, 70 inferred clock gates); 56,939 placed | 52,196 (the patched RTL's synthesis); 56,500 placed |
 | Withdrawn 256x256 memory (memory release) | none | none in the final netlist or GDS | none in the final netlist or GDS |
 | Throughput (memory release): symbol cycles, comb-4, 128 segments | 35,348 | 33,433 (bench, workload run) | 33,433 (bench, workload run) |
 | Read latency (memory release) | 4 cycles | 4 at most (bench, reads run) | 4 at most (bench, reads run) |
@@ -77,23 +77,23 @@ of 2.0.
 | Mutants (all, control) | 26/30, 14/20 | 29/30, 20/20 (two proved to change no output) | 29/30, 19/20 |
 | Four-state bench runs to their end (project check) | all 12 | 12 of 12 on the patched RTL and on the final netlist | 12 of 12 on the patched RTL and on the final netlist |
 | Scan shift of every chain (project check) | all 9 | 9 of 9 on the final netlist | 9 of 9 on the final netlist |
-| Hand-off views' worst slacks against sign-off's (project check) | 2 ps | worst slacks within 0.36 ps in both modes at SS and FF once the check times the registers behind the gates in shift mode (clean-08 with `952f80a`); LEF equal to 2.0's | worst slacks within 1.28 ps in both modes at SS and FF |
+| Hand-off views' worst slacks against sign-off's (project check) | 2 ps | worst slacks within 0.55 ps in both modes at SS and FF (clean-09); LEF equal to 2.0's | worst slacks within 1.28 ps in both modes at SS and FF |
 
 Workload power by class, from sign-off's power of each instance
-(`scripts/power_breakdown.py`, runs power-01 and clean-08):
+(`scripts/power_breakdown.py`, runs power-01 and clean-09):
 
 | Class | 2.1 (mW) | 2.0 (mW) |
 |---|---|---|
-| Memories, Liberty | 25.85 | 25.84 |
+| Memories, Liberty | 25.84 | 25.84 |
 | Memories, the specification's estimate | 21.00 | 21.00 |
-| Registers, internal (mostly the clock pin) | 10.25 | 13.21 |
-| Registers, switching | 1.63 | 1.71 |
-| Clock tree buffers | 3.45 | 4.74 |
-| Clock gates | 0.14 | 0.07 |
-| Logic | 9.49 | 9.67 |
-| Hold cells | 0.30 | 0.30 |
-| Leakage, all cells | 2.15 | 2.14 |
-| Total | 74.25 | 78.69 |
+| Registers, internal (mostly the clock pin) | 10.44 | 13.21 |
+| Registers, switching | 1.58 | 1.71 |
+| Clock tree buffers | 4.38 | 4.74 |
+| Clock gates | 0.12 | 0.07 |
+| Logic | 9.50 | 9.67 |
+| Hold cells | 0.23 | 0.30 |
+| Leakage, all cells | 2.14 | 2.14 |
+| Total | 75.21 | 78.69 |
 
 Release 1.1's ECO goals (6 cells added, none moved, resized or removed, at
 most 18 nets routed again, and 1.0's pins, pin order, outline, placement and
@@ -102,13 +102,16 @@ clock tree unchanged) were met with 6, 0, 0, 0 and 15 nets (run clean-05).
 ## Changes in 2.1
 
 Release 2.1 keeps 2.0's bench, constraints and abstract, and its function at
-the ports (runs power-01, hold-02 and compact-lp-01 to -13; specification,
+the ports (runs power-01, hold-02 and compact-lp-01 to -14; specification,
 section Power-recovered derivative):
 
 - Its own patched copy, design file and synthesis (`make lp-source`, `make
   lp-synth`), with clock gates inferred for banks of 8 to 64 bits that load
   through an enable, and the back end's units built apart and written flat
   under their names. ECO 1's patch is now named, so 1.1 and 2.0 do not move.
+  Banks whose estimate is a loss and banks that capture an input port through
+  no logic keep their multiplexers (`scripts/gate_exceptions.py`, run
+  compact-lp-14), so 70 gates are inferred.
 - A second RTL patch for 2.1 alone, `eco/0002-writer-stage-enables.patch`:
   each stage of the result writer's pipeline loads only with a job in the
   stage before, so that synthesis gates its 1,284 flops that loaded on every
@@ -118,19 +121,27 @@ section Power-recovered derivative):
   its read pins. A placement region holds them there in the first global
   placement (`flow/placement_regions.tcl`), and a free incremental placement
   at a density of 0.85 then relaxes the wire (`flow/compact_lp_place_post.tcl`,
-  run compact-lp-12). The tap route fell from 127.56 to 50.14 um.
+  run compact-lp-12). A second region holds the channel read port's output
+  flops beside their pins (run compact-lp-14). The tap route fell from 127.56
+  to 42.71 um.
 - After the tree, the memory clocks are taken ahead of their launching flops
-  within the skew plan (`flow/memory_clock_lead.tcl`, run hold-02); the tree's
-  leaves may take BUFx8, setup repair runs before the delay cells are freed,
-  and the flow recovers power after global routing.
+  within the skew plan (`flow/memory_clock_lead.tcl`, run hold-02), setup
+  repair runs before the delay cells are freed, and the flow recovers power
+  after global routing. Each run of hold cells in series then becomes the
+  fewest delay cells with at least its delay (`flow/merge_delay_cells.tcl`,
+  run compact-lp-14). The tree is built of the block's BUFx12f; with BUFx8 at
+  the leaves as well (runs compact-lp-11 to -13) its skew and the hold cells
+  on flop data inputs rose.
 - 637 spare cells in 49 clusters (`flow/spare_cells.tcl`), exempted from the
   chain check only while tied and open, and listed in the hand-off.
 - Every tied test enable of a clock gate goes to `scan_en` after the floorplan
   (`flow/gate_test_enable.tcl`).
 - The scan re-stitch after the tree (shared with 2.0) joins a chain's new end
   below any repair buffer that also drives logic; it had rewired a channel
-  store address gate in a trial layout (run compact-lp-12). 2.0's final DEF
-  is unchanged by it.
+  store address gate in a trial layout (run compact-lp-12). For 2.1 it also
+  takes the leaves and the flops of each leaf in the order of the nearest
+  flop, which shortened the scan hops from 34.3 to 22.3 mm and the wire by
+  about 10,000 um (run compact-lp-14). 2.0's final DEF is unchanged by both.
 
 ## Changes in 2.0
 
@@ -175,21 +186,15 @@ notes, section Release 1.1).
 
 ## Status
 
-Release 2.1 is **not signed off**. In run clean-08 (a clean checkout of
-`673dc93`) its sign-off passed 29 checks, with the workload power at
-74.246 mW against its goal of 76.5 mW, and its goals open on the wire length
-alone: 330,420 um against 327,874 um, after three attempts. Its project
-checks passed except the hold-cell bound: 1,674 hold cells against 1,278,
-after three attempts, while those on memory inputs (559) meet theirs. Both
-misses stand in `signoff/pending` with their causes, so `make signoff`
-reports them as open and passes, and `signoff run --release` on 2.1 fails on
-them. Its hand-off first failed the timing check in shift mode there and
-passed once the check timed the registers behind the clock gates (commit
-`952f80a`, run on the same layouts).
+Release 2.1 is **signed off**. In run clean-09 (a clean checkout of
+`c7c69dc`) its whole sign-off run gave SIGNOFF PASS with 29 checks passed and
+every goal met, and its project checks passed, the hold-cell bound too:
+1,255 hold cells against 1,278, 476 of them on memory inputs. `signoff run
+--release` on 2.1 gave SIGNOFF PASS with 30 checks passed and named no bar. Its hand-off found its LEF equal to 2.0's byte for byte and its views within 0.55 ps of sign-off's worst slacks.
 
-Releases 1.0, 1.1 and 2.0 are **signed off**. In runs clean-06 and clean-08
-`make signoff` rebuilt all three from a clean checkout (clean-08 to the same
-final DEFs), and each whole sign-off run gave
+Releases 1.0, 1.1 and 2.0 are **signed off**. In runs clean-06, clean-08 and
+clean-09 `make signoff` rebuilt all three from a clean checkout (clean-08 and
+clean-09 to the same final DEFs), and each whole sign-off run gave
 SIGNOFF PASS in both modes at every corner, together with the project's own
 checks of each: clock insertion delay, floorplan, Vt share and scan chains on
 the final layout, the withdrawn memory in the final netlist and GDS, the scan
@@ -206,7 +211,7 @@ The limits were locked again at RTL freeze (a die of at most 32,000 um2, and
 derivative include them unchanged. The derivative departs on purpose from the
 block's 53% starting utilization, which its slot's outline sets instead (the
 specification, section Compact derivative floorplan, and design review case
-CR-1). Only release 2.1's two misses are open (`signoff/pending`); there is no
+CR-1). Nothing is open: `signoff/pending` has no row, and there is no
 `tb/pending`.
 
 The RTL is frozen at commit `1bcdd76`. At freeze the synthesized standard
@@ -239,11 +244,12 @@ in `make test` skip one test, the scan shift run of a netlist, unless `make
 scan-shift` sets `SCAN_SHIFT_NETLIST`. `make signoff` runs the scan shift of
 the final netlists in its parts `scan-shift-final`, `scan-shift-eco` and
 `scan-shift-compact` and `scan-shift-compact-lp`. From a clean checkout,
-`make signoff` took 89 minutes on 8 cores in run clean-08, most of it in the
+`make signoff` took 71 minutes on 8 cores in run clean-09, most of it in the
 four sign-off runs. `.ci/run` (which calls `make ci`) took 13 min 1 s from a
-fresh clone of `ee1cd45` with an empty HOME beside run clean-07, and 18 min
-6 s from a fresh clone of `673dc93` beside clean-08 with `make ci` given 4
-cores in place of 8.
+fresh clone of `ee1cd45` with an empty HOME beside run clean-07. Beside
+clean-08 and clean-09, with `make ci` given 4 cores in place of 8, it took
+18 min 6 s from a fresh clone of `673dc93` and 14 min 7 s from one of
+`c7c69dc`.
 
 ## Hand-off
 
@@ -325,12 +331,19 @@ one written from 2.0's final layout byte for byte.
   configuration words that were never written, a short sequence on a ROW
   register that was never written, traffic before the sine table is loaded,
   port data while its valid is low, and an unknown `scan_en`.
-- 2.1 misses its wire goal by 0.8% (330,420 um against 327,874) after three
-  attempts (runs compact-lp-11 to -13): the engines held in the reorder
-  pair's channel for the tap route cost about 7,000 um, and the writer's
-  stage gates add 44 clock leaves and about 3,300 um of clock wire. Its hold
-  cells (1,674) miss the bound of 1,278, mostly on flop data inputs (695),
-  where inferred gates took the multiplexer from in front of copy registers.
+- 2.1's hold cells meet their bound by 23 (1,255 against 1,278). Between
+  trial layouts that differed only slightly the count moved by 200 to 500
+  (run compact-lp-14), so a later layout change can put it over again. Of the
+  fall from 1,674, the merged delay cells account for about 130 cells (131
+  runs merged in the kept layout) and lower the count, not the delay that the
+  paths need; the rest came from fewer gated leaves and ungated port banks.
+- The nearest-flop re-stitch of 2.1 puts its leaves in another order than
+  the column course, and its scan hops took about 70 hold cells more than
+  with the old order on the same placement (run compact-lp-14).
+- The list of banks that keep their multiplexers in 2.1 comes from run
+  power-01's estimate on 2.0's layout and workload activity; it was not
+  estimated again on 2.1's. 2.1's tree of BUFx12f alone draws about 0.9 mW
+  more than with BUFx8 at the leaves.
 - 2.1's function at the ports rests on the bench only. The writer's patch
   makes registers hold where 1.1's load values that nothing reads, so the
   netlist is not equivalent to 1.1's RTL where the memories' pins are

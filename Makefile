@@ -463,7 +463,8 @@ ci-compact: $(ECO_SOURCES)/applied $(COMPACT_RESULTS)/3_place.odb
 LP := compact_lp
 LP_DIR := $(BUILD_DIR)/$(LP)
 LP_SOURCES := $(LP_DIR)/src
-LP_PATCHES := $(sort $(wildcard eco/*.patch))
+# Release 2.1's own patches, named, so that a later patch in eco/ leaves 2.1 where it is
+LP_PATCHES := eco/0001-reset-busy-set-u0.patch eco/0002-writer-stage-enables.patch
 LP_RTL := $(addprefix $(LP_SOURCES)/,$(RTL_SOURCES))
 LP_SYNTH_DIR := $(LP_DIR)/synth
 LP_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/$(LP)
@@ -663,6 +664,190 @@ check-floorplan-compact-lp: $(LP_RESULTS)/3_place.odb
 ci-compact-lp: $(LP_SOURCES)/applied $(LP_RESULTS)/3_place.odb
 	signoff run $(LP_CONFIG) --only lock,design --out $(BUILD_DIR)/signoff/compact_lp_design -j $(CORES)
 	$(MAKE) --no-print-directory early-compact-lp $(EQ_DIR)/compact_lp_place.pass check-floorplan-compact-lp
+
+# Release 3.0: the 1.2 GHz grade of release 2.1
+# Release 2.1's function and abstract with the core clock at 833 ps. The patched copy is
+# release 2.1's with the grade's own patches after its two, and its design file gives the
+# grade's constraints and runs the bench at 833 ps. Synthesis, the gate exceptions and the
+# layout settings follow release 2.1 (flow/fast.mk), and the stages are saved as the flow
+# variant fast.
+FAST := fast
+FAST_DIR := $(BUILD_DIR)/$(FAST)
+FAST_SOURCES := $(FAST_DIR)/src
+FAST_PATCHES := $(LP_PATCHES)
+FAST_PERIOD_NS := 0.833
+FAST_SDC := constraints/fast/func.sdc
+FAST_SHIFT_SDC := constraints/fast/shift.sdc
+FAST_SDC_FILES := $(FAST_SDC) $(FAST_SHIFT_SDC) constraints/fast/grade.tcl
+FAST_RTL := $(addprefix $(FAST_SOURCES)/,$(RTL_SOURCES))
+FAST_SYNTH_DIR := $(FAST_DIR)/synth
+FAST_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/$(FAST)
+FAST_REPORTS := $(FLOW_WORK)/reports/asap7/$(DESIGN)/$(FAST)
+FAST_LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN)/$(FAST)
+FAST_PLACE_CHAINS := $(FLOW_WORK)/scan_chains_fast.txt
+FAST_CHAINS := $(FLOW_WORK)/scan_chains_fast_final.txt
+FAST_CONFIG := signoff/$(DESIGN)_$(FAST).toml
+FAST_SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(FAST)
+FAST_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/fast.mk \
+            WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FAST) BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(CORES) $(FLOW_TOOL_ARGS)
+
+.PHONY: fast-source fast-synth floorplan-fast place-fast cts-fast route-fast final-fast
+$(eval $(call stamp,fast-source,design.json scripts/eco_design.py scripts/grade_design.py $(RTL_SOURCES) tb/sandbank_srs_tb.sv $(FAST_PATCHES),$(FAST_PATCHES) $(FAST_PERIOD_NS) $(FAST_SDC)))
+$(FAST_SOURCES)/applied: $(STAMPS)/fast-source.sha
+	rm -rf $(FAST_SOURCES) && mkdir -p $(FAST_SOURCES)
+	cp -r rtl tb $(FAST_SOURCES)/
+	for patch in $(FAST_PATCHES); do patch -p1 --batch --fuzz=0 -d $(FAST_SOURCES) < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json --sources $(FAST_SOURCES) -o $(FAST_DIR)/design_patched.json
+	python3 scripts/grade_design.py $(FAST_DIR)/design_patched.json --period-ns $(FAST_PERIOD_NS) \
+	  --sdc $(FAST_SDC) --flow-config flow/fast.mk -o $(FAST_DIR)/design.json
+	touch $@
+fast-source: $(FAST_SOURCES)/applied
+
+# Synthesis at 833 ps, with release 2.1's clock gates and exceptions
+$(eval $(call stamp,fast-synth,$(FAST_SDC_FILES) $(SYNTH_TOOL_FILES) $(LP_GATE_ESTIMATE) scripts/gate_exceptions.py,$(LP_GATE_CELL) $(LP_GATE_MIN_BITS) $(LP_GATE_MAX_BITS) $(LP_GATE_PORT_BANKS) $(LP_NAMED_UNITS)))
+$(FAST_SYNTH_DIR)/$(DESIGN).v: $(FAST_SOURCES)/applied $(STAMPS)/fast-synth.sha $(PLATFORM_DIR)/config.mk
+	rm -rf $(FAST_SYNTH_DIR) && mkdir -p $(FAST_SYNTH_DIR)
+	python3 scripts/gate_exceptions.py $(LP_GATE_ESTIMATE) --min-bits $(LP_GATE_MIN_BITS) \
+	  $(addprefix --bank ,$(LP_GATE_PORT_BANKS)) > $(FAST_SYNTH_DIR)/gate_exceptions.txt
+	@$(call run_synthesis,$(FAST_SYNTH_DIR),,$(FAST_RTL),$(call clock_gating,$(LP_GATE_CELL),$(LP_GATE_MIN_BITS),$(LP_GATE_MAX_BITS)) SYNTH_CLOCK_GATE_EXCEPT="$$(cat $(FAST_SYNTH_DIR)/gate_exceptions.txt)" SYNTH_NAMED_UNITS="$(LP_NAMED_UNITS)" SYNTH_SDC=$(FAST_SDC))
+	python3 scripts/check_withdrawn.py $@
+	python3 scripts/cell_count.py $@ --slvt-max 28 > $(FAST_SYNTH_DIR)/cell_count.txt
+	cat $(FAST_SYNTH_DIR)/cell_count.txt
+fast-synth: $(FAST_SYNTH_DIR)/$(DESIGN).v
+
+FAST_FLOORPLAN_FILES := flow/fast.mk $(FAST_SDC_FILES) $(LP_FLOORPLAN_FILES)
+FAST_PLACE_FILES := flow/fast.mk $(FAST_SDC_FILES) $(LP_PLACE_FILES)
+FAST_CTS_FILES := flow/fast.mk $(FAST_SDC_FILES) $(LP_CTS_FILES)
+FAST_ROUTE_FILES := flow/fast.mk flow/compact_lp.mk flow/compact.mk flow/compact_lp_grt_pre.tcl flow/merge_delay_cells.tcl $(FAST_SDC_FILES) $(ROUTE_FILES)
+FAST_FINAL_FILES := flow/fast.mk flow/compact_lp.mk flow/compact.mk $(FAST_SDC_FILES) $(FINAL_FILES)
+
+$(eval $(call stamp,floorplan-fast,$(FAST_FLOORPLAN_FILES),$(LAYOUT)))
+$(FAST_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan-fast.sha $(FAST_SYNTH_DIR)/$(DESIGN).v
+	rm -rf $(FAST_RESULTS) $(FAST_REPORTS) $(FAST_LOGS)
+	$(FAST_FLOW) do-yosys do-1_synth do-floorplan
+floorplan-fast: $(FAST_RESULTS)/2_floorplan.odb
+
+$(eval $(call stamp,place-fast,$(FAST_PLACE_FILES),$(LAYOUT)))
+$(FAST_RESULTS)/3_place.odb: $(STAMPS)/place-fast.sha $(FAST_RESULTS)/2_floorplan.odb
+	rm -f $(FAST_RESULTS)/3_*
+	$(FAST_FLOW) do-place
+	python3 scripts/check_withdrawn.py $(FAST_RESULTS)/3_place.def
+place-fast: $(FAST_RESULTS)/3_place.odb
+
+$(eval $(call stamp,cts-fast,$(FAST_CTS_FILES),$(LAYOUT)))
+$(FAST_RESULTS)/4_cts.odb: $(STAMPS)/cts-fast.sha $(FAST_RESULTS)/3_place.odb
+	rm -f $(FAST_RESULTS)/4_* $(FAST_RESULTS)/5_* $(FAST_RESULTS)/6_*
+	$(FAST_FLOW) do-cts
+cts-fast: $(FAST_RESULTS)/4_cts.odb
+
+$(eval $(call stamp,route-fast,$(FAST_ROUTE_FILES),$(LAYOUT)))
+$(FAST_RESULTS)/5_route.odb: $(STAMPS)/route-fast.sha $(FAST_RESULTS)/4_cts.odb
+	rm -f $(FAST_RESULTS)/5_* $(FAST_RESULTS)/6_*
+	$(FAST_FLOW) do-route
+route-fast: $(FAST_RESULTS)/5_route.odb
+
+$(eval $(call stamp,final-fast,$(FAST_FINAL_FILES),$(LAYOUT)))
+$(FAST_RESULTS)/6_final.gds: $(STAMPS)/final-fast.sha $(FAST_RESULTS)/5_route.odb
+	rm -f $(FAST_RESULTS)/6_*
+	$(FAST_FLOW) do-finish
+	$(FAST_FLOW) do-gds
+	python3 scripts/check_withdrawn.py $(FAST_RESULTS)/6_final.v $@
+final-fast: $(FAST_RESULTS)/6_final.gds
+
+# Sign-off of release 3.0 and the project's own checks on it
+# The bounds on hold cells and spares are release 2.1's, since hold does not follow the
+# period and the slot is the same.
+FAST_HOLD_CELLS_MAX := $(LP_HOLD_CELLS_MAX)
+FAST_MEMORY_HOLD_CELLS_MAX := $(LP_MEMORY_HOLD_CELLS_MAX)
+FAST_TAP_ROUTE_MAX := 63.78
+.PHONY: signoff-fast-run check-fast withdrawn-fast insertion-fast scan-shift-fast fourstate-fast fourstate-fast-final \
+        fast-equivalence hold-cells-fast bumps-fast spares-fast tap-route-fast
+signoff-fast-run: $(FAST_RESULTS)/6_final.gds $(LP_RESULTS)/6_final.gds $(FAST_SYNTH_DIR)/$(DESIGN).v $(FAST_SOURCES)/applied
+	signoff run $(FAST_CONFIG) -D build=$(BUILD_DIR) --out $(FAST_SIGNOFF_OUT) -j $(CORES)
+
+check-fast: $(FAST_RESULTS)/6_final.gds
+	python3 scripts/check_floorplan.py --def $(FAST_RESULTS)/6_final.def --chains $(FAST_CHAINS) \
+	  --config flow/fast.mk --pin-order flow/pin_order.txt --platform $(PLATFORM_DIR)
+	python3 scripts/cell_count.py $(FAST_RESULTS)/6_final.v --slvt-max 28
+
+withdrawn-fast: $(FAST_RESULTS)/6_final.gds
+	python3 scripts/check_withdrawn.py $(FAST_RESULTS)/6_final.v $(FAST_RESULTS)/6_final.gds
+
+$(FAST_DIR)/insertion.txt: $(FAST_RESULTS)/6_final.gds scripts/clock_insertion.tcl scripts/check_insertion.py $(FAST_SDC_FILES)
+	@mkdir -p $(@D)
+	@for corner in SS FF; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="$(MACROS)" CORNER=$$corner LAYOUT_DEF=$(FAST_RESULTS)/6_final.def \
+	  LAYOUT_SPEF=$(FAST_RESULTS)/6_final.spef LAYOUT_SDC=$(FAST_SDC) ARRIVALS_OUT=$(FAST_DIR)/arrivals_$$corner.txt \
+	  PROJECT_DIR=$(CURDIR) openroad -no_splash -exit scripts/clock_insertion.tcl > $(FAST_DIR)/insertion_$$corner.log 2>&1 \
+	  || { tail -20 $(FAST_DIR)/insertion_$$corner.log; exit 1; }; \
+	done
+	@python3 scripts/check_insertion.py --limit $(INSERTION_LIMIT) $(FAST_DIR)/arrivals_SS.txt $(FAST_DIR)/arrivals_FF.txt > $@.new; \
+	  status=$$?; cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; else mv $@.new $(FAST_DIR)/insertion.failed.txt; fi; exit $$status
+insertion-fast: $(FAST_DIR)/insertion.txt
+
+scan-shift-fast: $(FAST_RESULTS)/6_final.gds
+	SCAN_SHIFT_WORK=$(BUILD_DIR)/scan_shift/fast tools/scan_shift.sh $(FAST_RESULTS)/6_final.v $(FAST_CHAINS)
+
+fourstate-fast: $(FAST_SOURCES)/applied
+	tools/fourstate_bench.sh $(FAST_DIR)/design.json $(FAST_DIR)/fourstate_rtl
+
+fourstate-fast-final: $(FAST_RESULTS)/6_final.gds $(FAST_SOURCES)/applied
+	tools/fourstate_bench.sh $(FAST_DIR)/design.json $(FAST_DIR)/fourstate_final $(FAST_RESULTS)/6_final.v
+
+hold-cells-fast: $(FAST_RESULTS)/6_final.gds scripts/hold_cells.py
+	$(call project_check,hold-cells-fast,python3 scripts/hold_cells.py $(FAST_RESULTS)/6_final.v \
+	  --synth $(FAST_SYNTH_DIR)/$(DESIGN).v --platform $(PLATFORM_DIR) --list $(FAST_DIR)/hold_cells.txt \
+	  --max $(FAST_HOLD_CELLS_MAX) --class-max "memory inputs=$(FAST_MEMORY_HOLD_CELLS_MAX)")
+
+# The supply points are release 2.0's, line for line.
+bumps-fast: $(FAST_CONFIG) $(COMPACT_CONFIG)
+	@mkdir -p $(FAST_DIR)
+	grep '^sources' $(FAST_CONFIG) > $(FAST_DIR)/sources.txt
+	grep '^sources' $(COMPACT_CONFIG) | diff - $(FAST_DIR)/sources.txt \
+	  || { echo "FAIL supply points in $(FAST_CONFIG) differ from release 2.0's"; exit 1; }
+
+spares-fast: $(FAST_RESULTS)/6_final.gds scripts/spare_inventory.py
+	@mkdir -p $(FAST_DIR)
+	python3 scripts/spare_inventory.py $(FAST_RESULTS)/6_final.def \
+	  --min-cells $(LP_SPARES_MIN) --max-distance $(LP_SPARE_DISTANCE_MAX) --out $(FAST_DIR)/spares.txt
+
+# Release 2.1's bound on the tap route (half of release 2.0's figure in run clean-06) holds.
+tap-route-fast: $(FAST_RESULTS)/6_final.gds scripts/tap_route.py
+	python3 scripts/tap_route.py $(FAST_RESULTS)/6_final.def --lef $(PLATFORM_DIR)/lef --max $(FAST_TAP_ROUTE_MAX)
+
+# Equivalence of release 3.0's placed and final netlists with its patched RTL, scan held off
+define fast_equivalence
+rm -rf $(EQ_DIR)/$(1) && mkdir -p $(EQ_DIR)/$(1)/in
+@echo "equivalence: release 3.0's $(1) netlist against its patched RTL, scan held off"
+@NETLIST_DB=$(2) NETLIST_OUT=$(EQ_DIR)/$(1)/in/netlist.v \
+  $(call run_layout_script,flow/write_netlist.tcl,$(EQ_DIR)/$(1)/write_netlist.log)
+cp -r $(FAST_SYNTH_DIR)/stages $(EQ_DIR)/$(1)/in/stages
+@$(call run_reference,$(EQ_DIR)/$(1)/in,remove,$(FAST_RTL))
+@python3 tools/equivalence_job.py --top $(DESIGN) --folder $(EQ_DIR)/$(1) --libs $(SYNTH_LIBS) > $(EQ_DIR)/$(1)/job.yaml
+@$(call run_equivalence,$(EQ_DIR)/$(1))
+touch $(EQ_DIR)/$(1).pass
+endef
+
+$(EQ_DIR)/fast_place.pass: $(STAMPS)/equivalence.sha $(FAST_RESULTS)/3_place.odb $(FAST_SYNTH_DIR)/$(DESIGN).v flow/write_netlist.tcl
+	$(call fast_equivalence,fast_place,$(FAST_RESULTS)/3_place.odb)
+
+$(EQ_DIR)/fast_final.pass: $(STAMPS)/equivalence.sha $(FAST_RESULTS)/6_final.gds $(FAST_SYNTH_DIR)/$(DESIGN).v flow/write_netlist.tcl
+	$(call fast_equivalence,fast_final,$(FAST_RESULTS)/6_final.odb)
+fast-equivalence: $(EQ_DIR)/fast_final.pass
+
+# Release 3.0 in CI: its lock and design, its synthesis and flow through placement, the early
+# sign-off of the placed layout, the placed netlist's equivalence, and the floorplan and scan check
+.PHONY: ci-fast early-fast check-floorplan-fast
+early-fast: $(FAST_RESULTS)/3_place.odb $(FAST_SOURCES)/applied
+	signoff run $(FAST_CONFIG) -D build=$(BUILD_DIR) --early $(FAST_RESULTS)/3_place.def --out $(BUILD_DIR)/signoff/fast_early -j $(CORES)
+
+check-floorplan-fast: $(FAST_RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(FAST_RESULTS)/3_place.def --chains $(FAST_PLACE_CHAINS) \
+	  --config flow/fast.mk --pin-order flow/pin_order.txt --platform $(PLATFORM_DIR)
+
+ci-fast: $(FAST_SOURCES)/applied $(FAST_RESULTS)/3_place.odb
+	signoff run $(FAST_CONFIG) --only lock,design --out $(BUILD_DIR)/signoff/fast_design -j $(CORES)
+	$(MAKE) --no-print-directory early-fast $(EQ_DIR)/fast_place.pass check-floorplan-fast
 
 # Hand-off views of the final layout
 # Release 2.1 is the power-recovered derivative (HANDOFF_VARIANT compact_lp), a drop-in for

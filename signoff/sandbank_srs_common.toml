@@ -1,14 +1,5 @@
-# Settings shared by the configurations of the block (1.0 and ECO 1): modes, port budgets,
-# memories, power, scan and crossings
-
-# Modes: functional, and scan shift with both clocks at 100 MHz
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Settings shared by every configuration of the block: port budgets, memories, power, scan
+# and crossings. The modes and their constraints are each grade's own.
 
 # The three top bits of TUSER are reserved and ignored by the sequencer.
 [[allow]]

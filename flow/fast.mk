@@ -1,0 +1,16 @@
+# Sandbank-SRS release 3.0: release 2.1 at 1.2 GHz, in the same slot and abstract.
+# Every setting of release 2.1 holds, except those below.
+
+include $(dir $(DESIGN_CONFIG))compact_lp.mk
+
+# Netlist and constraints
+# The grade's netlist is synthesized at 833 ps, and every stage reads the grade's constraints.
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/fast/synth/sandbank_srs.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/fast/func.sdc
+export FLOW_SDC = $(SDC_FILE)
+export PROJECT_SDC = $(SDC_FILE)
+
+# Reports of the chains and spares
+export SCAN_CHAIN_REPORT = $(BUILD_DIR)/flow/scan_chains_fast.txt
+export SPARE_REPORT = $(BUILD_DIR)/flow/spares_fast.txt
+export SCAN_RESTITCH_REPORT = $(BUILD_DIR)/flow/scan_chains_fast_final.txt

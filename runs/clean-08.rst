@@ -51,7 +51,8 @@ route 50.14 um, 637 spares with every point within 14.98 um of a cluster.
 The project checks of 2.1 read the same: insertion within 350 ps, floorplan,
 chains and Vt, the withdrawn memory, scan shift of all nine chains, the
 four-state runs of the patched RTL and of the final netlist (12 of 12 each),
-eqcheck of the final netlist against the patched RTL (EQUIVALENT), the
+the equivalence check of the final netlist against the patched RTL (proved
+equal), the
 supply points, the spares and the tap route.
 
 Hand-off

@@ -52,8 +52,9 @@ at FF in both modes, 1,255 hold cells (476 on memory inputs), tap route
 42.71 um, 637 spares with every point within 14.79 um of a cluster. The
 project checks of 2.1 passed: insertion within 350 ps, floorplan, chains and
 Vt, the withdrawn memory, scan shift of all nine chains, the four-state runs
-of the patched RTL and of the final netlist (12 of 12 each), eqcheck of the
-final netlist against the patched RTL (EQUIVALENT), the supply points, the
+of the patched RTL and of the final netlist (12 of 12 each), the equivalence
+check of the final netlist against the patched RTL (proved equal), the supply
+points, the
 hold cells, the spares and the tap route.
 
 Hand-off

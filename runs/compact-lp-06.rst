@@ -14,7 +14,8 @@ netlist, in the simulation without cell delays that gives the activity::
         0000ffedffeeffff..., expected fff6000d0011fffd... (91 errors)
 
 The channel entries came back as their neighbours' words. The placed
-netlist is equivalent to the patched RTL (eqcheck), and setup and hold passed
+netlist is equivalent to the patched RTL (equivalence checker), and setup and
+hold passed
 (+56.4 ps, +6.5 ps). Run compact-lp-07 took the shared-buffer step back out,
 and the workload failed again on the same entries, so the shared-buffer step
 is not the cause. What the two runs share against compact-lp-04 is the gates

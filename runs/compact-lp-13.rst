@@ -39,7 +39,7 @@ Sign-off coverage, mutants                     4 of 4, 2 of 2 passed
 Four-state bench runs of the RTL               12 of 12 to their end
 Four-state bench runs of the final netlist     12 of 12 to their end
 Sign-off equivalence, final netlist            6 of 6 passed
-eqcheck, final netlist against patched RTL     EQUIVALENT (exit 0), scan held off
+Equivalence of final netlist and patched RTL   proved equal (exit 0), scan held off
 Sign-off gate-level simulation                 24 of 24 passed
 =============================================  ===================================
 
@@ -48,8 +48,8 @@ Of the 52 mutants drawn, 49 were caught, two were proved to change no output
 enable's case), and one survived outside the writer (``state == REQ`` stuck at
 1 in the register front end). The patch changes registers that no port reads
 while they hold, so the function at the ports is 1.1's by the bench only.
-An eqcheck run of the final netlist against 1.1's RTL (ECO 1's copy, memories
-compared at their pins) was tried and ends NOT-EQUIVALENT at
+An equivalence check of the final netlist against 1.1's RTL (ECO 1's copy,
+memories compared at their pins) was tried and finds a difference at
 ``u_back.u_writer.u_results.u_macro/wd_in[62]``: the memory's write data
 defaults to ``result8`` in the cycles when it does not write, and that stage
 now holds. No proof of equality with 1.1 at the ports alone was made.

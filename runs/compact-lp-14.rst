@@ -89,19 +89,19 @@ Trials
 Hold cells by class are scan hops, flop data inputs, memory inputs and other.
 Setup and hold are the flow's final report.
 
-==========================================  =======  =========  ======================  ============
-Layout                                      Wire     Tap route  Hold cells              Setup / hold
-==========================================  =======  =========  ======================  ============
-compact-lp-13 as signed off                 330,969  50.14      1,674 (296/695/559/124) +33.3 / +5.5
-losing banks ungated                        327,282  52.22      2,046 (328/903/566/249) +23.8 / +6.1
-and the port-capture banks [#o]_            328,799  50.03      1,304 (219/290/591/204) +25.1 / +6.3
-and the output flops' region                327,382  41.85      1,673 (306/657/527/183) +30.6 / +6.6
-and BUFx12f alone                           327,956  41.81      1,327 (223/325/609/170) +24.8 / +5.9
-and the delay cells merged                  327,810  41.81      1,209 (199/316/540/154) +23.9 / +5.9
-the same with BUFx8 kept                    327,279  41.85      1,502 (263/566/518/155) +31.5 / +6.5
-exact exception list, all of the above      329,001  42.91      1,166 (215/308/473/170) +28.8 / +6.2
-and the nearest-flop re-stitch (kept)       319,017  42.71      1,255 (286/305/476/188) +26.6 / +5.6
-==========================================  =======  =========  ======================  ============
+==========================================  =======  =========  =======================  ============
+Layout                                      Wire     Tap route  Hold cells               Setup / hold
+==========================================  =======  =========  =======================  ============
+compact-lp-13 as signed off                 330,969  50.14      1,674 (296/695/559/124)  +33.3 / +5.5
+losing banks ungated                        327,282  52.22      2,046 (328/903/566/249)  +23.8 / +6.1
+and the port-capture banks [#o]_            328,799  50.03      1,304 (219/290/591/204)  +25.1 / +6.3
+and the output flops' region                327,382  41.85      1,673 (306/657/527/183)  +30.6 / +6.6
+and BUFx12f alone                           327,956  41.81      1,327 (223/325/609/170)  +24.8 / +5.9
+and the delay cells merged                  327,810  41.81      1,209 (199/316/540/154)  +23.9 / +5.9
+the same with BUFx8 kept                    327,279  41.85      1,502 (263/566/518/155)  +31.5 / +6.5
+exact exception list, all of the above      329,001  42.91      1,166 (215/308/473/170)  +28.8 / +6.2
+and the nearest-flop re-stitch (kept)       319,017  42.71      1,255 (286/305/476/188)  +26.6 / +5.6
+==========================================  =======  =========  =======================  ============
 
 .. [#o] The trials of this row to "the same with BUFx8 kept" took a first
    exception list whose patterns also matched four banks with a positive
@@ -135,8 +135,8 @@ layout, at commit ``d2c4b13`` (15 min on 8 threads)::
 
 Every project check passed: insertion, floorplan and chains, Vt share,
 withdrawn memory, scan shift of all nine chains, four-state runs of the RTL and
-the final netlist, eqcheck of the final netlist against the patched RTL
-(EQUIVALENT, exit 0), the supply points, the spares and the tap route, and
+the final netlist, the equivalence check of the final netlist against the
+patched RTL (proved equal, exit 0), the supply points, the spares and the tap route, and
 the hold-cell bound::
 
   pass 1255 hold cells, at most 1278

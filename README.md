@@ -347,7 +347,8 @@ one written from 2.0's final layout byte for byte.
 - 2.1's function at the ports rests on the bench only. The writer's patch
   makes registers hold where 1.1's load values that nothing reads, so the
   netlist is not equivalent to 1.1's RTL where the memories' pins are
-  compared: eqcheck finds the results memory's write data different while
+  compared: the equivalence checker finds the results memory's write data
+  different while
   it does not write (run compact-lp-13). The netlist is proved equal to 2.1's
   own patched RTL.
 - Clock gates inferred from 4 bits on made the workload fail on the final

@@ -760,6 +760,9 @@ final-fast: $(FAST_RESULTS)/6_final.gds
 FAST_HOLD_CELLS_MAX := $(LP_HOLD_CELLS_MAX)
 FAST_MEMORY_HOLD_CELLS_MAX := $(LP_MEMORY_HOLD_CELLS_MAX)
 FAST_TAP_ROUTE_MAX := 63.78
+# The plan's skew target, taken over every register and memory clock pin, so that useful
+# skew stays inside it
+SKEW_LIMIT := 40
 .PHONY: signoff-fast-run check-fast withdrawn-fast insertion-fast scan-shift-fast fourstate-fast fourstate-fast-final \
         fast-equivalence hold-cells-fast bumps-fast spares-fast tap-route-fast
 signoff-fast-run: $(FAST_RESULTS)/6_final.gds $(LP_RESULTS)/6_final.gds $(FAST_SYNTH_DIR)/$(DESIGN).v $(FAST_SOURCES)/applied
@@ -781,7 +784,7 @@ $(FAST_DIR)/insertion.txt: $(FAST_RESULTS)/6_final.gds scripts/clock_insertion.t
 	  PROJECT_DIR=$(CURDIR) openroad -no_splash -exit scripts/clock_insertion.tcl > $(FAST_DIR)/insertion_$$corner.log 2>&1 \
 	  || { tail -20 $(FAST_DIR)/insertion_$$corner.log; exit 1; }; \
 	done
-	@python3 scripts/check_insertion.py --limit $(INSERTION_LIMIT) $(FAST_DIR)/arrivals_SS.txt $(FAST_DIR)/arrivals_FF.txt > $@.new; \
+	@python3 scripts/check_insertion.py --limit $(INSERTION_LIMIT) --skew-limit $(SKEW_LIMIT) $(FAST_DIR)/arrivals_SS.txt $(FAST_DIR)/arrivals_FF.txt > $@.new; \
 	  status=$$?; cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; else mv $@.new $(FAST_DIR)/insertion.failed.txt; fi; exit $$status
 insertion-fast: $(FAST_DIR)/insertion.txt
 
@@ -834,6 +837,23 @@ $(EQ_DIR)/fast_place.pass: $(STAMPS)/equivalence.sha $(FAST_RESULTS)/3_place.odb
 $(EQ_DIR)/fast_final.pass: $(STAMPS)/equivalence.sha $(FAST_RESULTS)/6_final.gds $(FAST_SYNTH_DIR)/$(DESIGN).v flow/write_netlist.tcl
 	$(call fast_equivalence,fast_final,$(FAST_RESULTS)/6_final.odb)
 fast-equivalence: $(EQ_DIR)/fast_final.pass
+
+# Setup slack of release 3.0 by endpoint, at SS, for a stage's database (FAST_TIMING_STAGE:
+# 3_place and 4_cts with placement parasitics, 5_1_grt and later with global routes): a
+# histogram, the failing endpoints by unit and cause, and the worst path of each cause
+FAST_TIMING_STAGE ?= 5_1_grt
+FAST_TIMING_DIR = $(FAST_DIR)/timing_$(FAST_TIMING_STAGE)
+.PHONY: fast-timing
+fast-timing: scripts/endpoint_slack.tcl scripts/endpoint_summary.py
+	@test -f $(FAST_RESULTS)/$(FAST_TIMING_STAGE).odb || { echo "fast-timing: no $(FAST_TIMING_STAGE).odb"; exit 1; }
+	@mkdir -p $(FAST_TIMING_DIR)
+	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="$(MACROS)" CORNER=SS LAYOUT_DB=$(FAST_RESULTS)/$(FAST_TIMING_STAGE).odb \
+	  LAYOUT_SDC=$(FAST_SDC) PARASITICS=$(if $(filter 3_% 4_%,$(FAST_TIMING_STAGE)),placement,global_routing) \
+	  ENDPOINT_OUT=$(FAST_TIMING_DIR)/endpoints.tsv PATH_OUT=$(FAST_TIMING_DIR)/paths.json SLACK_MAX=0 PROJECT_DIR=$(CURDIR) \
+	  $(call run_layout_script,scripts/endpoint_slack.tcl,$(FAST_TIMING_DIR)/endpoint_slack.log)
+	python3 scripts/endpoint_summary.py $(FAST_TIMING_DIR)/endpoints.tsv $(FAST_TIMING_DIR)/paths.json \
+	  --period 833 > $(FAST_TIMING_DIR)/summary.txt
+	cat $(FAST_TIMING_DIR)/summary.txt
 
 # Release 3.0 in CI: its lock and design, its synthesis and flow through placement, the early
 # sign-off of the placed layout, the placed netlist's equivalence, and the floorplan and scan check

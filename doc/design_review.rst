@@ -90,3 +90,28 @@ the release (compact-lp-03 on).
    "RV-4", "At 1.6 uW per register, gating gives at most 2.91 mW, 1.95 mW once the enable logic is counted, and less without the short-path bits, against the 2.18 mW needed.", "high", "The leaves may take BUFx8, and the flow recovers power after repair at global routing. BUFx6f leaves and gates from 4 bits were tried and not kept. The writer's registers without an enable needed an RTL change. (Changed after run compact-lp-13: the stage enables came as a patch after ECO 1's, and the goal was met. Changed after run compact-lp-14: the leaves are BUFx12f again, for the hold cells, at about 0.9 mW; 75.214 mW.)", "sign-off power of compact-lp-03, -04, -08 and -09, of compact-lp-13 (74.246 mW) and of compact-lp-14 (75.214 mW)"
    "RV-5", "The memory clock lead checked no setup into the memories, and a placed path at +28.0 ps would fall to -8.8 ps under the 36.75 ps of lead it allowed, since it multiplied the allowance by the derate.", "medium", "A step is kept only while every input of the memory keeps 20 ps of setup slack at SS, and the allowance is 35 ps / 1.05.", "the tree step's log and sign-off setup of compact-lp-04"
    "RV-6", "The reach check leaves out the pin channels, and a point in the channel store's east pin channel lies up to 63.6 um from a cluster.", "low", "Stated in the plan: an ECO on a memory input there takes its gates from the cluster at the channel's mouth.", "spare inventory of the final layout"
+
+1.2 GHz grade (release 3.0)
+===========================
+
+The plan of release 3.0 (the specification, section 1.2 GHz grade) was checked
+before it was filed, and those findings are SG-1 to SG-5. It was then read
+again by one reviewer who had no part in it and got the requirements, the
+architecture, the grade's limits, its constraints and configuration, and the
+first synthesis estimate at 833 ps, before the grade's first layout run
+(fast-01). Those findings are SR-1 to SR-5.
+
+.. csv-table::
+   :header: "Case", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 7, 33, 8, 32, 20
+
+   "SG-1", "The shift constraints and the hand-off views were planned from the block's files at 943 ps, while the grade's limits bound every crossing and asynchronous input by 833 ps in every mode.", "high", "The grade has its own functional and shift constraints, which take the period and the port shares from one file. The hand-off's models and stand-alone constraints of 3.0 are written from them.", "sign-off's sdc check in both modes; ``make handoff`` of 3.0 within 2 ps"
+   "SG-2", "The job was sized from release 1.0 and a 150 ps cut. Release 2.1's final layout timed at 833 ps has 493 endpoints that fail and a worst slack of about -75 ps.", "medium", "The grade starts from a baseline of 2.1's settings at 833 ps, and every fix follows a class of failing endpoints in it.", "run fast-01"
+   "SG-3", "3.0's netlist run at 1.06 GHz would draw about 77.8 mW, over release 2.1's goal of 76.5 mW.", "medium", "3.0 is not offered in 2.1's place. The integration notes keep 2.1 as the part for 1.06 GHz.", "power goal and its breakdown against 2.1 scaled"
+   "SG-4", "Useful skew was bounded by the insertion cap. The plan's 40 ps skew target binds first, and 2.1 leaves about 12 ps of it.", "medium", "Useful skew stays within the skew target and the hold bounds.", "skew figure; hold cells by class"
+   "SG-5", "The clean run cannot record, so 3.0's record check would fail there.", "medium", "The record row is committed from the working build before the clean run.", "record check of the clean run"
+   "SR-1", "The worst internal path of the estimate is stage 2's ``line_word`` to ``line_wdata`` (-84.5 ps), but the feedback line is registered on both sides, so it is no one-cycle loop. Engine 0's accumulate path loses its first 294 ps on an enable flop driving 20 loads, and the twiddle's Booth selects drive 24 and 52 loads.", "high", "The loops that bound the grade are the one-cycle recurrences: each engine's running-peak register and its accumulator's add, and the flop feedback lines. Other paths through a feedback line are treated as ordinary paths. Sizing and buffering of the layout's repair count before an RTL change is judged, and a depth patch is made only where the placed path shows depth.", "runs fast-01 and later; each patch's bench runs, coverage, mutants and equivalence"
+   "SR-2", "The project's clock check printed the skew but failed only on insertion, so a layout with 55 ps of skew passed.", "medium", "The grade's clock check fails a spread of arrivals over every register and memory clock pin above 40 ps at either corner. It was seen to fail on 2.1's arrivals with a bound of 30 ps (31.9 ps at SS).", "``insertion-fast``"
+   "SR-3", "The hold-cell bound leaves 23 cells over 2.1's count, and at 2.1's rate of 0.062 cells a flop about 370 new flops use them up.", "medium", "None to the bound, which is the plan's goal. Each step's record gives its new flops and hold cells by class, and new stages are preferred where they move existing registers.", "``hold-cells-fast`` after each step"
+   "SR-4", "2.1's synthesis already maps 10.1% SLVT, so the synthesis step and the threshold step cannot be told apart.", "low", "The baseline keeps 2.1's synthesis, as the plan requires. The threshold step is a layout rule on the failing cones, and each step's record gives the SLVT share.", "cell count with ``--slvt-max 28`` each step"
+   "SR-5", "The ports lose 65.7 ps (sample input and results), 60.4 ps (read address) and 55.2 ps (read data) of their inside budget, not 56 to 66 ps. The synthesis estimate counts port paths from the clock source, so its port misses are not real.", "low", "The figures are corrected, and the port-budget class is read only from layouts with a clock tree or with the port budgets taken from the mean register clock arrival.", "run fast-01"

@@ -31,6 +31,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("arrivals", nargs="+", help="arrival lists, one a corner")
     parser.add_argument("--limit", type=float, required=True, help="largest insertion delay, ps")
+    parser.add_argument("--skew-limit", type=float, help="largest spread of arrivals over every sink, ps")
     arguments = parser.parse_args()
 
     failed = False
@@ -52,9 +53,14 @@ def main():
         if insertion > arguments.limit:
             print(f"FAIL {corner}: insertion delay {insertion:.1f} ps is over {arguments.limit:.1f} ps")
             failed = True
+        if arguments.skew_limit is not None and insertion - min(every) > arguments.skew_limit:
+            print(f"FAIL {corner}: skew {insertion - min(every):.1f} ps is over {arguments.skew_limit:.1f} ps")
+            failed = True
     if failed:
         return 1
     print(f"pass: clk_core insertion delay within {arguments.limit:.1f} ps at every corner")
+    if arguments.skew_limit is not None:
+        print(f"pass: clk_core skew within {arguments.skew_limit:.1f} ps at every corner")
     return 0
 
 

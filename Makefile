@@ -740,6 +740,12 @@ $(FAST_RESULTS)/4_cts.odb: $(STAMPS)/cts-fast.sha $(FAST_RESULTS)/3_place.odb
 	$(FAST_FLOW) do-cts
 cts-fast: $(FAST_RESULTS)/4_cts.odb
 
+# Global routing alone, to judge a change before detailed routing
+.PHONY: grt-fast
+grt-fast: $(FAST_RESULTS)/4_cts.odb
+	rm -f $(FAST_RESULTS)/5_* $(FAST_RESULTS)/6_*
+	$(FAST_FLOW) do-5_1_grt
+
 $(eval $(call stamp,route-fast,$(FAST_ROUTE_FILES),$(LAYOUT)))
 $(FAST_RESULTS)/5_route.odb: $(STAMPS)/route-fast.sha $(FAST_RESULTS)/4_cts.odb
 	rm -f $(FAST_RESULTS)/5_* $(FAST_RESULTS)/6_*

@@ -1375,6 +1375,97 @@ each input is driven by a tie cell, its clock pin is on the tree of
 lists the spares of the final layout for the hand-off and fails if fewer than
 565 are free or a point lies farther than 20 um from a cluster.
 
+1.2 GHz grade (release 3.0)
+===========================
+
+Release 3.0 is release 2.1 with the core clock at 833 ps (1.2 GHz), for the
+SoC's higher speed grade. It goes into the same slot: the ports, pin shapes and
+order, the outline and the supply points are 2.1's, and its LEF must equal
+2.1's byte for byte. The function at the ports is 2.1's, from the frozen RTL
+with 2.1's two patches, and the bench runs at 833 ps. 2.1 stays the part for
+1.06 GHz, because 3.0's netlist run at 943 ps would draw more than 2.1's goal.
+
+At 943 ps the comb-4 workload symbol takes 33,433 cycles, 31.5 us of the
+33.3 us symbol. At 833 ps the same cycles take 27.9 us. The throughput limit
+stays at the block's 35,348 cycles and the read latency at 4 cycles, so any
+pipeline stage that the grade adds must keep the symbol within that count.
+
+Constraints
+-----------
+
+The grade has its own functional and shift constraints. Both read the period
+and the core ports' shares of it from one file, and the block's constraints at
+943 ps stay as they are, since the earlier releases are built from them. The
+shares are those of the specification's budgets at 943 ps, rounded up to
+0.01%.
+
+==================  ========  =======  ========  ============================
+Interface           Share     In (ps)  Out (ps)  Left inside, in and out (ps)
+==================  ========  =======  ========  ============================
+West, samples       40.30%    335.7    335.7     467.3, 467.3
+East, channel read  45.07%,   375.4    415.3     427.6, 387.7
+                    49.85%
+North, results      40.30%    335.7    335.7     467.3, 467.3
+South, registers    (5 ns)    2,250    2,250     2,720, 2,720
+==================  ========  =======  ========  ============================
+
+Against 943 ps the inside budgets lose 65.7 ps on the samples and results,
+60.4 ps on the read address and 55.2 ps on the read data, less than the 110 ps
+that the period loses. In shift mode the functional ports keep the budgets of
+the block's shift mode (425 and 470 ps), and the resets and both crossings of
+the register port are bounded by 833 ps, as in functional mode.
+
+Goals
+-----
+
+===============================  ============================  ==================
+Figure                           Bound                         2.1 (run clean-09)
+===============================  ============================  ==================
+Setup at SS, hold at FF          at least 0, both modes        +34.8, +5.7 ps
+Workload power at 833 ps         at most 85.0 mW               75.214 mW
+Wire length, spares included     at most 327,874 um            318,492 um
+SLVT share of cells              at most 28%                   8.8%
+Hold cells                       at most 1,278                 1,255
+Hold cells on memory inputs      at most 565                   476
+Clock insertion at SS, skew      at most 350 ps, 40 ps         259.4, 27.8 ps
+Spare cells                      at least 565, within 20 um    637, 14.79 um
+Tap route                        at most 63.78 um              42.71 um
+Die area                         at most 28,000 um2            27,954 um2
+===============================  ============================  ==================
+
+Of 2.1's 75.214 mW, the specification's fixed macro estimate (21.00 mW) and
+the leakage (2.14 mW) do not follow the clock. The other 52.07 mW scaled by
+943/833 gives 58.95 mW, so 2.1's netlist would draw about 82.1 mW at 833 ps.
+The remaining 2.9 mW pays for the closure: pipeline flops at about 1.8 uW
+each, larger drivers, and SLVT cells, whose leakage is small in this kit. The
+hold bounds are 2.1's, since hold does not follow the period. New pipeline
+registers and faster cells are the cases to watch there.
+
+Timing closure
+--------------
+
+A baseline comes first: 2.1's patched RTL synthesized at 833 ps and laid out
+with 2.1's settings through global routing (run fast-01). Its failing
+endpoints are classed by cause: logic depth, wire and placement, memory
+clock-to-output under the 10% derate, port budget, clock-gate enable and
+clock skew. The rule for each class is in the run record.
+
+Some loops cannot be pipelined, and they bound the grade. Each engine's
+running-peak register compares and loads in one cycle per tap, and each
+accumulator adds into itself in one cycle. The flop feedback lines of the
+IFFT's late stages return into their butterfly every cycle. The register-file
+feedback lines of stages 1 to 3 are registered on both sides, so a path from
+a read word to a write word is an ordinary path. The channel read keeps one
+register stage per cycle on its way east and has no room for another.
+
+The failing classes are fixed at their cause in this order: RTL depth (a named
+patch after 2.1's two, with the latency matched in every parallel path),
+synthesis structure and target, threshold voltage (SLVT only on the cones that
+need it, by a stated rule, within 28%), sizing and buffering, placement of
+spread units, and useful skew only inside the 40 ps skew target and the hold
+bounds. The margins, uncertainties and derates stay as they are, and the port
+budgets are the shares above.
+
 Timing budgets
 ==============
 

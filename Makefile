@@ -845,9 +845,12 @@ $(EQ_DIR)/fast_final.pass: $(STAMPS)/equivalence.sha $(FAST_RESULTS)/6_final.gds
 fast-equivalence: $(EQ_DIR)/fast_final.pass
 
 # Setup slack of release 3.0 by endpoint, at SS, for a stage's database (FAST_TIMING_STAGE:
-# 3_place and 4_cts with placement parasitics, 5_1_grt and later with global routes): a
-# histogram, the failing endpoints by unit and cause, and the worst path of each cause
+# 3_place with ideal clocks, 4_cts with the tree, both with placement parasitics, 5_1_grt
+# and later with global routes): a
+# histogram, the endpoints under FAST_TIMING_BELOW ps (by default the failing ones) by unit
+# and cause, and the worst path of each cause
 FAST_TIMING_STAGE ?= 5_1_grt
+FAST_TIMING_BELOW ?= 0
 FAST_TIMING_DIR = $(FAST_DIR)/timing_$(FAST_TIMING_STAGE)
 .PHONY: fast-timing
 fast-timing: scripts/endpoint_slack.tcl scripts/endpoint_summary.py
@@ -855,10 +858,12 @@ fast-timing: scripts/endpoint_slack.tcl scripts/endpoint_summary.py
 	@mkdir -p $(FAST_TIMING_DIR)
 	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="$(MACROS)" CORNER=SS LAYOUT_DB=$(FAST_RESULTS)/$(FAST_TIMING_STAGE).odb \
 	  LAYOUT_SDC=$(FAST_SDC) PARASITICS=$(if $(filter 3_% 4_%,$(FAST_TIMING_STAGE)),placement,global_routing) \
-	  ENDPOINT_OUT=$(FAST_TIMING_DIR)/endpoints.tsv PATH_OUT=$(FAST_TIMING_DIR)/paths.json SLACK_MAX=0 PROJECT_DIR=$(CURDIR) \
+	  CLOCKS=$(if $(filter 3_%,$(FAST_TIMING_STAGE)),ideal,propagated) \
+	  ENDPOINT_OUT=$(FAST_TIMING_DIR)/endpoints.tsv PATH_OUT=$(FAST_TIMING_DIR)/paths.json \
+	  SLACK_MAX=$(FAST_TIMING_BELOW) PROJECT_DIR=$(CURDIR) \
 	  $(call run_layout_script,scripts/endpoint_slack.tcl,$(FAST_TIMING_DIR)/endpoint_slack.log)
 	python3 scripts/endpoint_summary.py $(FAST_TIMING_DIR)/endpoints.tsv $(FAST_TIMING_DIR)/paths.json \
-	  --period 833 > $(FAST_TIMING_DIR)/summary.txt
+	  --below $(FAST_TIMING_BELOW) > $(FAST_TIMING_DIR)/summary.txt
 	cat $(FAST_TIMING_DIR)/summary.txt
 
 # Release 3.0 in CI: its lock and design, its synthesis and flow through placement, the early

@@ -1,8 +1,8 @@
 # Setup slack of every endpoint of a layout database at one corner, and the worst path of each
 # endpoint under a slack bound, for the grade's timing records
-# The session reads the corner's libraries, the database, the constraints after the tree
-# (port budgets from the mean register clock arrival) and the parasitics of the stage:
-# global routes for a routed or globally routed database, placement otherwise.
+# The session reads the corner's libraries, the database, the constraints (after the tree,
+# with the port budgets from the mean register clock arrival) and the parasitics of the
+# stage: global routes for a routed or globally routed database, placement otherwise.
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CORNER)
 set_thread_count 4
@@ -18,9 +18,14 @@ foreach macro $::env(MACRO_NAMES) {
 
 read_db $::env(LAYOUT_DB)
 source $platform/setRC.tcl
-set ::clock_tree_built 1
+# Before the tree the clocks are ideal, and the port budgets count from the clock source.
+if {$::env(CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(LAYOUT_SDC)
-set_propagated_clock [all_clocks]
+if {$::env(CLOCKS) eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
 if {$::env(PARASITICS) eq "global_routing"} {
   estimate_parasitics -global_routing
 } else {
@@ -38,6 +43,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -e
 }
 close $out
 
-# The worst path of each endpoint under the bound, with its points
+# The worst path of each endpoint under the bound (SLACK_MAX, in the libraries' unit, ps),
+# with its points
 report_checks -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
   -slack_max $::env(SLACK_MAX) -format json > $::env(PATH_OUT)

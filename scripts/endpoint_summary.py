@@ -26,8 +26,9 @@ def is_port(name):
     return "/" not in name
 
 
-def classify(check, period_ps):
-    """The cause of one failing path, taken in the order of CAUSES."""
+def classify(check, below):
+    """The cause of one path under the bound, taken in the order of CAUSES: the first that
+    alone would lift it to the bound."""
     source = check["source_path"]
     start_cell = source[0]["cell"]
     end_cell = source[-1]["cell"]
@@ -43,7 +44,7 @@ def classify(check, period_ps):
     # Skew without the on-chip variation's derates (late 1.05 on the launch, early 0.95 on
     # the capture), which every path carries and no tree can remove
     skew = launch / 1.05 - capture / 0.95
-    if skew > 0 and slack + skew >= 0:
+    if skew > 0 and slack + skew >= below:
         return "clock skew", {"skew": skew}
     wire = 0.0
     length = 0.0
@@ -53,9 +54,9 @@ def classify(check, period_ps):
             if before.get("x") is not None and after.get("x") is not None:
                 length += (abs(after["x"] - before["x"]) + abs(after["y"] - before["y"])) * 1e6
     data = (source[-1]["arrival"] - source[0]["arrival"]) * 1e12
-    # A path whose wires alone take more than the miss and a quarter of its time was spread
+    # A path whose wires alone take more than its miss and a quarter of its time was spread
     # by placement; the rest misses on the logic between its registers.
-    if wire > -slack and wire > 0.25 * data:
+    if wire > below - slack and wire > 0.25 * data:
         return "wire and placement", {"wire": wire, "length": length}
     return "logic depth", {"wire": wire, "length": length}
 
@@ -83,9 +84,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("endpoints", help="endpoint and slack list (ps)")
     parser.add_argument("paths", help="worst path of each endpoint under the bound (json)")
-    parser.add_argument("--period", type=float, required=True, help="core clock period, ps")
     parser.add_argument("--group", default="clk_core", help="path group to classify")
     parser.add_argument("--bin", type=float, default=20.0, help="histogram bin, ps")
+    parser.add_argument("--below", type=float, default=0.0, help="class the endpoints under this slack, ps")
     args = parser.parse_args()
 
     slacks = {}
@@ -116,18 +117,18 @@ def main():
         label = f"{start:7.0f} to {start + args.bin:4.0f}" if start < 200 else f"{start:7.0f} and over"
         print(f"{label}  {bins[index]:6d}  {'#' * min(60, (bins[index] + 49) // 50)}")
 
-    # Failing endpoints by unit and cause
+    # Endpoints under the bound by unit and cause
     table = defaultdict(Counter)
     worst = {}
     for check in checks:
-        if check["path_group"] != args.group or check["slack"] >= 0:
+        if check["path_group"] != args.group or check["slack"] * 1e12 >= args.below:
             continue
-        cause, _ = classify(check, args.period)
+        cause, _ = classify(check, args.below)
         table[unit_of(check["endpoint"])][cause] += 1
         if cause not in worst or check["slack"] < worst[cause]["slack"]:
             worst[cause] = check
     print()
-    print(f"Failing endpoints of {args.group} by unit and cause")
+    print(f"Endpoints of {args.group} under {args.below:.0f} ps by unit and cause")
     header = ["unit"] + CAUSES + ["all"]
     print("\t".join(header))
     totals = Counter()

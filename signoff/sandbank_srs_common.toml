@@ -84,9 +84,9 @@ name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.v"]
 
 # Activity of the workload's symbol, from its first beat to its last result; the specification's
-# power estimates are added on top of each macro's Liberty power.
+# power estimates are added on top of each macro's Liberty power. Each grade names its own
+# workload run.
 [power]
-workload = "test=workload"
 from_ns = "symbol_start_ns"
 to_ns = "symbol_end_ns"
 macro_mw = { fakeram_256x64 = 1.5, fakeram7_128x64 = 1.0, fakeram7_256x32 = 1.0, fakeregfile_128x64 = 1.0, fakeregfile_64x64 = 1.0, fakeregfile_32x46 = 1.0 }

@@ -1,4 +1,4 @@
-include = ["signoff/sandbank_srs_eco1.limits.toml", "signoff/sandbank_srs_common.toml", "signoff/sandbank_srs_modes.toml"]
+include = ["signoff/sandbank_srs_eco1.limits.toml", "signoff/sandbank_srs_common.toml", "signoff/sandbank_srs_base_grade.toml"]
 design = "$build/eco1/design.json"
 
 # Layout files, from the flow's default build folder (-D build=DIR for another). The design

@@ -63,6 +63,10 @@ python3 -c 'import json,sys; [print(p) for p in json.load(open(sys.argv[1]))["be
 runs=$(wc -l < "$out/runs.txt")
 [ "$runs" -gt 0 ] || fail "no bench runs in $design"
 
+# The core clock is the design file's: the bench reads the first +period_ns it is given.
+period=$(python3 -c 'import json,sys; print([c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk_core"][0])' "$design") \
+  || fail "no clk_core period in $design"
+
 # Runs
 # Each run gets its own folder; the bench reads its cases from tests/cases in the project.
 run_one() {
@@ -74,7 +78,7 @@ run_one() {
   local start=$SECONDS
   # shellcheck disable=SC2086
   poppy sim -f "$out/files.f" --top sandbank_srs_tb --timescale 1ns/1ps --seed 1 --threads 2 --build-threads 2 \
-    --cache "$folder/cache" -nospecify +period_ns=0.943 $plusargs > "$folder/sim.log" 2>&1
+    --cache "$folder/cache" -nospecify +period_ns=$period $plusargs > "$folder/sim.log" 2>&1
   echo "$? $((SECONDS - start))" > "$folder/status.txt"
 }
 

@@ -717,7 +717,7 @@ fast-synth: $(FAST_SYNTH_DIR)/$(DESIGN).v
 
 FAST_FLOORPLAN_FILES := flow/fast.mk $(FAST_SDC_FILES) $(LP_FLOORPLAN_FILES)
 FAST_PLACE_FILES := flow/fast.mk $(FAST_SDC_FILES) $(LP_PLACE_FILES)
-FAST_CTS_FILES := flow/fast.mk $(FAST_SDC_FILES) $(LP_CTS_FILES)
+FAST_CTS_FILES := flow/fast.mk flow/fast_cts_post.tcl flow/channel_output_clock.tcl $(FAST_SDC_FILES) $(LP_CTS_FILES)
 FAST_ROUTE_FILES := flow/fast.mk flow/compact_lp.mk flow/compact.mk flow/compact_lp_grt_pre.tcl flow/merge_delay_cells.tcl $(FAST_SDC_FILES) $(ROUTE_FILES)
 FAST_FINAL_FILES := flow/fast.mk flow/compact_lp.mk flow/compact.mk $(FAST_SDC_FILES) $(FINAL_FILES)
 

@@ -10,6 +10,12 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/fast/func.sdc
 export FLOW_SDC = $(SDC_FILE)
 export PROJECT_SDC = $(SDC_FILE)
 
+# Clock tree
+# The channel read port's output clock gate is hung higher in the tree before hold repair, so
+# that the east output flops are not clocked after the bank flops that launch their data
+# (run fast-02: 357 to 241 hold cells on flop data inputs).
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/fast_cts_post.tcl
+
 # Reports of the chains and spares
 export SCAN_CHAIN_REPORT = $(BUILD_DIR)/flow/scan_chains_fast.txt
 export SPARE_REPORT = $(BUILD_DIR)/flow/spares_fast.txt

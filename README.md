@@ -353,9 +353,11 @@ one written from 2.0's final layout byte for byte.
   own patched RTL.
 - Clock gates inferred from 4 bits on made the workload fail on the final
   netlist in sign-off's simulation without cell delays (runs compact-lp-06
-  and -07). The same symptom came from a fault of the scan re-stitch in run
-  compact-lp-12, which is now fixed and is the likely cause, but gates from 4
-  bits were not tried again; 2.1 takes gates from 8 bits on.
+  and -07). Run gates-4bit-01 traced that to the old scan re-stitch, which
+  moved a shared repair buffer onto a chain's new end and so rewired bit 3
+  of the channel store's read address, and found gates from 4 bits passing
+  on today's flow. Only the design and gate-level simulation checks ran on
+  that layout, and 2.1 keeps gates from 8 bits on.
 - The relaxed placement's densities (0.80 to 0.90) and first placements
   (0.62 to 0.70) moved the wire by about 2% from one trial to the next, so
   the density of 0.85 is the best of those trials, not a value shown to be

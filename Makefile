@@ -176,13 +176,14 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/bench -j $(CORES)
 
-# Sign-off of the routed layouts of 1.0, of ECO 1 and of the compact derivative, and the
-# project's own checks on each: clock insertion delay, floorplan, Vt share and chains on the
-# final layout, the withdrawn memory in the final netlist and GDS, the scan shift run of the
-# final netlist, and the four-state runs (1.0: of the RTL after reset; ECO 1 and the
-# derivative: every bench run to its end, on the patched RTL and on the final netlist, and
-# the final netlist's equivalence with the patched RTL). The derivative adds its hold cells
-# and its supply points.
+# Sign-off of the routed layouts of 1.0, of ECO 1 (1.1), of the compact derivatives (2.0 and
+# 2.1) and of the 1.2 GHz grade (3.0), and the project's own checks on each: clock insertion
+# delay, floorplan, Vt share and chains on the final layout, the withdrawn memory in the final
+# netlist and GDS, the scan shift run of the final netlist, and the four-state runs (1.0: of
+# the RTL after reset; the others: every bench run to its end, on the patched RTL and on the
+# final netlist, and the final netlist's equivalence with the patched RTL). The derivatives
+# add their hold cells and supply points, 2.1 and 3.0 their spares and tap route, and 3.0
+# its skew.
 # Every part runs, since make keeps going for this goal, and any failure fails the target.
 SIGNOFF_PARTS := insertion check-final withdrawn-final scan-shift-final fourstate signoff-run \
                  insertion-eco check-eco withdrawn-eco scan-shift-eco fourstate-eco fourstate-eco-final \
@@ -191,7 +192,9 @@ SIGNOFF_PARTS := insertion check-final withdrawn-final scan-shift-final fourstat
                  compact-equivalence hold-cells-compact bumps-compact signoff-compact-run \
                  insertion-compact-lp check-compact-lp withdrawn-compact-lp scan-shift-compact-lp \
                  fourstate-compact-lp fourstate-compact-lp-final compact-lp-equivalence hold-cells-compact-lp \
-                 bumps-compact-lp spares-compact-lp tap-route-compact-lp signoff-compact-lp-run
+                 bumps-compact-lp spares-compact-lp tap-route-compact-lp signoff-compact-lp-run \
+                 insertion-fast check-fast withdrawn-fast scan-shift-fast fourstate-fast fourstate-fast-final \
+                 fast-equivalence hold-cells-fast bumps-fast spares-fast tap-route-fast signoff-fast-run
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 MAKEFLAGS += -k
 endif
@@ -881,18 +884,20 @@ ci-fast: $(FAST_SOURCES)/applied $(FAST_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory early-fast $(EQ_DIR)/fast_place.pass check-floorplan-fast
 
 # Hand-off views of the final layout
-# Release 2.1 is the power-recovered derivative (HANDOFF_VARIANT compact_lp), a drop-in for
-# release 2.0: its LEF must equal 2.0's byte for byte, and its views carry the spare list.
-# Release 2.0 (compact), 1.1 (the layout of ECO 1, eco1) and 1.0 (base) stay buildable.
+# Release 3.0 is the 1.2 GHz grade (HANDOFF_VARIANT fast), for release 2.1's slot: its LEF
+# must equal 2.1's byte for byte, its timing models and stand-alone constraints come from the
+# grade's constraints at 833 ps, and its views carry the spare list. Release 2.1 (compact_lp),
+# whose LEF must equal 2.0's, 2.0 (compact), 1.1 (the layout of ECO 1, eco1) and 1.0 (base)
+# stay buildable.
 # HANDOFF_FLOW names the flow folder whose final layout is handed off, by default the one
 # that make builds. The views are read back, and their timing is compared with the sign-off
 # run of the same layout.
-HANDOFF_VARIANT ?= $(LP)
+HANDOFF_VARIANT ?= $(FAST)
 HANDOFF_FLOW ?= $(FLOW_WORK)
 HANDOFF_RESULTS = $(HANDOFF_FLOW)/results/asap7/$(DESIGN)/$(HANDOFF_VARIANT)
 HANDOFF_FINAL = $(HANDOFF_RESULTS)/6_final.gds
-HANDOFF_SIGNOFF_OUT = $(if $(filter base,$(HANDOFF_VARIANT)),$(SIGNOFF_OUT),$(if $(filter $(ECO),$(HANDOFF_VARIANT)),$(ECO_SIGNOFF_OUT),$(if $(filter $(LP),$(HANDOFF_VARIANT)),$(LP_SIGNOFF_OUT),$(COMPACT_SIGNOFF_OUT))))
-HANDOFF_CHAINS = $(HANDOFF_FLOW)/$(if $(filter $(COMPACT),$(HANDOFF_VARIANT)),scan_chains_compact_final.txt,$(if $(filter $(LP),$(HANDOFF_VARIANT)),scan_chains_compact_lp_final.txt,scan_chains.txt))
+HANDOFF_SIGNOFF_OUT = $(if $(filter base,$(HANDOFF_VARIANT)),$(SIGNOFF_OUT),$(if $(filter $(ECO),$(HANDOFF_VARIANT)),$(ECO_SIGNOFF_OUT),$(if $(filter $(LP),$(HANDOFF_VARIANT)),$(LP_SIGNOFF_OUT),$(if $(filter $(FAST),$(HANDOFF_VARIANT)),$(FAST_SIGNOFF_OUT),$(COMPACT_SIGNOFF_OUT)))))
+HANDOFF_CHAINS = $(HANDOFF_FLOW)/$(if $(filter $(COMPACT),$(HANDOFF_VARIANT)),scan_chains_compact_final.txt,$(if $(filter $(LP),$(HANDOFF_VARIANT)),scan_chains_compact_lp_final.txt,$(if $(filter $(FAST),$(HANDOFF_VARIANT)),scan_chains_fast_final.txt,scan_chains.txt)))
 HANDOFF_DIR := $(BUILD_DIR)/handoff/$(HANDOFF_VARIANT)
 HANDOFF_LOGS := $(BUILD_DIR)/handoff_logs/$(HANDOFF_VARIANT)
 HANDOFF_CORNERS := SS FF
@@ -902,7 +907,9 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _physical.v .
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib) \
                  $(addprefix $(HANDOFF_DIR)/,func.sdc shift.sdc pin_order.txt scan_chains.txt)
 
-HANDOFF_EXTRA = $(if $(filter $(LP),$(HANDOFF_VARIANT)),$(HANDOFF_DIR)/spares.txt $(HANDOFF_LOGS)/lef_equal.txt)
+HANDOFF_EXTRA = $(if $(filter $(LP) $(FAST),$(HANDOFF_VARIANT)),$(HANDOFF_DIR)/spares.txt $(HANDOFF_LOGS)/lef_equal.txt)
+# The grade's own constraints for 3.0, the block's for the others
+HANDOFF_SDC_DIR = $(if $(filter $(FAST),$(HANDOFF_VARIANT)),constraints/fast,constraints)
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_EXTRA) $(HANDOFF_LOGS)/readback.txt $(HANDOFF_LOGS)/slack.txt
@@ -927,19 +934,23 @@ $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_physical.v &: $(HANDOFF_FI
 	mv $(HANDOFF_DIR)/$(DESIGN).lef.new $(HANDOFF_DIR)/$(DESIGN).lef
 	mv $(HANDOFF_DIR)/$(DESIGN)_physical.v.new $(HANDOFF_DIR)/$(DESIGN)_physical.v
 
-# Release 2.1's abstract against release 2.0's
-# The reference is written from 2.0's final layout by the same script, in a folder of its own.
-HANDOFF_REFERENCE_LEF := $(BUILD_DIR)/handoff_logs/$(LP)/reference_2.0/$(DESIGN).lef
-$(HANDOFF_REFERENCE_LEF): $(COMPACT_RESULTS)/6_final.gds flow/handoff_lef.tcl
+# Release 2.1's abstract against release 2.0's, and 3.0's against 2.1's
+# The reference is written from the earlier release's final layout by the same script, in a
+# folder of its own.
+HANDOFF_RELEASE = $(if $(filter $(FAST),$(HANDOFF_VARIANT)),3.0,2.1)
+HANDOFF_REFERENCE_RELEASE = $(if $(filter $(FAST),$(HANDOFF_VARIANT)),2.1,2.0)
+HANDOFF_REFERENCE_RESULTS = $(if $(filter $(FAST),$(HANDOFF_VARIANT)),$(LP_RESULTS),$(COMPACT_RESULTS))
+HANDOFF_REFERENCE_LEF = $(BUILD_DIR)/handoff_logs/$(HANDOFF_VARIANT)/reference_$(HANDOFF_REFERENCE_RELEASE)/$(DESIGN).lef
+$(HANDOFF_REFERENCE_LEF): $(HANDOFF_REFERENCE_RESULTS)/6_final.gds flow/handoff_lef.tcl
 	@mkdir -p $(@D)
-	@HANDOFF_DB=$(COMPACT_RESULTS)/6_final.odb HANDOFF_LEF=$@.new HANDOFF_PHYSICAL_NETLIST=$(@D)/physical.v \
+	@HANDOFF_DB=$(HANDOFF_REFERENCE_RESULTS)/6_final.odb HANDOFF_LEF=$@.new HANDOFF_PHYSICAL_NETLIST=$(@D)/physical.v \
 	  $(call run_layout_script,flow/handoff_lef.tcl,$(@D)/lef.log)
 	mv $@.new $@
 
 $(HANDOFF_LOGS)/lef_equal.txt: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_REFERENCE_LEF)
 	@cmp $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_REFERENCE_LEF) > $@.new 2>&1 \
-	  || { cat $@.new; echo "FAIL release 2.1's LEF differs from release 2.0's"; exit 1; }
-	@echo "pass release 2.1's LEF equals release 2.0's byte for byte" | tee -a $@.new
+	  || { cat $@.new; echo "FAIL release $(HANDOFF_RELEASE)'s LEF differs from release $(HANDOFF_REFERENCE_RELEASE)'s"; exit 1; }
+	@echo "pass release $(HANDOFF_RELEASE)'s LEF equals release $(HANDOFF_REFERENCE_RELEASE)'s byte for byte" | tee -a $@.new
 	mv $@.new $@
 
 # Spare cells of the final layout, for metal-only ECOs
@@ -969,13 +980,13 @@ $(HANDOFF_DIR)/$(DESIGN).spef: $(HANDOFF_FINAL) flow/handoff_spef.tcl
 HANDOFF_LIBS_SS = $(SYNTH_LIBS)
 HANDOFF_LIBS_FF = $(subst _SS_,_FF_,$(SYNTH_LIBS))
 
-$(HANDOFF_LOGS)/func_model.sdc: $(FUNC_SDC)
+$(HANDOFF_LOGS)/func_model.sdc: $(HANDOFF_SDC_DIR)/func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib): $(HANDOFF_DIR)/$(DESIGN)_%.lib: \
   $(HANDOFF_DIR)/$(DESIGN).spef $(HANDOFF_LOGS)/func_model.sdc flow/handoff_lib.tcl
-	@SDC_SCAN_FREE=1 HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_DB=$(HANDOFF_RESULTS)/6_final.odb \
+	@SDC_SCAN_FREE=1 PROJECT_DIR=$(CURDIR) HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_DB=$(HANDOFF_RESULTS)/6_final.odb \
 	  HANDOFF_SDC=$(HANDOFF_LOGS)/func_model.sdc HANDOFF_SPEF=$< \
 	  HANDOFF_LIBRARY=$(DESIGN)_$* HANDOFF_LIB=$@.new \
 	  $(call run_layout_script,flow/handoff_lib.tcl,$(HANDOFF_LOGS)/lib_$*.log)
@@ -985,7 +996,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib): $(H
 # The port budgets' reference pins are picked on the hand-off netlist and SPEF by the
 # sign-off's own procedure, with both corners loaded, and written into each mode's
 # constraints.
-$(HANDOFF_LOGS)/reference_%.txt: constraints/%.sdc $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef scripts/reference_pins.tcl
+$(HANDOFF_LOGS)/reference_%.txt: $(HANDOFF_SDC_DIR)/%.sdc $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef scripts/reference_pins.tcl
 	@mkdir -p $(@D)
 	@REFERENCE_LIBS_SS="$(HANDOFF_LIBS_SS)" REFERENCE_LIBS_FF="$(HANDOFF_LIBS_FF)" \
 	  REFERENCE_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v REFERENCE_SPEF=$(HANDOFF_DIR)/$(DESIGN).spef \
@@ -994,7 +1005,7 @@ $(HANDOFF_LOGS)/reference_%.txt: constraints/%.sdc $(HANDOFF_DIR)/$(DESIGN).v $(
 	  || { tail -20 $(HANDOFF_LOGS)/reference_$*.log; exit 1; }
 	mv $@.new $@
 
-$(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc: $(HANDOFF_DIR)/%.sdc: constraints/%.sdc $(HANDOFF_LOGS)/reference_%.txt scripts/standalone_sdc.py
+$(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc: $(HANDOFF_DIR)/%.sdc: $(HANDOFF_SDC_DIR)/%.sdc $(HANDOFF_LOGS)/reference_%.txt scripts/standalone_sdc.py
 	python3 scripts/standalone_sdc.py $< $(HANDOFF_LOGS)/reference_$*.txt --layout $(DESIGN).gds -o $@
 
 # Pin order and scan chains
@@ -1045,7 +1056,7 @@ ci-eco: $(ECO_SOURCES)/applied
 	signoff run $(ECO_CONFIG) --only lock,design --out $(BUILD_DIR)/signoff/eco1_design -j $(CORES)
 	tools/fourstate_bench.sh $(ECO_DIR)/design.json $(ECO_DIR)/fourstate_rtl
 
-ci: test bench ci-eco synth cell-count place equivalence early check-floorplan ci-compact ci-compact-lp
+ci: test bench ci-eco synth cell-count place equivalence early check-floorplan ci-compact ci-compact-lp ci-fast
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(BUILD_DIR)/synth_units $(FLOW_WORK) $(EQ_DIR) $(STAMPS)

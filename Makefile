@@ -849,7 +849,7 @@ fast-equivalence: $(EQ_DIR)/fast_final.pass
 
 # Setup slack of release 3.0 by endpoint, at SS, for a stage's database (FAST_TIMING_STAGE:
 # 3_place with ideal clocks, 4_cts with the tree, both with placement parasitics, 5_1_grt
-# and later with global routes): a
+# with global routes, 6_final with the extracted SPEF): a
 # histogram, the endpoints under FAST_TIMING_BELOW ps (by default the failing ones) by unit
 # and cause, and the worst path of each cause
 FAST_TIMING_STAGE ?= 5_1_grt
@@ -860,7 +860,8 @@ fast-timing: scripts/endpoint_slack.tcl scripts/endpoint_summary.py
 	@test -f $(FAST_RESULTS)/$(FAST_TIMING_STAGE).odb || { echo "fast-timing: no $(FAST_TIMING_STAGE).odb"; exit 1; }
 	@mkdir -p $(FAST_TIMING_DIR)
 	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="$(MACROS)" CORNER=SS LAYOUT_DB=$(FAST_RESULTS)/$(FAST_TIMING_STAGE).odb \
-	  LAYOUT_SDC=$(FAST_SDC) PARASITICS=$(if $(filter 3_% 4_%,$(FAST_TIMING_STAGE)),placement,global_routing) \
+	  LAYOUT_SDC=$(FAST_SDC) PARASITICS=$(if $(filter 3_% 4_%,$(FAST_TIMING_STAGE)),placement,$(if $(filter 6_%,$(FAST_TIMING_STAGE)),spef,global_routing)) \
+	  LAYOUT_SPEF=$(FAST_RESULTS)/6_final.spef \
 	  CLOCKS=$(if $(filter 3_%,$(FAST_TIMING_STAGE)),ideal,propagated) \
 	  ENDPOINT_OUT=$(FAST_TIMING_DIR)/endpoints.tsv PATH_OUT=$(FAST_TIMING_DIR)/paths.json \
 	  SLACK_MAX=$(FAST_TIMING_BELOW) PROJECT_DIR=$(CURDIR) \

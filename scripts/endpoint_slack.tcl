@@ -2,7 +2,8 @@
 # endpoint under a slack bound, for the grade's timing records
 # The session reads the corner's libraries, the database, the constraints (after the tree,
 # with the port budgets from the mean register clock arrival) and the parasitics of the
-# stage: global routes for a routed or globally routed database, placement otherwise.
+# stage: the final layout's extracted SPEF, global routes for a globally routed database,
+# placement otherwise.
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CORNER)
 set_thread_count 4
@@ -26,7 +27,9 @@ read_sdc $::env(LAYOUT_SDC)
 if {$::env(CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
-if {$::env(PARASITICS) eq "global_routing"} {
+if {$::env(PARASITICS) eq "spef"} {
+  read_spef $::env(LAYOUT_SPEF)
+} elseif {$::env(PARASITICS) eq "global_routing"} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

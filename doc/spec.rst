@@ -1466,6 +1466,15 @@ spread units, and useful skew only inside the 40 ps skew target and the hold
 bounds. The margins, uncertainties and derates stay as they are, and the port
 budgets are the shares above.
 
+With 2.1's settings and synthesis at 833 ps, repair after the tree closed
+every path, so 3.0 has no RTL change (run fast-01). One step was added after
+the tree. The tree builder can hang the channel read port's output clock gate
+a level deeper than the bank gates that launch its data, and the east output
+flops then need hold cells on their data inputs and lose time towards their
+pins. The gate's clock pin is moved up the tree, a level at a time, while the
+gate comes earlier, the output flops stay within the skew target of the latest
+register, and their inputs keep 20 ps of setup slack at SS (run fast-02).
+
 Timing budgets
 ==============
 

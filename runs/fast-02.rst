@@ -90,3 +90,8 @@ than the 20 ps that the step demands. Power is unchanged at 83.47 mW, and the
 wire rose by 3,380 um with the new hold-repair pattern. The equivalence of
 the final netlist with the patched RTL and the scan shift run of all nine
 chains passed.
+
+A second sign-off run of the same layout, with ``--record``, wrote the grade's
+row into ``runs/signoff.csv`` and passed::
+
+  SIGNOFF PASS sandbank_srs_fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record

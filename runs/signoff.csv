@@ -67,3 +67,20 @@ sandbank_srs_eco1,setup_slack_ns,0.040116
 sandbank_srs_eco1,synth_cells,52196
 sandbank_srs_eco1,timed_endpoints,50550
 sandbank_srs_eco1,wire_length_um,340993
+sandbank_srs_fast,bench_read_latency_max,4
+sandbank_srs_fast,bench_symbol_cycles,33433
+sandbank_srs_fast,bench_symbol_end_ns,42516
+sandbank_srs_fast,bench_symbol_start_ns,14666
+sandbank_srs_fast,cell_area_um2,9300.23
+sandbank_srs_fast,core_area_um2,27226.5
+sandbank_srs_fast,die_area_um2,27954.5
+sandbank_srs_fast,excepted_endpoints,332
+sandbank_srs_fast,exceptions,14
+sandbank_srs_fast,hold_slack_ns,0.005575
+sandbank_srs_fast,max_delays_ns,0.833
+sandbank_srs_fast,period_ns,0.833
+sandbank_srs_fast,power_mw,83.4729
+sandbank_srs_fast,setup_slack_ns,0.023749
+sandbank_srs_fast,synth_cells,52485
+sandbank_srs_fast,timed_endpoints,50690
+sandbank_srs_fast,wire_length_um,321763

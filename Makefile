@@ -1048,6 +1048,30 @@ $(HANDOFF_LOGS)/slack.txt: $(HANDOFF_SLACKS) $(HANDOFF_SIGNOFF_OUT)/report.json 
 	  --tolerance 2 $(HANDOFF_SLACKS) > $@.new; \
 	  status=$$?; cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; fi; exit $$status
 
+# Release 2.1's writer patch against the writer before it, proved by induction over the pair
+# (formal/). WRITER_PROOF_PATCH takes another copy of the patch, and WRITER_PROOF_TASK the
+# stricter comparisons that are known to fail (strict, partner).
+WRITER_PROOF_DIR := $(BUILD_DIR)/writer_proof
+WRITER_PROOF_PATCH ?= eco/0002-writer-stage-enables.patch
+WRITER_PROOF_TASK ?= prove
+WRITER_PROOF_SOURCES := rtl/srs_pkg.sv rtl/srs_back_l2.sv rtl/srs_back_rotrom.sv rtl/srs_clock_gate.sv \
+                        rtl/srs_ram_128x64.sv sim/ICGx1_ASAP7_75t_R.v formal/fakeram7_128x64.v
+.PHONY: writer-proof
+writer-proof:
+	rm -rf $(WRITER_PROOF_DIR) && mkdir -p $(WRITER_PROOF_DIR)/src $(WRITER_PROOF_DIR)/patched/rtl
+	cp $(WRITER_PROOF_SOURCES) $(WRITER_PROOF_DIR)/src/
+	cp formal/writer_proof.sby $(WRITER_PROOF_DIR)/
+	sed 's/^module srs_back_writer$$/module srs_back_writer_ref/' rtl/srs_back_writer.sv > $(WRITER_PROOF_DIR)/src/srs_back_writer_ref.sv
+	grep -q '^module srs_back_writer_ref$$' $(WRITER_PROOF_DIR)/src/srs_back_writer_ref.sv
+	cp rtl/srs_back_writer.sv $(WRITER_PROOF_DIR)/patched/rtl/
+	patch -p1 --batch --fuzz=0 -d $(WRITER_PROOF_DIR)/patched < $(WRITER_PROOF_PATCH)
+	cp $(WRITER_PROOF_DIR)/patched/rtl/srs_back_writer.sv $(WRITER_PROOF_DIR)/src/
+	python3 formal/writer_miter.py --out $(WRITER_PROOF_DIR)/src
+	cd $(WRITER_PROOF_DIR) && sby -f writer_proof.sby $(WRITER_PROOF_TASK) > sby.log 2>&1; \
+	  status=$$?; grep -E "summary|DONE" sby.log; \
+	  if [ $$status -ne 0 ] || [ "$$(cat writer_proof_$(WRITER_PROOF_TASK)/status 2>/dev/null | cut -d' ' -f1)" != PASS ]; then \
+	    echo "writer-proof: no pass, see $(WRITER_PROOF_DIR)/sby.log"; exit 1; fi
+
 test:
 	python3 -m pytest -q tests
 

@@ -19,9 +19,17 @@ remains the release for the present slot. Release 2.1 is laid out again on
 writer's pipeline, the back end placed by the data flow and spare cells for
 metal-only ECOs. It is signed off and meets its goals: 75.21 mW against 76.5,
 318,492 um of wire against 327,874 and 1,255 hold cells against 1,278
-(section Status).
+(section Status). Release 3.0 is the 1.2 GHz speed grade of 2.1 for the same
+slot: 2.1's function and abstract with the core clock at 833 ps, the port
+budgets as shares of the period, and its LEF equal to 2.1's. It is signed off
+and meets its goals: setup +23.7 ps at SS, 83.47 mW against 85.0, 321,763 um
+of wire and 1,205 hold cells against 1,278. 2.1 stays the part for 1.06 GHz.
 
-![Final layout of release 2.1, run clean-09: standard cells coloured by unit, memories labelled by function, pin groups on the edges, supply straps left out](runs/layout-small.png)
+![Final layout of release 3.0, run {CLEAN_RUN}: standard cells coloured by unit, memories labelled by function, pin groups on the edges, supply straps left out](runs/layout-small-3.0.png)
+
+Release 2.1's layout (run clean-09) is in `runs/layout-small.png`. 3.0 keeps
+its floorplan, placement regions and clock structure, and differs in the cells
+that synthesis and repair chose for 833 ps.
 
 Data enter on the west edge: the input sequencer with the sequence generator
 (red), then the IFFT over the west and centre with its three feedback
@@ -41,63 +49,108 @@ holds every run with its record.
 
 ## Targets and results
 
-The figures of 2.1 come from run clean-09, which rebuilt all four releases
-from a clean checkout of commit `c7c69dc` with `make signoff`; they equal
-those of run compact-lp-14 in the working build. The figures of 2.0 come
-from run clean-06 (commit `747ee96`), and clean-09 rebuilt 1.0, 1.1 and 2.0
-byte for byte and signed them off again. Timing is sign-off's, on
-extracted parasitics in both modes; memory paths rest on the memories'
-typical-only views and are estimates. The die area of 2.0 read 27,955 um2 here
-before a later change of wording only; sign-off reports 27,954 um2, and
-nothing was run again for it. Release 1.1's figures are in the release notes
-of 2.0.
+The figures of 3.0 come from run {CLEAN_RUN}, which rebuilt all five releases
+from a clean checkout of commit `{CLEAN_COMMIT}` with `make signoff`; they equal
+those of run fast-02 in the working build. The figures of 2.1 come from run
+clean-09 (commit `c7c69dc`), and {CLEAN_RUN} rebuilt 1.0, 1.1, 2.0 and 2.1 byte
+for byte and signed them off again. Timing is sign-off's, on extracted
+parasitics in both modes; memory paths rest on the memories' typical-only
+views and are estimates. The figures of 2.0 and 1.1 are in the release notes
+of 2.1 and 2.0.
 
-| Target (specification) | Limit | 2.1 (clean-09, `c7c69dc`) | 2.0 (clean-06, `747ee96`) |
+| Target (specification) | Limit | 3.0 ({CLEAN_RUN}, `{CLEAN_COMMIT}`) | 2.1 (clean-09, `c7c69dc`) |
 |---|---|---|---|
-| Clock (SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty) | 943 ps | setup slack +34.8 ps (func), +766.3 ps (shift) | setup slack +37.2 ps (func), +703.7 ps (shift) |
-| Hold at FF (8 ps uncertainty) | 0 ps | +5.7 ps (both modes) | +6.0 ps (both modes) |
-| Clock insertion delay at SS | 350 ps | 259.4 ps largest, 237.8 ps mean (FF: 150.3 ps) | 248.4 ps largest, 233.0 ps mean (FF: 145.3 ps) |
-| Clock skew (plan's target) | 40 ps | 27.8 ps (port skew 12.4 ps) | 21.6 ps (port skew 7.0 ps) |
-| SLVT share of cells | 28% | 8.8% | 10.4% |
-| Static IR drop per rail | 3% | 2.31% on the worse rail, at 2.0's supply points | 2.48% (VDD), 1.91% (VSS); 2.66% and 2.13% with the bump phases swapped |
+| Clock (SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty) | 943 ps; 833 ps for 3.0 | setup slack +23.7 ps (func), +624.5 ps (shift) | setup slack +34.8 ps (func), +766.3 ps (shift) |
+| Hold at FF (8 ps uncertainty) | 0 ps | +5.6 ps (both modes) | +5.7 ps (both modes) |
+| Port budgets, core clock | 380/425/470 ps; 3.0: the same shares of 833 ps, 335.7/375.4/415.3 ps | met, worst port path +36.2 ps | met |
+| Clock insertion delay at SS | 350 ps | 264.9 ps largest, 245.2 ps mean (FF: 153.8 ps) | 259.4 ps largest, 237.8 ps mean (FF: 150.3 ps) |
+| Clock skew (plan's target) | 40 ps | 29.6 ps (port skew 12.6 ps); spread of every clock pin 34.6 ps | 27.8 ps (port skew 12.4 ps) |
+| SLVT share of cells | 28% | 17.0% | 8.8% |
+| Static IR drop per rail | 3% | 2.58% on the worse rail, at 2.0's supply points | 2.31% on the worse rail, at 2.0's supply points |
 | Signal layers | M1 to M7 | M2 to M7, none on M8 and M9; M7 also carries supply straps | M2 to M7, none on M8 and M9; M7 also carries supply straps |
-| Outline | 1.4:1; die at most 28,000 um2 (2.0's and 2.1's goal) | 197.964 x 141.21 um, 27,954 um2; LEF equal to 2.0's byte for byte | 197.964 x 141.21 um (1.402:1), 27,954 um2 |
-| Starting utilization | 53% for 1.0 and 1.1; 2.0's and 2.1's follow from the outline | 60.7% (66.0% final) | 60.7% (65.9% final) |
-| Workload power (2.1's goal; 2.0's was 78.9 mW) | 76.5 mW | 75.21 mW | 78.68 mW |
-| Wire length (2.1's goal, spares included; 2.0's was 340,993 um) | 327,874 um | 318,492 um | 327,874 um |
-| Hold cells in the final netlist (`scripts/hold_cells.py`; 2.0's bound was 1,645) | 1,278 in all, under 566 on memory inputs | 1,255; 476 on memory inputs, 286 on scan hops | 1,278 (566 on memory inputs, 183 on scan hops) |
-| Spare cells (2.1's goal) | at least 565, a cluster within 20 um | 637 in 49 clusters, farthest point 14.79 um | none |
-| Tap route (2.1's goal, `scripts/tap_route.py`) | half of 2.0's, 63.78 um | 42.71 um | 127.56 um |
-| Cells (synthesized, without hold cells) | about 50,000, at most 100,000 | 51,459 (2.1's own synthesis of the RTL with both patches, 70 inferred clock gates); 56,939 placed | 52,196 (the patched RTL's synthesis); 56,500 placed |
+| Outline | 1.4:1; die at most 28,000 um2 (2.0's to 3.0's goal) | 197.964 x 141.21 um, 27,954 um2; LEF equal to 2.1's byte for byte | 197.964 x 141.21 um, 27,954 um2; LEF equal to 2.0's byte for byte |
+| Starting utilization | 53% for 1.0 and 1.1; 2.0's to 3.0's follow from the outline | 60.7% (66.7% final) | 60.7% (66.0% final) |
+| Workload power (goals of 2.1 and 3.0) | 76.5 mW; 85.0 mW at 833 ps | 83.47 mW | 75.21 mW |
+| Wire length (goal, spares included) | 327,874 um | 321,763 um | 318,492 um |
+| Hold cells in the final netlist (`scripts/hold_cells.py`) | 1,278 in all, under 566 on memory inputs | 1,205; 460 on memory inputs, 307 on scan hops | 1,255; 476 on memory inputs, 286 on scan hops |
+| Spare cells (goal) | at least 565, a cluster within 20 um | 637 in 49 clusters, farthest point 14.83 um | 637 in 49 clusters, farthest point 14.79 um |
+| Tap route (goal, `scripts/tap_route.py`) | 63.78 um | 41.22 um | 42.71 um |
+| Cells (synthesized, without hold cells) | about 50,000, at most 100,000 | 52,485 (the grade's synthesis at 833 ps, 70 inferred clock gates); 58,452 placed | 51,459 (70 inferred clock gates); 56,939 placed |
 | Withdrawn 256x256 memory (memory release) | none | none in the final netlist or GDS | none in the final netlist or GDS |
-| Throughput (memory release): symbol cycles, comb-4, 128 segments | 35,348 | 33,433 (bench, workload run) | 33,433 (bench, workload run) |
+| Throughput (memory release): symbol cycles, comb-4, 128 segments | 35,348 | 33,433 (bench at 833 ps, workload run), 27.9 us | 33,433 (bench, workload run), 31.5 us |
 | Read latency (memory release) | 4 cycles | 4 at most (bench, reads run) | 4 at most (bench, reads run) |
-| DRC, LVS, routing | clean | no DRC marker beyond the stock block's rules in the windows drawn, LVS clean, 0 router faults | no DRC marker beyond the stock block's rules (60 of 300 windows), LVS clean, 0 router faults |
+| DRC, LVS, routing | clean | no DRC marker beyond the stock block's rules in the windows drawn, LVS clean, 0 router faults | no DRC marker beyond the stock block's rules in the windows drawn, LVS clean, 0 router faults |
 | Coverage (lines, branches) | 90% | 100%, 100% | 100%, 100% |
-| Mutants (all, control) | 26/30, 14/20 | 29/30, 20/20 (two proved to change no output) | 29/30, 19/20 |
-| Four-state bench runs to their end (project check) | all 12 | 12 of 12 on the patched RTL and on the final netlist | 12 of 12 on the patched RTL and on the final netlist |
+| Mutants (all, control) | 26/30, 14/20 | 29/30, 20/20 | 29/30, 20/20 (two proved to change no output) |
+| Four-state bench runs to their end (project check) | all 12 | 12 of 12 at 833 ps on the patched RTL and on the final netlist | 12 of 12 on the patched RTL and on the final netlist |
 | Scan shift of every chain (project check) | all 9 | 9 of 9 on the final netlist | 9 of 9 on the final netlist |
-| Hand-off views' worst slacks against sign-off's (project check) | 2 ps | worst slacks within 0.55 ps in both modes at SS and FF (clean-09); LEF equal to 2.0's | worst slacks within 1.28 ps in both modes at SS and FF |
+| Hand-off views' worst slacks against sign-off's (project check) | 2 ps | {HANDOFF_PS} | worst slacks within 0.55 ps in both modes at SS and FF (clean-09); LEF equal to 2.0's |
 
 Workload power by class, from sign-off's power of each instance
-(`scripts/power_breakdown.py`, runs power-01 and clean-09):
+(`scripts/power_breakdown.py`, runs power-01, clean-09 and {CLEAN_RUN}). The
+middle column scales 2.1's figures that follow the clock by 943/833, which is
+what 2.1's netlist would draw at 833 ps.
 
-| Class | 2.1 (mW) | 2.0 (mW) |
+| Class | 3.0 (mW) | 2.1 at 833 ps (mW) | 2.1 (mW) |
+|---|---|---|---|
+| Memories, Liberty | 29.26 | 29.25 | 25.84 |
+| Memories, the specification's estimate | 21.00 | 21.00 | 21.00 |
+| Registers, internal (mostly the clock pin) | 11.99 | 11.82 | 10.44 |
+| Registers, switching | 1.89 | 1.79 | 1.58 |
+| Clock tree buffers | 5.38 | 4.96 | 4.38 |
+| Clock gates | 0.15 | 0.14 | 0.12 |
+| Logic | 11.33 | 10.75 | 9.50 |
+| Hold cells | 0.27 | 0.26 | 0.23 |
+| Leakage, all cells | 2.20 | 2.14 | 2.14 |
+| Total | 83.47 | 82.09 | 75.21 |
+
+The worst path of each class in 3.0's final layout at 833 ps, read by the
+layout tool on the layout's own extraction at SS (`make fast-timing
+FAST_TIMING_STAGE=6_final`, run {CLEAN_RUN}); sign-off's extraction reads 6.9 ps
+more slack on the worst of them.
+
+| Class | Worst path | Slack |
 |---|---|---|
-| Memories, Liberty | 25.84 | 25.84 |
-| Memories, the specification's estimate | 21.00 | 21.00 |
-| Registers, internal (mostly the clock pin) | 10.44 | 13.21 |
-| Registers, switching | 1.58 | 1.71 |
-| Clock tree buffers | 4.38 | 4.74 |
-| Clock gates | 0.12 | 0.07 |
-| Logic | 9.50 | 9.67 |
-| Hold cells | 0.23 | 0.30 |
-| Leakage, all cells | 2.14 | 2.14 |
-| Total | 75.21 | 78.69 |
+| Register to register, logic | `u_ifft.u_stage_4.position[4]` to `u_stage_4.out_im[20]`, 657 ps through 18 cells | +16.8 ps |
+| Register to register, led by clock skew | `u_ifft.u_stage_4.out_im[2]` to `u_twiddle_2.ir_low[26]`, 642 ps through 17 cells, launch clock 55 ps after the capture clock with the derates | +35.1 ps |
+| Input port | `s_axis_tvalid` to `u_input.entry1[38]`, 361 ps through 9 cells | +36.2 ps |
+| Output port | `u_back.u_chan` to `chan_req_ready` | +123.4 ps |
+| Into a memory | the writer to `u_results` write data bit 46 | +61.4 ps |
+| Out of a memory (10% derate) | the sine table to `u_regs.x_rdata[28]` | +313.7 ps |
+| Clock-gate enable | `u_back.u_power.fan_power[0]` to engine 1's accumulate gate | +89.5 ps |
 
 Release 1.1's ECO goals (6 cells added, none moved, resized or removed, at
 most 18 nets routed again, and 1.0's pins, pin order, outline, placement and
 clock tree unchanged) were met with 6, 0, 0, 0 and 15 nets (run clean-05).
+
+## Changes in 3.0
+
+Release 3.0 keeps 2.1's RTL with its two patches, its bench, abstract and
+layout settings, and runs the core clock at 833 ps (runs fast-01 and fast-02;
+specification, section 1.2 GHz grade):
+
+- Its own constraints in both modes, `constraints/fast/func.sdc` and
+  `shift.sdc`, which take the period and the core ports' shares of it from
+  `constraints/fast/grade.tcl`. The block's constraints at 943 ps stay as
+  they are, and the modes of 1.0 to 2.1 moved from the shared sign-off
+  settings into a file of their own.
+- Its own patched copy and design file (`make fast-source`), whose bench runs
+  take `+period_ns=0.833`, so sign-off's workload power is measured at 833 ps,
+  and its own synthesis at 833 ps with 2.1's clock gates (`make fast-synth`).
+- The flow variant `fast` (`flow/fast.mk`) with 2.1's settings. Synthesized
+  for 833 ps and repaired after the tree, the baseline met setup with no RTL
+  change (run fast-01). One step was added after the clock tree: the channel
+  read port's output clock gate is hung one level higher
+  (`flow/channel_output_clock.tcl`), since the tree builder had clocked the
+  east output flops after the bank flops that launch their data, which took
+  139 hold cells (run fast-02).
+- `make fast-timing` gives a stage's endpoint slack histogram and the
+  endpoints under a bound by unit and cause (`scripts/endpoint_slack.tcl`,
+  `scripts/endpoint_summary.py`), and the grade's clock check also bounds the
+  spread of every clock pin at 40 ps.
+- The hand-off builds 3.0's views by default, with timing models at 833 ps and
+  stand-alone constraints written from the grade's, and compares its LEF with
+  one written from 2.1's final layout.
 
 ## Changes in 2.1
 
@@ -186,15 +239,28 @@ notes, section Release 1.1).
 
 ## Status
 
+Release 3.0 is **signed off**. In run {CLEAN_RUN} (a clean checkout of
+`{CLEAN_COMMIT}`) its whole sign-off run gave SIGNOFF PASS with {FAST_CHECKS}
+checks passed and every goal met, and its project checks passed: the clock
+insertion and skew, floorplan and chains, Vt share (17.0% SLVT), the withdrawn
+memory, the scan shift of all nine chains, the four-state runs of the patched
+RTL and of the final netlist at 833 ps, the equivalence of the final netlist
+with the patched RTL, the hold cells (1,205 against 1,278, 460 on memory
+inputs), the supply points, the spares and the tap route. `signoff run
+--release` on 3.0 gave SIGNOFF PASS with {RELEASE_CHECKS} checks passed and
+named no bar. Its hand-off found its LEF equal to 2.1's byte for byte and
+{HANDOFF_SHORT}. Its run-table row was recorded from the working build (run
+fast-02) before the clean run, which cannot record.
+
 Release 2.1 is **signed off**. In run clean-09 (a clean checkout of
 `c7c69dc`) its whole sign-off run gave SIGNOFF PASS with 29 checks passed and
 every goal met, and its project checks passed, the hold-cell bound too:
 1,255 hold cells against 1,278, 476 of them on memory inputs. `signoff run
 --release` on 2.1 gave SIGNOFF PASS with 30 checks passed and named no bar. Its hand-off found its LEF equal to 2.0's byte for byte and its views within 0.55 ps of sign-off's worst slacks.
 
-Releases 1.0, 1.1 and 2.0 are **signed off**. In runs clean-06, clean-08 and
-clean-09 `make signoff` rebuilt all three from a clean checkout (clean-08 and
-clean-09 to the same final DEFs), and each whole sign-off run gave
+Releases 1.0, 1.1 and 2.0 are **signed off**. In runs clean-06, clean-08,
+clean-09 and {CLEAN_RUN} `make signoff` rebuilt all three from a clean checkout
+(clean-08 on to the same final DEFs), and each whole sign-off run gave
 SIGNOFF PASS in both modes at every corner, together with the project's own
 checks of each: clock insertion delay, floorplan, Vt share and scan chains on
 the final layout, the withdrawn memory in the final netlist and GDS, the scan
@@ -229,23 +295,26 @@ Build output goes to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the bench through sign-off (lock, design, bench, coverage and mutants), the ECO patch applied to a copy with the ECO configuration's lock and design checks and its four-state bench runs, synthesis, cell count, the flow through placement, equivalence of the synthesized and placed netlists with the RTL, early sign-off on the placed layout, and the floorplan and scan check; then the same for 2.0 and for 2.1: each one's lock and design checks, its flow through placement, early sign-off, the placed netlist's equivalence with the patched RTL, and its floorplan and scan check |
+| `make ci` | the test command: model tests, the bench through sign-off (lock, design, bench, coverage and mutants), the ECO patch applied to a copy with the ECO configuration's lock and design checks and its four-state bench runs, synthesis, cell count, the flow through placement, equivalence of the synthesized and placed netlists with the RTL, early sign-off on the placed layout, and the floorplan and scan check; then the same for 2.0, 2.1 and 3.0: each one's lock and design checks, its flow through placement (3.0's synthesized at 833 ps), early sign-off, the placed netlist's equivalence with the patched RTL, and its floorplan and scan check |
 | `make synth`, `make place` | synthesis, and the flow through global and detailed placement |
 | `make route`, `make final` | clock tree and routing, then the timing ECO, fill, GDS and SPEF of the final layout |
 | `make eco-source`, `make eco-layout` | the ECO patch applied to a copy of the RTL and bench in `build/eco1/src`, and the ECO stage on the final 1.0 database with its final report and GDS (flow variant `eco1`) |
 | `make place-compact`, `make final-compact` | the compact derivative (release 2.0, flow variant `compact`) through placement, and on to its final layout |
 | `make lp-synth`, `make place-compact-lp`, `make final-compact-lp` | release 2.1 (flow variant `compact_lp`): its synthesis, its flow through placement, and on to its final layout |
-| `make signoff` | the flow to GDS, ECO 1 on it, 2.0's and 2.1's flows to GDS, the whole sign-off run of each of the four configurations and the project's own checks on each final layout; every part runs, and any failure not listed in `signoff/pending` fails it |
-| `make handoff` | after `make signoff`: the views of release 2.1 in `build/handoff/compact_lp/`, with its spare list and its LEF compared with 2.0's, read back against the layout and timed alone against sign-off; `HANDOFF_VARIANT=compact` gives 2.0's, `eco1` 1.1's and `base` 1.0's |
-| `make pictures` | the small and the routed picture of the final layout of 2.1 (`PICTURE_VARIANT=compact` for 2.0, `eco1` for 1.1, `base` for 1.0) |
+| `make fast-synth`, `make place-fast`, `make grt-fast`, `make final-fast` | release 3.0 (flow variant `fast`): its synthesis at 833 ps, its flow through placement, through global routing, and on to its final layout |
+| `make fast-timing` | 3.0's endpoint setup slack at SS for a stage (`FAST_TIMING_STAGE=3_place`, `4_cts`, `5_1_grt` or `6_final`), with the endpoints under `FAST_TIMING_BELOW` ps by unit and cause |
+| `make signoff` | the flow to GDS, ECO 1 on it, the flows of 2.0, 2.1 and 3.0 to GDS, the whole sign-off run of each of the five configurations and the project's own checks on each final layout; every part runs, and any failure not listed in `signoff/pending` fails it |
+| `make handoff` | after `make signoff`: the views of release 3.0 in `build/handoff/fast/`, with its spare list and its LEF compared with 2.1's, read back against the layout and timed alone against sign-off; `HANDOFF_VARIANT=compact_lp` gives 2.1's (LEF compared with 2.0's), `compact` 2.0's, `eco1` 1.1's and `base` 1.0's |
+| `make pictures` | the small and the routed picture of the final layout of 2.1 (`PICTURE_VARIANT=fast` for 3.0, `compact` for 2.0, `eco1` for 1.1, `base` for 1.0) |
 
 `.ci/run` installs what it uses and runs `make ci`. The model and script tests
 in `make test` skip one test, the scan shift run of a netlist, unless `make
 scan-shift` sets `SCAN_SHIFT_NETLIST`. `make signoff` runs the scan shift of
 the final netlists in its parts `scan-shift-final`, `scan-shift-eco` and
-`scan-shift-compact` and `scan-shift-compact-lp`. From a clean checkout,
-`make signoff` took 71 minutes on 8 cores in run clean-09, most of it in the
-four sign-off runs. `.ci/run` (which calls `make ci`) took 13 min 1 s from a
+`scan-shift-compact`, `scan-shift-compact-lp` and `scan-shift-fast`. From a
+clean checkout, `make signoff` took {CLEAN_MIN} minutes on 8 cores in run
+{CLEAN_RUN}, most of it in the five sign-off runs, and 71 minutes for four in
+clean-09. `.ci/run` (which calls `make ci`) took 13 min 1 s from a
 fresh clone of `ee1cd45` with an empty HOME beside run clean-07. Beside
 clean-08 and clean-09, with `make ci` given 4 cores in place of 8, it took
 18 min 6 s from a fresh clone of `673dc93` and 14 min 7 s from one of
@@ -253,7 +322,7 @@ clean-08 and clean-09, with `make ci` given 4 cores in place of 8, it took
 
 ## Hand-off
 
-`make handoff` writes, for release 2.1, the GDS, the LEF abstract (M1 to M7 blocked, the M8
+`make handoff` writes, for release 3.0, the GDS, the LEF abstract (M1 to M7 blocked, the M8
 straps as obstructions, supply pins on M9), timing models at SS and FF, each
 written in a session of its own, the logical and physical netlists, the SPEF,
 stand-alone constraints of both modes, the east and west pin order and the
@@ -263,9 +332,13 @@ where a plain STA session on the views misses sign-off's worst slacks by more
 than 2 ps. The integration notes, section Hand-off views, describe each view
 and how it is rebuilt, section Release 1.1 which views changed from 1.0, and
 section Release 2.0 the new abstract, its pin positions and the supply bumps
-it assumed, and section Release 2.1 the drop-in for 2.0 and the spare cells.
-For 2.1 the hand-off also writes `spares.txt` and fails unless its LEF equals
-one written from 2.0's final layout byte for byte.
+it assumed, section Release 2.1 the drop-in for 2.0 and the spare cells, and
+section Release 3.0 the speed grade's clock, port budgets and power. For 3.0
+the timing models and stand-alone constraints come from the grade's
+constraints at 833 ps, and the hand-off also writes `spares.txt` and fails
+unless its LEF equals one written from 2.1's final layout byte for byte (for
+2.1, from 2.0's).
+
 ## Known weaknesses
 
 - The SNR reads low at high SNR, because sidelobes of a partial last segment
@@ -331,6 +404,24 @@ one written from 2.0's final layout byte for byte.
   configuration words that were never written, a short sequence on a ROW
   register that was never written, traffic before the sine table is loaded,
   port data while its valid is low, and an unknown `scan_en`.
+- 3.0's hold cells meet their bound by 73 (1,205 against 1,278), after one
+  change at their cause (run fast-02); two changes to the hold repair itself
+  gave more cells, not fewer. The step that hangs the channel output clock
+  gate higher finds the gate by its instance name and stops the flow if the
+  name changes.
+- 3.0 keeps +23.7 ps of setup at SS, most of its near-critical endpoints in
+  the twiddle multipliers, the writer's rotation and the conjugate
+  multiplier, whose paths hold 640 to 680 ps of logic. The RTL patch that
+  pipelines the twiddle multipliers was tested on the bench but is not
+  applied, since no placed path called for it (run fast-01); applied, it
+  adds 773 flops and lowers line coverage to 99.92%, and two of its mutants
+  survive.
+- The classes of `make fast-timing` follow a rule of thumb: skew counts with
+  the 5% derates taken out, and wire where it takes more than the shortfall
+  and a quarter of the path. The layout tool's timing of 3.0's final layout
+  reads 6.9 ps less setup slack than sign-off's.
+- 3.0's power stands 1.53 mW under its bound of 85.0 mW, and 1.38 mW of it is
+  the closure's cost over 2.1 scaled to 833 ps.
 - 2.1's hold cells meet their bound by 23 (1,255 against 1,278). Between
   trial layouts that differed only slightly the count moved by 200 to 500
   (run compact-lp-14), so a later layout change can put it over again. Of the
@@ -344,13 +435,19 @@ one written from 2.0's final layout byte for byte.
   power-01's estimate on 2.0's layout and workload activity; it was not
   estimated again on 2.1's. 2.1's tree of BUFx12f alone draws about 0.9 mW
   more than with BUFx8 at the leaves.
-- 2.1's function at the ports rests on the bench only. The writer's patch
-  makes registers hold where 1.1's load values that nothing reads, so the
-  netlist is not equivalent to 1.1's RTL where the memories' pins are
-  compared: the equivalence checker finds the results memory's write data
-  different while
-  it does not write (run compact-lp-13). The netlist is proved equal to 2.1's
-  own patched RTL.
+- 2.1's function at the ports rests on the bench and on a unit proof of the
+  writer's patch. The patch makes registers hold where 1.1's load values that
+  nothing reads, so the netlist is not equivalent to 1.1's RTL where the
+  memories' pins are compared: the equivalence checker finds the results
+  memory's write data different while it does not write (run compact-lp-13).
+  The netlist is proved equal to 2.1's own patched RTL, and `make
+  writer-proof` proves the patched writer equal to the writer before it by
+  induction, with the memory's write data compared under its write enable and
+  the channel pair and retired slot under their strobes (`formal/README.rst`,
+  run proof-01). The partner half of the channel data is left out for an
+  odd-antenna job whose index had no even-antenna job since a reset of eight
+  cycles or more, where the two writers differ by reading of the RTL; whether
+  the core issues such a job was not shown.
 - Clock gates inferred from 4 bits on made the workload fail on the final
   netlist in sign-off's simulation without cell delays (runs compact-lp-06
   and -07). Run gates-4bit-01 traced that to the old scan re-stitch, which

@@ -83,7 +83,10 @@ had no row in the run table yet::
   PASS  goals        5 of 5 items passed
   SIGNOFF FAIL sandbank_srs_fast (not signed off): 29 passed; failed: record
 
-The skew that sign-off reads is 29.6 ps, and 12.6 ps at the port registers.
+The step fixed no setup endpoint, since none failed, and cost nothing in
+power (83.470 to 83.473 mW). The placed cells fell from 58,667 to 58,452 with
+the 133 hold cells fewer. The skew that sign-off reads is 29.6 ps, and 12.6 ps
+at the port registers.
 Setup fell from +30.7 to +23.7 ps at SS: the output flops now take their data
 from the bank flops a level earlier, and their worst setup path keeps more
 than the 20 ps that the step demands. Power is unchanged at 83.47 mW, and the

@@ -465,3 +465,55 @@ that an ECO has used counts as in use in the next list. In the channel
 store's east pin channel a point can lie up to 64 um from a cluster, so an ECO
 on a memory input there takes its gates from the cluster at the channel's
 mouth.
+
+Release 3.0
+===========
+
+Release 3.0 runs the core clock at 833 ps (1.2 GHz) for the SoC's higher
+speed grade (Sandbank-SRS release 3.0 notes). It fits the same slot as 2.1
+and 2.0: its LEF is 2.1's byte for byte, so the outline, pin shapes, layers
+and order, the M8 straps and the M9 supply pins, and the supply bumps do not
+change. ``make handoff`` fails if the LEF differs from one written from 2.1's
+final layout by the same script. The function at the ports is 2.1's. The GDS,
+both netlists, the SPEF, the timing models, the scan chains, the spare list
+and both modes' stand-alone constraints are new, and the models and
+constraints are written from the grade's constraints at 833 ps.
+
+``make handoff`` read the 3.0 views of run clean-10 (a clean checkout of
+``1a8b33e``) back and timed them alone from the grade's stand-alone
+constraints. Their worst slacks equal sign-off's within 0.66 ps (shift, FF,
+hold: 6.23 ps against 5.58 ps), and setup at SS is 23.75 ps in both.
+
+The register clock stays at 200 MHz and the shift clocks at 100 MHz. The
+core clock's port budgets are the specification's shares of the period, so
+a neighbour on the same faster clock gets the same share of its cycle.
+
+=====================  ==========  ===========  ============
+Ports                  Clock       In (ps)      Out (ps)
+=====================  ==========  ===========  ============
+West, ``s_axis_*``     clk_core    335.7        335.7
+East, ``chan_*``       clk_core    375.4        415.3
+North, ``res_*``       clk_core    335.7        335.7
+South, ``reg_*``       clk_reg     2,250        2,250
+``scan_*``, func       either      300          300
+``scan_*``, shift      either      3,000        3,000
+=====================  ==========  ===========  ============
+
+As for 2.1, the budgets count from the mean clock arrival at the block's
+registers, about 235 ps after the ``clk_core`` pin at SS. The asynchronous
+resets and the register port's crossings are bounded by 833 ps in both
+modes. In shift mode the functional ports keep the block's budgets of 425 ps
+in and 470 ps out.
+
+At 833 ps sign-off gives 83.47 mW for one instance in the comb-4 workload
+(the specification's memory estimates included, run clean-10), so the SoC's sixteen
+instances draw about 1.34 W, against 1.20 W for sixteen of 2.1 at 1.06 GHz.
+Of the 8.26 mW over 2.1, 6.88 mW come from the clock alone and 1.38 mW from
+the closure (release 3.0 notes, section Power by class). The IR drop is
+2.58% of the supply on the worse rail at 2.0's supply points. 3.0 is not a
+low-power part for 2.1's slot at 1.06 GHz. Run there, with the parts that
+follow the clock scaled by 833/943, its larger and faster cells would draw
+about 76.4 mW against 2.1's 75.21 mW, so 2.1 stays the part for that grade.
+
+The comb-4 workload symbol takes 33,433 cycles, 27.9 us of the 33.3 us
+symbol at 833 ps, and the read latency stays at 4 cycles.

@@ -157,17 +157,21 @@ release 2.0's outline (197.964 x 141.21 um).
 Release 3.0's runs, the 1.2 GHz grade (flow variant ``fast``), and the
 rebuild of 2.1 with clock gates from 4 bits. Overflow is the global router's
 last count of tracks over, with no edge short of tracks, and sign-off found no
-routing fault or DRC marker in either fast run.
+routing fault or DRC marker in any of the grade's runs.
 
 ==============  ===========  ===============  ========  ========  =========  ========  =======  ===============
 Run             Commit       Stage            WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Cells
 ==============  ===========  ===============  ========  ========  =========  ========  =======  ===============
 fast-01         ``97e8658``  sign-off, 3.0    +30.7     0.0       +6.5       3         0        52,485 / 58,667
 fast-02         ``ec37a38``  sign-off, 3.0    +23.7     0.0       +5.6       1         0        52,485 / 58,452
+clean-10        ``1a8b33e``  sign-off, five   +23.7     0.0       +5.6       1         0        52,485 / 58,452
 gates-4bit-01   ``af7968e``  gatesim, 2.1     +9.8      0.0       +6.0       not read  not run  51,613 / 56,788
 ==============  ===========  ===============  ========  ========  =========  ========  =======  ===============
 
 fast-01 is the grade's baseline, release 2.1's settings at 833 ps, and
 fast-02 adds the channel output clock at the cause of the hold cells.
+clean-10 rebuilt all five releases from a clean checkout; its row gives 3.0's
+figures, and 1.0 to 2.1 came out as in clean-09. proof-01, the writer's unit
+proof, has no layout and no row.
 gates-4bit-01 gives the flow's final report, not sign-off's, since only the
 design and gate-level simulation checks ran on it.

@@ -1,0 +1,138 @@
+=========================
+Sandbank-SRS release 3.0
+=========================
+
+Release 3.0 is the 1.2 GHz speed grade of release 2.1, for the SoC's higher
+grade. Its core clock runs at 833 ps instead of 943 ps, with the port budgets
+of the core clock as the specification's shares of the period. The function
+at the ports is 2.1's (the frozen RTL with ECO 1's patch and the writer's
+stage enables, and the same bench), and the abstract is 2.1's: the LEF equals
+2.1's byte for byte, so 3.0 goes into the same slot as 2.1 and 2.0
+(specification, section 1.2 GHz grade). Release 2.1 stays the part for
+1.06 GHz.
+
+Release 3.0 is signed off and meets every goal: setup +23.7 ps at SS,
+83.47 mW against 85.0 mW, 321,763 um of wire against 327,874 um, 17.0% SLVT
+cells, and 1,205 hold cells against 1,278.
+
+Runs
+====
+
+Run clean-10 rebuilt releases 1.0, 1.1, 2.0, 2.1 and 3.0 from a clean
+checkout of ``1a8b33e`` with ``make signoff`` on 8 cores (106
+minutes). All five gave SIGNOFF PASS with every project check, and the final
+DEFs of 1.0, 1.1, 2.0 and 2.1 kept their SHA-256 (``b4039415...``,
+``2a462285...``, ``5bebb4db...``, ``8f818fc8...``). 3.0's final DEF
+(``06db872f...``) equals that of run fast-02 in the working build, whose
+record gives the cause and trials behind it, as fast-01's gives the baseline.
+``signoff run --release`` on 3.0 gave SIGNOFF PASS with 30
+checks passed, the record among them.
+
+What changed from 2.1
+=====================
+
+* The grade's own constraints in both modes, which take the period and the
+  port shares from one file (``constraints/fast/``). In shift mode the
+  functional ports keep the block's shift budgets, and the resets and
+  crossings are bounded by 833 ps.
+* Synthesis at 833 ps, with 2.1's clock gates and exceptions. It gives
+  52,485 cells against 2.1's 51,459, and builds the twiddle and rotation
+  products wider than at 943 ps.
+* The layout settings are 2.1's, with one change after the clock tree: the
+  channel read port's output clock gate is hung one level higher, so the east
+  output flops are not clocked after the bank flops that launch their data
+  (run fast-02). This took their hold cells from 139 to 11.
+* No RTL change. A patch that pipelines the twiddle multipliers in three
+  stages was written and tested, but no placed path of the grade misses on
+  logic depth, so it is not applied (run fast-01).
+* The bench runs at 833 ps, and sign-off takes the workload's activity from
+  that run.
+
+Goals
+=====
+
+The goals were committed in ``signoff/sandbank_srs_fast.toml`` and in the
+project's checks before 3.0's first sign-off run. The power bound's basis is
+in the specification, section 1.2 GHz grade.
+
+=========================================  ===================  =====================
+Goal                                       Bound                3.0 (clean-10)
+=========================================  ===================  =====================
+Setup at SS, hold at FF, both modes        at least 0           +23.7 ps, +5.6 ps
+Workload power at 833 ps                   85.0 mW              83.47 mW
+Wire length, spares included               327,874 um           321,763 um
+SLVT share of cells                        28%                  17.0%
+Hold cells                                 1,278                1,205
+Hold cells on memory inputs                565                  460
+Clock insertion at SS, skew                350 ps, 40 ps        264.9 ps, 29.6 ps
+Spare cells, reach                         565, 20 um           637, 14.83 um
+Tap route                                  63.78 um             41.22 um
+Die area, the same outline                 28,000 um2           27,954 um2
+LEF equal to 2.1's                         byte for byte        equal (clean-10)
+=========================================  ===================  =====================
+
+Figures against 2.1
+===================
+
+====================================  ====================  ====================
+Figure                                2.1 (clean-09)        3.0 (clean-10)
+====================================  ====================  ====================
+Core clock                            943 ps                833 ps
+Setup, SS (func / shift)              +34.8 / +766.3 ps     +23.7 / +624.5 ps
+Hold, FF (both modes)                 +5.7 ps               +5.6 ps
+Clock skew, port skew                 27.8 ps, 12.4 ps      29.6 ps, 12.6 ps
+SLVT share                            8.8%                  17.0%
+IR drop, worse rail                   2.31%                 2.58%
+Cells synthesized, placed             51,459, 56,939        52,485, 58,452
+Hold cells: scan hops                 286                   307
+Hold cells: flop data inputs          305                   241
+Hold cells: memory inputs             476                   460
+Hold cells: other and ports           188                   197
+Wire length                           318,492 um            321,763 um
+Power, workload                       75.21 mW              83.47 mW
+Symbol cycles, read latency           33,433, 4             33,433, 4
+Symbol time                           31.5 us               27.9 us
+====================================  ====================  ====================
+
+Power by class
+==============
+
+2.1's figures scaled by 943/833 show what the faster clock alone would draw.
+Everything above them is the cost of the closure: 1.38 mW, mostly in logic
+and the clock tree, where repair used larger and faster cells.
+
+=====================================  ========  ===============  ========
+Class (mW)                             2.1       2.1 at 833 ps    3.0
+=====================================  ========  ===============  ========
+Memories, Liberty                      25.84     29.25            29.26
+Memories, specification's estimate     21.00     21.00            21.00
+Registers, internal (clock pin)        10.44     11.82            11.99
+Registers, switching                   1.58      1.79             1.89
+Clock tree buffers                     4.38      4.96             5.38
+Clock gates                            0.12      0.14             0.15
+Logic                                  9.50      10.75            11.33
+Hold cells                             0.23      0.26             0.27
+Leakage                                2.14      2.14             2.20
+Total                                  75.21     82.09            83.47
+=====================================  ========  ===============  ========
+
+Hand-off files
+==============
+
+``make handoff`` writes the views of 3.0 into ``build/handoff/fast/``: the
+GDS, the LEF abstract, the timing models at SS and FF at 833 ps, the logical
+and physical netlists, the SPEF, stand-alone constraints of both modes written
+from the grade's constraints, the pin order, the scan chains and
+``spares.txt``. It fails if the LEF differs from one written from 2.1's final
+layout by the same script. In clean-10 it was equal byte for byte, and the views read back equal to the final layout and within 0.66 ps of sign-off's worst slacks in both modes at SS and FF. The integration notes, section
+Release 3.0, say what changes for the SoC.
+
+Open items
+==========
+
+None stands in ``signoff/pending``. The hold cells meet their bound by 73
+cells, and their count moves by tens to hundreds between layouts, so a later
+layout change can put it over again. Setup keeps +23.7 ps at SS, most of it in
+the twiddle multipliers and the writer's rotation, whose paths are 640 to
+680 ps of logic; a later change that slows them takes the RTL patch of run
+fast-01. The weaknesses are in the README.

@@ -25,7 +25,7 @@ budgets as shares of the period, and its LEF equal to 2.1's. It is signed off
 and meets its goals: setup +23.7 ps at SS, 83.47 mW against 85.0, 321,763 um
 of wire and 1,205 hold cells against 1,278. 2.1 stays the part for 1.06 GHz.
 
-![Final layout of release 3.0, run {CLEAN_RUN}: standard cells coloured by unit, memories labelled by function, pin groups on the edges, supply straps left out](runs/layout-small-3.0.png)
+![Final layout of release 3.0, run clean-10: standard cells coloured by unit, memories labelled by function, pin groups on the edges, supply straps left out](runs/layout-small-3.0.png)
 
 Release 2.1's layout (run clean-09) is in `runs/layout-small.png`. 3.0 keeps
 its floorplan, placement regions and clock structure, and differs in the cells
@@ -49,16 +49,16 @@ holds every run with its record.
 
 ## Targets and results
 
-The figures of 3.0 come from run {CLEAN_RUN}, which rebuilt all five releases
-from a clean checkout of commit `{CLEAN_COMMIT}` with `make signoff`; they equal
+The figures of 3.0 come from run clean-10, which rebuilt all five releases
+from a clean checkout of commit `1a8b33e` with `make signoff`; they equal
 those of run fast-02 in the working build. The figures of 2.1 come from run
-clean-09 (commit `c7c69dc`), and {CLEAN_RUN} rebuilt 1.0, 1.1, 2.0 and 2.1 byte
+clean-09 (commit `c7c69dc`), and clean-10 rebuilt 1.0, 1.1, 2.0 and 2.1 byte
 for byte and signed them off again. Timing is sign-off's, on extracted
 parasitics in both modes; memory paths rest on the memories' typical-only
 views and are estimates. The figures of 2.0 and 1.1 are in the release notes
 of 2.1 and 2.0.
 
-| Target (specification) | Limit | 3.0 ({CLEAN_RUN}, `{CLEAN_COMMIT}`) | 2.1 (clean-09, `c7c69dc`) |
+| Target (specification) | Limit | 3.0 (clean-10, `1a8b33e`) | 2.1 (clean-09, `c7c69dc`) |
 |---|---|---|---|
 | Clock (SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty) | 943 ps; 833 ps for 3.0 | setup slack +23.7 ps (func), +624.5 ps (shift) | setup slack +34.8 ps (func), +766.3 ps (shift) |
 | Hold at FF (8 ps uncertainty) | 0 ps | +5.6 ps (both modes) | +5.7 ps (both modes) |
@@ -84,10 +84,10 @@ of 2.1 and 2.0.
 | Mutants (all, control) | 26/30, 14/20 | 29/30, 20/20 | 29/30, 20/20 (two proved to change no output) |
 | Four-state bench runs to their end (project check) | all 12 | 12 of 12 at 833 ps on the patched RTL and on the final netlist | 12 of 12 on the patched RTL and on the final netlist |
 | Scan shift of every chain (project check) | all 9 | 9 of 9 on the final netlist | 9 of 9 on the final netlist |
-| Hand-off views' worst slacks against sign-off's (project check) | 2 ps | {HANDOFF_PS} | worst slacks within 0.55 ps in both modes at SS and FF (clean-09); LEF equal to 2.0's |
+| Hand-off views' worst slacks against sign-off's (project check) | 2 ps | worst slacks within 0.66 ps in both modes at SS and FF (clean-10); LEF equal to 2.1's | worst slacks within 0.55 ps in both modes at SS and FF (clean-09); LEF equal to 2.0's |
 
 Workload power by class, from sign-off's power of each instance
-(`scripts/power_breakdown.py`, runs power-01, clean-09 and {CLEAN_RUN}). The
+(`scripts/power_breakdown.py`, runs power-01, clean-09 and clean-10). The
 middle column scales 2.1's figures that follow the clock by 943/833, which is
 what 2.1's netlist would draw at 833 ps.
 
@@ -106,7 +106,7 @@ what 2.1's netlist would draw at 833 ps.
 
 The worst path of each class in 3.0's final layout at 833 ps, read by the
 layout tool on the layout's own extraction at SS (`make fast-timing
-FAST_TIMING_STAGE=6_final`, run {CLEAN_RUN}); sign-off's extraction reads 6.9 ps
+FAST_TIMING_STAGE=6_final`, run clean-10); sign-off's extraction reads 6.9 ps
 more slack on the worst of them.
 
 | Class | Worst path | Slack |
@@ -239,17 +239,17 @@ notes, section Release 1.1).
 
 ## Status
 
-Release 3.0 is **signed off**. In run {CLEAN_RUN} (a clean checkout of
-`{CLEAN_COMMIT}`) its whole sign-off run gave SIGNOFF PASS with {FAST_CHECKS}
+Release 3.0 is **signed off**. In run clean-10 (a clean checkout of
+`1a8b33e`) its whole sign-off run gave SIGNOFF PASS with 30
 checks passed and every goal met, and its project checks passed: the clock
 insertion and skew, floorplan and chains, Vt share (17.0% SLVT), the withdrawn
 memory, the scan shift of all nine chains, the four-state runs of the patched
 RTL and of the final netlist at 833 ps, the equivalence of the final netlist
 with the patched RTL, the hold cells (1,205 against 1,278, 460 on memory
 inputs), the supply points, the spares and the tap route. `signoff run
---release` on 3.0 gave SIGNOFF PASS with {RELEASE_CHECKS} checks passed and
+--release` on 3.0 gave SIGNOFF PASS with 30 checks passed and
 named no bar. Its hand-off found its LEF equal to 2.1's byte for byte and
-{HANDOFF_SHORT}. Its run-table row was recorded from the working build (run
+its views within 0.66 ps of sign-off's worst slacks. Its run-table row was recorded from the working build (run
 fast-02) before the clean run, which cannot record.
 
 Release 2.1 is **signed off**. In run clean-09 (a clean checkout of
@@ -259,7 +259,7 @@ every goal met, and its project checks passed, the hold-cell bound too:
 --release` on 2.1 gave SIGNOFF PASS with 30 checks passed and named no bar. Its hand-off found its LEF equal to 2.0's byte for byte and its views within 0.55 ps of sign-off's worst slacks.
 
 Releases 1.0, 1.1 and 2.0 are **signed off**. In runs clean-06, clean-08,
-clean-09 and {CLEAN_RUN} `make signoff` rebuilt all three from a clean checkout
+clean-09 and clean-10 `make signoff` rebuilt all three from a clean checkout
 (clean-08 on to the same final DEFs), and each whole sign-off run gave
 SIGNOFF PASS in both modes at every corner, together with the project's own
 checks of each: clock insertion delay, floorplan, Vt share and scan chains on
@@ -312,13 +312,14 @@ in `make test` skip one test, the scan shift run of a netlist, unless `make
 scan-shift` sets `SCAN_SHIFT_NETLIST`. `make signoff` runs the scan shift of
 the final netlists in its parts `scan-shift-final`, `scan-shift-eco` and
 `scan-shift-compact`, `scan-shift-compact-lp` and `scan-shift-fast`. From a
-clean checkout, `make signoff` took {CLEAN_MIN} minutes on 8 cores in run
-{CLEAN_RUN}, most of it in the five sign-off runs, and 71 minutes for four in
-clean-09. `.ci/run` (which calls `make ci`) took 13 min 1 s from a
-fresh clone of `ee1cd45` with an empty HOME beside run clean-07. Beside
-clean-08 and clean-09, with `make ci` given 4 cores in place of 8, it took
-18 min 6 s from a fresh clone of `673dc93` and 14 min 7 s from one of
-`c7c69dc`.
+clean checkout, `make signoff` took 106 minutes on 8 cores in run
+clean-10, most of it in the five sign-off runs, and 71 minutes for four in
+clean-09. `.ci/run` (which calls `make ci`) took 17 min 14 s on its
+8 cores from a fresh clone of `a9949ef` with an empty HOME, beside the release
+run and hand-offs of run clean-10, with 3.0's synthesis, placement, early
+sign-off and equivalence added. Before 3.0 it took 13 min 1 s from a fresh
+clone of `ee1cd45` beside run clean-07, and 14 min 7 s from one of `c7c69dc`
+with 4 cores beside clean-09.
 
 ## Hand-off
 

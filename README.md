@@ -44,7 +44,7 @@ under `doc/` describe the design: the Sandbank-SRS specification (with the
 floorplans of 1.0 and of 2.0, and clocking), the interface (ports, registers
 and every ordering rule), the design review (faults found in the plans, their
 fixes and the tests that cover them) and the integration notes for the SoC
-team. The release notes of 1.0, 1.1, 2.0 and 2.1 stand beside them, and `runs/`
+team. The release notes of 1.0, 1.1, 2.0, 2.1 and 3.0 stand beside them, and `runs/`
 holds every run with its record.
 
 ## Targets and results

@@ -302,6 +302,7 @@ Build output goes to `build/`.
 | `make place-compact`, `make final-compact` | the compact derivative (release 2.0, flow variant `compact`) through placement, and on to its final layout |
 | `make lp-synth`, `make place-compact-lp`, `make final-compact-lp` | release 2.1 (flow variant `compact_lp`): its synthesis, its flow through placement, and on to its final layout |
 | `make fast-synth`, `make place-fast`, `make grt-fast`, `make final-fast` | release 3.0 (flow variant `fast`): its synthesis at 833 ps, its flow through placement, through global routing, and on to its final layout |
+| `make writer-proof` | the unit proof of 2.1's writer patch against the writer before it (`formal/`, about 4 minutes; not part of `make signoff`) |
 | `make fast-timing` | 3.0's endpoint setup slack at SS for a stage (`FAST_TIMING_STAGE=3_place`, `4_cts`, `5_1_grt` or `6_final`), with the endpoints under `FAST_TIMING_BELOW` ps by unit and cause |
 | `make signoff` | the flow to GDS, ECO 1 on it, the flows of 2.0, 2.1 and 3.0 to GDS, the whole sign-off run of each of the five configurations and the project's own checks on each final layout; every part runs, and any failure not listed in `signoff/pending` fails it |
 | `make handoff` | after `make signoff`: the views of release 3.0 in `build/handoff/fast/`, with its spare list and its LEF compared with 2.1's, read back against the layout and timed alone against sign-off; `HANDOFF_VARIANT=compact_lp` gives 2.1's (LEF compared with 2.0's), `compact` 2.0's, `eco1` 1.1's and `base` 1.0's |

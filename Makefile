@@ -884,6 +884,230 @@ ci-fast: $(FAST_SOURCES)/applied $(FAST_RESULTS)/3_place.odb
 	signoff run $(FAST_CONFIG) --only lock,design --out $(BUILD_DIR)/signoff/fast_design -j $(CORES)
 	$(MAKE) --no-print-directory early-fast $(EQ_DIR)/fast_place.pass check-floorplan-fast
 
+# Release 2.2: six window engines in release 2.1's slot
+# Release 2.1's function, abstract and clock with six engines, for full comb-4 groups with
+# long windows. The patched copy takes release 2.1's two patches, the top's engine count and
+# the bench's own cases (tests/cases/six), so that synthesis, the bench, coverage, mutants and
+# the four-state runs all read six engines. Synthesis and the layout follow release 2.1
+# (flow/six.mk), and the stages are saved as the flow variant six.
+SIX := six
+SIX_DIR := $(BUILD_DIR)/$(SIX)
+SIX_SOURCES := $(SIX_DIR)/src
+SIX_PATCHES := $(LP_PATCHES) eco/0003-six-engines.patch
+SIX_ENGINES := 6
+SIX_RTL := $(addprefix $(SIX_SOURCES)/,$(RTL_SOURCES))
+SIX_SYNTH_DIR := $(SIX_DIR)/synth
+SIX_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/$(SIX)
+SIX_REPORTS := $(FLOW_WORK)/reports/asap7/$(DESIGN)/$(SIX)
+SIX_LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN)/$(SIX)
+SIX_PLACE_CHAINS := $(FLOW_WORK)/scan_chains_six.txt
+SIX_CHAINS := $(FLOW_WORK)/scan_chains_six_final.txt
+SIX_CONFIG := signoff/$(DESIGN)_$(SIX).toml
+SIX_SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(SIX)
+SIX_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/six.mk \
+           WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(SIX) BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(CORES) $(FLOW_TOOL_ARGS)
+
+.PHONY: six-source six-synth six-units floorplan-six place-six cts-six grt-six route-six final-six
+$(eval $(call stamp,six-source,design.json scripts/eco_design.py $(RTL_SOURCES) tb/sandbank_srs_tb.sv $(SIX_PATCHES),$(SIX_PATCHES)))
+$(SIX_SOURCES)/applied: $(STAMPS)/six-source.sha
+	rm -rf $(SIX_SOURCES) && mkdir -p $(SIX_SOURCES)
+	cp -r rtl tb $(SIX_SOURCES)/
+	for patch in $(SIX_PATCHES); do patch -p1 --batch --fuzz=0 -d $(SIX_SOURCES) < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json --sources $(SIX_SOURCES) -o $(SIX_DIR)/design.json
+	touch $@
+six-source: $(SIX_SOURCES)/applied
+
+# Synthesis with release 2.1's clock gates and exceptions. The estimate names banks by
+# instance and holds engines 0 to 3 only. The new engines' peak banks sit behind the engine's
+# own accumulator gate, as those of engines 0 to 3 do, which keep their multiplexers for that
+# reason, so these keep theirs too.
+SIX_GATE_BANKS := $(foreach engine,4 5,$(foreach bank,peak_re peak_im,u_back.g_engine[$(engine)].u_engine.$(bank)))
+$(eval $(call stamp,six-synth,$(FUNC_SDC) $(SYNTH_TOOL_FILES) $(LP_GATE_ESTIMATE) scripts/gate_exceptions.py,$(LP_GATE_CELL) $(LP_GATE_MIN_BITS) $(LP_GATE_MAX_BITS) $(LP_GATE_PORT_BANKS) $(SIX_GATE_BANKS) $(LP_NAMED_UNITS)))
+$(SIX_SYNTH_DIR)/$(DESIGN).v: $(SIX_SOURCES)/applied $(STAMPS)/six-synth.sha $(PLATFORM_DIR)/config.mk
+	rm -rf $(SIX_SYNTH_DIR) && mkdir -p $(SIX_SYNTH_DIR)
+	python3 scripts/gate_exceptions.py $(LP_GATE_ESTIMATE) --min-bits $(LP_GATE_MIN_BITS) \
+	  $(addprefix --bank ,$(LP_GATE_PORT_BANKS) $(SIX_GATE_BANKS)) > $(SIX_SYNTH_DIR)/gate_exceptions.txt
+	@$(call run_synthesis,$(SIX_SYNTH_DIR),,$(SIX_RTL),$(call clock_gating,$(LP_GATE_CELL),$(LP_GATE_MIN_BITS),$(LP_GATE_MAX_BITS)) SYNTH_CLOCK_GATE_EXCEPT="$$(cat $(SIX_SYNTH_DIR)/gate_exceptions.txt)" SYNTH_NAMED_UNITS="$(LP_NAMED_UNITS)")
+	python3 scripts/check_withdrawn.py $@
+	python3 scripts/cell_count.py $@ --slvt-max 28 > $(SIX_SYNTH_DIR)/cell_count.txt
+	cat $(SIX_SYNTH_DIR)/cell_count.txt
+	python3 scripts/engine_count.py $@ --engines $(SIX_ENGINES)
+six-synth: $(SIX_SYNTH_DIR)/$(DESIGN).v
+
+# Cells and flops by unit against release 2.1's synthesis. The plan expected about 2,000 to
+# 2,800 cells from engines of about 1,140 cells, but 2.1's synthesis builds each engine of
+# 1,288 to 1,303 cells and 330 flops, and the scheduler's and writer's selection among six
+# engines adds about 1,000 cells more (run six-01). Two engines at 2.1's size and that
+# selection logic give 3,000 to 4,200 cells, and about 730 flops.
+SIX_CELLS_ADDED := 3000 4200
+SIX_FLOPS_ADDED := 620 840
+six-units: $(SIX_SYNTH_DIR)/$(DESIGN).v $(LP_SYNTH_DIR)/$(DESIGN).v scripts/unit_compare.py
+	python3 scripts/unit_compare.py $(LP_SYNTH_DIR)/$(DESIGN).v $(SIX_SYNTH_DIR)/$(DESIGN).v \
+	  --cells-added $(SIX_CELLS_ADDED) --flops-added $(SIX_FLOPS_ADDED) > $(SIX_SYNTH_DIR)/units_against_2.1.txt; \
+	  status=$$?; cat $(SIX_SYNTH_DIR)/units_against_2.1.txt; exit $$status
+
+SIX_FLOORPLAN_FILES := flow/six.mk $(LP_FLOORPLAN_FILES)
+SIX_PLACE_FILES := flow/six.mk $(LP_PLACE_FILES)
+SIX_CTS_FILES := flow/six.mk $(LP_CTS_FILES)
+SIX_ROUTE_FILES := flow/six.mk flow/compact_lp.mk flow/compact.mk flow/compact_lp_grt_pre.tcl flow/merge_delay_cells.tcl $(ROUTE_FILES)
+SIX_FINAL_FILES := flow/six.mk flow/compact_lp.mk flow/compact.mk $(FINAL_FILES)
+
+$(eval $(call stamp,floorplan-six,$(SIX_FLOORPLAN_FILES),$(LAYOUT)))
+$(SIX_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan-six.sha $(SIX_SYNTH_DIR)/$(DESIGN).v
+	rm -rf $(SIX_RESULTS) $(SIX_REPORTS) $(SIX_LOGS)
+	$(SIX_FLOW) do-yosys do-1_synth do-floorplan
+floorplan-six: $(SIX_RESULTS)/2_floorplan.odb
+
+$(eval $(call stamp,place-six,$(SIX_PLACE_FILES),$(LAYOUT)))
+$(SIX_RESULTS)/3_place.odb: $(STAMPS)/place-six.sha $(SIX_RESULTS)/2_floorplan.odb
+	rm -f $(SIX_RESULTS)/3_*
+	$(SIX_FLOW) do-place
+	python3 scripts/check_withdrawn.py $(SIX_RESULTS)/3_place.def
+place-six: $(SIX_RESULTS)/3_place.odb
+
+$(eval $(call stamp,cts-six,$(SIX_CTS_FILES),$(LAYOUT)))
+$(SIX_RESULTS)/4_cts.odb: $(STAMPS)/cts-six.sha $(SIX_RESULTS)/3_place.odb
+	rm -f $(SIX_RESULTS)/4_* $(SIX_RESULTS)/5_* $(SIX_RESULTS)/6_*
+	$(SIX_FLOW) do-cts
+cts-six: $(SIX_RESULTS)/4_cts.odb
+
+# Global routing alone, to judge a change before detailed routing
+grt-six: $(SIX_RESULTS)/4_cts.odb
+	rm -f $(SIX_RESULTS)/5_* $(SIX_RESULTS)/6_*
+	$(SIX_FLOW) do-5_1_grt
+
+$(eval $(call stamp,route-six,$(SIX_ROUTE_FILES),$(LAYOUT)))
+$(SIX_RESULTS)/5_route.odb: $(STAMPS)/route-six.sha $(SIX_RESULTS)/4_cts.odb
+	rm -f $(SIX_RESULTS)/5_* $(SIX_RESULTS)/6_*
+	$(SIX_FLOW) do-route
+route-six: $(SIX_RESULTS)/5_route.odb
+
+$(eval $(call stamp,final-six,$(SIX_FINAL_FILES),$(LAYOUT)))
+$(SIX_RESULTS)/6_final.gds: $(STAMPS)/final-six.sha $(SIX_RESULTS)/5_route.odb
+	rm -f $(SIX_RESULTS)/6_*
+	$(SIX_FLOW) do-finish
+	$(SIX_FLOW) do-gds
+	python3 scripts/check_withdrawn.py $(SIX_RESULTS)/6_final.v $@
+	python3 scripts/engine_count.py $(SIX_RESULTS)/6_final.v --engines $(SIX_ENGINES)
+final-six: $(SIX_RESULTS)/6_final.gds
+
+# Sign-off of release 2.2 and the project's own checks on it
+# The hold cells may grow from release 2.1's 1,255 (run clean-09) by 2.1's rate of 0.062 a
+# flop for each flop that 2.2's synthesis adds, plus 30, and never past 1,350. Synthesis
+# added 736 flops (run six-01): 1,255 + 45.6 + 30 = 1,330.6, so at most 1,330. The memory
+# inputs, spares, tap route and skew keep release 2.1's and the plan's bounds.
+SIX_HOLD_CELLS_MAX := 1330
+SIX_MEMORY_HOLD_CELLS_MAX := $(LP_MEMORY_HOLD_CELLS_MAX)
+SIX_TAP_ROUTE_MAX := 63.78
+.PHONY: signoff-six-run check-six withdrawn-six insertion-six scan-shift-six fourstate-six fourstate-six-final \
+        six-equivalence hold-cells-six bumps-six spares-six tap-route-six
+signoff-six-run: $(SIX_RESULTS)/6_final.gds $(LP_RESULTS)/6_final.gds $(SIX_SYNTH_DIR)/$(DESIGN).v $(SIX_SOURCES)/applied
+	signoff run $(SIX_CONFIG) -D build=$(BUILD_DIR) --out $(SIX_SIGNOFF_OUT) -j $(CORES)
+
+check-six: $(SIX_RESULTS)/6_final.gds
+	python3 scripts/check_floorplan.py --def $(SIX_RESULTS)/6_final.def --chains $(SIX_CHAINS) \
+	  --config flow/six.mk --pin-order flow/pin_order.txt --platform $(PLATFORM_DIR)
+	python3 scripts/cell_count.py $(SIX_RESULTS)/6_final.v --slvt-max 28
+	python3 scripts/engine_count.py $(SIX_RESULTS)/6_final.v --engines $(SIX_ENGINES)
+
+withdrawn-six: $(SIX_RESULTS)/6_final.gds
+	python3 scripts/check_withdrawn.py $(SIX_RESULTS)/6_final.v $(SIX_RESULTS)/6_final.gds
+
+$(SIX_DIR)/insertion.txt: $(SIX_RESULTS)/6_final.gds scripts/clock_insertion.tcl scripts/check_insertion.py $(FUNC_SDC)
+	@mkdir -p $(@D)
+	@for corner in SS FF; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="$(MACROS)" CORNER=$$corner LAYOUT_DEF=$(SIX_RESULTS)/6_final.def \
+	  LAYOUT_SPEF=$(SIX_RESULTS)/6_final.spef LAYOUT_SDC=$(FUNC_SDC) ARRIVALS_OUT=$(SIX_DIR)/arrivals_$$corner.txt \
+	  PROJECT_DIR=$(CURDIR) openroad -no_splash -exit scripts/clock_insertion.tcl > $(SIX_DIR)/insertion_$$corner.log 2>&1 \
+	  || { tail -20 $(SIX_DIR)/insertion_$$corner.log; exit 1; }; \
+	done
+	@python3 scripts/check_insertion.py --limit $(INSERTION_LIMIT) --skew-limit $(SKEW_LIMIT) $(SIX_DIR)/arrivals_SS.txt $(SIX_DIR)/arrivals_FF.txt > $@.new; \
+	  status=$$?; cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; else mv $@.new $(SIX_DIR)/insertion.failed.txt; fi; exit $$status
+insertion-six: $(SIX_DIR)/insertion.txt
+
+scan-shift-six: $(SIX_RESULTS)/6_final.gds
+	SCAN_SHIFT_WORK=$(BUILD_DIR)/scan_shift/six tools/scan_shift.sh $(SIX_RESULTS)/6_final.v $(SIX_CHAINS)
+
+fourstate-six: $(SIX_SOURCES)/applied
+	tools/fourstate_bench.sh $(SIX_DIR)/design.json $(SIX_DIR)/fourstate_rtl
+
+fourstate-six-final: $(SIX_RESULTS)/6_final.gds $(SIX_SOURCES)/applied
+	tools/fourstate_bench.sh $(SIX_DIR)/design.json $(SIX_DIR)/fourstate_final $(SIX_RESULTS)/6_final.v
+
+hold-cells-six: $(SIX_RESULTS)/6_final.gds scripts/hold_cells.py
+	$(call project_check,hold-cells-six,python3 scripts/hold_cells.py $(SIX_RESULTS)/6_final.v \
+	  --synth $(SIX_SYNTH_DIR)/$(DESIGN).v --platform $(PLATFORM_DIR) --list $(SIX_DIR)/hold_cells.txt \
+	  --max $(SIX_HOLD_CELLS_MAX) --class-max "memory inputs=$(SIX_MEMORY_HOLD_CELLS_MAX)")
+
+# The supply points are release 2.0's, line for line.
+bumps-six: $(SIX_CONFIG) $(COMPACT_CONFIG)
+	@mkdir -p $(SIX_DIR)
+	grep '^sources' $(SIX_CONFIG) > $(SIX_DIR)/sources.txt
+	grep '^sources' $(COMPACT_CONFIG) | diff - $(SIX_DIR)/sources.txt \
+	  || { echo "FAIL supply points in $(SIX_CONFIG) differ from release 2.0's"; exit 1; }
+
+spares-six: $(SIX_RESULTS)/6_final.gds scripts/spare_inventory.py
+	@mkdir -p $(SIX_DIR)
+	python3 scripts/spare_inventory.py $(SIX_RESULTS)/6_final.def \
+	  --min-cells $(LP_SPARES_MIN) --max-distance $(LP_SPARE_DISTANCE_MAX) --out $(SIX_DIR)/spares.txt
+
+# Release 2.1's bound on the tap route (half of release 2.0's figure in run clean-06) holds.
+tap-route-six: $(SIX_RESULTS)/6_final.gds scripts/tap_route.py
+	python3 scripts/tap_route.py $(SIX_RESULTS)/6_final.def --lef $(PLATFORM_DIR)/lef --max $(SIX_TAP_ROUTE_MAX)
+
+# Equivalence of release 2.2's placed and final netlists with its patched RTL, scan held off
+define six_equivalence
+rm -rf $(EQ_DIR)/$(1) && mkdir -p $(EQ_DIR)/$(1)/in
+@echo "equivalence: release 2.2's $(1) netlist against its patched RTL, scan held off"
+@NETLIST_DB=$(2) NETLIST_OUT=$(EQ_DIR)/$(1)/in/netlist.v \
+  $(call run_layout_script,flow/write_netlist.tcl,$(EQ_DIR)/$(1)/write_netlist.log)
+cp -r $(SIX_SYNTH_DIR)/stages $(EQ_DIR)/$(1)/in/stages
+@$(call run_reference,$(EQ_DIR)/$(1)/in,remove,$(SIX_RTL))
+@python3 tools/equivalence_job.py --top $(DESIGN) --folder $(EQ_DIR)/$(1) --libs $(SYNTH_LIBS) > $(EQ_DIR)/$(1)/job.yaml
+@$(call run_equivalence,$(EQ_DIR)/$(1))
+touch $(EQ_DIR)/$(1).pass
+endef
+
+$(EQ_DIR)/six_place.pass: $(STAMPS)/equivalence.sha $(SIX_RESULTS)/3_place.odb $(SIX_SYNTH_DIR)/$(DESIGN).v flow/write_netlist.tcl
+	$(call six_equivalence,six_place,$(SIX_RESULTS)/3_place.odb)
+
+$(EQ_DIR)/six_final.pass: $(STAMPS)/equivalence.sha $(SIX_RESULTS)/6_final.gds $(SIX_SYNTH_DIR)/$(DESIGN).v flow/write_netlist.tcl
+	$(call six_equivalence,six_final,$(SIX_RESULTS)/6_final.odb)
+six-equivalence: $(EQ_DIR)/six_final.pass
+
+# Setup slack of release 2.2 by endpoint, at SS, for a stage's database, as for release 3.0
+SIX_TIMING_STAGE ?= 5_1_grt
+SIX_TIMING_BELOW ?= 0
+SIX_TIMING_DIR = $(SIX_DIR)/timing_$(SIX_TIMING_STAGE)
+.PHONY: six-timing
+six-timing: scripts/endpoint_slack.tcl scripts/endpoint_summary.py
+	@test -f $(SIX_RESULTS)/$(SIX_TIMING_STAGE).odb || { echo "six-timing: no $(SIX_TIMING_STAGE).odb"; exit 1; }
+	@mkdir -p $(SIX_TIMING_DIR)
+	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="$(MACROS)" CORNER=SS LAYOUT_DB=$(SIX_RESULTS)/$(SIX_TIMING_STAGE).odb \
+	  LAYOUT_SDC=$(FUNC_SDC) PARASITICS=$(if $(filter 3_% 4_%,$(SIX_TIMING_STAGE)),placement,$(if $(filter 6_%,$(SIX_TIMING_STAGE)),spef,global_routing)) \
+	  LAYOUT_SPEF=$(SIX_RESULTS)/6_final.spef \
+	  CLOCKS=$(if $(filter 3_%,$(SIX_TIMING_STAGE)),ideal,propagated) \
+	  ENDPOINT_OUT=$(SIX_TIMING_DIR)/endpoints.tsv PATH_OUT=$(SIX_TIMING_DIR)/paths.json \
+	  SLACK_MAX=$(SIX_TIMING_BELOW) PROJECT_DIR=$(CURDIR) \
+	  $(call run_layout_script,scripts/endpoint_slack.tcl,$(SIX_TIMING_DIR)/endpoint_slack.log)
+	python3 scripts/endpoint_summary.py $(SIX_TIMING_DIR)/endpoints.tsv $(SIX_TIMING_DIR)/paths.json \
+	  --below $(SIX_TIMING_BELOW) > $(SIX_TIMING_DIR)/summary.txt
+	cat $(SIX_TIMING_DIR)/summary.txt
+
+# Release 2.2 in CI: its lock and design, its synthesis and flow through placement, the early
+# sign-off of the placed layout, the placed netlist's equivalence, and the floorplan and scan check
+.PHONY: ci-six early-six check-floorplan-six
+early-six: $(SIX_RESULTS)/3_place.odb $(SIX_SOURCES)/applied
+	signoff run $(SIX_CONFIG) -D build=$(BUILD_DIR) --early $(SIX_RESULTS)/3_place.def --out $(BUILD_DIR)/signoff/six_early -j $(CORES)
+
+check-floorplan-six: $(SIX_RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(SIX_RESULTS)/3_place.def --chains $(SIX_PLACE_CHAINS) \
+	  --config flow/six.mk --pin-order flow/pin_order.txt --platform $(PLATFORM_DIR)
+
+ci-six: $(SIX_SOURCES)/applied $(SIX_RESULTS)/3_place.odb
+	signoff run $(SIX_CONFIG) --only lock,design --out $(BUILD_DIR)/signoff/six_design -j $(CORES)
+	$(MAKE) --no-print-directory early-six $(EQ_DIR)/six_place.pass check-floorplan-six
+
 # Hand-off views of the final layout
 # Release 3.0 is the 1.2 GHz grade (HANDOFF_VARIANT fast), for release 2.1's slot: its LEF
 # must equal 2.1's byte for byte, its timing models and stand-alone constraints come from the

@@ -98,10 +98,12 @@ set mouth_x0 [lindex $columns 0 1]
 
 # Taps: the reorder unit's output stage, the tap power and the engines, in the channel
 # between the reorder pair, whose read pins face it, in the strip above the pair up to 8 um
-# short of the store's west mouth, and up the west side of the store for 30 um.
+# short of the store's west mouth, and up the west side of the store for 30 um
+# (TAPS_STORE_RISE).
 set taps_patterns {u_ifft.u_reorder.* u_back.u_power.* u_back.g_engine*}
 set mouth_clear [expr {round(8 * $micron)}]
-set taps_top [expr {$store_y0 + round(30 * $micron)}]
+set store_rise [expr {[info exists ::env(TAPS_STORE_RISE)] ? $::env(TAPS_STORE_RISE) : 30}]
+set taps_top [expr {$store_y0 + round($store_rise * $micron)}]
 set taps_boxes [list \
   [list [expr {$bank0_x1 + $halo}] $reorder_y0 [expr {$bank1_x0 - $halo}] $reorder_y1] \
   [list $reorder_x0 [expr {$reorder_y1 + $halo}] [expr {$mouth_x0 - $mouth_clear}] [expr {$store_y0 - $halo}]] \
@@ -122,16 +124,42 @@ set chan_patterns {u_back.u_chan.chan_rsp_data* u_back.u_chan.chan_rsp_valid*}
 set chan_boxes [list [list [expr {[lindex $pair 1 1] + $halo}] [$core yMin] [$core xMax] \
   [expr {$pins_top + round(2 * $micron)}]]]
 
+# Engines north of the taps (NORTH_ENGINES, release 2.2): the engines that do not fit
+# between the pair's read pins stand on the store's west side above the taps region, up to
+# 5 um short of the results memory. Their box is as wide as their synthesized cells need at
+# the placement density, and grows west from the store.
+set north_engines [expr {[info exists ::env(NORTH_ENGINES)] ? $::env(NORTH_ENGINES) : {}}]
+set north_patterns [lmap engine $north_engines { string cat "u_back.g_engine?$engine?.*" }]
+set regions [list taps $taps_patterns $taps_boxes chan_out $chan_patterns $chan_boxes]
+if {[llength $north_patterns] > 0} {
+  lassign [macro_box u_back.u_writer.u_results.*] results_x0 results_y0 results_x1 results_y1
+  set north_top [expr {$results_y0 - round(5 * $micron)}]
+  set north_x1 [expr {$store_x0 - $halo}]
+  set north_area [expr {[cell_area [members_of $north_patterns]] / $::env(PLACE_DENSITY)}]
+  set north_width [expr {round($north_area / ($north_top - $taps_top))}]
+  set north_boxes [list [list [expr {$north_x1 - $north_width}] $taps_top $north_x1 $north_top]]
+  lappend regions engines_north $north_patterns $north_boxes
+}
+
 # The writer, scheduler, window fetch and result sender have no region: a region for them
 # west of the channel store (runs compact-lp-01 to -11) drew them away from the engines and
 # the results memory, and cost 44,000 um of placed wire (run compact-lp-12).
-foreach {name patterns boxes} [list taps $taps_patterns $taps_boxes chan_out $chan_patterns $chan_boxes] {
+# A baseline may set REGION_FILL_MAX over the cap to see how a full region places.
+set fill_max [expr {[info exists ::env(REGION_FILL_MAX)] ? $::env(REGION_FILL_MAX) : 0.72}]
+foreach {name patterns boxes} $regions {
   set members [members_of $patterns]
+  if {$name eq "taps" && [llength $north_patterns] > 0} {
+    set north_members [dict create]
+    foreach inst [members_of $north_patterns] {
+      dict set north_members $inst 1
+    }
+    set members [lmap inst $members { if {[dict exists $north_members $inst]} continue; set inst }]
+  }
   if {[llength $members] == 0} {
     utl::error FLW 941 "placement regions: region $name has no members"
   }
   set fill [expr {[cell_area $members] / [box_area $boxes]}]
-  if {$fill > 0.72} {
+  if {$fill > $fill_max} {
     utl::error FLW 942 [format "placement regions: region %s would be %.0f%% full" $name [expr {100 * $fill}]]
   }
   set region [odb::dbRegion_create $block $name]

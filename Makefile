@@ -447,7 +447,7 @@ compact-equivalence: $(EQ_DIR)/compact_final.pass
 
 # The derivative in CI: its flow through placement, the early sign-off of the placed
 # layout, the placed netlist's equivalence, and the floorplan and scan check
-.PHONY: ci-compact early-compact check-floorplan-compact
+.PHONY: ci-compact design-compact early-compact check-floorplan-compact
 early-compact: $(COMPACT_RESULTS)/3_place.odb $(ECO_SOURCES)/applied
 	signoff run $(COMPACT_CONFIG) -D build=$(BUILD_DIR) --early $(COMPACT_RESULTS)/3_place.def --out $(BUILD_DIR)/signoff/compact_early -j $(CORES)
 
@@ -455,9 +455,10 @@ check-floorplan-compact: $(COMPACT_RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(COMPACT_RESULTS)/3_place.def --chains $(COMPACT_PLACE_CHAINS) \
 	  --config flow/compact.mk --pin-order flow/pin_order.txt --platform $(PLATFORM_DIR)
 
-ci-compact: $(ECO_SOURCES)/applied $(COMPACT_RESULTS)/3_place.odb
+design-compact: $(ECO_SOURCES)/applied
 	signoff run $(COMPACT_CONFIG) --only lock,design --out $(BUILD_DIR)/signoff/compact_design -j $(CORES)
-	$(MAKE) --no-print-directory early-compact $(EQ_DIR)/compact_place.pass check-floorplan-compact
+
+ci-compact: design-compact early-compact $(EQ_DIR)/compact_place.pass check-floorplan-compact
 
 # Power-recovered derivative (release 2.1)
 # Release 2.0's abstract and function with inferred clock gates, the back end placed by the
@@ -656,7 +657,7 @@ compact-lp-equivalence: $(EQ_DIR)/compact_lp_final.pass
 
 # Release 2.1 in CI: its lock and design, its synthesis and flow through placement, the early
 # sign-off of the placed layout, the placed netlist's equivalence, and the floorplan and scan check
-.PHONY: ci-compact-lp early-compact-lp check-floorplan-compact-lp
+.PHONY: ci-compact-lp design-compact-lp early-compact-lp check-floorplan-compact-lp
 early-compact-lp: $(LP_RESULTS)/3_place.odb $(LP_SOURCES)/applied
 	signoff run $(LP_CONFIG) -D build=$(BUILD_DIR) --early $(LP_RESULTS)/3_place.def --out $(BUILD_DIR)/signoff/compact_lp_early -j $(CORES)
 
@@ -664,9 +665,10 @@ check-floorplan-compact-lp: $(LP_RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(LP_RESULTS)/3_place.def --chains $(LP_PLACE_CHAINS) \
 	  --config flow/compact_lp.mk --pin-order flow/pin_order.txt --platform $(PLATFORM_DIR)
 
-ci-compact-lp: $(LP_SOURCES)/applied $(LP_RESULTS)/3_place.odb
+design-compact-lp: $(LP_SOURCES)/applied
 	signoff run $(LP_CONFIG) --only lock,design --out $(BUILD_DIR)/signoff/compact_lp_design -j $(CORES)
-	$(MAKE) --no-print-directory early-compact-lp $(EQ_DIR)/compact_lp_place.pass check-floorplan-compact-lp
+
+ci-compact-lp: design-compact-lp early-compact-lp $(EQ_DIR)/compact_lp_place.pass check-floorplan-compact-lp
 
 # Release 3.0: the 1.2 GHz grade of release 2.1
 # Release 2.1's function and abstract with the core clock at 833 ps. The patched copy is
@@ -872,7 +874,7 @@ fast-timing: scripts/endpoint_slack.tcl scripts/endpoint_summary.py
 
 # Release 3.0 in CI: its lock and design, its synthesis and flow through placement, the early
 # sign-off of the placed layout, the placed netlist's equivalence, and the floorplan and scan check
-.PHONY: ci-fast early-fast check-floorplan-fast
+.PHONY: ci-fast design-fast early-fast check-floorplan-fast
 early-fast: $(FAST_RESULTS)/3_place.odb $(FAST_SOURCES)/applied
 	signoff run $(FAST_CONFIG) -D build=$(BUILD_DIR) --early $(FAST_RESULTS)/3_place.def --out $(BUILD_DIR)/signoff/fast_early -j $(CORES)
 
@@ -880,9 +882,10 @@ check-floorplan-fast: $(FAST_RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(FAST_RESULTS)/3_place.def --chains $(FAST_PLACE_CHAINS) \
 	  --config flow/fast.mk --pin-order flow/pin_order.txt --platform $(PLATFORM_DIR)
 
-ci-fast: $(FAST_SOURCES)/applied $(FAST_RESULTS)/3_place.odb
+design-fast: $(FAST_SOURCES)/applied
 	signoff run $(FAST_CONFIG) --only lock,design --out $(BUILD_DIR)/signoff/fast_design -j $(CORES)
-	$(MAKE) --no-print-directory early-fast $(EQ_DIR)/fast_place.pass check-floorplan-fast
+
+ci-fast: design-fast early-fast $(EQ_DIR)/fast_place.pass check-floorplan-fast
 
 # Release 2.2: six window engines in release 2.1's slot
 # Release 2.1's function, abstract and clock with six engines, for full comb-4 groups with
@@ -1096,7 +1099,7 @@ six-timing: scripts/endpoint_slack.tcl scripts/endpoint_summary.py
 
 # Release 2.2 in CI: its lock and design, its synthesis and flow through placement, the early
 # sign-off of the placed layout, the placed netlist's equivalence, and the floorplan and scan check
-.PHONY: ci-six early-six check-floorplan-six
+.PHONY: ci-six design-six early-six check-floorplan-six
 early-six: $(SIX_RESULTS)/3_place.odb $(SIX_SOURCES)/applied
 	signoff run $(SIX_CONFIG) -D build=$(BUILD_DIR) --early $(SIX_RESULTS)/3_place.def --out $(BUILD_DIR)/signoff/six_early -j $(CORES)
 
@@ -1104,9 +1107,10 @@ check-floorplan-six: $(SIX_RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(SIX_RESULTS)/3_place.def --chains $(SIX_PLACE_CHAINS) \
 	  --config flow/six.mk --pin-order flow/pin_order.txt --platform $(PLATFORM_DIR)
 
-ci-six: $(SIX_SOURCES)/applied $(SIX_RESULTS)/3_place.odb
+design-six: $(SIX_SOURCES)/applied
 	signoff run $(SIX_CONFIG) --only lock,design --out $(BUILD_DIR)/signoff/six_design -j $(CORES)
-	$(MAKE) --no-print-directory early-six $(EQ_DIR)/six_place.pass check-floorplan-six
+
+ci-six: design-six early-six $(EQ_DIR)/six_place.pass check-floorplan-six
 
 # Hand-off views of the final layout
 # Release 3.0 is the 1.2 GHz grade (HANDOFF_VARIANT fast), for release 2.1's slot: its LEF
@@ -1305,7 +1309,8 @@ ci-eco: $(ECO_SOURCES)/applied
 	signoff run $(ECO_CONFIG) --only lock,design --out $(BUILD_DIR)/signoff/eco1_design -j $(CORES)
 	tools/fourstate_bench.sh $(ECO_DIR)/design.json $(ECO_DIR)/fourstate_rtl
 
-ci: test bench ci-eco synth cell-count place equivalence early check-floorplan ci-compact ci-compact-lp ci-fast
+# The parts have no order but their prerequisites, so CI runs them side by side (.ci/run).
+ci: test bench ci-eco synth cell-count place equivalence early check-floorplan ci-compact ci-compact-lp ci-fast ci-six
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(BUILD_DIR)/synth_units $(FLOW_WORK) $(EQ_DIR) $(STAMPS)

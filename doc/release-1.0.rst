@@ -27,6 +27,17 @@ Command                                   Verdict
 
 Later commits change documents and run records only, and no figure.
 
+Limits and size at RTL freeze
+=============================
+
+The limits were locked again at RTL freeze, with a die of at most
+32,000 um2 and 100,000 cells as the ceiling itself, and the limits of ECO 1
+and of the later derivatives include them unchanged. At freeze the
+synthesized standard cells take 7,609 um2 and the 16 memories 8,713 um2. At
+53% starting utilization and 1.4:1 this gives a core of 208.98 x 149.04 um
+and a die of 211.15 x 151.44 um, which the rows' 0.27 um pitch makes
+1.394:1.
+
 Hand-off files
 ==============
 

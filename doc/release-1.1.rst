@@ -9,13 +9,18 @@ stalled at its first group start, because the result sender shifts its busy
 mask by that register on every cycle (run fourstate-01). Nothing else in the
 design changed.
 
-The change was made as an ECO on the routed 1.0 layout: six ``AND2x2`` gates,
-one in front of each bit's D pin, placed in free sites beside the flops, with
-only the touched nets routed again. Pins, pin order, outline, placement of
+The change was made as an ECO on the routed 1.0 layout (``flow/eco1.tcl``,
+run eco1-01): six ``AND2x2`` gates with the active-low core reset, one in
+front of each bit's D pin, placed in free sites beside the flops, with only
+the touched nets routed again. Pins, pin order, outline, placement of
 every 1.0 cell and the clock tree are unchanged, as the sign-off's frozen check
-shows. The 1.0 RTL and bench stay frozen. The RTL change is the patch in
-``eco/``, applied by make to a copy, and ``make signoff`` rebuilds both
-releases from one checkout.
+shows. The 1.0 RTL and bench stay frozen. The RTL change is
+``eco/0001-reset-busy-set-u0.patch``, applied by make to a copy, and ``make
+signoff`` rebuilds both releases from one checkout. The sign-off
+configuration ``signoff/sandbank_srs_eco1.toml`` holds the change to its plan
+with a frozen table and goals: 6 cells added, none moved, resized or
+removed, at most 18 nets routed again, and 1.0's pins, pin order, outline,
+placement and clock tree unchanged.
 
 Release commit
 ==============
@@ -74,7 +79,7 @@ drop 2.16% and 2.05%, die 31,978 um2, 8.1% SLVT, 58,746 placed cells (six
 more than 1.0), 340,993 um of wire, 78.9 mW on the workload, 33,433 symbol
 cycles and a read latency of 4. The ECO added 6 cells and routed 15 nets
 again, within its goals of 6 and 18, and moved, resized or removed no cell of
-1.0. Its final netlist is equal to the patched RTL (sign-off's equivalence
+1.0 (run clean-05). Its final netlist is equal to the patched RTL (sign-off's equivalence
 checks and the project's equivalence proof). All twelve bench runs pass in
 four states on the patched RTL and on the final netlist. The final netlist and
 GDS hold no instance of the withdrawn ``fakeram7_256x256``.

@@ -18,6 +18,32 @@ byte.
 from 1.1's. The pin sides, the east and west pin order, the pitches and both
 modes' constraints are 1.1's.
 
+What changed from 1.1
+=====================
+
+The RTL, bench, constraints, pin sides, east and west pin order and pitches
+are 1.1's, and only the layout changed (runs hold-01, compact-01 and
+compact-02):
+
+* ``flow/compact.mk``, a flow variant on top of the block's settings, sets the
+  die directly, and the starting utilization follows from it.
+* ``flow/compact_macro_place.tcl`` puts the reorder pair on the south edge,
+  the feedback memories between it and the configuration memory, and the
+  channel store and results memory where 1.1 has them.
+  ``flow/compact_pins.tcl`` places the pins from that floorplan at 1.1's
+  pitches. The plan is in the specification, section Compact derivative
+  floorplan, and its review in the design review (CR-1 to CR-10).
+* ``flow/scan_restitch.tcl`` stitches each chain again once the clock tree is
+  built and before hold repair, taking its flops leaf by leaf. In 1.1, 1,861
+  of the 1,879 scan hops with hold cells joined two leaves, which cost them
+  the derate on up to 100 ps of unshared clock path and the skew between the
+  leaves (run hold-01).
+* ``signoff/sandbank_srs_compact.toml`` signs 2.0 off with its own supply
+  points, written by ``scripts/bump_sources.py`` from its final DEF, and with
+  its goals for die area, power and wire length. The supply points of 1.0
+  and 1.1 moved from the shared settings into their own configurations,
+  unchanged.
+
 Release commit
 ==============
 
@@ -46,13 +72,26 @@ equals that of run compact-02 in the working build. CI (``.ci/run`` in a fresh
 clone with an empty HOME) passed in 10 min 28 s at the same commit. Later
 commits change documents and run records only, and no figure.
 
+Runs clean-08, clean-09 and clean-10 rebuilt 1.0, 1.1 and 2.0 from clean
+checkouts on to the same final DEFs, and each sign-off run gave SIGNOFF PASS
+in both modes at every corner with the project's own checks of each: clock
+insertion delay, floorplan, Vt share and scan chains on the final layout,
+the withdrawn memory in the final netlist and GDS, the scan shift
+simulation of all nine chains, the four-state runs (1.0: the 400 cycles
+after reset; 1.1 and 2.0: every bench run to its end on the patched RTL and
+on the final netlist), the equivalence of the final netlists of 1.1 and 2.0
+with the patched RTL, and for 2.0 its hold-cell bound and supply points.
+
 Targets of the derivative
 =========================
 
 The targets were set in ``signoff/sandbank_srs_compact.toml`` and in the
 project's hold-cell check before the derivative's first sign-off run. Its
-starting utilization follows from the slot's outline and is not a target.
-Every other limit of the block holds unchanged.
+starting utilization departs on purpose from the block's 53%, since it
+follows from the slot's outline (specification, section Compact derivative
+floorplan, and design review case CR-1). Every other limit of the block,
+locked at RTL freeze, holds unchanged, and the derivative's limits include
+the block's.
 
 =====================================  ==============  ===============
 Target                                 Bound           2.0

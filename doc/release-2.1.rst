@@ -28,6 +28,41 @@ working build, whose record gives the causes and trials behind it.
 ``signoff run --release`` on 2.1 gave SIGNOFF PASS with 30 checks passed,
 the record among them.
 
+What changed from 2.0
+=====================
+
+The bench, constraints, abstract and function at the ports are 2.0's (runs
+power-01, hold-02 and compact-lp-01 to -14).
+
+* 2.1 has its own patched copy, design file and synthesis (``make
+  lp-source`` and ``make lp-synth``). Synthesis infers clock gates for banks
+  of 8 to 64 bits that load through an enable, and builds the back end's
+  units apart and writes them flat under their names. ECO 1's patch is now
+  named in the patch list, so 1.1 and 2.0 do not move.
+* A second RTL patch, for 2.1 alone (``eco/0002-writer-stage-enables.patch``),
+  loads each stage of the result writer's pipeline only with a job in the
+  stage before. Synthesis then gates the writer's 1,284 flops that had loaded
+  on every edge, and their clock-pin power fell from 1.74 to 0.21 mW (run
+  compact-lp-13).
+* The reorder pair stands 42 um apart with the tap power and the engines
+  between its read pins. A placement region holds them there in the first
+  global placement (``flow/placement_regions.tcl``), and a free incremental
+  placement at a density of 0.85 then relaxes the wire
+  (``flow/compact_lp_place_post.tcl``, run compact-lp-12).
+* After the tree, the memory clocks are taken ahead of their launching flops
+  within the skew plan (``flow/memory_clock_lead.tcl``, run hold-02). Setup
+  repair runs before the delay cells are freed, and the flow recovers power
+  after global routing.
+* 637 spare cells in 49 clusters (``flow/spare_cells.tcl``) are exempt from
+  the chain check only while they are tied and open, and the hand-off lists
+  them.
+* Every tied test enable of a clock gate goes to ``scan_en`` after the
+  floorplan (``flow/gate_test_enable.tcl``).
+* The scan re-stitch after the tree, shared with 2.0, joins a chain's new end
+  below any repair buffer that also drives logic. It had rewired a gate of
+  the channel store's address in a trial layout (run compact-lp-12). 2.0's
+  final DEF is unchanged by this and by the leaf order below.
+
 Goals
 =====
 
@@ -104,16 +139,20 @@ Changes from the first layouts of 2.1
 Runs compact-lp-11 to -13 left 2.1 with 330,420 um of wire and 1,674 hold
 cells. Run compact-lp-14 found the causes on that layout and changed them:
 
-- Synthesis leaves 30 banks without gates: the 27 whose committed estimate
-  is a loss, and the three that capture an input port through no logic, whose
-  bits each needed three delay cells to meet the port's hold budget.
-- The channel read port's output flops are held beside their pins in the
-  first global placement; they had spread up to 55 um west of them.
-- The tree is built of BUFx12f alone. With BUFx8 at the leaves it left 30 to
-  38 ps of skew at the tree step, and the hold cells on flop data inputs moved
-  between 290 and 903 from one layout to the next.
+- Synthesis leaves 30 banks without gates (``scripts/gate_exceptions.py``),
+  so 70 gates are inferred. The 30 are the 27 whose committed estimate is a
+  loss, and the three that capture an input port through no logic, whose bits
+  each needed three delay cells to meet the port's hold budget.
+- A second placement region holds the channel read port's output flops
+  beside their pins in the first global placement. They had spread up to
+  55 um west of them.
+- The tree is built of the block's BUFx12f alone. With BUFx8 at the leaves
+  (runs compact-lp-11 to -13) it left 30 to 38 ps of skew at the tree step,
+  and the hold cells on flop data inputs moved between 290 and 903 from one
+  layout to the next.
 - Each run of hold cells in series becomes the fewest delay cells with at
-  least its delay, and hold repair runs again.
+  least its delay (``flow/merge_delay_cells.tcl``), and hold repair runs
+  again.
 - The scan re-stitch takes the leaves and the flops in each leaf in the order
   of the nearest flop, which shortened the scan hops from 34.3 to 22.3 mm and
   the wire by about 10,000 um.

@@ -26,27 +26,43 @@ DEFs of 1.0, 1.1, 2.0 and 2.1 kept their SHA-256 (``b4039415...``,
 (``06db872f...``) equals that of run fast-02 in the working build, whose
 record gives the cause and trials behind it, as fast-01's gives the baseline.
 ``signoff run --release`` on 3.0 gave SIGNOFF PASS with 30
-checks passed, the record among them.
+checks passed, the record among them. 3.0's row of the run table was
+recorded from run fast-02 in the working build before clean-10, since a run
+from a clean checkout cannot record.
 
 What changed from 2.1
 =====================
 
-* The grade's own constraints in both modes, which take the period and the
-  port shares from one file (``constraints/fast/``). In shift mode the
-  functional ports keep the block's shift budgets, and the resets and
-  crossings are bounded by 833 ps.
-* Synthesis at 833 ps, with 2.1's clock gates and exceptions. It gives
-  52,485 cells against 2.1's 51,459, and builds the twiddle and rotation
-  products wider than at 943 ps.
-* The layout settings are 2.1's, with one change after the clock tree: the
-  channel read port's output clock gate is hung one level higher, so the east
-  output flops are not clocked after the bank flops that launch their data
-  (run fast-02). This took their hold cells from 139 to 11.
+* The grade's own constraints in both modes, ``constraints/fast/func.sdc``
+  and ``shift.sdc``, which take the period and the port shares from
+  ``constraints/fast/grade.tcl``. In shift mode the functional ports keep the
+  block's shift budgets, and the resets and crossings are bounded by 833 ps.
+  The block's constraints at 943 ps stay as they are, and the sign-off modes
+  of 1.0 to 2.1 moved from the shared sign-off settings into a file of their
+  own.
+* Its own patched copy and design file (``make fast-source``). The bench runs
+  take ``+period_ns=0.833``, so sign-off measures the workload's power at
+  833 ps from that run's activity.
+* Synthesis at 833 ps (``make fast-synth``), with 2.1's clock gates and
+  exceptions. It gives 52,485 cells against 2.1's 51,459, and builds the
+  twiddle and rotation products wider than at 943 ps.
+* The flow variant ``fast`` (``flow/fast.mk``) keeps 2.1's layout settings.
+  Synthesized for 833 ps and repaired after the tree, its baseline met setup
+  with no RTL change (run fast-01). One step was added after the clock tree
+  (``flow/channel_output_clock.tcl``): the channel read port's output clock
+  gate is hung one level higher, since the tree builder had clocked the east
+  output flops after the bank flops that launch their data (run fast-02).
+  This took their hold cells from 139 to 11.
 * No RTL change. A patch that pipelines the twiddle multipliers in three
   stages was written and tested, but no placed path of the grade misses on
   logic depth, so it is not applied (run fast-01).
-* The bench runs at 833 ps, and sign-off takes the workload's activity from
-  that run.
+* ``make fast-timing`` gives a stage's endpoint slack histogram and the
+  endpoints under a bound by unit and cause (``scripts/endpoint_slack.tcl``
+  and ``scripts/endpoint_summary.py``). The grade's clock check also bounds
+  the spread over every clock pin at 40 ps.
+* ``make handoff`` builds 3.0's views by default, with timing models at
+  833 ps and stand-alone constraints written from the grade's, and compares
+  its LEF with one written from 2.1's final layout.
 
 Goals
 =====
@@ -97,7 +113,10 @@ Symbol time                           31.5 us               27.9 us
 Power by class
 ==============
 
-2.1's figures scaled by 943/833 show what the faster clock alone would draw.
+The workload power of each instance is summed by class with
+``scripts/power_breakdown.py`` from sign-off's power reports of runs
+power-01, clean-09 and clean-10. 2.1's figures that follow the clock, scaled
+by 943/833, show what the faster clock alone would draw.
 Everything above them is the cost of the closure: 1.38 mW, mostly in logic
 and the clock tree, where repair used larger and faster cells.
 
@@ -115,6 +134,32 @@ Hold cells                             0.23      0.26             0.27
 Leakage                                2.14      2.14             2.20
 Total                                  75.21     82.09            83.47
 =====================================  ========  ===============  ========
+
+Worst paths at 833 ps
+=====================
+
+The worst path of each class in 3.0's final layout, read by the layout tool
+on the layout's own extraction at SS (``make fast-timing
+FAST_TIMING_STAGE=6_final``, run clean-10). Sign-off's extraction reads
+6.9 ps more slack on the worst of them.
+
+=================================  ===================================================  ========
+Class                              Worst path                                           Slack
+=================================  ===================================================  ========
+Register to register, logic        ``u_ifft.u_stage_4.position[4]`` to                  +16.8 ps
+                                   ``u_stage_4.out_im[20]``, 657 ps through 18 cells
+Register to register, led by       ``u_ifft.u_stage_4.out_im[2]`` to                    +35.1 ps
+clock skew                         ``u_twiddle_2.ir_low[26]``, 642 ps through 17
+                                   cells, launch clock 55 ps after the capture clock
+                                   with the derates
+Input port                         ``s_axis_tvalid`` to ``u_input.entry1[38]``,         +36.2 ps
+                                   361 ps through 9 cells
+Output port                        ``u_back.u_chan`` to ``chan_req_ready``              +123.4 ps
+Into a memory                      the writer to ``u_results`` write data bit 46        +61.4 ps
+Out of a memory (10% derate)       the sine table to ``u_regs.x_rdata[28]``             +313.7 ps
+Clock-gate enable                  ``u_back.u_power.fan_power[0]`` to engine 1's        +89.5 ps
+                                   accumulate gate
+=================================  ===================================================  ========
 
 Hand-off files
 ==============

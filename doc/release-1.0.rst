@@ -73,9 +73,5 @@ Open items
 ==========
 
 No item of the sign-off is open, so the project keeps no
-``signoff/pending``. The known
-weaknesses listed in the README stand: the SNR bias at high SNR, two mutant
-survivors, DRC sampled on windows by the sign-off, M7 supply straps, the
-timing models without ``-through`` and ``-to`` exceptions, shift-mode clock
-gates untimed by the kit's view in OpenSTA, a scan shift simulation without
-delays, and bench runs that stall in four-state simulation.
+``signoff/pending``. The known weaknesses of 1.0 are listed in the
+Sandbank-SRS known weaknesses, section Release 1.0.

@@ -88,19 +88,7 @@ Open items
 ==========
 
 No sign-off item is open in either configuration, and the project keeps no
-``signoff/pending`` or ``tb/pending``. The known weaknesses of 1.0 listed in
-the README stand, except the four-state stall, which this release removes:
-the SNR bias at high SNR, two mutant survivors, DRC sampled on windows by the
-sign-off, M7 supply straps, the timing models without ``-through`` and ``-to``
-exceptions, shift-mode clock gates untimed by the kit's view in OpenSTA, and a
-scan shift simulation without delays. New with 1.1:
-
-- The four-state run of the final netlists does not tell the releases apart:
-  the 1.0 netlist passes all twelve bench runs in four states too, because its
-  shifter gives 0 for zero busy bits whatever the select. Only the RTL runs
-  show the fix.
-- Unknowns that no bench run reaches stay as they are, each forbidden by the
-  specification or allowed by the interface (run fourstate-01): a group on
-  unwritten configuration words, a short sequence on an unwritten ROW
-  register, traffic before the sine table is loaded, port data while its valid
-  is low, and an unknown ``scan_en``.
+``signoff/pending`` or ``tb/pending``. The weaknesses of 1.0 stand, except
+the four-state stall of the RTL, which this release removes. They and the two
+that come with 1.1 are listed in the Sandbank-SRS known weaknesses, sections
+Release 1.0 and Release 1.1.

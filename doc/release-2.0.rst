@@ -164,18 +164,10 @@ Open items
 ==========
 
 No sign-off item is open, and the project keeps no ``signoff/pending`` or
-``tb/pending``. The known weaknesses of 1.1 stand (README). New with 2.0:
-
-- The placement does not follow the plan everywhere (run compact-02): the
-  IFFT's last stages also fill the south-east corner under the channel store,
-  and the window engines, scheduler and writer settle north-west to north
-  centre, so the reorder pair's taps travel about 100 um to the engines.
-- The floorplan's design review came after its first routed trial (run
-  compact-01) instead of before it.
-- The supply points assume the SoC's bumps at a 50 um pitch with VDD 25 um
-  from the die's lower left corner. The swapped phase read 2.66% on VDD, also
-  within 3%, and any other offset was not estimated.
-- Hold cells on memory inputs rose from 447 to 566.
+``tb/pending``. The known weaknesses of 1.1 stand. Those that come with 2.0
+(its placement against the plan, the late review of its floorplan, the
+supply bumps that the drop estimate assumes, and more hold cells on memory
+inputs) are listed in the Sandbank-SRS known weaknesses, section Release 2.0.
 
 A later change of wording only: the die area of 2.0 is given as 27,954 um2, as
 sign-off reports it (197.964 x 141.21 um is 27,954.5 um2), where it read 27,955.

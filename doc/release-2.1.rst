@@ -173,7 +173,7 @@ changes for the SoC and how a metal-only ECO uses the spares.
 Open items
 ==========
 
-None stands in ``signoff/pending``. The hold cells meet their bound by 23
-cells, and the count moved by 200 to 500 between trial layouts that differed
-only slightly (run compact-lp-14), so a later layout change can put it over
-again. The weaknesses are in the README.
+None stands in ``signoff/pending``. The weaknesses of 2.1, among them the
+small margin of its hold cells and the odd-antenna job that the writer proof
+leaves out, are listed in the Sandbank-SRS known weaknesses, section
+Release 2.1.

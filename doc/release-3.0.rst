@@ -175,9 +175,7 @@ Release 3.0, say what changes for the SoC.
 Open items
 ==========
 
-None stands in ``signoff/pending``. The hold cells meet their bound by 73
-cells, and their count moves by tens to hundreds between layouts, so a later
-layout change can put it over again. Setup keeps +23.7 ps at SS, most of it in
-the twiddle multipliers and the writer's rotation, whose paths are 640 to
-680 ps of logic; a later change that slows them takes the RTL patch of run
-fast-01. The weaknesses are in the README.
+None stands in ``signoff/pending``. The weaknesses of 3.0, among them the
+margins of its hold cells and of setup in the twiddle multipliers, are listed
+in the Sandbank-SRS known weaknesses, section Release 3.0. Those of 2.1 stand
+for 3.0 too.

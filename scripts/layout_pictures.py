@@ -22,6 +22,24 @@ UNITS = [
     ("regs", "register block", 0xB07AA1, ("u_regs.", "u_frontend.")),
 ]
 NEUTRAL = ("other", "clock tree, buffers, resets", 0xA8A8A8)
+
+# The engine map: the tap path and each window engine on its own
+ENGINE_COLOURS = [0xE15759, 0xF28E2B, 0xEDC948, 0x59A14F, 0x76B7B2, 0xB07AA1, 0xFF9DA7, 0x9C755F]
+TAP_UNITS = [
+    ("reorder", "IFFT reorder output", 0x4E79A7, ("u_ifft.u_reorder.",)),
+    ("power", "tap power", 0x1B3A5C, ("u_back.u_power.",)),
+]
+REST_UNITS = [
+    ("back", "other back-end units", 0xC9D6E8, ("u_back.",)),
+    ("rest", "front end, IFFT, registers", 0xE4E4E4, ("u_",)),
+]
+
+
+def engine_units(count):
+    engines = [(f"engine{index}", f"engine {index}", ENGINE_COLOURS[index % len(ENGINE_COLOURS)],
+                (f"u_back.g_engine\\[{index}\\].", f"u_back.g_engine[{index}]."))
+               for index in range(count)]
+    return TAP_UNITS + engines + REST_UNITS
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 VOTED = re.compile(r"^(_\d+_|remap\d+)$")
 
@@ -399,8 +417,10 @@ def main():
     parser = argparse.ArgumentParser(description="Pictures of a final layout")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--small", required=True)
-    parser.add_argument("--routed", required=True)
+    parser.add_argument("--small")
+    parser.add_argument("--routed")
+    parser.add_argument("--engine-map", help="a small picture with the tap path and each engine in its own colour")
+    parser.add_argument("--engines", type=int, default=4, help="engines in the engine map")
     parser.add_argument("--small-width", type=int, default=900)
     parser.add_argument("--routed-width", type=int, default=1600)
     args = parser.parse_args()
@@ -422,9 +442,21 @@ def main():
         print(f"{unit:8} {named[unit]:7d} {voted[unit]:8d} {named[unit] + voted[unit]:7d}")
     print(f"unnamed cells took their unit from neighbours over {rounds} rounds")
 
-    draw(design, classes, args.small, args.small_width, routed=False)
-    draw(design, classes, args.routed, args.routed_width, routed=True)
-    print(f"wrote {args.small} and {args.routed} in {time.time() - start:.1f} s")
+    if args.small:
+        draw(design, classes, args.small, args.small_width, routed=False)
+    if args.routed:
+        draw(design, classes, args.routed, args.routed_width, routed=True)
+    if args.engine_map:
+        UNITS[:] = engine_units(args.engines)
+        classes, _ = classify(design)
+        counts = collections.Counter(classes.values())
+        for unit, text, _, _ in UNITS:
+            print(f"engine map: {text:28} {counts[unit]:6d} cells")
+        missing = [text for unit, text, _, _ in UNITS if unit.startswith("engine") and counts[unit] == 0]
+        if missing:
+            sys.exit(f"layout_pictures: no cells for {', '.join(missing)}")
+        draw(design, classes, args.engine_map, args.small_width, routed=False)
+    print(f"wrote the pictures in {time.time() - start:.1f} s")
 
 
 if __name__ == "__main__":

@@ -177,13 +177,14 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/bench -j $(CORES)
 
 # Sign-off of the routed layouts of 1.0, of ECO 1 (1.1), of the compact derivatives (2.0 and
-# 2.1) and of the 1.2 GHz grade (3.0), and the project's own checks on each: clock insertion
-# delay, floorplan, Vt share and chains on the final layout, the withdrawn memory in the final
-# netlist and GDS, the scan shift run of the final netlist, and the four-state runs (1.0: of
-# the RTL after reset; the others: every bench run to its end, on the patched RTL and on the
-# final netlist, and the final netlist's equivalence with the patched RTL). The derivatives
-# add their hold cells and supply points, 2.1 and 3.0 their spares and tap route, and 3.0
-# its skew.
+# 2.1), of the 1.2 GHz grade (3.0) and of the six-engine derivative (2.2), and the project's
+# own checks on each: clock insertion delay, floorplan, Vt share and chains on the final
+# layout, the withdrawn memory in the final netlist and GDS, the scan shift run of the final
+# netlist, and the four-state runs (1.0: of the RTL after reset; the others: every bench run
+# to its end, on the patched RTL and on the final netlist, and the final netlist's
+# equivalence with the patched RTL). The derivatives add their hold cells and supply points,
+# 2.1, 3.0 and 2.2 their spares and tap route, 3.0 and 2.2 their skew, and 2.2 its engine
+# count and its synthesis against 2.1's.
 # Every part runs, since make keeps going for this goal, and any failure fails the target.
 SIGNOFF_PARTS := insertion check-final withdrawn-final scan-shift-final fourstate signoff-run \
                  insertion-eco check-eco withdrawn-eco scan-shift-eco fourstate-eco fourstate-eco-final \
@@ -194,7 +195,9 @@ SIGNOFF_PARTS := insertion check-final withdrawn-final scan-shift-final fourstat
                  fourstate-compact-lp fourstate-compact-lp-final compact-lp-equivalence hold-cells-compact-lp \
                  bumps-compact-lp spares-compact-lp tap-route-compact-lp signoff-compact-lp-run \
                  insertion-fast check-fast withdrawn-fast scan-shift-fast fourstate-fast fourstate-fast-final \
-                 fast-equivalence hold-cells-fast bumps-fast spares-fast tap-route-fast signoff-fast-run
+                 fast-equivalence hold-cells-fast bumps-fast spares-fast tap-route-fast signoff-fast-run \
+                 insertion-six check-six withdrawn-six scan-shift-six fourstate-six fourstate-six-final \
+                 six-equivalence hold-cells-six bumps-six spares-six tap-route-six six-units signoff-six-run
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 MAKEFLAGS += -k
 endif
@@ -1117,7 +1120,8 @@ ci-six: design-six early-six $(EQ_DIR)/six_place.pass check-floorplan-six
 # must equal 2.1's byte for byte, its timing models and stand-alone constraints come from the
 # grade's constraints at 833 ps, and its views carry the spare list. Release 2.1 (compact_lp),
 # whose LEF must equal 2.0's, 2.0 (compact), 1.1 (the layout of ECO 1, eco1) and 1.0 (base)
-# stay buildable.
+# stay buildable. Release 2.2 (six) goes into 2.1's slot with 2.1's LEF, constraints and spare
+# list.
 # HANDOFF_FLOW names the flow folder whose final layout is handed off, by default the one
 # that make builds. The views are read back, and their timing is compared with the sign-off
 # run of the same layout.
@@ -1125,8 +1129,8 @@ HANDOFF_VARIANT ?= $(FAST)
 HANDOFF_FLOW ?= $(FLOW_WORK)
 HANDOFF_RESULTS = $(HANDOFF_FLOW)/results/asap7/$(DESIGN)/$(HANDOFF_VARIANT)
 HANDOFF_FINAL = $(HANDOFF_RESULTS)/6_final.gds
-HANDOFF_SIGNOFF_OUT = $(if $(filter base,$(HANDOFF_VARIANT)),$(SIGNOFF_OUT),$(if $(filter $(ECO),$(HANDOFF_VARIANT)),$(ECO_SIGNOFF_OUT),$(if $(filter $(LP),$(HANDOFF_VARIANT)),$(LP_SIGNOFF_OUT),$(if $(filter $(FAST),$(HANDOFF_VARIANT)),$(FAST_SIGNOFF_OUT),$(COMPACT_SIGNOFF_OUT)))))
-HANDOFF_CHAINS = $(HANDOFF_FLOW)/$(if $(filter $(COMPACT),$(HANDOFF_VARIANT)),scan_chains_compact_final.txt,$(if $(filter $(LP),$(HANDOFF_VARIANT)),scan_chains_compact_lp_final.txt,$(if $(filter $(FAST),$(HANDOFF_VARIANT)),scan_chains_fast_final.txt,scan_chains.txt)))
+HANDOFF_SIGNOFF_OUT = $(if $(filter base,$(HANDOFF_VARIANT)),$(SIGNOFF_OUT),$(if $(filter $(ECO),$(HANDOFF_VARIANT)),$(ECO_SIGNOFF_OUT),$(if $(filter $(LP),$(HANDOFF_VARIANT)),$(LP_SIGNOFF_OUT),$(if $(filter $(FAST),$(HANDOFF_VARIANT)),$(FAST_SIGNOFF_OUT),$(if $(filter $(SIX),$(HANDOFF_VARIANT)),$(SIX_SIGNOFF_OUT),$(COMPACT_SIGNOFF_OUT))))))
+HANDOFF_CHAINS = $(HANDOFF_FLOW)/$(if $(filter $(COMPACT),$(HANDOFF_VARIANT)),scan_chains_compact_final.txt,$(if $(filter $(LP),$(HANDOFF_VARIANT)),scan_chains_compact_lp_final.txt,$(if $(filter $(FAST),$(HANDOFF_VARIANT)),scan_chains_fast_final.txt,$(if $(filter $(SIX),$(HANDOFF_VARIANT)),scan_chains_six_final.txt,scan_chains.txt))))
 HANDOFF_DIR := $(BUILD_DIR)/handoff/$(HANDOFF_VARIANT)
 HANDOFF_LOGS := $(BUILD_DIR)/handoff_logs/$(HANDOFF_VARIANT)
 HANDOFF_CORNERS := SS FF
@@ -1136,7 +1140,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _physical.v .
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib) \
                  $(addprefix $(HANDOFF_DIR)/,func.sdc shift.sdc pin_order.txt scan_chains.txt)
 
-HANDOFF_EXTRA = $(if $(filter $(LP) $(FAST),$(HANDOFF_VARIANT)),$(HANDOFF_DIR)/spares.txt $(HANDOFF_LOGS)/lef_equal.txt)
+HANDOFF_EXTRA = $(if $(filter $(LP) $(FAST) $(SIX),$(HANDOFF_VARIANT)),$(HANDOFF_DIR)/spares.txt $(HANDOFF_LOGS)/lef_equal.txt)
 # The grade's own constraints for 3.0, the block's for the others
 HANDOFF_SDC_DIR = $(if $(filter $(FAST),$(HANDOFF_VARIANT)),constraints/fast,constraints)
 
@@ -1163,12 +1167,12 @@ $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_physical.v &: $(HANDOFF_FI
 	mv $(HANDOFF_DIR)/$(DESIGN).lef.new $(HANDOFF_DIR)/$(DESIGN).lef
 	mv $(HANDOFF_DIR)/$(DESIGN)_physical.v.new $(HANDOFF_DIR)/$(DESIGN)_physical.v
 
-# Release 2.1's abstract against release 2.0's, and 3.0's against 2.1's
+# Release 2.1's abstract against release 2.0's, and 3.0's and 2.2's against 2.1's
 # The reference is written from the earlier release's final layout by the same script, in a
 # folder of its own.
-HANDOFF_RELEASE = $(if $(filter $(FAST),$(HANDOFF_VARIANT)),3.0,2.1)
-HANDOFF_REFERENCE_RELEASE = $(if $(filter $(FAST),$(HANDOFF_VARIANT)),2.1,2.0)
-HANDOFF_REFERENCE_RESULTS = $(if $(filter $(FAST),$(HANDOFF_VARIANT)),$(LP_RESULTS),$(COMPACT_RESULTS))
+HANDOFF_RELEASE = $(if $(filter $(FAST),$(HANDOFF_VARIANT)),3.0,$(if $(filter $(SIX),$(HANDOFF_VARIANT)),2.2,2.1))
+HANDOFF_REFERENCE_RELEASE = $(if $(filter $(FAST) $(SIX),$(HANDOFF_VARIANT)),2.1,2.0)
+HANDOFF_REFERENCE_RESULTS = $(if $(filter $(FAST) $(SIX),$(HANDOFF_VARIANT)),$(LP_RESULTS),$(COMPACT_RESULTS))
 HANDOFF_REFERENCE_LEF = $(BUILD_DIR)/handoff_logs/$(HANDOFF_VARIANT)/reference_$(HANDOFF_REFERENCE_RELEASE)/$(DESIGN).lef
 $(HANDOFF_REFERENCE_LEF): $(HANDOFF_REFERENCE_RESULTS)/6_final.gds flow/handoff_lef.tcl
 	@mkdir -p $(@D)

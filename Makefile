@@ -1059,7 +1059,7 @@ spares-six: $(SIX_RESULTS)/6_final.gds scripts/spare_inventory.py
 
 # Release 2.1's bound on the tap route (half of release 2.0's figure in run clean-06) holds.
 tap-route-six: $(SIX_RESULTS)/6_final.gds scripts/tap_route.py
-	python3 scripts/tap_route.py $(SIX_RESULTS)/6_final.def --lef $(PLATFORM_DIR)/lef --max $(SIX_TAP_ROUTE_MAX)
+	python3 scripts/tap_route.py $(SIX_RESULTS)/6_final.def --lef $(PLATFORM_DIR)/lef --engines $(SIX_ENGINES) --max $(SIX_TAP_ROUTE_MAX)
 
 # Equivalence of release 2.2's placed and final netlists with its patched RTL, scan held off
 define six_equivalence

@@ -124,22 +124,28 @@ set chan_patterns {u_back.u_chan.chan_rsp_data* u_back.u_chan.chan_rsp_valid*}
 set chan_boxes [list [list [expr {[lindex $pair 1 1] + $halo}] [$core yMin] [$core xMax] \
   [expr {$pins_top + round(2 * $micron)}]]]
 
-# Engines north of the taps (NORTH_ENGINES, release 2.2): the engines that do not fit
-# between the pair's read pins stand on the store's west side above the taps region, up to
-# 5 um short of the results memory. Their box is as wide as their synthesized cells need at
-# the placement density, and grows west from the store.
-set north_engines [expr {[info exists ::env(NORTH_ENGINES)] ? $::env(NORTH_ENGINES) : {}}]
-set north_patterns [lmap engine $north_engines { string cat "u_back.g_engine?$engine?.*" }]
-set regions [list taps $taps_patterns $taps_boxes chan_out $chan_patterns $chan_boxes]
-if {[llength $north_patterns] > 0} {
+# Resized taps (TAPS_REGION_FILL, release 2.2): when the members would fill the region past
+# that share, its box on the store's west side grows north, up to 5 um short of the results
+# memory, and then west, until the members fill it to that share at most. The engines that
+# do not fit between the pair's read pins then stand north of it, along the store.
+if {[info exists ::env(TAPS_REGION_FILL)]} {
+  set taps_area [cell_area [members_of $taps_patterns]]
   lassign [macro_box u_back.u_writer.u_results.*] results_x0 results_y0 results_x1 results_y1
   set north_top [expr {$results_y0 - round(5 * $micron)}]
-  set north_x1 [expr {$store_x0 - $halo}]
-  set north_area [expr {[cell_area [members_of $north_patterns]] / $::env(PLACE_DENSITY)}]
-  set north_width [expr {round($north_area / ($north_top - $taps_top))}]
-  set north_boxes [list [list [expr {$north_x1 - $north_width}] $taps_top $north_x1 $north_top]]
-  lappend regions engines_north $north_patterns $north_boxes
+  set step [expr {round(0.5 * $micron)}]
+  lassign [lindex $taps_boxes 2] west_x0 west_y0 west_x1 west_y1
+  while {$taps_area / [box_area [lreplace $taps_boxes 2 2 [list $west_x0 $west_y0 $west_x1 $west_y1]]] > $::env(TAPS_REGION_FILL)} {
+    if {$west_y1 + $step <= $north_top} {
+      incr west_y1 $step
+    } elseif {$west_x0 - $step >= $results_x0} {
+      incr west_x0 -$step
+    } else {
+      utl::error FLW 943 "placement regions: the taps region cannot grow to a fill of $::env(TAPS_REGION_FILL)"
+    }
+  }
+  set taps_boxes [lreplace $taps_boxes 2 2 [list $west_x0 $west_y0 $west_x1 $west_y1]]
 }
+set regions [list taps $taps_patterns $taps_boxes chan_out $chan_patterns $chan_boxes]
 
 # The writer, scheduler, window fetch and result sender have no region: a region for them
 # west of the channel store (runs compact-lp-01 to -11) drew them away from the engines and
@@ -148,13 +154,6 @@ if {[llength $north_patterns] > 0} {
 set fill_max [expr {[info exists ::env(REGION_FILL_MAX)] ? $::env(REGION_FILL_MAX) : 0.72}]
 foreach {name patterns boxes} $regions {
   set members [members_of $patterns]
-  if {$name eq "taps" && [llength $north_patterns] > 0} {
-    set north_members [dict create]
-    foreach inst [members_of $north_patterns] {
-      dict set north_members $inst 1
-    }
-    set members [lmap inst $members { if {[dict exists $north_members $inst]} continue; set inst }]
-  }
   if {[llength $members] == 0} {
     utl::error FLW 941 "placement regions: region $name has no members"
   }

@@ -69,6 +69,14 @@ def read_netlist(path):
     return ports, instances
 
 
+def unit_of(name):
+    # The back end's units and engines apart, any other unit by its first level
+    match = re.match(r"^(u_back\.(?:g_engine\[\d+\]|u_\w+))[./]", name.replace("\\", ""))
+    if match:
+        return match.group(1)
+    return name.split(".", 1)[0] if "." in name else "(top)"
+
+
 def is_delay_cell(master):
     return master.startswith("HB")
 
@@ -86,6 +94,8 @@ def main():
     parser.add_argument("--list", help="write every hold cell with its class to this file")
     parser.add_argument("--class-max", action="append", default=[], metavar="CLASS=N",
                         help="most hold cells allowed in one class (repeatable)")
+    parser.add_argument("--by-unit", action="store_true",
+                        help="also count the hold cells of each class by the unit of their first load")
     args = parser.parse_args()
 
     for path in (args.netlist, args.synth):
@@ -169,6 +179,7 @@ def main():
         return source if source in added else None
 
     hold = {}
+    hold_unit = {}
     seen = set()
     for name in sorted(added):
         if name in seen:
@@ -202,8 +213,10 @@ def main():
             kind = "flop data inputs"
         else:
             kind = "other"
+        unit = unit_of(ends[0][0]) if ends else "(none)"
         for cell in chain:
             hold[cell] = kind
+            hold_unit[cell] = unit
 
     by_class = collections.Counter(hold.values())
     by_master = collections.Counter(re.sub(r"_ASAP7_75t_\w+$", "", instances[cell][0]) for cell in hold)
@@ -215,6 +228,12 @@ def main():
     print()
     print("by cell: " + ", ".join(f"{master} {count}" for master, count in sorted(by_master.items())))
     print(f"added buffers outside hold chains (not counted): {not_counted}")
+    if args.by_unit:
+        by_unit = collections.Counter((hold[cell], hold_unit[cell]) for cell in hold)
+        print()
+        print(f"{'class':<20}{'unit of the first load':<32}{'hold cells':>12}")
+        for (kind, unit), count in sorted(by_unit.items(), key=lambda item: (CLASSES.index(item[0][0]), -item[1])):
+            print(f"{kind:<20}{unit:<32}{count:>12}")
     if args.list:
         with open(args.list, "w") as stream:
             for cell in sorted(hold):

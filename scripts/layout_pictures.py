@@ -413,6 +413,78 @@ def draw(design, classes, path, width, routed):
     picture.save(path, width, db.Box(x0 - margin, bottom, x1 + margin, y1 + 3 * size))
 
 
+# Routed wire over track length in square tiles, all signal layers together: a map of
+# where the routes crowd, from the routed DEF alone
+TRACK_PITCH_UM = {"M2": 0.036, "M3": 0.036, "M4": 0.048, "M5": 0.048, "M6": 0.064, "M7": 0.064}
+CONGESTION_TILE_UM = 5.0
+CONGESTION_STEPS = [(0.15, 0xF7FBFF), (0.25, 0xC6DBEF), (0.35, 0x6BAED6), (0.45, 0xFDAE6B),
+                    (0.55, 0xF16913), (1.01, 0xA50F15)]
+
+
+def wire_usage(design):
+    scale = design["units"]
+    tile = CONGESTION_TILE_UM * scale
+    usage = collections.Counter()
+    for layer, _, (ax, ay), (bx, by) in design["wires"]:
+        if layer not in TRACK_PITCH_UM:
+            continue
+        # split each segment at the tile edges
+        if ay == by:
+            low, high = sorted((ax, bx))
+            while low < high:
+                edge = min(high, (low // tile + 1) * tile)
+                usage[(int(low // tile), int(ay // tile))] += (edge - low) / scale
+                low = edge
+        else:
+            low, high = sorted((ay, by))
+            while low < high:
+                edge = min(high, (low // tile + 1) * tile)
+                usage[(int(ax // tile), int(low // tile))] += (edge - low) / scale
+                low = edge
+    capacity = sum(CONGESTION_TILE_UM / pitch for pitch in TRACK_PITCH_UM.values()) * CONGESTION_TILE_UM
+    return {key: length / capacity for key, length in usage.items()}
+
+
+def draw_congestion(design, path, width, window):
+    scale = 1000 // design["units"]
+    x0, y0, x1, y1 = (value * scale for value in design["die"])
+    picture = Picture(design)
+    size = 3000
+    texts = picture.layer(0x202020)
+    memories = picture.layer(0x303030, fill=False, width=2)
+    steps = [(bound, picture.layer(colour, base=True)) for bound, colour in CONGESTION_STEPS]
+    picture.layer(0x000000, fill=False, width=2).insert(db.Box(x0, y0, x1, y1))
+    tile = round(CONGESTION_TILE_UM * 1000)
+    usage = wire_usage(design)
+    for (column, row), share in usage.items():
+        layer = next(shapes for bound, shapes in steps if share < bound)
+        layer.insert(db.Box(column * tile, row * tile, (column + 1) * tile, (row + 1) * tile))
+    draw_memories(design, memories, texts, size)
+    if window:
+        wx0, wy0, wx1, wy1 = (round(value * 1000) for value in window)
+        picture.layer(0x000000, fill=False, width=3).insert(db.Box(wx0, wy0, wx1, wy1))
+    low = 0.0
+    legend = []
+    for bound, colour in CONGESTION_STEPS:
+        legend.append((colour, f"{100 * low:.0f}-{100 * bound:.0f}%" if bound < 1 else f"over {100 * low:.0f}%"))
+        low = bound
+    margin = round(12 * size)
+    bottom = draw_legend(picture, texts, [legend], x0 - margin + size, x1 + margin, y0 - 3 * size, size)
+    picture.save(path, width, db.Box(x0 - margin, bottom, x1 + margin, y1 + 3 * size))
+
+    shares = sorted(usage.values())
+    print(f"congestion: {len(shares)} tiles of {CONGESTION_TILE_UM:g} um, routed wire over track length "
+          f"median {100 * shares[len(shares) // 2]:.1f}%, 95th percentile {100 * shares[int(0.95 * len(shares))]:.1f}%, "
+          f"highest {100 * shares[-1]:.1f}%")
+    if window:
+        inside = [share for (column, row), share in usage.items()
+                  if window[0] <= (column + 0.5) * CONGESTION_TILE_UM <= window[2]
+                  and window[1] <= (row + 0.5) * CONGESTION_TILE_UM <= window[3]]
+        inside.sort()
+        print(f"congestion in {window}: {len(inside)} tiles, mean {100 * sum(inside) / len(inside):.1f}%, "
+              f"95th percentile {100 * inside[int(0.95 * len(inside))]:.1f}%, highest {100 * inside[-1]:.1f}%")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Pictures of a final layout")
     parser.add_argument("--def", dest="def_path", required=True)
@@ -421,6 +493,9 @@ def main():
     parser.add_argument("--routed")
     parser.add_argument("--engine-map", help="a small picture with the tap path and each engine in its own colour")
     parser.add_argument("--engines", type=int, default=4, help="engines in the engine map")
+    parser.add_argument("--congestion", help="a map of routed wire over track length, from a routed DEF")
+    parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="a box (um) outlined on the congestion map, with its own figures")
     parser.add_argument("--small-width", type=int, default=900)
     parser.add_argument("--routed-width", type=int, default=1600)
     args = parser.parse_args()
@@ -446,6 +521,8 @@ def main():
         draw(design, classes, args.small, args.small_width, routed=False)
     if args.routed:
         draw(design, classes, args.routed, args.routed_width, routed=True)
+    if args.congestion:
+        draw_congestion(design, args.congestion, args.small_width, args.window)
     if args.engine_map:
         UNITS[:] = engine_units(args.engines)
         classes, _ = classify(design)

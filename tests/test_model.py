@@ -187,6 +187,62 @@ def test_schedule_loses_the_fifth_overlapping_window():
     assert srs.schedule_windows(starts, 32, 0, engines=5) == [0, 1, 2, 3, 4]
 
 
+# The specification's Scheduling table: evenly spaced full groups, engines needed at the
+# worst readout start, and the most and fewest needed at a window start.
+SCHEDULING_TABLE = (
+    (8, range(32, 33), 2, 1, 1),
+    (8, range(33, 34), 3, 3, 3),
+    (8, range(34, 64), 4, 3, 3),
+    (12, range(32, 43), 4, 3, 3),
+    (12, range(43, 44), 5, 5, 4),
+    (12, range(44, 64), 6, 5, 5),
+)
+
+
+def _even_starts(count):
+    return [math.floor(256 * j / count + 0.5) % 256 for j in range(count)]
+
+
+def _engines_needed(starts, length, n0):
+    for engines in range(1, len(starts) + 1):
+        if None not in srs.schedule_windows(starts, length, n0, engines):
+            return engines
+    return None
+
+
+def test_scheduling_table_matches_the_model():
+    for count, lengths, worst, at_start_most, at_start_fewest in SCHEDULING_TABLE:
+        starts = _even_starts(count)
+        for length in lengths:
+            needed = [_engines_needed(starts, length, n0) for n0 in range(256)]
+            at_start = [needed[start] for start in starts]
+            assert (max(needed), max(at_start), min(at_start)) == \
+                (worst, at_start_most, at_start_fewest), (count, length)
+
+
+def test_six_engines_lose_no_window_of_any_full_group():
+    for count, lengths, *_ in SCHEDULING_TABLE:
+        starts = _even_starts(count)
+        for length in lengths:
+            for n0 in range(256):
+                assert None not in srs.schedule_windows(starts, length, n0, 6), \
+                    (count, length, n0)
+
+
+def test_four_engines_lose_comb4_windows_from_43_taps():
+    starts = _even_starts(12)
+    for length in range(32, 64):
+        served = [n0 for n0 in range(256)
+                  if None not in srs.schedule_windows(starts, length, n0, 4)]
+        if length <= 42:
+            assert len(served) == 256, length
+        elif length == 43:
+            # only the readout starts on a window start after a 22-tap gap
+            assert len(served) == 8 and set(served) <= set(starts)
+        else:
+            assert served == [], length
+
+
 def test_engine_peak_tie_takes_the_lowest_offset():
     powers = [0] * 256
     tap_re = [0] * 256

@@ -832,6 +832,143 @@ def check_chain(case, model):
             f"decide the timing advance")
 
 
+# Release 2.2 (six engines). Its lost stimulus needs more overlap than six engines
+# serve, and its long case fills the engines with a full comb-4 group at the readout
+# start where the model needs the most of them.
+SIX_ENGINES = 6
+LONG_WLEN = 31
+LONG_LSIG = 16
+
+
+def case_lost_six():
+    case = Case("lost", 818)
+    case.load_tables()
+    # seven windows four taps apart and an eighth overlapping the last two, so six
+    # engines lose one window in every transform and a second in some
+    starts = [100, 104, 108, 112, 116, 120, 124, 148]
+    users = [User(0, delay=float(start + 2), snr_db=30.0) for start in starts]
+    plan = GroupPlan(30, users, 260, 8, wlen=0, lsig=4, q=3, starts=starts)
+    case.configure(0, plan)
+    case.control(next_slot=0, readout_start=128)
+    case.send_group(plan, symbol_start=True,
+                    readout_starts={(0, 4): 0, (1, 0): 128, (1, 6): 0})
+    case.drain()
+    case.end()
+    return case
+
+
+def engines_needed(starts, length, n0):
+    """Fewest engines that lose no window of a transform."""
+    for engines in range(1, len(starts) + 1):
+        if None not in srs.schedule_windows(starts, length, n0, engines):
+            return engines
+    return len(starts)
+
+
+def worst_readout_start(starts, length):
+    """Readout start that needs the most engines, then keeps them all busy longest."""
+    def load(n0):
+        engines = engines_needed(starts, length, n0)
+        spans = [srs.window_span(start, length, n0) for start in starts]
+        full = sum(1 for i in range(256)
+                   if sum(1 for opens, closes in spans if opens <= i <= closes) >= engines)
+        return engines, full, -n0
+    return max(range(256), key=load)
+
+
+def case_long():
+    case = Case("long", 1111)
+    case.load_tables()
+    users = comb4_users(case.rng, 12, 20.0, delays=range(12))
+    plan = GroupPlan(52, users, 816, 12, wlen=LONG_WLEN, lsig=LONG_LSIG, q=233)
+    case.configure(0, plan)
+    case.readout_start = worst_readout_start(plan.starts(), 32 + LONG_WLEN)
+    case.control(next_slot=0, readout_start=case.readout_start)
+    case.send_group(plan, symbol_start=True)
+    case.drain()
+    case.end()
+    return case
+
+
+def check_long(case, engines):
+    """No window lost with the variant's engines, and windows lost with four."""
+    lost = sum(window.lost for record in case.run_model(srs.DEFAULT_ENGINES).transform_log
+               for window in record["windows"])
+    if lost == 0:
+        raise CheckFailure(f"no window lost with {srs.DEFAULT_ENGINES} engines")
+    check_no_lost(case.run_model(engines), engines)
+    needed = engines_needed(case.groups[0].starts(), 32 + LONG_WLEN, case.readout_start)
+    return (f"readout start {case.readout_start} needs {needed} engines, no window lost with "
+            f"{engines}, {lost} of {12 * 32} lost with {srs.DEFAULT_ENGINES}")
+
+
+# Writer burst. Six equal windows close on one tap while the writer works on the
+# job of a window lost just before, and four of their engines are taken again at
+# once. An early window on engine 0 leaves the writer's turn at engine 1, so the
+# six jobs are taken with engine 0's last, while engine 0's next window is open.
+# The groups differ in how many taps before the close the lost window opens.
+BURST_LEADS = (1, 2, 3, 4)
+BURST_LSIG = 4
+
+
+def burst_starts(lead):
+    return [8] + [60] * 6 + [91 - lead] + [92] * 4
+
+
+def case_burst():
+    case = Case("burst", 1212)
+    case.load_tables()
+    plans = []
+    for group, lead in enumerate(BURST_LEADS):
+        starts = burst_starts(lead)
+        plan = GroupPlan(12 * group, [User(0) for _ in starts], 256, 8, wlen=0, lsig=BURST_LSIG,
+                         q=5 + group, starts=starts)
+        case.configure(0, plan)
+        plans.append(plan)
+    case.control(next_slot=0, readout_start=0)
+    case.planted = {}
+    for group, plan in enumerate(plans):
+        taps = [[] for _ in range(ANTENNAS)]
+        served = plan.starts()[:7] + plan.starts()[8:]
+        for start in sorted(set(served)):
+            for antenna in range(ANTENNAS):
+                offset = int(case.rng.integers(0, BURST_LSIG))
+                case.planted[(group, antenna, start)] = offset
+                taps[antenna].append(start + offset)
+        case.send_group(plan, symbol_start=group == 0, expect_result=False,
+                        received=planted_peaks(plan, taps, case.rng))
+    case.drain()
+    case.end()
+    return case
+
+
+def check_burst(case, model, engines):
+    """Planned engines, one lost window in every transform, served windows on their peaks."""
+    for lead in BURST_LEADS:
+        engine = srs.schedule_windows(burst_starts(lead), 32, 0, engines)
+        if engine != [0] + list(range(6)) + [None] + list(range(4)):
+            raise CheckFailure(f"lead {lead}: engines {engine}")
+    for record in model.transform_log:
+        group = record["first_user"] // 12
+        starts = burst_starts(BURST_LEADS[group])
+        for window in record["windows"]:
+            if window.lost != (window.index == 7):
+                raise CheckFailure(f"group {group} window {window.index}: lost {window.lost}")
+            planted = case.planted.get((group, record["antenna"], starts[window.index]))
+            if not window.lost and window.peak_offset != planted:
+                raise CheckFailure(f"group {group} antenna {record['antenna']} window "
+                                   f"{window.index}: peak at {window.peak_offset}, planted "
+                                   f"at {planted}")
+    return f"{len(BURST_LEADS)} groups, one window lost in each transform, every other on its peak"
+
+
+def check_lost(model, engines):
+    if not model.status & srs.STATUS_LOST:
+        raise CheckFailure(f"no window lost with {engines} engines")
+    lost = sum(window.lost for record in model.transform_log for window in record["windows"])
+    return f"{lost} windows lost with {engines} engines"
+
+
 CASES = {
     "workload": lambda: case_workload(10.0),
     "comb2": case_comb2,
@@ -844,6 +981,17 @@ CASES = {
     "rotation": case_rotation,
     "chain": case_chain,
 }
+
+# Case sets: the cases, engine count and folder of each. Release 2.2's bench reads its
+# own folder, since the earlier releases read the block's.
+SIX_CASES = dict(CASES, lost=case_lost_six, long=case_long, burst=case_burst)
+VARIANTS = {
+    "block": (CASES, srs.DEFAULT_ENGINES, CASE_DIR),
+    "six": (SIX_CASES, SIX_ENGINES, os.path.join(CASE_DIR, "six")),
+}
+
+# Cases that lose windows with three engines, so their files hold for one count only
+THREE_ENGINE_EXEMPT = ("lost", "long", "burst")
 
 
 # Checks that fail on the specification as it stands, with the reason
@@ -858,7 +1006,7 @@ def power_line(errors):
             f"to {max(errors):+.2f} dB")
 
 
-def check_case(case, model):
+def check_case(case, model, engines=srs.DEFAULT_ENGINES):
     """Run the physical checks of a case: (name, outcome line or failure) pairs."""
     checks = []
     if case.expect:
@@ -871,6 +1019,12 @@ def check_case(case, model):
         checks.append(("rotation", lambda: check_rotation(case, model)))
     if case.name == "chain":
         checks.append(("chain", lambda: check_chain(case, model)))
+    if case.name == "lost":
+        checks.append(("lost", lambda: check_lost(model, engines)))
+    if case.name == "long":
+        checks.append(("long", lambda: check_long(case, engines)))
+    if case.name == "burst":
+        checks.append(("burst", lambda: check_burst(case, model, engines)))
     if case.name in ("workload", "comb2"):
         def snr():
             snrs = check_snr(case, model)
@@ -897,22 +1051,27 @@ def check_case(case, model):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("cases", nargs="*", default=list(CASES))
-    parser.add_argument("--engines", type=int, default=srs.DEFAULT_ENGINES)
-    parser.add_argument("--out", default=CASE_DIR)
+    parser.add_argument("cases", nargs="*")
+    parser.add_argument("--variant", choices=list(VARIANTS), default="block",
+                        help="case set: the block's, or release 2.2's at six engines")
+    parser.add_argument("--engines", type=int, help="default: the variant's")
+    parser.add_argument("--out", help="default: the variant's folder")
     args = parser.parse_args()
+    cases, engines, folder = VARIANTS[args.variant]
+    engines = args.engines or engines
+    folder = args.out or folder
     failed = False
-    for name in args.cases:
-        case = CASES[name]()
-        model = case.run_model(args.engines)
+    for name in args.cases or list(cases):
+        case = cases[name]()
+        model = case.run_model(engines)
         # every other case must give the same results with the fewest engines
-        if name != "lost":
+        if name not in THREE_ENGINE_EXEMPT:
             check_no_lost(case.run_model(3), 3)
-        case.write_files(model, args.out)
+        case.write_files(model, folder)
         beats = sum(1 for word in case.commands if word >> 60 == 2)
         print(f"{name}: {beats} beats, {len(model.result_order)} results, "
               f"{len(model.channel_entries())} channel entries, status {model.status:03b}")
-        for check, line, failure in check_case(case, model):
+        for check, line, failure in check_case(case, model, engines):
             if failure is None:
                 print(f"  {line}")
             elif (name, check) in KNOWN_MISSES:

@@ -414,6 +414,46 @@ def test_case_files_match_the_generator(tmp_path):
                 assert fresh.read() == committed.read()
 
 
+def test_six_engine_case_files_match_the_generator(tmp_path):
+    cases, engines, folder = gen.VARIANTS["six"]
+    assert engines == 6
+    for name in cases:
+        case = cases[name]()
+        case.write_files(case.run_model(engines), str(tmp_path))
+        for suffix in ("cmd", "res", "chan"):
+            with open(tmp_path / f"{name}.{suffix}.hex") as fresh, \
+                    open(os.path.join(folder, f"{name}.{suffix}.hex")) as committed:
+                assert fresh.read() == committed.read()
+
+
+def test_six_engine_lost_case_loses_windows_with_six_engines():
+    case = gen.SIX_CASES["lost"]()
+    assert "windows lost with 6 engines" in gen.check_lost(case.run_model(6), 6)
+    with pytest.raises(gen.CheckFailure):
+        gen.check_lost(case.run_model(8), 8)
+    windows = case.groups[0].starts()
+    assert max(sum(1 for start in windows if 0 <= (n - start) % 256 < 32)
+               for n in range(256)) >= 7
+
+
+def test_long_case_needs_six_engines_at_its_readout_start():
+    case = gen.SIX_CASES["long"]()
+    plan = case.groups[0]
+    assert len(plan.users) == 12 and plan.n_cs_max == 12 and 32 + plan.wlen == 63
+    needed = [gen.engines_needed(plan.starts(), 63, n0) for n0 in range(256)]
+    assert needed[case.readout_start] == max(needed) == 6
+    assert "no window lost with 6" in gen.check_long(case, 6)
+    with pytest.raises(gen.CheckFailure, match="lost with 5 engines"):
+        gen.check_long(case, 5)
+
+
+def test_burst_check_fails_with_fewer_engines():
+    case = gen.SIX_CASES["burst"]()
+    assert "one window lost" in gen.check_burst(case, case.run_model(6), 6)
+    with pytest.raises(gen.CheckFailure):
+        gen.check_burst(case, case.run_model(5), 5)
+
+
 # sequencer rules
 
 def _small_plan(first_user=0, msc=48):

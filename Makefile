@@ -899,7 +899,7 @@ ci-fast: design-fast early-fast $(EQ_DIR)/fast_place.pass check-floorplan-fast
 SIX := six
 SIX_DIR := $(BUILD_DIR)/$(SIX)
 SIX_SOURCES := $(SIX_DIR)/src
-SIX_PATCHES := $(LP_PATCHES) eco/0003-six-engines.patch
+SIX_PATCHES := $(LP_PATCHES) eco/0003-six-engines.patch eco/0004-six-engine-bench.patch
 SIX_ENGINES := 6
 SIX_RTL := $(addprefix $(SIX_SOURCES)/,$(RTL_SOURCES))
 SIX_SYNTH_DIR := $(SIX_DIR)/synth

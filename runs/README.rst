@@ -77,8 +77,9 @@ on the flow's figures alone and not kept.
 Other runs
 ----------
 
-Five records hold runs that built no layout: probe-01 and probe-03 ran the
-two surviving mutants through every bench run, probe-02 ran the bench's reads
+Six records hold runs that built no layout: probe-01 and probe-03 ran the
+two surviving mutants through every bench run, probe-04 ran the first of them
+at six engines with release 2.2's cases, probe-02 ran the bench's reads
 run to its end in four states, fourstate-01 all twelve runs on the frozen RTL,
 the patched RTL and both final netlists, and drc-01 repeated the sign-off's DRC with other draws of windows on
 the released layout.

@@ -1304,6 +1304,18 @@ writer-proof:
 	  if [ $$status -ne 0 ] || [ "$$(cat writer_proof_$(WRITER_PROOF_TASK)/status 2>/dev/null | cut -d' ' -f1)" != PASS ]; then \
 	    echo "writer-proof: no pass, see $(WRITER_PROOF_DIR)/sby.log"; exit 1; fi
 
+# The partner words that the writer proof leaves out: every bench run of the patched copies of
+# 2.1, 3.0 and 2.2 with a check bound into the writer (tb/srs_partner_check.sv), which fails on
+# an odd-antenna job whose index has had no even-antenna job since the last reset. Every copy
+# runs, and any failure fails the target.
+PARTNER_COPIES := $(LP) $(FAST) $(SIX)
+.PHONY: partner-check
+partner-check: $(LP_SOURCES)/applied $(FAST_SOURCES)/applied $(SIX_SOURCES)/applied
+	@status=0; for copy in $(PARTNER_COPIES); do \
+	  echo "partner check of $$copy"; \
+	  tools/partner_bench.sh $(BUILD_DIR)/$$copy/design.json $(BUILD_DIR)/partner/$$copy || status=1; \
+	done; exit $$status
+
 test:
 	python3 -m pytest -q tests
 

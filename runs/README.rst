@@ -173,6 +173,7 @@ fast-01 is the grade's baseline, release 2.1's settings at 833 ps, and
 fast-02 adds the channel output clock at the cause of the hold cells.
 clean-10 rebuilt all five releases from a clean checkout; its row gives 3.0's
 figures, and 1.0 to 2.1 came out as in clean-09. proof-01, the writer's unit
-proof, has no layout and no row.
+proof, has no layout and no row, and neither has partner-01, the partner check
+of the writer's jobs in every bench run.
 gates-4bit-01 gives the flow's final report, not sign-off's, since only the
 design and gate-level simulation checks ran on it.

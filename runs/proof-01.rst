@@ -37,7 +37,9 @@ whose index had no even-antenna job since the last reset. Read from the RTL,
 after a reset of eight cycles or more the old writer flushes zeros into the
 partner words and the patched one keeps their power-up values, so such a job
 would send different data. The bounded check of that case was stopped at
-step 13 of about 24. Whether the core issues such a job was not shown. The
+step 13 of about 24. Whether the core issues such a job was not shown here.
+Run partner-01 later found none in every bench run of 2.1, 3.0 and 2.2 and in
+a random search at the ports, which is not a proof. The
 strobe conditions rest on the channel store and the slot counters reading the
 channel pair and the slot only with their strobes, which was read from the
 RTL, not proved. The proof covers four engines and the behavioural clock gate.

@@ -177,3 +177,15 @@ proof, has no layout and no row, and neither has partner-01, the partner check
 of the writer's jobs in every bench run.
 gates-4bit-01 gives the flow's final report, not sign-off's, since only the
 design and gate-level simulation checks ran on it.
+
+Release 2.2's runs, six window engines in release 2.1's slot (flow variant
+``six``, scratch variants ``x_*`` for trials). Overflow is the global router's
+last count of tracks over, with no edge short of tracks.
+
+==============  ===========  ===============  ========  ========  =========  ========  =======  ===============
+Run             Commit       Stage            WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Cells
+==============  ===========  ===============  ========  ========  =========  ========  =======  ===============
+six-01          ``b1b4d84``  sign-off, 2.2    +37.8     0.0       +5.7       1         0        55,234 / 61,294
+==============  ===========  ===============  ========  ========  =========  ========  =======  ===============
+
+six-01 is the baseline, release 2.1's settings with the region cap lifted.

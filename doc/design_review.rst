@@ -115,3 +115,31 @@ first synthesis estimate at 833 ps, before the grade's first layout run
    "SR-3", "The hold-cell bound leaves 23 cells over 2.1's count, and at 2.1's rate of 0.062 cells a flop about 370 new flops use them up.", "medium", "None to the bound, which is the plan's goal. Each step's record gives its new flops and hold cells by class, and new stages are preferred where they move existing registers.", "``hold-cells-fast`` after each step"
    "SR-4", "2.1's synthesis already maps 10.1% SLVT, so the synthesis step and the threshold step cannot be told apart.", "low", "The baseline keeps 2.1's synthesis, as the plan requires. The threshold step is a layout rule on the failing cones, and each step's record gives the SLVT share.", "cell count with ``--slvt-max 28`` each step"
    "SR-5", "The ports lose 65.7 ps (sample input and results), 60.4 ps (read address) and 55.2 ps (read data) of their inside budget, not 56 to 66 ps. The synthesis estimate counts port paths from the clock source, so its port misses are not real.", "low", "The figures are corrected, and the port-budget class is read only from layouts with a clock tree or with the port budgets taken from the mean register clock arrival.", "run fast-01"
+
+Six-engine derivative (release 2.2)
+===================================
+
+The plan of release 2.2 (the specification, section Six-engine derivative)
+was checked before it was filed, and those findings are SE-1 to SE-5. It was
+then read again by one reviewer who had no part in it and got the
+requirements, the architecture, the plan as built up to the first synthesis,
+release 2.1's final layout and records, and the synthesized netlists of 2.1
+and 2.2, before the variant's first layout run (six-01). Those findings are
+SX-1 to SX-5. The reviewer recomputed the scheduling table, the region fill,
+the tap route, the hold-cell and power bases and the scheduler's and tap
+fan-out's timing from 2.1's layout and 2.2's synthesis.
+
+.. csv-table::
+   :header: "Case", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 7, 33, 8, 32, 20
+
+   "SE-1", "Sign-off's bench overrides no parameter, and its equivalence compares the netlist with the design's RTL. With the count set only in synthesis, the bench, coverage, mutants and four-state runs elaborate four engines, and equivalence fails on about 660 engine registers and ``INFO`` bits 11:8.", "high", "A third named patch sets the top's default count to 6 in 2.2's own copy, which synthesis and every check read.", "six engine instances in the synthesized and final netlists (``scripts/engine_count.py``); ``INFO`` reading 6 in the bench (run probe-04); sign-off's equivalence (run six-01)"
+   "SE-2", "The ``lost`` case has six windows, so six engines never lose one, while the locked bench expects ``STATUS.LOST`` from it and reads ``tests/cases/``. Regenerating it in place would break 1.0 to 3.0.", "high", "2.2's cases are generated into ``tests/cases/six`` with a lost stimulus of seven overlapping windows and the 63-tap comb-4 case, read by a fourth named patch to a copy of the bench. ``tests/cases/`` is unchanged.", "bench runs of 2.2 (run probe-04) and of 1.0 to 3.0 in ``make signoff``"
+   "SE-3", "Six engines fill 2.1's tap region to about 85%, over the region script's 72% cap, and cannot all stand between the reorder pair's read pins.", "medium", "The region's box on the store's west side grows north and then west from the members' area at the placement density.", "the region script's fill lines; the engine map"
+   "SE-4", "A hold-cell bound of 1,320 assumed about 500 added flops, while the engines, scheduler and writer add about 730.", "medium", "The bound is 1,255 + 0.062 a flop added at synthesis + 30, from the 736 flops that synthesis added: 1,330.", "``hold-cells-six``"
+   "SE-5", "A synthesis check of about 54,300 cells within 10% passes release 2.1's four-engine netlist.", "medium", "The check compares 2.2's synthesis with 2.1's by unit, and the netlists must hold six engines.", "``make six-units`` (run six-01)"
+   "SX-1", "A separate region for engines 4 and 5 north of the taps, up to 5 um short of the results memory, puts their tap registers 97 to 123 um from the fan-out registers, and the tap route's mean over six engines then reads 71.1 to 79.1 um against the goal of 63.78 um.", "high", "No separate region: the one tap region grows north along the store, and the placement keeps each engine's tap registers by the fan-out stage.", "tap route of every 2.2 layout (six-01: 44.18 um at 85% fill)"
+   "SX-2", "The separate region's name pattern allowed one character for ``\[``, so it matched no engine and the region script stopped with no members.", "medium", "The separate region was dropped (SX-1).", "the region script's fill lines"
+   "SX-3", "``make tap-route-six`` called the tap route script without the engine count, which defaults to four, so it failed on every 2.2 layout.", "medium", "The check passes the count of six.", "``tap-route-six``"
+   "SX-4", "The wire goal's basis counts about 3,000 added cells, while synthesis added 3,775: at 2.1's 5.6 um a cell the goal leaves about 3,600 um less than its own basis.", "medium", "No change to the goal. The configuration states the basis with the added cells that synthesis gave.", "``wire_length_um`` goal (six-01: 330,536 um)"
+   "SX-5", "CI was set to run four parts at a time on four threads each, 16 threads on CI's 8 cores, and its time had not been measured.", "low", "Four parts at a time on two threads each, and the CI run record gives the time.", "CI run record"

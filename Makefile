@@ -183,8 +183,8 @@ bench:
 # netlist, and the four-state runs (1.0: of the RTL after reset; the others: every bench run
 # to its end, on the patched RTL and on the final netlist, and the final netlist's
 # equivalence with the patched RTL). The derivatives add their hold cells and supply points,
-# 2.1, 3.0 and 2.2 their spares and tap route, 3.0 and 2.2 their skew, and 2.2 its engine
-# count and its synthesis against 2.1's.
+# 2.1, 3.0 and 2.2 their spares and tap route, 3.0 and 2.2 their skew, 2.2 its engine count
+# and its synthesis against 2.1's, and 2.1, 3.0 and 2.2 the writer's partner check.
 # Every part runs, since make keeps going for this goal, and any failure fails the target.
 SIGNOFF_PARTS := insertion check-final withdrawn-final scan-shift-final fourstate signoff-run \
                  insertion-eco check-eco withdrawn-eco scan-shift-eco fourstate-eco fourstate-eco-final \
@@ -197,7 +197,8 @@ SIGNOFF_PARTS := insertion check-final withdrawn-final scan-shift-final fourstat
                  insertion-fast check-fast withdrawn-fast scan-shift-fast fourstate-fast fourstate-fast-final \
                  fast-equivalence hold-cells-fast bumps-fast spares-fast tap-route-fast signoff-fast-run \
                  insertion-six check-six withdrawn-six scan-shift-six fourstate-six fourstate-six-final \
-                 six-equivalence hold-cells-six bumps-six spares-six tap-route-six six-units signoff-six-run
+                 six-equivalence hold-cells-six bumps-six spares-six tap-route-six six-units signoff-six-run \
+                 partner-check
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 MAKEFLAGS += -k
 endif

@@ -186,6 +186,10 @@ last count of tracks over, with no edge short of tracks.
 Run             Commit       Stage            WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Cells
 ==============  ===========  ===============  ========  ========  =========  ========  =======  ===============
 six-01          ``b1b4d84``  sign-off, 2.2    +37.8     0.0       +5.7       1         0        55,234 / 61,294
+six-02          ``723b67a``  sign-off, 2.2    +30.0     0.0       +7.2       1         0        55,234 / 60,998
 ==============  ===========  ===============  ========  ========  =========  ========  =======  ===============
 
 six-01 is the baseline, release 2.1's settings with the region cap lifted.
+six-02 grows the tap region to the placement density, builds the tree to
+30 ps of skew and hangs the channel output clock gate higher, after the
+trials that its record lists.

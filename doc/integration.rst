@@ -517,3 +517,45 @@ about 76.4 mW against 2.1's 75.21 mW, so 2.1 stays the part for that grade.
 
 The comb-4 workload symbol takes 33,433 cycles, 27.9 us of the 33.3 us
 symbol at 833 ps, and the read latency stays at 4 cycles.
+
+Release 2.2
+===========
+
+Release 2.2 carries six window engines in place of four, at 1.06 GHz, for
+2.1's slot (Sandbank-SRS release 2.2 notes). It fits that slot unchanged: its
+LEF is 2.1's byte for byte, so the outline, the pin shapes, layers and order,
+the M8 straps and the M9 supply pins and the supply bumps stay, and
+``make handoff HANDOFF_VARIANT=six`` fails if the LEF differs from one
+written from 2.1's final layout by the same script. The clock and the port
+budgets are 2.1's (section Release 2.1): the block's constraints at 943 ps in
+both modes, with the budgets counted from the mean register clock arrival.
+The GDS, both netlists, the SPEF, the timing models, the scan chains, the
+spare list and the stand-alone constraints are new.
+
+HANDOFF_PARAGRAPH
+
+What software gains
+-------------------
+
+``INFO`` reads 6 in bits 11:8, and software can tell the parts apart by it.
+With six engines every full group of the specification's scheduling table
+(section Scheduling) is served at any readout start: comb-2 groups of 8
+users and comb-4 groups of 12 users with windows of 32 to 63 taps. Four
+engines serve the comb-4 group only up to 42 taps at every readout start, and
+at 43 taps only at a few. So on 2.2 software may keep windows of 44 to 63
+taps for a full comb-4 group, with no readout start chosen for the purpose,
+no shorter window and no group split in two. A group whose windows overlap
+more engines than six at some readout position still loses a window and sets
+``STATUS.LOST``, as on 2.1 with more than four. The comb-4 workload symbol
+takes 33,433 cycles and the read latency stays at 4 cycles, as on 2.1.
+
+Power
+-----
+
+Sign-off gives 75.69 mW for one instance in the comb-4 workload (the
+specification's memory estimates included, run six-02), so the SoC's sixteen
+instances draw about 1.21 W, against 1.20 W for sixteen of 2.1. Engines 4 and 5
+stay idle in that workload, which needs at most four engines, and draw about
+0.04 mW each. Most of the 0.48 mW over 2.1 is the clock tree, built to a
+tighter skew. The IR drop is 2.34% of the supply on the worse rail at 2.0's
+supply points.

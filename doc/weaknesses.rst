@@ -120,8 +120,10 @@ Release 2.1
   and the channel pair and retired slot under their strobes (run proof-01).
   The partner half of the channel data is left out for an odd-antenna job
   whose index had no even-antenna job since a reset of eight cycles or more,
-  where the two writers differ by reading of the RTL. Whether the core issues
-  such a job was not shown. This holds for 3.0 too, which has 2.1's RTL.
+  where the two writers differ by reading of the RTL. A check bound into the
+  writer found no such job in any bench run of 2.1, 3.0 and 2.2, nor in a
+  random search at the ports (run partner-01, ``make partner-check``), but
+  no proof covers every input. This holds for 3.0 too, which has 2.1's RTL.
 - Clock gates inferred from 4 bits on made the workload fail on the final
   netlist in sign-off's simulation without cell delays (runs compact-lp-06
   and -07). Run gates-4bit-01 traced that to the old scan re-stitch, which
@@ -164,11 +166,33 @@ Release 3.0
 Release 2.2
 ===========
 
-Release 2.2 is being built and is not signed off. So far:
-
+- The hold cells miss their bound: 1,502 against 1,330 (run six-02), after
+  three attempts that each moved the count between classes more than they cut
+  it. Hold repair after global routing pads the ends that meet hold narrowly,
+  and which ends those are follows the skew between the tree's gated branches,
+  so the count moved from 1,483 to 1,823 between layouts. The memory inputs
+  meet their own bound by 21.
+- The window fetch's current table copies the fetch buffer through an
+  inverter between two gated banks, so its data inputs are as short as a
+  path can be and take 116 hold cells when the table's branch comes late
+  (run six-02; 4 in 2.1).
+- The tree is built to 30 ps of skew for 2.2 alone, which costs 0.87 mW of
+  clock power against 2.2's baseline (runs six-01 and six-02). The power meets
+  its bound by 0.81 mW.
 - Synthesis added 3,775 cells and 736 flops to 2.1's (run six-01), above the
   2,000 to 2,800 cells that the plan expected, because 2.1's synthesis builds
   each engine of 1,288 to 1,303 cells and the scheduler's and writer's
   selection among six engines adds about 1,000 more. The wire goal's basis
   counted about 3,000 added cells, so at 2.1's mean wire per cell it leaves
-  about 3,600 um less than the cells that were added would take.
+  about 3,600 um less than the cells that were added would take. The wire
+  meets it by 6,017 um (run six-02).
+- The writer's stuck stage 3 tag, a listed survivor at four engines, changes
+  the results at six, and only the ``burst`` case catches it, through one of
+  its four groups; a change of the writer's pick timing by a cycle could let
+  it pass again (run probe-04). The case also relies on an even number of
+  transforms since the reset before it.
+- The writer's partner check (run partner-01) found no odd-antenna job
+  without its even partner in any bench run of 2.1, 3.0 and 2.2, nor in a
+  random search at the ports, but that is not a proof for all inputs, and it
+  rests on the window table being fetched before each readout, which only the
+  search saw.

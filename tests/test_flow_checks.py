@@ -582,3 +582,59 @@ def test_hold_cells_leave_spare_buffers_out(tmp_path):
     assert "scan hops                      2" in result.stdout
     assert "output ports                   1" in result.stdout
     assert "total                          3" in result.stdout
+
+
+# Engine count and synthesis by unit
+
+def engine_netlist(path, engines, flops_per_engine=2, extra=0):
+    text = "module top (clk, d);\n input clk;\n input d;\n"
+    for engine in range(engines):
+        for bit in range(flops_per_engine):
+            text += (f" DFFHQNx1_ASAP7_75t_R \\u_back.g_engine[{engine}].u_engine.peak_re[{bit}]$_DFF_P_  "
+                     f"(.CLK(clk), .D(d), .QN());\n")
+        text += f" INVx1_ASAP7_75t_R \\u_back.g_engine[{engine}].u_engine._1_  (.A(d), .Y());\n"
+    for cell in range(extra):
+        text += f" INVx1_ASAP7_75t_R \\u_back.u_sched._{cell}_  (.A(d), .Y());\n"
+    path.write_text(text + "endmodule\n")
+    return str(path)
+
+
+def test_engine_count_passes_six_and_fails_four(tmp_path):
+    six = engine_netlist(tmp_path / "six.v", 6)
+    four = engine_netlist(tmp_path / "four.v", 4)
+    result = run("engine_count.py", six, "--engines", "6")
+    assert result.returncode == 0, result.stdout
+    assert "pass 6 window engines" in result.stdout
+    result = run("engine_count.py", four, "--engines", "6")
+    assert result.returncode == 1
+    assert "FAIL" in result.stdout and "[0, 1, 2, 3]" in result.stdout
+
+
+def test_engine_count_fails_an_engine_without_flops(tmp_path):
+    netlist = engine_netlist(tmp_path / "six.v", 6, flops_per_engine=0)
+    result = run("engine_count.py", netlist, "--engines", "6")
+    assert result.returncode == 1
+    assert "has no flop" in result.stdout
+
+
+def test_unit_compare_bounds(tmp_path):
+    before = engine_netlist(tmp_path / "four.v", 4)
+    after = engine_netlist(tmp_path / "six.v", 6, extra=3)
+    result = run("unit_compare.py", before, after, "--cells-added", "9", "--flops-added", "4", "4")
+    assert result.returncode == 2
+    result = run("unit_compare.py", before, after, "--cells-added", "9", "9", "--flops-added", "4", "4")
+    assert result.returncode == 0, result.stdout
+    assert "u_back.g_engine[5]" in result.stdout and "u_back.u_sched" in result.stdout
+    result = run("unit_compare.py", before, before, "--cells-added", "9", "9", "--flops-added", "4", "4")
+    assert result.returncode == 1
+    assert "FAIL 0 cells added, expected 9 to 9" in result.stdout
+    assert "FAIL 0 flops added, expected 4 to 4" in result.stdout
+
+
+def test_hold_cells_by_unit(tmp_path):
+    result = run("hold_cells.py", *hold_netlists(tmp_path, HOLD_FINAL), "--by-unit")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "unit of the first load" in result.stdout
+    rows = [line.split() for line in result.stdout.splitlines()]
+    assert ["scan", "hops", "(top)", "2"] in rows
+    assert ["output", "ports", "(top)", "1"] in rows

@@ -1,0 +1,118 @@
+=========================
+Sandbank-SRS release 2.2
+=========================
+
+Release 2.2 is release 2.1 with six window engines in place of four, for
+full comb-4 groups with long windows, at 1.06 GHz in 2.1's slot. Four engines
+lose windows of a full comb-4 group of 12 users from 44 taps at every readout
+start, and at 43 taps at all but a few starts. Six engines serve every full
+group of the specification's scheduling table at any readout start. The
+function at the ports is otherwise 2.1's, ``INFO`` reads 6 engines, and the
+abstract is 2.1's: the LEF equals 2.1's byte for byte (specification, section
+Six-engine derivative).
+
+Release 2.2 is not signed off on one goal, the hold cells: 1,502 against at
+most 1,330, after three attempts. Every other goal and check is met: setup
++30.0 ps at SS, 75.69 mW against 76.5 mW, 329,983 um of wire against
+336,000 um, 9.5% SLVT cells and 544 hold cells on memory inputs against 565.
+
+Runs
+====
+
+Run six-01 is the baseline with release 2.1's settings, and run six-02 the
+release's layout, whose record gives the trials on the hold cells. Sign-off
+of six-02 in the working build passed every check, and was recorded with
+``--record`` for the run table.
+
+CLEAN_RUN_PARAGRAPH
+
+What changed from 2.1
+=====================
+
+* A third named patch, ``eco/0003-six-engines.patch``, sets the top's default
+  engine count to 6 in 2.2's own patched copy (``make six-source``), which
+  synthesis, the bench, coverage, mutants, the four-state runs and
+  equivalence all read. ``scripts/engine_count.py`` checks for six engines in
+  the synthesized and final netlists.
+* 2.2's cases are generated into ``tests/cases/six`` (``tests/gen_cases.py
+  --variant six``): a ``lost`` case of seven overlapping windows, ``long``, a
+  full comb-4 group of 63-tap windows at the readout start that keeps six
+  engines busy longest, and ``burst``, six done slots at once behind a lost
+  window's job. A fourth named patch to a copy of the bench,
+  ``eco/0004-six-engine-bench.patch``, reads them, runs ``long`` in the
+  framing run and ``burst`` in the short run, and fails unless ``INFO`` reads
+  six engines (run probe-04). The locked bench and ``tests/cases`` are
+  unchanged.
+* Synthesis with 2.1's clock gates and exceptions (``make six-synth``), the
+  new engines' peak banks kept ungated as those of engines 0 to 3 are. It adds
+  3,775 cells and 736 flops to 2.1's (``make six-units``, run six-01).
+* The flow variant ``six`` (``flow/six.mk``) keeps 2.1's settings except
+  three. The tap region's box on the store's west side grows until the
+  region's members fill it at the placement density (``TAPS_REGION_FILL``),
+  the tree is built to 30 ps of skew, and the channel read port's output clock
+  gate is hung higher before hold repair, as in release 3.0
+  (``flow/six_cts_post.tcl``).
+* The project's checks of 2.2 in ``make signoff``, and ``make handoff
+  HANDOFF_VARIANT=six``. CI adds 2.2's lock and design, its flow through
+  placement, the early sign-off, the placed netlist's equivalence and the
+  floorplan and chain check, and runs its parts side by side.
+
+Goals
+=====
+
+The goals were committed in ``signoff/sandbank_srs_six.toml`` and in the
+project's checks before 2.2's first sign-off run. Their bases are in the
+specification, section Six-engine derivative.
+
+=========================================  ===================  ======================
+Goal                                       Bound                2.2 (six-02)
+=========================================  ===================  ======================
+Setup at SS, hold at FF, both modes        at least 0           +30.0 ps, +7.2 ps
+Workload power                             76.5 mW              75.69 mW
+Wire length, spares included               336,000 um           329,983 um
+Hold cells                                 1,330                1,502, not met
+Hold cells on memory inputs                565                  544
+SLVT share of cells                        28%                  9.5%
+Clock insertion at SS, skew                350 ps, 40 ps        270.8 ps, 28.9 ps
+Spare cells, reach                         565, 20 um           637, 14.91 um
+Tap route                                  63.78 um             44.47 um
+Die area, the same outline                 28,000 um2           27,954 um2
+LEF equal to 2.1's                         byte for byte        LEF_RESULT
+=========================================  ===================  ======================
+
+Figures against 2.1
+===================
+
+====================================  ====================  ====================
+Figure                                2.1 (clean-09)        2.2 (six-02)
+====================================  ====================  ====================
+Window engines                        4                     6
+Setup, SS (func / shift)              +34.8 / +766.3 ps     +30.0 / +752.9 ps
+Hold, FF (both modes)                 +5.7 ps               +7.2 ps
+Clock skew, port skew                 27.8 ps, 12.4 ps      28.1 ps, 16.1 ps
+SLVT share                            8.8%                  9.5%
+IR drop, worse rail                   2.31%                 2.34%
+Cells synthesized, placed             51,459, 56,939        55,234, 60,998
+Hold cells: scan hops                 286                   339
+Hold cells: flop data inputs          305                   447
+Hold cells: memory inputs             476                   544
+Hold cells: other and ports           188                   172
+Wire length                           318,492 um            329,983 um
+Power, workload                       75.21 mW              75.69 mW
+Clock power (sign-off)                4.50 mW               4.84 mW
+Symbol cycles, read latency           33,433, 4             33,433, 4
+====================================  ====================  ====================
+
+In the comb-4 workload engines 4 and 5 draw 0.038 and 0.039 mW, as much as
+engine 3, which that workload seldom takes. The power over 2.1 is mostly the
+clock tree built to 30 ps of skew.
+
+Open items and weaknesses
+=========================
+
+* The hold cells miss their bound by 172 (``signoff/pending``). Hold repair
+  after global routing pads the ends that meet hold narrowly, on a tree about
+  20 ps longer than 2.1's with 736 more flops. The largest classes are the
+  feedback memories' inputs and the window fetch's table copy (run six-02).
+* The memory-input hold cells meet their bound by 21.
+* The rest are in the known weaknesses, section Release 2.2.

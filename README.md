@@ -39,32 +39,32 @@ Timing is sign-off's, on extracted parasitics in both modes. Memory paths rest
 on the memories' typical-only views and are estimates. The figures of 1.1 and
 2.0 are in the release notes of 2.0 and 2.1.
 
-| Target (specification, or the release's goal) | Limit | 2.1 (clean-09, `c7c69dc`) | 2.2 (in progress) | 3.0 (clean-10, `1a8b33e`) |
+| Target (specification, or the release's goal) | Limit | 2.1 (clean-09, `c7c69dc`) | 2.2 (six-02, `723b67a`) | 3.0 (clean-10, `1a8b33e`) |
 |---|---|---|---|---|
-| Clock period, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 943 ps (3.0: 833 ps), slack at least 0 | +34.8 ps (func), +766.3 ps (shift) | pending | +23.7 ps (func), +624.5 ps (shift) |
-| Hold at FF, 8 ps uncertainty | 0 ps | +5.7 ps (both modes) | pending | +5.6 ps (both modes) |
-| Port budgets, core clock | 380/425/470 ps (3.0: the same shares of 833 ps, 335.7/375.4/415.3 ps) | met | pending | met, worst port path +36.2 ps |
-| Clock insertion delay at SS | 350 ps | 259.4 ps largest, 237.8 ps mean (FF: 150.3 ps) | pending | 264.9 ps largest, 245.2 ps mean (FF: 153.8 ps) |
-| Clock skew (plan's target) | 40 ps | 27.8 ps (port skew 12.4 ps) | pending | 29.6 ps (port skew 12.6 ps), spread of every clock pin 34.6 ps |
-| SLVT share of cells | 28% | 8.8% | pending | 17.0% |
-| Static IR drop per rail, at 2.0's supply points | 3% | 2.31% on the worse rail | pending | 2.58% on the worse rail |
-| Signal layers | M1 to M7 | M2 to M7, none on M8 and M9; M7 also carries supply straps | pending | M2 to M7, none on M8 and M9; M7 also carries supply straps |
-| Outline (die from 2.0's goal on) | 1.4:1, die at most 28,000 um2 (2.2: with 2.1's LEF) | 197.964 x 141.21 um, 27,954 um2; LEF equal to 2.0's byte for byte | pending | 197.964 x 141.21 um, 27,954 um2; LEF equal to 2.1's byte for byte |
-| Starting utilization | 53% for 1.0 and 1.1, from the outline since 2.0 | 60.7% (66.0% final) | pending | 60.7% (66.7% final) |
-| Workload power (goal) | 76.5 mW (3.0: 85.0 mW at 833 ps) | 75.21 mW | pending | 83.47 mW |
-| Wire length, spares included (goal) | 327,874 um (2.2: 336,000 um) | 318,492 um | pending | 321,763 um |
-| Hold cells in the final netlist (goal, `scripts/hold_cells.py`) | 1,278, under 566 on memory inputs (2.2: 1,330, at most 565) | 1,255; 476 on memory inputs, 286 on scan hops | pending | 1,205; 460 on memory inputs, 307 on scan hops |
-| Spare cells (goal) | at least 565, a cluster within 20 um | 637 in 49 clusters, farthest point 14.79 um | pending | 637 in 49 clusters, farthest point 14.83 um |
-| Tap route (goal, `scripts/tap_route.py`) | 63.78 um | 42.71 um | pending | 41.22 um |
-| Cells synthesized, without hold cells | about 50,000, at most 100,000 | 51,459 (70 inferred clock gates); 56,939 placed | pending | 52,485 (synthesis at 833 ps, 70 inferred clock gates); 58,452 placed |
-| Withdrawn 256x256 memory | none | none in the final netlist or GDS | pending | none in the final netlist or GDS |
-| Symbol cycles, comb-4, 128 segments | 35,348 | 33,433 (bench, workload run), 31.5 us | pending | 33,433 (bench at 833 ps, workload run), 27.9 us |
-| Read latency | 4 cycles | 4 at most (bench, reads run) | pending | 4 at most (bench, reads run) |
-| DRC, LVS, routing | clean | no DRC marker beyond the stock block's rules in the windows drawn, LVS clean, 0 router faults | pending | no DRC marker beyond the stock block's rules in the windows drawn, LVS clean, 0 router faults |
-| Coverage (lines, branches) | 90% | 100%, 100% | pending | 100%, 100% |
-| Mutants killed (all, control) | 26/30, 14/20 | 29/30, 20/20 (two proved to change no output) | pending | 29/30, 20/20 |
-| Four-state bench runs to their end | all 12 | 12 of 12 on the patched RTL and on the final netlist | pending | 12 of 12 at 833 ps on the patched RTL and on the final netlist |
-| Scan shift of every chain | all 9 | 9 of 9 on the final netlist | pending | 9 of 9 on the final netlist |
+| Clock period, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 943 ps (3.0: 833 ps), slack at least 0 | +34.8 ps (func), +766.3 ps (shift) | +30.0 ps (func), +752.9 ps (shift) | +23.7 ps (func), +624.5 ps (shift) |
+| Hold at FF, 8 ps uncertainty | 0 ps | +5.7 ps (both modes) | +7.2 ps (both modes) | +5.6 ps (both modes) |
+| Port budgets, core clock | 380/425/470 ps (3.0: the same shares of 833 ps, 335.7/375.4/415.3 ps) | met | met | met, worst port path +36.2 ps |
+| Clock insertion delay at SS | 350 ps | 259.4 ps largest, 237.8 ps mean (FF: 150.3 ps) | 270.8 ps largest, 258.4 ps mean (FF: 159.7 ps) | 264.9 ps largest, 245.2 ps mean (FF: 153.8 ps) |
+| Clock skew (plan's target) | 40 ps | 27.8 ps (port skew 12.4 ps) | 28.1 ps (port skew 16.1 ps), spread of every clock pin 28.9 ps | 29.6 ps (port skew 12.6 ps), spread of every clock pin 34.6 ps |
+| SLVT share of cells | 28% | 8.8% | 9.5% | 17.0% |
+| Static IR drop per rail, at 2.0's supply points | 3% | 2.31% on the worse rail | 2.34% on the worse rail | 2.58% on the worse rail |
+| Signal layers | M1 to M7 | M2 to M7, none on M8 and M9; M7 also carries supply straps | M2 to M7, none on M8 and M9; M7 also carries supply straps | M2 to M7, none on M8 and M9; M7 also carries supply straps |
+| Outline (die from 2.0's goal on) | 1.4:1, die at most 28,000 um2 (2.2: with 2.1's LEF) | 197.964 x 141.21 um, 27,954 um2; LEF equal to 2.0's byte for byte | 197.964 x 141.21 um, 27,954 um2; LEF equal to 2.1's byte for byte | 197.964 x 141.21 um, 27,954 um2; LEF equal to 2.1's byte for byte |
+| Starting utilization | 53% for 1.0 and 1.1, from the outline since 2.0 | 60.7% (66.0% final) | 60.7% (68.2% final) | 60.7% (66.7% final) |
+| Workload power (goal) | 76.5 mW (3.0: 85.0 mW at 833 ps) | 75.21 mW | 75.69 mW | 83.47 mW |
+| Wire length, spares included (goal) | 327,874 um (2.2: 336,000 um) | 318,492 um | 329,983 um | 321,763 um |
+| Hold cells in the final netlist (goal, `scripts/hold_cells.py`) | 1,278, under 566 on memory inputs (2.2: 1,330, at most 565) | 1,255; 476 on memory inputs, 286 on scan hops | **1,502, not met** (listed in `signoff/pending`); 544 on memory inputs, 339 on scan hops | 1,205; 460 on memory inputs, 307 on scan hops |
+| Spare cells (goal) | at least 565, a cluster within 20 um | 637 in 49 clusters, farthest point 14.79 um | 637 in 49 clusters, farthest point 14.91 um | 637 in 49 clusters, farthest point 14.83 um |
+| Tap route (goal, `scripts/tap_route.py`) | 63.78 um | 42.71 um | 44.47 um | 41.22 um |
+| Cells synthesized, without hold cells | about 50,000, at most 100,000 | 51,459 (70 inferred clock gates); 56,939 placed | 55,234 (74 inferred clock gates, six engines); 60,998 placed | 52,485 (synthesis at 833 ps, 70 inferred clock gates); 58,452 placed |
+| Withdrawn 256x256 memory | none | none in the final netlist or GDS | none in the final netlist or GDS | none in the final netlist or GDS |
+| Symbol cycles, comb-4, 128 segments | 35,348 | 33,433 (bench, workload run), 31.5 us | 33,433 (bench, workload run), 31.5 us | 33,433 (bench at 833 ps, workload run), 27.9 us |
+| Read latency | 4 cycles | 4 at most (bench, reads run) | 4 at most (bench, reads run) | 4 at most (bench, reads run) |
+| DRC, LVS, routing | clean | no DRC marker beyond the stock block's rules in the windows drawn, LVS clean, 0 router faults | no DRC marker beyond the stock block's rules in the windows drawn, LVS clean, 0 router faults | no DRC marker beyond the stock block's rules in the windows drawn, LVS clean, 0 router faults |
+| Coverage (lines, branches) | 90% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Mutants killed (all, control) | 26/30, 14/20 | 29/30, 20/20 (two proved to change no output) | 29/30, 20/20 | 29/30, 20/20 |
+| Four-state bench runs to their end | all 12 | 12 of 12 on the patched RTL and on the final netlist | 12 of 12 on the patched RTL and on the final netlist | 12 of 12 at 833 ps on the patched RTL and on the final netlist |
+| Scan shift of every chain | all 9 | 9 of 9 on the final netlist | 9 of 9 on the final netlist | 9 of 9 on the final netlist |
 | Hand-off views' worst slacks against sign-off's | 2 ps | within 0.55 ps in both modes at SS and FF | pending | within 0.66 ps in both modes at SS and FF |
 
 ## Status

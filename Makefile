@@ -68,7 +68,9 @@ $(BUILD_DIR)/synth_units/units.txt: $(SYNTH_DIR)/$(DESIGN).v
 cell-count: $(BUILD_DIR)/synth_units/units.txt
 
 # Layout flow through placement
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# The flow's stages are named as goals of one call, which a parallel make would start side by
+# side, so each call runs them one at a time.
+FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(CORES) $(FLOW_TOOL_ARGS)
 FLOORPLAN_FILES := flow/config.mk flow/floorplan.tcl flow/macro_place.tcl flow/pins.tcl flow/pin_order.txt \
                    flow/floorplan_post.tcl flow/constraint_check.tcl flow/scan_swap.tcl flow/pdn.tcl \
@@ -241,7 +243,7 @@ ECO_PATCHES := eco/0001-reset-busy-set-u0.patch
 ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(RTL_SOURCES))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/$(ECO)
-ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ECO_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
            WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO) BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(CORES) $(FLOW_TOOL_ARGS)
 ECO_CONFIG := signoff/$(DESIGN)_$(ECO).toml
 ECO_SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(ECO)
@@ -342,7 +344,7 @@ COMPACT_PLACE_CHAINS := $(FLOW_WORK)/scan_chains_compact.txt
 COMPACT_CHAINS := $(FLOW_WORK)/scan_chains_compact_final.txt
 COMPACT_CONFIG := signoff/$(DESIGN)_$(COMPACT).toml
 COMPACT_SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(COMPACT)
-COMPACT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/compact.mk \
+COMPACT_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/compact.mk \
                WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(COMPACT) BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(CORES) $(FLOW_TOOL_ARGS)
 COMPACT_FLOORPLAN_FILES := flow/compact.mk flow/compact_floorplan.tcl flow/compact_macro_place.tcl flow/compact_pins.tcl \
                            $(filter-out flow/floorplan.tcl flow/macro_place.tcl flow/pins.tcl,$(FLOORPLAN_FILES))
@@ -482,7 +484,7 @@ LP_PLACE_CHAINS := $(FLOW_WORK)/scan_chains_compact_lp.txt
 LP_CHAINS := $(FLOW_WORK)/scan_chains_compact_lp_final.txt
 LP_CONFIG := signoff/$(DESIGN)_$(LP).toml
 LP_SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(LP)
-LP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/compact_lp.mk \
+LP_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/compact_lp.mk \
           WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(LP) BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(CORES) $(FLOW_TOOL_ARGS)
 
 .PHONY: lp-source lp-synth floorplan-compact-lp place-compact-lp cts-compact-lp route-compact-lp final-compact-lp
@@ -697,7 +699,7 @@ FAST_PLACE_CHAINS := $(FLOW_WORK)/scan_chains_fast.txt
 FAST_CHAINS := $(FLOW_WORK)/scan_chains_fast_final.txt
 FAST_CONFIG := signoff/$(DESIGN)_$(FAST).toml
 FAST_SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(FAST)
-FAST_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/fast.mk \
+FAST_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/fast.mk \
             WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FAST) BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(CORES) $(FLOW_TOOL_ARGS)
 
 .PHONY: fast-source fast-synth floorplan-fast place-fast cts-fast route-fast final-fast
@@ -911,7 +913,7 @@ SIX_PLACE_CHAINS := $(FLOW_WORK)/scan_chains_six.txt
 SIX_CHAINS := $(FLOW_WORK)/scan_chains_six_final.txt
 SIX_CONFIG := signoff/$(DESIGN)_$(SIX).toml
 SIX_SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(SIX)
-SIX_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/six.mk \
+SIX_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/six.mk \
            WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(SIX) BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(CORES) $(FLOW_TOOL_ARGS)
 
 .PHONY: six-source six-synth six-units floorplan-six place-six cts-six grt-six route-six final-six

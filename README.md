@@ -11,7 +11,8 @@ antenna and segment in a channel store that the beamforming-weight block reads
 from the east edge. The block is one flat level, `sandbank_srs`, on ASAP7 at
 1.06 GHz (943 ps), with 16 SRAM macros and about 52,000 synthesized cells.
 Releases 1.0 and 1.1 fit the SoC's present slot, 2.0 and 2.1 a smaller one,
-and 3.0 is the 1.2 GHz grade of 2.1 for the smaller slot.
+3.0 is the 1.2 GHz grade of 2.1 for the smaller slot, and 2.2 is 2.1 with six
+window engines in place of four, for long comb-4 windows, in the same slot.
 
 ![Final layout of release 3.0, run clean-10: standard cells coloured by unit, memories labelled by function, pin groups on the edges, supply straps left out](runs/layout-small-3.0.png)
 
@@ -22,14 +23,16 @@ tap power and the window engines stand, and runs up the west side of the
 channel store to the writer's pipeline by the results memory in the north.
 The store's read pipeline (green) stands below its eight memories in the
 north-east. 3.0 keeps 2.1's floorplan, placement regions and clock structure
-([2.1's layout](runs/layout-small.png), run clean-09).
+([2.1's layout](runs/layout-small.png), run clean-09). 2.2 keeps that
+floorplan, and its tap region reaches further up the store's west side for
+the two more engines ([2.2's engines](runs/six-02-engines.png), run six-02).
 
 The design is described in the [Sandbank-SRS specification](doc/spec.rst),
 the [interface](doc/interface.rst), the [design review](doc/design_review.rst)
 and the [integration notes](doc/integration.rst). Each release has its notes
 ([1.0](doc/release-1.0.rst), [1.1](doc/release-1.1.rst),
 [2.0](doc/release-2.0.rst), [2.1](doc/release-2.1.rst),
-[3.0](doc/release-3.0.rst)) with its changes and figures, the
+[2.2](doc/release-2.2.rst), [3.0](doc/release-3.0.rst)) with its changes and figures, the
 [known weaknesses](doc/weaknesses.rst) are listed by release, and
 [`runs/`](runs/README.rst) holds every run with its record.
 
@@ -65,7 +68,7 @@ on the memories' typical-only views and are estimates. The figures of 1.1 and
 | Mutants killed (all, control) | 26/30, 14/20 | 29/30, 20/20 (two proved to change no output) | 29/30, 20/20 | 29/30, 20/20 |
 | Four-state bench runs to their end | all 12 | 12 of 12 on the patched RTL and on the final netlist | 12 of 12 on the patched RTL and on the final netlist | 12 of 12 at 833 ps on the patched RTL and on the final netlist |
 | Scan shift of every chain | all 9 | 9 of 9 on the final netlist | 9 of 9 on the final netlist | 9 of 9 on the final netlist |
-| Hand-off views' worst slacks against sign-off's | 2 ps | within 0.55 ps in both modes at SS and FF | pending | within 0.66 ps in both modes at SS and FF |
+| Hand-off views' worst slacks against sign-off's | 2 ps | within 0.55 ps in both modes at SS and FF | within 0.38 ps in both modes at SS and FF | within 0.66 ps in both modes at SS and FF |
 
 ## Status
 
@@ -76,31 +79,32 @@ on the memories' typical-only views and are estimates. The figures of 1.1 and
 | 2.0 | **Signed off**. 1.1's function on a die 12.6% smaller, with a floorplan of its own and scan chains stitched again by clock tree leaf. `signoff run --release` passed, and clean-10 signed it off again on to the same final DEF. | clean-06, `747ee96` |
 | 2.1 | **Signed off**, every goal met. 2.0's abstract with inferred clock gates, the writer's stage enables, the back end placed by the data flow and spare cells. 30 checks passed, and `signoff run --release` passed with 30. The part for 1.06 GHz in the smaller slot. | clean-09, `c7c69dc` |
 | 3.0 | **Signed off**, every goal met. 2.1's function and abstract with the core clock at 833 ps. 30 checks passed, and `signoff run --release` passed with 30. The final DEFs of 1.0 to 2.1 kept their SHA-256 in this run. Its run-table row comes from run fast-02 in the working build. | clean-10, `1a8b33e` |
-| 2.2 | **In progress**, not signed off. 2.1's function, abstract and clock with six window engines, which serve every full comb-4 group at any readout start (specification, section Scheduling). Source, synthesis (run six-01) and goals are committed, and the layout and sign-off are pending. | goals in `32bc0b4` |
+| 2.2 | **Not signed off on one goal**: 1,502 hold cells against 1,330, listed after three attempts (run six-02). Every other goal and check is met, sign-off gives SIGNOFF PASS with 29 checks (recorded from run six-02), and the LEF equals 2.1's. 2.1's function, abstract and clock with six window engines, which serve every full comb-4 group at any readout start. | six-02, `723b67a`; clean run CLEAN11 |
 
 ## Building
 
 | Command | What it does |
 |---|---|
-| `make ci` | model tests, the bench through sign-off's lock, design, bench, coverage and mutant checks, and for 1.0 to 3.0 the synthesis, flow through placement, early sign-off, equivalence of the placed netlist and floorplan and scan check (17 min 14 s from a fresh clone of `a9949ef`, run clean-10) |
+| `make ci` | model tests, the bench through sign-off's lock, design, bench, coverage and mutant checks, and for 1.0 to 3.0 and 2.2 the synthesis, flow through placement, early sign-off, equivalence of the placed netlist and floorplan and scan check, four parts at a time (CI_TIME) |
 | `make synth`, `place`, `route`, `final` | release 1.0 through synthesis, placement, routing and the final layout |
 | `make eco-source`, `eco-layout` | release 1.1: the ECO patch on a copy of the RTL, and the ECO on 1.0's final layout |
 | `make place-compact`, `final-compact` | release 2.0 through placement and to its final layout |
 | `make lp-synth`, `place-compact-lp`, `final-compact-lp` | release 2.1 |
 | `make fast-synth`, `place-fast`, `grt-fast`, `final-fast`, `fast-timing` | release 3.0, and its endpoint slack by unit and cause at a stage |
 | `make six-synth`, `six-units`, `place-six`, `final-six` | release 2.2, and its cells and flops by unit against 2.1's synthesis |
-| `make signoff` | releases 1.0 to 3.0 to GDS, with each one's whole sign-off run and the project's own checks, and any failure not listed in `signoff/pending` fails it |
+| `make signoff` | releases 1.0 to 3.0 and 2.2 to GDS, with each one's whole sign-off run and the project's own checks, and any failure not listed in `signoff/pending` fails it |
 | `make handoff` | after `make signoff`, 3.0's views in `build/handoff/fast/` (`HANDOFF_VARIANT` for the others), read back and timed alone (integration notes, section Hand-off views) |
 | `make writer-proof` | the unit proof of 2.1's writer patch (about 4 minutes, not in `make signoff`) |
+| `make partner-check` | every bench run of 2.1, 3.0 and 2.2 with the writer's partner check bound in (in `make signoff`) |
 | `make pictures` | the small and the routed picture of 2.1's final layout (`PICTURE_VARIANT` for the others) |
 
 ## Open items
 
-Nothing stands in `signoff/pending`, and there is no `tb/pending`.
+One row stands in `signoff/pending`, and there is no `tb/pending`.
 
-- Release 2.2 is not signed off (section Status above).
-- The writer proof leaves out an odd-antenna job with no even-antenna job since a reset (known weaknesses, section Release 2.1).
-- Hold cells meet their bounds by 23 in 2.1 and 73 in 3.0 (known weaknesses, sections Release 2.1 and 3.0).
+- Release 2.2's hold cells, 1,502 against 1,330 (`signoff/pending`; run six-02 and known weaknesses, section Release 2.2).
+- The writer's partner words rest on a check in every bench run and a random search, not on a proof (known weaknesses, section Release 2.1; run partner-01).
+- Hold cells meet their bounds by 23 in 2.1 and 73 in 3.0, and 2.2's memory inputs by 21 (known weaknesses, sections Release 2.1, 3.0 and 2.2).
 - 3.0's twiddle pipeline patch is tested but not applied (known weaknesses, section Release 3.0).
 - The SNR reads low at high SNR, and the comb-2 3 dB check is an expected miss (specification, section Result word).
 - Two mutants survive the bench (known weaknesses, section Release 1.0).

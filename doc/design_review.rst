@@ -135,11 +135,11 @@ fan-out's timing from 2.1's layout and 2.2's synthesis.
 
    "SE-1", "Sign-off's bench overrides no parameter, and its equivalence compares the netlist with the design's RTL. With the count set only in synthesis, the bench, coverage, mutants and four-state runs elaborate four engines, and equivalence fails on about 660 engine registers and ``INFO`` bits 11:8.", "high", "A third named patch sets the top's default count to 6 in 2.2's own copy, which synthesis and every check read.", "six engine instances in the synthesized and final netlists (``scripts/engine_count.py``); ``INFO`` reading 6 in the bench (run probe-04); sign-off's equivalence (run six-01)"
    "SE-2", "The ``lost`` case has six windows, so six engines never lose one, while the locked bench expects ``STATUS.LOST`` from it and reads ``tests/cases/``. Regenerating it in place would break 1.0 to 3.0.", "high", "2.2's cases are generated into ``tests/cases/six`` with a lost stimulus of seven overlapping windows and the 63-tap comb-4 case, read by a fourth named patch to a copy of the bench. ``tests/cases/`` is unchanged.", "bench runs of 2.2 (run probe-04) and of 1.0 to 3.0 in ``make signoff``"
-   "SE-3", "Six engines fill 2.1's tap region to about 85%, over the region script's 72% cap, and cannot all stand between the reorder pair's read pins.", "medium", "The region's box on the store's west side grows north and then west from the members' area at the placement density.", "the region script's fill lines; the engine map"
+   "SE-3", "Six engines fill 2.1's tap region to about 85%, over the region script's 72% cap, and cannot all stand between the reorder pair's read pins.", "medium", "The region's box on the store's west side grows north and then west from the members' area at the placement density.", "the region script's fill lines and the engine map (run six-02: 62%)"
    "SE-4", "A hold-cell bound of 1,320 assumed about 500 added flops, while the engines, scheduler and writer add about 730.", "medium", "The bound is 1,255 + 0.062 a flop added at synthesis + 30, from the 736 flops that synthesis added: 1,330.", "``hold-cells-six``"
    "SE-5", "A synthesis check of about 54,300 cells within 10% passes release 2.1's four-engine netlist.", "medium", "The check compares 2.2's synthesis with 2.1's by unit, and the netlists must hold six engines.", "``make six-units`` (run six-01)"
    "SX-1", "A separate region for engines 4 and 5 north of the taps, up to 5 um short of the results memory, puts their tap registers 97 to 123 um from the fan-out registers, and the tap route's mean over six engines then reads 71.1 to 79.1 um against the goal of 63.78 um.", "high", "No separate region: the one tap region grows north along the store, and the placement keeps each engine's tap registers by the fan-out stage.", "tap route of every 2.2 layout (six-01: 44.18 um at 85% fill)"
    "SX-2", "The separate region's name pattern allowed one character for ``\[``, so it matched no engine and the region script stopped with no members.", "medium", "The separate region was dropped (SX-1).", "the region script's fill lines"
    "SX-3", "``make tap-route-six`` called the tap route script without the engine count, which defaults to four, so it failed on every 2.2 layout.", "medium", "The check passes the count of six.", "``tap-route-six``"
    "SX-4", "The wire goal's basis counts about 3,000 added cells, while synthesis added 3,775: at 2.1's 5.6 um a cell the goal leaves about 3,600 um less than its own basis.", "medium", "No change to the goal. The configuration states the basis with the added cells that synthesis gave.", "``wire_length_um`` goal (six-01: 330,536 um)"
-   "SX-5", "CI was set to run four parts at a time on four threads each, 16 threads on CI's 8 cores, and its time had not been measured.", "low", "Four parts at a time on two threads each, and the CI run record gives the time.", "CI run record"
+   "SX-5", "CI was set to run four parts at a time on four threads each, 16 threads on CI's 8 cores, and its time had not been measured.", "low", "Four parts at a time on two threads each, the flow's stage goals one at a time within each part, and the CI run record gives the time.", "CI run record (run clean-11)"

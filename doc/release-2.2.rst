@@ -55,7 +55,15 @@ What changed from 2.1
 * The project's checks of 2.2 in ``make signoff``, and ``make handoff
   HANDOFF_VARIANT=six``. CI adds 2.2's lock and design, its flow through
   placement, the early sign-off, the placed netlist's equivalence and the
-  floorplan and chain check, and runs its parts side by side.
+  floorplan and chain check.
+* CI runs its parts four at a time on two threads each, in place of one
+  after another on eight. With 2.2's parts added in series it would have
+  taken about 21.5 minutes. The other way, moving the placement parts of
+  1.1's layout and of 2.0 to ``make signoff``, would leave the scripts that
+  2.0 shares with 2.1, 2.2 and 3.0 checked in CI only through the newer
+  releases, and a change that breaks 2.0 alone would show only in the next
+  clean run. Most parts use one or two threads for most of their time, so
+  they share CI's eight cores well.
 
 Goals
 =====

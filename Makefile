@@ -957,7 +957,7 @@ six-units: $(SIX_SYNTH_DIR)/$(DESIGN).v $(LP_SYNTH_DIR)/$(DESIGN).v scripts/unit
 
 SIX_FLOORPLAN_FILES := flow/six.mk $(LP_FLOORPLAN_FILES)
 SIX_PLACE_FILES := flow/six.mk $(LP_PLACE_FILES)
-SIX_CTS_FILES := flow/six.mk flow/six_cts_post.tcl flow/channel_output_clock.tcl $(LP_CTS_FILES)
+SIX_CTS_FILES := flow/six.mk flow/six_cts_post.tcl flow/gate_lift.tcl $(LP_CTS_FILES)
 SIX_ROUTE_FILES := flow/six.mk flow/compact_lp.mk flow/compact.mk flow/compact_lp_grt_pre.tcl flow/merge_delay_cells.tcl $(ROUTE_FILES)
 SIX_FINAL_FILES := flow/six.mk flow/compact_lp.mk flow/compact.mk $(FINAL_FILES)
 

@@ -16,10 +16,18 @@ export TAPS_REGION_FILL = $(PLACE_DENSITY)
 # The tree is built to 30 ps of skew in place of 40, inside the plan's target. With 736 more
 # flops the tree at 40 ps came out with 28.6 to 39.1 ps, and hold repair after global
 # routing padded 1,150 to 1,400 ends that met hold narrowly, against 700 in release 2.1
-# (runs six-01 and six-02). The channel read port's output clock gate is hung higher before
-# hold repair, as in release 3.0.
+# (runs six-01 and six-02).
 export CTS_ARGS = -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L -max_skew 30 -max_slew 60
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/six_cts_post.tcl
+
+# Before hold repair the channel read port's output clock gate, as in release 3.0, and the
+# window fetch's table gate are hung higher (run six-03). The step's guard holds the table's
+# registers within the full 40 ps of the latest register on the placement estimate, without
+# the 5 ps kept back for routing in release 3.0's step, because the routed tree did not
+# spread here: the table gate a level up left 33.7 ps over every clock pin of the final
+# layout, and make signoff checks the 40 ps there.
+export CLOCK_LIFT_GATES = u_back.u_chan.u_output_gate.u_icg u_back.u_fetch.u_table_gate.u_icg
+export CLOCK_LIFT_SKEW_RESERVE = 0
 
 # Reports of the chains and spares
 export SCAN_CHAIN_REPORT = $(BUILD_DIR)/flow/scan_chains_six.txt

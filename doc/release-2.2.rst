@@ -11,18 +11,19 @@ function at the ports is otherwise 2.1's, ``INFO`` reads 6 engines, and the
 abstract is 2.1's: the LEF equals 2.1's byte for byte (specification, section
 Six-engine derivative).
 
-Release 2.2 is not signed off on one goal, the hold cells: 1,502 against at
+Release 2.2 is not signed off on one goal, the hold cells: 1,363 against at
 most 1,330, after three attempts. Every other goal and check is met: setup
-+30.0 ps at SS, 75.69 mW against 76.5 mW, 329,983 um of wire against
-336,000 um, 9.5% SLVT cells and 544 hold cells on memory inputs against 565.
++32.2 ps at SS, 75.74 mW against 76.5 mW, 329,972 um of wire against
+336,000 um, 7.9% SLVT cells and 511 hold cells on memory inputs against 565.
 
 Runs
 ====
 
-Run six-01 is the baseline with release 2.1's settings, and run six-02 the
-release's layout, whose record gives the trials on the hold cells. Sign-off
-of six-02 in the working build passed every check, and was recorded with
-``--record`` for the run table.
+Run six-01 is the baseline with release 2.1's settings. Run six-02 resized
+the tap region and rebuilt the clock tree, and its record gives the trials on
+the hold cells. Run six-03 is the release's layout, with the window fetch's
+table gate hung higher. Sign-off of six-03 in the working build passed every
+check, and was recorded with ``--record`` for the run table.
 
 CLEAN_RUN_PARAGRAPH
 
@@ -49,9 +50,9 @@ What changed from 2.1
 * The flow variant ``six`` (``flow/six.mk``) keeps 2.1's settings except
   three. The tap region's box on the store's west side grows until the
   region's members fill it at the placement density (``TAPS_REGION_FILL``),
-  the tree is built to 30 ps of skew, and the channel read port's output clock
-  gate is hung higher before hold repair, as in release 3.0
-  (``flow/six_cts_post.tcl``).
+  the tree is built to 30 ps of skew, and before hold repair the channel read
+  port's output clock gate, as in release 3.0, and the window fetch's table
+  gate are hung higher (``flow/gate_lift.tcl``, ``CLOCK_LIFT_GATES``).
 * The project's checks of 2.2 in ``make signoff``, and ``make handoff
   HANDOFF_VARIANT=six``. CI adds 2.2's lock and design, its flow through
   placement, the early sign-off, the placed netlist's equivalence and the
@@ -74,17 +75,17 @@ project's checks before 2.2's first sign-off run. Their bases are in the
 specification, section Six-engine derivative.
 
 =========================================  ===================  ======================
-Goal                                       Bound                2.2 (six-02)
+Goal                                       Bound                2.2 (six-03)
 =========================================  ===================  ======================
-Setup at SS, hold at FF, both modes        at least 0           +30.0 ps, +7.2 ps
-Workload power                             76.5 mW              75.69 mW
-Wire length, spares included               336,000 um           329,983 um
-Hold cells                                 1,330                1,502, not met
-Hold cells on memory inputs                565                  544
-SLVT share of cells                        28%                  9.5%
-Clock insertion at SS, skew                350 ps, 40 ps        270.8 ps, 28.9 ps
+Setup at SS, hold at FF, both modes        at least 0           +32.2 ps, +6.6 ps
+Workload power                             76.5 mW              75.74 mW
+Wire length, spares included               336,000 um           329,972 um
+Hold cells                                 1,330                1,363, not met
+Hold cells on memory inputs                565                  511
+SLVT share of cells                        28%                  7.9%
+Clock insertion at SS, skew                350 ps, 40 ps        271.8 ps, 33.7 ps
 Spare cells, reach                         565, 20 um           637, 14.91 um
-Tap route                                  63.78 um             44.47 um
+Tap route                                  63.78 um             44.02 um
 Die area, the same outline                 28,000 um2           27,954 um2
 LEF equal to 2.1's                         byte for byte        LEF_RESULT
 =========================================  ===================  ======================
@@ -93,35 +94,36 @@ Figures against 2.1
 ===================
 
 ====================================  ====================  ====================
-Figure                                2.1 (clean-09)        2.2 (six-02)
+Figure                                2.1 (clean-09)        2.2 (six-03)
 ====================================  ====================  ====================
 Window engines                        4                     6
-Setup, SS (func / shift)              +34.8 / +766.3 ps     +30.0 / +752.9 ps
-Hold, FF (both modes)                 +5.7 ps               +7.2 ps
-Clock skew, port skew                 27.8 ps, 12.4 ps      28.1 ps, 16.1 ps
-SLVT share                            8.8%                  9.5%
+Setup, SS (func / shift)              +34.8 / +766.3 ps     +32.2 / +749.3 ps
+Hold, FF (both modes)                 +5.7 ps               +6.6 ps
+Clock skew, port skew                 27.8 ps, 12.4 ps      33.4 ps, 17.1 ps
+SLVT share                            8.8%                  7.9%
 IR drop, worse rail                   2.31%                 2.34%
-Cells synthesized, placed             51,459, 56,939        55,234, 60,998
+Cells synthesized, placed             51,459, 56,939        55,234, 61,055
 Hold cells: scan hops                 286                   339
-Hold cells: flop data inputs          305                   447
-Hold cells: memory inputs             476                   544
-Hold cells: other and ports           188                   172
-Wire length                           318,492 um            329,983 um
-Power, workload                       75.21 mW              75.69 mW
-Clock power (sign-off)                4.50 mW               4.84 mW
+Hold cells: flop data inputs          305                   344
+Hold cells: memory inputs             476                   511
+Hold cells: other and ports           188                   169
+Wire length                           318,492 um            329,972 um
+Power, workload                       75.21 mW              75.74 mW
+Clock power (sign-off)                4.50 mW               4.85 mW
 Symbol cycles, read latency           33,433, 4             33,433, 4
 ====================================  ====================  ====================
 
-In the comb-4 workload engines 4 and 5 draw 0.038 and 0.039 mW, as much as
-engine 3, which that workload seldom takes. The power over 2.1 is mostly the
-clock tree built to 30 ps of skew.
+In the comb-4 workload engines 4 and 5 draw 0.039 and 0.040 mW, as much as
+engine 3 (0.039 mW), which that workload seldom takes, against 0.062 to
+0.168 mW for engines 0 to 2 (run six-03). Of the 0.53 mW over 2.1, 0.35 mW is
+the clock, with the tree built to 30 ps of skew.
 
 Open items and weaknesses
 =========================
 
-* The hold cells miss their bound by 172 (``signoff/pending``). Hold repair
+* The hold cells miss their bound by 33 (``signoff/pending``). Hold repair
   after global routing pads the ends that meet hold narrowly, on a tree about
-  20 ps longer than 2.1's with 736 more flops. The largest classes are the
-  feedback memories' inputs and the window fetch's table copy (run six-02).
-* The memory-input hold cells meet their bound by 21.
+  20 ps longer than 2.1's with 736 more flops. The largest classes left are
+  the data inputs of flops behind no clock gate and the IFFT memories' inputs
+  (runs six-02 and six-03).
 * The rest are in the known weaknesses, section Release 2.2.

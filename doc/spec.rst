@@ -1555,10 +1555,13 @@ further north would have put their tap registers about 100 um from the
 fan-out stage and the tap route over its goal (design review SX-1).
 
 The tree is built to 30 ps of skew in place of 2.1's 40, still inside the
-plan's target, and the channel read port's output clock gate is hung higher
-before hold repair, as in release 3.0. With 736 more flops the tree is about
-20 ps longer than 2.1's, and hold repair after global routing pads the ends
-that meet hold narrowly (runs six-01 and six-02).
+plan's target. Before hold repair the channel read port's output clock gate,
+as in release 3.0, and the window fetch's table gate are hung a level higher.
+The table copies the fetch buffer at the first tap of each readout through an
+inverter and no other logic, so its data inputs need hold cells whenever its
+gate's branch comes later than the buffer's. With 736 more flops the tree is
+about 20 ps longer than 2.1's, and hold repair after global routing pads the
+ends that meet hold narrowly (runs six-01 to six-03).
 
 Timing budgets
 ==============

@@ -166,26 +166,29 @@ Release 3.0
 Release 2.2
 ===========
 
-- The hold cells miss their bound: 1,502 against 1,330 (run six-02), after
-  three attempts that each moved the count between classes more than they cut
-  it. Hold repair after global routing pads the ends that meet hold narrowly,
-  and which ends those are follows the skew between the tree's gated branches,
-  so the count moved from 1,483 to 1,823 between layouts. The memory inputs
-  meet their own bound by 21.
-- The window fetch's current table copies the fetch buffer through an
-  inverter between two gated banks, so its data inputs are as short as a
-  path can be and take 116 hold cells when the table's branch comes late
-  (run six-02; 4 in 2.1).
-- The tree is built to 30 ps of skew for 2.2 alone, which costs 0.87 mW of
-  clock power against 2.2's baseline (runs six-01 and six-02). The power meets
-  its bound by 0.81 mW.
+- The hold cells miss their bound: 1,363 against 1,330 (run six-03), after
+  three attempts (runs six-02 and six-03 with their trials). Hold repair after
+  global routing pads the ends that meet hold narrowly, and which ends those
+  are follows the skew between the tree's branches, so the count moved from
+  1,363 to 1,823 between layouts. Hanging the window fetch's table gate higher
+  took its 116 cells away and put 33 more on the scheduler's flops, which read
+  the table. The memory inputs meet their own bound by 54.
+- The gate step of 2.2 keeps the table's registers within the full 40 ps of
+  skew on the placement estimate, with nothing kept back for routing, and the
+  final layout spreads its clock pins over 33.7 ps. A later layout whose routed
+  tree spreads wider than its estimate can fail the skew check of
+  ``make signoff``, which is the guard that stands behind it. The step finds
+  its gates by instance name and stops the flow if a name changes.
+- The tree is built to 30 ps of skew for 2.2 alone, which costs about
+  0.9 mW of clock power against 2.2's baseline (runs six-01 and six-03). The
+  power meets its bound by 0.76 mW.
 - Synthesis added 3,775 cells and 736 flops to 2.1's (run six-01), above the
   2,000 to 2,800 cells that the plan expected, because 2.1's synthesis builds
   each engine of 1,288 to 1,303 cells and the scheduler's and writer's
   selection among six engines adds about 1,000 more. The wire goal's basis
   counted about 3,000 added cells, so at 2.1's mean wire per cell it leaves
   about 3,600 um less than the cells that were added would take. The wire
-  meets it by 6,017 um (run six-02).
+  meets it by 6,028 um (run six-03).
 - The writer's stuck stage 3 tag, a listed survivor at four engines, changes
   the results at six, and only the ``burst`` case catches it, through one of
   its four groups; a change of the writer's pick timing by a cycle could let

@@ -42,24 +42,24 @@ Timing is sign-off's, on extracted parasitics in both modes. Memory paths rest
 on the memories' typical-only views and are estimates. The figures of 1.1 and
 2.0 are in the release notes of 2.0 and 2.1.
 
-| Target (specification, or the release's goal) | Limit | 2.1 (clean-09, `c7c69dc`) | 2.2 (six-02, `723b67a`) | 3.0 (clean-10, `1a8b33e`) |
+| Target (specification, or the release's goal) | Limit | 2.1 (clean-09, `c7c69dc`) | 2.2 (six-03, `790d389`) | 3.0 (clean-10, `1a8b33e`) |
 |---|---|---|---|---|
-| Clock period, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 943 ps (3.0: 833 ps), slack at least 0 | +34.8 ps (func), +766.3 ps (shift) | +30.0 ps (func), +752.9 ps (shift) | +23.7 ps (func), +624.5 ps (shift) |
-| Hold at FF, 8 ps uncertainty | 0 ps | +5.7 ps (both modes) | +7.2 ps (both modes) | +5.6 ps (both modes) |
+| Clock period, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 943 ps (3.0: 833 ps), slack at least 0 | +34.8 ps (func), +766.3 ps (shift) | +32.2 ps (func), +749.3 ps (shift) | +23.7 ps (func), +624.5 ps (shift) |
+| Hold at FF, 8 ps uncertainty | 0 ps | +5.7 ps (both modes) | +6.6 ps (both modes) | +5.6 ps (both modes) |
 | Port budgets, core clock | 380/425/470 ps (3.0: the same shares of 833 ps, 335.7/375.4/415.3 ps) | met | met | met, worst port path +36.2 ps |
-| Clock insertion delay at SS | 350 ps | 259.4 ps largest, 237.8 ps mean (FF: 150.3 ps) | 270.8 ps largest, 258.4 ps mean (FF: 159.7 ps) | 264.9 ps largest, 245.2 ps mean (FF: 153.8 ps) |
-| Clock skew (plan's target) | 40 ps | 27.8 ps (port skew 12.4 ps) | 28.1 ps (port skew 16.1 ps), spread of every clock pin 28.9 ps | 29.6 ps (port skew 12.6 ps), spread of every clock pin 34.6 ps |
-| SLVT share of cells | 28% | 8.8% | 9.5% | 17.0% |
+| Clock insertion delay at SS | 350 ps | 259.4 ps largest, 237.8 ps mean (FF: 150.3 ps) | 271.8 ps largest, 259.0 ps mean (FF: 160.7 ps) | 264.9 ps largest, 245.2 ps mean (FF: 153.8 ps) |
+| Clock skew (plan's target) | 40 ps | 27.8 ps (port skew 12.4 ps) | 33.4 ps (port skew 17.1 ps), spread of every clock pin 33.7 ps | 29.6 ps (port skew 12.6 ps), spread of every clock pin 34.6 ps |
+| SLVT share of cells | 28% | 8.8% | 7.9% | 17.0% |
 | Static IR drop per rail, at 2.0's supply points | 3% | 2.31% on the worse rail | 2.34% on the worse rail | 2.58% on the worse rail |
 | Signal layers | M1 to M7 | M2 to M7, none on M8 and M9; M7 also carries supply straps | M2 to M7, none on M8 and M9; M7 also carries supply straps | M2 to M7, none on M8 and M9; M7 also carries supply straps |
 | Outline (die from 2.0's goal on) | 1.4:1, die at most 28,000 um2 (2.2: with 2.1's LEF) | 197.964 x 141.21 um, 27,954 um2; LEF equal to 2.0's byte for byte | 197.964 x 141.21 um, 27,954 um2; LEF equal to 2.1's byte for byte | 197.964 x 141.21 um, 27,954 um2; LEF equal to 2.1's byte for byte |
-| Starting utilization | 53% for 1.0 and 1.1, from the outline since 2.0 | 60.7% (66.0% final) | 60.7% (68.2% final) | 60.7% (66.7% final) |
-| Workload power (goal) | 76.5 mW (3.0: 85.0 mW at 833 ps) | 75.21 mW | 75.69 mW | 83.47 mW |
-| Wire length, spares included (goal) | 327,874 um (2.2: 336,000 um) | 318,492 um | 329,983 um | 321,763 um |
-| Hold cells in the final netlist (goal, `scripts/hold_cells.py`) | 1,278, under 566 on memory inputs (2.2: 1,330, at most 565) | 1,255; 476 on memory inputs, 286 on scan hops | **1,502, not met** (listed in `signoff/pending`); 544 on memory inputs, 339 on scan hops | 1,205; 460 on memory inputs, 307 on scan hops |
+| Starting utilization | 53% for 1.0 and 1.1, from the outline since 2.0 | 60.7% (66.0% final) | 60.7% (68.3% final) | 60.7% (66.7% final) |
+| Workload power (goal) | 76.5 mW (3.0: 85.0 mW at 833 ps) | 75.21 mW | 75.74 mW | 83.47 mW |
+| Wire length, spares included (goal) | 327,874 um (2.2: 336,000 um) | 318,492 um | 329,972 um | 321,763 um |
+| Hold cells in the final netlist (goal, `scripts/hold_cells.py`) | 1,278, under 566 on memory inputs (2.2: 1,330, at most 565) | 1,255; 476 on memory inputs, 286 on scan hops | **1,363, not met** (listed in `signoff/pending`); 511 on memory inputs, 339 on scan hops | 1,205; 460 on memory inputs, 307 on scan hops |
 | Spare cells (goal) | at least 565, a cluster within 20 um | 637 in 49 clusters, farthest point 14.79 um | 637 in 49 clusters, farthest point 14.91 um | 637 in 49 clusters, farthest point 14.83 um |
-| Tap route (goal, `scripts/tap_route.py`) | 63.78 um | 42.71 um | 44.47 um | 41.22 um |
-| Cells synthesized, without hold cells | about 50,000, at most 100,000 | 51,459 (70 inferred clock gates); 56,939 placed | 55,234 (74 inferred clock gates, six engines); 60,998 placed | 52,485 (synthesis at 833 ps, 70 inferred clock gates); 58,452 placed |
+| Tap route (goal, `scripts/tap_route.py`) | 63.78 um | 42.71 um | 44.02 um | 41.22 um |
+| Cells synthesized, without hold cells | about 50,000, at most 100,000 | 51,459 (70 inferred clock gates); 56,939 placed | 55,234 (74 inferred clock gates, six engines); 61,055 placed | 52,485 (synthesis at 833 ps, 70 inferred clock gates); 58,452 placed |
 | Withdrawn 256x256 memory | none | none in the final netlist or GDS | none in the final netlist or GDS | none in the final netlist or GDS |
 | Symbol cycles, comb-4, 128 segments | 35,348 | 33,433 (bench, workload run), 31.5 us | 33,433 (bench, workload run), 31.5 us | 33,433 (bench at 833 ps, workload run), 27.9 us |
 | Read latency | 4 cycles | 4 at most (bench, reads run) | 4 at most (bench, reads run) | 4 at most (bench, reads run) |
@@ -79,7 +79,7 @@ on the memories' typical-only views and are estimates. The figures of 1.1 and
 | 2.0 | **Signed off**. 1.1's function on a die 12.6% smaller, with a floorplan of its own and scan chains stitched again by clock tree leaf. `signoff run --release` passed, and clean-10 signed it off again on to the same final DEF. | clean-06, `747ee96` |
 | 2.1 | **Signed off**, every goal met. 2.0's abstract with inferred clock gates, the writer's stage enables, the back end placed by the data flow and spare cells. 30 checks passed, and `signoff run --release` passed with 30. The part for 1.06 GHz in the smaller slot. | clean-09, `c7c69dc` |
 | 3.0 | **Signed off**, every goal met. 2.1's function and abstract with the core clock at 833 ps. 30 checks passed, and `signoff run --release` passed with 30. The final DEFs of 1.0 to 2.1 kept their SHA-256 in this run. Its run-table row comes from run fast-02 in the working build. | clean-10, `1a8b33e` |
-| 2.2 | **Not signed off on one goal**: 1,502 hold cells against 1,330, listed after three attempts (run six-02). Every other goal and check is met, sign-off gives SIGNOFF PASS with 29 checks (recorded from run six-02), and the LEF equals 2.1's. 2.1's function, abstract and clock with six window engines, which serve every full comb-4 group at any readout start. | six-02, `723b67a`; clean run CLEAN11 |
+| 2.2 | **Not signed off on one goal**: 1,363 hold cells against 1,330, listed after three attempts (runs six-02 and six-03). Every other goal and check is met, sign-off gives SIGNOFF PASS with 29 checks (recorded from run six-03), and the LEF equals 2.1's. 2.1's function, abstract and clock with six window engines, which serve every full comb-4 group at any readout start. | six-03, `790d389`; clean run CLEAN11 |
 
 ## Building
 
@@ -102,9 +102,9 @@ on the memories' typical-only views and are estimates. The figures of 1.1 and
 
 One row stands in `signoff/pending`, and there is no `tb/pending`.
 
-- Release 2.2's hold cells, 1,502 against 1,330 (`signoff/pending`; run six-02 and known weaknesses, section Release 2.2).
+- Release 2.2's hold cells, 1,363 against 1,330 (`signoff/pending`; runs six-02 and six-03, known weaknesses, section Release 2.2).
 - The writer's partner words rest on a check in every bench run and a random search, not on a proof (known weaknesses, section Release 2.1; run partner-01).
-- Hold cells meet their bounds by 23 in 2.1 and 73 in 3.0, and 2.2's memory inputs by 21 (known weaknesses, sections Release 2.1, 3.0 and 2.2).
+- Hold cells meet their bounds by 23 in 2.1 and 73 in 3.0, and 2.2's memory inputs by 54 (known weaknesses, sections Release 2.1, 3.0 and 2.2).
 - 3.0's twiddle pipeline patch is tested but not applied (known weaknesses, section Release 3.0).
 - The SNR reads low at high SNR, and the comb-2 3 dB check is an expected miss (specification, section Result word).
 - Two mutants survive the bench (known weaknesses, section Release 1.0).

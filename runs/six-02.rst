@@ -77,8 +77,8 @@ six-02            ``x_chan``'s settings, 8 threads            25.2 ps      1,502
 
 six-02 keeps the region, the 30 ps tree and the channel output clock. Its
 1,502 hold cells are 172 over the bound, with 544 on memory inputs under
-their 565. After three attempts the bound stands in ``signoff/pending`` with
-this figure. The largest classes left are the feedback memories' inputs
+their 565. After three attempts the bound went into ``signoff/pending`` with
+this figure, and run six-03 then took the window fetch's table on. The largest classes left are the feedback memories' inputs
 (323 on the IFFT's memories, 2.1: 276), whose clocks the memory clock step
 could not take earlier in this tree, and the window fetch's table (116
 cells).

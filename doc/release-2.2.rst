@@ -63,9 +63,11 @@ What changed from 2.1
   1.1's layout and of 2.0 to ``make signoff``, would leave the scripts that
   2.0 shares with 2.1, 2.2 and 3.0 checked in CI only through the newer
   releases, and a change that breaks 2.0 alone would show only in the next
-  clean run. Side by side, CI took 9 min 15 s at ``5ffddbc`` beside a clean
-  run, against 17 min 14 s in series for the five releases before 2.2 (run
-  clean-10).
+  clean run. Side by side, CI took 8 min 52 s from a fresh clone of
+  ``f9286dd`` beside the clean run clean-11, against 17 min 14 s in series
+  for the five releases before 2.2 (run clean-10). Inside each part the
+  flow's stage goals run one at a time, since a parallel make had started a
+  floorplan beside the synthesis import that it reads.
 
 Goals
 =====

@@ -85,7 +85,7 @@ on the memories' typical-only views and are estimates. The figures of 1.1 and
 
 | Command | What it does |
 |---|---|
-| `make ci` | model tests, the bench through sign-off's lock, design, bench, coverage and mutant checks, and for 1.0 to 3.0 and 2.2 the synthesis, flow through placement, early sign-off, equivalence of the placed netlist and floorplan and scan check, four parts at a time (CI_TIME) |
+| `make ci` | model tests, the bench through sign-off's lock, design, bench, coverage and mutant checks, and for 1.0 to 3.0 and 2.2 the synthesis, flow through placement, early sign-off, equivalence of the placed netlist and floorplan and scan check, four parts at a time (8 min 52 s from a fresh clone of `f9286dd` with an empty HOME, beside the clean run clean-11) |
 | `make synth`, `place`, `route`, `final` | release 1.0 through synthesis, placement, routing and the final layout |
 | `make eco-source`, `eco-layout` | release 1.1: the ECO patch on a copy of the RTL, and the ECO on 1.0's final layout |
 | `make place-compact`, `final-compact` | release 2.0 through placement and to its final layout |

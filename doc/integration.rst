@@ -532,11 +532,11 @@ both modes, with the budgets counted from the mean register clock arrival.
 The GDS, both netlists, the SPEF, the timing models, the scan chains, the
 spare list and the stand-alone constraints are new.
 
-``make handoff HANDOFF_VARIANT=six`` read the 2.2 views of run six-02 back
-and timed them alone from the block's stand-alone constraints. Their worst
-slacks equal sign-off's within 0.38 ps (shift, FF, hold: 7.58 ps against
-7.20 ps), and setup at SS is 29.99 ps in both. 3.0 stays the default of
-``make handoff``.
+``make handoff HANDOFF_VARIANT=six`` read the 2.2 views of run clean-11 (a
+clean checkout of ``f9286dd``) back and timed them alone from the block's
+stand-alone constraints. Their worst slacks equal sign-off's within 0.10 ps
+(func, FF, setup: 264.25 ps against 264.35 ps), and setup at SS is 32.15 ps
+in both. 3.0 stays the default of ``make handoff``.
 
 What software gains
 -------------------

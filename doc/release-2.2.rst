@@ -25,7 +25,14 @@ the hold cells. Run six-03 is the release's layout, with the window fetch's
 table gate hung higher. Sign-off of six-03 in the working build passed every
 check, and was recorded with ``--record`` for the run table.
 
-CLEAN_RUN_PARAGRAPH
+Run clean-11 rebuilt releases 1.0, 1.1, 2.0, 2.1, 3.0 and 2.2 from a clean
+checkout of ``f9286dd`` with ``make signoff`` on 8 cores (106 minutes). All
+six gave SIGNOFF PASS with every project check, except 2.2's hold cells,
+which ``signoff/pending`` lists, and the final DEFs of 1.0 to 3.0 kept their
+SHA-256 (``b4039415...``, ``2a462285...``, ``5bebb4db...``, ``8f818fc8...``,
+``06db872f...``). 2.2's final DEF (``8c92e592...``) equals that of run six-03
+in the working build. ``signoff run --release`` on 2.2 gave SIGNOFF PASS with
+30 checks passed, the record among them.
 
 What changed from 2.1
 =====================
@@ -89,7 +96,7 @@ Clock insertion at SS, skew                350 ps, 40 ps        271.8 ps, 33.7 p
 Spare cells, reach                         565, 20 um           637, 14.91 um
 Tap route                                  63.78 um             44.02 um
 Die area, the same outline                 28,000 um2           27,954 um2
-LEF equal to 2.1's                         byte for byte        LEF_RESULT
+LEF equal to 2.1's                         byte for byte        equal (clean-11)
 =========================================  ===================  ======================
 
 Figures against 2.1

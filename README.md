@@ -42,7 +42,7 @@ Timing is sign-off's, on extracted parasitics in both modes. Memory paths rest
 on the memories' typical-only views and are estimates. The figures of 1.1 and
 2.0 are in the release notes of 2.0 and 2.1.
 
-| Target (specification, or the release's goal) | Limit | 2.1 (clean-09, `c7c69dc`) | 2.2 (six-03, `790d389`) | 3.0 (clean-10, `1a8b33e`) |
+| Target (specification, or the release's goal) | Limit | 2.1 (clean-09, `c7c69dc`) | 2.2 (clean-11, `f9286dd`) | 3.0 (clean-10, `1a8b33e`) |
 |---|---|---|---|---|
 | Clock period, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 943 ps (3.0: 833 ps), slack at least 0 | +34.8 ps (func), +766.3 ps (shift) | +32.2 ps (func), +749.3 ps (shift) | +23.7 ps (func), +624.5 ps (shift) |
 | Hold at FF, 8 ps uncertainty | 0 ps | +5.7 ps (both modes) | +6.6 ps (both modes) | +5.6 ps (both modes) |
@@ -68,18 +68,18 @@ on the memories' typical-only views and are estimates. The figures of 1.1 and
 | Mutants killed (all, control) | 26/30, 14/20 | 29/30, 20/20 (two proved to change no output) | 29/30, 20/20 | 29/30, 20/20 |
 | Four-state bench runs to their end | all 12 | 12 of 12 on the patched RTL and on the final netlist | 12 of 12 on the patched RTL and on the final netlist | 12 of 12 at 833 ps on the patched RTL and on the final netlist |
 | Scan shift of every chain | all 9 | 9 of 9 on the final netlist | 9 of 9 on the final netlist | 9 of 9 on the final netlist |
-| Hand-off views' worst slacks against sign-off's | 2 ps | within 0.55 ps in both modes at SS and FF | within 0.38 ps in both modes at SS and FF | within 0.66 ps in both modes at SS and FF |
+| Hand-off views' worst slacks against sign-off's | 2 ps | within 0.55 ps in both modes at SS and FF | within 0.10 ps in both modes at SS and FF | within 0.66 ps in both modes at SS and FF |
 
 ## Status
 
 | Release | Status | Run, commit |
 |---|---|---|
-| 1.0 | **Signed off**, with the RTL frozen at `1bcdd76`. Its final DEF has stayed as in clean-05, and clean-10 signed it off again. | clean-03, `0e5776b` |
-| 1.1 | **Signed off**. 1.0 with one functional ECO on its routed layout, which resets `busy_set_u0`. The release for the present slot. Its final DEF has stayed as in clean-05, and clean-10 signed it off again. | clean-05, `4dc096f` |
-| 2.0 | **Signed off**. 1.1's function on a die 12.6% smaller, with a floorplan of its own and scan chains stitched again by clock tree leaf. `signoff run --release` passed, and clean-10 signed it off again on to the same final DEF. | clean-06, `747ee96` |
-| 2.1 | **Signed off**, every goal met. 2.0's abstract with inferred clock gates, the writer's stage enables, the back end placed by the data flow and spare cells. 30 checks passed, and `signoff run --release` passed with 30. The part for 1.06 GHz in the smaller slot. | clean-09, `c7c69dc` |
-| 3.0 | **Signed off**, every goal met. 2.1's function and abstract with the core clock at 833 ps. 30 checks passed, and `signoff run --release` passed with 30. The final DEFs of 1.0 to 2.1 kept their SHA-256 in this run. Its run-table row comes from run fast-02 in the working build. | clean-10, `1a8b33e` |
-| 2.2 | **Not signed off on one goal**: 1,363 hold cells against 1,330, listed after three attempts (runs six-02 and six-03). Every other goal and check is met, sign-off gives SIGNOFF PASS with 29 checks (recorded from run six-03), and the LEF equals 2.1's. 2.1's function, abstract and clock with six window engines, which serve every full comb-4 group at any readout start. | six-03, `790d389`; clean run CLEAN11 |
+| 1.0 | **Signed off**, with the RTL frozen at `1bcdd76`. Its final DEF has stayed as in clean-05, and clean-11 signed it off again. | clean-03, `0e5776b` |
+| 1.1 | **Signed off**. 1.0 with one functional ECO on its routed layout, which resets `busy_set_u0`. The release for the present slot. Its final DEF has stayed as in clean-05, and clean-11 signed it off again. | clean-05, `4dc096f` |
+| 2.0 | **Signed off**. 1.1's function on a die 12.6% smaller, with a floorplan of its own and scan chains stitched again by clock tree leaf. `signoff run --release` passed, and clean-11 signed it off again on to the same final DEF. | clean-06, `747ee96` |
+| 2.1 | **Signed off**, every goal met. 2.0's abstract with inferred clock gates, the writer's stage enables, the back end placed by the data flow and spare cells. 30 checks passed, and `signoff run --release` passed with 30. The part for 1.06 GHz in the smaller slot. Run clean-11 signed it off again on to the same final DEF. | clean-09, `c7c69dc` |
+| 3.0 | **Signed off**, every goal met. 2.1's function and abstract with the core clock at 833 ps. 30 checks passed, and `signoff run --release` passed with 30. The final DEFs of 1.0 to 2.1 kept their SHA-256 in this run. Its run-table row comes from run fast-02 in the working build, and clean-11 signed it off again on to the same final DEF. | clean-10, `1a8b33e` |
+| 2.2 | **Not signed off on one goal**: 1,363 hold cells against 1,330, listed after three attempts (runs six-02 and six-03). Every other goal and check is met: sign-off gave SIGNOFF PASS with 30 checks from a clean checkout, `signoff run --release` passed with 30, and the LEF equals 2.1's. The final DEFs of 1.0 to 3.0 kept their SHA-256 in this run. 2.1's function, abstract and clock with six window engines, which serve every full comb-4 group at any readout start. | clean-11, `f9286dd` (layout of six-03) |
 
 ## Building
 

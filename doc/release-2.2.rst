@@ -34,6 +34,9 @@ SHA-256 (``b4039415...``, ``2a462285...``, ``5bebb4db...``, ``8f818fc8...``,
 in the working build. ``signoff run --release`` on 2.2 gave SIGNOFF PASS with
 30 checks passed, the record among them.
 
+The layout's small picture is ``runs/layout-small-2.2.png`` (run clean-11),
+and ``runs/six-02-engines.png`` shows where each engine sits.
+
 What changed from 2.1
 =====================
 

@@ -21,7 +21,7 @@ Part                       Result
 2.2                        SIGNOFF PASS, 30 passed; project checks pass but
                            the hold cells, listed in ``signoff/pending``
 2.2, ``--release``         SIGNOFF PASS, 30 passed
-Hand-off, all six          HANDOFF_RESULT
+Hand-off, all six          status 0, views within 1.28 ps
 =========================  ================================================
 
 ``make signoff`` ended with status 0. The lines of 2.2::
@@ -89,4 +89,28 @@ reads, in four of the six flows. The flow's stage goals now run one at a
 time inside each call (``5ffddbc``), and CI then passed in 9 min 15 s, and in
 8 min 52 s at ``f9286dd``, both beside other runs on the same machine.
 
-HANDOFF_SECTION
+Hand-off
+--------
+
+``make handoff HANDOFF_VARIANT=six`` wrote every view of 2.2, found its LEF
+equal to 2.1's byte for byte and its views equal to the final layout, and
+timed them alone from the block's stand-alone constraints:
+
+======  ======  ======  ==========  =============  ==========
+Mode    Corner  Check   Views (ps)  Sign-off (ps)  Difference
+======  ======  ======  ==========  =============  ==========
+func    SS      setup   32.15       32.15          -0.00
+func    SS      hold    19.73       19.73          -0.00
+func    FF      setup   264.25      264.35         -0.10
+func    FF      hold    6.57        6.57           +0.00
+shift   SS      setup   749.32      749.32         -0.00
+shift   SS      hold    19.73       19.73          -0.00
+shift   FF      setup   851.37      851.37         +0.00
+shift   FF      hold    6.57        6.57           +0.00
+======  ======  ======  ==========  =============  ==========
+
+The hand-offs of 3.0 (the default, its LEF equal to 2.1's), 2.1 (its LEF
+equal to 2.0's), 2.0, 1.1 and 1.0 also ended with status 0, with their views
+within 0.66, 0.55, 1.28, 0.29 and 0.29 ps of sign-off's worst slacks. The
+small picture of 2.2 (``runs/layout-small-2.2.png``) comes from this run, and
+3.0's equals clean-10's byte for byte.

@@ -25,7 +25,8 @@ The store's read pipeline (green) stands below its eight memories in the
 north-east. 3.0 keeps 2.1's floorplan, placement regions and clock structure
 ([2.1's layout](runs/layout-small.png), run clean-09). 2.2 keeps that
 floorplan, and its tap region reaches further up the store's west side for
-the two more engines ([2.2's engines](runs/six-02-engines.png), run six-02).
+the two more engines ([2.2's layout](runs/layout-small-2.2.png), run clean-11,
+and [its engines](runs/six-02-engines.png), run six-02).
 
 The design is described in the [Sandbank-SRS specification](doc/spec.rst),
 the [interface](doc/interface.rst), the [design review](doc/design_review.rst)

@@ -48,25 +48,80 @@ proc centre_of {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Hops between leaves (SCAN_RESTITCH_TREE): the next leaf is first the one that meets the
+# chain's last leaf fewest tree levels up, and only then the nearest. A hop between leaves
+# whose branches part near the root sees the hold derate on both long unshared paths, and in
+# 2.2 such hops (four to six levels up) took 283 hold cells on 366 hops, against 36 on 290
+# hops that part one to three levels up (run six-03).
+proc tree_path {name} {
+  set path {}
+  set inst [[ord::get_db_block] findInst $name]
+  while {$inst ne "NULL" && [llength $path] < 64} {
+    lappend path [$inst getName]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set driver "NULL"
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set inst $driver
+  }
+  return $path
+}
+
+proc tree_levels {path_a path_b} {
+  set index_b 0
+  foreach name $path_b {
+    set index_a [lsearch -exact $path_a $name]
+    if {$index_a >= 0} {
+      return [expr {max($index_a, $index_b)}]
+    }
+    incr index_b
+  }
+  return 1000
+}
+
 proc nearest_order {leaves start} {
   set here [centre_of [$start getInst]]
   set left {}
   dict for {leaf insts} $leaves {
     dict set left $leaf [lmap inst $insts { list $inst {*}[centre_of $inst] }]
   }
+  set by_tree [info exists ::env(SCAN_RESTITCH_TREE)]
+  set paths {}
+  if {$by_tree} {
+    dict for {leaf insts} $leaves {
+      dict set paths $leaf [tree_path $leaf]
+    }
+  }
   set order {}
+  set here_leaf {}
   while {[dict size $left]} {
     set best_leaf {}
     set best 1e18
+    set best_levels 0
     dict for {leaf points} $left {
+      set levels 0
+      if {$by_tree && $here_leaf ne ""} {
+        set levels [tree_levels [dict get $paths $here_leaf] [dict get $paths $leaf]]
+      }
       foreach point $points {
         set distance [expr {abs([lindex $point 1] - [lindex $here 0]) + abs([lindex $point 2] - [lindex $here 1])}]
-        if {$distance < $best} {
+        if {$levels < $best_levels || ($levels == $best_levels && $distance < $best) || $best_leaf eq ""} {
           set best $distance
+          set best_levels $levels
           set best_leaf $leaf
         }
       }
     }
+    set here_leaf $best_leaf
     set points [dict get $left $best_leaf]
     dict unset left $best_leaf
     while {[llength $points]} {

@@ -29,6 +29,11 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/six_cts_post.tcl
 export CLOCK_LIFT_GATES = u_back.u_chan.u_output_gate.u_icg u_back.u_fetch.u_table_gate.u_icg
 export CLOCK_LIFT_SKEW_RESERVE = 0
 
+# Scan hops between clock leaves go first to the leaf whose branch parts fewest tree levels
+# up, and only then to the nearest, because hops whose branches part near the root took most
+# of six-03's 339 hold cells on scan paths (run six-04).
+export SCAN_RESTITCH_TREE = 1
+
 # Reports of the chains and spares
 export SCAN_CHAIN_REPORT = $(BUILD_DIR)/flow/scan_chains_six.txt
 export SPARE_REPORT = $(BUILD_DIR)/flow/spares_six.txt

@@ -88,16 +88,16 @@ sandbank_srs_six,bench_read_latency_max,4
 sandbank_srs_six,bench_symbol_cycles,33433
 sandbank_srs_six,bench_symbol_end_ns,46193
 sandbank_srs_six,bench_symbol_start_ns,14666
-sandbank_srs_six,cell_area_um2,9735.2
+sandbank_srs_six,cell_area_um2,9690.8
 sandbank_srs_six,core_area_um2,27226.5
 sandbank_srs_six,die_area_um2,27954.5
 sandbank_srs_six,excepted_endpoints,332
 sandbank_srs_six,exceptions,14
-sandbank_srs_six,hold_slack_ns,0.006566
+sandbank_srs_six,hold_slack_ns,0.004303
 sandbank_srs_six,max_delays_ns,0.943
 sandbank_srs_six,period_ns,0.943
-sandbank_srs_six,power_mw,75.7399
-sandbank_srs_six,setup_slack_ns,0.032154
+sandbank_srs_six,power_mw,75.6843
+sandbank_srs_six,setup_slack_ns,0.02989
 sandbank_srs_six,synth_cells,55234
 sandbank_srs_six,timed_endpoints,53650
-sandbank_srs_six,wire_length_um,329972
+sandbank_srs_six,wire_length_um,331444

@@ -51,7 +51,7 @@ proc centre_of {inst} {
 # Hops between leaves (SCAN_RESTITCH_TREE): the next leaf is first the one that meets the
 # chain's last leaf fewest tree levels up, and only then the nearest. A hop between leaves
 # whose branches part near the root sees the hold derate on both long unshared paths, and in
-# 2.2 such hops (four to six levels up) took 283 hold cells on 366 hops, against 36 on 290
+# 2.2 such hops (four to six levels up) took 283 hold cells on 366 hops, against 36 on 295
 # hops that part one to three levels up (run six-03).
 proc tree_path {name} {
   set path {}

@@ -556,10 +556,10 @@ takes 33,433 cycles and the read latency stays at 4 cycles, as on 2.1.
 Power
 -----
 
-Sign-off gives 75.74 mW for one instance in the comb-4 workload (the
-specification's memory estimates included, run six-03), so the SoC's sixteen
+Sign-off gives 75.68 mW for one instance in the comb-4 workload (the
+specification's memory estimates included, run six-04), so the SoC's sixteen
 instances draw about 1.21 W, against 1.20 W for sixteen of 2.1. Engines 4 and 5
 stay idle in that workload, which needs at most four engines, and draw about
-0.04 mW each. Of the 0.53 mW over 2.1, 0.35 mW is the clock tree, built to a
+0.04 mW each. Of the 0.47 mW over 2.1, 0.35 mW is the clock tree, built to a
 tighter skew. The IR drop is 2.34% of the supply on the worse rail at 2.0's
 supply points.

@@ -1563,6 +1563,13 @@ gate's branch comes later than the buffer's. With 736 more flops the tree is
 about 20 ps longer than 2.1's, and hold repair after global routing pads the
 ends that meet hold narrowly (runs six-01 to six-03).
 
+After the tree, 2.2's scan chains take their clock leaves in the tree's
+order. The next leaf of a chain is the one whose branch parts from the last
+leaf's fewest levels up, and only among those the nearest. A hop between two
+leaves whose branches part near the root sees the hold derates on two long
+unshared clock paths, so such hops needed most of the hold cells on scan
+paths, and the tree's order took those from 339 to 99 (run six-04).
+
 Timing budgets
 ==============
 

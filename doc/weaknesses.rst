@@ -166,29 +166,36 @@ Release 3.0
 Release 2.2
 ===========
 
-- The hold cells miss their bound: 1,363 against 1,330 (run six-03), after
-  three attempts (runs six-02 and six-03 with their trials). Hold repair after
-  global routing pads the ends that meet hold narrowly, and which ends those
-  are follows the skew between the tree's branches, so the count moved from
-  1,363 to 1,823 between layouts. Hanging the window fetch's table gate higher
-  took its 116 cells away and put 33 more on the scheduler's flops, which read
-  the table. The memory inputs meet their own bound by 54.
+- The hold cells meet their bound by 162: 1,168 against 1,330 (run six-04),
+  of which 521 on memory inputs against 565. Hold repair after global routing
+  pads the ends that meet hold narrowly, and which ends those are follows the
+  skew between the tree's branches, so the count moved from 1,168 to 1,823
+  between 2.2's layouts. The scan chains' order by the clock tree took the
+  scan paths from 339 to 99 cells, and the IFFT memories' inputs and the data
+  inputs of flops behind no clock gate are now most of the rest.
+- The scan chains' order by the clock tree is decided on the tree as built,
+  before the gate step and hold repair. A later tree whose leaves part
+  higher up would again put hold cells on the hops between them, and only
+  the hold-cell count of ``make signoff`` shows it. The order also made the
+  hops 1,472 um longer. The worst hold slack fell from +6.6 to +4.3 ps at
+  FF, on the path from ``scan_in[8]`` to the first flop of the register
+  clock's chain (run six-04).
 - The gate step of 2.2 keeps the table's registers within the full 40 ps of
   skew on the placement estimate, with nothing kept back for routing, and the
-  final layout spreads its clock pins over 33.7 ps. A later layout whose routed
+  final layout spreads its clock pins over 33.0 ps. A later layout whose routed
   tree spreads wider than its estimate can fail the skew check of
   ``make signoff``, which is the guard that stands behind it. The step finds
   its gates by instance name and stops the flow if a name changes.
 - The tree is built to 30 ps of skew for 2.2 alone, which costs about
   0.9 mW of clock power against 2.2's baseline (runs six-01 and six-03). The
-  power meets its bound by 0.76 mW.
+  power meets its bound by 0.82 mW (run six-04).
 - Synthesis added 3,775 cells and 736 flops to 2.1's (run six-01), above the
   2,000 to 2,800 cells that the plan expected, because 2.1's synthesis builds
   each engine of 1,288 to 1,303 cells and the scheduler's and writer's
   selection among six engines adds about 1,000 more. The wire goal's basis
   counted about 3,000 added cells, so at 2.1's mean wire per cell it leaves
   about 3,600 um less than the cells that were added would take. The wire
-  meets it by 6,028 um (run six-03).
+  meets it by 4,556 um (run six-04).
 - The writer's stuck stage 3 tag, a listed survivor at four engines, changes
   the results at six, and only the ``burst`` case catches it, through one of
   its four groups; a change of the writer's pick timing by a cycle could let

@@ -57,3 +57,5 @@ partner check.
 The hold cells still miss their bound, by 33. What is left is led by the data
 inputs of flops behind no clock gate (243 cells) and the IFFT memories'
 inputs (319). The bound stays in ``signoff/pending`` with this figure.
+
+Run six-04 then took the scan paths' hold cells on, and met the bound.

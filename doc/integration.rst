@@ -532,11 +532,16 @@ both modes, with the budgets counted from the mean register clock arrival.
 The GDS, both netlists, the SPEF, the timing models, the scan chains, the
 spare list and the stand-alone constraints are new.
 
-``make handoff HANDOFF_VARIANT=six`` read the 2.2 views of run clean-11 (a
-clean checkout of ``f9286dd``) back and timed them alone from the block's
-stand-alone constraints. Their worst slacks equal sign-off's within 0.10 ps
-(func, FF, setup: 264.25 ps against 264.35 ps), and setup at SS is 32.15 ps
-in both. 3.0 stays the default of ``make handoff``.
+``make handoff HANDOFF_VARIANT=six`` read the 2.2 views of run clean-12 (a
+clean checkout of ``4375e58``) back and timed them alone from the block's
+stand-alone constraints. Their worst slacks equal sign-off's within 1.83 ps,
+and setup at SS is 29.89 ps and hold at FF 4.30 ps in both. The largest
+difference is the hold at SS on the path from ``scan_in[8]``: 16.48 ps in
+the views against 14.65 ps at sign-off in shift mode. Sign-off picks each
+port budget's reference pin at each corner on its own, while the stand-alone
+constraints name one pin for both corners, the one picked with both loaded,
+so a port path can read a little more slack in the views than at sign-off.
+3.0 stays the default of ``make handoff``.
 
 What software gains
 -------------------

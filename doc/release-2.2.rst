@@ -11,31 +11,35 @@ function at the ports is otherwise 2.1's, ``INFO`` reads 6 engines, and the
 abstract is 2.1's: the LEF equals 2.1's byte for byte (specification, section
 Six-engine derivative).
 
-Release 2.2 is not signed off on one goal, the hold cells: 1,363 against at
-most 1,330, after three attempts. Every other goal and check is met: setup
-+32.2 ps at SS, 75.74 mW against 76.5 mW, 329,972 um of wire against
-336,000 um, 7.9% SLVT cells and 511 hold cells on memory inputs against 565.
+Release 2.2 is signed off and meets every goal: setup +29.9 ps at SS, hold
++4.3 ps at FF, 75.68 mW against 76.5 mW, 331,444 um of wire against
+336,000 um, 1,168 hold cells against 1,330 (521 on memory inputs against
+565) and 9.3% SLVT cells.
 
 Runs
 ====
 
 Run six-01 is the baseline with release 2.1's settings. Run six-02 resized
 the tap region and rebuilt the clock tree, and its record gives the trials on
-the hold cells. Run six-03 is the release's layout, with the window fetch's
-table gate hung higher. Sign-off of six-03 in the working build passed every
-check, and was recorded with ``--record`` for the run table.
+the hold cells. Run six-03 hung the window fetch's table gate higher and left
+the hold cells 33 over their bound. Run six-04 is the release's layout: the
+scan chains are stitched again leaf by leaf in the order of the clock tree,
+which took the hold cells on scan paths from 339 to 99. Sign-off of six-04 in
+the working build passed every check, and was recorded with ``--record`` for
+the run table.
 
-Run clean-11 rebuilt releases 1.0, 1.1, 2.0, 2.1, 3.0 and 2.2 from a clean
-checkout of ``f9286dd`` with ``make signoff`` on 8 cores (106 minutes). All
-six gave SIGNOFF PASS with every project check, except 2.2's hold cells,
-which ``signoff/pending`` lists, and the final DEFs of 1.0 to 3.0 kept their
-SHA-256 (``b4039415...``, ``2a462285...``, ``5bebb4db...``, ``8f818fc8...``,
-``06db872f...``). 2.2's final DEF (``8c92e592...``) equals that of run six-03
-in the working build. ``signoff run --release`` on 2.2 gave SIGNOFF PASS with
-30 checks passed, the record among them.
+Run clean-12 rebuilt releases 1.0, 1.1, 2.0, 2.1, 3.0 and 2.2 from a clean
+checkout of ``4375e58`` with ``make signoff`` on 8 cores (113 minutes). All
+six gave SIGNOFF PASS with every project check, ``signoff/pending`` is empty,
+and the final DEFs of 1.0 to 3.0 kept their SHA-256 (``b4039415...``,
+``2a462285...``, ``5bebb4db...``, ``8f818fc8...``, ``06db872f...``). 2.2's
+final DEF (``75b5d08a...``) equals that of run six-04 in the working build.
+``signoff run --release`` on 2.2 gave SIGNOFF PASS with 30 checks passed, the
+record among them.
 
-The layout's small picture is ``runs/layout-small-2.2.png`` (run clean-11),
-and ``runs/six-02-engines.png`` shows where each engine sits.
+The layout's small picture is ``runs/layout-small-2.2.png`` (run clean-12),
+and ``runs/six-02-engines.png`` shows where each engine sits, which six-03 and
+six-04 did not change.
 
 What changed from 2.1
 =====================
@@ -58,11 +62,13 @@ What changed from 2.1
   new engines' peak banks kept ungated as those of engines 0 to 3 are. It adds
   3,775 cells and 736 flops to 2.1's (``make six-units``, run six-01).
 * The flow variant ``six`` (``flow/six.mk``) keeps 2.1's settings except
-  three. The tap region's box on the store's west side grows until the
+  four. The tap region's box on the store's west side grows until the
   region's members fill it at the placement density (``TAPS_REGION_FILL``),
   the tree is built to 30 ps of skew, and before hold repair the channel read
   port's output clock gate, as in release 3.0, and the window fetch's table
-  gate are hung higher (``flow/gate_lift.tcl``, ``CLOCK_LIFT_GATES``).
+  gate are hung higher (``flow/gate_lift.tcl``, ``CLOCK_LIFT_GATES``). After
+  the tree the scan chains take their leaves in the tree's order, each next
+  leaf the one whose branch parts fewest levels up (``SCAN_RESTITCH_TREE``).
 * The project's checks of 2.2 in ``make signoff``, and ``make handoff
   HANDOFF_VARIANT=six``. CI adds 2.2's lock and design, its flow through
   placement, the early sign-off, the placed netlist's equivalence and the
@@ -74,8 +80,9 @@ What changed from 2.1
   2.0 shares with 2.1, 2.2 and 3.0 checked in CI only through the newer
   releases, and a change that breaks 2.0 alone would show only in the next
   clean run. Side by side, CI took 8 min 52 s from a fresh clone of
-  ``f9286dd`` beside the clean run clean-11, against 17 min 14 s in series
-  for the five releases before 2.2 (run clean-10). Inside each part the
+  ``f9286dd`` beside the clean run clean-11 and 9 min 50 s at ``4375e58``
+  beside clean-12, against 17 min 14 s in series for the five releases
+  before 2.2 (run clean-10). Inside each part the
   flow's stage goals run one at a time, since a parallel make had started a
   floorplan beside the synthesis import that it reads.
 
@@ -87,55 +94,51 @@ project's checks before 2.2's first sign-off run. Their bases are in the
 specification, section Six-engine derivative.
 
 =========================================  ===================  ======================
-Goal                                       Bound                2.2 (six-03)
+Goal                                       Bound                2.2 (six-04)
 =========================================  ===================  ======================
-Setup at SS, hold at FF, both modes        at least 0           +32.2 ps, +6.6 ps
-Workload power                             76.5 mW              75.74 mW
-Wire length, spares included               336,000 um           329,972 um
-Hold cells                                 1,330                1,363, not met
-Hold cells on memory inputs                565                  511
-SLVT share of cells                        28%                  7.9%
-Clock insertion at SS, skew                350 ps, 40 ps        271.8 ps, 33.7 ps
+Setup at SS, hold at FF, both modes        at least 0           +29.9 ps, +4.3 ps
+Workload power                             76.5 mW              75.68 mW
+Wire length, spares included               336,000 um           331,444 um
+Hold cells                                 1,330                1,168
+Hold cells on memory inputs                565                  521
+SLVT share of cells                        28%                  9.3%
+Clock insertion at SS, skew                350 ps, 40 ps        271.6 ps, 33.0 ps
 Spare cells, reach                         565, 20 um           637, 14.91 um
-Tap route                                  63.78 um             44.02 um
+Tap route                                  63.78 um             44.09 um
 Die area, the same outline                 28,000 um2           27,954 um2
-LEF equal to 2.1's                         byte for byte        equal (clean-11)
+LEF equal to 2.1's                         byte for byte        equal (clean-12)
 =========================================  ===================  ======================
 
 Figures against 2.1
 ===================
 
 ====================================  ====================  ====================
-Figure                                2.1 (clean-09)        2.2 (six-03)
+Figure                                2.1 (clean-09)        2.2 (six-04)
 ====================================  ====================  ====================
 Window engines                        4                     6
-Setup, SS (func / shift)              +34.8 / +766.3 ps     +32.2 / +749.3 ps
-Hold, FF (both modes)                 +5.7 ps               +6.6 ps
-Clock skew, port skew                 27.8 ps, 12.4 ps      33.4 ps, 17.1 ps
-SLVT share                            8.8%                  7.9%
+Setup, SS (func / shift)              +34.8 / +766.3 ps     +29.9 / +746.5 ps
+Hold, FF (both modes)                 +5.7 ps               +4.3 ps
+Clock skew, port skew                 27.8 ps, 12.4 ps      34.0 ps, 18.3 ps
+SLVT share                            8.8%                  9.3%
 IR drop, worse rail                   2.31%                 2.34%
-Cells synthesized, placed             51,459, 56,939        55,234, 61,055
-Hold cells: scan hops                 286                   339
-Hold cells: flop data inputs          305                   344
-Hold cells: memory inputs             476                   511
-Hold cells: other and ports           188                   169
-Wire length                           318,492 um            329,972 um
-Power, workload                       75.21 mW              75.74 mW
+Cells synthesized, placed             51,459, 56,939        55,234, 60,599
+Hold cells: scan hops                 286                   99
+Hold cells: flop data inputs          305                   350
+Hold cells: memory inputs             476                   521
+Hold cells: other and ports           188                   198
+Wire length                           318,492 um            331,444 um
+Power, workload                       75.21 mW              75.68 mW
 Clock power (sign-off)                4.50 mW               4.85 mW
 Symbol cycles, read latency           33,433, 4             33,433, 4
 ====================================  ====================  ====================
 
-In the comb-4 workload engines 4 and 5 draw 0.039 and 0.040 mW, as much as
-engine 3 (0.039 mW), which that workload seldom takes, against 0.062 to
-0.168 mW for engines 0 to 2 (run six-03). Of the 0.53 mW over 2.1, 0.35 mW is
+In the comb-4 workload engines 4 and 5 draw 0.039 and 0.041 mW, as much as
+engine 3 (0.037 mW), which that workload seldom takes, against 0.061 to
+0.168 mW for engines 0 to 2 (run six-04). Of the 0.47 mW over 2.1, 0.35 mW is
 the clock, with the tree built to 30 ps of skew.
 
 Open items and weaknesses
 =========================
 
-* The hold cells miss their bound by 33 (``signoff/pending``). Hold repair
-  after global routing pads the ends that meet hold narrowly, on a tree about
-  20 ps longer than 2.1's with 736 more flops. The largest classes left are
-  the data inputs of flops behind no clock gate and the IFFT memories' inputs
-  (runs six-02 and six-03).
-* The rest are in the known weaknesses, section Release 2.2.
+* Nothing of 2.2 stands in ``signoff/pending``. Its weaknesses are in the
+  known weaknesses, section Release 2.2.

@@ -180,6 +180,11 @@ Release 2.2
   hops 1,472 um longer. The worst hold slack fell from +6.6 to +4.3 ps at
   FF, on the path from ``scan_in[8]`` to the first flop of the register
   clock's chain (run six-04).
+- 2.2's hand-off views read the hold at SS from ``scan_in[8]`` 1.83 ps more
+  optimistic than sign-off (run clean-12), inside the hand-off check's 2 ps.
+  The stand-alone constraints name one reference pin a port budget for both
+  corners, while sign-off picks one at each corner. Hold at FF, the tighter
+  corner, agrees exactly.
 - The gate step of 2.2 keeps the table's registers within the full 40 ps of
   skew on the placement estimate, with nothing kept back for routing, and the
   final layout spreads its clock pins over 33.0 ps. A later layout whose routed

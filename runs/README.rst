@@ -190,6 +190,7 @@ six-02          ``723b67a``  sign-off, 2.2    +30.0     0.0       +7.2       1  
 six-03          ``790d389``  sign-off, 2.2    +32.2     0.0       +6.6       1         0        55,234 / 61,055
 clean-11        ``f9286dd``  sign-off, six    +32.2     0.0       +6.6       1         0        55,234 / 61,055
 six-04          ``ab925b5``  sign-off, 2.2    +29.9     0.0       +4.3       2         0        55,234 / 60,599
+clean-12        ``4375e58``  sign-off, six    +29.9     0.0       +4.3       2         0        55,234 / 60,599
 ==============  ===========  ===============  ========  ========  =========  ========  =======  ===============
 
 six-01 is the baseline, release 2.1's settings with the region cap lifted.
@@ -199,4 +200,5 @@ trials that its record lists, and six-03 hangs the window fetch's table gate
 higher too. clean-11 rebuilt all six releases from a clean checkout; its row
 gives six-03's figures, and 1.0 to 3.0 came out as in clean-10. six-04 orders
 the scan chains by the clock tree and meets the hold-cell bound; its sign-off
-was recorded for the run table.
+was recorded for the run table. clean-12 rebuilt all six releases again, and
+every one signed off with 1.0 to 3.0 unchanged and 2.2 equal to six-04.

@@ -25,7 +25,7 @@ The store's read pipeline (green) stands below its eight memories in the
 north-east. 3.0 keeps 2.1's floorplan, placement regions and clock structure
 ([2.1's layout](runs/layout-small.png), run clean-09). 2.2 keeps that
 floorplan, and its tap region reaches further up the store's west side for
-the two more engines ([2.2's layout](runs/layout-small-2.2.png), run clean-11,
+the two more engines ([2.2's layout](runs/layout-small-2.2.png), run clean-12,
 and [its engines](runs/six-02-engines.png), run six-02).
 
 The design is described in the [Sandbank-SRS specification](doc/spec.rst),
@@ -43,24 +43,24 @@ Timing is sign-off's, on extracted parasitics in both modes. Memory paths rest
 on the memories' typical-only views and are estimates. The figures of 1.1 and
 2.0 are in the release notes of 2.0 and 2.1.
 
-| Target (specification, or the release's goal) | Limit | 2.1 (clean-09, `c7c69dc`) | 2.2 (clean-11, `f9286dd`) | 3.0 (clean-10, `1a8b33e`) |
+| Target (specification, or the release's goal) | Limit | 2.1 (clean-09, `c7c69dc`) | 2.2 (clean-12, `4375e58`) | 3.0 (clean-10, `1a8b33e`) |
 |---|---|---|---|---|
-| Clock period, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 943 ps (3.0: 833 ps), slack at least 0 | +34.8 ps (func), +766.3 ps (shift) | +32.2 ps (func), +749.3 ps (shift) | +23.7 ps (func), +624.5 ps (shift) |
-| Hold at FF, 8 ps uncertainty | 0 ps | +5.7 ps (both modes) | +6.6 ps (both modes) | +5.6 ps (both modes) |
+| Clock period, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 943 ps (3.0: 833 ps), slack at least 0 | +34.8 ps (func), +766.3 ps (shift) | +29.9 ps (func), +746.5 ps (shift) | +23.7 ps (func), +624.5 ps (shift) |
+| Hold at FF, 8 ps uncertainty | 0 ps | +5.7 ps (both modes) | +4.3 ps (both modes) | +5.6 ps (both modes) |
 | Port budgets, core clock | 380/425/470 ps (3.0: the same shares of 833 ps, 335.7/375.4/415.3 ps) | met | met | met, worst port path +36.2 ps |
-| Clock insertion delay at SS | 350 ps | 259.4 ps largest, 237.8 ps mean (FF: 150.3 ps) | 271.8 ps largest, 259.0 ps mean (FF: 160.7 ps) | 264.9 ps largest, 245.2 ps mean (FF: 153.8 ps) |
-| Clock skew (plan's target) | 40 ps | 27.8 ps (port skew 12.4 ps) | 33.4 ps (port skew 17.1 ps), spread of every clock pin 33.7 ps | 29.6 ps (port skew 12.6 ps), spread of every clock pin 34.6 ps |
-| SLVT share of cells | 28% | 8.8% | 7.9% | 17.0% |
+| Clock insertion delay at SS | 350 ps | 259.4 ps largest, 237.8 ps mean (FF: 150.3 ps) | 271.6 ps largest, 258.3 ps mean (FF: 160.2 ps) | 264.9 ps largest, 245.2 ps mean (FF: 153.8 ps) |
+| Clock skew (plan's target) | 40 ps | 27.8 ps (port skew 12.4 ps) | 34.0 ps (port skew 18.3 ps), spread of every clock pin 33.0 ps | 29.6 ps (port skew 12.6 ps), spread of every clock pin 34.6 ps |
+| SLVT share of cells | 28% | 8.8% | 9.3% | 17.0% |
 | Static IR drop per rail, at 2.0's supply points | 3% | 2.31% on the worse rail | 2.34% on the worse rail | 2.58% on the worse rail |
 | Signal layers | M1 to M7 | M2 to M7, none on M8 and M9; M7 also carries supply straps | M2 to M7, none on M8 and M9; M7 also carries supply straps | M2 to M7, none on M8 and M9; M7 also carries supply straps |
 | Outline (die from 2.0's goal on) | 1.4:1, die at most 28,000 um2 (2.2: with 2.1's LEF) | 197.964 x 141.21 um, 27,954 um2; LEF equal to 2.0's byte for byte | 197.964 x 141.21 um, 27,954 um2; LEF equal to 2.1's byte for byte | 197.964 x 141.21 um, 27,954 um2; LEF equal to 2.1's byte for byte |
-| Starting utilization | 53% for 1.0 and 1.1, from the outline since 2.0 | 60.7% (66.0% final) | 60.7% (68.3% final) | 60.7% (66.7% final) |
-| Workload power (goal) | 76.5 mW (3.0: 85.0 mW at 833 ps) | 75.21 mW | 75.74 mW | 83.47 mW |
-| Wire length, spares included (goal) | 327,874 um (2.2: 336,000 um) | 318,492 um | 329,972 um | 321,763 um |
-| Hold cells in the final netlist (goal, `scripts/hold_cells.py`) | 1,278, under 566 on memory inputs (2.2: 1,330, at most 565) | 1,255; 476 on memory inputs, 286 on scan hops | **1,363, not met** (listed in `signoff/pending`); 511 on memory inputs, 339 on scan hops | 1,205; 460 on memory inputs, 307 on scan hops |
+| Starting utilization | 53% for 1.0 and 1.1, from the outline since 2.0 | 60.7% (66.0% final) | 60.7% (68.1% final) | 60.7% (66.7% final) |
+| Workload power (goal) | 76.5 mW (3.0: 85.0 mW at 833 ps) | 75.21 mW | 75.68 mW | 83.47 mW |
+| Wire length, spares included (goal) | 327,874 um (2.2: 336,000 um) | 318,492 um | 331,444 um | 321,763 um |
+| Hold cells in the final netlist (goal, `scripts/hold_cells.py`) | 1,278, under 566 on memory inputs (2.2: 1,330, at most 565) | 1,255; 476 on memory inputs, 286 on scan hops | 1,168; 521 on memory inputs, 99 on scan hops | 1,205; 460 on memory inputs, 307 on scan hops |
 | Spare cells (goal) | at least 565, a cluster within 20 um | 637 in 49 clusters, farthest point 14.79 um | 637 in 49 clusters, farthest point 14.91 um | 637 in 49 clusters, farthest point 14.83 um |
-| Tap route (goal, `scripts/tap_route.py`) | 63.78 um | 42.71 um | 44.02 um | 41.22 um |
-| Cells synthesized, without hold cells | about 50,000, at most 100,000 | 51,459 (70 inferred clock gates); 56,939 placed | 55,234 (74 inferred clock gates, six engines); 61,055 placed | 52,485 (synthesis at 833 ps, 70 inferred clock gates); 58,452 placed |
+| Tap route (goal, `scripts/tap_route.py`) | 63.78 um | 42.71 um | 44.09 um | 41.22 um |
+| Cells synthesized, without hold cells | about 50,000, at most 100,000 | 51,459 (70 inferred clock gates); 56,939 placed | 55,234 (74 inferred clock gates, six engines); 60,599 placed | 52,485 (synthesis at 833 ps, 70 inferred clock gates); 58,452 placed |
 | Withdrawn 256x256 memory | none | none in the final netlist or GDS | none in the final netlist or GDS | none in the final netlist or GDS |
 | Symbol cycles, comb-4, 128 segments | 35,348 | 33,433 (bench, workload run), 31.5 us | 33,433 (bench, workload run), 31.5 us | 33,433 (bench at 833 ps, workload run), 27.9 us |
 | Read latency | 4 cycles | 4 at most (bench, reads run) | 4 at most (bench, reads run) | 4 at most (bench, reads run) |
@@ -69,24 +69,24 @@ on the memories' typical-only views and are estimates. The figures of 1.1 and
 | Mutants killed (all, control) | 26/30, 14/20 | 29/30, 20/20 (two proved to change no output) | 29/30, 20/20 | 29/30, 20/20 |
 | Four-state bench runs to their end | all 12 | 12 of 12 on the patched RTL and on the final netlist | 12 of 12 on the patched RTL and on the final netlist | 12 of 12 at 833 ps on the patched RTL and on the final netlist |
 | Scan shift of every chain | all 9 | 9 of 9 on the final netlist | 9 of 9 on the final netlist | 9 of 9 on the final netlist |
-| Hand-off views' worst slacks against sign-off's | 2 ps | within 0.55 ps in both modes at SS and FF | within 0.10 ps in both modes at SS and FF | within 0.66 ps in both modes at SS and FF |
+| Hand-off views' worst slacks against sign-off's | 2 ps | within 0.55 ps in both modes at SS and FF | within 1.83 ps in both modes at SS and FF (hold at SS from `scan_in[8]`) | within 0.66 ps in both modes at SS and FF |
 
 ## Status
 
 | Release | Status | Run, commit |
 |---|---|---|
-| 1.0 | **Signed off**, with the RTL frozen at `1bcdd76`. Its final DEF has stayed as in clean-05, and clean-11 signed it off again. | clean-03, `0e5776b` |
-| 1.1 | **Signed off**. 1.0 with one functional ECO on its routed layout, which resets `busy_set_u0`. The release for the present slot. Its final DEF has stayed as in clean-05, and clean-11 signed it off again. | clean-05, `4dc096f` |
-| 2.0 | **Signed off**. 1.1's function on a die 12.6% smaller, with a floorplan of its own and scan chains stitched again by clock tree leaf. `signoff run --release` passed, and clean-11 signed it off again on to the same final DEF. | clean-06, `747ee96` |
-| 2.1 | **Signed off**, every goal met. 2.0's abstract with inferred clock gates, the writer's stage enables, the back end placed by the data flow and spare cells. 30 checks passed, and `signoff run --release` passed with 30. The part for 1.06 GHz in the smaller slot. Run clean-11 signed it off again on to the same final DEF. | clean-09, `c7c69dc` |
-| 3.0 | **Signed off**, every goal met. 2.1's function and abstract with the core clock at 833 ps. 30 checks passed, and `signoff run --release` passed with 30. The final DEFs of 1.0 to 2.1 kept their SHA-256 in this run. Its run-table row comes from run fast-02 in the working build, and clean-11 signed it off again on to the same final DEF. | clean-10, `1a8b33e` |
-| 2.2 | **Not signed off on one goal**: 1,363 hold cells against 1,330, listed after three attempts (runs six-02 and six-03). Every other goal and check is met: sign-off gave SIGNOFF PASS with 30 checks from a clean checkout, `signoff run --release` passed with 30, and the LEF equals 2.1's. The final DEFs of 1.0 to 3.0 kept their SHA-256 in this run. 2.1's function, abstract and clock with six window engines, which serve every full comb-4 group at any readout start. | clean-11, `f9286dd` (layout of six-03) |
+| 1.0 | **Signed off**, with the RTL frozen at `1bcdd76`. Its final DEF has stayed as in clean-05, and clean-12 signed it off again. | clean-03, `0e5776b` |
+| 1.1 | **Signed off**. 1.0 with one functional ECO on its routed layout, which resets `busy_set_u0`. The release for the present slot. Its final DEF has stayed as in clean-05, and clean-12 signed it off again. | clean-05, `4dc096f` |
+| 2.0 | **Signed off**. 1.1's function on a die 12.6% smaller, with a floorplan of its own and scan chains stitched again by clock tree leaf. `signoff run --release` passed, and clean-12 signed it off again on to the same final DEF. | clean-06, `747ee96` |
+| 2.1 | **Signed off**, every goal met. 2.0's abstract with inferred clock gates, the writer's stage enables, the back end placed by the data flow and spare cells. 30 checks passed, and `signoff run --release` passed with 30. The part for 1.06 GHz in the smaller slot. Run clean-12 signed it off again on to the same final DEF. | clean-09, `c7c69dc` |
+| 3.0 | **Signed off**, every goal met. 2.1's function and abstract with the core clock at 833 ps. 30 checks passed, and `signoff run --release` passed with 30. The final DEFs of 1.0 to 2.1 kept their SHA-256 in this run. Its run-table row comes from run fast-02 in the working build, and clean-12 signed it off again on to the same final DEF. | clean-10, `1a8b33e` |
+| 2.2 | **Signed off**, every goal met. 2.1's function, abstract and clock with six window engines, which serve every full comb-4 group at any readout start. The scan chains are ordered by the clock tree, which met the hold-cell goal (run six-04). 30 checks passed from a clean checkout, `signoff run --release` passed with 30, and the LEF equals 2.1's. The final DEFs of 1.0 to 3.0 kept their SHA-256 in this run. | clean-12, `4375e58` (layout of six-04) |
 
 ## Building
 
 | Command | What it does |
 |---|---|
-| `make ci` | model tests, the bench through sign-off's lock, design, bench, coverage and mutant checks, and for 1.0 to 3.0 and 2.2 the synthesis, flow through placement, early sign-off, equivalence of the placed netlist and floorplan and scan check, four parts at a time (8 min 52 s from a fresh clone of `f9286dd` with an empty HOME, beside the clean run clean-11) |
+| `make ci` | model tests, the bench through sign-off's lock, design, bench, coverage and mutant checks, and for 1.0 to 3.0 and 2.2 the synthesis, flow through placement, early sign-off, equivalence of the placed netlist and floorplan and scan check, four parts at a time (9 min 50 s from a fresh clone of `4375e58` with an empty HOME, beside the clean run clean-12) |
 | `make synth`, `place`, `route`, `final` | release 1.0 through synthesis, placement, routing and the final layout |
 | `make eco-source`, `eco-layout` | release 1.1: the ECO patch on a copy of the RTL, and the ECO on 1.0's final layout |
 | `make place-compact`, `final-compact` | release 2.0 through placement and to its final layout |
@@ -101,16 +101,16 @@ on the memories' typical-only views and are estimates. The figures of 1.1 and
 
 ## Open items
 
-One row stands in `signoff/pending`, and there is no `tb/pending`.
+Nothing stands in `signoff/pending`, and there is no `tb/pending`.
 
-- Release 2.2's hold cells, 1,363 against 1,330 (`signoff/pending`; runs six-02 and six-03, known weaknesses, section Release 2.2).
 - The writer's partner words rest on a check in every bench run and a random search, not on a proof (known weaknesses, section Release 2.1; run partner-01).
-- Hold cells meet their bounds by 23 in 2.1 and 73 in 3.0, and 2.2's memory inputs by 54 (known weaknesses, sections Release 2.1, 3.0 and 2.2).
+- Hold cells meet their bounds by 23 in 2.1, 73 in 3.0 and 162 in 2.2, and 2.2's memory inputs by 44 (known weaknesses, sections Release 2.1, 3.0 and 2.2).
 - 3.0's twiddle pipeline patch is tested but not applied (known weaknesses, section Release 3.0).
 - The SNR reads low at high SNR, and the comb-2 3 dB check is an expected miss (specification, section Result word).
 - Two mutants survive the bench (known weaknesses, section Release 1.0).
 - Sign-off's DRC checks a sample of windows, and about 39% of the die was checked by no run (known weaknesses, section Release 1.0).
 - A plain STA session leaves registers behind clock gates untimed in shift mode (integration notes, section Hand-off views).
+- 2.2's views read the hold at SS from `scan_in[8]` 1.83 ps above sign-off, within the 2 ps of the hand-off check (known weaknesses, section Release 2.2).
 - The timing models leave out `-through` and `-to` exceptions (integration notes, section Hand-off views).
 - 2.0's drop estimate assumes one offset of the SoC's bumps (integration notes, section Release 2.0).
 

@@ -76,7 +76,8 @@ Framing
 
 * A transform is exactly 256 accepted beats, k = 0 to 255, counted by the
   block. TUSER is sampled on beat 0 of each transform, and the TUSER of the
-  other beats is ignored.
+  other beats is ignored. Its group field is used only at a group start, and
+  the expected successor is decided by (s, a) alone.
 * TLAST is checked only. TLAST high on a beat other than 255, or low on beat
   255, sets ``STATUS.FRAMING``, and the beat is processed as usual.
 * Within a group, transforms come segment-major and antenna-minor, (s, a) =
@@ -99,16 +100,19 @@ Flow control
 Outside reset, ``s_axis_tready`` is low only in two cases, and a source that
 sends the transforms of a symbol back to back meets neither inside a group.
 
-* At a group start, for a few cycles while the block picks the slot, reads the
-  configuration of the group and waits for busy users. The wait for busy users
-  lasts until their results have been taken on the north port and has no
-  bound of its own. Beats pass a two-entry input buffer, so ``s_axis_tready``
+* At a group start, while the block picks the slot, reads the configuration
+  of the group and waits for busy users. With no busy user, ``s_axis_tready``
+  is low for 5 cycles plus one per configuration word read, at most 17 cycles
+  at a group of 12 words. The wait for busy users lasts until their results
+  have been taken on the north port and has no bound of its own. Beats pass a two-entry input buffer, so ``s_axis_tready``
   can fall after beat 0 or beat 1 of the group start has been transferred.
 * During a flush. After 32 idle cycles at a transform boundary, if a transform
   has entered the IFFT since the last flush, the block feeds 256 zero beats
   into the IFFT to push the last transform out, and ``s_axis_tready`` is low
   for those 256 cycles (see the specification, section IFFT). A group start
-  that waits for busy users lets the flush run.
+  that waits for busy users lets the flush run. The idle cycles are counted
+  behind the input buffer, so after a gap of exactly 32 cycles the flush
+  starts with beat 0 of the next transform already transferred.
 
 TDATA may take any 16-bit value in I and Q. Beats past the segment's occupied
 length M are consumed and their product is forced to zero.
@@ -179,7 +183,10 @@ The register port is a four-phase handshake in ``clk_reg``:
 
 The time from request to acknowledge is not fixed. It includes two
 synchroniser passes in each direction and the waits of the register in
-question, which are listed with the registers below.
+question, which are listed with the registers below. At the rated clocks an
+access without a wait (CTRL, STATUS, INFO, ROW, a CONFIG low half and the
+unlisted addresses) raises ``reg_ack`` at the fifth rising ``clk_reg`` edge
+after ``reg_req`` rises, and the SoC samples it high at the sixth.
 
 Crossing
 --------
@@ -222,8 +229,9 @@ Bits    Field            Reset  Meaning
 ======  ===============  =====  ===============================================
 0       NEXT_SLOT        0      slot taken at the next group start with the
                                 symbol-start flag
-15:8    READOUT_START    0      readout start tap n0, sampled when beat 0 of
-                                each transform is accepted
+15:8    READOUT_START    0      readout start tap n0, sampled for each
+                                transform when the sequencer takes its beat 0
+                                (see Ordering)
 ======  ===============  =====  ===============================================
 
 STATUS
@@ -309,11 +317,13 @@ its own clock. The specification, section Resets, gives what each reset
 clears. At the ports:
 
 * No transfer is accepted on the sample input or the channel read port at a
-  ``clk_core`` edge at which ``rst_core_n`` is low, nor at the first two edges
-  after it rises (the reset synchroniser's release). ``res_valid`` and
-  ``chan_rsp_valid`` are low from the first ``clk_core`` edge in reset.
+  ``clk_core`` edge at which ``rst_core_n`` is low, nor at the first three
+  edges after it rises (the reset synchroniser's release and the ready
+  flops' load). Transfers can be accepted from the fourth edge.
+* ``res_valid`` and ``chan_rsp_valid`` fall at the first ``clk_core`` edge in
+  reset. A result word or read response still offered at that edge is
+  transferred there, and one not yet taken by then is lost.
 * A read accepted less than 4 cycles before a core reset may get no response.
-  Result words not yet taken when the core reset asserts are lost.
 * ``reg_ack`` is low from the first ``clk_reg`` edge at which ``rst_reg_n`` is
   low, and does not rise again before a new request.
 
@@ -399,11 +409,13 @@ Slot switch during a symbol's drain
   taken by that group start or the next one, and the order is free.
 
 Readout start change
-  ``CTRL.READOUT_START`` is sampled for each transform when its beat 0 is
-  accepted, so a write applies to every transform whose beat 0 comes after
-  it. The transforms of one group may then use different start taps, and each
-  is scheduled with its own. For a beat 0 accepted in the cycle of the write,
-  the order is free.
+  ``CTRL.READOUT_START`` is sampled for each transform when the sequencer
+  takes its beat 0 from the input buffer, which for a group start follows its
+  configuration reads and its wait for busy users, and can follow a flush. A
+  write applies to every transform whose beat 0 is taken after it. The
+  transforms of one group may then use different start taps, and each is
+  scheduled with its own. For a beat 0 taken in the cycle of the write, the
+  order is free.
 
 ROW rewrite while in use
   Forbidden to software. A row rewritten while a group in flight uses it

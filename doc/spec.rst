@@ -144,9 +144,11 @@ buffer, the sequencer does three things:
 3. It waits while any of the users u0 to u0+count-1 has its busy bit set (see
    Busy and unsent masks).
 
-This costs a few cycles at each group start and none between the transforms of
-a group. When beat 0 of a transform that is not discarded is accepted, the
-slot's in-flight count goes up by one.
+This costs 5 cycles plus one per word read at each group start and none
+between the transforms of a group. When the sequencer takes beat 0 of a
+transform that is not discarded from its input buffer, which for a group start
+follows its configuration reads and its wait for busy users and can follow a
+flush, the slot's in-flight count goes up by one.
 
 Sequence generator and conjugate multiplier
 ===========================================
@@ -684,7 +686,8 @@ Bits   Field     Read from   Meaning
 41:31  NZC       header      Zadoff-Chu length (a prime), or 0 for a short
                              sequence
 51:42  QQ        header      floor(1024*q/NZC), or ROW in bits 44:42 for a
-                             short sequence
+                             short sequence, whose bits 51:45 and RQ are
+                             ignored
 62:52  RQ        header      (1024*q) mod NZC
 63     reserved              stored and read back, no function
 =====  ========  ==========  ==================================================
@@ -696,8 +699,8 @@ its descriptor, and the scheduler reads its window starts from that slot, so
 the previous symbol drains on its own configuration while the next one starts
 on the other.
 
-Each slot has a count of transforms in flight, from the acceptance of beat 0 to
-the retirement of the transform in the writer. A CONFIG write to a slot waits
+Each slot has a count of transforms in flight, from the sequencer's take of
+beat 0 to the retirement of the transform in the writer. A CONFIG write to a slot waits
 while the slot's count is not zero and cannot change a configuration that a
 transform still needs (design review case RC-5). The wait ends one symbol plus
 the drain after the input has moved to the other slot. It does not end while

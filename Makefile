@@ -197,9 +197,11 @@ SIGNOFF_PARTS := insertion check-final withdrawn-final scan-shift-final fourstat
                  fourstate-compact-lp fourstate-compact-lp-final compact-lp-equivalence hold-cells-compact-lp \
                  bumps-compact-lp spares-compact-lp tap-route-compact-lp signoff-compact-lp-run \
                  insertion-fast check-fast withdrawn-fast scan-shift-fast fourstate-fast fourstate-fast-final \
-                 fast-equivalence hold-cells-fast bumps-fast spares-fast tap-route-fast signoff-fast-run \
+                 fast-equivalence hold-cells-fast bumps-fast spares-fast tap-route-fast reset-memory-fast \
+                 signoff-fast-run \
                  insertion-six check-six withdrawn-six scan-shift-six fourstate-six fourstate-six-final \
-                 six-equivalence hold-cells-six bumps-six spares-six tap-route-six six-units signoff-six-run \
+                 six-equivalence hold-cells-six bumps-six spares-six tap-route-six reset-memory-six six-units \
+                 signoff-six-run \
                  partner-check
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 MAKEFLAGS += -k
@@ -475,6 +477,11 @@ LP_DIR := $(BUILD_DIR)/$(LP)
 LP_SOURCES := $(LP_DIR)/src
 # Release 2.1's own patches, named, so that a later patch in eco/ leaves 2.1 where it is
 LP_PATCHES := eco/0001-reset-busy-set-u0.patch eco/0002-writer-stage-enables.patch
+
+# The mends of the CONFIG write's slot hold, the idle count at a group start and the memory
+# enables in a core reset, which releases 3.0 and 2.2 take after their own patches
+MEND_PATCHES := eco/0005-slot-hold-idle-gap-reset.patch
+MEND_BENCH_RUNS :=
 LP_RTL := $(addprefix $(LP_SOURCES)/,$(RTL_SOURCES))
 LP_SYNTH_DIR := $(LP_DIR)/synth
 LP_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/$(LP)
@@ -685,7 +692,7 @@ ci-compact-lp: design-compact-lp early-compact-lp $(EQ_DIR)/compact_lp_place.pas
 FAST := fast
 FAST_DIR := $(BUILD_DIR)/$(FAST)
 FAST_SOURCES := $(FAST_DIR)/src
-FAST_PATCHES := $(LP_PATCHES)
+FAST_PATCHES := $(LP_PATCHES) $(MEND_PATCHES)
 FAST_PERIOD_NS := 0.833
 FAST_SDC := constraints/fast/func.sdc
 FAST_SHIFT_SDC := constraints/fast/shift.sdc
@@ -702,21 +709,25 @@ FAST_SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(FAST)
 FAST_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/fast.mk \
             WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FAST) BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(CORES) $(FLOW_TOOL_ARGS)
 
-.PHONY: fast-source fast-synth floorplan-fast place-fast cts-fast route-fast final-fast
-$(eval $(call stamp,fast-source,design.json scripts/eco_design.py scripts/grade_design.py $(RTL_SOURCES) tb/sandbank_srs_tb.sv $(FAST_PATCHES),$(FAST_PATCHES) $(FAST_PERIOD_NS) $(FAST_SDC)))
+.PHONY: fast-source fast-synth floorplan-fast place-fast cts-fast route-fast final-fast reset-memory-fast
+$(eval $(call stamp,fast-source,design.json scripts/eco_design.py scripts/grade_design.py $(RTL_SOURCES) tb/sandbank_srs_tb.sv $(FAST_PATCHES),$(FAST_PATCHES) $(MEND_BENCH_RUNS) $(FAST_PERIOD_NS) $(FAST_SDC)))
 $(FAST_SOURCES)/applied: $(STAMPS)/fast-source.sha
 	rm -rf $(FAST_SOURCES) && mkdir -p $(FAST_SOURCES)
 	cp -r rtl tb $(FAST_SOURCES)/
 	for patch in $(FAST_PATCHES); do patch -p1 --batch --fuzz=0 -d $(FAST_SOURCES) < $$patch || exit 1; done
-	python3 scripts/eco_design.py design.json --sources $(FAST_SOURCES) -o $(FAST_DIR)/design_patched.json
+	python3 scripts/eco_design.py design.json --sources $(FAST_SOURCES) $(MEND_BENCH_RUNS) -o $(FAST_DIR)/design_patched.json
 	python3 scripts/grade_design.py $(FAST_DIR)/design_patched.json --period-ns $(FAST_PERIOD_NS) \
 	  --sdc $(FAST_SDC) --flow-config flow/fast.mk -o $(FAST_DIR)/design.json
 	touch $@
 fast-source: $(FAST_SOURCES)/applied
 
+# Synthesis follows the patched RTL's content, so a bench patch leaves the layout alone.
+$(eval $(call stamp,fast-rtl,$(FAST_RTL),))
+$(STAMPS)/fast-rtl.sha: $(FAST_SOURCES)/applied
+
 # Synthesis at 833 ps, with release 2.1's clock gates and exceptions
 $(eval $(call stamp,fast-synth,$(FAST_SDC_FILES) $(SYNTH_TOOL_FILES) $(LP_GATE_ESTIMATE) scripts/gate_exceptions.py,$(LP_GATE_CELL) $(LP_GATE_MIN_BITS) $(LP_GATE_MAX_BITS) $(LP_GATE_PORT_BANKS) $(LP_NAMED_UNITS)))
-$(FAST_SYNTH_DIR)/$(DESIGN).v: $(FAST_SOURCES)/applied $(STAMPS)/fast-synth.sha $(PLATFORM_DIR)/config.mk
+$(FAST_SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/fast-rtl.sha $(STAMPS)/fast-synth.sha $(PLATFORM_DIR)/config.mk
 	rm -rf $(FAST_SYNTH_DIR) && mkdir -p $(FAST_SYNTH_DIR)
 	python3 scripts/gate_exceptions.py $(LP_GATE_ESTIMATE) --min-bits $(LP_GATE_MIN_BITS) \
 	  $(addprefix --bank ,$(LP_GATE_PORT_BANKS)) > $(FAST_SYNTH_DIR)/gate_exceptions.txt
@@ -807,6 +818,12 @@ insertion-fast: $(FAST_DIR)/insertion.txt
 
 scan-shift-fast: $(FAST_RESULTS)/6_final.gds
 	SCAN_SHIFT_WORK=$(BUILD_DIR)/scan_shift/fast tools/scan_shift.sh $(FAST_RESULTS)/6_final.v $(FAST_CHAINS)
+
+# No path from the core reset's synchroniser into a memory input other than its clock
+reset-memory-fast: $(FAST_RESULTS)/6_final.gds scripts/reset_memory_paths.tcl
+	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="$(MACROS)" NETLIST=$(FAST_RESULTS)/6_final.v \
+	  sta -no_splash -exit scripts/reset_memory_paths.tcl > $(FAST_DIR)/reset_memory_paths.log 2>&1; \
+	  status=$$?; grep -v '^Warning' $(FAST_DIR)/reset_memory_paths.log | grep -v '^ *$$' | tail -40; exit $$status
 
 fourstate-fast: $(FAST_SOURCES)/applied
 	tools/fourstate_bench.sh $(FAST_DIR)/design.json $(FAST_DIR)/fourstate_rtl
@@ -902,7 +919,7 @@ ci-fast: design-fast early-fast $(EQ_DIR)/fast_place.pass check-floorplan-fast
 SIX := six
 SIX_DIR := $(BUILD_DIR)/$(SIX)
 SIX_SOURCES := $(SIX_DIR)/src
-SIX_PATCHES := $(LP_PATCHES) eco/0003-six-engines.patch eco/0004-six-engine-bench.patch
+SIX_PATCHES := $(LP_PATCHES) eco/0003-six-engines.patch eco/0004-six-engine-bench.patch $(MEND_PATCHES)
 SIX_ENGINES := 6
 SIX_RTL := $(addprefix $(SIX_SOURCES)/,$(RTL_SOURCES))
 SIX_SYNTH_DIR := $(SIX_DIR)/synth
@@ -916,15 +933,23 @@ SIX_SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(SIX)
 SIX_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/six.mk \
            WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(SIX) BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(CORES) $(FLOW_TOOL_ARGS)
 
-.PHONY: six-source six-synth six-units floorplan-six place-six cts-six grt-six route-six final-six
-$(eval $(call stamp,six-source,design.json scripts/eco_design.py $(RTL_SOURCES) tb/sandbank_srs_tb.sv $(SIX_PATCHES),$(SIX_PATCHES)))
+.PHONY: six-source six-synth six-units floorplan-six place-six cts-six grt-six route-six final-six reset-memory-six
+$(eval $(call stamp,six-source,design.json scripts/eco_design.py $(RTL_SOURCES) tb/sandbank_srs_tb.sv $(SIX_PATCHES),$(SIX_PATCHES) $(MEND_BENCH_RUNS)))
 $(SIX_SOURCES)/applied: $(STAMPS)/six-source.sha
 	rm -rf $(SIX_SOURCES) && mkdir -p $(SIX_SOURCES)
 	cp -r rtl tb $(SIX_SOURCES)/
 	for patch in $(SIX_PATCHES); do patch -p1 --batch --fuzz=0 -d $(SIX_SOURCES) < $$patch || exit 1; done
-	python3 scripts/eco_design.py design.json --sources $(SIX_SOURCES) -o $(SIX_DIR)/design.json
+	python3 scripts/eco_design.py design.json --sources $(SIX_SOURCES) $(MEND_BENCH_RUNS) -o $(SIX_DIR)/design.json
 	touch $@
 six-source: $(SIX_SOURCES)/applied
+
+reset-memory-six: $(SIX_RESULTS)/6_final.gds scripts/reset_memory_paths.tcl
+	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="$(MACROS)" NETLIST=$(SIX_RESULTS)/6_final.v \
+	  sta -no_splash -exit scripts/reset_memory_paths.tcl > $(SIX_DIR)/reset_memory_paths.log 2>&1; \
+	  status=$$?; grep -v '^Warning' $(SIX_DIR)/reset_memory_paths.log | grep -v '^ *$$' | tail -40; exit $$status
+
+$(eval $(call stamp,six-rtl,$(SIX_RTL),))
+$(STAMPS)/six-rtl.sha: $(SIX_SOURCES)/applied
 
 # Synthesis with release 2.1's clock gates and exceptions. The estimate names banks by
 # instance and holds engines 0 to 3 only. The new engines' peak banks sit behind the engine's
@@ -932,7 +957,7 @@ six-source: $(SIX_SOURCES)/applied
 # reason, so these keep theirs too.
 SIX_GATE_BANKS := $(foreach engine,4 5,$(foreach bank,peak_re peak_im,u_back.g_engine[$(engine)].u_engine.$(bank)))
 $(eval $(call stamp,six-synth,$(FUNC_SDC) $(SYNTH_TOOL_FILES) $(LP_GATE_ESTIMATE) scripts/gate_exceptions.py,$(LP_GATE_CELL) $(LP_GATE_MIN_BITS) $(LP_GATE_MAX_BITS) $(LP_GATE_PORT_BANKS) $(SIX_GATE_BANKS) $(LP_NAMED_UNITS)))
-$(SIX_SYNTH_DIR)/$(DESIGN).v: $(SIX_SOURCES)/applied $(STAMPS)/six-synth.sha $(PLATFORM_DIR)/config.mk
+$(SIX_SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/six-rtl.sha $(STAMPS)/six-synth.sha $(PLATFORM_DIR)/config.mk
 	rm -rf $(SIX_SYNTH_DIR) && mkdir -p $(SIX_SYNTH_DIR)
 	python3 scripts/gate_exceptions.py $(LP_GATE_ESTIMATE) --min-bits $(LP_GATE_MIN_BITS) \
 	  $(addprefix --bank ,$(LP_GATE_PORT_BANKS) $(SIX_GATE_BANKS)) > $(SIX_SYNTH_DIR)/gate_exceptions.txt

@@ -80,16 +80,18 @@
          idle_count <= idle_count + 5'd1;
        end
        if (phantom_start) begin
-@@ -447,6 +459,32 @@
+@@ -447,6 +459,34 @@
      end
    end
  
 +  // The group at the head keeps its slot from the slot pick until the take of
 +  // beat 0 of its last transform, when the slot's in-flight count takes over.
-+  // A group that takes no beat for HOLD_LIMIT cycles lets go, so a register
-+  // write cannot wait for good on an input that has stopped inside a group.
-+  // The hold is registered, which also covers the cycle before the in-flight
-+  // count of the last transform shows.
++  // A group whose input buffer stays empty for HOLD_LIMIT cycles lets go, so a
++  // register write cannot wait for good on an input that has stopped inside a
++  // group. A beat at the head, such as a group start in its busy wait, is input
++  // that has come, so it restarts the count and keeps the hold. The hold is
++  // registered, which also covers the cycle before the in-flight count of a
++  // taken beat 0 shows.
 +  assign hold_source = group_open || scan_state != SCAN_IDLE || group_ready;
 +
 +  always_ff @(posedge clk) begin
@@ -97,12 +99,12 @@
 +      hold_idle <= 13'd0;
 +      slot_hold <= 1'b0;
 +    end else begin
-+      if (pop || !hold_source) begin
++      if (head_valid || !hold_source) begin
 +        hold_idle <= 13'd0;
 +      end else if (hold_idle != 13'(HOLD_LIMIT - 1)) begin
 +        hold_idle <= hold_idle + 13'd1;
 +      end
-+      slot_hold <= hold_source && hold_idle != 13'(HOLD_LIMIT - 1);
++      slot_hold <= hold_source && (head_valid || hold_idle != 13'(HOLD_LIMIT - 1));
 +    end
 +  end
 +

@@ -474,7 +474,8 @@ speed grade (Sandbank-SRS release 3.0 notes). It fits the same slot as 2.1
 and 2.0: its LEF is 2.1's byte for byte, so the outline, pin shapes, layers
 and order, the M8 straps and the M9 supply pins, and the supply bumps do not
 change. ``make handoff`` fails if the LEF differs from one written from 2.1's
-final layout by the same script. The function at the ports is 2.1's. The GDS,
+final layout by the same script. The function at the ports is 2.1's with
+three mends (interface document, introduction). The GDS,
 both netlists, the SPEF, the timing models, the scan chains, the spare list
 and both modes' stand-alone constraints are new, and the models and
 constraints are written from the grade's constraints at 833 ps.

@@ -15,6 +15,15 @@ A transfer on a valid/ready port takes place at a rising ``clk_core`` edge at
 which both valid and ready are high. Bits marked reserved are ignored on
 input and driven 0 on output.
 
+This document describes releases 3.0 and 2.2. Releases 1.0, 1.1, 2.0 and 2.1
+differ in three points. Their CONFIG writes wait only while the slot has
+transforms in flight, not while the group at the input holds it. They count a
+group start's slot pick and configuration reads as idle cycles, so a gap of
+15 to 31 cycles before a group start can cause a flush. Their core reset
+reaches the enables of the configuration and sine-table memories through
+logic, so a write presented at the edge where the reset asserts can be left
+partly written (known weaknesses, section Releases 1.0 to 2.1).
+
 Ports
 =====
 
@@ -104,15 +113,22 @@ sends the transforms of a symbol back to back meets neither inside a group.
   of the group and waits for busy users. With no busy user, ``s_axis_tready``
   is low for 5 cycles plus one per configuration word read, at most 17 cycles
   at a group of 12 words. The wait for busy users lasts until their results
-  have been taken on the north port and has no bound of its own. Beats pass a two-entry input buffer, so ``s_axis_tready``
-  can fall after beat 0 or beat 1 of the group start has been transferred.
-* During a flush. After 32 idle cycles at a transform boundary, if a transform
-  has entered the IFFT since the last flush, the block feeds 256 zero beats
-  into the IFFT to push the last transform out, and ``s_axis_tready`` is low
-  for those 256 cycles (see the specification, section IFFT). A group start
-  that waits for busy users lets the flush run. The idle cycles are counted
-  behind the input buffer, so after a gap of exactly 32 cycles the flush
-  starts with beat 0 of the next transform already transferred.
+  have been taken on the north port and has no bound of its own. Beats pass a
+  two-entry input buffer, so ``s_axis_tready`` can fall after beat 0 or beat 1
+  of the group start has been transferred.
+* During a flush. An idle cycle is a cycle at a transform boundary in which
+  the sequencer takes no beat from its input buffer. After 32 idle cycles, if
+  a transform has entered the IFFT since the last flush, the block feeds 256
+  zero beats into the IFFT to push the last transform out, and
+  ``s_axis_tready`` is low for those 256 cycles (see the specification,
+  section IFFT). The cycles of a group start from its slot pick to the end of
+  its busy check are not idle cycles and never start a flush, so a gap of
+  fewer than 32 cycles at the port before a group start causes no flush. They
+  pause the count without clearing it. A group start's wait for busy users is
+  idle, so that wait lets the flush run, and after a gap of 31 cycles the
+  flush starts in its first cycle. The idle cycles are counted behind the
+  input buffer, so after a gap of exactly 32 cycles the flush starts with
+  beat 0 of the next transform already transferred.
 
 TDATA may take any 16-bit value in I and Q. Beats past the segment's occupied
 length M are consumed and their product is forced to zero.
@@ -216,7 +232,8 @@ Address         Name      Access  Wait
 0x000           CTRL      rw      none
 0x001           STATUS    r, w1c  none
 0x002           INFO      r       none
-0x100 to 0x1FF  CONFIG    rw      free macro cycle, slot idle (see CONFIG)
+0x100 to 0x1FF  CONFIG    rw      free macro cycle, slot not in use (see
+                                  CONFIG)
 0x200 to 0x2FF  SINE      rw      a cycle without an accepted beat
 0x300 to 0x30F  ROW       rw      none
 ==============  ========  ======  =============================================
@@ -272,10 +289,29 @@ The word's fields are given in the specification, section Configuration.
 * A write to a low half stores the data in a holding register and completes
   at once.
 * A write to a high half writes {wdata, holding register} to word w of the
-  macro. It waits while w's slot has transforms in flight (INFO bits 16 and
-  17) and then for a cycle in which no pipeline reader uses the macro.
+  macro. It waits while w's slot is in use and then for a cycle in which no
+  pipeline reader uses the macro.
 * A read returns the addressed half from the macro. It waits for a cycle in
   which no pipeline reader uses the macro.
+
+A slot is in use while either of these holds:
+
+* It has transforms in flight (INFO bits 16 and 17). A transform is in flight
+  from the cycle after the sequencer takes its beat 0 from the input buffer
+  until it retires in the writer.
+* The group at the input holds it. A group holds its slot from the cycle
+  after its group start picks the slot until the sequencer takes beat 0 of
+  its last transform, (S-1, 7). The hold ends earlier at the next group start,
+  which then holds the slot that it picks, and at a transform of the group
+  that is discarded as out of order. It also ends once the input buffer has
+  stayed empty for 8,192 cycles, so that a write never waits for good on an
+  input that has stopped inside a group, and it holds again from the next
+  beat that arrives. A beat waiting in the buffer, such as a group start in
+  its wait for busy users, keeps the hold. INFO does not show the hold.
+
+A group therefore measures all its transforms on the configuration that it
+read at its start, also when the input pauses inside the group, unless the
+pause lasts 8,192 cycles (specification, section Input sequencer).
 
 Software writes the low half and then the high half of each word. The holding
 register is shared by all words, and a high half pairs with the last low half
@@ -389,10 +425,19 @@ Channel read while its user is sounded again
   interval a read can return columns and segments of two soundings.
 
 Register access to the active configuration slot
-  A CONFIG write waits while its slot has transforms in flight. The wait ends
-  one symbol plus the drain after the input has moved to the other slot, and
-  does not end while the input keeps using the slot. CONFIG reads wait only for
-  a free macro cycle, not for the slot, and return the stored word.
+  A CONFIG write waits while its slot is in use (section CONFIG). For the slot
+  of the current symbol the wait ends when the slot's last transform retires
+  after the input has moved to the other slot, at most one symbol plus the
+  drain after the move, and it does not end while the input keeps using the
+  slot, unless the input buffer stays empty for 8,192 cycles. CONFIG reads
+  wait only for a free macro cycle, not for the slot, and return the stored
+  word.
+
+CONFIG write and a group start's configuration reads
+  A high-half write that reaches the macro in the cycle in which a group start
+  picks that slot, or earlier, is read by the group. A later one waits until
+  the group no longer holds the slot. A group start never reads some words of
+  its slot from before a write and some from after it.
 
 SINE access during a symbol
   The access waits for a cycle without an accepted beat, at most the longest

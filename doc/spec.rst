@@ -150,6 +150,25 @@ transform that is not discarded from its input buffer, which for a group start
 follows its configuration reads and its wait for busy users and can follow a
 flush, the slot's in-flight count goes up by one.
 
+From the slot pick until the sequencer takes beat 0 of the group's last
+transform, the group holds its slot against CONFIG writes (section
+Configuration). The hold ends early at the next group start and at a
+discarded transform, and once the input buffer has stayed empty for 8,192
+cycles. A register write then cannot wait for good on an input that has
+stopped inside a group, and waits at most 7.7 us for one (6.8 us at 833 ps).
+The limit is three times the 2,580 cycles of gaps that a full comb-4 symbol
+leaves at 943 ps and four times the 2,000-cycle pause of the test that shows
+the fault. A source that pauses longer inside a group, which the time of a
+lighter symbol would allow, loses the hold, but the symbol buffer sends the
+transforms of a symbol back to back (section Throughput and latency).
+
+The sequencer counts idle cycles at a transform boundary, in which it takes no
+beat, and starts a flush after 32 (section IFFT). The cycles of a group start
+from its slot pick to the end of its busy check are the block's own, so they
+pause the count and no flush starts in them. A wait for busy users is
+counted, because those users can be waiting for the very transforms that the
+flush pushes out.
+
 Sequence generator and conjugate multiplier
 ===========================================
 
@@ -700,11 +719,18 @@ the previous symbol drains on its own configuration while the next one starts
 on the other.
 
 Each slot has a count of transforms in flight, from the sequencer's take of
-beat 0 to the retirement of the transform in the writer. A CONFIG write to a slot waits
-while the slot's count is not zero and cannot change a configuration that a
-transform still needs (design review case RC-5). The wait ends one symbol plus
-the drain after the input has moved to the other slot. It does not end while
-the input keeps using the slot.
+beat 0 to the retirement of the transform in the writer. The header and the
+count of a group are read once at its group start, while the window fetch
+reads WSTART again for every transform, so a slot is needed from the slot pick
+to the group's last transform whether or not a transform is in flight. A
+CONFIG write to a slot therefore waits while the slot's count is not zero or
+the group at the input holds the slot (section Input sequencer), and cannot
+change a configuration that a group or transform still needs (design review
+case RC-5). A write that reaches the macro no later than the cycle of the slot
+pick is read by the group. For the slot of the current symbol the wait ends
+when the slot's last transform retires after the input has moved to the other
+slot, at most one symbol plus the drain after the move, and it does not end
+while the input keeps using the slot.
 
 Registers
 =========
@@ -762,7 +788,11 @@ rst_reg_n     8 cycles  the register front end: ``reg_ack``, its request and
 ============  ========  =====================================================
 
 Neither reset touches the contents of the macros, and neither reaches into the
-other domain. The synchroniser asserts its output at once and releases it two
+other domain. Every enable, write enable, address and data input of a macro
+comes from flops through logic that the reset does not enter, so the
+asynchronous assertion of the core reset cannot cut an access in the middle of
+its edge. An access presented at the first edge in reset completes whole, and
+that edge clears its request. The synchroniser asserts its output at once and releases it two
 edges after the reset pin rises. A gated flop is cleared at the second edge
 after the assertion, one edge for the enable latch of the gate and one for the
 flop, and no unit needs a sequence of cycles to clear. Two cycles would
@@ -1384,8 +1414,10 @@ lists the spares of the final layout for the hand-off and fails if fewer than
 Release 3.0 is release 2.1 with the core clock at 833 ps (1.2 GHz), for the
 SoC's higher speed grade. It goes into the same slot: the ports, pin shapes and
 order, the outline and the supply points are 2.1's, and its LEF must equal
-2.1's byte for byte. The function at the ports is 2.1's, from the frozen RTL
-with 2.1's two patches, and the bench runs at 833 ps. 2.1 stays the part for
+2.1's byte for byte. The function at the ports is 2.1's with the mends of the
+configuration-slot hold, the idle count at a group start and the memory
+enables in reset (interface document, introduction), from the frozen RTL with
+2.1's two patches and the mends' patch, and the bench runs at 833 ps. 2.1 stays the part for
 1.06 GHz, because 3.0's netlist run at 943 ps would draw more than 2.1's goal.
 
 At 943 ps the comb-4 workload symbol takes 33,433 cycles, 31.5 us of the
@@ -1486,8 +1518,9 @@ Release 2.2 is release 2.1 with six window engines in place of four, at
 12 users once the windows are 44 taps or longer, at every readout start, and at
 43 taps at all but a few starts (Scheduling). Six engines serve every full
 group of that table at any readout start, so software can keep long windows
-and whole groups. The function at the ports is otherwise 2.1's, and ``INFO``
-reads 6 in bits 11:8.
+and whole groups. The function at the ports is otherwise 3.0's, which is
+2.1's with the mends of the configuration-slot hold, the idle count at a group
+start and the memory enables in reset, and ``INFO`` reads 6 in bits 11:8.
 
 The count is the top's default parameter in 2.2's own patched copy, a third
 named patch after 2.1's two, because sign-off's bench overrides no parameter

@@ -9,6 +9,36 @@ small margin, listed under the release that brought it, each with the run
 that shows it. A weakness stands in every later release unless it says
 otherwise.
 
+Releases 1.0 to 2.1
+===================
+
+Releases 1.0, 1.1, 2.0 and 2.1 carry three faults of the frozen RTL that
+releases 3.0 and 2.2 mend with a patch of their own (run mend-01). They are
+not issued again.
+
+- A CONFIG high-half write waits only while its slot has transforms in
+  flight. A pause inside a group long enough for the flush to retire the
+  group's transforms, or a group start that has read its words and waits for
+  busy users, leaves that count at zero, and the write completes. The rest of
+  the group is then measured with the new window start while its first
+  transforms used the old one, and the user's result word adds both. A write
+  can also land between a group start's configuration reads.
+- The cycles of a group start's slot pick and configuration reads count as
+  idle, so a gap of fewer than 32 cycles at the port before a group start can
+  start a flush of 256 cycles: from 26 cycles before a group start of one
+  configuration word, 21 of six words and 15 of twelve. A comb-4 symbol with
+  short gaps before its group starts can then miss the symbol time.
+- The enables of the configuration and sine-table memories take the core
+  reset through logic, so the reset's asynchronous assertion can fall inside
+  a memory's setup and hold window at the edge of a write and leave the word
+  partly written, while the access is still acknowledged. Nothing shows the
+  corrupted word.
+
+Software avoids the first fault by writing a slot only after the last group
+that uses it has ended, and the second by sending each symbol back to back.
+The third has no workaround other than loading the configuration words and
+the sine table again after every core reset.
+
 Release 1.0
 ===========
 

@@ -16,6 +16,11 @@ export PROJECT_SDC = $(SDC_FILE)
 # (run fast-02: 357 to 241 hold cells on flop data inputs).
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/fast_cts_post.tcl
 
+# Scan hops go first to the leaf whose branch parts fewest tree levels up, as in release 2.2.
+# The layout with the mends left 320 hold cells on scan hops and 1,307 in all, over the
+# grade's bound of 1,278 (run fast-03).
+export SCAN_RESTITCH_TREE = 1
+
 # Reports of the chains and spares
 export SCAN_CHAIN_REPORT = $(BUILD_DIR)/flow/scan_chains_fast.txt
 export SPARE_REPORT = $(BUILD_DIR)/flow/spares_fast.txt

@@ -479,9 +479,9 @@ LP_SOURCES := $(LP_DIR)/src
 LP_PATCHES := eco/0001-reset-busy-set-u0.patch eco/0002-writer-stage-enables.patch
 
 # The mends of the CONFIG write's slot hold, the idle count at a group start and the memory
-# enables in a core reset, which releases 3.0 and 2.2 take after their own patches
-MEND_PATCHES := eco/0005-slot-hold-idle-gap-reset.patch
-MEND_BENCH_RUNS :=
+# enables in a core reset, with the bench's cases for the first two, which releases 3.0 and
+# 2.2 take after their own patches
+MEND_PATCHES := eco/0005-slot-hold-idle-gap-reset.patch eco/0006-slot-hold-gap-bench.patch
 LP_RTL := $(addprefix $(LP_SOURCES)/,$(RTL_SOURCES))
 LP_SYNTH_DIR := $(LP_DIR)/synth
 LP_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/$(LP)
@@ -710,12 +710,12 @@ FAST_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CO
             WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FAST) BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(CORES) $(FLOW_TOOL_ARGS)
 
 .PHONY: fast-source fast-synth floorplan-fast place-fast cts-fast route-fast final-fast reset-memory-fast
-$(eval $(call stamp,fast-source,design.json scripts/eco_design.py scripts/grade_design.py $(RTL_SOURCES) tb/sandbank_srs_tb.sv $(FAST_PATCHES),$(FAST_PATCHES) $(MEND_BENCH_RUNS) $(FAST_PERIOD_NS) $(FAST_SDC)))
+$(eval $(call stamp,fast-source,design.json scripts/eco_design.py scripts/grade_design.py $(RTL_SOURCES) tb/sandbank_srs_tb.sv $(FAST_PATCHES),$(FAST_PATCHES) $(FAST_PERIOD_NS) $(FAST_SDC)))
 $(FAST_SOURCES)/applied: $(STAMPS)/fast-source.sha
 	rm -rf $(FAST_SOURCES) && mkdir -p $(FAST_SOURCES)
 	cp -r rtl tb $(FAST_SOURCES)/
 	for patch in $(FAST_PATCHES); do patch -p1 --batch --fuzz=0 -d $(FAST_SOURCES) < $$patch || exit 1; done
-	python3 scripts/eco_design.py design.json --sources $(FAST_SOURCES) $(MEND_BENCH_RUNS) -o $(FAST_DIR)/design_patched.json
+	python3 scripts/eco_design.py design.json --sources $(FAST_SOURCES) -o $(FAST_DIR)/design_patched.json
 	python3 scripts/grade_design.py $(FAST_DIR)/design_patched.json --period-ns $(FAST_PERIOD_NS) \
 	  --sdc $(FAST_SDC) --flow-config flow/fast.mk -o $(FAST_DIR)/design.json
 	touch $@
@@ -934,12 +934,12 @@ SIX_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
            WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(SIX) BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(CORES) $(FLOW_TOOL_ARGS)
 
 .PHONY: six-source six-synth six-units floorplan-six place-six cts-six grt-six route-six final-six reset-memory-six
-$(eval $(call stamp,six-source,design.json scripts/eco_design.py $(RTL_SOURCES) tb/sandbank_srs_tb.sv $(SIX_PATCHES),$(SIX_PATCHES) $(MEND_BENCH_RUNS)))
+$(eval $(call stamp,six-source,design.json scripts/eco_design.py $(RTL_SOURCES) tb/sandbank_srs_tb.sv $(SIX_PATCHES),$(SIX_PATCHES)))
 $(SIX_SOURCES)/applied: $(STAMPS)/six-source.sha
 	rm -rf $(SIX_SOURCES) && mkdir -p $(SIX_SOURCES)
 	cp -r rtl tb $(SIX_SOURCES)/
 	for patch in $(SIX_PATCHES); do patch -p1 --batch --fuzz=0 -d $(SIX_SOURCES) < $$patch || exit 1; done
-	python3 scripts/eco_design.py design.json --sources $(SIX_SOURCES) $(MEND_BENCH_RUNS) -o $(SIX_DIR)/design.json
+	python3 scripts/eco_design.py design.json --sources $(SIX_SOURCES) -o $(SIX_DIR)/design.json
 	touch $@
 six-source: $(SIX_SOURCES)/applied
 

@@ -7,7 +7,6 @@ import os
 parser = argparse.ArgumentParser()
 parser.add_argument("design")
 parser.add_argument("--sources", required=True, help="folder that holds the patched rtl/ and tb/")
-parser.add_argument("--bench-run", action="append", default=[], help="plusargs of a bench run that the patched bench adds")
 parser.add_argument("-o", "--output", required=True)
 args = parser.parse_args()
 
@@ -25,7 +24,6 @@ def patched(name):
 
 design["files"] = [patched(name) for name in design["files"]]
 design["bench"]["files"] = [patched(name) for name in design["bench"]["files"]]
-design["bench"]["plusargs"] += args.bench_run
 with open(args.output, "w") as out:
     json.dump(design, out, indent=2)
     out.write("\n")

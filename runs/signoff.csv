@@ -71,19 +71,19 @@ sandbank_srs_fast,bench_read_latency_max,4
 sandbank_srs_fast,bench_symbol_cycles,33433
 sandbank_srs_fast,bench_symbol_end_ns,42516
 sandbank_srs_fast,bench_symbol_start_ns,14666
-sandbank_srs_fast,cell_area_um2,9300.23
+sandbank_srs_fast,cell_area_um2,9303.31
 sandbank_srs_fast,core_area_um2,27226.5
 sandbank_srs_fast,die_area_um2,27954.5
 sandbank_srs_fast,excepted_endpoints,332
 sandbank_srs_fast,exceptions,14
-sandbank_srs_fast,hold_slack_ns,0.005575
+sandbank_srs_fast,hold_slack_ns,0.00678
 sandbank_srs_fast,max_delays_ns,0.833
 sandbank_srs_fast,period_ns,0.833
-sandbank_srs_fast,power_mw,83.4729
-sandbank_srs_fast,setup_slack_ns,0.023749
-sandbank_srs_fast,synth_cells,52485
-sandbank_srs_fast,timed_endpoints,50690
-sandbank_srs_fast,wire_length_um,321763
+sandbank_srs_fast,power_mw,82.4397
+sandbank_srs_fast,setup_slack_ns,0.027317
+sandbank_srs_fast,synth_cells,52615
+sandbank_srs_fast,timed_endpoints,50752
+sandbank_srs_fast,wire_length_um,322684
 sandbank_srs_six,bench_read_latency_max,4
 sandbank_srs_six,bench_symbol_cycles,33433
 sandbank_srs_six,bench_symbol_end_ns,46193

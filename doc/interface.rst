@@ -15,14 +15,14 @@ A transfer on a valid/ready port takes place at a rising ``clk_core`` edge at
 which both valid and ready are high. Bits marked reserved are ignored on
 input and driven 0 on output.
 
-This document describes releases 3.0 and 2.2. Releases 1.0, 1.1, 2.0 and 2.1
+This document describes release 3.0. Releases 1.0, 1.1, 2.0, 2.1 and 2.2
 differ in three points. Their CONFIG writes wait only while the slot has
 transforms in flight, not while the group at the input holds it. They count a
 group start's slot pick and configuration reads as idle cycles, so a gap of
 15 to 31 cycles before a group start can cause a flush. Their core reset
 reaches the enables of the configuration and sine-table memories through
 logic, so a write presented at the edge where the reset asserts can be left
-partly written (known weaknesses, section Releases 1.0 to 2.1).
+partly written (known weaknesses, section Releases 1.0 to 2.2).
 
 Ports
 =====

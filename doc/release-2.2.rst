@@ -7,8 +7,7 @@ full comb-4 groups with long windows, at 1.06 GHz in 2.1's slot. Four engines
 lose windows of a full comb-4 group of 12 users from 44 taps at every readout
 start, and at 43 taps at all but a few starts. Six engines serve every full
 group of the specification's scheduling table at any readout start. The
-function at the ports is otherwise 3.0's (2.1's with three mends), ``INFO``
-reads 6 engines, and the
+function at the ports is otherwise 2.1's, ``INFO`` reads 6 engines, and the
 abstract is 2.1's: the LEF equals 2.1's byte for byte (specification, section
 Six-engine derivative).
 

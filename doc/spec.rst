@@ -157,10 +157,11 @@ discarded transform, and once the input buffer has stayed empty for 8,192
 cycles. A register write then cannot wait for good on an input that has
 stopped inside a group, and waits at most 7.7 us for one (6.8 us at 833 ps).
 The limit is three times the 2,580 cycles of gaps that a full comb-4 symbol
-leaves at 943 ps and four times the 2,000-cycle pause of the test that shows
-the fault. A source that pauses longer inside a group, which the time of a
-lighter symbol would allow, loses the hold, but the symbol buffer sends the
-transforms of a symbol back to back (section Throughput and latency).
+leaves at 943 ps and four times the 2,000-cycle pause inside a group that
+the bench's slots run makes. A source that pauses longer inside a group,
+which the time of a lighter symbol would allow, loses the hold, but the
+symbol buffer sends the transforms of a symbol back to back (section
+Throughput and latency).
 
 The sequencer counts idle cycles at a transform boundary, in which it takes no
 beat, and starts a flush after 32 (section IFFT). The cycles of a group start
@@ -1518,9 +1519,8 @@ Release 2.2 is release 2.1 with six window engines in place of four, at
 12 users once the windows are 44 taps or longer, at every readout start, and at
 43 taps at all but a few starts (Scheduling). Six engines serve every full
 group of that table at any readout start, so software can keep long windows
-and whole groups. The function at the ports is otherwise 3.0's, which is
-2.1's with the mends of the configuration-slot hold, the idle count at a group
-start and the memory enables in reset, and ``INFO`` reads 6 in bits 11:8.
+and whole groups. The function at the ports is otherwise 2.1's, and ``INFO``
+reads 6 in bits 11:8.
 
 The count is the top's default parameter in 2.2's own patched copy, a third
 named patch after 2.1's two, because sign-off's bench overrides no parameter

@@ -9,12 +9,13 @@ small margin, listed under the release that brought it, each with the run
 that shows it. A weakness stands in every later release unless it says
 otherwise.
 
-Releases 1.0 to 2.1
+Releases 1.0 to 2.2
 ===================
 
-Releases 1.0, 1.1, 2.0 and 2.1 carry three faults of the frozen RTL that
-releases 3.0 and 2.2 mend with a patch of their own (run mend-01). They are
-not issued again.
+Releases 1.0, 1.1, 2.0, 2.1 and 2.2 carry three faults of the frozen RTL
+that release 3.0 mends with a patch of its own (run mend-01). They are not
+issued again. 2.2 with the mends was laid out, but that layout missed 2.2's
+wire goal, 337,425 um against 336,000 um (run six-05).
 
 - A CONFIG high-half write waits only while its slot has transforms in
   flight. A pause inside a group long enough for the flush to retire the
@@ -192,6 +193,14 @@ Release 3.0
   layout reads 6.9 ps less setup slack than sign-off's (run clean-10).
 - The power stands 1.53 mW under its bound of 85.0 mW, and 1.38 mW of it is
   the closure's cost over 2.1 scaled to 833 ps (runs power-01 and clean-10).
+- A group lets go of its configuration slot once the input buffer has stayed
+  empty for 8,192 cycles. A full comb-2 symbol leaves 11,348 cycles of gaps
+  at 833 ps and a lighter symbol more, so a source that pauses that long
+  inside a group, while software rewrites the group's slot, gets a group
+  measured on two configurations (run mend-01, design review case MR-6).
+- The mends' bench cases lengthen the slots and backpressure runs to 5 to 7 s
+  each, and sign-off notes the bench's runs at 44 to 51 s in all, over the
+  40 s past which its gate-level and mutant checks slow down (run mend-01).
 
 Release 2.2
 ===========

@@ -480,10 +480,10 @@ both netlists, the SPEF, the timing models, the scan chains, the spare list
 and both modes' stand-alone constraints are new, and the models and
 constraints are written from the grade's constraints at 833 ps.
 
-``make handoff`` read the 3.0 views of run clean-10 (a clean checkout of
-``1a8b33e``) back and timed them alone from the grade's stand-alone
-constraints. Their worst slacks equal sign-off's within 0.66 ps (shift, FF,
-hold: 6.23 ps against 5.58 ps), and setup at SS is 23.75 ps in both.
+Release 3.0 was issued again with three mends (interface document,
+introduction). Its ports, pins and abstract did not change, and every hand-off
+file is new. The second issue's views had not yet been read back when these
+notes were written.
 
 The register clock stays at 200 MHz and the shift clocks at 100 MHz. The
 core clock's port budgets are the specification's shares of the period, so
@@ -506,12 +506,13 @@ resets and the register port's crossings are bounded by 833 ps in both
 modes. In shift mode the functional ports keep the block's budgets of 425 ps
 in and 470 ps out.
 
-At 833 ps sign-off gives 83.47 mW for one instance in the comb-4 workload
-(the specification's memory estimates included, run clean-10), so the SoC's sixteen
-instances draw about 1.34 W, against 1.20 W for sixteen of 2.1 at 1.06 GHz.
-Of the 8.26 mW over 2.1, 6.88 mW come from the clock alone and 1.38 mW from
-the closure (release 3.0 notes, section Power by class). The IR drop is
-2.58% of the supply on the worse rail at 2.0's supply points. 3.0 is not a
+At 833 ps sign-off gives 82.44 mW for one instance in the comb-4 workload
+(the specification's memory estimates included, run fast-03), so the SoC's
+sixteen instances draw about 1.32 W, against 1.20 W for sixteen of 2.1 at
+1.06 GHz. In the first issue 6.88 mW of the difference came from the clock
+alone and 1.38 mW from the closure (release 3.0 notes, section Power by
+class). The IR drop is 2.57% of the supply on the worse rail at 2.0's supply
+points. 3.0 is not a
 low-power part for 2.1's slot at 1.06 GHz. Run there, with the parts that
 follow the clock scaled by 833/943, its larger and faster cells would draw
 about 76.4 mW against 2.1's 75.21 mW, so 2.1 stays the part for that grade.

@@ -174,12 +174,16 @@ Release 2.1
 Release 3.0
 ===========
 
-- The hold cells meet their bound by 73 after one change at their cause, and
-  two changes to the hold repair itself gave more cells, not fewer (run
-  fast-02). Their count moves by tens to hundreds between layouts, so a later
-  layout change can put it over again. The step that hangs the channel
-  output clock gate higher finds the gate by its instance name and stops the
-  flow if the name changes.
+- The hold cells meet their bound by 97: 1,181 against 1,278 (run fast-03,
+  layout fast-05). The mends' first layout had 1,307, and ordering the scan
+  chains by the clock tree took the scan hops from 320 to 95. Between two
+  layouts of nearly the same RTL the flop data and memory inputs moved by
+  157 cells, so a later layout change can put the count over again. The step
+  that hangs the channel output clock gate higher finds the gate by its
+  instance name and stops the flow if the name changes.
+- The clock pins of the issued layout spread over 39.3 ps at SS against the
+  40 ps target (run fast-03), where the layout before the mends had 34.6 ps.
+  ``make signoff`` checks the spread, and a later layout can go over it.
 - Setup at SS has a small margin, and most of its near-critical endpoints
   are in the twiddle multipliers, the writer's rotation and the conjugate
   multiplier, whose paths hold 640 to 680 ps of logic. The RTL patch that
@@ -191,8 +195,9 @@ Release 3.0
   with the 5% derates taken out, and wire where it takes more than the
   shortfall and a quarter of the path. The layout tool's timing of the final
   layout reads 6.9 ps less setup slack than sign-off's (run clean-10).
-- The power stands 1.53 mW under its bound of 85.0 mW, and 1.38 mW of it is
-  the closure's cost over 2.1 scaled to 833 ps (runs power-01 and clean-10).
+- The power stands 2.56 mW under its bound of 85.0 mW (run fast-03), and
+  about 1.4 mW of 3.0's power is the closure's cost over 2.1 scaled to
+  833 ps (runs power-01 and clean-10).
 - A group lets go of its configuration slot once the input buffer has stayed
   empty for 8,192 cycles. A full comb-2 symbol leaves 11,348 cycles of gaps
   at 833 ps and a lighter symbol more, so a source that pauses that long

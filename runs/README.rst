@@ -167,6 +167,8 @@ fast-01         ``97e8658``  sign-off, 3.0    +30.7     0.0       +6.5       3  
 fast-02         ``ec37a38``  sign-off, 3.0    +23.7     0.0       +5.6       1         0        52,485 / 58,452
 clean-10        ``1a8b33e``  sign-off, five   +23.7     0.0       +5.6       1         0        52,485 / 58,452
 gates-4bit-01   ``af7968e``  gatesim, 2.1     +9.8      0.0       +6.0       not read  not run  51,613 / 56,788
+fast-03         ``a87f326``  sign-off, 3.0    +23.1     0.0       +6.7       not read  0        52,631 / not read
+fast-05         ``dac240a``  sign-off, 3.0    +27.3     0.0       +6.8       2         0        52,615 / 58,274
 ==============  ===========  ===============  ========  ========  =========  ========  =======  ===============
 
 fast-01 is the grade's baseline, release 2.1's settings at 833 ps, and
@@ -176,7 +178,11 @@ figures, and 1.0 to 2.1 came out as in clean-09. proof-01, the writer's unit
 proof, has no layout and no row, and neither has partner-01, the partner check
 of the writer's jobs in every bench run.
 gates-4bit-01 gives the flow's final report, not sign-off's, since only the
-design and gate-level simulation checks ran on it.
+design and gate-level simulation checks ran on it. fast-03 is 3.0 laid out
+again with the mends of run mend-01, whose record has no layout of its own,
+and fast-05 adds the scan order by the clock tree and the mend's final form;
+its sign-off was recorded for the run table. Both sign-offs failed only the
+bench groups, on a race of the bench that the bench patch then mended.
 
 Release 2.2's runs, six window engines in release 2.1's slot (flow variant
 ``six``, scratch variants ``x_*`` for trials). Overflow is the global router's
@@ -191,6 +197,8 @@ six-03          ``790d389``  sign-off, 2.2    +32.2     0.0       +6.6       1  
 clean-11        ``f9286dd``  sign-off, six    +32.2     0.0       +6.6       1         0        55,234 / 61,055
 six-04          ``ab925b5``  sign-off, 2.2    +29.9     0.0       +4.3       2         0        55,234 / 60,599
 clean-12        ``4375e58``  sign-off, six    +29.9     0.0       +4.3       2         0        55,234 / 60,599
+six-05          ``a87f326``  layout, 2.2      not run   not run   not run    not read  not run  55,234 / not read
+six-06          ``dac240a``  sign-off, 2.2    +28.7     0.0       +4.4       5         0        55,284 / 61,099
 ==============  ===========  ===============  ========  ========  =========  ========  =======  ===============
 
 six-01 is the baseline, release 2.1's settings with the region cap lifted.
@@ -202,3 +210,6 @@ gives six-03's figures, and 1.0 to 3.0 came out as in clean-10. six-04 orders
 the scan chains by the clock tree and meets the hold-cell bound; its sign-off
 was recorded for the run table. clean-12 rebuilt all six releases again, and
 every one signed off with 1.0 to 3.0 unchanged and 2.2 equal to six-04.
+six-05 and six-06 lay 2.2 out with the mends of run mend-01. six-06 met every
+check but the wire goal, 337,425 um against 336,000 um, so 2.2 was not
+issued again and stays as in six-04.

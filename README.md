@@ -19,7 +19,7 @@ no longer count towards a flush, and the core reset no longer reaches two
 memory enables through logic (run mend-01). Releases 1.0, 1.1, 2.0, 2.1 and
 2.2 carry those three faults (known weaknesses, section Releases 1.0 to 2.2).
 
-![Final layout of release 3.0, run clean-10: standard cells coloured by unit, memories labelled by function, pin groups on the edges, supply straps left out](runs/layout-small-3.0.png)
+![Final layout of release 3.0 as issued again with the mends, run fast-05: standard cells coloured by unit, memories labelled by function, pin groups on the edges, supply straps left out](runs/layout-small-3.0.png)
 
 Data enter on the west edge at the input sequencer and sequence generator
 (red) and cross the IFFT (orange), whose feedback memories sit on the south

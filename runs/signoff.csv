@@ -67,6 +67,7 @@ sandbank_srs_eco1,setup_slack_ns,0.040116
 sandbank_srs_eco1,synth_cells,52196
 sandbank_srs_eco1,timed_endpoints,50550
 sandbank_srs_eco1,wire_length_um,340993
+sandbank_srs_fast,bench_gap_symbol_cycles,35291
 sandbank_srs_fast,bench_read_latency_max,4
 sandbank_srs_fast,bench_symbol_cycles,33433
 sandbank_srs_fast,bench_symbol_end_ns,42516

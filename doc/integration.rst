@@ -482,8 +482,10 @@ constraints are written from the grade's constraints at 833 ps.
 
 Release 3.0 was issued again with three mends (interface document,
 introduction). Its ports, pins and abstract did not change, and every hand-off
-file is new. The second issue's views had not yet been read back when these
-notes were written.
+file is new. The second issue's views were read back equal to its final
+layout, its LEF equals 2.1's byte for byte, and timed alone they are within
+0.16 ps of sign-off's worst slacks in both modes at SS and FF (run
+clean-13).
 
 The register clock stays at 200 MHz and the shift clocks at 100 MHz. The
 core clock's port budgets are the specification's shares of the period, so

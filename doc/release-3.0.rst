@@ -18,17 +18,25 @@ group start's slot pick and configuration reads no longer count towards a
 flush, and the core reset no longer reaches the enables of the configuration
 and sine-table memories through logic. The mends came with a new synthesis and
 layout, whose scan chains are ordered by the clock tree as in 2.2 (run
-fast-03). Its layout meets every goal in the working build: setup +27.3 ps at
-SS, hold +6.8 ps at FF, 82.44 mW against 85.0 mW, 322,684 um of wire against
-327,874 um, 14.6% SLVT cells, and 1,181 hold cells against 1,278. The first
-issue (run clean-10) carries the three faults.
+fast-03). It is signed off from a clean checkout (run clean-13), with every
+goal met: setup +27.3 ps at SS, hold +6.8 ps at FF, 82.44 mW against
+85.0 mW, 322,684 um of wire against 327,874 um, 14.6% SLVT cells, and 1,181
+hold cells against 1,278. The first issue (run clean-10) carries the three
+faults.
 
 Runs
 ====
 
-The second issue's layout is run fast-05 in the working build, whose
-sign-off failed only on a race of the bench that the bench patch then mended.
-A clean run of it had not ended when these notes were written.
+The second issue:
+
+Run clean-13 rebuilt all six releases from a clean checkout of ``e0214e7``
+with ``make signoff`` on 8 cores, where 3.0 failed its record check alone:
+the bench's figure for the workload with gaps was not yet in the run table.
+With that figure recorded (``d7fc692``), ``make signoff`` ran again in the
+same build and passed for all six, and ``signoff run --release`` on 3.0 gave
+SIGNOFF PASS with 30 checks. 3.0's final DEF (``92751379...``) equals that
+of run fast-05 in the working build, whose record (run fast-03) gives the
+layouts behind it. 1.0 to 2.2 kept the SHA-256 of clean-12.
 
 The first issue:
 
@@ -105,7 +113,7 @@ Clock insertion at SS, skew                350 ps, 40 ps        264.9 ps, 34.6 p
 Spare cells, reach                         565, 20 um           637, 14.83 um          637, 14.77 um
 Tap route                                  63.78 um             41.22 um               42.69 um
 Die area, the same outline                 28,000 um2           27,954 um2             27,954 um2
-LEF equal to 2.1's                         byte for byte        equal (clean-10)       not yet read
+LEF equal to 2.1's                         byte for byte        equal (clean-10)       equal (clean-13)
 =========================================  ===================  =====================  =====================
 
 Figures against 2.1

@@ -203,6 +203,12 @@ Release 3.0
   at 833 ps and a lighter symbol more, so a source that pauses that long
   inside a group, while software rewrites the group's slot, gets a group
   measured on two configurations (run mend-01, design review case MR-6).
+- 3.0's bench reaches 99.92% of lines and 99.90% of branches (run
+  clean-13). The branch not taken is the register sequencer's return to idle
+  when the synchronised request falls in its read-data cycle (``srs_regs``,
+  state ``RDATA``), which the benches of 1.0 to 2.2 take.
+  No 3.0 run cuts a register read in that one cycle, so a fault there would
+  be seen by no bench run of 3.0.
 - The mends' bench cases lengthen the slots and backpressure runs to 5 to 7 s
   each, and sign-off notes the bench's runs at 44 to 51 s in all, over the
   40 s past which its gate-level and mutant checks slow down (run mend-01).

@@ -169,6 +169,7 @@ clean-10        ``1a8b33e``  sign-off, five   +23.7     0.0       +5.6       1  
 gates-4bit-01   ``af7968e``  gatesim, 2.1     +9.8      0.0       +6.0       not read  not run  51,613 / 56,788
 fast-03         ``a87f326``  sign-off, 3.0    +23.1     0.0       +6.7       not read  0        52,631 / not read
 fast-05         ``dac240a``  sign-off, 3.0    +27.3     0.0       +6.8       2         0        52,615 / 58,274
+clean-13        ``d7fc692``  sign-off, six    +27.3     0.0       +6.8       2         0        52,615 / 58,274
 ==============  ===========  ===============  ========  ========  =========  ========  =======  ===============
 
 fast-01 is the grade's baseline, release 2.1's settings at 833 ps, and
@@ -183,6 +184,8 @@ again with the mends of run mend-01, whose record has no layout of its own,
 and fast-05 adds the scan order by the clock tree and the mend's final form;
 its sign-off was recorded for the run table. Both sign-offs failed only the
 bench groups, on a race of the bench that the bench patch then mended.
+clean-13 rebuilt all six releases from a clean checkout; its row gives 3.0's
+figures, equal to fast-05's, and 1.0 to 2.2 came out as in clean-12.
 
 Release 2.2's runs, six window engines in release 2.1's slot (flow variant
 ``six``, scratch variants ``x_*`` for trials). Overflow is the global router's

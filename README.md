@@ -48,7 +48,7 @@ Timing is sign-off's, on extracted parasitics in both modes. Memory paths rest
 on the memories' typical-only views and are estimates. The figures of 1.1 and
 2.0 are in the release notes of 2.0 and 2.1.
 
-| Target (specification, or the release's goal) | Limit | 2.1 (clean-09, `c7c69dc`) | 2.2 (clean-12, `4375e58`) | 3.0 again (fast-05, working build) |
+| Target (specification, or the release's goal) | Limit | 2.1 (clean-09, `c7c69dc`) | 2.2 (clean-12, `4375e58`) | 3.0 again (clean-13, `d7fc692`) |
 |---|---|---|---|---|
 | Clock period, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 943 ps (3.0: 833 ps), slack at least 0 | +34.8 ps (func), +766.3 ps (shift) | +29.9 ps (func), +746.5 ps (shift) | +27.3 ps (func), +634.0 ps (shift) |
 | Hold at FF, 8 ps uncertainty | 0 ps | +5.7 ps (both modes) | +4.3 ps (both modes) | +6.8 ps (both modes) |
@@ -70,28 +70,28 @@ on the memories' typical-only views and are estimates. The figures of 1.1 and
 | Symbol cycles, comb-4, 128 segments | 35,348 | 33,433 (bench, workload run), 31.5 us | 33,433 (bench, workload run), 31.5 us | 33,433 (bench at 833 ps, workload run), 27.9 us |
 | Read latency | 4 cycles | 4 at most (bench, reads run) | 4 at most (bench, reads run) | 4 at most (bench, reads run) |
 | DRC, LVS, routing | clean | no DRC marker beyond the stock block's rules in the windows drawn, LVS clean, 0 router faults | no DRC marker beyond the stock block's rules in the windows drawn, LVS clean, 0 router faults | no DRC marker beyond the stock block's rules in the windows drawn, LVS clean, 0 router faults |
-| Coverage (lines, branches) | 90% | 100%, 100% | 100%, 100% | not yet read on this issue |
-| Mutants killed (all, control) | 26/30, 14/20 | 29/30, 20/20 (two proved to change no output) | 29/30, 20/20 | not yet read on this issue |
+| Coverage (lines, branches) | 90% | 100%, 100% | 100%, 100% | 99.92%, 99.90% (one branch of the register sequencer not taken) |
+| Mutants killed (all, control) | 26/30, 14/20 | 29/30, 20/20 (two proved to change no output) | 29/30, 20/20 | 29/30, 20/20 |
 | Four-state bench runs to their end | all 12 | 12 of 12 on the patched RTL and on the final netlist | 12 of 12 on the patched RTL and on the final netlist | 12 of 12 at 833 ps on the patched RTL and on the final netlist |
 | Scan shift of every chain | all 9 | 9 of 9 on the final netlist | 9 of 9 on the final netlist | 9 of 9 on the final netlist |
-| Hand-off views' worst slacks against sign-off's | 2 ps | within 0.55 ps in both modes at SS and FF | within 1.83 ps in both modes at SS and FF (hold at SS from `scan_in[8]`) | not yet read on this issue |
+| Hand-off views' worst slacks against sign-off's | 2 ps | within 0.55 ps in both modes at SS and FF | within 1.83 ps in both modes at SS and FF (hold at SS from `scan_in[8]`) | within 0.16 ps in both modes at SS and FF |
 
 ## Status
 
 | Release | Status | Run, commit |
 |---|---|---|
-| 1.0 | **Signed off**, with the RTL frozen at `1bcdd76`. Carries the three faults that 3.0 mends. Its final DEF has stayed as in clean-05, and clean-12 signed it off again. | clean-03, `0e5776b` |
-| 1.1 | **Signed off**. 1.0 with one functional ECO on its routed layout, which resets `busy_set_u0`. The release for the present slot. Carries the three faults. Its final DEF has stayed as in clean-05, and clean-12 signed it off again. | clean-05, `4dc096f` |
-| 2.0 | **Signed off**. 1.1's function on a die 12.6% smaller, with a floorplan of its own and scan chains stitched again by clock tree leaf. Carries the three faults. `signoff run --release` passed, and clean-12 signed it off again on to the same final DEF. | clean-06, `747ee96` |
-| 2.1 | **Signed off**, every goal met. 2.0's abstract with inferred clock gates, the writer's stage enables, the back end placed by the data flow and spare cells. 30 checks passed, and `signoff run --release` passed with 30. The part for 1.06 GHz in the smaller slot. Carries the three faults. Run clean-12 signed it off again on to the same final DEF. | clean-09, `c7c69dc` |
-| 3.0 | **Being issued again** with the three mends (run mend-01). 2.1's function and abstract with the core clock at 833 ps and the mends, its scan chains ordered by the clock tree as in 2.2 (run fast-03). Layout fast-05 meets every goal and project check in the working build, where its sign-off failed only on a race of the bench that the bench patch then mended; its run-table row comes from that run. The clean run that signs it off, clean-13, is running. The first issue (clean-10, `1a8b33e`) is signed off and carries the three faults. | fast-05, `dac240a` |
-| 2.2 | **Signed off**, every goal met. 2.1's function, abstract and clock with six window engines, which serve every full comb-4 group at any readout start. The scan chains are ordered by the clock tree, which met the hold-cell goal (run six-04). 30 checks passed from a clean checkout, `signoff run --release` passed with 30, and the LEF equals 2.1's. Carries the three faults: its layout with the mends missed its wire goal, 337,425 um against 336,000 um (run six-05). | clean-12, `4375e58` (layout of six-04) |
+| 1.0 | **Signed off**, with the RTL frozen at `1bcdd76`. Carries the three faults that 3.0 mends. Its final DEF has stayed as in clean-05, and clean-13 signed it off again. | clean-03, `0e5776b` |
+| 1.1 | **Signed off**. 1.0 with one functional ECO on its routed layout, which resets `busy_set_u0`. The release for the present slot. Carries the three faults. Its final DEF has stayed as in clean-05, and clean-13 signed it off again. | clean-05, `4dc096f` |
+| 2.0 | **Signed off**. 1.1's function on a die 12.6% smaller, with a floorplan of its own and scan chains stitched again by clock tree leaf. Carries the three faults. `signoff run --release` passed, and clean-13 signed it off again on to the same final DEF. | clean-06, `747ee96` |
+| 2.1 | **Signed off**, every goal met. 2.0's abstract with inferred clock gates, the writer's stage enables, the back end placed by the data flow and spare cells. 30 checks passed, and `signoff run --release` passed with 30. The part for 1.06 GHz in the smaller slot. Carries the three faults. Run clean-13 signed it off again on to the same final DEF. | clean-09, `c7c69dc` |
+| 3.0 | **Signed off** again with the three mends (run mend-01), every goal met. 2.1's function and abstract with the core clock at 833 ps and the mends, its scan chains ordered by the clock tree as in 2.2 (run fast-03). 30 checks passed from a clean checkout, `signoff run --release` passed with 30, and the LEF equals 2.1's. Its final DEF is layout fast-05's. The first issue (clean-10, `1a8b33e`) carries the three faults. | clean-13, `d7fc692` (layout of fast-05) |
+| 2.2 | **Signed off**, every goal met. 2.1's function, abstract and clock with six window engines, which serve every full comb-4 group at any readout start. The scan chains are ordered by the clock tree, which met the hold-cell goal (run six-04). 30 checks passed from a clean checkout, `signoff run --release` passed with 30, and the LEF equals 2.1's. Run clean-13 signed it off again on to the same final DEF. Carries the three faults: its layout with the mends missed its wire goal, 337,425 um against 336,000 um (run six-05). | clean-12, `4375e58` (layout of six-04) |
 
 ## Building
 
 | Command | What it does |
 |---|---|
-| `make ci` | model tests, the bench through sign-off's lock, design, bench, coverage and mutant checks, and for 1.0 to 3.0 and 2.2 the synthesis, flow through placement, early sign-off, equivalence of the placed netlist and floorplan and scan check, four parts at a time (9 min 50 s from a fresh clone of `4375e58` with an empty HOME, beside the clean run clean-12) |
+| `make ci` | model tests, the bench through sign-off's lock, design, bench, coverage and mutant checks, and for 1.0 to 3.0 and 2.2 the synthesis, flow through placement, early sign-off, equivalence of the placed netlist and floorplan and scan check, four parts at a time (13 min 9 s from a fresh clone of `e0214e7` with an empty HOME, beside the clean run clean-13) |
 | `make synth`, `place`, `route`, `final` | release 1.0 through synthesis, placement, routing and the final layout |
 | `make eco-source`, `eco-layout` | release 1.1: the ECO patch on a copy of the RTL, and the ECO on 1.0's final layout |
 | `make place-compact`, `final-compact` | release 2.0 through placement and to its final layout |
@@ -113,6 +113,7 @@ Nothing stands in `signoff/pending`, and there is no `tb/pending`.
 - Releases 1.0 to 2.2 carry the three faults that 3.0 mends, and 2.2's layout with the mends missed its wire goal (known weaknesses, section Releases 1.0 to 2.2; runs mend-01 and six-05).
 - Hold cells meet their bounds by 23 in 2.1, 97 in 3.0 and 162 in 2.2, and 2.2's memory inputs by 44; 3.0's clock pins spread over 39.3 ps against the 40 ps target (known weaknesses, sections Release 2.1, 3.0 and 2.2).
 - A group lets go of its configuration slot after 8,192 cycles with the input buffer empty, which a paced lighter symbol could reach, and the mends' bench cases take the bench's runs over 40 s (known weaknesses, section Release 3.0).
+- 3.0's bench no longer takes one branch of the register sequencer, its return to idle when the request falls in the read-data cycle, which the other releases' benches take (known weaknesses, section Release 3.0; run clean-13).
 - 3.0's twiddle pipeline patch is tested but not applied (known weaknesses, section Release 3.0).
 - The SNR reads low at high SNR, and the comb-2 3 dB check is an expected miss (specification, section Result word).
 - Two mutants survive the bench (known weaknesses, section Release 1.0).

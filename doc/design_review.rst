@@ -164,4 +164,4 @@ and MR-4 to MR-6 what the review found in the first form of the mend.
    "MR-3", "The core reset asserts through the synchroniser's asynchronous set just before the edge at which a CONFIG or SINE write reaches its memory. The memory's enable falls with it inside the setup and hold window while the gated clock still pulses, and the acknowledge can still load.", "high", "The memory enables lose their reset term. Every request into them comes from flops that the first edge in reset clears.", "``make reset-memory-fast`` on 3.0's final netlist"
    "MR-4", "The count of cycles without a take stays saturated while an earlier group's hold is open, so a group start after a stop of 8,192 cycles holds nothing, and a write lands after its configuration reads.", "high", "The count runs only while the input buffer is empty, and a beat at its head holds the slot at once.", "the ""slots"" run"
    "MR-5", "A group start that waits more than 8,192 cycles for busy users behind a stalled north port loses the hold, although its beat 0 has come.", "medium", "As MR-4: a beat waiting at the head keeps the hold.", "the ""slots"" run"
-   "MR-6", "The limit of 8,192 cycles is argued from the full comb-4 symbol only. A full comb-2 symbol leaves 6,676 cycles of gaps at 943 ps and 11,348 at 833 ps, and a lighter symbol more.", "low", "The limit stays, and the specification states its basis and that a source pausing longer inside a group loses the hold. The interface asks for symbols back to back.", "specification, section Input sequencer; known weaknesses"
+   "MR-6", "The limit of 8,192 cycles is argued from the full comb-4 symbol only. A full comb-2 symbol leaves 6,676 cycles of gaps at 943 ps and 11,348 at 833 ps, and a lighter symbol more.", "low", "The limit stays, and the specification states its basis and that a source pausing longer inside a group loses the hold. The interface gives the outcome of a longer pause.", "specification, section Input sequencer; known weaknesses"

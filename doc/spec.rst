@@ -159,9 +159,8 @@ stopped inside a group, and waits at most 7.7 us for one (6.8 us at 833 ps).
 The limit is three times the 2,580 cycles of gaps that a full comb-4 symbol
 leaves at 943 ps and four times the 2,000-cycle pause inside a group that
 the bench's slots run makes. A source that pauses longer inside a group,
-which the time of a lighter symbol would allow, loses the hold, but the
-symbol buffer sends the transforms of a symbol back to back (section
-Throughput and latency).
+which the time of a lighter symbol would allow, loses the hold (interface,
+section CONFIG).
 
 The sequencer counts idle cycles at a transform boundary, in which it takes no
 beat, and starts a flush after 32 (section IFFT). The cycles of a group start
@@ -731,7 +730,8 @@ case RC-5). A write that reaches the macro no later than the cycle of the slot
 pick is read by the group. For the slot of the current symbol the wait ends
 when the slot's last transform retires after the input has moved to the other
 slot, at most one symbol plus the drain after the move, and it does not end
-while the input keeps using the slot.
+while the input keeps using the slot, unless the input buffer stays empty for
+8,192 cycles (section Input sequencer).
 
 Registers
 =========

@@ -131,8 +131,8 @@ insertion: $(FLOW_WORK)/insertion.txt
 
 # Pictures of the final layout: a small one with the cells coloured by unit and no supply
 # straps, and a routed one with the signal wires. PICTURE_VARIANT picks the layout, by
-# default that of release 2.1 (compact_lp); compact gives release 2.0's, eco1 release 1.1's
-# and base release 1.0's.
+# default that of release 2.1 (compact_lp); present gives release 1.1's, fast 3.0's and six
+# 2.2's.
 PYTHON_EXE ?= python3
 PICTURE_VARIANT ?= compact_lp
 PICTURE_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN)/$(PICTURE_VARIANT)
@@ -178,30 +178,32 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/bench -j $(CORES)
 
-# Sign-off of the routed layouts of 1.0, of ECO 1 (1.1), of the compact derivatives (2.0 and
-# 2.1), of the 1.2 GHz grade (3.0) and of the six-engine derivative (2.2), and the project's
-# own checks on each: clock insertion delay, floorplan, Vt share and chains on the final
-# layout, the withdrawn memory in the final netlist and GDS, the scan shift run of the final
-# netlist, and the four-state runs (1.0: of the RTL after reset; the others: every bench run
-# to its end, on the patched RTL and on the final netlist, and the final netlist's
-# equivalence with the patched RTL). The derivatives add their hold cells and supply points,
-# 2.1, 3.0 and 2.2 their spares and tap route, 3.0 and 2.2 their skew, 2.2 its engine count
-# and its synthesis against 2.1's, and 2.1, 3.0 and 2.2 the writer's partner check.
-# Every part runs, since make keeps going for this goal, and any failure fails the target.
-SIGNOFF_PARTS := insertion check-final withdrawn-final scan-shift-final fourstate signoff-run \
-                 insertion-eco check-eco withdrawn-eco scan-shift-eco fourstate-eco fourstate-eco-final \
-                 eco-equivalence signoff-eco-run \
-                 insertion-compact check-compact withdrawn-compact scan-shift-compact fourstate-compact-final \
-                 compact-equivalence hold-cells-compact bumps-compact signoff-compact-run \
+# Sign-off of the releases on offer, 1.1, 2.1, 3.0 and 2.2, each with the mends, and the
+# project's own checks on each: clock insertion delay, floorplan, Vt share and chains on the
+# final layout, the withdrawn memory in the final netlist and GDS, the scan shift run of the
+# final netlist, every bench run to its end in four states on the patched RTL and on the
+# final netlist, the final netlist's equivalence with the patched RTL, the supply points, no
+# path from the core reset into a memory input, and the mends' bench cases failing on each
+# chain without the RTL mend. 2.1, 3.0 and 2.2 add their hold cells, spares and tap route,
+# 3.0 and 2.2 their skew, 2.2 its engine count and its synthesis against 2.1's, and 2.1, 3.0
+# and 2.2 the writer's partner check. Releases 1.0 and 2.0 are withdrawn and have no part
+# here; 1.0's and 2.0's final layouts are still built as the abstracts that 1.1 and 2.1
+# keep. Every part runs, since make keeps going for this goal, and any failure fails the
+# target.
+SIGNOFF_PARTS := insertion-present check-present withdrawn-present scan-shift-present fourstate-present \
+                 fourstate-present-final present-equivalence bumps-present reset-memory-present \
+                 signoff-present-run \
                  insertion-compact-lp check-compact-lp withdrawn-compact-lp scan-shift-compact-lp \
                  fourstate-compact-lp fourstate-compact-lp-final compact-lp-equivalence hold-cells-compact-lp \
-                 bumps-compact-lp spares-compact-lp tap-route-compact-lp signoff-compact-lp-run \
+                 bumps-compact-lp spares-compact-lp tap-route-compact-lp reset-memory-compact-lp \
+                 signoff-compact-lp-run \
                  insertion-fast check-fast withdrawn-fast scan-shift-fast fourstate-fast fourstate-fast-final \
                  fast-equivalence hold-cells-fast bumps-fast spares-fast tap-route-fast reset-memory-fast \
                  signoff-fast-run \
                  insertion-six check-six withdrawn-six scan-shift-six fourstate-six fourstate-six-final \
-                 six-equivalence hold-cells-six bumps-six spares-six tap-route-six six-units signoff-six-run \
-                 partner-check
+                 six-equivalence hold-cells-six bumps-six spares-six tap-route-six six-units reset-memory-six \
+                 signoff-six-run \
+                 partner-check mend-cases
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 MAKEFLAGS += -k
 endif
@@ -331,6 +333,176 @@ insertion-eco: $(ECO_DIR)/insertion.txt
 
 scan-shift-eco: $(ECO_RESULTS)/6_final.gds
 	SCAN_SHIFT_WORK=$(BUILD_DIR)/scan_shift/eco1 tools/scan_shift.sh $(ECO_RESULTS)/6_final.v $(FLOW_WORK)/scan_chains.txt
+
+# Release 1.1 laid out again
+# ECO 1's patch and then the mends on a copy of the RTL and bench, synthesized as the block
+# is and laid out with the block's settings on release 1.0's outline and pins
+# (flow/present.mk). The stages are saved as the flow variant present.
+# The mends of the CONFIG write's slot hold, the idle count at a group start and the memory
+# enables in a core reset, with the bench's cases for the first two. Releases 1.1, 2.1, 3.0
+# and 2.2 take them after their own patches.
+MEND_PATCHES := eco/0005-slot-hold-idle-gap-reset.patch eco/0006-slot-hold-gap-bench.patch
+PRESENT := present
+PRESENT_DIR := $(BUILD_DIR)/$(PRESENT)
+PRESENT_SOURCES := $(PRESENT_DIR)/src
+PRESENT_PATCHES := $(ECO_PATCHES) $(MEND_PATCHES)
+PRESENT_RTL := $(addprefix $(PRESENT_SOURCES)/,$(RTL_SOURCES))
+PRESENT_SYNTH_DIR := $(PRESENT_DIR)/synth
+PRESENT_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/$(PRESENT)
+PRESENT_REPORTS := $(FLOW_WORK)/reports/asap7/$(DESIGN)/$(PRESENT)
+PRESENT_LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN)/$(PRESENT)
+PRESENT_CHAINS := $(FLOW_WORK)/scan_chains_present.txt
+PRESENT_CONFIG := signoff/$(DESIGN)_$(PRESENT).toml
+PRESENT_SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(PRESENT)
+PRESENT_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/present.mk \
+               WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(PRESENT) BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(CORES) $(FLOW_TOOL_ARGS)
+
+.PHONY: present-source present-synth floorplan-present place-present cts-present route-present final-present
+$(eval $(call stamp,present-source,design.json scripts/eco_design.py $(RTL_SOURCES) tb/sandbank_srs_tb.sv $(PRESENT_PATCHES),$(PRESENT_PATCHES)))
+$(PRESENT_SOURCES)/applied: $(STAMPS)/present-source.sha
+	rm -rf $(PRESENT_SOURCES) && mkdir -p $(PRESENT_SOURCES)
+	cp -r rtl tb $(PRESENT_SOURCES)/
+	for patch in $(PRESENT_PATCHES); do patch -p1 --batch --fuzz=0 -d $(PRESENT_SOURCES) < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json --sources $(PRESENT_SOURCES) -o $(PRESENT_DIR)/design.json
+	touch $@
+present-source: $(PRESENT_SOURCES)/applied
+
+# Synthesis follows the patched RTL's content, so a bench patch leaves the layout alone.
+$(eval $(call stamp,present-rtl,$(PRESENT_RTL),))
+$(STAMPS)/present-rtl.sha: $(PRESENT_SOURCES)/applied
+
+$(eval $(call stamp,present-synth,$(FUNC_SDC) $(SYNTH_TOOL_FILES),))
+$(PRESENT_SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/present-rtl.sha $(STAMPS)/present-synth.sha $(PLATFORM_DIR)/config.mk
+	rm -rf $(PRESENT_SYNTH_DIR) && mkdir -p $(PRESENT_SYNTH_DIR)
+	@$(call run_synthesis,$(PRESENT_SYNTH_DIR),,$(PRESENT_RTL))
+	python3 scripts/check_withdrawn.py $@
+	python3 scripts/cell_count.py $@ --slvt-max 28 > $(PRESENT_SYNTH_DIR)/cell_count.txt
+	cat $(PRESENT_SYNTH_DIR)/cell_count.txt
+present-synth: $(PRESENT_SYNTH_DIR)/$(DESIGN).v
+
+$(eval $(call stamp,floorplan-present,flow/present.mk $(FLOORPLAN_FILES),$(LAYOUT)))
+$(PRESENT_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan-present.sha $(PRESENT_SYNTH_DIR)/$(DESIGN).v
+	rm -rf $(PRESENT_RESULTS) $(PRESENT_REPORTS) $(PRESENT_LOGS)
+	$(PRESENT_FLOW) do-yosys do-1_synth do-floorplan
+floorplan-present: $(PRESENT_RESULTS)/2_floorplan.odb
+
+$(eval $(call stamp,place-present,flow/present.mk $(PLACE_FILES),$(LAYOUT)))
+$(PRESENT_RESULTS)/3_place.odb: $(STAMPS)/place-present.sha $(PRESENT_RESULTS)/2_floorplan.odb
+	rm -f $(PRESENT_RESULTS)/3_*
+	$(PRESENT_FLOW) do-place
+	python3 scripts/check_withdrawn.py $(PRESENT_RESULTS)/3_place.def
+place-present: $(PRESENT_RESULTS)/3_place.odb
+
+$(eval $(call stamp,cts-present,flow/present.mk $(CTS_FILES),$(LAYOUT)))
+$(PRESENT_RESULTS)/4_cts.odb: $(STAMPS)/cts-present.sha $(PRESENT_RESULTS)/3_place.odb
+	rm -f $(PRESENT_RESULTS)/4_* $(PRESENT_RESULTS)/5_* $(PRESENT_RESULTS)/6_*
+	$(PRESENT_FLOW) do-cts
+cts-present: $(PRESENT_RESULTS)/4_cts.odb
+
+$(eval $(call stamp,route-present,flow/present.mk $(ROUTE_FILES),$(LAYOUT)))
+$(PRESENT_RESULTS)/5_route.odb: $(STAMPS)/route-present.sha $(PRESENT_RESULTS)/4_cts.odb
+	rm -f $(PRESENT_RESULTS)/5_* $(PRESENT_RESULTS)/6_*
+	$(PRESENT_FLOW) do-route
+route-present: $(PRESENT_RESULTS)/5_route.odb
+
+$(eval $(call stamp,final-present,flow/present.mk $(FINAL_FILES),$(LAYOUT)))
+$(PRESENT_RESULTS)/6_final.gds: $(STAMPS)/final-present.sha $(PRESENT_RESULTS)/5_route.odb
+	rm -f $(PRESENT_RESULTS)/6_*
+	$(PRESENT_FLOW) do-finish
+	$(PRESENT_FLOW) do-gds
+	python3 scripts/check_withdrawn.py $(PRESENT_RESULTS)/6_final.v $@
+final-present: $(PRESENT_RESULTS)/6_final.gds
+
+# Sign-off of release 1.1 and the project's own checks on it
+.PHONY: signoff-present-run check-present withdrawn-present insertion-present scan-shift-present \
+        fourstate-present fourstate-present-final present-equivalence bumps-present reset-memory-present
+signoff-present-run: $(PRESENT_RESULTS)/6_final.gds $(RESULTS)/6_final.gds $(PRESENT_SYNTH_DIR)/$(DESIGN).v $(PRESENT_SOURCES)/applied
+	signoff run $(PRESENT_CONFIG) -D build=$(BUILD_DIR) --out $(PRESENT_SIGNOFF_OUT) -j $(CORES)
+
+check-present: $(PRESENT_RESULTS)/6_final.gds
+	python3 scripts/check_floorplan.py --def $(PRESENT_RESULTS)/6_final.def --chains $(PRESENT_CHAINS) \
+	  --config flow/present.mk --pin-order flow/pin_order.txt --platform $(PLATFORM_DIR)
+	python3 scripts/cell_count.py $(PRESENT_RESULTS)/6_final.v --slvt-max 28
+
+withdrawn-present: $(PRESENT_RESULTS)/6_final.gds
+	python3 scripts/check_withdrawn.py $(PRESENT_RESULTS)/6_final.v $(PRESENT_RESULTS)/6_final.gds
+
+$(PRESENT_DIR)/insertion.txt: $(PRESENT_RESULTS)/6_final.gds scripts/clock_insertion.tcl scripts/check_insertion.py $(FUNC_SDC)
+	@mkdir -p $(@D)
+	@for corner in SS FF; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="$(MACROS)" CORNER=$$corner LAYOUT_DEF=$(PRESENT_RESULTS)/6_final.def \
+	  LAYOUT_SPEF=$(PRESENT_RESULTS)/6_final.spef LAYOUT_SDC=$(FUNC_SDC) ARRIVALS_OUT=$(PRESENT_DIR)/arrivals_$$corner.txt \
+	  openroad -no_splash -exit scripts/clock_insertion.tcl > $(PRESENT_DIR)/insertion_$$corner.log 2>&1 \
+	  || { tail -20 $(PRESENT_DIR)/insertion_$$corner.log; exit 1; }; \
+	done
+	@python3 scripts/check_insertion.py --limit $(INSERTION_LIMIT) $(PRESENT_DIR)/arrivals_SS.txt $(PRESENT_DIR)/arrivals_FF.txt > $@.new; \
+	  status=$$?; cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; else mv $@.new $(PRESENT_DIR)/insertion.failed.txt; fi; exit $$status
+insertion-present: $(PRESENT_DIR)/insertion.txt
+
+scan-shift-present: $(PRESENT_RESULTS)/6_final.gds
+	SCAN_SHIFT_WORK=$(BUILD_DIR)/scan_shift/present tools/scan_shift.sh $(PRESENT_RESULTS)/6_final.v $(PRESENT_CHAINS)
+
+# Every bench run to its end in four states, on the patched RTL and on the final netlist
+# with the kit's cell models
+fourstate-present: $(PRESENT_SOURCES)/applied
+	tools/fourstate_bench.sh $(PRESENT_DIR)/design.json $(PRESENT_DIR)/fourstate_rtl
+
+fourstate-present-final: $(PRESENT_RESULTS)/6_final.gds $(PRESENT_SOURCES)/applied
+	tools/fourstate_bench.sh $(PRESENT_DIR)/design.json $(PRESENT_DIR)/fourstate_final $(PRESENT_RESULTS)/6_final.v
+
+# The supply points are release 1.0's, line for line.
+bumps-present: $(PRESENT_CONFIG) $(SIGNOFF_CONFIG)
+	@mkdir -p $(PRESENT_DIR)
+	grep '^sources' $(PRESENT_CONFIG) > $(PRESENT_DIR)/sources.txt
+	grep '^sources' $(SIGNOFF_CONFIG) | diff - $(PRESENT_DIR)/sources.txt \
+	  || { echo "FAIL supply points in $(PRESENT_CONFIG) differ from release 1.0's"; exit 1; }
+
+# No path from the core reset's synchroniser into a memory input other than its clock, on the
+# final netlist in the first argument's folder
+define reset_memory
+@mkdir -p $(2)
+@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="$(MACROS)" NETLIST=$(1)/6_final.v \
+  sta -no_splash -exit scripts/reset_memory_paths.tcl > $(2)/reset_memory_paths.log 2>&1; \
+  status=$$?; grep -v '^Warning' $(2)/reset_memory_paths.log | grep -v '^ *$$' | tail -40; exit $$status
+endef
+
+reset-memory-present: $(PRESENT_RESULTS)/6_final.gds scripts/reset_memory_paths.tcl
+	$(call reset_memory,$(PRESENT_RESULTS),$(PRESENT_DIR))
+
+# Equivalence of release 1.1's placed and final netlists with its patched RTL, scan held off
+define present_equivalence
+rm -rf $(EQ_DIR)/$(1) && mkdir -p $(EQ_DIR)/$(1)/in
+@echo "equivalence: release 1.1's $(1) netlist against its patched RTL, scan held off"
+@NETLIST_DB=$(2) NETLIST_OUT=$(EQ_DIR)/$(1)/in/netlist.v \
+  $(call run_layout_script,flow/write_netlist.tcl,$(EQ_DIR)/$(1)/write_netlist.log)
+cp -r $(PRESENT_SYNTH_DIR)/stages $(EQ_DIR)/$(1)/in/stages
+@$(call run_reference,$(EQ_DIR)/$(1)/in,remove,$(PRESENT_RTL))
+@python3 tools/equivalence_job.py --top $(DESIGN) --folder $(EQ_DIR)/$(1) --libs $(SYNTH_LIBS) > $(EQ_DIR)/$(1)/job.yaml
+@$(call run_equivalence,$(EQ_DIR)/$(1))
+touch $(EQ_DIR)/$(1).pass
+endef
+
+$(EQ_DIR)/present_place.pass: $(STAMPS)/equivalence.sha $(PRESENT_RESULTS)/3_place.odb $(PRESENT_SYNTH_DIR)/$(DESIGN).v flow/write_netlist.tcl
+	$(call present_equivalence,present_place,$(PRESENT_RESULTS)/3_place.odb)
+
+$(EQ_DIR)/present_final.pass: $(STAMPS)/equivalence.sha $(PRESENT_RESULTS)/6_final.gds $(PRESENT_SYNTH_DIR)/$(DESIGN).v flow/write_netlist.tcl
+	$(call present_equivalence,present_final,$(PRESENT_RESULTS)/6_final.odb)
+present-equivalence: $(EQ_DIR)/present_final.pass
+
+# Release 1.1 in CI: its lock and design, its synthesis and flow through placement, the early
+# sign-off of the placed layout, the placed netlist's equivalence, and the floorplan and scan check
+.PHONY: ci-present design-present early-present check-floorplan-present
+early-present: $(PRESENT_RESULTS)/3_place.odb $(PRESENT_SOURCES)/applied
+	signoff run $(PRESENT_CONFIG) -D build=$(BUILD_DIR) --early $(PRESENT_RESULTS)/3_place.def --out $(BUILD_DIR)/signoff/present_early -j $(CORES)
+
+check-floorplan-present: $(PRESENT_RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(PRESENT_RESULTS)/3_place.def --chains $(PRESENT_CHAINS) \
+	  --config flow/present.mk --pin-order flow/pin_order.txt --platform $(PLATFORM_DIR)
+
+design-present: $(PRESENT_SOURCES)/applied
+	signoff run $(PRESENT_CONFIG) --only lock,design --out $(BUILD_DIR)/signoff/present_design -j $(CORES)
+
+ci-present: design-present early-present $(EQ_DIR)/present_place.pass check-floorplan-present
 
 # Compact derivative (release 2.0)
 # Release 1.1's function, from the patched RTL's netlist, on the smaller outline of
@@ -475,13 +647,9 @@ LP := compact_lp
 LP_DIR := $(BUILD_DIR)/$(LP)
 LP_SOURCES := $(LP_DIR)/src
 # Release 2.1's own patches, named, so that a later patch in eco/ leaves 2.1 where it is
-LP_PATCHES := eco/0001-reset-busy-set-u0.patch eco/0002-writer-stage-enables.patch
+LP_OWN_PATCHES := eco/0001-reset-busy-set-u0.patch eco/0002-writer-stage-enables.patch
 
-# The mends of the CONFIG write's slot hold, the idle count at a group start and the memory
-# enables in a core reset, with the bench's cases for the first two, which release 3.0 takes
-# after its own patches. Release 2.2's layout with them missed its wire goal (run six-05), so
-# 2.2 stays as it was; the patches also apply after 2.2's four.
-MEND_PATCHES := eco/0005-slot-hold-idle-gap-reset.patch eco/0006-slot-hold-gap-bench.patch
+LP_PATCHES := $(LP_OWN_PATCHES) $(MEND_PATCHES)
 LP_RTL := $(addprefix $(LP_SOURCES)/,$(RTL_SOURCES))
 LP_SYNTH_DIR := $(LP_DIR)/synth
 LP_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/$(LP)
@@ -580,7 +748,7 @@ LP_SPARES_MIN := 565
 LP_SPARE_DISTANCE_MAX := 20
 .PHONY: signoff-compact-lp-run check-compact-lp withdrawn-compact-lp insertion-compact-lp scan-shift-compact-lp \
         fourstate-compact-lp fourstate-compact-lp-final compact-lp-equivalence hold-cells-compact-lp \
-        bumps-compact-lp spares-compact-lp tap-route-compact-lp
+        bumps-compact-lp spares-compact-lp tap-route-compact-lp reset-memory-compact-lp
 signoff-compact-lp-run: $(LP_RESULTS)/6_final.gds $(COMPACT_RESULTS)/6_final.gds $(LP_SYNTH_DIR)/$(DESIGN).v $(LP_SOURCES)/applied
 	signoff run $(LP_CONFIG) -D build=$(BUILD_DIR) --out $(LP_SIGNOFF_OUT) -j $(CORES)
 
@@ -621,6 +789,9 @@ define project_check
     echo "OPEN $(1), listed in signoff/pending: $$(grep '^$(1) ' signoff/pending | sed 's/^$(1) *//')"; exit 0; \
   fi; exit $$status
 endef
+
+reset-memory-compact-lp: $(LP_RESULTS)/6_final.gds scripts/reset_memory_paths.tcl
+	$(call reset_memory,$(LP_RESULTS),$(LP_DIR))
 
 hold-cells-compact-lp: $(LP_RESULTS)/6_final.gds scripts/hold_cells.py
 	$(call project_check,hold-cells-compact-lp,python3 scripts/hold_cells.py $(LP_RESULTS)/6_final.v \
@@ -685,14 +856,13 @@ ci-compact-lp: design-compact-lp early-compact-lp $(EQ_DIR)/compact_lp_place.pas
 
 # Release 3.0: the 1.2 GHz grade of release 2.1
 # Release 2.1's function and abstract with the core clock at 833 ps. The patched copy is
-# release 2.1's with the grade's own patches after its two, and its design file gives the
-# grade's constraints and runs the bench at 833 ps. Synthesis, the gate exceptions and the
+# release 2.1's, and its design file gives the grade's constraints and runs the bench at 833 ps. Synthesis, the gate exceptions and the
 # layout settings follow release 2.1 (flow/fast.mk), and the stages are saved as the flow
 # variant fast.
 FAST := fast
 FAST_DIR := $(BUILD_DIR)/$(FAST)
 FAST_SOURCES := $(FAST_DIR)/src
-FAST_PATCHES := $(LP_PATCHES) $(MEND_PATCHES)
+FAST_PATCHES := $(LP_PATCHES)
 FAST_PERIOD_NS := 0.833
 FAST_SDC := constraints/fast/func.sdc
 FAST_SHIFT_SDC := constraints/fast/shift.sdc
@@ -819,11 +989,8 @@ insertion-fast: $(FAST_DIR)/insertion.txt
 scan-shift-fast: $(FAST_RESULTS)/6_final.gds
 	SCAN_SHIFT_WORK=$(BUILD_DIR)/scan_shift/fast tools/scan_shift.sh $(FAST_RESULTS)/6_final.v $(FAST_CHAINS)
 
-# No path from the core reset's synchroniser into a memory input other than its clock
 reset-memory-fast: $(FAST_RESULTS)/6_final.gds scripts/reset_memory_paths.tcl
-	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="$(MACROS)" NETLIST=$(FAST_RESULTS)/6_final.v \
-	  sta -no_splash -exit scripts/reset_memory_paths.tcl > $(FAST_DIR)/reset_memory_paths.log 2>&1; \
-	  status=$$?; grep -v '^Warning' $(FAST_DIR)/reset_memory_paths.log | grep -v '^ *$$' | tail -40; exit $$status
+	$(call reset_memory,$(FAST_RESULTS),$(FAST_DIR))
 
 fourstate-fast: $(FAST_SOURCES)/applied
 	tools/fourstate_bench.sh $(FAST_DIR)/design.json $(FAST_DIR)/fourstate_rtl
@@ -912,14 +1079,14 @@ ci-fast: design-fast early-fast $(EQ_DIR)/fast_place.pass check-floorplan-fast
 
 # Release 2.2: six window engines in release 2.1's slot
 # Release 2.1's function, abstract and clock with six engines, for full comb-4 groups with
-# long windows. The patched copy takes release 2.1's two patches, the top's engine count and
-# the bench's own cases (tests/cases/six), so that synthesis, the bench, coverage, mutants and
+# long windows. The patched copy takes release 2.1's own two patches, the top's engine count,
+# the bench's own cases (tests/cases/six) and then the mends, so that synthesis, the bench, coverage, mutants and
 # the four-state runs all read six engines. Synthesis and the layout follow release 2.1
 # (flow/six.mk), and the stages are saved as the flow variant six.
 SIX := six
 SIX_DIR := $(BUILD_DIR)/$(SIX)
 SIX_SOURCES := $(SIX_DIR)/src
-SIX_PATCHES := $(LP_PATCHES) eco/0003-six-engines.patch eco/0004-six-engine-bench.patch
+SIX_PATCHES := $(LP_OWN_PATCHES) eco/0003-six-engines.patch eco/0004-six-engine-bench.patch $(MEND_PATCHES)
 SIX_ENGINES := 6
 SIX_RTL := $(addprefix $(SIX_SOURCES)/,$(RTL_SOURCES))
 SIX_SYNTH_DIR := $(SIX_DIR)/synth
@@ -1029,7 +1196,7 @@ SIX_HOLD_CELLS_MAX := 1330
 SIX_MEMORY_HOLD_CELLS_MAX := $(LP_MEMORY_HOLD_CELLS_MAX)
 SIX_TAP_ROUTE_MAX := 63.78
 .PHONY: signoff-six-run check-six withdrawn-six insertion-six scan-shift-six fourstate-six fourstate-six-final \
-        six-equivalence hold-cells-six bumps-six spares-six tap-route-six
+        six-equivalence hold-cells-six bumps-six spares-six tap-route-six reset-memory-six
 signoff-six-run: $(SIX_RESULTS)/6_final.gds $(LP_RESULTS)/6_final.gds $(SIX_SYNTH_DIR)/$(DESIGN).v $(SIX_SOURCES)/applied
 	signoff run $(SIX_CONFIG) -D build=$(BUILD_DIR) --out $(SIX_SIGNOFF_OUT) -j $(CORES)
 
@@ -1062,6 +1229,9 @@ fourstate-six: $(SIX_SOURCES)/applied
 
 fourstate-six-final: $(SIX_RESULTS)/6_final.gds $(SIX_SOURCES)/applied
 	tools/fourstate_bench.sh $(SIX_DIR)/design.json $(SIX_DIR)/fourstate_final $(SIX_RESULTS)/6_final.v
+
+reset-memory-six: $(SIX_RESULTS)/6_final.gds scripts/reset_memory_paths.tcl
+	$(call reset_memory,$(SIX_RESULTS),$(SIX_DIR))
 
 hold-cells-six: $(SIX_RESULTS)/6_final.gds scripts/hold_cells.py
 	$(call project_check,hold-cells-six,python3 scripts/hold_cells.py $(SIX_RESULTS)/6_final.v \
@@ -1141,10 +1311,10 @@ ci-six: design-six early-six $(EQ_DIR)/six_place.pass check-floorplan-six
 # Hand-off views of the final layout
 # Release 3.0 is the 1.2 GHz grade (HANDOFF_VARIANT fast), for release 2.1's slot: its LEF
 # must equal 2.1's byte for byte, its timing models and stand-alone constraints come from the
-# grade's constraints at 833 ps, and its views carry the spare list. Release 2.1 (compact_lp),
-# whose LEF must equal 2.0's, 2.0 (compact), 1.1 (the layout of ECO 1, eco1) and 1.0 (base)
-# stay buildable. Release 2.2 (six) goes into 2.1's slot with 2.1's LEF, constraints and spare
-# list.
+# grade's constraints at 833 ps, and its views carry the spare list. Release 2.1 (compact_lp)
+# has a LEF equal to 2.0's, and release 2.2 (six) goes into 2.1's slot with 2.1's LEF,
+# constraints and spare list. Release 1.1 (present) keeps 1.0's LEF. The withdrawn 1.0 (base)
+# and 2.0 (compact), and 1.1's first layout (ECO 1, eco1), stay buildable.
 # HANDOFF_FLOW names the flow folder whose final layout is handed off, by default the one
 # that make builds. The views are read back, and their timing is compared with the sign-off
 # run of the same layout.
@@ -1152,8 +1322,8 @@ HANDOFF_VARIANT ?= $(FAST)
 HANDOFF_FLOW ?= $(FLOW_WORK)
 HANDOFF_RESULTS = $(HANDOFF_FLOW)/results/asap7/$(DESIGN)/$(HANDOFF_VARIANT)
 HANDOFF_FINAL = $(HANDOFF_RESULTS)/6_final.gds
-HANDOFF_SIGNOFF_OUT = $(if $(filter base,$(HANDOFF_VARIANT)),$(SIGNOFF_OUT),$(if $(filter $(ECO),$(HANDOFF_VARIANT)),$(ECO_SIGNOFF_OUT),$(if $(filter $(LP),$(HANDOFF_VARIANT)),$(LP_SIGNOFF_OUT),$(if $(filter $(FAST),$(HANDOFF_VARIANT)),$(FAST_SIGNOFF_OUT),$(if $(filter $(SIX),$(HANDOFF_VARIANT)),$(SIX_SIGNOFF_OUT),$(COMPACT_SIGNOFF_OUT))))))
-HANDOFF_CHAINS = $(HANDOFF_FLOW)/$(if $(filter $(COMPACT),$(HANDOFF_VARIANT)),scan_chains_compact_final.txt,$(if $(filter $(LP),$(HANDOFF_VARIANT)),scan_chains_compact_lp_final.txt,$(if $(filter $(FAST),$(HANDOFF_VARIANT)),scan_chains_fast_final.txt,$(if $(filter $(SIX),$(HANDOFF_VARIANT)),scan_chains_six_final.txt,scan_chains.txt))))
+HANDOFF_SIGNOFF_OUT = $(if $(filter base,$(HANDOFF_VARIANT)),$(SIGNOFF_OUT),$(if $(filter $(PRESENT),$(HANDOFF_VARIANT)),$(PRESENT_SIGNOFF_OUT),$(if $(filter $(ECO),$(HANDOFF_VARIANT)),$(ECO_SIGNOFF_OUT),$(if $(filter $(LP),$(HANDOFF_VARIANT)),$(LP_SIGNOFF_OUT),$(if $(filter $(FAST),$(HANDOFF_VARIANT)),$(FAST_SIGNOFF_OUT),$(if $(filter $(SIX),$(HANDOFF_VARIANT)),$(SIX_SIGNOFF_OUT),$(COMPACT_SIGNOFF_OUT)))))))
+HANDOFF_CHAINS = $(HANDOFF_FLOW)/$(if $(filter $(COMPACT),$(HANDOFF_VARIANT)),scan_chains_compact_final.txt,$(if $(filter $(LP),$(HANDOFF_VARIANT)),scan_chains_compact_lp_final.txt,$(if $(filter $(FAST),$(HANDOFF_VARIANT)),scan_chains_fast_final.txt,$(if $(filter $(SIX),$(HANDOFF_VARIANT)),scan_chains_six_final.txt,$(if $(filter $(PRESENT),$(HANDOFF_VARIANT)),scan_chains_present.txt,scan_chains.txt)))))
 HANDOFF_DIR := $(BUILD_DIR)/handoff/$(HANDOFF_VARIANT)
 HANDOFF_LOGS := $(BUILD_DIR)/handoff_logs/$(HANDOFF_VARIANT)
 HANDOFF_CORNERS := SS FF
@@ -1163,7 +1333,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _physical.v .
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib) \
                  $(addprefix $(HANDOFF_DIR)/,func.sdc shift.sdc pin_order.txt scan_chains.txt)
 
-HANDOFF_EXTRA = $(if $(filter $(LP) $(FAST) $(SIX),$(HANDOFF_VARIANT)),$(HANDOFF_DIR)/spares.txt $(HANDOFF_LOGS)/lef_equal.txt)
+HANDOFF_EXTRA = $(if $(filter $(LP) $(FAST) $(SIX),$(HANDOFF_VARIANT)),$(HANDOFF_DIR)/spares.txt $(HANDOFF_LOGS)/lef_equal.txt,$(if $(filter $(PRESENT),$(HANDOFF_VARIANT)),$(HANDOFF_LOGS)/lef_equal.txt))
 # The grade's own constraints for 3.0, the block's for the others
 HANDOFF_SDC_DIR = $(if $(filter $(FAST),$(HANDOFF_VARIANT)),constraints/fast,constraints)
 
@@ -1190,12 +1360,13 @@ $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_physical.v &: $(HANDOFF_FI
 	mv $(HANDOFF_DIR)/$(DESIGN).lef.new $(HANDOFF_DIR)/$(DESIGN).lef
 	mv $(HANDOFF_DIR)/$(DESIGN)_physical.v.new $(HANDOFF_DIR)/$(DESIGN)_physical.v
 
-# Release 2.1's abstract against release 2.0's, and 3.0's and 2.2's against 2.1's
+# Release 1.1's abstract against release 1.0's, 2.1's against 2.0's, and 3.0's and 2.2's
+# against 2.1's
 # The reference is written from the earlier release's final layout by the same script, in a
 # folder of its own.
-HANDOFF_RELEASE = $(if $(filter $(FAST),$(HANDOFF_VARIANT)),3.0,$(if $(filter $(SIX),$(HANDOFF_VARIANT)),2.2,2.1))
-HANDOFF_REFERENCE_RELEASE = $(if $(filter $(FAST) $(SIX),$(HANDOFF_VARIANT)),2.1,2.0)
-HANDOFF_REFERENCE_RESULTS = $(if $(filter $(FAST) $(SIX),$(HANDOFF_VARIANT)),$(LP_RESULTS),$(COMPACT_RESULTS))
+HANDOFF_RELEASE = $(if $(filter $(FAST),$(HANDOFF_VARIANT)),3.0,$(if $(filter $(SIX),$(HANDOFF_VARIANT)),2.2,$(if $(filter $(PRESENT),$(HANDOFF_VARIANT)),1.1,2.1)))
+HANDOFF_REFERENCE_RELEASE = $(if $(filter $(FAST) $(SIX),$(HANDOFF_VARIANT)),2.1,$(if $(filter $(PRESENT),$(HANDOFF_VARIANT)),1.0,2.0))
+HANDOFF_REFERENCE_RESULTS = $(if $(filter $(FAST) $(SIX),$(HANDOFF_VARIANT)),$(LP_RESULTS),$(if $(filter $(PRESENT),$(HANDOFF_VARIANT)),$(RESULTS),$(COMPACT_RESULTS)))
 HANDOFF_REFERENCE_LEF = $(BUILD_DIR)/handoff_logs/$(HANDOFF_VARIANT)/reference_$(HANDOFF_REFERENCE_RELEASE)/$(DESIGN).lef
 $(HANDOFF_REFERENCE_LEF): $(HANDOFF_REFERENCE_RESULTS)/6_final.gds flow/handoff_lef.tcl
 	@mkdir -p $(@D)
@@ -1252,7 +1423,8 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib): $(H
 # The port budgets' reference pins are picked on the hand-off netlist and SPEF by the
 # sign-off's own procedure, with both corners loaded, and written into each mode's
 # constraints.
-$(HANDOFF_LOGS)/reference_%.txt: $(HANDOFF_SDC_DIR)/%.sdc $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef scripts/reference_pins.tcl
+$(HANDOFF_LOGS)/reference_%.txt: $(HANDOFF_SDC_DIR)/%.sdc $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef scripts/reference_pins.tcl \
+  scripts/scan_enable_gates.tcl
 	@mkdir -p $(@D)
 	@REFERENCE_LIBS_SS="$(HANDOFF_LIBS_SS)" REFERENCE_LIBS_FF="$(HANDOFF_LIBS_FF)" \
 	  REFERENCE_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v REFERENCE_SPEF=$(HANDOFF_DIR)/$(DESIGN).spef \
@@ -1288,7 +1460,7 @@ $(HANDOFF_LOGS)/readback.txt: $(HANDOFF_DIR)/$(DESIGN).lef $(foreach corner,$(HA
 HANDOFF_SLACKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/slack_$(mode)_$(corner).txt))
 
 $(HANDOFF_SLACKS): $(HANDOFF_LOGS)/slack_%.txt: $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef \
-  $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc scripts/handoff_sta.tcl
+  $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc scripts/handoff_sta.tcl scripts/scan_enable_gates.tcl
 	@CHECK_LIBS="$(HANDOFF_LIBS_$(lastword $(subst _, ,$*)))" CHECK_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
 	  CHECK_SPEF=$(HANDOFF_DIR)/$(DESIGN).spef CHECK_SDC=$(HANDOFF_DIR)/$(firstword $(subst _, ,$*)).sdc CHECK_OUT=$@.new \
 	  sta -no_splash -exit scripts/handoff_sta.tcl > $(HANDOFF_LOGS)/slack_$*.log 2>&1 \
@@ -1339,17 +1511,59 @@ partner-check: $(LP_SOURCES)/applied $(FAST_SOURCES)/applied $(SIX_SOURCES)/appl
 	  tools/partner_bench.sh $(BUILD_DIR)/$$copy/design.json $(BUILD_DIR)/partner/$$copy || status=1; \
 	done; exit $$status
 
+# The mends' bench cases on the chain of every release that takes them, with the bench patch
+# but not the RTL mend: the slots and backpressure runs, which hold the cases, must fail there
+# and every other run must pass. MEND_CASES_DROP names the patch left out.
+MEND_CASES_DIR := $(BUILD_DIR)/mend_cases
+MEND_CASES_DROP ?= eco/0005-slot-hold-idle-gap-reset.patch
+MEND_CASES_FAILING := slots backpressure
+
+# First argument: the copy's name; second: its patches; third: the grade's options, for a
+# release whose bench runs at another period
+define mend_cases
+rm -rf $(MEND_CASES_DIR)/$(1) && mkdir -p $(MEND_CASES_DIR)/$(1)/src
+cp -r rtl tb $(MEND_CASES_DIR)/$(1)/src/
+for patch in $(filter-out $(MEND_CASES_DROP),$(2)); do patch -p1 --batch --fuzz=0 -d $(MEND_CASES_DIR)/$(1)/src < $$patch || exit 1; done
+python3 scripts/eco_design.py design.json --sources $(MEND_CASES_DIR)/$(1)/src -o $(MEND_CASES_DIR)/$(1)/design_patched.json
+$(if $(3),python3 scripts/grade_design.py $(MEND_CASES_DIR)/$(1)/design_patched.json $(3) -o $(MEND_CASES_DIR)/$(1)/design.json,cp $(MEND_CASES_DIR)/$(1)/design_patched.json $(MEND_CASES_DIR)/$(1)/design.json)
+@tools/fourstate_bench.sh $(MEND_CASES_DIR)/$(1)/design.json $(MEND_CASES_DIR)/$(1)/bench > $(MEND_CASES_DIR)/$(1)/bench.txt; \
+  cat $(MEND_CASES_DIR)/$(1)/bench.txt; \
+  awk -v copy=$(1) -v failing="$(MEND_CASES_FAILING)" ' \
+    BEGIN { n = split(failing, names, " "); for (i = 1; i <= n; i++) expected["+test=" names[i]] = 1 } \
+    /^(PASS|FAIL)  / { run = $$2; seen[run] = $$1; \
+      if ($$1 == "FAIL" && !(run in expected)) { print "FAIL " copy ": " run " fails without the mend as well"; bad = 1 } \
+      if ($$1 == "PASS" && (run in expected)) { print "FAIL " copy ": " run " passes without the mend"; bad = 1 } } \
+    END { for (run in expected) if (!(run in seen)) { print "FAIL " copy ": no verdict for " run; bad = 1 } \
+      if (!bad) print "pass " copy ": without the mend exactly " failing " fail"; exit bad }' \
+    $(MEND_CASES_DIR)/$(1)/bench.txt
+endef
+
+.PHONY: mend-cases mend-cases-present mend-cases-compact-lp mend-cases-fast mend-cases-six
+mend-cases-present:
+	$(call mend_cases,present,$(PRESENT_PATCHES))
+
+mend-cases-compact-lp:
+	$(call mend_cases,compact_lp,$(LP_PATCHES))
+
+mend-cases-fast:
+	$(call mend_cases,fast,$(FAST_PATCHES),--period-ns $(FAST_PERIOD_NS) --sdc $(FAST_SDC) --flow-config flow/fast.mk)
+
+mend-cases-six:
+	$(call mend_cases,six,$(SIX_PATCHES))
+
+mend-cases: mend-cases-present mend-cases-compact-lp mend-cases-fast mend-cases-six
+
 test:
 	python3 -m pytest -q tests
 
-# ECO 1 in CI: the patch applies to a copy, the ECO configuration's lock and design pass,
-# and every bench run of the patched RTL passes in four states.
+# ECO 1's copy: the patch applies, the ECO configuration's lock and design pass, and every
+# bench run of the patched RTL passes in four states. CI ran it while 1.1 was ECO 1's layout.
 ci-eco: $(ECO_SOURCES)/applied
 	signoff run $(ECO_CONFIG) --only lock,design --out $(BUILD_DIR)/signoff/eco1_design -j $(CORES)
 	tools/fourstate_bench.sh $(ECO_DIR)/design.json $(ECO_DIR)/fourstate_rtl
 
 # The parts have no order but their prerequisites, so CI runs them side by side (.ci/run).
-ci: test bench ci-eco synth cell-count place equivalence early check-floorplan ci-compact ci-compact-lp ci-fast ci-six
+ci: test bench ci-present ci-compact-lp ci-fast ci-six
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(BUILD_DIR)/synth_units $(FLOW_WORK) $(EQ_DIR) $(STAMPS)

@@ -33,8 +33,12 @@ export SPARE_REPORT = $(BUILD_DIR)/flow/spares_compact_lp.txt
 # against 305 to 325 in four (run compact-lp-14).
 export HOLD_CELLS_AFTER_SETUP = 1
 
-# The chains are stitched again leaf by leaf, in the order of the nearest flop.
+# The chains are stitched again leaf by leaf, in the order of the nearest flop. Hops between
+# leaves go first to the leaf whose branch parts fewest tree levels up, as in releases 3.0 and
+# 2.2: the layout with the mends left 295 hold cells on scan hops and 1,332 in all, over the
+# bound of 1,278 (run compact-lp-15).
 export SCAN_RESTITCH_NEAREST = 1
+export SCAN_RESTITCH_TREE = 1
 export SCAN_RESTITCH_REPORT = $(BUILD_DIR)/flow/scan_chains_compact_lp_final.txt
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/compact_lp_cts_post.tcl
 

@@ -13,9 +13,13 @@ foreach corner {SS FF} {
 }
 
 # With both corners loaded, the sign-off's budget procedure picks the register nearest the
-# mean clock arrival at both, which is the pin that the stand-alone constraints name.
+# mean clock arrival at both, which is the pin that the stand-alone constraints name. In
+# shift mode the registers behind clock gates take part, as they do at sign-off: with them
+# left out, 2.1's views read the hold from scan_in[8] at SS 2.04 ps above sign-off.
 set ::clock_tree_built 1
 read_sdc $::env(REFERENCE_SDC)
+set sdc_file $::env(REFERENCE_SDC)
+source [file join [file dirname [info script]] scan_enable_gates.tcl]
 
 set out [open $::env(REFERENCE_OUT) w]
 foreach clock {clk_core clk_reg} {

@@ -144,11 +144,12 @@ fan-out's timing from 2.1's layout and 2.2's synthesis.
    "SX-4", "The wire goal's basis counts about 3,000 added cells, while synthesis added 3,775: at 2.1's 5.6 um a cell the goal leaves about 3,600 um less than its own basis.", "medium", "No change to the goal. The configuration states the basis with the added cells that synthesis gave.", "``wire_length_um`` goal (six-01: 330,536 um)"
    "SX-5", "CI was set to run four parts at a time on four threads each, 16 threads on CI's 8 cores, and its time had not been measured.", "low", "Four parts at a time on two threads each, the flow's stage goals one at a time within each part, and the CI run record gives the time.", "CI run record (run clean-11)"
 
-Mends of release 3.0
-====================
+Mends of the frozen RTL
+=======================
 
 Three faults were found in the frozen RTL after releases 1.0 to 2.2 had been
-laid out, and release 3.0 takes a patch that mends them (run mend-01). The mends change the plan's rules for CONFIG writes and for the
+laid out, and releases 1.1, 2.1, 3.0 and 2.2 take a patch that mends them
+(run mend-01). The mends change the plan's rules for CONFIG writes and for the
 flush, so the rules and the patch were read by one reviewer who had no part in
 them and got the requirements, the specification and interface as changed,
 and the patch, before the layouts that were issued. The reviewer worked
@@ -161,7 +162,7 @@ and MR-4 to MR-6 what the review found in the first form of the mend.
 
    "MR-1", "A group pauses inside itself until the flush has retired its transforms, or a group start has read its words and waits for busy users. The slot's in-flight count is zero, a CONFIG write to a user's window start completes, and the rest of the group is measured with the new start while its first transforms used the old one.", "high", "The group at the input holds its slot from the slot pick to the take of beat 0 of its last transform, and a CONFIG write also waits on that hold (RC-5). The hold ends at the next group start, at a discarded transform, or after 8,192 cycles with the input buffer empty, so a write cannot wait for good on a stopped input.", "the ""slots"" run (pause, busy wait, writes around a group start, stopped input)"
    "MR-2", "A gap of 15 to 31 cycles before a group start starts a flush of 256 cycles, because the group start's slot pick and configuration reads count as idle cycles. A comb-4 symbol with short gaps before its group starts takes 36,048 cycles against 35,348.", "high", "The cycles from a group start's slot pick to the end of its busy check pause the idle count and start no flush. The wait for busy users still counts.", "the ""backpressure"" run (gaps of 14 to 32 cycles before group starts, and the comb-4 workload with gaps of 20 and 31 cycles)"
-   "MR-3", "The core reset asserts through the synchroniser's asynchronous set just before the edge at which a CONFIG or SINE write reaches its memory. The memory's enable falls with it inside the setup and hold window while the gated clock still pulses, and the acknowledge can still load.", "high", "The memory enables lose their reset term. Every request into them comes from flops that the first edge in reset clears.", "``make reset-memory-fast`` on 3.0's final netlist"
+   "MR-3", "The core reset asserts through the synchroniser's asynchronous set just before the edge at which a CONFIG or SINE write reaches its memory. The memory's enable falls with it inside the setup and hold window while the gated clock still pulses, and the acknowledge can still load.", "high", "The memory enables lose their reset term. Every request into them comes from flops that the first edge in reset clears.", "``make reset-memory-present``, ``-compact-lp``, ``-fast`` and ``-six`` on each final netlist"
    "MR-4", "The count of cycles without a take stays saturated while an earlier group's hold is open, so a group start after a stop of 8,192 cycles holds nothing, and a write lands after its configuration reads.", "high", "The count runs only while the input buffer is empty, and a beat at its head holds the slot at once.", "the ""slots"" run"
    "MR-5", "A group start that waits more than 8,192 cycles for busy users behind a stalled north port loses the hold, although its beat 0 has come.", "medium", "As MR-4: a beat waiting at the head keeps the hold.", "the ""slots"" run"
    "MR-6", "The limit of 8,192 cycles is argued from the full comb-4 symbol only. A full comb-2 symbol leaves 6,676 cycles of gaps at 943 ps and 11,348 at 833 ps, and a lighter symbol more.", "low", "The limit stays, and the specification states its basis and that a source pausing longer inside a group loses the hold. The interface gives the outcome of a longer pause.", "specification, section Input sequencer; known weaknesses"

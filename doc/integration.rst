@@ -6,24 +6,24 @@ Sandbank-SRS is handed to the SoC as one hard block, ``sandbank_srs``, on
 ASAP7. The SoC places 16 copies. Signals are routed on M2 to M7 inside the
 block and reach its edges on M4 (east and west) and M5 (north and south). The
 supply enters on M9 straps, and M8 and M9 carry nothing else. Two abstracts
-are released. Release 1.1, of 211.154 x 151.444 um, remains the release for
-the present slot in the SoC floorplan. Release 2.0, of 197.964 x 141.21 um,
-has the same function and ports for a floorplan with a smaller slot, and it is
-a new abstract: its outline, its pin positions and every view differ from
-1.1's (section Release 2.0). Release 2.1 replaces 2.0 in that slot with the
-same abstract, less power and spare cells for metal-only ECOs (section
-Release 2.1). The figures below come from the layouts of run
-clean-05 and hold for 1.1 and 1.0 alike, unless section Release 1.1 or
-Release 2.0 says otherwise.
+are released. Release 1.1, of 211.154 x 151.444 um, is the release for the
+present slot in the SoC floorplan. Release 2.1, of 197.964 x 141.21 um, has
+the same ports for a floorplan with a smaller slot, with a new outline, new
+pin positions and new views (section Release 2.0, whose abstract 2.1 keeps),
+less power and spare cells for metal-only ECOs (section Release 2.1). Release
+3.0 is 2.1 at 1.2 GHz and release 2.2 is 2.1 with six window engines, both on
+2.1's abstract. All four carry the mends of run mend-01. Releases 1.0 and 2.0
+lack them and are withdrawn, and 1.1 replaces 1.0 with the same abstract.
+The figures below come from release 1.1's layout of run present-01, unless a
+section of a later release says otherwise.
 
 Hand-off views
 ==============
 
-``make handoff`` builds the views of release 2.0 from the derivative's final
-layout into ``build/handoff/compact/``, reads them back and times them alone.
-``make handoff HANDOFF_VARIANT=eco1`` does the same for release 1.1 into
-``build/handoff/eco1/``, and ``HANDOFF_VARIANT=base`` for release 1.0 into
-``build/handoff/base/``. By default it takes the layouts that the flow builds
+``make handoff`` builds the views of release 3.0 from its final layout into
+``build/handoff/fast/``, reads them back and times them alone.
+``HANDOFF_VARIANT=present`` does the same for release 1.1 into
+``build/handoff/present/``, ``compact_lp`` for 2.1 and ``six`` for 2.2. By default it takes the layouts that the flow builds
 in ``build/flow``, and it needs the whole sign-off run of the same layout
 (``make signoff``), whose slacks it compares with.
 It refuses a sign-off report whose DEF is not the one it hands off.
@@ -53,8 +53,9 @@ File                           Content
 =============================  ==============================================
 
 Every view is rebuilt by ``make handoff`` from the final database, and the
-final database by ``make final`` for 1.0 and ``make eco-layout`` for 1.1
-(``make signoff`` runs the flow, the ECO and both sign-off runs). The GDS, the logical netlist and the scan chains are copies of
+final database by each release's flow (``make final-present``,
+``final-compact-lp``, ``final-fast`` and ``final-six``), which ``make signoff``
+runs with each release's sign-off. The GDS, the logical netlist and the scan chains are copies of
 the flow's output. The abstract and the physical netlist are written from the
 final database, and the SPEF is extracted from the final DEF with the kit's
 rules and the platform's via resistances, as sign-off extracts. The kit has a
@@ -73,7 +74,8 @@ constraints take each port budget's reference from a procedure of the sign-off
 command (``at_mean_arrival``, see Port timing). The hand-off copies name the
 register clock pin that this procedure picks on the final layout with both
 corners loaded (``scripts/reference_pins.tcl`` and
-``scripts/standalone_sdc.py``). They also declare the clocks propagated and
+``scripts/standalone_sdc.py``), in shift mode with the registers behind clock
+gates timed as below. They also declare the clocks propagated and
 hold ``scan_en`` at 0 in the functional mode.
 
 ``make handoff`` fails where a port of the final layout is missing from the
@@ -82,56 +84,54 @@ die (``scripts/check_handoff.py``). It then times the views alone: a plain
 OpenSTA session for each mode and corner reads the kit's Liberty and the
 hand-off netlist, SPEF and constraints, and its worst slacks must lie within
 2 ps of the sign-off run's (``scripts/compare_slack.py``). On the views of
-1.1 in clean-05:
+1.1 in run present-01:
 
 ======  ======  ======  ==========  =============  ==========
 Mode    Corner  Check   Views (ps)  Sign-off (ps)  Difference
 ======  ======  ======  ==========  =============  ==========
-func    SS      setup   40.12       40.12          0.00
-func    SS      hold    16.35       16.35          0.00
-func    FF      setup   284.97      285.26         -0.29
-func    FF      hold    5.77        5.77           0.00
-shift   SS      setup   710.00      710.00         0.00
-shift   SS      hold    16.35       16.35          0.00
-shift   FF      setup   833.22      833.22         0.00
-shift   FF      hold    7.03        5.77           +1.26
+func    SS      setup   36.54       36.54          0.00
+func    SS      hold    9.68        9.68           0.00
+func    FF      setup   269.72      269.86         -0.14
+func    FF      hold    0.72        0.72           0.00
+shift   SS      setup   587.48      587.48         0.00
+shift   SS      hold    9.68        9.68           0.00
+shift   FF      setup   780.24      780.24         0.00
+shift   FF      hold    0.72        0.72           0.00
 ======  ======  ======  ==========  =============  ==========
 
-The shift-mode hold at FF differs because sign-off's worst hold path starts
-at a register behind a clock gate. In shift mode ``scan_en`` holds the gate's
-test enable at 1, and OpenSTA passes no clock edge through the kit's clock
-gate view in that state, so a plain session leaves such registers untimed
-(sign-off times them). A top that times the block flat in shift mode with
-the kit's Liberty has the same blind spot.
-
-With the 85 inferred gates of 2.1's first layouts the difference grew past the 2 ps
-(views 23.42 and 8.42 ps of shift hold at SS and FF, against sign-off's 19.34
-and 5.45 ps, in run clean-08). The check (``scripts/handoff_sta.tcl``)
-therefore moves the shift mode's constant on ``scan_en`` from the port to
-every load of its buffer tree except the gates' test enables, which stay free
-as the functional enables do. The gates then pass the clock and their
-registers are timed, and the views equal sign-off's worst slacks in shift
-mode at both corners in clean-08, and within 0.41 ps in clean-09; the views
-of 1.1 then read 5.77 ps of shift hold at FF too (clean-08). The hand-off's own ``shift.sdc`` still holds the port,
-so a top that reads it as it stands keeps the blind spot and should do the
-same.
+In shift mode ``scan_en`` holds every clock gate's test enable at 1, and
+OpenSTA passes no clock edge through the kit's clock gate view in that state,
+so a plain session leaves the registers behind the gates untimed (sign-off
+times them). A top that times the block flat in shift mode with the kit's
+Liberty has the same blind spot. With the 85 inferred gates of 2.1's first
+layouts the views read 23.42 and 8.42 ps of shift hold at SS and FF, against
+sign-off's 19.34 and 5.45 ps (run clean-08). The check
+(``scripts/handoff_sta.tcl``) and the pick of the reference pins therefore
+move the shift mode's constant on ``scan_en`` from the port to every load of
+its buffer tree except the gates' test enables, which stay free as the
+functional enables do (``scripts/scan_enable_gates.tcl``). The gates then pass
+the clock and their registers are timed. With the gated registers left out of
+the pick, 2.1's views read the shift hold at SS from ``scan_in[8]`` 2.04 ps
+above sign-off (run compact-lp-15). The hand-off's own ``shift.sdc`` still
+holds the port, so a top that reads it as it stands keeps the blind spot and
+should do the same.
 
 The timing models leave out path exceptions with ``-through`` or ``-to``
 (the clock-to-clock bounds of the register crossing), and the writer warns
 that a model may then be tighter than the layout. These arcs were read from
-the clean-05 models of 1.1, each the larger of rise and fall at the smallest input
-slew and load:
+the models of 1.1 in run present-01, each the larger of rise and fall at the
+smallest input slew and load:
 
 =======================================  =============  =============
 Arc                                      SS (ps)        FF (ps)
 =======================================  =============  =============
-``clk_core`` to ``res_valid``            462.1          244.8
-``clk_core`` to ``chan_rsp_data[0]``     401.7          213.0
-``chan_req_addr[3]`` setup, hold         -55.6, 142.3   -48.6, 96.3
-``clk_reg`` to ``reg_ack``               205.0          101.0
-``reg_req`` setup, hold                  85.0, -22.5    33.0, -2.6
-``clk_core`` tree delay, late            236.1          148.0
-``clk_core`` minimum period              902.9          524.0
+``clk_core`` to ``res_valid``            423.7          231.6
+``clk_core`` to ``chan_rsp_data[0]``     393.9          210.4
+``chan_req_addr[3]`` setup, hold         -38.7, 123.2   -46.8, 93.4
+``clk_reg`` to ``reg_ack``               214.2          105.0
+``reg_req`` setup, hold                  59.6, -4.7     23.5, 6.0
+``clk_core`` tree delay, late            233.9          145.5
+``clk_core`` minimum period              910.2          526.4
 =======================================  =============  =============
 
 Not checked: the models against flat timing of the block inside a top, and
@@ -169,10 +169,11 @@ Resets.
 
 The specification caps the insertion delay of ``clk_core`` at 350 ps at SS, to
 keep the block in step with its front-end and beamforming-weight neighbours.
-In clean-05 (``make insertion`` and ``make insertion-eco``, the same for both releases) the largest was 248.7 ps at SS, with a mean
-of 235.5 ps over the registers and 226.4 to 243.2 ps at the memories, and
-148.3 ps at FF (mean 138.1 ps). A neighbour balances against these figures,
-and the SS figure leaves 101 ps of the 350 ps cap. The models carry the tree
+In 1.1's layout (run present-01, ``make insertion-present``) the largest was
+244.2 ps at SS, with a mean of 232.9 ps over the registers and 224.1 to
+240.7 ps at the memories, and 146.3 ps at FF (mean 138.2 ps). A neighbour
+balances against these figures, and the SS figure leaves 105.8 ps of the
+350 ps cap. The models carry the tree
 as clock tree delays of ``clk_core``, and their arcs count from the clock pin,
 so a top timed with propagated clocks sees the block's tree in every arc.
 
@@ -244,10 +245,10 @@ pad                   16 um square, on the M9 strap of its rail nearest to
 feed points           every 4 um along the strap under the pad
 ====================  =====================================================
 
-With these bumps the static drop inside the block was 2.16% on ``VDD`` and
-2.05% on ``VSS`` (both sign-off runs of clean-05), against the specification's 3% per
-rail, which is 72% of that limit. Where the SoC shares the 3% between its
-levels, the block needs 2.16% of it from the bumps down. The drop of the SoC's
+With these bumps the static drop inside the block was 2.17% on ``VDD`` and
+2.06% on ``VSS`` (1.1's sign-off, run present-01), against the specification's
+3% per rail, which is 72% of that limit. Where the SoC shares the 3% between
+its levels, the block needs 2.17% of it from the bumps down. The drop of the SoC's
 bumps and package comes on top, so a coarser bump pitch or a different offset
 needs a new analysis. The memories' power in that analysis rests on the
 specification's estimates (1.5 mW per 256x64 macro, 1.0 mW per other macro),
@@ -260,14 +261,13 @@ Every flop is a scan flop, and the clock gates open while ``scan_en`` is high.
 ``scan_en`` must be 0 in functional operation. In shift mode the tester holds
 it at 1, drives both clocks at 100 MHz and holds both resets high.
 
-=====  ========  ====================================  ================
-Chain  Clock     Ports                                 Flops (clean-05)
-=====  ========  ====================================  ================
-0      clk_core  ``scan_in[0]``, ``scan_out[0]``       1,474
-1 to   clk_core  ``scan_in[1]`` to ``scan_in[7]``,     1,475 each
-7                ``scan_out[1]`` to ``scan_out[7]``
-8      clk_reg   ``scan_in[8]``, ``scan_out[8]``       88
-=====  ========  ====================================  ================
+==============  ========  ====================================  ===================
+Chain           Clock     Ports                                 Flops (present-01)
+==============  ========  ====================================  ===================
+0 and 4         clk_core  ``scan_in[n]``, ``scan_out[n]``       1,476 each
+1 to 3, 5 to 7  clk_core  ``scan_in[n]``, ``scan_out[n]``       1,477 each
+8               clk_reg   ``scan_in[8]``, ``scan_out[8]``       88
+==============  ========  ====================================  ===================
 
 No chain crosses a clock, and no chain has a lockup latch. Each flop drives
 the next one's scan input from its inverted output, so the data inverts from
@@ -293,47 +293,36 @@ sections Sample input, Result port and Channel read port.
 Release 1.1
 ===========
 
-Release 1.1 adds a reset to one register, ``busy_set_u0`` of the input
-sequencer, as a functional ECO on the routed 1.0 layout (Sandbank-SRS release
-1.1 notes). Six ``AND2x2`` gates were placed in free sites, and 15 nets were
-routed again. Ports, pins, pin order, outline, the placement of every 1.0 cell
-and the clock tree are unchanged, and so are the timing, insertion delay, drop
-and power figures above.
-
-The SoC team must take these views again:
+Release 1.1 is the frozen 1.0 RTL with ECO 1's reset of ``busy_set_u0`` and
+the mends, laid out again on 1.0's die, core and pins (Sandbank-SRS release
+1.1 notes). A top that holds 1.0 or the first issue of 1.1 takes 1.1 without
+a change of floorplan, pin access or supply bumps.
 
 =============================  ==============================================
-File                           Change from 1.0
+View                           Against 1.0 and 1.1's first issue
 =============================  ==============================================
-``sandbank_srs.gds``           six gates, their wires and the fill around
-                               them
-``sandbank_srs.v``             six gates and six nets
-``sandbank_srs_physical.v``    the same, and the fill around the gates
-``sandbank_srs.spef``          the 15 nets routed again
-``sandbank_srs_SS.lib``,       area 0.525 um2 larger, ``res_ready`` setup
-``sandbank_srs_FF.lib``        and hold arcs up to 0.23 ps apart, other arcs
-                               0.01 ps or less
+``sandbank_srs.lef``           the same, byte for byte
+``pin_order.txt``              the same
+``func.sdc``, ``shift.sdc``    the same constraints, with the reference pins
+                               of the new layout
+``scan_chains.txt``            nine chains of new lengths and order (section
+                               Scan)
+GDS, netlists, SPEF, timing    new
+models
 =============================  ==============================================
 
-The LEF, ``func.sdc``, ``shift.sdc``, the pin order and the scan chains are
-the same as 1.0's, byte for byte, so a top's floorplan, pin access, constraints
-and test patterns need no change.
-
-In four-state simulation the 1.0 RTL stalls at the first group start of every
-bench run, and the 1.1 RTL passes all twelve runs to their end (run
-fourstate-01). The final netlists of both releases pass all twelve runs in four
-states with the kit's cell models, from unknown flops and without delays. A
-top that simulates the block's netlist in four states sees no difference
-between the releases, and one that simulates its RTL needs 1.1. The data ports
-``res_data``, ``chan_rsp_data`` and ``reg_rdata`` stay unknown until first
-loaded in both releases, which the Sandbank-SRS interface, section Unknown
-values, describes.
+In four-state simulation the frozen 1.0 RTL stalls at the first group start
+of every bench run, and the RTL of 1.1 passes all twelve runs to their end
+(runs fourstate-01 and present-01). The data ports ``res_data``,
+``chan_rsp_data`` and ``reg_rdata`` stay unknown until first loaded, which
+the Sandbank-SRS interface, section Unknown values, describes.
 
 Release 2.0
 ===========
 
-Release 2.0 carries release 1.1's function, ports and constraints into a
-smaller slot (Sandbank-SRS release 2.0 notes). It suits an SoC floorplan whose
+Release 2.0 is withdrawn, and release 2.1 keeps its abstract, which this
+section describes. 2.0 carried release 1.1's function, ports and constraints
+into a smaller slot (Sandbank-SRS release 2.0 notes). It suits an SoC floorplan whose
 slot for the block is at most 28,000 um2, and it does not fit the present
 slot's pin positions. A top that keeps 1.1's slot keeps 1.1.
 
@@ -424,16 +413,18 @@ models
 ``spares.txt``                 new: the spare cells of the final layout
 =============================  ==============================================
 
-``make handoff`` read the 2.1 views of run clean-09 (a clean checkout of
-``c7c69dc``) back and timed them alone, with the check's shift mode timing the
-registers behind the clock gates (section Hand-off views). The worst slacks
-of the views equal sign-off's within 0.55 ps (func, FF, setup: 264.78 ps
-against 265.33 ps). Hold is 17.00 ps at SS in both modes and 5.67 ps at FF,
-where the views read 6.08 ps in shift mode. The spare list and the LEF
+``make handoff HANDOFF_VARIANT=compact_lp`` read the 2.1 views of run
+compact-lp-15 back and timed them alone, with the check's shift mode timing
+the registers behind the clock gates (section Hand-off views). The worst
+slacks of the views equal sign-off's within 1.65 ps. Hold at FF is 5.42 ps in
+both modes in both, and hold at SS reads 17.89 ps in the views against
+16.24 ps at sign-off, on the path from ``scan_in[8]``: sign-off picks each
+port budget's reference pin at each corner on its own, while the stand-alone
+constraints name one pin for both corners. The spare list and the LEF
 comparison came from the same run.
 
-The function at the ports is 1.1's, but the netlist is no longer a copy of
-1.1's logic: an RTL patch for 2.1 alone gives the result writer's pipeline
+The function at the ports is 1.1's, but the netlist is not a copy of 1.1's
+logic: an RTL patch for 2.1 alone gives the result writer's pipeline
 stage enables, so registers that 1.1 loads in every cycle hold while their
 stage is idle (Sandbank-SRS release 2.1 notes). A top that compares 2.1's
 netlist with 1.1's RTL in a logic equivalence check must take 2.1's patched
@@ -536,15 +527,13 @@ both modes, with the budgets counted from the mean register clock arrival.
 The GDS, both netlists, the SPEF, the timing models, the scan chains, the
 spare list and the stand-alone constraints are new.
 
-``make handoff HANDOFF_VARIANT=six`` read the 2.2 views of run clean-12 (a
-clean checkout of ``4375e58``) back and timed them alone from the block's
-stand-alone constraints. Their worst slacks equal sign-off's within 1.83 ps,
-and setup at SS is 29.89 ps and hold at FF 4.30 ps in both. The largest
-difference is the hold at SS on the path from ``scan_in[8]``: 16.48 ps in
-the views against 14.65 ps at sign-off in shift mode. Sign-off picks each
-port budget's reference pin at each corner on its own, while the stand-alone
-constraints name one pin for both corners, the one picked with both loaded,
-so a port path can read a little more slack in the views than at sign-off.
+``make handoff HANDOFF_VARIANT=six`` read the 2.2 views of run six-06 back
+and timed them alone from the block's stand-alone constraints (run six-07).
+Their worst slacks equal sign-off's within 0.32 ps, and setup at SS is
+28.70 ps and hold at FF 4.38 ps in both. The largest difference is the hold
+at SS on the path from ``scan_in[8]``, 16.44 ps in the views against
+16.76 ps at sign-off, since the stand-alone constraints name one reference
+pin for both corners.
 3.0 stays the default of ``make handoff``.
 
 What software gains

@@ -15,14 +15,10 @@ A transfer on a valid/ready port takes place at a rising ``clk_core`` edge at
 which both valid and ready are high. Bits marked reserved are ignored on
 input and driven 0 on output.
 
-This document describes release 3.0. Releases 1.0, 1.1, 2.0, 2.1 and 2.2
-differ in three points. Their CONFIG writes wait only while the slot has
-transforms in flight, not while the group at the input holds it. They count a
-group start's slot pick and configuration reads as idle cycles, so a gap of
-15 to 31 cycles before a group start can cause a flush. Their core reset
-reaches the enables of the configuration and sine-table memories through
-logic, so a write presented at the edge where the reset asserts can be left
-partly written (known weaknesses, section Releases 1.0 to 2.2).
+This document describes releases 1.1, 2.1, 3.0 and 2.2. Release 3.0 runs the
+core clock at 833 ps where the table below gives 943 ps, and release 2.2 has
+six window engines (register ``INFO``), so it loses fewer of a group's
+overlapping windows. In all else they behave alike at the ports.
 
 Ports
 =====
@@ -398,14 +394,6 @@ read of a configuration word, sine table word or ROW register that was never
 written. The control outputs (``s_axis_tready``, ``chan_req_ready``,
 ``chan_rsp_valid``, ``res_valid`` and ``reg_ack``) are known from the first edge
 of their clock in reset.
-
-Release 1.1 changes one thing here. In release 1.0 the RTL in four-state
-simulation held the first group start for good, with ``s_axis_tready`` low
-after its first beats. The sequencer's ``busy_set_u0`` had no reset, and the
-result sender shifts the busy mask by it on every cycle. The gates of either
-release shift a run of zero busy bits to zero whatever the amount, so the final
-netlists of both releases pass every bench run in four states with the kit's
-cell models. From 1.1 the register is reset to 0 by the core reset.
 
 Ordering
 ========

@@ -2,6 +2,16 @@
 Sandbank-SRS release 1.0
 =========================
 
+Release 1.0 is withdrawn and must not be used. It carries the input
+sequencer's unreset ``busy_set_u0``, which release 1.1 mends, and three faults
+of the frozen RTL that releases 1.1, 2.1, 3.0 and 2.2 mend (run mend-01): a
+CONFIG write can change a group's window start between its transforms, a gap
+of 15 to 31 cycles before a group start can start a flush, and the core
+reset can leave a configuration or sine-table word partly written. Release
+1.1 takes its place in the present slot with the same abstract. These notes
+describe 1.0 as it was issued. ``make signoff`` no longer signs it off, and
+its final layout is still built as the abstract that 1.1 keeps.
+
 Release 1.0 hands over the signed-off ``sandbank_srs`` block: the uplink
 sounding reference signal processor on ASAP7 at 1.06 GHz, with 16 SRAM macros
 and 51,969 synthesized cells, on the memory release without the 256x256

@@ -2,93 +2,84 @@
 Sandbank-SRS release 1.1
 =========================
 
-Release 1.1 is release 1.0 of ``sandbank_srs`` with one functional ECO. The
-register ``busy_set_u0`` of the input sequencer, which had no reset, is reset
-to 0 by the core reset. In four-state simulation of the 1.0 RTL every bench run
-stalled at its first group start, because the result sender shifts its busy
-mask by that register on every cycle (run fourstate-01). Nothing else in the
-design changed.
+Release 1.1 is ``sandbank_srs`` for the SoC's present slot: the frozen 1.0
+RTL with two patches, laid out again on release 1.0's outline and pins.
 
-The change was made as an ECO on the routed 1.0 layout (``flow/eco1.tcl``,
-run eco1-01): six ``AND2x2`` gates with the active-low core reset, one in
-front of each bit's D pin, placed in free sites beside the flops, with only
-the touched nets routed again. Pins, pin order, outline, placement of
-every 1.0 cell and the clock tree are unchanged, as the sign-off's frozen check
-shows. The 1.0 RTL and bench stay frozen. The RTL change is
-``eco/0001-reset-busy-set-u0.patch``, applied by make to a copy, and ``make
-signoff`` rebuilds both releases from one checkout. The sign-off
-configuration ``signoff/sandbank_srs_eco1.toml`` holds the change to its plan
-with a frozen table and goals: 6 cells added, none moved, resized or
-removed, at most 18 nets routed again, and 1.0's pins, pin order, outline,
-placement and clock tree unchanged.
+* ECO 1's patch, ``eco/0001-reset-busy-set-u0.patch``, resets the input
+  sequencer's ``busy_set_u0`` to 0 in a core reset. Without it every bench run
+  of the RTL stalls at its first group start in four-state simulation, since
+  the result sender shifts its busy mask by that register (run fourstate-01).
+* The mends of run mend-01, ``eco/0005-slot-hold-idle-gap-reset.patch``, with
+  the bench's cases for them in ``eco/0006-slot-hold-gap-bench.patch``. A
+  CONFIG high-half write waits while the group at the input holds its slot,
+  a group start's own cycles no longer count towards a flush, and the core
+  reset no longer reaches the enables of the configuration and sine-table
+  memories through logic (specification, sections Configuration and Input
+  sequencer).
 
-Release commit
-==============
+The patched copy (``make present-source``) is synthesized as the block is
+(``make present-synth``) and laid out with the block's settings as flow
+variant ``present`` (``flow/present.mk``), whose die and core are 1.0's. Its
+sign-off configuration, ``signoff/sandbank_srs_present.toml``, keeps 1.0's
+ports, pins, pin order and outline as a frozen table, and the hand-off's LEF
+equals 1.0's byte for byte.
 
-The release commit is ``4dc096f``. Run clean-05 cloned it into an empty
-folder, linked ``build`` to an empty folder and ran, on 8 cores:
+1.1 was first issued as ECO 1 on 1.0's routed layout (run clean-05,
+``4dc096f``). That issue lacks the mends and is withdrawn, as 1.0 is. Its
+script ``flow/eco1.tcl`` and configuration ``signoff/sandbank_srs_eco1.toml``
+stay in the tree and run at ``d7fc692`` (run clean-13).
 
-========================================  ============================================
-Command                                   Verdict
-========================================  ============================================
-``make signoff``                          exit 0 after 45 minutes: SIGNOFF PASS for
-                                          release 1.0 (29 passed) and for ECO 1 (30
-                                          passed, with its frozen table and goals),
-                                          and every project check of both passed
-``signoff run --release`` on ECO 1        SIGNOFF PASS, no bar named
-``make handoff``, and with                exit 0: the views of 1.1 and of 1.0 read back
-``HANDOFF_VARIANT=base``                  against their layouts, worst slacks within
-                                          1.26 ps of sign-off's
-========================================  ============================================
-
-Run clean-04, at the commit before, passed both sign-off runs but failed the
-ECO's insertion check, whose folder did not yet exist. Run clean-05 is the
-release run. Later commits change documents and run records only, and no
-figure.
-
-Hand-off files
-==============
-
-``make handoff`` writes the views of 1.1 into ``build/handoff/eco1/`` from the
-ECO's final layout, and ``make handoff HANDOFF_VARIANT=base`` those of 1.0
-into ``build/handoff/base/``. The files are the same as in 1.0. Of them, the
-SoC team must take again:
-
-=============================  ==============================================
-File                           Change from 1.0
-=============================  ==============================================
-``sandbank_srs.gds``           six gates, their wires and fill
-``sandbank_srs.v``             six gates and six nets
-``sandbank_srs_physical.v``    the same, and the fill around the gates
-``sandbank_srs.spef``          the 15 nets routed again
-``sandbank_srs_SS.lib``,       area 0.525 um2 larger, ``res_ready`` setup
-``sandbank_srs_FF.lib``        and hold up to 0.23 ps apart, other arcs
-                               0.01 ps or less
-=============================  ==============================================
-
-The LEF, both constraint files, the pin order and the scan chains are the same
-as 1.0's, byte for byte.
+Release 1.1 is signed off: SIGNOFF PASS with 29 checks passed (run
+present-01).
 
 Results
 =======
 
-Timing, clock, drop, area and bench figures equal those of 1.0, since the
-ECO touched six D paths that have over 200 ps of setup slack: setup +40.1 ps
-at SS, hold +5.8 ps at FF, clock insertion 248.7 ps at SS, skew 19.5 ps, IR
-drop 2.16% and 2.05%, die 31,978 um2, 8.1% SLVT, 58,746 placed cells (six
-more than 1.0), 340,993 um of wire, 78.9 mW on the workload, 33,433 symbol
-cycles and a read latency of 4. The ECO added 6 cells and routed 15 nets
-again, within its goals of 6 and 18, and moved, resized or removed no cell of
-1.0 (run clean-05). Its final netlist is equal to the patched RTL (sign-off's equivalence
-checks and the project's equivalence proof). All twelve bench runs pass in
-four states on the patched RTL and on the final netlist. The final netlist and
-GDS hold no instance of the withdrawn ``fakeram7_256x256``.
+=========================================  ==================  ========================
+Figure                                     Limit               1.1 (present-01)
+=========================================  ==================  ========================
+Setup at SS, func and shift                at least 0          +36.5 ps, +587.5 ps
+Hold at FF, both modes                     at least 0          +0.7 ps
+Clock insertion at SS, largest and mean    350 ps              244.2 ps, 232.9 ps
+Clock insertion at FF, largest                                 146.3 ps
+Clock skew, port skew                      40 ps               17.5 ps, 5.7 ps
+SLVT share of cells                        28%                 7.5%
+IR drop, worse rail                        3%                  2.17%
+Die                                        1.4:1               211.154 x 151.444 um
+Starting and final utilization             53%                 53.4%, 58.3%
+Cells synthesized, placed                  about 50,000        53,181, 59,210
+Wire length                                                    341,843 um
+Workload power                                                 78.92 mW
+Hold cells (memory inputs, scan hops)                          3,213 (452, 2,179)
+Symbol cycles, comb-4, 128 segments        35,348              33,433, 35,291 with gaps
+Read latency                               4                   4
+Coverage, lines and branches               90%                 100%, 100%
+Mutants killed, all and control            26/30, 14/20        29/30, 19/20
+Core reset into a memory input             no path             none of 1,318 inputs
+=========================================  ==================  ========================
+
+The final netlist is equal to the patched RTL (sign-off's equivalence checks
+and ``make present-equivalence``), the scan shift passes on all nine chains,
+and the final netlist and GDS hold no instance of the withdrawn
+``fakeram7_256x256``. ``make mend-cases-present`` runs the bench on 1.1's
+chain with the bench patch but without ``0005``, and the slots and
+backpressure runs fail there while the other ten pass.
+
+Hand-off files
+==============
+
+``make handoff HANDOFF_VARIANT=present`` writes the views of 1.1 into
+``build/handoff/present/``. The LEF equals 1.0's byte for byte, and the pin
+order and both modes' constraints are 1.0's. The GDS, both netlists, the
+SPEF, the timing models and the scan chains are new, and the stand-alone
+constraints name the reference pins of the new layout. The chains hold 1,476
+or 1,477 flops on ``clk_core`` and 88 on ``clk_reg``. In run present-01 the
+views read back equal to the final layout, and their worst slacks lay within
+0.14 ps of sign-off's in both modes at SS and FF.
 
 Open items
 ==========
 
-No sign-off item is open in either configuration, and the project keeps no
-``signoff/pending`` or ``tb/pending``. The weaknesses of 1.0 stand, except
-the four-state stall of the RTL, which this release removes. They and the two
-that come with 1.1 are listed in the Sandbank-SRS known weaknesses, sections
-Release 1.0 and Release 1.1.
+Nothing of 1.1 stands in ``signoff/pending``. Its hold slack at FF is
+small, and its weaknesses are listed in the Sandbank-SRS known weaknesses,
+sections The mends, Release 1.0 and Release 1.1.

@@ -2,6 +2,16 @@
 Sandbank-SRS release 2.0
 =========================
 
+Release 2.0 is withdrawn and must not be used. It carries three faults of
+the frozen RTL that releases 1.1, 2.1, 3.0 and 2.2 mend (run mend-01): a
+CONFIG write can change a group's window start between its transforms, a gap
+of 15 to 31 cycles before a group start can start a flush, and the core
+reset can leave a configuration or sine-table word partly written. Release
+2.1 takes its place in the smaller slot with a LEF equal to 2.0's byte for
+byte. These notes describe 2.0 as it was issued. ``make signoff`` no longer
+signs it off, and its final layout is still built as the abstract that 2.1
+keeps.
+
 Release 2.0 is release 1.1's function on a smaller die, for a smaller slot in
 the SoC floorplan. The RTL is 1.1's, the frozen 1.0 RTL with the ECO 1 patch,
 and so is the bench. The die is 197.964 x 141.21 um (27,954 um2) against 1.1's

@@ -11,22 +11,26 @@ enables. Synthesis infers clock gates for register banks that load through an
 enable, the back end is placed by the data flow with the IFFT's taps between
 the two reorder memories, the memory clocks are taken ahead of their
 launching registers after the tree, and the layout carries 637 spare cells
-for metal-only ECOs (specification, section Power-recovered derivative).
+for metal-only ECOs (specification, section Power-recovered derivative). 2.1
+takes the mends of run mend-01 after its own two patches, and its scan chains
+are ordered by the clock tree after the tree is built.
 
-Release 2.1 is signed off. It meets every goal: 75.21 mW against 76.5 mW,
-318,492 um of wire against 327,874 um, and 1,255 hold cells against 1,278.
+Release 2.1 is signed off. It meets every goal: 75.32 mW against 76.5 mW,
+315,884 um of wire against 327,874 um, and 1,130 hold cells against 1,278.
 
 Runs
 ====
 
-Run clean-09 rebuilt releases 1.0, 1.1, 2.0 and 2.1 from a clean checkout of
-``c7c69dc`` with ``make signoff`` on 8 cores (71 minutes). All four
-gave SIGNOFF PASS with every project check, and the final DEFs of 1.0, 1.1 and
-2.0 kept their SHA-256 (``b4039415...``, ``2a462285...``, ``5bebb4db...``).
-2.1's final DEF (``8f818fc8...``) equals that of run compact-lp-14 in the
-working build, whose record gives the causes and trials behind it.
-``signoff run --release`` on 2.1 gave SIGNOFF PASS with 30 checks passed,
-the record among them.
+Run compact-lp-15 laid 2.1 out again with the mends in the working build, on
+8 threads. With 2.1's settings the layout had 1,332 hold cells, 295 of them on
+scan hops, so the chains are now ordered by the clock tree as in 3.0 and
+2.2, which left 1,130. Its sign-off gave SIGNOFF PASS with 29 checks passed
+and was recorded with ``--record`` for the run table. The final DEF's
+SHA-256 is ``31c6f714...``.
+
+2.1's first issue (run clean-09, ``c7c69dc``, final DEF ``8f818fc8...``)
+lacks the mends and is withdrawn. Runs compact-lp-01 to -14 hold the causes
+and trials behind 2.1's settings.
 
 What changed from 2.0
 =====================
@@ -35,7 +39,8 @@ The bench, constraints, abstract and function at the ports are 2.0's (runs
 power-01, hold-02 and compact-lp-01 to -14).
 
 * 2.1 has its own patched copy, design file and synthesis (``make
-  lp-source`` and ``make lp-synth``). Synthesis infers clock gates for banks
+  lp-source`` and ``make lp-synth``), with its own two patches and then the
+  mends. Synthesis infers clock gates for banks
   of 8 to 64 bits that load through an enable, and builds the back end's
   units apart and writes them flat under their names. ECO 1's patch is now
   named in the patch list, so 1.1 and 2.0 do not move.
@@ -61,7 +66,10 @@ power-01, hold-02 and compact-lp-01 to -14).
 * The scan re-stitch after the tree, shared with 2.0, joins a chain's new end
   below any repair buffer that also drives logic. It had rewired a gate of
   the channel store's address in a trial layout (run compact-lp-12). 2.0's
-  final DEF is unchanged by this and by the leaf order below.
+  final DEF is unchanged by this and by the leaf order below. Each chain
+  takes its leaves in the tree's order, the next leaf the one whose branch
+  parts fewest levels up, and among those the nearest (``SCAN_RESTITCH_TREE``
+  and ``SCAN_RESTITCH_NEAREST``, run compact-lp-15).
 
 Goals
 =====
@@ -72,66 +80,54 @@ estimate of the planned clock gates (1.81 mW over 38 banks). Every limit of
 the block holds unchanged.
 
 =========================================  ===================  =====================
-Goal                                       Bound                2.1 (clean-09)
+Goal                                       Bound                2.1 (compact-lp-15)
 =========================================  ===================  =====================
-Workload power                             76.5 mW              75.21 mW
-Wire length, spares included               327,874 um           318,492 um
+Workload power                             76.5 mW              75.32 mW
+Wire length, spares included               327,874 um           315,884 um
 Die area, the same outline                 28,000 um2           27,954 um2
-Hold cells                                 1,278                1,255
-Hold cells on memory inputs                under 566            476
-Spare cells, reach                         565, 20 um           637, 14.79 um
-Tap route                                  63.78 um             42.71 um
-LEF equal to 2.0's                         byte for byte        equal (clean-09)
+Hold cells                                 1,278                1,130
+Hold cells on memory inputs                under 566            500
+Spare cells, reach                         565, 20 um           637, 14.89 um
+Tap route                                  63.78 um             43.49 um
+LEF equal to 2.0's                         byte for byte        equal (compact-lp-15)
 =========================================  ===================  =====================
 
 Figures against 2.0
 ===================
 
 ====================================  ====================  ====================
-Figure                                2.0 (clean-06)        2.1 (clean-09)
+Figure                                2.0 (clean-06)        2.1 (compact-lp-15)
 ====================================  ====================  ====================
-Setup, SS (func / shift)              +37.2 / +703.7 ps     +34.8 / +766.3 ps
-Hold, FF (both modes)                 +6.0 ps               +5.7 ps
-Clock insertion, SS largest / mean    248.4 / 233.0 ps      259.4 / 237.8 ps
-Clock insertion, FF largest           145.3 ps              150.3 ps
-Clock skew, port skew                 21.6 ps, 7.0 ps       27.8 ps, 12.4 ps
-SLVT share                            10.4%                 8.8%
-IR drop, worse rail                   2.48%                 2.31%
+Setup, SS (func / shift)              +37.2 / +703.7 ps     +32.4 / +756.2 ps
+Hold, FF (both modes)                 +6.0 ps               +5.4 ps
+Clock insertion, SS largest / mean    248.4 / 233.0 ps      255.3 / 239.6 ps
+Clock insertion, FF largest           145.3 ps              148.9 ps
+Clock skew, port skew                 21.6 ps, 7.0 ps       24.5 ps, 10.7 ps
+SLVT share                            10.4%                 9.1%
+IR drop, worse rail                   2.48%                 2.33%
 Final utilization                     65.9%                 66.0%
-Cells synthesized, placed             52,196, 56,500        51,459, 56,939
-Inferred clock gates                  none                  70
-Hold cells: scan hops                 183                   286
-Hold cells: flop data inputs          280                   305
-Hold cells: memory inputs             566                   476
-Hold cells: other and ports           249                   188
-Hold cells: total                     1,278                 1,255
-Wire length                           327,874 um            318,492 um
-Power, workload                       78.68 mW              75.21 mW
-Tap route                             127.56 um             42.71 um
+Cells synthesized, placed             52,196, 56,500        51,516, 56,822
+Inferred clock gates                  none                  71
+Hold cells: scan hops                 183                   89
+Hold cells: flop data inputs          280                   397
+Hold cells: memory inputs             566                   500
+Hold cells: other and ports           249                   144
+Hold cells: total                     1,278                 1,130
+Wire length                           327,874 um            315,884 um
+Power, workload                       78.68 mW              75.32 mW
+Tap route                             127.56 um             43.49 um
 Symbol cycles, read latency           33,433, 4             33,433, 4
 ====================================  ====================  ====================
 
 Power by class
 ==============
 
-=====================================  ========  ========
-Class (mW)                             2.0       2.1
-=====================================  ========  ========
-Memories, Liberty                      25.84     25.84
-Memories, specification's estimate     21.00     21.00
-Registers, internal (clock pin)        13.21     10.44
-Registers, switching                   1.71      1.58
-Clock tree buffers                     4.74      4.38
-Clock gates                            0.07      0.12
-Logic                                  9.67      9.50
-Hold cells                             0.30      0.23
-Leakage                                2.14      2.14
-Total                                  78.69     75.21
-=====================================  ========  ========
-
-The gates took 2.77 mW off the registers' clock pins, about 1.5 mW of it from
-the writer's stage enables (run compact-lp-13), and with the gated branches
-0.36 mW off the tree, which is built of the block's BUFx12f.
+Sign-off's power of 2.1's workload (run compact-lp-15) is 75.32 mW: 48.91 mW
+in the memories (their Liberty views and the specification's estimates),
+12.01 mW in the registers, 4.66 mW in the clock tree and gates, and 9.74 mW
+in the logic. Leakage is 2.14 mW of the total. The inferred gates and the
+writer's stage enables took about 2.8 mW off the registers' clock pins
+against 2.0 (run compact-lp-13).
 
 Changes from the first layouts of 2.1
 =====================================
@@ -155,7 +151,8 @@ cells. Run compact-lp-14 found the causes on that layout and changed them:
   again.
 - The scan re-stitch takes the leaves and the flops in each leaf in the order
   of the nearest flop, which shortened the scan hops from 34.3 to 22.3 mm and
-  the wire by about 10,000 um.
+  the wire by about 10,000 um. Since the mends the leaves follow the tree
+  first (run compact-lp-15).
 
 Hand-off files
 ==============
@@ -165,15 +162,15 @@ the GDS, the LEF abstract, the timing models at SS and FF, the logical and
 physical netlists, the SPEF, stand-alone constraints of both modes, the pin
 order, the scan chains and ``spares.txt``, the list of spare cells. It fails
 if the LEF differs from one written from 2.0's final layout by the same
-script. In clean-09 it was equal byte for byte, and the views read back
-equal to the final layout and within 0.55 ps of sign-off's worst slacks in
-both modes at SS and FF. The integration notes, section Release 2.1, say what
+script. In compact-lp-15 it was equal byte for byte, and the views read back
+equal to the final layout and within 1.65 ps of sign-off's worst slacks in
+both modes at SS and FF, the largest being the hold at SS from
+``scan_in[8]``. The integration notes, section Release 2.1, say what
 changes for the SoC and how a metal-only ECO uses the spares.
 
 Open items
 ==========
 
-None stands in ``signoff/pending``. The weaknesses of 2.1, among them the
-small margin of its hold cells and the odd-antenna job that the writer proof
-leaves out, are listed in the Sandbank-SRS known weaknesses, section
-Release 2.1.
+Nothing of 2.1 stands in ``signoff/pending``. The weaknesses of 2.1, among
+them the odd-antenna job that the writer proof leaves out, are listed in the
+Sandbank-SRS known weaknesses, sections The mends and Release 2.1.

@@ -9,12 +9,15 @@ start, and at 43 taps at all but a few starts. Six engines serve every full
 group of the specification's scheduling table at any readout start. The
 function at the ports is otherwise 2.1's, ``INFO`` reads 6 engines, and the
 abstract is 2.1's: the LEF equals 2.1's byte for byte (specification, section
-Six-engine derivative).
+Six-engine derivative). 2.2 takes the mends of run mend-01 after its own four
+patches.
 
-Release 2.2 is signed off and meets every goal: setup +29.9 ps at SS, hold
-+4.3 ps at FF, 75.68 mW against 76.5 mW, 331,444 um of wire against
-336,000 um, 1,168 hold cells against 1,330 (521 on memory inputs against
-565) and 9.3% SLVT cells.
+Release 2.2 is not signed off. It meets every limit and every goal but its
+wire: 337,425 um against 336,000 um, 0.42% over, which stands open in
+``signoff/pending``, so sign-off gives SIGNOFF OPEN. The mends are not given
+up for the goal. Setup is +28.7 ps at SS and hold +4.4 ps at FF, the power
+76.38 mW against 76.5 mW, the hold cells 1,193 against 1,330 (415 on memory
+inputs against 565), and 12.7% of the cells are SLVT.
 
 Runs
 ====
@@ -22,24 +25,23 @@ Runs
 Run six-01 is the baseline with release 2.1's settings. Run six-02 resized
 the tap region and rebuilt the clock tree, and its record gives the trials on
 the hold cells. Run six-03 hung the window fetch's table gate higher and left
-the hold cells 33 over their bound. Run six-04 is the release's layout: the
-scan chains are stitched again leaf by leaf in the order of the clock tree,
-which took the hold cells on scan paths from 339 to 99. Sign-off of six-04 in
-the working build passed every check, and was recorded with ``--record`` for
-the run table.
+the hold cells 33 over their bound. Run six-04 stitched the scan chains again
+leaf by leaf in the order of the clock tree, which took the hold cells on scan
+paths from 339 to 99, and gave the settings that 2.2 keeps.
 
-Run clean-12 rebuilt releases 1.0, 1.1, 2.0, 2.1, 3.0 and 2.2 from a clean
-checkout of ``4375e58`` with ``make signoff`` on 8 cores (113 minutes). All
-six gave SIGNOFF PASS with every project check, ``signoff/pending`` is empty,
-and the final DEFs of 1.0 to 3.0 kept their SHA-256 (``b4039415...``,
-``2a462285...``, ``5bebb4db...``, ``8f818fc8...``, ``06db872f...``). 2.2's
-final DEF (``75b5d08a...``) equals that of run six-04 in the working build.
-``signoff run --release`` on 2.2 gave SIGNOFF PASS with 30 checks passed, the
-record among them.
+Run six-06 is the release's layout: six-04's settings with the mends, on
+8 threads in the working build (final DEF ``951151ac...``). Its sign-off
+passed every check but the wire goal and was recorded with ``--record`` for
+the run table. Run six-07 found the wire's growth spread over the whole
+placement, not at the nets that the mends touch, and tried a denser relaxed
+placement, a taps region under the placement density and a tree built to
+40 ps of skew, none of which routed shorter within the hold-cell bound.
 
-The layout's small picture is ``runs/layout-small-2.2.png`` (run clean-12),
-and ``runs/six-02-engines.png`` shows where each engine sits, which six-03 and
-six-04 did not change.
+2.2's first issue (run clean-12, ``4375e58``, layout of six-04, final DEF
+``75b5d08a...``) lacks the mends and is withdrawn.
+
+The layout's small picture is ``runs/six-06-layout.png`` (run six-06),
+and ``runs/six-02-engines.png`` shows where each engine sits in run six-02.
 
 What changed from 2.1
 =====================
@@ -58,9 +60,11 @@ What changed from 2.1
   framing run and ``burst`` in the short run, and fails unless ``INFO`` reads
   six engines (run probe-04). The locked bench and ``tests/cases`` are
   unchanged.
+* The mends' patches follow the four, as for 2.1.
 * Synthesis with 2.1's clock gates and exceptions (``make six-synth``), the
   new engines' peak banks kept ungated as those of engines 0 to 3 are. It adds
-  3,775 cells and 736 flops to 2.1's (``make six-units``, run six-01).
+  3,768 cells and 736 flops to 2.1's (``make six-units``, runs six-01 and
+  six-06).
 * The flow variant ``six`` (``flow/six.mk``) keeps 2.1's settings except
   four. The tap region's box on the store's west side grows until the
   region's members fill it at the placement density (``TAPS_REGION_FILL``),
@@ -74,17 +78,9 @@ What changed from 2.1
   placement, the early sign-off, the placed netlist's equivalence and the
   floorplan and chain check.
 * CI runs its parts four at a time on two threads each, in place of one
-  after another on eight. With 2.2's parts added in series it would have
-  taken about 21.5 minutes. The other way, moving the placement parts of
-  1.1's layout and of 2.0 to ``make signoff``, would leave the scripts that
-  2.0 shares with 2.1, 2.2 and 3.0 checked in CI only through the newer
-  releases, and a change that breaks 2.0 alone would show only in the next
-  clean run. Side by side, CI took 8 min 52 s from a fresh clone of
-  ``f9286dd`` beside the clean run clean-11 and 9 min 50 s at ``4375e58``
-  beside clean-12, against 17 min 14 s in series for the five releases
-  before 2.2 (run clean-10). Inside each part the
-  flow's stage goals run one at a time, since a parallel make had started a
-  floorplan beside the synthesis import that it reads.
+  after another on eight, and inside each part the flow's stage goals run
+  one at a time, since a parallel make had started a floorplan beside the
+  synthesis import that it reads.
 
 Goals
 =====
@@ -94,51 +90,55 @@ project's checks before 2.2's first sign-off run. Their bases are in the
 specification, section Six-engine derivative.
 
 =========================================  ===================  ======================
-Goal                                       Bound                2.2 (six-04)
+Goal                                       Bound                2.2 (six-06)
 =========================================  ===================  ======================
-Setup at SS, hold at FF, both modes        at least 0           +29.9 ps, +4.3 ps
-Workload power                             76.5 mW              75.68 mW
-Wire length, spares included               336,000 um           331,444 um
-Hold cells                                 1,330                1,168
-Hold cells on memory inputs                565                  521
-SLVT share of cells                        28%                  9.3%
-Clock insertion at SS, skew                350 ps, 40 ps        271.6 ps, 33.0 ps
-Spare cells, reach                         565, 20 um           637, 14.91 um
-Tap route                                  63.78 um             44.09 um
+Setup at SS, hold at FF, both modes        at least 0           +28.7 ps, +4.4 ps
+Workload power                             76.5 mW              76.38 mW
+Wire length, spares included               336,000 um           **337,425 um, missed**
+Hold cells                                 1,330                1,193
+Hold cells on memory inputs                565                  415
+SLVT share of cells                        28%                  12.7%
+Clock insertion at SS, skew                350 ps, 40 ps        270.1 ps, 34.7 ps
+Spare cells, reach                         565, 20 um           637, 14.94 um
+Tap route                                  63.78 um             46.18 um
 Die area, the same outline                 28,000 um2           27,954 um2
-LEF equal to 2.1's                         byte for byte        equal (clean-12)
+LEF equal to 2.1's                         byte for byte        equal (six-07)
 =========================================  ===================  ======================
 
 Figures against 2.1
 ===================
 
 ====================================  ====================  ====================
-Figure                                2.1 (clean-09)        2.2 (six-04)
+Figure                                2.1 (compact-lp-15)   2.2 (six-06)
 ====================================  ====================  ====================
 Window engines                        4                     6
-Setup, SS (func / shift)              +34.8 / +766.3 ps     +29.9 / +746.5 ps
-Hold, FF (both modes)                 +5.7 ps               +4.3 ps
-Clock skew, port skew                 27.8 ps, 12.4 ps      34.0 ps, 18.3 ps
-SLVT share                            8.8%                  9.3%
-IR drop, worse rail                   2.31%                 2.34%
-Cells synthesized, placed             51,459, 56,939        55,234, 60,599
-Hold cells: scan hops                 286                   99
-Hold cells: flop data inputs          305                   350
-Hold cells: memory inputs             476                   521
-Hold cells: other and ports           188                   198
-Wire length                           318,492 um            331,444 um
-Power, workload                       75.21 mW              75.68 mW
-Clock power (sign-off)                4.50 mW               4.85 mW
+Setup, SS (func / shift)              +32.4 / +756.2 ps     +28.7 / +746.0 ps
+Hold, FF (both modes)                 +5.4 ps               +4.4 ps
+Clock skew, port skew                 24.5 ps, 10.7 ps      22.9 ps, 11.3 ps
+SLVT share                            9.1%                  12.7%
+IR drop, worse rail                   2.33%                 2.35%
+Cells synthesized, placed             51,516, 56,822        55,284, 61,083
+Hold cells: scan hops                 89                    97
+Hold cells: flop data inputs          397                   585
+Hold cells: memory inputs             500                   415
+Hold cells: other and ports           144                   96
+Wire length                           315,884 um            337,425 um
+Power, workload                       75.32 mW              76.38 mW
+Clock power (sign-off)                4.66 mW               5.00 mW
 Symbol cycles, read latency           33,433, 4             33,433, 4
 ====================================  ====================  ====================
 
-In the comb-4 workload engines 4 and 5 draw 0.039 and 0.041 mW, as much as
-engine 3 (0.037 mW), which that workload seldom takes, against 0.061 to
-0.168 mW for engines 0 to 2 (run six-04). Of the 0.47 mW over 2.1, 0.35 mW is
-the clock, with the tree built to 30 ps of skew.
+In the comb-4 workload engines 4 and 5 draw 0.036 and 0.039 mW, as much as
+engine 3 (0.038 mW), which that workload seldom takes, against 0.063 to
+0.170 mW for engines 0 to 2 (sign-off's power by instance, run six-06). Of
+the 1.05 mW over 2.1, 0.34 mW is the clock, with the tree built to 30 ps of
+skew.
 
 Open items and weaknesses
 =========================
 
-* Nothing of 2.2 stands in ``signoff/pending``. Its weaknesses are in the
-  known weaknesses, section Release 2.2.
+* The wire goal stands in ``signoff/pending``, with six-06's figure and the
+  three changes of six-07. The hand-off views of six-06 read back equal to
+  the layout and within 0.32 ps of sign-off's worst slacks in both modes at
+  SS and FF (run six-07). Its weaknesses are in the known weaknesses,
+  sections The mends and Release 2.2.

@@ -5,15 +5,15 @@ Sandbank-SRS release 3.0
 Release 3.0 is the 1.2 GHz speed grade of release 2.1, for the SoC's higher
 grade. Its core clock runs at 833 ps instead of 943 ps, with the port budgets
 of the core clock as the specification's shares of the period. The function
-at the ports is 2.1's (the frozen RTL with ECO 1's patch and the writer's
-stage enables, and the same bench), and the abstract is 2.1's: the LEF equals
+at the ports is 2.1's (the frozen RTL with ECO 1's patch, the writer's stage
+enables and the mends, and the same bench), and the abstract is 2.1's: the LEF equals
 2.1's byte for byte, so 3.0 goes into the same slot as 2.1 and 2.0
 (specification, section 1.2 GHz grade). Release 2.1 stays the part for
 1.06 GHz.
 
-Release 3.0 is issued again with three mends of the frozen RTL, which no
-other release carries (run mend-01, and the interface document, introduction).
-A CONFIG write now also waits while the group at the input holds its slot, a
+Release 3.0 is issued again with three mends of the frozen RTL, which
+releases 1.1, 2.1 and 2.2 now take too (run mend-01). Its copy is 2.1's, with
+the same patches in the same order. A CONFIG write now also waits while the group at the input holds its slot, a
 group start's slot pick and configuration reads no longer count towards a
 flush, and the core reset no longer reaches the enables of the configuration
 and sine-table memories through logic. The mends came with a new synthesis and
@@ -21,8 +21,8 @@ layout, whose scan chains are ordered by the clock tree as in 2.2 (run
 fast-03). It is signed off from a clean checkout (run clean-13), with every
 goal met: setup +27.3 ps at SS, hold +6.8 ps at FF, 82.44 mW against
 85.0 mW, 322,684 um of wire against 327,874 um, 14.6% SLVT cells, and 1,181
-hold cells against 1,278. The first issue (run clean-10) carries the three
-faults.
+hold cells against 1,278. The first issue (run clean-10) lacks the mends and
+is withdrawn.
 
 Runs
 ====

@@ -771,8 +771,8 @@ whose busy bits the sequencer sets, is the shift amount of the busy-mask update
 in the result sender on every cycle. Hardware shifts a run of zero busy bits
 to zero whatever the amount, but in four-state simulation of the RTL an
 unknown shift amount leaves the whole busy mask unknown, and the first group
-start then waits for good. Release 1.1 (ECO 1) resets ``busy_set_u0`` to 0 with
-the core reset, and changes nothing else.
+start then waits for good. ECO 1's patch, which releases 1.1, 2.1, 3.0 and
+2.2 take, resets ``busy_set_u0`` to 0 with the core reset.
 
 ============  ========  =====================================================
 Reset         Minimum   Clears
@@ -1156,7 +1156,7 @@ Release 2.1 is a layout release of the compact derivative for the same slot.
 Its abstract is 2.0's: the ports, pin shapes and order, the outline, the LEF
 (byte for byte) and the supply points do not change, and neither does the
 function at the ports, which is 1.1's. One RTL patch after ECO 1's gives the
-result writer's pipeline stage enables (below), so its internal registers hold
+result writer's pipeline stage enables (below), and the mends follow it, so its internal registers hold
 where 1.1's load values that nothing reads. It draws less power, places the
 back end by the data flow, and carries spare cells for metal-only ECOs. The sections on 2.0 above
 hold for 2.1 except where this section says otherwise.
@@ -1225,8 +1225,8 @@ the done-slot selects ``engine1`` to ``engine4``, the masks and the strobes
 stay clocked. The channel pair and the slot of a retired job load only with
 their strobes (``chan_write``, ``inflight_dec``), since the channel store and
 the slot counters read them only then. Synthesis then infers the stages' gates
-like any other bank's. The patch is applied to 2.1's copy of the RTL only;
-1.1 and 2.0 keep ECO 1's patch alone.
+like any other bank's. The patch is applied to the copies of 2.1, 3.0 and 2.2;
+1.1 takes ECO 1's patch and the mends alone.
 
 Placement by data flow
 ----------------------
@@ -1415,10 +1415,8 @@ lists the spares of the final layout for the hand-off and fails if fewer than
 Release 3.0 is release 2.1 with the core clock at 833 ps (1.2 GHz), for the
 SoC's higher speed grade. It goes into the same slot: the ports, pin shapes and
 order, the outline and the supply points are 2.1's, and its LEF must equal
-2.1's byte for byte. The function at the ports is 2.1's with the mends of the
-configuration-slot hold, the idle count at a group start and the memory
-enables in reset (interface document, introduction), from the frozen RTL with
-2.1's two patches and the mends' patch, and the bench runs at 833 ps. 2.1 stays the part for
+2.1's byte for byte. The function at the ports is 2.1's, from the frozen RTL
+with 2.1's patches, the mends among them, and the bench runs at 833 ps. 2.1 stays the part for
 1.06 GHz, because 3.0's netlist run at 943 ps would draw more than 2.1's goal.
 
 At 943 ps the comb-4 workload symbol takes 33,433 cycles, 31.5 us of the
@@ -1523,7 +1521,7 @@ and whole groups. The function at the ports is otherwise 2.1's, and ``INFO``
 reads 6 in bits 11:8.
 
 The count is the top's default parameter in 2.2's own patched copy, a third
-named patch after 2.1's two, because sign-off's bench overrides no parameter
+named patch after 2.1's own two and ahead of the mends, because sign-off's bench overrides no parameter
 and its equivalence compares the netlist with the design's RTL. Synthesis, the
 bench, coverage, mutants, the four-state runs and equivalence all read that
 copy. The ports, pin shapes and order, the outline and the supply points are

@@ -2,43 +2,56 @@
 Sandbank-SRS known weaknesses
 =============================
 
-Releases 1.0 to 3.0 of Sandbank-SRS meet every limit of the specification
-and every goal of their own, and nothing stands in ``signoff/pending``. What
-follows is what their checks leave uncertain, show only in part or meet by a
-small margin, listed under the release that brought it, each with the run
-that shows it. A weakness stands in every later release unless it says
-otherwise.
+Releases 1.1, 2.1 and 3.0 of Sandbank-SRS meet every limit of the
+specification and every goal of their own. Release 2.2 meets every limit and
+misses its wire goal by 0.42%, which stands in ``signoff/pending`` (section
+Release 2.2). Releases 1.0 and 2.0 are withdrawn (section Withdrawn
+releases), and their sections stay for the weaknesses that the later
+releases share. What follows is what the checks leave uncertain, show only in
+part or meet by a small margin, listed under the release that brought it,
+each with the run that shows it. A weakness stands in every later release
+unless it says otherwise.
 
-Releases 1.0 to 2.2
-===================
+Withdrawn releases
+==================
 
-Releases 1.0, 1.1, 2.0, 2.1 and 2.2 carry three faults of the frozen RTL
-that release 3.0 mends with a patch of its own (run mend-01). They are not
-issued again. 2.2 with the mends was laid out, but that layout missed 2.2's
-wire goal, 337,425 um against 336,000 um (run six-05).
+Releases 1.0 and 2.0 carry three faults of the frozen RTL that releases 1.1,
+2.1, 3.0 and 2.2 mend (run mend-01), and 1.0 also the unreset
+``busy_set_u0`` that 1.1 mends. Neither is signed off any longer, and they
+must not be used. Release 1.1 takes 1.0's place in the present slot with the
+same abstract, and release 2.1 takes 2.0's in the smaller slot with a LEF
+equal to 2.0's.
 
 - A CONFIG high-half write waits only while its slot has transforms in
-  flight. A pause inside a group long enough for the flush to retire the
-  group's transforms, or a group start that has read its words and waits for
-  busy users, leaves that count at zero, and the write completes. The rest of
-  the group is then measured with the new window start while its first
-  transforms used the old one, and the user's result word adds both. A write
-  can also land between a group start's configuration reads.
-- The cycles of a group start's slot pick and configuration reads count as
-  idle, so a gap of fewer than 32 cycles at the port before a group start can
-  start a flush of 256 cycles: from 26 cycles before a group start of one
-  configuration word, 21 of six words and 15 of twelve. A comb-4 symbol with
-  short gaps before its group starts can then miss the symbol time.
+  flight, so the rest of a group can be measured with a new window start
+  while its first transforms used the old one, and a write can land between
+  a group start's configuration reads.
+- A group start's slot pick and configuration reads count as idle cycles, so
+  a gap of 15 to 31 cycles at the port before a group start can start a flush
+  of 256 cycles.
 - The enables of the configuration and sine-table memories take the core
-  reset through logic, so the reset's asynchronous assertion can fall inside
-  a memory's setup and hold window at the edge of a write and leave the word
-  partly written, while the access is still acknowledged. Nothing shows the
-  corrupted word.
+  reset through logic, so a write presented at the edge where the reset
+  asserts can leave the word partly written.
 
-Software avoids the first fault by writing a slot only after the last group
-that uses it has ended, and the second by sending each symbol back to back.
-The third has no workaround other than loading the configuration words and
-the sine table again after every core reset.
+The mends
+=========
+
+These hold for every release that takes the mends: 1.1, 2.1, 3.0 and 2.2.
+
+- A group lets go of its configuration slot once the input buffer has stayed
+  empty for 8,192 cycles. A full comb-2 symbol leaves 6,676 cycles of gaps at
+  943 ps and 11,348 at 833 ps, and a lighter symbol more, so a source that
+  pauses that long inside a group, while software rewrites the group's slot,
+  gets a group measured on two configurations (run mend-01, design review
+  case MR-6).
+- The mends' bench cases lengthen the slots and backpressure runs, and
+  sign-off notes the bench's runs at 44 to 51 s in all, over the 40 s past
+  which its gate-level and mutant checks slow down (run mend-01).
+- ``make mend-cases`` shows that the two bench runs with the mends' cases
+  fail on each release's chain without the RTL mend. The third mend, the
+  memory enables in reset, cannot be shown in simulation without delays and
+  rests on the reset path report of each final netlist
+  (``scripts/reset_memory_paths.tcl``).
 
 Release 1.0
 ===========
@@ -95,6 +108,15 @@ Release 1.0
 Release 1.1
 ===========
 
+- The hold slack at FF is +0.7 ps in both modes, from
+  ``u_back.u_chan.write_data1[18]`` to the write data of channel store memory
+  4 (run present-01). The block's flow repairs hold to 5 ps, and the routing
+  after its last repair took the rest. A later layout of 1.1 can miss hold
+  there, and only sign-off shows it.
+- 1.1 keeps the block's own flow, whose chains are stitched by location after
+  placement and not again after the tree, so 2,179 of its 3,213 hold cells
+  sit on scan hops (run present-01). 1.1 has no hold-cell goal, and the cells
+  cost area and leakage only.
 - Four-state simulation of the final netlist does not show the ECO's fix.
   The 1.0 netlist passes all twelve bench runs in four states with the kit's
   cell models too, because its shifter gives 0 for zero busy bits whatever
@@ -127,15 +149,22 @@ Release 2.0
 Release 2.1
 ===========
 
-- The hold cells meet their bound by 23 (run clean-09). Between trial
-  layouts that differed only slightly the count moved by 200 to 500 (run
-  compact-lp-14), so a later layout change can put it over again. Of the
-  fall from 1,674, the merged delay cells account for about 130 cells (131
-  runs merged in the kept layout) and lower the count, not the delay that the
-  paths need. The rest came from fewer gated leaves and ungated port banks.
-- The nearest-flop re-stitch puts the leaves in another order than the
-  column course, and its scan hops took about 70 hold cells more than with
-  the old order on the same placement (run compact-lp-14).
+- The hold cells meet their bound by 148: 1,130 against 1,278 (run
+  compact-lp-15), of which 500 on memory inputs against 565. The layout with
+  the mends and the nearest-flop re-stitch had 1,332, and ordering the chains
+  by the clock tree, as in 3.0 and 2.2, took the scan hops from 295 to 89.
+  Between trial layouts that differed only slightly the count moved by 200
+  to 500 (run compact-lp-14), so a later layout change can put it over again.
+  Of the fall from 1,674 in compact-lp-13, the merged delay cells account
+  for about 130 cells and lower the count, not the delay that the paths need.
+- The chains' order by the clock tree has the weaknesses that section
+  Release 2.2 gives for it: it is decided on the tree as built, and it makes
+  the scan hops longer.
+- 2.1's hand-off views read the hold at SS from ``scan_in[8]`` 1.65 ps more
+  optimistic than sign-off in both modes (run compact-lp-15), inside the
+  hand-off check's 2 ps. The stand-alone constraints name one reference pin
+  a port budget for both corners, while sign-off picks one at each corner.
+  Hold at FF, the tighter corner, agrees exactly.
 - The list of banks that keep their multiplexers comes from run power-01's
   estimate on 2.0's layout and workload activity, and it was not estimated
   again on 2.1's. The tree of BUFx12f alone draws about 1.0 mW more than with
@@ -198,26 +227,25 @@ Release 3.0
 - The power stands 2.56 mW under its bound of 85.0 mW (run fast-03), and
   about 1.4 mW of 3.0's power is the closure's cost over 2.1 scaled to
   833 ps (runs power-01 and clean-10).
-- A group lets go of its configuration slot once the input buffer has stayed
-  empty for 8,192 cycles. A full comb-2 symbol leaves 11,348 cycles of gaps
-  at 833 ps and a lighter symbol more, so a source that pauses that long
-  inside a group, while software rewrites the group's slot, gets a group
-  measured on two configurations (run mend-01, design review case MR-6).
 - 3.0's bench reaches 99.92% of lines and 99.90% of branches (run
   clean-13). The branch not taken is the register sequencer's return to idle
   when the synchronised request falls in its read-data cycle (``srs_regs``,
-  state ``RDATA``), which the benches of 1.0 to 2.2 take.
+  state ``RDATA``), which the benches of 1.1, 2.1 and 2.2 take at 943 ps.
   No 3.0 run cuts a register read in that one cycle, so a fault there would
   be seen by no bench run of 3.0.
-- The mends' bench cases lengthen the slots and backpressure runs to 5 to 7 s
-  each, and sign-off notes the bench's runs at 44 to 51 s in all, over the
-  40 s past which its gate-level and mutant checks slow down (run mend-01).
 
 Release 2.2
 ===========
 
-- The hold cells meet their bound by 162: 1,168 against 1,330 (run six-04),
-  of which 521 on memory inputs against 565. Hold repair after global routing
+- The wire misses 2.2's goal by 1,425 um, 337,425 um against 336,000 um
+  (runs six-06 and six-07), and the goal stands open in ``signoff/pending``,
+  so 2.2 is not signed off. The layout before the mends met it with
+  331,444 um. The mends add 50 cells on the west side, and the placement's
+  wire grew by 2.3% over the whole die, not at their nets. A denser relaxed
+  placement, a taps region under the placement density and a tree built to
+  40 ps of skew each routed no shorter within the hold-cell bound.
+- The hold cells meet their bound by 137: 1,193 against 1,330 (run six-06),
+  of which 415 on memory inputs against 565. Hold repair after global routing
   pads the ends that meet hold narrowly, and which ends those are follows the
   skew between the tree's branches, so the count moved from 1,168 to 1,823
   between 2.2's layouts. The scan chains' order by the clock tree took the
@@ -230,27 +258,22 @@ Release 2.2
   hops 1,472 um longer. The worst hold slack fell from +6.6 to +4.3 ps at
   FF, on the path from ``scan_in[8]`` to the first flop of the register
   clock's chain (run six-04).
-- 2.2's hand-off views read the hold at SS from ``scan_in[8]`` 1.83 ps more
-  optimistic than sign-off (run clean-12), inside the hand-off check's 2 ps.
-  The stand-alone constraints name one reference pin a port budget for both
-  corners, while sign-off picks one at each corner. Hold at FF, the tighter
-  corner, agrees exactly.
 - The gate step of 2.2 keeps the table's registers within the full 40 ps of
   skew on the placement estimate, with nothing kept back for routing, and the
-  final layout spreads its clock pins over 33.0 ps. A later layout whose routed
+  final layout spreads its clock pins over 34.7 ps (run six-06). A later layout whose routed
   tree spreads wider than its estimate can fail the skew check of
   ``make signoff``, which is the guard that stands behind it. The step finds
   its gates by instance name and stops the flow if a name changes.
 - The tree is built to 30 ps of skew for 2.2 alone, which costs about
   0.9 mW of clock power against 2.2's baseline (runs six-01 and six-03). The
-  power meets its bound by 0.82 mW (run six-04).
+  power meets its bound by 0.12 mW (run six-06), so a later layout can miss
+  it.
 - Synthesis added 3,775 cells and 736 flops to 2.1's (run six-01), above the
   2,000 to 2,800 cells that the plan expected, because 2.1's synthesis builds
   each engine of 1,288 to 1,303 cells and the scheduler's and writer's
   selection among six engines adds about 1,000 more. The wire goal's basis
   counted about 3,000 added cells, so at 2.1's mean wire per cell it leaves
-  about 3,600 um less than the cells that were added would take. The wire
-  meets it by 4,556 um (run six-04).
+  about 3,600 um less than the cells that were added would take.
 - The writer's stuck stage 3 tag, a listed survivor at four engines, changes
   the results at six, and only the ``burst`` case catches it, through one of
   its four groups; a change of the writer's pick timing by a cycle could let

@@ -36,6 +36,7 @@ clean-05    ``4dc096f``        ``1bcdd76``  sign-off, 1.1   +40.1     0.0       
 compact-01  ``900fd64``        ``1bcdd76``  sign-off, 2.0   +29.3     0.0       +6.6        1         0        198.0 x 141.4  52,212 / 56,854 [#d]_
 compact-02  ``3cfdec6``        ``1bcdd76``  sign-off, 2.0   +37.2     0.0       +6.0        0         0        198.0 x 141.2  52,212 / 56,500 [#d]_
 clean-06    ``747ee96``        ``1bcdd76``  sign-off, 2.0   +37.2     0.0       +6.0        0         0        198.0 x 141.2  52,212 / 56,500 [#d]_
+present-01  ``64266bd``        ``1bcdd76``  sign-off, 1.1   +36.5     0.0       +0.7        3         0        211.2 x 151.4  53,197 / 59,210 [#p]_
 ==========  =================  ===========  ==============  ========  ========  ==========  ========  =======  =============  ======================
 
 .. [#n] Synthesized cells as ``scripts/cell_count.py`` counts them, the 16 memories
@@ -56,6 +57,8 @@ clean-06    ``747ee96``        ``1bcdd76``  sign-off, 2.0   +37.2     0.0       
    record, which had no row of the new configuration yet. Hold cells by
    ``scripts/hold_cells.py``: 1,317 in compact-01 and 1,278 in compact-02, against 3,740 in
    clean-05 (run record hold-01).
+.. [#p] Release 1.1 laid out again: the RTL is 1.0's with ECO 1's patch and the mends,
+   synthesized anew and laid out with the block's settings on 1.0's die and core.
 .. [#r] The first commit that holds every input of the route-05 layout (RTL, constraints,
    synthesis script and flow scripts). clean-01 rebuilt it from a clean checkout of a
    later commit with the same inputs, and its final DEF equals route-05's byte for byte.
@@ -69,7 +72,10 @@ into the Makefile and their checks were tightened.
 eco1-01 made ECO 1 on the clean-03 layout and signed it off. clean-04 rebuilt 1.0 and
 ECO 1 from a clean checkout, and both sign-off runs passed, but the ECO's
 insertion check failed for want of its build folder. clean-05, at the release
-commit of 1.1, repeated it with that fixed (their run records).
+commit of 1.1, repeated it with that fixed (their run records). present-01
+laid 1.1 out again with the mends of run mend-01, and its sign-off was
+recorded for the run table; 1.0 and ECO 1's layout, which lack the mends,
+are withdrawn.
 route-02's sign-off run failed on the grid's via stacks, the drop and the scan
 ports' budgets. route-04 (three hookups of the memory clock gates) was judged
 on the flow's figures alone and not kept.
@@ -140,6 +146,7 @@ compact-lp-13  ``09873fe``  sign-off, 2.1   +39.2     0.0       +5.5       0    
 clean-08       ``673dc93``  sign-off, four  +39.2     0.0       +5.5       0         0    51,117 / 56,679
 compact-lp-14  ``d2c4b13``  sign-off, 2.1   +34.8     0.0       +5.7       0         0    51,459 / 56,939
 clean-09       ``c7c69dc``  sign-off, four  +34.8     0.0       +5.7       0         0    51,459 / 56,939
+compact-lp-15  ``64266bd``  sign-off, 2.1   +32.4     0.0       +5.4       3         0    51,516 / 56,822
 =============  ===========  ==============  ========  ========  =========  ========  ===  ===============
 
 Runs 04 to 08 were made with settings that the commit named was about to
@@ -152,8 +159,10 @@ changes that ``25aa12f`` and ``909c105`` committed; compact-lp-13 adds the
 writer's stage enables (``09873fe``), and compact-lp-14 the changes of ``4ecddd8``
 and ``d2c4b13`` at the causes of the hold cells and the wire, the first layout of
 2.1 that signed off. The clean-07, clean-08 and clean-09 rows give 2.1's figures of those runs;
-1.0, 1.1 and 2.0 came out as in clean-06. All of 2.1's routed runs are on
-release 2.0's outline (197.964 x 141.21 um).
+1.0, 1.1 and 2.0 came out as in clean-06. compact-lp-15 lays 2.1 out again
+with the mends and its chains ordered by the clock tree, and its sign-off was
+recorded for the run table. All of 2.1's routed runs are on release 2.0's
+outline (197.964 x 141.21 um).
 
 Release 3.0's runs, the 1.2 GHz grade (flow variant ``fast``), and the
 rebuild of 2.1 with clock gates from 4 bits. Overflow is the global router's
@@ -202,6 +211,7 @@ six-04          ``ab925b5``  sign-off, 2.2    +29.9     0.0       +4.3       2  
 clean-12        ``4375e58``  sign-off, six    +29.9     0.0       +4.3       2         0        55,234 / 60,599
 six-05          ``a87f326``  layout, 2.2      not run   not run   not run    not read  not run  55,234 / not read
 six-06          ``dac240a``  sign-off, 2.2    +28.7     0.0       +4.4       5         0        55,284 / 61,099
+six-07          ``64266bd``  sign-off, 2.2    +28.7     0.0       +4.4       5         0        55,284 / 61,083
 ==============  ===========  ===============  ========  ========  =========  ========  =======  ===============
 
 six-01 is the baseline, release 2.1's settings with the region cap lifted.
@@ -214,5 +224,8 @@ the scan chains by the clock tree and meets the hold-cell bound; its sign-off
 was recorded for the run table. clean-12 rebuilt all six releases again, and
 every one signed off with 1.0 to 3.0 unchanged and 2.2 equal to six-04.
 six-05 and six-06 lay 2.2 out with the mends of run mend-01. six-06 met every
-check but the wire goal, 337,425 um against 336,000 um, so 2.2 was not
-issued again and stays as in six-04.
+check but the wire goal, 337,425 um against 336,000 um. six-07 issued 2.2 with
+the mends on six-06's layout, which its settings give again (its sign-off
+counts 16 cells fewer on the same DEF), with the wire goal open in
+``signoff/pending``; its three trials at the wire's cause, in a scratch build,
+are in its record.

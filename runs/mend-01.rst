@@ -128,7 +128,7 @@ Review of the mend
 ------------------
 
 The first form of the hold counted cycles without a take. A review of the
-rules and the patch (design review, section Mends of release 3.0)
+rules and the patch (design review, section Mends of the frozen RTL)
 showed in simulation that this count stayed saturated after a stop, so the
 next group start held nothing, and that a group start waiting more than 8,192
 cycles for busy users lost its hold. The count now runs only while the input

@@ -238,6 +238,8 @@ check-floorplan: $(RESULTS)/3_place.odb
 # The frozen RTL and bench are copied and ECO 1's patch applied to the copy. The
 # patched copy is synthesised for the equivalence checks, and the change itself is made on
 # the routed 1.0 database by flow/eco1.tcl, then reported and streamed as a flow variant.
+# That layout was release 1.1's first issue and is withdrawn; the copy's synthesis is still
+# the netlist that 2.0's layout starts from.
 ECO := eco1
 ECO_DIR := $(BUILD_DIR)/$(ECO)
 ECO_SOURCES := $(ECO_DIR)/src
@@ -506,7 +508,8 @@ ci-present: design-present early-present $(EQ_DIR)/present_place.pass check-floo
 
 # Compact derivative (release 2.0)
 # Release 1.1's function, from the patched RTL's netlist, on the smaller outline of
-# flow/compact.mk. The stages follow the block's own, each saved as the flow variant
+# flow/compact.mk. 2.0 is withdrawn, and its final layout is built as the abstract that 2.1
+# keeps. The stages follow the block's own, each saved as the flow variant
 # compact, and a stage reruns when its inputs' content changes.
 COMPACT := compact
 COMPACT_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/$(COMPACT)
@@ -641,14 +644,13 @@ ci-compact: design-compact early-compact $(EQ_DIR)/compact_place.pass check-floo
 
 # Power-recovered derivative (release 2.1)
 # Release 2.0's abstract and function with inferred clock gates, the back end placed by the
-# data flow and spare cells. It takes a patched copy of its own, with every patch in eco/,
-# its own design file and synthesis, and its stages are saved as the flow variant compact_lp.
+# data flow and spare cells. It takes a patched copy of its own, with its own two patches
+# and then the mends, its own design file and synthesis, and its stages are saved as the flow variant compact_lp.
 LP := compact_lp
 LP_DIR := $(BUILD_DIR)/$(LP)
 LP_SOURCES := $(LP_DIR)/src
 # Release 2.1's own patches, named, so that a later patch in eco/ leaves 2.1 where it is
 LP_OWN_PATCHES := eco/0001-reset-busy-set-u0.patch eco/0002-writer-stage-enables.patch
-
 LP_PATCHES := $(LP_OWN_PATCHES) $(MEND_PATCHES)
 LP_RTL := $(addprefix $(LP_SOURCES)/,$(RTL_SOURCES))
 LP_SYNTH_DIR := $(LP_DIR)/synth

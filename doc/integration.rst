@@ -465,18 +465,17 @@ speed grade (Sandbank-SRS release 3.0 notes). It fits the same slot as 2.1
 and 2.0: its LEF is 2.1's byte for byte, so the outline, pin shapes, layers
 and order, the M8 straps and the M9 supply pins, and the supply bumps do not
 change. ``make handoff`` fails if the LEF differs from one written from 2.1's
-final layout by the same script. The function at the ports is 2.1's with
-three mends (interface document, introduction). The GDS,
+final layout by the same script. The function at the ports is 2.1's, the
+mends included. The GDS,
 both netlists, the SPEF, the timing models, the scan chains, the spare list
 and both modes' stand-alone constraints are new, and the models and
 constraints are written from the grade's constraints at 833 ps.
 
-Release 3.0 was issued again with three mends (interface document,
-introduction). Its ports, pins and abstract did not change, and every hand-off
-file is new. The second issue's views were read back equal to its final
-layout, its LEF equals 2.1's byte for byte, and timed alone they are within
-0.16 ps of sign-off's worst slacks in both modes at SS and FF (run
-clean-13).
+Release 3.0 was issued again with the mends of run mend-01. Its ports, pins
+and abstract did not change, and every hand-off file is new. The second
+issue's views were read back equal to its final layout, its LEF equals 2.1's
+byte for byte, and timed alone they are within 0.16 ps of sign-off's worst
+slacks in both modes at SS and FF (runs clean-13 and clean-14).
 
 The register clock stays at 200 MHz and the shift clocks at 100 MHz. The
 core clock's port budgets are the specification's shares of the period, so

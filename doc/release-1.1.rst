@@ -29,8 +29,12 @@ equals 1.0's byte for byte.
 script ``flow/eco1.tcl`` and configuration ``signoff/sandbank_srs_eco1.toml``
 stay in the tree and run at ``d7fc692`` (run clean-13).
 
-Release 1.1 is signed off: SIGNOFF PASS with 29 checks passed (run
-present-01).
+Release 1.1 is signed off. Run present-01 made its layout in the working
+build and recorded its sign-off. Run clean-14 rebuilt it from a clean
+checkout of ``3f29127`` with ``make signoff`` on the same final DEF
+(``ed4efdde...``): SIGNOFF PASS with 30 checks passed, the record among
+them, and every project check passed. ``signoff run --release`` gave SIGNOFF
+PASS with 30.
 
 Results
 =======

@@ -28,6 +28,11 @@ scan hops, so the chains are now ordered by the clock tree as in 3.0 and
 and was recorded with ``--record`` for the run table. The final DEF's
 SHA-256 is ``31c6f714...``.
 
+Run clean-14 rebuilt 2.1 from a clean checkout of ``3f29127`` with ``make
+signoff`` on the same final DEF: SIGNOFF PASS with 30 checks passed, the
+record among them, and every project check passed. ``signoff run
+--release`` gave SIGNOFF PASS with 30.
+
 2.1's first issue (run clean-09, ``c7c69dc``, final DEF ``8f818fc8...``)
 lacks the mends and is withdrawn. Runs compact-lp-01 to -14 hold the causes
 and trials behind 2.1's settings.

@@ -37,6 +37,11 @@ placement, not at the nets that the mends touch, and tried a denser relaxed
 placement, a taps region under the placement density and a tree built to
 40 ps of skew, none of which routed shorter within the hold-cell bound.
 
+Run clean-14 rebuilt 2.2 from a clean checkout of ``3f29127`` with ``make
+signoff`` on the same final DEF: SIGNOFF OPEN, 29 checks passed and the
+goals open on the wire alone, and every project check passed. ``signoff run
+--release`` was not run, since an open item bars a release.
+
 2.2's first issue (run clean-12, ``4375e58``, layout of six-04, final DEF
 ``75b5d08a...``) lacks the mends and is withdrawn.
 

@@ -29,6 +29,11 @@ Runs
 
 The second issue:
 
+Run clean-14 rebuilt 3.0 from a clean checkout of ``3f29127``, where 3.0's copy
+became 2.1's with the same patches in the same order. The final DEF stayed
+``92751379...``, ``make signoff`` gave SIGNOFF PASS with 30 checks passed and
+every project check, and ``signoff run --release`` gave SIGNOFF PASS with 30.
+
 Run clean-13 rebuilt all six releases from a clean checkout of ``e0214e7``
 with ``make signoff`` on 8 cores, where 3.0 failed its record check alone:
 the bench's figure for the workload with gaps was not yet in the run table.
@@ -202,13 +207,15 @@ GDS, the LEF abstract, the timing models at SS and FF at 833 ps, the logical
 and physical netlists, the SPEF, stand-alone constraints of both modes written
 from the grade's constraints, the pin order, the scan chains and
 ``spares.txt``. It fails if the LEF differs from one written from 2.1's final
-layout by the same script. In clean-10 it was equal byte for byte, and the views read back equal to the final layout and within 0.66 ps of sign-off's worst slacks in both modes at SS and FF. The integration notes, section
+layout by the same script. In clean-14 it was equal byte for byte, and the
+views read back equal to the final layout and within 0.16 ps of sign-off's
+worst slacks in both modes at SS and FF. The integration notes, section
 Release 3.0, say what changes for the SoC.
 
 Open items
 ==========
 
-None stands in ``signoff/pending``. The weaknesses of 3.0, among them the
-margins of its hold cells and of setup in the twiddle multipliers, are listed
-in the Sandbank-SRS known weaknesses, section Release 3.0. Those of 2.1 stand
-for 3.0 too.
+Nothing of 3.0 stands in ``signoff/pending``. The weaknesses of 3.0, among
+them the margins of its hold cells and of setup in the twiddle multipliers,
+are listed in the Sandbank-SRS known weaknesses, sections The mends and
+Release 3.0. Those of 2.1 stand for 3.0 too.

@@ -71,7 +71,9 @@ Release 1.0
   same order in all twelve runs, at most 3 cycles later, and ends the
   workload's symbol at 33,436 cycles against 33,433 (run probe-01). The
   specification bounds no result latency. The bench keeps the reasoning next
-  to the runs concerned.
+  to the runs concerned. Both survive in 1.1 (run present-01). Sign-off
+  draws other mutants for 2.1, 3.0 and 2.2, among which the first is the one
+  survivor.
 - Three engines would come nearest the 50,000-cell estimate (50,728 cells),
   but would not serve a full comb-4 group at every readout start, so
   ``N_ENGINES`` is 4 (run place-01, specification, section Size).

@@ -37,6 +37,7 @@ compact-01  ``900fd64``        ``1bcdd76``  sign-off, 2.0   +29.3     0.0       
 compact-02  ``3cfdec6``        ``1bcdd76``  sign-off, 2.0   +37.2     0.0       +6.0        0         0        198.0 x 141.2  52,212 / 56,500 [#d]_
 clean-06    ``747ee96``        ``1bcdd76``  sign-off, 2.0   +37.2     0.0       +6.0        0         0        198.0 x 141.2  52,212 / 56,500 [#d]_
 present-01  ``64266bd``        ``1bcdd76``  sign-off, 1.1   +36.5     0.0       +0.7        3         0        211.2 x 151.4  53,197 / 59,210 [#p]_
+clean-14    ``3f29127``        ``1bcdd76``  sign-off, four  +36.5     0.0       +0.7        3         0        211.2 x 151.4  53,197 / 59,210 [#p]_
 ==========  =================  ===========  ==============  ========  ========  ==========  ========  =======  =============  ======================
 
 .. [#n] Synthesized cells as ``scripts/cell_count.py`` counts them, the 16 memories
@@ -75,7 +76,10 @@ insertion check failed for want of its build folder. clean-05, at the release
 commit of 1.1, repeated it with that fixed (their run records). present-01
 laid 1.1 out again with the mends of run mend-01, and its sign-off was
 recorded for the run table; 1.0 and ECO 1's layout, which lack the mends,
-are withdrawn.
+are withdrawn. clean-14 rebuilt the four releases on offer, 1.1, 2.1, 3.0 and
+2.2, from a clean checkout, with 1.0's and 2.0's layouts built as abstracts
+only; each of its rows gives that release's figures, equal to those of the
+working build.
 route-02's sign-off run failed on the grid's via stacks, the drop and the scan
 ports' budgets. route-04 (three hookups of the memory clock gates) was judged
 on the flow's figures alone and not kept.
@@ -147,6 +151,7 @@ clean-08       ``673dc93``  sign-off, four  +39.2     0.0       +5.5       0    
 compact-lp-14  ``d2c4b13``  sign-off, 2.1   +34.8     0.0       +5.7       0         0    51,459 / 56,939
 clean-09       ``c7c69dc``  sign-off, four  +34.8     0.0       +5.7       0         0    51,459 / 56,939
 compact-lp-15  ``64266bd``  sign-off, 2.1   +32.4     0.0       +5.4       3         0    51,516 / 56,822
+clean-14       ``3f29127``  sign-off, four  +32.4     0.0       +5.4       3         0    51,516 / 56,822
 =============  ===========  ==============  ========  ========  =========  ========  ===  ===============
 
 Runs 04 to 08 were made with settings that the commit named was about to
@@ -179,6 +184,7 @@ gates-4bit-01   ``af7968e``  gatesim, 2.1     +9.8      0.0       +6.0       not
 fast-03         ``a87f326``  sign-off, 3.0    +23.1     0.0       +6.7       not read  0        52,631 / not read
 fast-05         ``dac240a``  sign-off, 3.0    +27.3     0.0       +6.8       2         0        52,615 / 58,274
 clean-13        ``d7fc692``  sign-off, six    +27.3     0.0       +6.8       2         0        52,615 / 58,274
+clean-14        ``3f29127``  sign-off, four   +27.3     0.0       +6.8       2         0        52,615 / 58,274
 ==============  ===========  ===============  ========  ========  =========  ========  =======  ===============
 
 fast-01 is the grade's baseline, release 2.1's settings at 833 ps, and
@@ -212,6 +218,7 @@ clean-12        ``4375e58``  sign-off, six    +29.9     0.0       +4.3       2  
 six-05          ``a87f326``  layout, 2.2      not run   not run   not run    not read  not run  55,234 / not read
 six-06          ``dac240a``  sign-off, 2.2    +28.7     0.0       +4.4       5         0        55,284 / 61,099
 six-07          ``64266bd``  sign-off, 2.2    +28.7     0.0       +4.4       5         0        55,284 / 61,083
+clean-14        ``3f29127``  sign-off, four   +28.7     0.0       +4.4       5         0        55,284 / 61,083
 ==============  ===========  ===============  ========  ========  =========  ========  =======  ===============
 
 six-01 is the baseline, release 2.1's settings with the region cap lifted.

@@ -64,8 +64,9 @@ The hold slack of +0.7 ps at FF is on the path from
 detailed routing after the last repair took the rest. It meets the limit,
 and it is listed as a weakness of 1.1. The two mutants that survive are the
 two of 1.0 (known weaknesses, section Release 1.0): the register front end's
-``state == REQ`` term, and the writer's stage 3 tag stuck at 0, which 2.1's
-writer patch turns into a change that no output shows.
+``state == REQ`` term, and the writer's stage 3 tag stuck at 0. Sign-off
+draws other mutants for the copies of 2.1 and 2.2, among which only the first
+of these survives.
 
 1.1 keeps the block's own flow, whose chains are stitched by location after
 placement and not again after the tree, so 2,179 of its 3,213 hold cells sit

@@ -91,7 +91,11 @@ The project's checks passed: hold cells (1,193, 415 on memory inputs),
 insertion and the 40 ps spread over every clock pin (34.7 ps at SS), six
 engines, spares, tap route (46.18 um), the synthesis against 2.1's (3,768
 cells and 736 flops added), and no path from the core reset into a memory
-input. ``make mend-cases-six`` fails the slots and backpressure runs without
+input::
+
+  memory inputs checked: 1318, reached from the core reset through logic: 0
+
+``make mend-cases-six`` fails the slots and backpressure runs without
 ``0005``. ``make handoff HANDOFF_VARIANT=six`` read the views back, and their
 worst slacks lay within 0.32 ps of sign-off's in both modes at SS and FF.
 

@@ -49,7 +49,7 @@ Timing is sign-off's, on extracted parasitics in both modes. Memory paths rest
 on the memories' typical-only views and are estimates. The figures of the
 withdrawn releases 1.0 and 2.0 are in their release notes.
 
-| Target (specification, or the release's goal) | Limit | 1.1 (present-01) | 2.1 (compact-lp-15) | 3.0 (clean-13, `d7fc692`) | 2.2 (six-06, six-07) |
+| Target (specification, or the release's goal) | Limit | 1.1 (clean-14, `3f29127`; layout of present-01) | 2.1 (clean-14; layout of compact-lp-15) | 3.0 (clean-14; layout of fast-05) | 2.2 (clean-14; layout of six-06) |
 |---|---|---|---|---|---|
 | Clock period, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 943 ps (3.0: 833 ps), slack at least 0 | +36.5 ps (func), +587.5 ps (shift) | +32.4 ps (func), +756.2 ps (shift) | +27.3 ps (func), +634.0 ps (shift) | +28.7 ps (func), +746.0 ps (shift) |
 | Hold at FF, 8 ps uncertainty | 0 ps | +0.7 ps (both modes) | +5.4 ps (both modes) | +6.8 ps (both modes) | +4.4 ps (both modes) |
@@ -84,11 +84,11 @@ withdrawn releases 1.0 and 2.0 are in their release notes.
 | Release | Status | Run, commit |
 |---|---|---|
 | 1.0 | **Withdrawn: must not be used.** It lacks the three mends and ECO 1's reset of `busy_set_u0`. 1.1 takes its place with the same abstract. | clean-03, `0e5776b`; last signed off in clean-13, `d7fc692` |
-| 1.1 | **Signed off** with the mends, laid out again on 1.0's outline and pins with ECO 1's patch and the mends (run present-01). The release for the present slot. 29 checks passed. Its first issue, ECO 1 on 1.0's routed layout (clean-05, `4dc096f`), lacks the mends and is withdrawn with 1.0. | present-01 |
+| 1.1 | **Signed off** with the mends, laid out again on 1.0's outline and pins with ECO 1's patch and the mends (run present-01). The release for the present slot. 30 checks passed from a clean checkout, `signoff run --release` passed with 30, and the LEF equals 1.0's. Its first issue, ECO 1 on 1.0's routed layout (clean-05, `4dc096f`), lacks the mends and is withdrawn with 1.0. | clean-14, `3f29127` (layout of present-01) |
 | 2.0 | **Withdrawn: must not be used.** It lacks the three mends. 2.1 takes its place with a LEF equal to 2.0's byte for byte. | clean-06, `747ee96`; last signed off in clean-13, `d7fc692` |
-| 2.1 | **Signed off** with the mends, every goal met. 2.0's abstract with inferred clock gates, the writer's stage enables, the back end placed by the data flow, spare cells, and since the mends its scan chains ordered by the clock tree (run compact-lp-15). 29 checks passed. The part for 1.06 GHz in the smaller slot. Its first issue (clean-09, `c7c69dc`) lacks the mends and is withdrawn. | compact-lp-15 |
-| 3.0 | **Signed off** with the mends, every goal met. 2.1's function and abstract with the core clock at 833 ps, its scan chains ordered by the clock tree (run fast-03). 30 checks passed from a clean checkout, `signoff run --release` passed with 30, and the LEF equals 2.1's. Its final DEF is layout fast-05's. The first issue (clean-10, `1a8b33e`) lacks the mends and is withdrawn. | clean-13, `d7fc692` (layout of fast-05) |
-| 2.2 | **Not signed off: its wire goal is missed** by 0.42%, 337,425 um against 336,000 um, and stands open in `signoff/pending` (SIGNOFF OPEN). Issued with the mends, which are not given up for the goal; every limit and every other goal is met. 2.1's function, abstract and clock with six window engines. Three changes at the wire's cause routed no shorter within the hold-cell bound (run six-07). Its first issue (clean-12, `4375e58`) lacks the mends and is withdrawn. | six-06, six-07 |
+| 2.1 | **Signed off** with the mends, every goal met. 2.0's abstract with inferred clock gates, the writer's stage enables, the back end placed by the data flow, spare cells, and since the mends its scan chains ordered by the clock tree (run compact-lp-15). 30 checks passed from a clean checkout, `signoff run --release` passed with 30, and the LEF equals 2.0's. The part for 1.06 GHz in the smaller slot. Its first issue (clean-09, `c7c69dc`) lacks the mends and is withdrawn. | clean-14, `3f29127` (layout of compact-lp-15) |
+| 3.0 | **Signed off** with the mends, every goal met. 2.1's function and abstract with the core clock at 833 ps, its scan chains ordered by the clock tree (run fast-03). 30 checks passed from a clean checkout, `signoff run --release` passed with 30, and the LEF equals 2.1's. Its final DEF is layout fast-05's, unchanged since the mends. The first issue (clean-10, `1a8b33e`) lacks the mends and is withdrawn. | clean-14, `3f29127` (layout of fast-05) |
+| 2.2 | **Not signed off: its wire goal is missed** by 0.42%, 337,425 um against 336,000 um, and stands open in `signoff/pending` (SIGNOFF OPEN). Issued with the mends, which are not given up for the goal; every limit and every other goal is met. 2.1's function, abstract and clock with six window engines. Three changes at the wire's cause routed no shorter within the hold-cell bound (run six-07). 29 checks passed from a clean checkout, the LEF equals 2.1's, and `signoff run --release` is barred by the open goal. Its first issue (clean-12, `4375e58`) lacks the mends and is withdrawn. | clean-14, `3f29127` (layout of six-06) |
 
 ## Building
 
